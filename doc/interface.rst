@@ -1,0 +1,564 @@
+Interface
+=========
+
+Amritsar-BVHB takes a chunk of up to 1,024 primitive bounding boxes on its
+ingest port and sends the internal nodes of one bounding-volume hierarchy for
+that chunk on its node port. You configure it and read its status over an
+AHB-Lite slave on the fabric clock. This page states what you see at the ports
+and registers, with every rule that a testbench needs. The internal design is
+in the specification.
+
+Ports
+-----
+
+Every port bit is used. Inputs marked asynchronous go through a two-flop
+synchronizer in their own domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 12 58
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 909 ps
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - Core reset, active low
+   * - ``fab_clk``
+     - in
+     - 1
+     -
+     - Fabric clock, 2,000 ps, asynchronous to ``core_clk``
+   * - ``fab_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - AHB bus reset, active low
+   * - ``ing_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - A beat is offered
+   * - ``ing_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - The block accepts the beat
+   * - ``ing_last``
+     - in
+     - 1
+     - ``core_clk``
+     - Final beat of the chunk
+   * - ``ing_single``
+     - in
+     - 1
+     - ``core_clk``
+     - Only box 0 of the beat is valid
+   * - ``ing_box``
+     - in
+     - 192
+     - ``core_clk``
+     - Box 0 in [95:0], box 1 in [191:96]
+   * - ``node_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - A node is on ``node_data`` (no ready)
+   * - ``node_last``
+     - out
+     - 1
+     - ``core_clk``
+     - The node is the root, the last of the chunk
+   * - ``node_data``
+     - out
+     - 96
+     - ``core_clk``
+     - Node word
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - ``fab_clk``
+     - Slave select
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - ``fab_clk``
+     - Byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - ``fab_clk``
+     - Transfer type
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - ``fab_clk``
+     - Write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - ``fab_clk``
+     - Transfer size
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - ``fab_clk``
+     - Write data
+   * - ``ahb_hready``
+     - in
+     - 1
+     - ``fab_clk``
+     - Bus ready (previous transfer complete)
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - ``fab_clk``
+     - Slave ready
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - ``fab_clk``
+     - 0 OKAY, 1 ERROR
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - ``fab_clk``
+     - Read data
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - 0 in functional mode, 1 in scan shift mode
+   * - ``scan_in``
+     - in
+     - 16
+     - shift
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - shift
+     - Scan chain outputs
+
+Both clocks must run whenever either reset is asserted or released.
+
+Ingest
+------
+
+Handshake
+~~~~~~~~~
+
+A beat is transferred at every rising edge of ``core_clk`` at which both
+``ing_valid`` and ``ing_ready`` are high. ``ing_ready`` is the only
+acceptance condition, and it never depends on ``ing_valid`` or the beat in the
+same cycle. You can drop ``ing_valid`` between beats and change the beat while
+it is not accepted. Gaps inside a chunk are allowed and do not change the
+result or the latency, which counts from the closing beat.
+
+Box format
+~~~~~~~~~~
+
+A box is 96 bits of 16-bit unsigned fixed point, relative to the chunk bounds.
+
+=========  ========
+Bits       Field
+=========  ========
+[15:0]     min x
+[31:16]    min y
+[47:32]    min z
+[63:48]    max x
+[79:64]    max y
+[95:80]    max z
+=========  ========
+
+Beat k of a chunk (k from 0) carries primitive 2k as box 0 and primitive
+2k + 1 as box 1. The primitive index is its position in the chunk, 0 to 1,023.
+With ``ing_single`` the beat carries only primitive 2k, and box 1 is ignored.
+The block does not check that min is at most max. Every value is processed by
+the rules below.
+
+Chunk rules
+~~~~~~~~~~~
+
+A chunk starts with the first beat accepted while the block is idle and
+enabled. It closes at the first of these beats:
+
+- the beat with ``ing_last``,
+- the beat that carries the 1,024th primitive (beat 511, box 1),
+- a beat with ``ing_single``.
+
+N is the number of primitives kept, 1 to 1,024. The beat that closes the chunk
+is the closing beat.
+
+``ing_last`` is mandatory on the final beat of every chunk, a full chunk
+included, and ``ing_single`` is legal only together with ``ing_last``. When a
+chunk closes on a beat without ``ing_last``, the block enters the drop state.
+In the drop state ``ing_ready`` is high (unless the core is in reset), and
+every beat is accepted and discarded up to and including the next beat with
+``ing_last``. The closed chunk is processed meanwhile, so its nodes are exactly
+those of a chunk of its N primitives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Closing beat
+     - Outcome
+   * - ``ing_last``, with or without ``ing_single``
+     - Normal close, no error
+   * - Carries the 1,024th primitive, no ``ing_last``
+     - N = 1,024, ERRORS bit 0 set, drop state
+   * - ``ing_single`` without ``ing_last``
+     - Box 0 kept, N = 2k + 1, ERRORS bit 1 set, drop state
+
+A source that sends 1,030 primitives in one chunk gets a chunk of the first
+1,024, and beats 512 to 514 are dropped. A source that leaves out
+``ing_last`` on a full chunk loses the next chunk as well, because its beats
+are dropped up to its own ``ing_last``.
+
+When ``ing_ready`` is high
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ing_ready`` is low in every cycle in which the core's synchronized reset is
+asserted. Outside reset it is high in these cycles only:
+
+- while the block is idle (no chunk in ingest, merge or emit) and CONTROL.enable
+  has reached the core,
+- during the ingest of the current chunk, from its first beat up to and
+  including its closing beat,
+- in the drop state.
+
+It is low from the cycle after the closing beat through the cycle in which
+``node_last`` is high (for N = 1, through the end of the emit phase), unless
+the block is in the drop state. It rises again within 4 cycles after that when
+enable is set. A chunk in ingest is completed even if enable is cleared during
+it.
+
+Keys and stored boxes
+---------------------
+
+You need these rules to predict the node words.
+
+The centroid of each axis is c = (min + max) >> 1, with a 17-bit sum and a
+16-bit result. The Morton code m[20:0] takes the top seven bits of each
+centroid, for i = 0 to 6:
+
+- m[3i] = cx[9 + i]
+- m[3i + 1] = cy[9 + i]
+- m[3i + 2] = cz[9 + i]
+
+The key is the 31-bit value {m[20:0], index[9:0]}, so every key of a chunk is
+unique, and two primitives with the same Morton code are ordered by index.
+Keys are sorted in ascending order.
+
+The stored box is the input box rounded outward to 8 bits per axis:
+{max z[15:8], max y[15:8], max x[15:8], min z[15:8], min y[15:8],
+min x[15:8]}, 48 bits. A stored max code q stands for the bound q * 256 + 255,
+so the stored box always contains the input box.
+
+Partial chunks are padded inside the block to 1,024 records with the key
+7FFFFFFF (hex). Pads never reach the output. A real key can equal 7FFFFFFF
+only in a full chunk (index 1,023 with every Morton bit set), where there are
+no pads.
+
+Node output
+-----------
+
+Tree
+~~~~
+
+Let k(0) to k(N - 1) be the sorted keys. Internal node i, for i from 0 to
+N - 2, splits leaves i and i + 1 at level d(i), the highest bit in which k(i)
+and k(i + 1) differ (0 to 30). The tree is the binary radix tree of the keys:
+the root is the node with the largest level, and the node with the largest
+level inside each side's range of leaves is that side's child. A side that
+holds one leaf has that leaf as its child. The levels inside any range are
+distinct, so the tree is unique.
+
+A chunk of N primitives gives exactly N - 1 nodes. They come out in post-order
+(left subtree, right subtree, then the node), so every child comes out before
+its parent and the root comes out last, with ``node_last``. A chunk of one
+primitive gives no node and no ``node_last``.
+
+Node word
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Field
+   * - [9:0]
+     - Node number i
+   * - [20:10]
+     - Left child. Bit 10 is 1 for a leaf. Bits [20:11] hold the primitive
+       index of a leaf or the node number of a node.
+   * - [31:21]
+     - Right child, in the same form (bit 21 is the leaf flag)
+   * - [79:32]
+     - Box, the union of both children's stored boxes, in the stored box
+       layout (min fields take the minimum, max fields the maximum)
+   * - [84:80]
+     - Split level d(i)
+   * - [95:85]
+     - Leaf count under the node, 2 to 1,024
+
+The box of a leaf is its primitive's stored box. The box of a node is the
+union over all leaves under it.
+
+Timing
+~~~~~~
+
+There is no backpressure. The node writer must take a node in every cycle in
+which ``node_valid`` is high. ``node_last`` is high only together with
+``node_valid``. ``node_data`` and ``node_last`` carry no meaning while
+``node_valid`` is low, and are never unknown after reset. Nodes of a chunk come
+out over 2(N - 1) cycles, with gaps that depend on the keys.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+The latency of a chunk is t(last) - t(close) in ``core_clk`` cycles, where
+t(close) is the rising edge that accepts the closing beat and t(last) the edge
+at which ``node_last`` is high. It depends only on N, so it is the same for
+every full chunk. The chunk period is the number of cycles from the first beat
+of one full chunk to the first beat of the next, with ``ing_valid`` held high
+and enable set.
+
+================================  =================  =================
+Figure                            MERGE_WIDTH = 8    MERGE_WIDTH = 4
+================================  =================  =================
+Latency of a full chunk           at most 3,200      at most 4,096
+Spread of full-chunk latencies    0                  0
+Chunk period                      at most 3,700      at most 4,596
+================================  =================  =================
+
+Registers
+---------
+
+The registers sit on ``fab_clk`` behind the AHB-Lite slave. Offsets are byte
+addresses on ``ahb_haddr[11:0]``. Data is 32 bits, little endian. Bits not
+listed read 0 and are ignored on writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 8 52 16
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x000
+     - ID
+     - RO
+     - [31:0] 4256_4842 (hex)
+     - 4256_4842
+   * - 0x004
+     - CONTROL
+     - RW
+     - [0] enable. The core starts a new chunk only while it is set.
+     - 0
+   * - 0x008
+     - STATUS
+     - RO
+     - [3:0] phase, [8] core_in_reset, [16] clear_pending
+     - 0
+   * - 0x00C
+     - CHUNKS
+     - RO
+     - [15:0] chunks completed since the core reset, modulo 65,536
+     - 0
+   * - 0x010
+     - LATENCY
+     - RO
+     - [15:0] latency of the last completed chunk in ``core_clk`` cycles
+     - 0
+   * - 0x014
+     - ERRORS
+     - RO
+     - [0] too_many_primitives, [1] single_without_last, both sticky
+     - 0
+   * - 0x018
+     - ERROR_CLEAR
+     - W, R
+     - Writing [0] = 1 starts a clear if none is pending. Reads [0] =
+       clear_pending.
+     - 0
+
+Phase codes are 0 idle, 1 ingest (from the first beat until the merge starts),
+2 to 8 merge passes 1 to 7, and 9 emit. Other codes never occur. The drop
+state is not shown in the phase. A chunk is completed when its emit phase ends,
+which for N of 2 or more is the cycle of ``node_last``. LATENCY holds the
+latency defined above. For N = 1 it counts to the end of the emit phase,
+which has no port event.
+
+STATUS[3:0], CHUNKS, LATENCY and ERRORS are read from a snapshot that is taken
+from the core continuously by a request and acknowledge handshake. A change in
+the core is seen by reads that start at most 16 ``fab_clk`` cycles after it.
+While the core is in reset the last snapshot stays. core_in_reset comes from
+the synchronized core reset through a synchronizer and follows it within
+4 ``fab_clk`` cycles. clear_pending reads the same bit as ERROR_CLEAR[0].
+
+Transfers
+~~~~~~~~~
+
+A transfer is taken in an address phase in which ``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans[1]`` are high. SEQ is handled as NONSEQ. IDLE
+and BUSY, and cycles without ``ahb_hsel``, get OKAY with no wait state.
+
+A legal access is a 32-bit transfer (``ahb_hsize`` = 2) to one of the seven
+offsets. It completes with OKAY and no wait state, except after a fabric
+reset as stated below. Read data is valid in the data phase. A write takes
+effect at the end of its data phase, so a read that follows it back to back
+returns the new value. A write to an RO register is ignored and gets OKAY.
+
+Every other access (any other size, any other offset, an unaligned address)
+gets the two-cycle ERROR response and changes nothing. ``ahb_hreadyout`` is
+low with ``ahb_hresp`` high in the first cycle, and both are high in the
+second. ``ahb_hrdata`` carries no meaning outside the data phase of a legal
+read, and is never unknown after reset.
+
+Clearing errors
+~~~~~~~~~~~~~~~
+
+A write of ERROR_CLEAR with bit 0 set, while no clear is pending, raises a
+request to the core. The core clears both sticky bits and acknowledges, the
+request falls, and then the acknowledge falls. clear_pending reads 1 from the
+cycle after the write's data phase until the acknowledge has fallen and been
+seen in the fabric domain. A write with bit 0 clear does nothing. ERRORS
+reads the cleared value at the latest 16 ``fab_clk`` cycles after
+clear_pending reads 0.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each domain samples
+its own pin through two flops, so its logic enters reset at the second rising
+edge of its clock after the pin falls and leaves it at the second rising edge
+after the pin rises (one edge later when the pin changes close to an edge). A
+reset must last at least 4 cycles of its own clock with the clock running.
+Every register behind the synchronizers uses the synchronized reset.
+
+No port accepts a transfer while the logic behind it is in reset.
+``ing_ready`` and ``node_valid`` are low in every cycle in which the
+synchronized core reset is asserted. A beat offered in the up to two cycles
+between the pin falling and the synchronized reset asserting can still be
+accepted and is lost with the chunk.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+- The chunk in progress is lost in every phase, and no further node of it is
+  sent. A chunk in emit ends without ``node_last``. The node writer must
+  discard it.
+- The front end must abandon the chunk as well. The first beat accepted after
+  a core reset always starts a new chunk, so the front end restarts from
+  primitive 0.
+- The drop state ends.
+- ERRORS, CHUNKS and LATENCY clear in the core. Reads show them cleared once
+  a snapshot has been taken after the reset (16 ``fab_clk`` cycles at most).
+  STATUS.core_in_reset reads 1 while the core is in reset.
+- CONTROL keeps its value, and its enable still reaches the core. With enable
+  set, ``ing_ready`` rises within 6 cycles after the edge at which the core
+  leaves reset.
+- A pending clear stays pending and completes after the core reset ends.
+
+Fabric reset alone
+~~~~~~~~~~~~~~~~~~
+
+``fab_rst_n`` is the AHB bus reset. The master must hold ``ahb_htrans`` at IDLE
+while it is asserted, and ``ahb_hreadyout`` is high.
+
+- Every register returns to its reset value, so enable becomes 0. STATUS,
+  CHUNKS, LATENCY and ERRORS read 0 until the first snapshot after the reset,
+  at most 16 ``fab_clk`` cycles after it ends.
+- The core finishes its current chunk unchanged, with every node, and then
+  starts no new chunk until enable is written to 1 again.
+- A pending clear is cancelled. The core may or may not have cleared the
+  errors already. A fabric reset never starts a clear.
+- A transfer whose address phase falls in a cycle in which the synchronized
+  fabric reset is still asserted (the first cycles after ``fab_rst_n`` rises)
+  gets wait states with ``ahb_hreadyout`` low until the synchronized reset
+  ends, at most 3 wait states, and is then performed normally.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Case
+     - Outcome
+   * - A sticky error event in the core cycle in which a clear is applied
+     - The error stays set
+   * - ERROR_CLEAR written with bit 0 set while a clear is pending
+     - Ignored with OKAY. No second clear is queued.
+   * - A beat in the drop state
+     - Accepted and discarded. A beat with ``ing_last`` ends the drop state
+       and is discarded too.
+   * - ``ing_single`` without ``ing_last``
+     - Box 0 kept, chunk closed, ERRORS bit 1, drop state
+   * - 1,024 primitives without ``ing_last``
+     - Chunk closed with N = 1,024, ERRORS bit 0, drop state
+   * - The drop state lasts beyond the end of the closed chunk
+     - The block stays in the drop state and is idle (phase 0). A new chunk
+       starts only with a beat after the one with ``ing_last``.
+   * - A beat in the first cycle after ``core_rst_n`` rises
+     - Not accepted while ``ing_ready`` is low. The first accepted beat starts
+       a new chunk.
+   * - An AHB access in the first cycle after ``fab_rst_n`` rises
+     - Wait states until the synchronized reset ends, then performed with OKAY
+   * - Core reset while idle
+     - The block stays idle. Registers as for any core reset.
+   * - Core reset during ingest
+     - The chunk is lost. The front end restarts the chunk after the reset.
+   * - Core reset during a merge pass
+     - The chunk is lost. No node is sent.
+   * - Core reset during emit
+     - The chunk is lost. The node writer sees nodes without ``node_last``.
+   * - Core reset in the drop state
+     - The closed chunk and the drop state are lost. The next accepted beat
+       starts a new chunk.
+   * - Fabric reset in mid-chunk
+     - The chunk completes with every node. No new chunk starts until enable
+       is set again.
+   * - Both resets together
+     - The outcomes of both. The core comes out idle with enable 0.
+   * - Enable cleared while a chunk is in ingest, merge or emit
+     - The chunk completes. No new chunk starts.
+   * - Enable cleared while idle, with beats offered
+     - A beat accepted before ``ing_ready`` falls starts a chunk, which
+       completes. ``ing_ready`` falls within 8 ``core_clk`` cycles after the
+       data phase of the write.
+   * - A read of STATUS, CHUNKS, LATENCY or ERRORS while the core is in reset
+     - The last snapshot, with core_in_reset read as 1
+   * - Two primitives with equal Morton codes
+     - Ordered by index. Their split level is below 10.
+   * - Equal boxes
+     - As for equal Morton codes. The node box is the shared stored box.
+   * - N = 1
+     - No node, no ``node_last``. CHUNKS counts the chunk.
+   * - N = 2
+     - One node, the root, with two leaf children, count 2 and ``node_last``
+
+Scan
+----
+
+The block is full scan with 16 chains. Chain j runs from ``scan_in[j]`` to
+``scan_out[j]``. Chains 0 to 14 hold ``core_clk`` registers and chain 15 holds
+the ``fab_clk`` registers. No chain mixes domains. In shift mode
+(``scan_en`` = 1) both clocks run at 10 ns and every clock gate is open. Hold
+``scan_en`` at 0 in functional mode. After shift mode, assert both resets
+before functional use.
