@@ -1,0 +1,33 @@
+# Amritsar-BVHB build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+DESIGN := bvhb
+BUILD_DIR := build/$(DESIGN)
+THREADS ?= 4
+PYTHON ?= python3
+
+# RTL sources in compile order
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Liberty of the slow corner
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_SOURCE_DIR := $(PLATFORM_DIR)/lib/NLDM
+MACROS := fakeram7_128x64 fakeram_256x64
+
+# Write a hash of the content of $(2), and of the words in $(3), to $(1)
+# The file keeps its date while the hash stays the same, so a result that
+# depends on it is redone only when the content of an input changes.
+define content_hash
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); echo "hash: $(1) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+include $(sort $(wildcard tools/*.mk))
