@@ -1,0 +1,63 @@
+# Amritsar-BVHB synthesis script for gatesyn
+lassign $argv out_dir lib_dir sdc_file threads merge_width
+set rtl_files [lrange $argv 5 end]
+
+set_thread_count $threads
+
+# Read the slow corner, LVT ahead of RVT, macros last
+read_liberty [lsort [glob $lib_dir/asap7sc7p5t_*_LVT_SS_*.lib]]
+read_liberty [lsort [glob $lib_dir/asap7sc7p5t_*_RVT_SS_*.lib]]
+read_liberty [list $lib_dir/fakeram7_128x64.lib $lib_dir/fakeram_256x64.lib]
+
+# Bar fractional drives, flops without a scan twin, scan flops and latches
+# Every cell whose drive is not a whole number is barred, the half adder HAxp5
+# included, because the kit update removes them all and 35 functions exist
+# only at such drives. DFFHQx4 and DFFLQx4 have no scan flop of the same
+# function, so the scan swap could not take them.
+set_dont_use {*xp* *x?p* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF* DHL* DLL* ICG*}
+unset_dont_use ICGx2_ASAP7_75t_L
+
+# Keep registers as written
+# The register-level check of sign-off pairs every register of the RTL with
+# one of the netlist, so none is joined, dropped as constant or stored inverted.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity -no_loops
+
+# Read the design, at the RTL's merge width unless one is given
+if {$merge_width ne ""} {
+  read_rtl -top bvhb -parameter MERGE_WIDTH=$merge_width $rtl_files
+} else {
+  read_rtl -top bvhb $rtl_files
+}
+read_sdc -read_dir /opt/signoff $sdc_file
+
+# Synthesize
+synthesize -effort medium -stages $out_dir/stages
+
+# Write the netlist
+write_netlist $out_dir/bvhb.v
+write_register_record $out_dir/registers.tsv
+
+# Report cells, area and timing
+report_results > $out_dir/results.rpt
+report_cell_usage > $out_dir/cells_by_module.rpt
+report_cell_usage -flat > $out_dir/cells.rpt
+report_design_area > $out_dir/area.rpt
+report_estimate -path_count 4 > $out_dir/estimate.rpt
+report_checks -path_count 20 > $out_dir/paths.rpt
+report_check_types > $out_dir/electrical.rpt
+report_self_check > $out_dir/self_check.rpt
+
+# List endpoints that have a path and no constraint
+# Endpoints driven by constants only have no start point and are left out.
+set untimed {}
+foreach pin [concat [all_registers -data_pins] [get_ports -filter "direction == output"]] {
+  if {[get_property $pin slack_max] < 1e29} continue
+  if {[llength [get_fanin -to $pin -startpoints_only]] == 0} continue
+  lappend untimed [get_full_name $pin]
+}
+set channel [open $out_dir/untimed.txt w]
+puts $channel [join $untimed \n]
+close $channel
+puts "synth: [llength $untimed] untimed endpoints"
