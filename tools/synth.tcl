@@ -22,7 +22,7 @@ unset_dont_use ICGx2_ASAP7_75t_L
 # one of the netlist, so none is joined, dropped as constant or stored inverted.
 set_register_policy keep
 set_keep_registers
-set_design_rules -same_polarity -no_loops
+set_design_rules -same_polarity -no_loops -keep_macros
 
 # Read the design, at the RTL's merge width unless one is given
 if {$merge_width ne ""} {
