@@ -1,0 +1,542 @@
+#!/usr/bin/env python3
+# Amritsar-BVHB reference model
+
+import argparse
+import random
+import sys
+from dataclasses import dataclass, field
+
+CHUNK_PRIMITIVES = 1024
+RUN_RECORDS = 8
+PASSES = 7
+INDEX_BITS = 10
+MORTON_BITS = 21
+KEY_BITS = 31
+PAD_KEY = 0x7FFFFFFF
+STACK_ENTRIES = 31
+WIDTHS = (4, 8)
+
+# Per-unit cycle counts. The pass overhead is the planned figure until the RTL's
+# own count is known; set every entry to the RTL's figure when it is.
+CYCLES = {
+    "key_to_buffer": 7,
+    "pass_overhead": 20,
+    "emit_start": 6,
+    "emit_output": 1,
+    "restart": 2,
+}
+
+LATENCY_LIMIT = {8: 3200, 4: 4096}
+PERIOD_LIMIT = {8: 3700, 4: 4596}
+
+
+# Boxes and keys
+
+def centroid(low, high):
+    return (low + high) >> 1
+
+
+def morton(box):
+    cx = centroid(box[0], box[3])
+    cy = centroid(box[1], box[4])
+    cz = centroid(box[2], box[5])
+    code = 0
+    for i in range(7):
+        code |= ((cx >> (9 + i)) & 1) << (3 * i)
+        code |= ((cy >> (9 + i)) & 1) << (3 * i + 1)
+        code |= ((cz >> (9 + i)) & 1) << (3 * i + 2)
+    return code
+
+
+def make_key(box, index):
+    return (morton(box) << INDEX_BITS) | index
+
+
+def key_index(key):
+    return key & ((1 << INDEX_BITS) - 1)
+
+
+def stored_box(box):
+    word = 0
+    for field_number, value in enumerate(box):
+        word |= ((value >> 8) & 0xFF) << (8 * field_number)
+    return word
+
+
+def box_union(first, second):
+    word = 0
+    for field_number in range(6):
+        a = (first >> (8 * field_number)) & 0xFF
+        b = (second >> (8 * field_number)) & 0xFF
+        value = min(a, b) if field_number < 3 else max(a, b)
+        word |= value << (8 * field_number)
+    return word
+
+
+def pack_box(box):
+    word = 0
+    for field_number, value in enumerate(box):
+        word |= (value & 0xFFFF) << (16 * field_number)
+    return word
+
+
+def unpack_box(word):
+    return tuple((word >> (16 * field_number)) & 0xFFFF for field_number in range(6))
+
+
+def box_for_morton(code):
+    # Build a point box whose centroid has the given top bits
+    axes = [0, 0, 0]
+    for i in range(7):
+        for axis in range(3):
+            axes[axis] |= ((code >> (3 * i + axis)) & 1) << (9 + i)
+    return (axes[0], axes[1], axes[2], axes[0], axes[1], axes[2])
+
+
+# Ingest and chunk rules
+
+@dataclass
+class Beat:
+    box0: tuple
+    box1: tuple = None
+    last: bool = False
+    single: bool = False
+
+
+@dataclass
+class ClosedChunk:
+    boxes: list
+    errors: int
+    dropped_beats: int = 0
+
+
+@dataclass
+class IngestResult:
+    chunks: list = field(default_factory=list)
+    errors: int = 0
+    dropped_beats: int = 0
+    open_boxes: list = field(default_factory=list)
+
+
+def beats_from_boxes(boxes, last=True):
+    beats = []
+    for position in range(0, len(boxes), 2):
+        pair = boxes[position:position + 2]
+        single = len(pair) == 1
+        beats.append(Beat(pair[0], None if single else pair[1], False, single))
+    if beats and last:
+        beats[-1].last = True
+    return beats
+
+
+def ingest(beats):
+    result = IngestResult()
+    state = "idle"
+    boxes = []
+    chunk_errors = 0
+    for beat in beats:
+
+        # drop state discards up to ing_last
+        if state == "drop":
+            result.dropped_beats += 1
+            result.chunks[-1].dropped_beats += 1
+            if beat.last:
+                state = "idle"
+            continue
+
+        if state == "idle":
+            boxes = []
+            chunk_errors = 0
+            state = "ingest"
+
+        # keep box 0, then box 1 unless single
+        boxes.append(beat.box0)
+        close = False
+        error = 0
+        if beat.single:
+            close = True
+            if not beat.last:
+                error = 2
+        else:
+            boxes.append(beat.box1)
+            if beat.last:
+                close = True
+            elif len(boxes) == CHUNK_PRIMITIVES:
+                close = True
+                error = 1
+
+        if close:
+            chunk_errors |= error
+            result.errors |= error
+            result.chunks.append(ClosedChunk(boxes, chunk_errors))
+            state = "drop" if error else "idle"
+
+    if state == "ingest":
+        result.open_boxes = boxes
+    return result
+
+
+# Bitonic runs and merge passes
+
+def bitonic_runs(keys):
+    padded = list(keys) + [PAD_KEY] * (CHUNK_PRIMITIVES - len(keys))
+    runs = []
+    for base in range(0, CHUNK_PRIMITIVES, RUN_RECORDS):
+        runs.extend(sorted(padded[base:base + RUN_RECORDS]))
+    return runs
+
+
+@dataclass
+class Group:
+    records: list
+    first: bool
+    last: bool
+    side: str
+
+
+def select_groups(side_a, side_b, width):
+    # Compare {finish, key} of both heads, so a used-up side loses to any record
+    groups = []
+    position_a = 0
+    position_b = 0
+    total = (len(side_a) + len(side_b)) // width
+    for number in range(total):
+        head_a = (0, side_a[position_a]) if position_a < len(side_a) else (1, 0)
+        head_b = (0, side_b[position_b]) if position_b < len(side_b) else (1, 0)
+        if head_a <= head_b:
+            records = side_a[position_a:position_a + width]
+            position_a += width
+            side = "A"
+        else:
+            records = side_b[position_b:position_b + width]
+            position_b += width
+            side = "B"
+        groups.append(Group(records, number == 0, number == total - 1, side))
+    return groups
+
+
+MINIMUM = -1
+
+
+def insertion_network(groups, width, drain="delay"):
+    """Cycle model of the W - 1 stage network with drain and realign.
+
+    drain="delay" gives stage s a delay line of W - 1 - s registers behind its
+    feedback register. drain="single" gives each stage one register loaded by
+    the last flag, which loses records when merges are short.
+    """
+    stages = width - 1
+    feedback = [MINIMUM] * (stages + 1)
+    history = [[] for _ in range(stages + 1)]
+    single_register = [MINIMUM] * (stages + 1)
+    stage_output = [None] * (stages + 1)
+    words = []
+    carry = None
+    cycle = 0
+    total_cycles = len(groups) + stages + 1
+
+    while cycle < total_cycles:
+
+        # record this cycle's feedback registers
+        for s in range(1, stages + 1):
+            history[s].append(feedback[s])
+
+        # realign the group leaving the last stage
+        leaving = stage_output[stages]
+        if leaving is not None:
+            records, first, last = leaving
+            if first:
+                if records[:stages] != [MINIMUM] * stages:
+                    raise AssertionError("first group lost its minimum fill")
+            else:
+                words.append([carry] + records[:stages])
+            carry = records[stages]
+            if last:
+                if drain == "delay":
+                    drained = [history[s][cycle - (stages - s)] for s in range(stages, 0, -1)]
+                else:
+                    drained = [single_register[s] for s in range(stages, 0, -1)]
+                words.append([carry] + drained)
+                carry = None
+
+        # advance the stages, last stage first
+        next_output = [None] * (stages + 1)
+        for s in range(stages, 0, -1):
+            if s == 1:
+                entering = None
+                if cycle < len(groups):
+                    group = groups[cycle]
+                    entering = (list(group.records), group.first, group.last)
+            else:
+                entering = stage_output[s - 1]
+            if entering is None:
+                continue
+            records, first, last = entering
+            compare = MINIMUM if first else feedback[s]
+            merged = sorted(records + [compare])
+            feedback[s] = merged[width]
+            if last:
+                single_register[s] = merged[width]
+            next_output[s] = (merged[:width], first, last)
+        stage_output = next_output
+        cycle += 1
+
+    return [record for word in words for record in word]
+
+
+def merge_pass(records, pass_number, width=8, drain="delay"):
+    if width not in WIDTHS:
+        raise ValueError("merge width must be 4 or 8")
+    run_length = RUN_RECORDS << (pass_number - 1)
+    groups = []
+    for base in range(0, len(records), 2 * run_length):
+        side_a = records[base:base + run_length]
+        side_b = records[base + run_length:base + 2 * run_length]
+        groups.extend(select_groups(side_a, side_b, width))
+    return insertion_network(groups, width, drain)
+
+
+def merge_passes(buffer_a, width=8, drain="delay"):
+    results = []
+    records = list(buffer_a)
+    for pass_number in range(1, PASSES + 1):
+        records = merge_pass(records, pass_number, width, drain)
+        results.append(records)
+    return results
+
+
+# Emitter
+
+@dataclass
+class Subtree:
+    child: int
+    box: int
+    count: int
+
+
+@dataclass
+class StackEntry:
+    position: int
+    level: int
+    left: Subtree
+
+
+def split_level(left_key, right_key):
+    return (left_key ^ right_key).bit_length() - 1
+
+
+def node_word(number, left, right, box, level, count):
+    return (number
+            | (left << 10)
+            | (right << 21)
+            | (box << 32)
+            | (level << 80)
+            | (count << 85))
+
+
+def unpack_node(word):
+    return {
+        "number": word & 0x3FF,
+        "left": (word >> 10) & 0x7FF,
+        "right": (word >> 21) & 0x7FF,
+        "box": (word >> 32) & ((1 << 48) - 1),
+        "level": (word >> 80) & 0x1F,
+        "count": (word >> 85) & 0x7FF,
+    }
+
+
+@dataclass
+class EmitResult:
+    nodes: list
+    steps: list
+    node_steps: list
+    max_depth: int
+
+
+def emit(sorted_keys, leaf_boxes):
+    n = len(sorted_keys)
+    nodes = []
+    steps = []
+    node_steps = []
+    stack = []
+    max_depth = 0
+    if n < 2:
+        return EmitResult(nodes, steps, node_steps, 0)
+
+    def leaf(position):
+        index = key_index(sorted_keys[position])
+        return Subtree((index << 1) | 1, leaf_boxes[index], 1)
+
+    def pop(current):
+        entry = stack.pop()
+        box = box_union(entry.left.box, current.box)
+        count = entry.left.count + current.count
+        nodes.append(node_word(entry.position, entry.left.child, current.child, box, entry.level, count))
+        node_steps.append(len(steps))
+        steps.append("pop")
+        return Subtree(entry.position << 1, box, count)
+
+    current = leaf(0)
+    for position in range(n - 1):
+        level = split_level(sorted_keys[position], sorted_keys[position + 1])
+
+        # pop nodes below this level, then push
+        while stack and stack[-1].level < level:
+            current = pop(current)
+        stack.append(StackEntry(position, level, current))
+        steps.append("push")
+        max_depth = max(max_depth, len(stack))
+        if len(stack) > STACK_ENTRIES:
+            raise AssertionError("stack overflow")
+        current = leaf(position + 1)
+
+    # empty the stack after the last leaf
+    while stack:
+        current = pop(current)
+    return EmitResult(nodes, steps, node_steps, max_depth)
+
+
+# Cycle counts
+
+def chunk_timing(n, width=8, cycles=None):
+    cycles = cycles or CYCLES
+    groups = CHUNK_PRIMITIVES // width
+    merge = PASSES * (groups + cycles["pass_overhead"])
+    emit_base = cycles["key_to_buffer"] + merge + cycles["emit_start"]
+    latency = emit_base + 2 * (n - 1) + cycles["emit_output"]
+    beats = (n + 1) // 2
+    period = (beats - 1) + latency + cycles["restart"]
+    return {"latency": latency, "period": period, "emit_base": emit_base, "merge": merge}
+
+
+# Whole chunk
+
+@dataclass
+class ChunkResult:
+    n: int
+    keys: list
+    stored_boxes: list
+    buffer_a: list
+    passes: list
+    sorted_keys: list
+    nodes: list
+    node_cycles: list
+    max_depth: int
+    latency: int
+    period: int
+    errors: int = 0
+
+
+def run_chunk(boxes, width=8, errors=0, cycles=None):
+    n = len(boxes)
+    if not 1 <= n <= CHUNK_PRIMITIVES:
+        raise ValueError("a chunk holds 1 to 1,024 primitives")
+    keys = [make_key(box, index) for index, box in enumerate(boxes)]
+    stored = [stored_box(box) for box in boxes]
+    buffer_a = bitonic_runs(keys)
+    passes = merge_passes(buffer_a, width)
+    sorted_keys = passes[-1][:n]
+    emitted = emit(sorted_keys, stored)
+    timing = chunk_timing(n, width, cycles)
+    output_delay = (cycles or CYCLES)["emit_output"]
+    node_cycles = [timing["emit_base"] + step + 1 + output_delay for step in emitted.node_steps]
+    return ChunkResult(n, keys, stored, buffer_a, passes, sorted_keys, emitted.nodes,
+                       node_cycles, emitted.max_depth, timing["latency"], timing["period"], errors)
+
+
+def run_beats(beats, width=8):
+    ingested = ingest(beats)
+    return [run_chunk(chunk.boxes, width, chunk.errors) for chunk in ingested.chunks], ingested
+
+
+# Test chunks
+
+def random_box(generator):
+    low = [generator.randrange(0, 1 << 16) for _ in range(3)]
+    high = [generator.randrange(value, 1 << 16) for value in low]
+    return tuple(low + high)
+
+
+def pattern_boxes(pattern, n, seed=1):
+    generator = random.Random(seed)
+    top = (1 << MORTON_BITS) - 1
+    if pattern == "random":
+        return [random_box(generator) for _ in range(n)]
+    if pattern == "sorted":
+        return [box_for_morton(index * top // max(n - 1, 1)) for index in range(n)]
+    if pattern == "reverse":
+        return [box_for_morton(top - index * top // max(n - 1, 1)) for index in range(n)]
+    if pattern == "equal":
+        box = random_box(generator)
+        return [box] * n
+    if pattern == "deep":
+        return deep_stack_boxes()
+    raise ValueError("unknown pattern " + pattern)
+
+
+def deep_stack_boxes():
+    # Indices 1 to 21 take Morton codes whose splits fall from level 30 to 11,
+    # and every other index shares the all-ones code, whose index splits give
+    # levels 10 to 0, so the last push leaves 31 entries on the stack.
+    top = (1 << MORTON_BITS) - 1
+    boxes = [box_for_morton(top)] * CHUNK_PRIMITIVES
+    for step in range(MORTON_BITS):
+        code = (1 << MORTON_BITS) - (1 << (MORTON_BITS - step))
+        boxes[step + 1] = box_for_morton(code)
+    return boxes
+
+
+# Command line
+
+def read_boxes(path):
+    boxes = []
+    with open(path) as handle:
+        for line in handle:
+            text = line.split("//")[0].strip()
+            if text:
+                boxes.append(unpack_box(int(text, 16)))
+    return boxes
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Print the node words of one chunk.")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--n", type=int, default=CHUNK_PRIMITIVES)
+    parser.add_argument("--width", type=int, default=8, choices=WIDTHS)
+    parser.add_argument("--pattern", default="random",
+                        choices=["random", "sorted", "reverse", "equal", "deep"])
+    parser.add_argument("--input", help="boxes, one 24-digit hex word a line")
+    parser.add_argument("--boxes-out", help="write the chunk's boxes as hex words")
+    parser.add_argument("--nodes-out", help="write {node_last, node_data} as 25-digit hex words")
+    arguments = parser.parse_args(argv)
+
+    # build the chunk
+    if arguments.input:
+        boxes = read_boxes(arguments.input)
+    else:
+        boxes = pattern_boxes(arguments.pattern, arguments.n, arguments.seed)
+    result = run_chunk(boxes, arguments.width)
+
+    # write the optional files
+    if arguments.boxes_out:
+        with open(arguments.boxes_out, "w") as handle:
+            for box in boxes:
+                handle.write("%024x\n" % pack_box(box))
+    if arguments.nodes_out:
+        with open(arguments.nodes_out, "w") as handle:
+            for number, word in enumerate(result.nodes):
+                last = 1 if number == len(result.nodes) - 1 else 0
+                handle.write("%025x\n" % ((last << 96) | word))
+
+    # print the node stream
+    for number, word in enumerate(result.nodes):
+        last = number == len(result.nodes) - 1
+        print("%024x %d %d" % (word, 1 if last else 0, result.node_cycles[number]))
+    print("# n %d nodes %d max_depth %d latency %d period %d width %d"
+          % (result.n, len(result.nodes), result.max_depth, result.latency,
+             result.period, arguments.width))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
