@@ -31,3 +31,15 @@ endef
 FORCE:
 
 include $(sort $(wildcard tools/*.mk))
+
+# Count banned cells in the synthesized netlist
+# The frozen design may hold SLVT sequential cells, which the kit update swaps.
+.PHONY: banned-cells banned-cells-selftest
+banned-cells: $(BUILD_DIR)/synth/bvhb.v
+	$(PYTHON) scripts/count_banned_cells.py --allow slvt_sequential $<
+
+# Show that the count fails on a netlist with banned cells
+banned-cells-selftest:
+	@if $(PYTHON) scripts/count_banned_cells.py tests/cases/banned_cells.v; then \
+	  echo "banned-cells-selftest: FAIL, tests/cases/banned_cells.v passed"; exit 1; \
+	else echo "banned-cells-selftest: PASS, tests/cases/banned_cells.v was refused"; fi
