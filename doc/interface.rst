@@ -454,7 +454,9 @@ No port accepts a transfer while the logic behind it is in reset.
 ``ing_ready`` and ``node_valid`` are low in every cycle in which the
 synchronized core reset is asserted. A beat offered in the up to two cycles
 between the pin falling and the synchronized reset asserting can still be
-accepted and is lost with the chunk.
+accepted and is lost with the chunk. The AHB slave likewise holds a transfer
+that arrives while its synchronized reset is asserted with wait states until
+the reset ends.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -547,7 +549,7 @@ Where requests meet
    * - Two primitives with equal Morton codes
      - Ordered by index. Their split level is below 10.
    * - Equal boxes
-     - As for equal Morton codes. The node box is the shared stored box.
+     - As for equal Morton codes. The node box is their common stored box.
    * - N = 1
      - No node, no ``node_last``. CHUNKS counts the chunk.
    * - N = 2

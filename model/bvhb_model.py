@@ -351,6 +351,7 @@ class EmitResult:
     steps: list
     node_steps: list
     max_depth: int
+    depths: list = field(default_factory=list)
 
 
 def emit(sorted_keys, leaf_boxes):
@@ -360,8 +361,9 @@ def emit(sorted_keys, leaf_boxes):
     node_steps = []
     stack = []
     max_depth = 0
+    depths = []
     if n < 2:
-        return EmitResult(nodes, steps, node_steps, 0)
+        return EmitResult(nodes, steps, node_steps, 0, depths)
 
     def leaf(position):
         index = key_index(sorted_keys[position])
@@ -374,6 +376,7 @@ def emit(sorted_keys, leaf_boxes):
         nodes.append(node_word(entry.position, entry.left.child, current.child, box, entry.level, count))
         node_steps.append(len(steps))
         steps.append("pop")
+        depths.append(len(stack))
         return Subtree(entry.position << 1, box, count)
 
     current = leaf(0)
@@ -385,6 +388,7 @@ def emit(sorted_keys, leaf_boxes):
             current = pop(current)
         stack.append(StackEntry(position, level, current))
         steps.append("push")
+        depths.append(len(stack))
         max_depth = max(max_depth, len(stack))
         if len(stack) > STACK_ENTRIES:
             raise AssertionError("stack overflow")
@@ -393,7 +397,7 @@ def emit(sorted_keys, leaf_boxes):
     # empty the stack after the last leaf
     while stack:
         current = pop(current)
-    return EmitResult(nodes, steps, node_steps, max_depth)
+    return EmitResult(nodes, steps, node_steps, max_depth, depths)
 
 
 # Cycle counts
@@ -425,6 +429,10 @@ class ChunkResult:
     latency: int
     period: int
     errors: int = 0
+
+    @property
+    def node_stream(self):
+        return [(word, number == len(self.nodes) - 1) for number, word in enumerate(self.nodes)]
 
 
 def run_chunk(boxes, width=8, errors=0, cycles=None):

@@ -174,6 +174,7 @@ def test_node_count_and_root(n):
     assert len(result.nodes) == n - 1
     assert sorted(field["number"] for field in fields) == list(range(n - 1))
     assert fields[-1]["count"] == n
+    assert [last for _, last in result.node_stream] == [False] * (n - 2) + [True]
     assert all(2 <= field["count"] <= n for field in fields)
 
 
@@ -245,6 +246,8 @@ def test_emitter_steps():
                         [0] * 1024)
     assert result.steps.count("push") == 1023
     assert result.steps.count("pop") == 1023
+    assert result.depths[-1] == 0
+    assert max(result.depths) == result.max_depth
 
 
 # Chunk rules

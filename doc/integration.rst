@@ -1,0 +1,171 @@
+Integration
+===========
+
+Amritsar-BVHB is a flat hard block of about 210 um by 105 um, placed once in
+each of the eight ray-tracing clusters. The geometry front end feeds it from
+the west, the node writer takes its output on the east, and the cluster's
+AHB-Lite fabric, clocks, resets and scan reach it from the south. This page
+states what the cluster top must provide and what it may assume. The port
+behaviour is specified in the interface document.
+
+Placement and routing
+---------------------
+
+- Place the block unrotated, so that the ingest pins face the front end on
+  the west and the node pins face the node writer on the east.
+- The block uses M1 to M7 for signals and M8 and M9 for its grid. Do not route
+  cluster signals over it.
+- Connect VDD and VSS on M9 only, through the micro-bumps described below.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the block's port registers. The
+block is timed with every input driven by BUFx2_ASAP7_75t_R and every output
+loaded with 10 fF. The cluster must meet its side of each budget with the same
+assumption.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 12 60
+
+   * - Interface
+     - Edge
+     - Clock
+     - The cluster's share of the cycle
+   * - Ingest (``ing_*``)
+     - West
+     - ``core_clk``
+     - 410 ps for inputs to arrive, 410 ps for ``ing_ready`` to reach its
+       register
+   * - Node output (``node_*``)
+     - East
+     - ``core_clk``
+     - 360 ps from the block's pin to the node writer's register
+   * - AHB-Lite (``ahb_*``)
+     - South
+     - ``fab_clk``
+     - 900 ps each way
+   * - Scan
+     - South
+     - shift, 10 ns
+     - 4 ns each way
+   * - Clocks and resets
+     - South
+     -
+     - Asynchronous resets, no budget
+
+The budgets hold only if the front end, the block and the node writer see one
+balanced ``core_clk``, so the cluster must balance its tree to all three. The
+block's insertion delay is in its Liberty view.
+
+Front end
+---------
+
+- Send two boxes a beat. Raise ``ing_last`` on the final beat of every chunk,
+  a full chunk of 1,024 primitives included.
+- Use ``ing_single`` only on the final beat, together with ``ing_last``.
+- Send at most 1,024 primitives a chunk. The block keeps the first 1,024 and
+  drops the rest of the chunk, and a full chunk without ``ing_last`` costs the
+  whole next chunk as well.
+- After a core reset, abandon the chunk in progress and restart it from
+  primitive 0. The first beat that the block accepts after the reset always
+  starts a new chunk.
+
+Node writer
+-----------
+
+- Take a node in every cycle in which ``node_valid`` is high. There is no
+  ready.
+- A chunk of N primitives gives N - 1 nodes, the root last with ``node_last``,
+  and a chunk of one primitive gives none. The latency from the closing beat to
+  ``node_last`` depends only on N, and is the same for every full chunk (at
+  most 3,200 ``core_clk`` cycles at ``MERGE_WIDTH`` = 8).
+- A core reset ends a chunk without ``node_last``. Discard the nodes of that
+  chunk and release what was reserved for it.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Pin
+     - What the cluster provides
+   * - ``core_clk``
+     - 909 ps (1.1 GHz) in functional mode, 10 ns in shift mode. The pin is
+       at the middle of the south edge.
+   * - ``fab_clk``
+     - 2,000 ps in functional mode, 10 ns in shift mode, asynchronous to
+       ``core_clk``
+   * - ``core_rst_n``
+     - Active low, asynchronous. Hold it for at least 4 ``core_clk`` cycles
+       with both clocks running.
+   * - ``fab_rst_n``
+     - The AHB bus reset, active low, asynchronous. Hold it for at least 4
+       ``fab_clk`` cycles with both clocks running, and keep every AHB master
+       at IDLE while it is asserted.
+
+Either reset can be applied alone. A fabric reset leaves the chunk in progress
+to finish, and the block starts no new chunk until software sets
+CONTROL.enable again. A core reset loses the chunk in progress at both ends
+and keeps CONTROL.
+
+Power
+-----
+
+The block's grid ends in wide M8 and M9 straps. It assumes that the cluster
+places micro-bumps over it on M9 in this pattern:
+
+- VDD and VSS alternate every 20 um along each row,
+- rows are 35 um apart,
+- adjacent rows are offset by 20 um,
+
+so both rails get the same number of bumps (15 each over the block). The
+static IR drop of the block is signed off at 3% per rail, counted from the
+bump pads. The drop in the bumps, the package and the cluster's own
+distribution adds to it and must be budgeted at the cluster level within the
+accelerator's total. The block draws an estimated 80 to 110 mW at 1.1 GHz,
+with up to about 19 W/mm2 locally over the buffer columns.
+
+Scan
+----
+
+``scan_en`` is 0 in functional mode and 1 in shift mode, and is the test
+enable of every clock gate in the block. There are 16 chains, from
+``scan_in[j]`` to ``scan_out[j]``. Chains 0 to 14 are on ``core_clk`` and
+chain 15 is on ``fab_clk``. Chain lengths come with the hand-off. Shift at
+100 MHz (10 ns on both clocks), and apply both resets before returning to
+functional mode.
+
+Hand-off views
+--------------
+
+The Makefile builds these views for the cluster top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Contents
+   * - GDS
+     - Layout of the frozen block and of the block after the kit update ECO
+   * - LEF
+     - Abstract for the cluster top: outline, pins, M1 to M7 obstructions and
+       the M9 supply pins
+   * - Liberty
+     - Timing views of the block at the slow and fast corners
+   * - Netlist
+     - Verilog netlist of the frozen block and of the ECO
+   * - SPEF
+     - Parasitics of the routed block
+   * - SDC
+     - Constraints of both modes, by clock and interface
+   * - Pin order
+     - Every pin with its edge, layer and position
+   * - Databases
+     - The frozen database and the ECO database
+   * - ECO change list
+     - One page: what the kit update ECO changed

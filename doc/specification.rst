@@ -1,0 +1,622 @@
+Specification
+=============
+
+Amritsar-BVHB is the bitonic-merge BVH builder of the cloud ray-tracing
+accelerator. It builds one bounding-volume hierarchy for each chunk of up to
+1,024 primitives, at a fixed latency, so that the node writer to its east can
+reserve memory on a fixed schedule. The accelerator places eight copies, one
+per ray-tracing cluster. The block is flat on ASAP7, closed at 1.1 GHz at the
+slow corner (SS, 0.63 V, 100 C), with twelve SRAM macros and about 50,000
+instances.
+
+What you see at the ports and registers is specified in the interface
+document, which holds every rule that verification needs (box, key and node
+formats, chunk rules, registers, resets and the outcome where requests meet).
+This page describes how the block meets it.
+
+Data flow
+---------
+
+A chunk enters on the west edge at two boxes a cycle. The key unit turns each
+box into a 31-bit key and writes the box, rounded outward to 8 bits per axis,
+into the box store. The bitonic unit sorts each group of eight keys into a run
+and writes it as one word into buffer A. The merge unit merges runs pairwise in
+seven passes, reading one buffer and writing the other, so that the sorted
+chunk ends in buffer B. The emitter walks the sorted keys, reads the leaf boxes
+from the box store and sends every internal node out on the east edge. Data
+never turns back west.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Unit
+     - Module
+     - Job
+   * - Ingest and key
+     - ``bvhb_key``
+     - Accepts beats, applies the chunk rules, forms the centroid, Morton code
+       and key, counts primitives, starts the box write
+   * - Box store
+     - ``bvhb_box_store``
+     - Four 256x64 macros with a two-stage write pipeline
+   * - Bitonic
+     - ``bvhb_bitonic``
+     - Gathers eight keys, sorts them in a 6-level network of 24 comparators,
+       writes one run word
+   * - Key buffers
+     - ``bvhb_key_buffer`` (two)
+     - Four 128x64 macros each. One word holds eight consecutive records.
+   * - Merge
+     - ``bvhb_merge``
+     - Read scheduler, head selector, insertion network, drain and realign
+   * - Emitter
+     - ``bvhb_emitter``
+     - Key and box prefetch, 31-entry stack, node format
+   * - Control
+     - ``bvhb_control``
+     - Phases (idle, ingest, merge, emit), clock enables, latency counter,
+       sticky errors
+   * - Registers
+     - ``bvhb_regs``
+     - AHB-Lite slave on ``fab_clk``
+   * - Crossings
+     - ``bvhb_sync``, ``bvhb_handshake``
+     - Two-flop synchronizer and request/acknowledge snapshot
+   * - Wrappers
+     - ``bvhb_sram_128x64``, ``bvhb_sram_256x64``, ``bvhb_clock_gate``
+     - Every macro and clock gate sits behind a wrapper
+
+Inside the core every unit output is registered. The bitonic, merge and emitter
+units run on clocks gated by their phase, and each macro clock is gated by its
+chip enable. Units report completion with a one-cycle done pulse, and the
+control keeps their clock on for at least one edge after it.
+
+Memories and record layout
+--------------------------
+
+A record is the 31-bit key {Morton code[20:0], primitive index[9:0]}. The
+index makes every key of a chunk unique.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Memory
+     - Macros
+     - Layout
+   * - Box store
+     - 4 x ``fakeram_256x64``
+     - Bank = index[1:0], word = index[9:2]. The 48-bit stored box is in
+       bits 47:0, and bits 63:48 are written 0. Two boxes are written a cycle
+       (the two primitives of a beat fall in different banks).
+   * - Buffer A, buffer B
+     - 4 x ``fakeram7_128x64`` each
+     - Record r of the chunk is in bank (r / 2) mod 4, word r / 8, half r mod 2
+       (bits 30:0 or 62:32). Bits 31 and 63 are written 0. One read returns
+       the eight records of a word, so one run group a cycle.
+
+Every macro is single port. Read data is valid three cycles after the request
+(input register, macro, output register). A read and a write to one buffer in
+one cycle is illegal and is caught by an assertion in simulation.
+
+A partial chunk is padded to 1,024 records with the key 7FFFFFFF (hex) at no
+cost in cycles. When ``ing_last`` arrives the bitonic unit forces the unused
+inputs of the last group to the pad key before it sorts. Whole words from
+ceil(N / 8) upward are never written. Pass 1 substitutes pad words for them at
+its read side without reading the macros.
+
+Bitonic unit
+------------
+
+The bitonic unit gathers four beats (eight keys) and sorts them in the
+standard 6-level, 24-comparator network for eight inputs. Two compare levels
+fit in one cycle only in LVT (about 660 ps, against about 870 ps in RVT and
+882 ps available), so the unit places two levels a stage with LVT cells, or
+one level a stage at the cost of three cycles of latency. It writes each sorted
+group as run word g of buffer A and pulses done after the chunk's last word.
+
+Merge unit
+----------
+
+The merge unit is the record merger of "High-Performance Hardware Merge
+Sorter" (Mashimo, Van Chu and Kise, FCCM 2017), sections II and III: a
+pipelined head selector (section III) feeding an insertion network of W - 1
+stages with one feedback register each (section II, the (E - 1)-stage network
+of subsection C). W is the RTL parameter ``MERGE_WIDTH``, the number of records
+retired a cycle. It is planned at 8, and 4 is the only other value that
+divides the 8-record run word, so the RTL rejects every other value at
+elaboration. The multiway merge tree of section IV is not used, because its
+rate depends on the data. The dummy records and stalls of section II-E are not
+needed either, because no FIFO runs dry and the buffer takes every word.
+
+Passes
+~~~~~~
+
+Pass p merges runs of 8 x 2^(p - 1) records pairwise, so seven passes turn 128
+runs of 8 into one run of 1,024. Odd passes read A and write B, even passes
+read B and write A, and pass 7 leaves the sorted chunk in B. Every pass handles
+1,024 records (1,024 / W groups) whatever N is, so its cycle count is fixed.
+
+Read scheduler
+~~~~~~~~~~~~~~
+
+The scheduler keeps one prefetch FIFO per side. Side A is fed from runs 0, 2,
+4 and so on in order, and side B from runs 1, 3, 5, across run boundaries, so
+the first groups of the next merge are fetched before the current merge ends.
+Each cycle it requests one buffer read for the side that the selector consumed.
+A FIFO holds the read latency plus two groups (five words), so a side that is
+taken every cycle never starves. Both FIFOs are emptied at the start of each
+pass. The order of reads depends on the data, but the order of writes and the
+cycle count of a pass do not. An assertion checks in every simulation that
+the selector never finds an empty FIFO.
+
+Head selector
+~~~~~~~~~~~~~
+
+The selector decides one cycle ahead from registered heads, as in section III,
+so its loop is one compare and a 1-bit select. It compares 32 bits,
+{finish, key}, where finish is set for a side whose run is used up. An
+exhausted run is then larger than any record, the pad key included. On equal
+heads side A is taken.
+
+Insertion network
+~~~~~~~~~~~~~~~~~
+
+Each of the W - 1 stages compares its feedback record with the W records of
+the group, inserts it with 3-input multiplexers, passes the W smallest on and
+keeps the largest as its new feedback record. Each stage is a one-cycle loop.
+Merges follow each other with no bubble. A group carries two flags:
+
+- first, which makes every stage compare against the minimum in place of its
+  feedback record, so the merge starts clean,
+- last, which copies the record that each stage feeds back after that group
+  into the drain path.
+
+Drain and realign
+~~~~~~~~~~~~~~~~~
+
+Stage s (1 to W - 1) drains through W - 1 - s delay registers behind its
+feedback register, so the W - 1 drained records reach the realign stage in
+the same cycle as the last group. At W = 8 the drain path holds 21 records
+(651 flip-flops). A single drain register per stage is not enough: in passes
+1 and 2 a merge is two or four groups long, so the next merge's last group
+passes the early stages before the current one leaves stage W - 1. The
+reference model reproduces that fault (12 of 1,024 keys lost at W = 8).
+
+The first group of a merge leaves the network with W - 1 minimum records ahead
+of its smallest record, so the output stream is offset by W - 1 records. The
+realign stage removes the offset with one group of delay, and the drained
+records form the last word of the merge.
+
+Emitter
+-------
+
+The emitter builds the binary radix tree of the sorted keys, as the interface
+document defines it. Internal node i splits sorted leaves i and i + 1 at level
+d(i), the highest bit in which their keys differ. The emitter keeps a stack of
+nodes whose right child is not yet complete. Their levels fall strictly from
+bottom to top, and a level is 0 to 30, so 31 entries always suffice. An entry
+holds the split position, the level, the left child, the left box and the left
+leaf count (85 bits).
+
+The walk starts with leaf 0 as the current subtree. In each cycle the emitter
+does one of two things:
+
+- If the stack is not empty and its top level is below d(i), it pops the top
+  node and emits it with the current subtree as its right child. The node
+  becomes the current subtree, with the union of both boxes and the sum of
+  both counts.
+- Otherwise it pushes node i with the current subtree as its left child and
+  loads leaf i + 1 as the current subtree.
+
+After the last leaf the stack is popped empty. A node is emitted when it is
+popped, so both children come out before their parent and the root comes out
+last. A chunk of N primitives takes exactly N - 1 pushes and N - 1 pops, so the
+emit phase lasts 2(N - 1) cycles whatever the keys. The push-or-pop decision
+drives every stack entry, so it is computed a cycle ahead from registered
+levels. The emitter prefetches keys from buffer B and leaf boxes from the box
+store, so that the walk never waits for a read.
+
+The deepest stack needs levels 30 down to 0 pending together. The reference
+model builds such a chunk (21 primitives on a Morton spine and the rest
+sharing one code, so the index levels complete the stack).
+
+Control, clocks and crossings
+-----------------------------
+
+The control steps through idle, ingest, merge (passes 1 to 7 inside the merge
+unit) and emit, and its phase is the STATUS phase. It counts the latency from
+the closing beat and the chunks completed, and holds the sticky errors. It
+enables the bitonic clock in ingest, the merge clock in merge and the emitter
+clock in emit, and every gate while the core is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 26 30
+
+   * - Clock
+     - Period
+     - Uncertainty (setup, hold)
+     - Mode
+   * - ``core_clk``
+     - 909 ps
+     - 27 ps, 8 ps
+     - func
+   * - ``fab_clk``
+     - 2,000 ps, asynchronous
+     - 27 ps, 8 ps
+     - func
+   * - both
+     - 10 ns
+     - 27 ps, 8 ps
+     - shift
+
+The two clocks are asynchronous. Three things cross between them, each
+through its own structure:
+
+- CONTROL.enable reaches the core through a two-flop synchronizer,
+- the error clear is a four-phase request and acknowledge, each direction
+  through a synchronizer, and its reset value means no request,
+- status (phase, chunks, latency, errors) returns as a request and acknowledge
+  snapshot, whose data is held stable while the request crosses.
+
+The synchronized core reset also crosses to the fabric for
+STATUS.core_in_reset. No multicycle or false path is planned inside either
+clock.
+
+Resets and modes
+~~~~~~~~~~~~~~~~
+
+Each domain has one ``bvhb_sync`` (two flops, no reset) whose D input is the
+raw reset pin. Its output is the domain's synchronous reset, so both edges are
+synchronized and nothing uses the raw pin. ASAP7 scan flip-flops have no reset
+pin, so every register uses the synchronous reset. Every clock gate is enabled
+while its domain is in reset, so that registers behind a closed gate still see
+the reset, which is why a reset must last at least four cycles with its clock
+running. ``ing_ready`` and ``node_valid`` are ANDed with the inverted
+synchronized reset, so they fall on the same edge on which the logic enters
+reset and never drive a changing level into a running neighbour. The AHB
+slave's address-phase capture registers have no reset. A transfer captured
+while the synchronized fabric reset is still asserted is held with wait
+states until it ends, so the first access after a fabric reset is never lost.
+
+There are two modes. In func ``scan_en`` is held at 0. In shift it is held at
+1, both clocks run at 10 ns, and every clock gate is open through its test
+enable.
+
+Floorplan
+---------
+
+The die is about 210 um by 105 um, long west to east, so that data runs
+straight from the ingest pins on the west edge to the node pins on the east
+edge. The fakeram pins all lie on one long edge on M4 (the west edge in R0), so
+every macro faces the logic that uses it most.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - x (um)
+     - Contents
+   * - 0 to 15
+     - Ingest pin field and registers, key unit, start of the box-store write
+       pipeline
+   * - 15 to 40
+     - Bitonic network and run writer
+   * - 40 to 57
+     - Buffer A, four 128x64 stacked (86.4 um), mirrored (MY) so the pins face
+       east
+   * - 57 to 120
+     - Merge unit, with the AHB slave and the control at its south edge
+   * - 120 to 137
+     - Buffer B, four 128x64 stacked, unmirrored (R0) so the pins face west
+   * - 139 to 156
+     - Box-store banks 0 and 1, two 256x64 stacked (84 um), mirrored (MY) so
+       the pins face east
+   * - 156 to 188
+     - Emitter, with the key fetch from buffer B carried over the macros
+   * - 188 to 205
+     - Box-store banks 2 and 3, unmirrored (R0) so the pins face west
+   * - 205 to 210
+     - Node output registers and pin field
+
+The merge unit sits between the pin fields of both buffers, and its stage
+registers are kept in one region so that neither 256-bit field pulls them
+apart. Each single-cycle loop (selector, insertion stages, emitter decision)
+stays within one placement region. Gaps between macros narrower than a tap row
+are hard placement blockages.
+
+Pin fields
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 16 10 46
+
+   * - Interface
+     - Edge
+     - Layers
+     - Pins
+     - Budget
+   * - Ingest
+     - West
+     - M4, M6
+     - 196
+     - 410 ps input and output delay
+   * - Node output
+     - East
+     - M4, M6
+     - 98
+     - 360 ps output delay
+   * - AHB-Lite
+     - South
+     - M5, M7
+     - 86
+     - 900 ps each way
+   * - Clocks, resets
+     - South
+     - M5, M7
+     - 4
+     - ``core_clk`` at the middle of the edge
+   * - Scan
+     - South
+     - M5, M7
+     - 33
+     - 4 ns each way in shift
+
+Budgets count from the mean clock arrival at the port registers. Every input
+is driven by BUFx2_ASAP7_75t_R and every output loaded with 10 fF in the
+constraints. With 410 ps of the 909 ps cycle outside, about 470 ps remain
+inside after uncertainty, so the ingest registers sit in the first column.
+
+Routing layer plan
+~~~~~~~~~~~~~~~~~~
+
+Signals use M1 to M7, and M8 and M9 carry power only. The macros block M1 to M4,
+and M5 and M7 run north to south, so an east-west signal crosses a macro column
+only on M6, or on M2 and M4 around the ends of the stacks. The table derives
+the M6 capacity over a buffer stack.
+
+====================================================  =============
+Item                                                  Value
+====================================================  =============
+Stack height                                          86.4 um
+M6 pitch                                              0.064 um
+M6 tracks over the stack                              1,350
+Tracks left beside stock M6 straps (5.4 um pitch)     about 1,160
+Nets across buffer A (run word 256, box write 109)    about 370
+Nets across buffer B (key read 256, box write 109)    about 370
+Share of free tracks                                  about 32%
+====================================================  =============
+
+So the M6 straps over the macros stay at the stock pitch. The box-store write
+bus carries two pipeline stages, which cost nothing on the
+latency path.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 straps (dense over the macros, whose supply
+pins are on M4), M6 straps at the stock pitch, M7 straps, and wide M8 and M9
+straps, so every pair of adjacent strap layers crosses. The block is fed by
+the cluster's micro-bumps on M9, and each bump is modelled as feed points over
+its pad. The bump pattern is an assumption on the cluster, stated in the
+integration notes: VDD and VSS alternate every 20 um along rows 35 um apart,
+and adjacent rows are offset by 20 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - Bump rows on 105 um
+     - 3
+   * - Bumps a row on 210 um at 20 um
+     - 10 (5 VDD, 5 VSS)
+   * - Bumps a rail
+     - 15
+   * - Macro power for IR (4 mW a 128x64, 6 mW a 256x64)
+     - 56 mW, added to each macro's own Liberty power (about 3 mW)
+   * - Block power (estimate)
+     - 80 to 110 mW
+   * - Current a rail at 0.7 V (typical corner)
+     - up to 157 mA, about 10.5 mA a bump
+   * - Drop allowed a rail (3%)
+     - 21 mV
+   * - Effective grid resistance allowed
+     - about 0.13 ohm a rail
+
+Busy buffer columns reach about 19 W/mm2 locally against 4 to 5 W/mm2 on
+average, so the macro clocks are gated whenever a macro is idle. The 3% is the
+block's share, counted from the bump pads. The drop above the bumps belongs to
+the cluster, and the two add.
+
+Scan
+----
+
+Full scan uses the ASAP7 scan flip-flops. There are 16 chains: 15 on
+``core_clk`` and one on ``fab_clk`` (chain 15), never mixing domains. They are
+stitched by location after global placement and balanced within each domain.
+No chain ends on a synchronizer's first stage. The scan ports are unread and
+tied low in the RTL.
+
+The flip-flop count is estimated at about 13,000 (merge about 6,800, emitter
+about 3,200, bitonic about 1,000, macro port registers about 1,300, the rest
+about 700), so a core chain holds about 860 flip-flops and a load takes about
+9 us at 100 MHz.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Unit
+     - Estimate at W = 8 (cells)
+   * - Merge (7 stages, selector, FIFOs, 21-record drain, realign)
+     - 17,000
+   * - Emitter (31 x 85-bit stack)
+     - 7,000
+   * - Bitonic
+     - 4,500
+   * - Key, box write, control, registers, crossings
+     - 2,500
+   * - Synthesized total
+     - about 30,000
+   * - Placed, with repair, clock tree and taps
+     - 45,000 to 50,000
+
+The cells are counted at the first synthesis, and ``MERGE_WIDTH`` is set to
+4 or 8, whichever comes nearer the planned size. The estimates above are the
+plan's, not a synthesis result.
+
+Main sizes and margins
+~~~~~~~~~~~~~~~~~~~~~~
+
+Utilization is (cell area of the scan netlist + macro area) / core area, and
+starts at 53%.
+
+=========================================  ============================
+Item                                       Value
+=========================================  ============================
+fakeram_256x64                             16.72 x 42.0 um, 702.2 um2
+fakeram7_128x64                            16.72 x 21.6 um, 361.2 um2
+Macro area, 4 x 702.2 + 8 x 361.2          5,698 um2
+Cell area (planned, about 30,000 cells)    about 6,000 um2
+Core area, (6,000 + 5,698) / 0.53          about 22,070 um2
+Outline at 2:1                             about 210 x 105 um
+Cell density outside the macros            about 37%
+=========================================  ============================
+
+Latency and throughput
+----------------------
+
+Latency counts from the edge that accepts the closing beat to the edge of
+``node_last``. Every pass handles all 1,024 records and the emitter takes
+2(N - 1) cycles, so the latency depends on N alone and is the same for every
+full chunk. The per-pass overhead (pipeline fill, drain, the write of the last
+word, and the turnaround of the single-port buffers before the next pass can
+prefill both FIFOs) is planned at 20 cycles until the RTL's figure is known.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Step (full chunk)
+     - W = 8
+     - W = 4
+     - RTL figure
+   * - Closing beat to last run word in buffer A (key 2, bitonic 3, write 2)
+     - 7
+     - 7
+     - open
+   * - Per-pass overhead (planned)
+     - 20
+     - 20
+     - open
+   * - Seven passes, 7 x (1,024 / W + overhead)
+     - 1,036
+     - 1,932
+     - open
+   * - Emitter start (first word, first box, first level)
+     - 6
+     - 6
+     - open
+   * - 1,023 pushes and 1,023 pops
+     - 2,046
+     - 2,046
+     - open
+   * - Output register
+     - 1
+     - 1
+     - open
+   * - Latency
+     - 3,096
+     - 3,992
+     - open
+   * - Limit
+     - 3,200
+     - 4,096
+     -
+   * - Margin
+     - 104
+     - 104
+     -
+   * - Ingest, first beat to closing beat
+     - 511
+     - 511
+     - open
+   * - Restart, ``node_last`` to the next first beat
+     - 2
+     - 2
+     - open
+   * - Chunk period
+     - 3,609
+     - 4,505
+     - open
+   * - Limit
+     - 3,700
+     - 4,596
+     -
+
+The limits at W = 4 add 7 x 128 cycles to both bounds and are set at RTL
+freeze together with the width. The 104 cycles of margin at W = 8 leave about
+15 cycles a pass for added stages. A flush group after each merge would cost
+127 cycles and is not allowed. At W = 8 the block builds one full chunk every
+3,609 cycles, about 312 million primitives a second at 1.1 GHz. The RTL
+figures come from the testbench's workload run (``FIGURE latency_cycles`` and
+``FIGURE chunk_cycles``), and the per-unit constants of the reference model
+are set to them.
+
+Kit update and ECO
+------------------
+
+The frozen design uses the kit as installed, with SLVT at most 35% of cells and
+SLVT flip-flops allowed. Its synthesis and repair keep the platform's dont-use
+patterns for fractional drives (``*xp*``, ``*x1p*``) and use no adder map that
+instantiates a fractional cell (the half adder exists only as HAxp5). 35
+functions exist only in fractional drives, so a netlist that holds them could
+not be brought to the update by resizing. Clock cells are chosen at
+whole-number drives.
+
+The update lands after freeze and changes two things:
+
+- it bans the SLVT flip-flops, latches and clock gates, and every logic or
+  clock cell whose drive is not a whole number (xp33, xp5, xp67, x1p5, x2p67,
+  x5p33 and the like) in every Vt (fill and decap cells have no drive and stay),
+- it raises capacitance per unit length by 10% on M1 to M5.
+
+The updated technology LEF, the router's RC settings and the extraction rules
+are generated by script from the installed platform into the build folder.
+The ECO sign-off configuration names the generated rules and LEF, so the ECO is
+timed at the new capacitance. The ECO is a script on the frozen database:
+
+1. count the banned cells in the frozen netlist (only SLVT sequential cells are
+   expected),
+2. swap the SLVT sequential cells to LVT cells of the same footprint in place,
+3. replace any other banned cell,
+4. repair timing at the new capacitance,
+5. route incrementally.
+
+At least 90% of frozen instances must stay where they were. The flop swap
+alone costs about 15 ps on each single-cycle loop, so the frozen design is
+closed with positive margin there. The frozen RTL and scripts stay as they
+are, and any RTL or test change for the ECO is a patch in ``eco/`` applied to a
+copy. The hand-off holds the frozen database, the ECO database with its GDS
+and netlist, the pin order, an abstract for the cluster top, and a one-page
+list of what the ECO changed.
+
+Reference model
+---------------
+
+``model/bvhb_model.py`` (Python 3, standard library only) computes, for a
+chunk, the keys, stored boxes, every merge pass through a cycle model of the
+insertion network and its drain, the emitter stack and its depth, the node
+stream, the chunk rules with their errors, and the cycle counts of the table
+above, from per-unit constants kept in one place. Run
+``python3 model/bvhb_model.py --seed S --n N`` to print a chunk's node words
+(``--boxes-out`` and ``--nodes-out`` write hex files for the testbench).
+``tests/model/test_model.py`` runs under pytest.
