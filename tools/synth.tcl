@@ -24,6 +24,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -no_loops -keep_macros
 
+# Keep the units apart
+# Logic between units is thin, since unit outputs are registered, and kept
+# borders let cells and area be reported by unit and give cell names the path
+# of their unit in the flat netlist.
+set_keep_hierarchy bvhb_key bvhb_bitonic bvhb_key_buffer bvhb_box_store bvhb_merge bvhb_emitter bvhb_control bvhb_regs
+
 # Read the design, at the RTL's merge width unless one is given
 if {$merge_width ne ""} {
   read_rtl -top bvhb -parameter MERGE_WIDTH=$merge_width $rtl_files
@@ -36,8 +42,8 @@ read_sdc -read_dir /opt/signoff $sdc_file
 synthesize -effort medium -stages $out_dir/stages
 
 # Write the netlist
-write_netlist $out_dir/bvhb.v
-write_register_record $out_dir/registers.tsv
+write_netlist -flat -paths $out_dir/bvhb.v
+write_register_record -flat $out_dir/registers.tsv
 
 # Report cells, area and timing
 report_results > $out_dir/results.rpt
