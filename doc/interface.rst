@@ -278,11 +278,12 @@ Tree
 
 Let k(0) to k(N - 1) be the sorted keys. Internal node i, for i from 0 to
 N - 2, splits leaves i and i + 1 at level d(i), the highest bit in which k(i)
-and k(i + 1) differ (0 to 30). The tree is the binary radix tree of the keys:
-the root is the node with the largest level, and the node with the largest
-level inside each side's range of leaves is that side's child. A side that
-holds one leaf has that leaf as its child. The levels inside any range are
-distinct, so the tree is unique.
+and k(i + 1) differ (0 to 30). The tree is the binary radix tree of the keys.
+The root covers leaves 0 to N - 1. The node that covers leaves a to b is the
+node j (a <= j < b) with the largest d(j). Its left child covers leaves a to j
+and its right child leaves j + 1 to b, and a range of one leaf is that leaf.
+Because the keys are unique, the largest level in any range is reached at one
+node only, so the tree is unique.
 
 A chunk of N primitives gives exactly N - 1 nodes. They come out in post-order
 (left subtree, right subtree, then the node), so every child comes out before
@@ -321,9 +322,10 @@ Timing
 
 There is no backpressure. The node writer must take a node in every cycle in
 which ``node_valid`` is high. ``node_last`` is high only together with
-``node_valid``. ``node_data`` and ``node_last`` carry no meaning while
-``node_valid`` is low, and are never unknown after reset. Nodes of a chunk come
-out over 2(N - 1) cycles, with gaps that depend on the keys.
+``node_valid``. ``node_data`` carries no meaning while ``node_valid`` is low,
+and is never unknown after reset. The nodes of a chunk come out within
+2(N - 1) consecutive cycles that end with ``node_last``, with gaps that depend
+on the keys.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -404,9 +406,10 @@ latency defined above. For N = 1 it counts to the end of the emit phase,
 which has no port event.
 
 STATUS[3:0], CHUNKS, LATENCY and ERRORS are read from a snapshot that is taken
-from the core continuously by a request and acknowledge handshake. A change in
-the core is seen by reads that start at most 16 ``fab_clk`` cycles after it.
-While the core is in reset the last snapshot stays. core_in_reset comes from
+from the core continuously by a request and acknowledge handshake. A read
+returns values that the core held together at one time within the 16
+``fab_clk`` cycles before the read's data phase. While the core is in reset the
+last snapshot stays. core_in_reset comes from
 the synchronized core reset through a synchronizer and follows it within
 4 ``fab_clk`` cycles. clear_pending reads the same bit as ERROR_CLEAR[0].
 
@@ -468,8 +471,8 @@ Core reset alone
   a core reset always starts a new chunk, so the front end restarts from
   primitive 0.
 - The drop state ends.
-- ERRORS, CHUNKS and LATENCY clear in the core. Reads show them cleared once
-  a snapshot has been taken after the reset (16 ``fab_clk`` cycles at most).
+- ERRORS, CHUNKS and LATENCY clear in the core. Reads show them cleared at
+  most 16 ``fab_clk`` cycles after the core leaves reset.
   STATUS.core_in_reset reads 1 while the core is in reset.
 - CONTROL keeps its value, and its enable still reaches the core. With enable
   set, ``ing_ready`` rises within 6 cycles after the edge at which the core

@@ -182,7 +182,9 @@ the same cycle as the last group. At W = 8 the drain path holds 21 records
 (651 flip-flops). A single drain register per stage is not enough: in passes
 1 and 2 a merge is two or four groups long, so the next merge's last group
 passes the early stages before the current one leaves stage W - 1. The
-reference model reproduces that fault (12 of 1,024 keys lost at W = 8).
+reference model reproduces that fault when given one register a stage: 12 of
+1,024 keys are lost at W = 8 with random, sorted and reverse-sorted keys
+(model test ``test_single_drain_register_is_detected``).
 
 The first group of a merge leaves the network with W - 1 minimum records ahead
 of its smallest record, so the output stream is offset by W - 1 records. The

@@ -133,15 +133,16 @@ def test_each_pass_gives_sorted_runs(width):
             assert run == sorted(run)
 
 
-def test_single_drain_register_is_detected():
-    boxes = model.pattern_boxes("random", 1024, seed=5)
+@pytest.mark.parametrize("pattern", ["random", "sorted", "reverse"])
+def test_single_drain_register_is_detected(pattern):
+    boxes = model.pattern_boxes(pattern, 1024, seed=5)
     keys = [model.make_key(box, index) for index, box in enumerate(boxes)]
     buffer_a = model.bitonic_runs(keys)
     wrong = model.merge_passes(buffer_a, 8, drain="single")
     lost = len(set(keys) - set(wrong[-1]))
     print("one drain register a stage loses %d keys" % lost)
     assert wrong[-1] != sorted(buffer_a)
-    assert lost > 0
+    assert lost == 12
 
 
 def test_pass_one_merges_have_two_groups():
