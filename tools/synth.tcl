@@ -55,6 +55,22 @@ report_checks -path_count 20 > $out_dir/paths.rpt
 report_check_types > $out_dir/electrical.rpt
 report_self_check > $out_dir/self_check.rpt
 
+# Report the single-cycle loops
+set loops [open $out_dir/loops.rpt w]
+close $loops
+set selector [get_cells u_merge/u_selector.take_b*]
+puts "synth: merge head selector"
+report_checks -path_count 2 -from $selector -to $selector >> $out_dir/loops.rpt
+for {set stage 1} {$stage < 8} {incr stage} {
+  set feedback [get_cells -quiet u_merge/g_stage?$stage?.u_stage.feedback*]
+  if {![llength $feedback]} break
+  puts "synth: insertion stage $stage"
+  report_checks -path_count 2 -from $feedback -to $feedback >> $out_dir/loops.rpt
+}
+set decision [get_cells u_emitter/u_stack.push*]
+puts "synth: emitter decision"
+report_checks -path_count 2 -from $decision -to [get_cells u_emitter/u_stack.*] >> $out_dir/loops.rpt
+
 # List endpoints that have a path and no constraint
 # Endpoints driven by constants only have no start point and are left out.
 set untimed {}
