@@ -37,6 +37,7 @@ module bvhb_emitter
   logic [INDEX_BITS-1:0]      head_index;
   logic [STORED_BOX_BITS-1:0] head_box;
   logic [4:0]                 head_level;
+  logic                       first_box_next;
 
   bvhb_emitter_fetch u_fetch (
     .clk(clk),
@@ -54,7 +55,8 @@ module bvhb_emitter
     .consume(consume),
     .head_index(head_index),
     .head_box(head_box),
-    .head_level(head_level)
+    .head_level(head_level),
+    .first_box_next(first_box_next)
   );
 
   bvhb_emitter_stack u_stack (
@@ -62,7 +64,7 @@ module bvhb_emitter
     .reset(reset),
     .start(tree_start),
     .skip(single_start),
-    .element_arrival(box_read_data_valid),
+    .first_box_next(first_box_next),
     .consume(consume),
     .head_index(head_index),
     .head_box(head_box),

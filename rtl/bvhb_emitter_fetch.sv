@@ -20,11 +20,12 @@ module bvhb_emitter_fetch
   input  logic                                 consume,
   output logic [INDEX_BITS-1:0]                head_index,
   output logic [STORED_BOX_BITS-1:0]           head_box,
-  output logic [4:0]                           head_level
+  output logic [4:0]                           head_level,
+  output logic                                 first_box_next
 );
 
   // The element queue must cover the loop from a consume, through a new
-  // credit, the box read and its return, to the next consume (six cycles).
+  // credit, the box read and its return, to the next consume (five cycles).
   localparam int QUEUE_DEPTH = 8;
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
   localparam int WORD_BITS = BUFFER_ADDRESS_BITS + 1;
@@ -54,44 +55,66 @@ module bvhb_emitter_fetch
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Key word registers
-  logic [RUN_RECORDS-1:0][KEY_BITS-1:0] current_word;
-  logic [RUN_RECORDS-1:0][KEY_BITS-1:0] next_word;
-  logic                                 current_valid;
-  logic                                 next_valid;
-  logic [2:0]                           position;
-  logic [WORD_BITS-1:0]                 words_left;
-  logic [1:0]                           word_slots;
-  logic [COUNT_BITS-1:0]                keys_left;
+  // Two word slots, filled alternately as words return
+  localparam int SLOT_KEYS = 2 * RUN_RECORDS;
+
+  logic [SLOT_KEYS-1:0][KEY_BITS-1:0] slot_keys;
+  logic [1:0]                         slot_valid;
+  logic                               write_slot;
+  logic [SLOT_KEYS-1:0]               key_select;
+  logic [WORD_BITS-1:0]               words_left;
+  logic [1:0]                         word_slots;
+  logic [COUNT_BITS-1:0]              keys_left;
+  logic                               last_key;
 
   // Element queue
   logic [INDEX_BITS-1:0]      queue_index [QUEUE_DEPTH];
   logic [LEVEL_BITS-1:0]      queue_level [QUEUE_DEPTH];
   logic [STORED_BOX_BITS-1:0] queue_box [QUEUE_DEPTH];
   logic [POINTER_BITS-1:0]    tag_pointer;
-  logic [POINTER_BITS-1:0]    box_pointer;
-  logic [POINTER_BITS-1:0]    read_pointer;
+  logic [POINTER_BITS:0]      box_pointer;
+  logic [POINTER_BITS:0]      read_pointer;
   logic [POINTER_BITS:0]      credit;
 
   // Pair of adjacent keys
-  logic                  last_key;
-  logic [KEY_BITS-1:0]   first_key;
-  logic [KEY_BITS-1:0]   second_key;
-  logic [LEVEL_BITS-1:0] pair_level;
-  logic                  emit;
-  logic                  vacate;
-  logic                  issue;
+  logic                read_slot;
+  logic                word_end;
+  logic [KEY_BITS-1:0] first_key;
+  logic [KEY_BITS-1:0] second_key;
+  logic                pair_valid;
+  logic [INDEX_BITS-1:0] pair_index;
+  logic [KEY_BITS-1:0] pair_difference;
+  logic                pair_last;
+  logic                first_word;
+  logic                first_box;
+  logic                emit;
+  logic                box_issue;
+  logic                vacate;
+  logic                issue;
 
-  assign last_key = keys_left == COUNT_BITS'(1);
-  assign first_key = current_word[position];
-  assign second_key = (position == 3'd7) ? next_word[0] : current_word[position + 3'd1];
-  assign pair_level = last_key ? LEVEL_END : highest_bit(first_key ^ second_key);
+  assign read_slot = |key_select[SLOT_KEYS-1:RUN_RECORDS];
+  assign word_end = key_select[RUN_RECORDS-1] || key_select[SLOT_KEYS-1];
+
+  // Select the key and its right neighbour with the one-hot position
+  always_comb begin
+    first_key = '0;
+    second_key = '0;
+    for (int slot_key = 0; slot_key < SLOT_KEYS; slot_key++) begin
+      first_key = first_key | (slot_keys[slot_key] & {KEY_BITS{key_select[slot_key]}});
+      second_key = second_key | (slot_keys[(slot_key + 1) % SLOT_KEYS] & {KEY_BITS{key_select[slot_key]}});
+    end
+  end
 
   // Emit one element a cycle while the queue has room
-  assign emit = current_valid
+  assign emit = slot_valid[read_slot]
               && credit != (POINTER_BITS + 1)'(QUEUE_DEPTH)
-              && (position != 3'd7 || next_valid || last_key);
-  assign vacate = emit && (position == 3'd7 || last_key);
+              && (!word_end || slot_valid[!read_slot] || last_key);
+  assign vacate = emit && (word_end || last_key);
+
+  // Read each box one key ahead of its pair, the first one straight from the
+  // returning word, to save a cycle at the start.
+  assign first_box = first_word && key_read_valid;
+  assign box_issue = first_box || (emit && !last_key);
 
   // Keep at most two words held or in flight
   assign issue = words_left != '0 && word_slots != 2'd2;
@@ -122,59 +145,95 @@ module bvhb_emitter_fetch
   end
 
   // Word slots
+  // A returning word never lands in the slot being vacated, because at most
+  // two words are held or in flight.
   always_ff @(posedge clk) begin
     if (reset || start) begin
-      current_valid <= 1'b0;
-      next_valid <= 1'b0;
-    end else if (vacate) begin
-      current_valid <= next_valid || key_read_valid;
-      next_valid <= next_valid && key_read_valid;
-    end else if (key_read_valid) begin
-      current_valid <= 1'b1;
-      next_valid <= current_valid;
+      slot_valid <= '0;
+      write_slot <= 1'b0;
+    end else begin
+      for (int slot = 0; slot < 2; slot++) begin
+        if (key_read_valid && write_slot == slot[0]) begin
+          slot_valid[slot] <= 1'b1;
+        end else if (vacate && read_slot == slot[0]) begin
+          slot_valid[slot] <= 1'b0;
+        end
+      end
+      write_slot <= write_slot ^ key_read_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (vacate && next_valid) begin
-      current_word <= next_word;
-    end else if (key_read_valid && (vacate || !current_valid)) begin
-      current_word <= key_read_data;
+    for (int slot = 0; slot < 2; slot++) begin
+      if (key_read_valid && write_slot == slot[0]) begin
+        slot_keys[slot * RUN_RECORDS +: RUN_RECORDS] <= key_read_data;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (key_read_valid && current_valid && (next_valid || !vacate)) begin
-      next_word <= key_read_data;
-    end
-  end
-
-  // Key position
+  // Key position and count
   always_ff @(posedge clk) begin
     if (reset) begin
-      position <= '0;
+      key_select <= '0;
       keys_left <= '0;
+      last_key <= 1'b0;
     end else if (start) begin
-      position <= '0;
+      key_select <= SLOT_KEYS'(1);
       keys_left <= chunk_size;
+      last_key <= 1'b0;
     end else if (emit) begin
-      position <= last_key ? 3'd0 : position + 3'd1;
+      key_select <= {key_select[SLOT_KEYS-2:0], key_select[SLOT_KEYS-1]};
       keys_left <= keys_left - COUNT_BITS'(1);
+      last_key <= keys_left == COUNT_BITS'(2);
     end
   end
 
   // Box reads
   always_ff @(posedge clk) begin
     if (reset) begin
+      first_word <= 1'b0;
       box_read_valid <= 1'b0;
     end else begin
-      box_read_valid <= emit;
+      first_word <= start || (first_word && !key_read_valid);
+      box_read_valid <= box_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_box) begin
+      box_read_index <= key_read_data[0][INDEX_BITS-1:0];
+    end else if (emit) begin
+      box_read_index <= second_key[INDEX_BITS-1:0];
+    end
+  end
+
+  // Tell the stack a cycle ahead that the first box returns
+  logic [READ_LATENCY-1:0] first_box_pending;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      first_box_pending <= '0;
+    end else begin
+      first_box_pending <= {first_box_pending[READ_LATENCY-2:0], first_box};
+    end
+  end
+
+  assign first_box_next = first_box_pending[READ_LATENCY-1];
+
+  // Register the pair
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pair_valid <= 1'b0;
+    end else begin
+      pair_valid <= emit;
     end
   end
 
   always_ff @(posedge clk) begin
     if (emit) begin
-      box_read_index <= first_key[INDEX_BITS-1:0];
+      pair_index <= first_key[INDEX_BITS-1:0];
+      pair_difference <= first_key ^ second_key;
+      pair_last <= last_key;
     end
   end
 
@@ -186,30 +245,30 @@ module bvhb_emitter_fetch
       read_pointer <= '0;
       credit <= '0;
     end else begin
-      tag_pointer <= tag_pointer + POINTER_BITS'(emit);
-      box_pointer <= box_pointer + POINTER_BITS'(box_read_data_valid);
-      read_pointer <= read_pointer + POINTER_BITS'(consume);
-      credit <= credit + (POINTER_BITS + 1)'(emit) - (POINTER_BITS + 1)'(consume);
+      tag_pointer <= tag_pointer + POINTER_BITS'(pair_valid);
+      box_pointer <= box_pointer + (POINTER_BITS + 1)'(box_read_data_valid);
+      read_pointer <= read_pointer + (POINTER_BITS + 1)'(consume);
+      credit <= credit + (POINTER_BITS + 1)'(box_issue) - (POINTER_BITS + 1)'(consume);
     end
   end
 
-  // Write the index and level now, the box on its return
+  // Write the index and level a cycle after the pair, the box on its return
   always_ff @(posedge clk) begin
-    if (emit) begin
-      queue_index[tag_pointer] <= first_key[INDEX_BITS-1:0];
-      queue_level[tag_pointer] <= pair_level;
+    if (pair_valid) begin
+      queue_index[tag_pointer] <= pair_index;
+      queue_level[tag_pointer] <= pair_last ? LEVEL_END : highest_bit(pair_difference);
     end
   end
 
   always_ff @(posedge clk) begin
     if (box_read_data_valid) begin
-      queue_box[box_pointer] <= box_read_data;
+      queue_box[box_pointer[POINTER_BITS-1:0]] <= box_read_data;
     end
   end
 
-  // Queue head
-  assign head_index = queue_index[read_pointer];
-  assign head_level = queue_level[read_pointer];
-  assign head_box = queue_box[read_pointer];
+  // Take the head box from the memory port while it returns
+  assign head_index = queue_index[read_pointer[POINTER_BITS-1:0]];
+  assign head_level = queue_level[read_pointer[POINTER_BITS-1:0]];
+  assign head_box = (box_pointer == read_pointer) ? box_read_data : queue_box[read_pointer[POINTER_BITS-1:0]];
 
 endmodule

@@ -6,7 +6,7 @@ module bvhb_emitter_stack
   input  logic                       reset,
   input  logic                       start,
   input  logic                       skip,
-  input  logic                       element_arrival,
+  input  logic                       first_box_next,
 
   output logic                       consume,
   input  logic [INDEX_BITS-1:0]      head_index,
@@ -66,6 +66,9 @@ module bvhb_emitter_stack
   logic                       push;
   logic                       pop;
   logic                       root;
+  logic                       waiting_next;
+  logic                       running_next;
+  logic                       push_next;
   logic [STORED_BOX_BITS-1:0] merged_box;
   logic [COUNT_BITS-1:0]      merged_count;
 
@@ -76,26 +79,50 @@ module bvhb_emitter_stack
   assign merged_count = stack_count[0] + current_count;
 
   // Decide the next operation a cycle ahead
+  always_comb begin
+    waiting_next = waiting;
+    running_next = running;
+    push_next = push;
+    if (start) begin
+      waiting_next = 1'b1;
+      running_next = 1'b0;
+      push_next = 1'b0;
+    end else if (waiting && first_box_next) begin
+      waiting_next = 1'b0;
+      running_next = 1'b1;
+      push_next = 1'b1;
+    end else if (root) begin
+      running_next = 1'b0;
+      push_next = 1'b0;
+    end else if (push) begin
+      push_next = !(current_level < head_level);
+    end else if (running) begin
+      push_next = !(stack_level[1] < current_level);
+    end
+  end
+
+  // The decision selects about 2,700 stack and subtree bits, so it is held
+  // in one copy per stack entry, one for the subtree and one for the node
+  // register, and synthesis must keep the copies apart.
+  logic [STACK_DEPTH-1:0] push_entry;
+  logic                   push_current;
+  logic                   pop_output;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       waiting <= 1'b0;
       running <= 1'b0;
       push <= 1'b0;
-    end else if (start) begin
-      waiting <= 1'b1;
-      running <= 1'b0;
-      push <= 1'b0;
-    end else if (waiting && element_arrival) begin
-      waiting <= 1'b0;
-      running <= 1'b1;
-      push <= 1'b1;
-    end else if (root) begin
-      running <= 1'b0;
-      push <= 1'b0;
-    end else if (push) begin
-      push <= !(current_level < head_level);
-    end else if (running) begin
-      push <= !(stack_level[1] < current_level);
+      push_entry <= '0;
+      push_current <= 1'b0;
+      pop_output <= 1'b0;
+    end else begin
+      waiting <= waiting_next;
+      running <= running_next;
+      push <= push_next;
+      push_entry <= {STACK_DEPTH{push_next}};
+      push_current <= push_next;
+      pop_output <= running_next && !push_next;
     end
   end
 
@@ -105,44 +132,51 @@ module bvhb_emitter_stack
       for (int entry = 0; entry < STACK_DEPTH; entry++) begin
         stack_level[entry] <= LEVEL_EMPTY;
       end
-    end else if (push) begin
-      stack_level[0] <= current_level;
-      for (int entry = 1; entry < STACK_DEPTH; entry++) begin
-        stack_level[entry] <= stack_level[entry - 1];
-      end
     end else begin
-      for (int entry = 0; entry < STACK_DEPTH - 1; entry++) begin
-        stack_level[entry] <= stack_level[entry + 1];
+      stack_level[0] <= push_entry[0] ? current_level : stack_level[1];
+      for (int entry = 1; entry < STACK_DEPTH - 1; entry++) begin
+        stack_level[entry] <= push_entry[entry] ? stack_level[entry - 1] : stack_level[entry + 1];
       end
-      stack_level[STACK_DEPTH - 1] <= LEVEL_EMPTY;
+      stack_level[STACK_DEPTH - 1] <= push_entry[STACK_DEPTH - 1] ? stack_level[STACK_DEPTH - 2] : LEVEL_EMPTY;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (push_entry[0]) begin
       stack_position[0] <= node_number;
       stack_child[0] <= current_child;
       stack_box[0] <= current_box;
       stack_count[0] <= current_count;
-      for (int entry = 1; entry < STACK_DEPTH; entry++) begin
+    end else begin
+      stack_position[0] <= stack_position[1];
+      stack_child[0] <= stack_child[1];
+      stack_box[0] <= stack_box[1];
+      stack_count[0] <= stack_count[1];
+    end
+    for (int entry = 1; entry < STACK_DEPTH - 1; entry++) begin
+      if (push_entry[entry]) begin
         stack_position[entry] <= stack_position[entry - 1];
         stack_child[entry] <= stack_child[entry - 1];
         stack_box[entry] <= stack_box[entry - 1];
         stack_count[entry] <= stack_count[entry - 1];
-      end
-    end else begin
-      for (int entry = 0; entry < STACK_DEPTH - 1; entry++) begin
+      end else begin
         stack_position[entry] <= stack_position[entry + 1];
         stack_child[entry] <= stack_child[entry + 1];
         stack_box[entry] <= stack_box[entry + 1];
         stack_count[entry] <= stack_count[entry + 1];
       end
     end
+    if (push_entry[STACK_DEPTH - 1]) begin
+      stack_position[STACK_DEPTH - 1] <= stack_position[STACK_DEPTH - 2];
+      stack_child[STACK_DEPTH - 1] <= stack_child[STACK_DEPTH - 2];
+      stack_box[STACK_DEPTH - 1] <= stack_box[STACK_DEPTH - 2];
+      stack_count[STACK_DEPTH - 1] <= stack_count[STACK_DEPTH - 2];
+    end
   end
 
   // Load the next leaf on a push, the popped node otherwise
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (push_current) begin
       current_child <= {head_index, 1'b1};
       current_box <= head_box;
       current_count <= COUNT_BITS'(1);
@@ -181,7 +215,7 @@ module bvhb_emitter_stack
   always_ff @(posedge clk) begin
     if (reset) begin
       node_data <= '0;
-    end else if (pop) begin
+    end else if (pop_output) begin
       node_data <= {merged_count, stack_level[0], merged_box, current_child, stack_child[0], stack_position[0]};
     end
   end

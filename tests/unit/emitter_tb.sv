@@ -260,6 +260,7 @@ module emitter_tb;
   int  box_reads;
   int  boxes_returned;
   int  elements_taken;
+  int  levels_written;
   int  nodes_total = 0;
 
   always @(posedge clk) begin
@@ -267,6 +268,10 @@ module emitter_tb;
     if (reset) begin
       // Outputs are masked at the top while the unit is in reset
     end else begin
+      if ($isunknown({key_read_enable, box_read_valid, node_valid, node_last, node_data, done})) begin
+        $display("ERROR cycle %0d: unknown control output or node word after reset", cycle);
+        errors++;
+      end
       if (key_read_enable) begin
         if (!active || int'(key_read_address) >= (active_size + 7) / 8) begin
           $display("ERROR cycle %0d: key read of word %0d, chunk of %0d", cycle, key_read_address, active_size);
@@ -282,14 +287,17 @@ module emitter_tb;
         box_reads++;
       end
       if (dut.consume) begin
-        if (elements_taken >= boxes_returned) begin
-          $display("ERROR cycle %0d: element %0d taken before its box returned", cycle, elements_taken);
+        if (elements_taken >= boxes_returned + int'(box_read_data_valid) || elements_taken >= levels_written) begin
+          $display("ERROR cycle %0d: element %0d taken before its box and level", cycle, elements_taken);
           errors++;
         end
         elements_taken++;
       end
       if (box_read_data_valid) begin
         boxes_returned++;
+      end
+      if (dut.u_fetch.pair_valid) begin
+        levels_written++;
       end
       if (node_valid) begin
         if (!active || nodes_seen >= expected.size()) begin
@@ -337,6 +345,7 @@ module emitter_tb;
     box_reads = 0;
     boxes_returned = 0;
     elements_taken = 0;
+    levels_written = 0;
     start = 1'b1;
     chunk_size = COUNT_BITS'(n);
     start_cycle = cycle + 1;
@@ -348,7 +357,7 @@ module emitter_tb;
   task automatic run_chunk(input int n, input string name);
     int expected_cycles;
     int timeout;
-    expected_cycles = (n < 2) ? 1 : 2 * n + 9;
+    expected_cycles = (n < 2) ? 1 : 2 * n + 7;
     start_chunk(n);
     timeout = 0;
     while (done_count == 0 && timeout < 2 * n + 100) begin

@@ -20,7 +20,7 @@ verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module bvhb
 
 # Build and run the testbench
 echo "run_emitter: build"
-verilator --binary --timing -j 2 --assert -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --timescale 1ps/1ps -j 2 --assert -Wno-fatal -Wno-lint -Wno-style \
   --top-module emitter_tb --Mdir "$build/obj" "${sources[@]}" > "$build/build.log"
 
 echo "run_emitter: simulate"
