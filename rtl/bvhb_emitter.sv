@@ -28,7 +28,7 @@ module bvhb_emitter
   logic tree_start;
   logic single_start;
 
-  assign single = chunk_size == COUNT_BITS'(1);
+  assign single = chunk_size < COUNT_BITS'(2);
   assign tree_start = start && !single;
   assign single_start = start && single;
 

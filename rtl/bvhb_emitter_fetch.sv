@@ -24,8 +24,9 @@ module bvhb_emitter_fetch
   output logic                                 first_box_next
 );
 
-  // The element queue must cover the loop from a consume, through a new
-  // credit, the box read and its return, to the next consume (five cycles).
+  // The credit counts box reads not yet consumed. The queue must cover the
+  // loop from a consume, through the freed credit, the box read and its
+  // return, to the next consume (five cycles).
   localparam int QUEUE_DEPTH = 8;
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
   localparam int WORD_BITS = BUFFER_ADDRESS_BITS + 1;
@@ -77,20 +78,21 @@ module bvhb_emitter_fetch
   logic [POINTER_BITS:0]      credit;
 
   // Pair of adjacent keys
-  logic                read_slot;
-  logic                word_end;
-  logic [KEY_BITS-1:0] first_key;
-  logic [KEY_BITS-1:0] second_key;
-  logic                pair_valid;
-  logic [INDEX_BITS-1:0] pair_index;
-  logic [KEY_BITS-1:0] pair_difference;
-  logic                pair_last;
-  logic                first_word;
-  logic                first_box;
-  logic                emit;
-  logic                box_issue;
-  logic                vacate;
-  logic                issue;
+  logic                    read_slot;
+  logic                    word_end;
+  logic [KEY_BITS-1:0]     first_key;
+  logic [KEY_BITS-1:0]     second_key;
+  logic                    pair_valid;
+  logic [INDEX_BITS-1:0]   pair_index;
+  logic [KEY_BITS-1:0]     pair_difference;
+  logic                    pair_last;
+  logic                    first_word;
+  logic                    first_box;
+  logic [READ_LATENCY-1:0] first_box_pending;
+  logic                    emit;
+  logic                    box_issue;
+  logic                    vacate;
+  logic                    issue;
 
   assign read_slot = |key_select[SLOT_KEYS-1:RUN_RECORDS];
   assign word_end = key_select[RUN_RECORDS-1] || key_select[SLOT_KEYS-1];
@@ -208,8 +210,6 @@ module bvhb_emitter_fetch
   end
 
   // Tell the stack a cycle ahead that the first box returns
-  logic [READ_LATENCY-1:0] first_box_pending;
-
   always_ff @(posedge clk) begin
     if (reset) begin
       first_box_pending <= '0;

@@ -72,6 +72,7 @@ module bvhb_emitter_stack
   logic [STORED_BOX_BITS-1:0] merged_box;
   logic [COUNT_BITS-1:0]      merged_count;
 
+  // The root is the pop that empties the stack after the last leaf
   assign consume = push;
   assign pop = running && !push;
   assign root = pop && stack_level[1] == LEVEL_EMPTY && current_level == LEVEL_EMPTY;
