@@ -55,7 +55,7 @@ module bvhb_bitonic
     end
   end
 
-  // Sorting network, two levels a stage
+  // Sort with two network levels a stage
   logic [LEVELS-1:0][RUN_RECORDS-1:0][KEY_BITS-1:0] level_in;
   logic [LEVELS-1:0][RUN_RECORDS-1:0][KEY_BITS-1:0] level_out;
 
@@ -91,7 +91,7 @@ module bvhb_bitonic
   assign level_in[4] = stage_second;
   assign level_in[5] = level_out[4];
 
-  // Stage registers
+  // Register each stage
   always_ff @(posedge clk) begin
     if (reset) begin
       stage_first_valid <= 1'b0;

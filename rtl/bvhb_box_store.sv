@@ -17,7 +17,7 @@ module bvhb_box_store
   localparam int BANKS = 4;
   localparam int WORD_BITS = INDEX_BITS - 2;
 
-  // Write stage 1, placed between the key unit and the macros
+  // Register the write on its way to the macros
   logic                            write_stage_valid;
   logic [INDEX_BITS-1:1]           write_stage_pair;
   logic [1:0][STORED_BOX_BITS-1:0] write_stage_data;
@@ -46,7 +46,7 @@ module bvhb_box_store
     end
   end
 
-  // Bank register, the second write stage and the read input register
+  // Load the bank register from the write stage or the read port
   logic [BANKS-1:0]                chip_enable;
   logic                            bank_write;
   logic [WORD_BITS-1:0]            bank_address;
@@ -109,7 +109,7 @@ module bvhb_box_store
     .gated_clk(bank_clk[3])
   );
 
-  // Banks
+  // Pair boxes 0 and 1 with even and odd banks
   logic [1:0][63:0]       half_write_data;
   logic [BANKS-1:0][63:0] bank_read_data;
 
@@ -152,7 +152,7 @@ module bvhb_box_store
     .read_data(bank_read_data[3])
   );
 
-  // Output register with the bank select
+  // Select the bank and register the box
   logic       macro_read;
   logic [1:0] macro_bank;
 

@@ -39,7 +39,9 @@ module bvhb_key
   state_t state;
   logic   released;
 
-  // Port handshake
+  // Take beats at the port
+  // ing_ready follows accept_chunk in the same cycle, so that no beat can start a chunk after
+  // the control has withdrawn it.
   logic accept;
   logic keep;
   logic fills_chunk;
@@ -51,7 +53,7 @@ module bvhb_key
   assign fills_chunk = (state == STATE_OPEN) && (primitive_count == COUNT_BITS'(CHUNK_PRIMITIVES - 2));
   assign closing = keep & (ing_last | ing_single | fills_chunk);
 
-  // Chunk state
+  // Track the chunk state
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= STATE_IDLE;
@@ -96,7 +98,7 @@ module bvhb_key
     end
   end
 
-  // Chunk events
+  // Signal chunk events
   always_ff @(posedge clk) begin
     if (reset) begin
       chunk_start <= 1'b0;
@@ -111,7 +113,7 @@ module bvhb_key
     end
   end
 
-  // Port register
+  // Register the beat at the port
   logic                     beat_valid;
   logic                     beat_last;
   logic                     beat_single;
@@ -168,7 +170,7 @@ module bvhb_key
     end
   end
 
-  // Key register
+  // Register the keys
   logic [1:0][MORTON_BITS-1:0] key_morton;
   logic [INDEX_BITS-1:1]       key_pair;
 

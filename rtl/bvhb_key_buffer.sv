@@ -15,7 +15,7 @@ module bvhb_key_buffer
 
   localparam int BANKS = RUN_RECORDS / 2;
 
-  // Request register
+  // Register the request
   logic                                 request_enable;
   logic                                 request_write;
   logic [BUFFER_ADDRESS_BITS-1:0]       request_address;
@@ -53,7 +53,7 @@ module bvhb_key_buffer
     .gated_clk(macro_clk)
   );
 
-  // Banks of two records each
+  // Place two records in each bank
   logic [BANKS-1:0][63:0] bank_write_data;
   logic [BANKS-1:0][63:0] bank_read_data;
 
@@ -97,7 +97,7 @@ module bvhb_key_buffer
     .read_data(bank_read_data[3])
   );
 
-  // Output register
+  // Register the read data
   always_ff @(posedge clk) begin
     if (output_read) begin
       for (int bank = 0; bank < BANKS; bank++) begin

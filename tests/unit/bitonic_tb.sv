@@ -31,7 +31,7 @@ module bitonic_tb;
 
   always #500 clk = ~clk;
 
-  // Expected outputs by cycle
+  // Hold expected outputs by cycle
   logic                                 expected_valid [int];
   logic [BUFFER_ADDRESS_BITS-1:0]       expected_word [int];
   logic [RUN_RECORDS-1:0][KEY_BITS-1:0] expected_data [int];
@@ -128,7 +128,7 @@ module bitonic_tb;
     end
   endtask
 
-  // Key sets
+  // Make key sets
   function automatic void make_keys(output logic [KEY_BITS-1:0] keys [$], input int count, input int order);
     keys.delete();
     for (int index = 0; index < count; index++) begin
@@ -155,7 +155,7 @@ module bitonic_tb;
     reset = 1'b0;
     idle(3);
 
-    // Every order at every size
+    // Sort every order at every size
     for (int order = 0; order < 4; order++) begin
       foreach (sizes[i]) begin
         $display("bitonic: %s keys, chunk of %0d", order_names[order], sizes[i]);
@@ -165,7 +165,7 @@ module bitonic_tb;
       end
     end
 
-    // Extreme key values
+    // Sort keys next to the pad key
     $display("bitonic: keys next to the pad key");
     keys.delete();
     for (int index = 0; index < 13; index++) begin
@@ -174,7 +174,7 @@ module bitonic_tb;
     send_chunk(keys, 0);
     idle(8);
 
-    // Reset in mid-chunk, then a whole chunk
+    // Reset in mid-chunk, then send a whole chunk
     $display("bitonic: reset in mid-chunk");
     make_keys(keys, 1024, 0);
     key_valid = 1'b1;

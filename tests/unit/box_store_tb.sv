@@ -31,7 +31,7 @@ module box_store_tb;
 
   always #500 clk = ~clk;
 
-  // Reference store and expected outputs by cycle
+  // Hold the reference store and expected outputs
   logic [STORED_BOX_BITS-1:0] memory [PRIMITIVES];
   logic                       expected_valid [int];
   logic [STORED_BOX_BITS-1:0] expected_data [int];

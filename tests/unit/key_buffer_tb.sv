@@ -27,7 +27,7 @@ module key_buffer_tb;
 
   always #500 clk = ~clk;
 
-  // Reference memory and expected outputs by cycle
+  // Hold the reference memory and expected outputs
   logic [RUN_RECORDS-1:0][KEY_BITS-1:0] memory [BUFFER_WORDS];
   logic                                 expected_valid [int];
   logic [RUN_RECORDS-1:0][KEY_BITS-1:0] expected_data [int];

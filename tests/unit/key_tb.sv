@@ -51,7 +51,7 @@ module key_tb;
 
   always #500 clk = ~clk;
 
-  // Control stand-in: accept_chunk falls after chunk_start and rises a while after chunk_close
+  // Model the control's accept_chunk
   logic enable = 1'b1;
   logic busy = 1'b0;
   int   busy_countdown = 0;
@@ -78,7 +78,7 @@ module key_tb;
 
   assign accept_chunk = ~reset & ~busy & enable;
 
-  // Expected outputs by cycle
+  // Hold expected outputs by cycle
   typedef struct {
     logic                            key_valid;
     logic [1:0][KEY_BITS-1:0]        key_data;
@@ -108,7 +108,7 @@ module key_tb;
     single_seen += (error_single === 1'b1);
   end
 
-  // Reference chunk state
+  // Model the chunk rules
   typedef enum {MODEL_IDLE, MODEL_OPEN, MODEL_DROP, MODEL_CLOSED} model_state_t;
   model_state_t model_state = MODEL_IDLE;
   int model_count = 0;
@@ -378,42 +378,42 @@ module key_tb;
     reset = 1'b0;
     idle(3);
 
-    // Small chunks and corner boxes
+    // Send small chunks and corner boxes
     foreach (small_sizes[i]) begin
       $display("key: chunk of %0d", small_sizes[i]);
       send_chunk(small_sizes[i], 1'b1, 30);
       idle($urandom_range(0, 30));
     end
 
-    // Full chunk closed by ing_last, back to back beats
+    // Send a full chunk closed by ing_last
     $display("key: chunk of 1024 with ing_last");
     send_chunk(1024, 1'b1, 0);
     idle(30);
 
-    // Full chunk with gaps
+    // Send a full chunk with gaps
     $display("key: chunk of 1024 with gaps");
     send_chunk(1024, 1'b1, 20);
     idle(30);
 
-    // Too many primitives: 1,030 with ing_last on the final beat
+    // Send 1,030 primitives
     $display("key: chunk of 1030 primitives");
     send_chunk(1030, 1'b1, 0);
     idle(30);
 
-    // Too many primitives, drop state outlasting the processing
+    // Drop beats beyond the processing time
     $display("key: chunk of 1100 primitives with short processing");
     process_cycles = 3;
     send_chunk(1100, 1'b1, 10);
     idle(10);
     process_cycles = 20;
 
-    // ing_single without ing_last, then beats to drop
+    // Misuse ing_single in mid-chunk
     $display("key: ing_single without ing_last");
     send_chunk(5, 1'b0, 0);
     send_chunk(6, 1'b1, 0);
     idle(30);
 
-    // ing_single without ing_last on the first beat
+    // Misuse ing_single on the first beat
     $display("key: ing_single without ing_last on the first beat");
     send_beat(1'b0, 1'b1, 3, 0);
     send_beat(1'b1, 1'b0, 3, 0);
@@ -436,7 +436,7 @@ module key_tb;
     send_chunk(11, 1'b1, 0);
     idle(30);
 
-    // Disabled block: no beat is taken
+    // Offer beats to a disabled block
     $display("key: disabled block");
     enable = 1'b0;
     ing_valid = 1'b1;
