@@ -25,8 +25,10 @@ module bvhb_handshake #(
 
   // Sample source while request is low
   // The hold register is frozen from the edge at which the request is seen until the request is
-  // seen low again, which is after the destination has copied it. It is also frozen in a source
-  // reset, so the destination keeps the last snapshot taken before the reset.
+  // seen low again, which is after the destination has copied it. The copy comes at least two
+  // destination cycles after the request rises, and the freeze within three source cycles, so
+  // the copy reads a steady value at the core and fabric periods. The register is also frozen in
+  // a source reset, so the destination keeps the last snapshot taken before the reset.
   always_ff @(posedge source_clk) begin
     if (!request_seen & !source_reset) begin
       hold_data <= source_data;
@@ -49,6 +51,8 @@ module bvhb_handshake #(
   );
 
   // Copy snapshot and renew request
+  // A destination reset of at least four cycles outlasts any acknowledge still in flight, so the
+  // first request after it cannot meet a stale acknowledge.
   always_ff @(posedge destination_clk) begin
     if (destination_reset) begin
       request <= 1'b0;
