@@ -1,0 +1,86 @@
+// Merge insertion stage
+module bvhb_merge_stage
+  import bvhb_pkg::*;
+#(
+  parameter int WIDTH = 8,
+  parameter int DRAIN_DELAY = 0
+) (
+  input  logic                           clk,
+  input  logic                           reset,
+  input  logic                           in_valid,
+  input  logic                           in_first,
+  input  logic                           in_last,
+  input  logic [WIDTH-1:0][KEY_BITS-1:0] in_data,
+  output logic                           out_valid,
+  output logic                           out_first,
+  output logic                           out_last,
+  output logic [WIDTH-1:0][KEY_BITS-1:0] out_data,
+  output logic [KEY_BITS-1:0]            drain
+);
+
+  logic [KEY_BITS-1:0] feedback;
+
+  // Compare the feedback record with every record of the group
+  logic [WIDTH-1:0] feedback_below;
+
+  always_comb begin
+    for (int i = 0; i < WIDTH; i++) begin
+      feedback_below[i] = in_first || (feedback < in_data[i]);
+    end
+  end
+
+  // Insert the feedback record with 3-input multiplexers
+  logic [WIDTH-1:0][KEY_BITS-1:0] merged;
+  logic [KEY_BITS-1:0]            largest;
+
+  always_comb begin
+    merged[0] = feedback_below[0] ? feedback : in_data[0];
+    for (int j = 1; j < WIDTH; j++) begin
+      if (feedback_below[j-1]) begin
+        merged[j] = in_data[j-1];
+      end else if (feedback_below[j]) begin
+        merged[j] = feedback;
+      end else begin
+        merged[j] = in_data[j];
+      end
+    end
+    largest = feedback_below[WIDTH-1] ? in_data[WIDTH-1] : feedback;
+  end
+
+  // Keep the largest record, pass the rest on
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      feedback <= largest;
+    end
+    out_data <= merged;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_valid <= 1'b0;
+      out_first <= 1'b0;
+      out_last <= 1'b0;
+    end else begin
+      out_valid <= in_valid;
+      out_first <= in_first;
+      out_last <= in_last;
+    end
+  end
+
+  // Delay the fed-back record to the merge's last word
+  if (DRAIN_DELAY == 0) begin : g_no_delay
+    assign drain = feedback;
+  end else begin : g_delay
+    logic [DRAIN_DELAY-1:0][KEY_BITS-1:0] delayed;
+
+    always_ff @(posedge clk) begin
+      delayed[0] <= feedback;
+      for (int d = 1; d < DRAIN_DELAY; d++) begin
+        delayed[d] <= delayed[d-1];
+      end
+    end
+
+    assign drain = delayed[DRAIN_DELAY-1];
+  end
+
+endmodule
