@@ -34,7 +34,10 @@ module bvhb_merge
   localparam int PASS_GROUPS = CHUNK_PRIMITIVES / WIDTH;
   localparam int LAST_PASS = 7;
 
-  // Queue depth covers the read latency plus the head and next groups
+  // Size the queues and the prefill
+  // A queue holds the read latency plus the head and next groups, so that a side taken every cycle
+  // never runs dry. Selection starts once the prefill reads are issued, because every group taken
+  // from then on issues a read of its own and the port has one read a cycle.
   localparam int QUEUE_DEPTH = READ_LATENCY + 2 + GROUPS_PER_WORD - 1;
   localparam int PREFILL_WORDS = QUEUE_DEPTH / GROUPS_PER_WORD;
   localparam int SELECT_START = 2 * PREFILL_WORDS;

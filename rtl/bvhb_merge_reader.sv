@@ -41,13 +41,11 @@ module bvhb_merge_reader
   assign side_bit_next = BUFFER_ADDRESS_BITS'(1) << (pass_next - 3'd1);
   assign run_mask = side_bit - 1'b1;
 
-  // Next word of each side, across run boundaries
+  // Step each side through its runs
   logic [BUFFER_ADDRESS_BITS-1:0] address_a;
   logic [BUFFER_ADDRESS_BITS-1:0] address_b;
   logic                           left_a;
   logic                           left_b;
-  logic                           second_a;
-  logic                           second_b;
 
   logic [BUFFER_ADDRESS_BITS-1:0] following_a;
   logic [BUFFER_ADDRESS_BITS-1:0] following_b;
@@ -77,6 +75,23 @@ module bvhb_merge_reader
     assign room_a = 1'b1;
     assign room_b = 1'b1;
   end else begin : g_word_per_two_groups
+    // Count the groups taken from each side in pairs
+    logic second_a;
+    logic second_b;
+
+    always_ff @(posedge clk) begin
+      if (reset || pass_begin) begin
+        second_a <= 1'b0;
+        second_b <= 1'b0;
+      end else if (take_next) begin
+        if (take_b_next) begin
+          second_b <= !second_b;
+        end else begin
+          second_a <= !second_a;
+        end
+      end
+    end
+
     assign room_a = second_a;
     assign room_b = second_b;
   end
@@ -92,25 +107,15 @@ module bvhb_merge_reader
     if (reset) begin
       left_a <= 1'b0;
       left_b <= 1'b0;
-      second_a <= 1'b0;
-      second_b <= 1'b0;
     end else if (pass_begin) begin
       left_a <= 1'b1;
       left_b <= 1'b1;
-      second_a <= 1'b0;
-      second_b <= 1'b0;
     end else begin
       if (read_a_next && final_a) begin
         left_a <= 1'b0;
       end
       if (read_b_next && final_b) begin
         left_b <= 1'b0;
-      end
-      if (take_next && !take_b_next) begin
-        second_a <= !second_a;
-      end
-      if (take_next && take_b_next) begin
-        second_b <= !second_b;
       end
     end
   end

@@ -50,7 +50,7 @@ module bvhb_merge_selector
   logic finish_b;
   logic merge_first;
 
-  // Finish flags after taking either head
+  // Work out the finish flags after either take
   logic end_if_a;
   logic end_if_b;
   logic finish_a_if_a;

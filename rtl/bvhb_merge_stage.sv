@@ -21,6 +21,8 @@ module bvhb_merge_stage
   logic [KEY_BITS-1:0] feedback;
 
   // Compare the feedback record with every record of the group
+  // A first group takes the feedback record as the minimum, so the previous merge's record stays
+  // out of it and no flush group is needed between merges.
   logic [WIDTH-1:0] feedback_below;
 
   always_comb begin
@@ -68,6 +70,8 @@ module bvhb_merge_stage
   end
 
   // Delay the fed-back record to the merge's last word
+  // The delay registers shift every cycle. The realign stage copies them together with the last
+  // group, by which time stage s has already taken up to W - 1 - s groups of the next merge.
   if (DRAIN_DELAY == 0) begin : g_no_delay
     assign drain = feedback;
   end else begin : g_delay

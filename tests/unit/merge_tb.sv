@@ -3,7 +3,7 @@ module merge_tb;
   import bvhb_pkg::*;
 
   parameter int MERGE_WIDTH = 8;
-  parameter int SEED = 1;
+  parameter bit REAL_BUFFERS = 1'b0;
 
   typedef logic [RUN_RECORDS-1:0][KEY_BITS-1:0] word_t;
   typedef logic [KEY_BITS-1:0] record_t;
@@ -60,50 +60,103 @@ module merge_tb;
     .pass(pass)
   );
 
-  // Key buffer models: input register, array, output register
-  word_t                          memory_a [BUFFER_WORDS];
-  word_t                          memory_b [BUFFER_WORDS];
-  logic                           a_request;
-  logic [BUFFER_ADDRESS_BITS-1:0] a_request_address;
-  logic                           a_store;
-  logic [BUFFER_ADDRESS_BITS-1:0] a_store_address;
-  word_t                          a_store_data;
-  logic                           a_array_valid;
-  word_t                          a_array_data;
-  logic                           b_request;
-  logic [BUFFER_ADDRESS_BITS-1:0] b_request_address;
-  logic                           b_store;
-  logic [BUFFER_ADDRESS_BITS-1:0] b_store_address;
-  word_t                          b_store_data;
-  logic                           b_array_valid;
-  word_t                          b_array_data;
+  // Key buffers: the unit's own, or models with the same timing
+  word_t memory_a [BUFFER_WORDS];
+  word_t memory_b [BUFFER_WORDS];
+  event  preload;
+  event  unload;
 
-  always @(posedge clk) begin
-    a_request <= a_read_enable;
-    a_request_address <= a_read_address;
-    a_store <= a_write_enable;
-    a_store_address <= a_write_address;
-    a_store_data <= a_write_data;
-    a_array_valid <= a_request;
-    a_array_data <= a_request ? memory_a[a_request_address] : 'x;
-    if (a_store) begin
-      memory_a[a_store_address] <= a_store_data;
-    end
-    a_read_valid <= a_array_valid;
-    a_read_data <= a_array_data;
+  if (REAL_BUFFERS) begin : g_buffers
+    bvhb_key_buffer u_buffer_a (
+      .clk(clk),
+      .scan_en(1'b0),
+      .write_enable(a_write_enable),
+      .write_address(a_write_address),
+      .write_data(a_write_data),
+      .read_enable(a_read_enable),
+      .read_address(a_read_address),
+      .read_valid(a_read_valid),
+      .read_data(a_read_data)
+    );
 
-    b_request <= b_read_enable;
-    b_request_address <= b_read_address;
-    b_store <= b_write_enable;
-    b_store_address <= b_write_address;
-    b_store_data <= b_write_data;
-    b_array_valid <= b_request;
-    b_array_data <= b_request ? memory_b[b_request_address] : 'x;
-    if (b_store) begin
-      memory_b[b_store_address] <= b_store_data;
+    bvhb_key_buffer u_buffer_b (
+      .clk(clk),
+      .scan_en(1'b0),
+      .write_enable(b_write_enable),
+      .write_address(b_write_address),
+      .write_data(b_write_data),
+      .read_enable(b_read_enable),
+      .read_address(b_read_address),
+      .read_valid(b_read_valid),
+      .read_data(b_read_data)
+    );
+
+    // Copy words into and out of the banks
+    always @(preload) begin
+      for (int w = 0; w < BUFFER_WORDS; w++) begin
+        u_buffer_a.u_bank0.u_macro.memory[w] = {1'b0, memory_a[w][1], 1'b0, memory_a[w][0]};
+        u_buffer_a.u_bank1.u_macro.memory[w] = {1'b0, memory_a[w][3], 1'b0, memory_a[w][2]};
+        u_buffer_a.u_bank2.u_macro.memory[w] = {1'b0, memory_a[w][5], 1'b0, memory_a[w][4]};
+        u_buffer_a.u_bank3.u_macro.memory[w] = {1'b0, memory_a[w][7], 1'b0, memory_a[w][6]};
+        u_buffer_b.u_bank0.u_macro.memory[w] = {1'b0, memory_b[w][1], 1'b0, memory_b[w][0]};
+        u_buffer_b.u_bank1.u_macro.memory[w] = {1'b0, memory_b[w][3], 1'b0, memory_b[w][2]};
+        u_buffer_b.u_bank2.u_macro.memory[w] = {1'b0, memory_b[w][5], 1'b0, memory_b[w][4]};
+        u_buffer_b.u_bank3.u_macro.memory[w] = {1'b0, memory_b[w][7], 1'b0, memory_b[w][6]};
+      end
     end
-    b_read_valid <= b_array_valid;
-    b_read_data <= b_array_data;
+
+    always @(unload) begin
+      for (int w = 0; w < BUFFER_WORDS; w++) begin
+        memory_b[w] = {u_buffer_b.u_bank3.u_macro.memory[w][62:32], u_buffer_b.u_bank3.u_macro.memory[w][30:0],
+                       u_buffer_b.u_bank2.u_macro.memory[w][62:32], u_buffer_b.u_bank2.u_macro.memory[w][30:0],
+                       u_buffer_b.u_bank1.u_macro.memory[w][62:32], u_buffer_b.u_bank1.u_macro.memory[w][30:0],
+                       u_buffer_b.u_bank0.u_macro.memory[w][62:32], u_buffer_b.u_bank0.u_macro.memory[w][30:0]};
+      end
+    end
+  end else begin : g_buffers
+    logic                           a_request;
+    logic [BUFFER_ADDRESS_BITS-1:0] a_request_address;
+    logic                           a_store;
+    logic [BUFFER_ADDRESS_BITS-1:0] a_store_address;
+    word_t                          a_store_data;
+    logic                           a_array_valid;
+    word_t                          a_array_data;
+    logic                           b_request;
+    logic [BUFFER_ADDRESS_BITS-1:0] b_request_address;
+    logic                           b_store;
+    logic [BUFFER_ADDRESS_BITS-1:0] b_store_address;
+    word_t                          b_store_data;
+    logic                           b_array_valid;
+    word_t                          b_array_data;
+
+    // Register the request, read the array, register the data
+    always @(posedge clk) begin
+      a_request <= a_read_enable;
+      a_request_address <= a_read_address;
+      a_store <= a_write_enable;
+      a_store_address <= a_write_address;
+      a_store_data <= a_write_data;
+      a_array_valid <= a_request;
+      a_array_data <= a_request ? memory_a[a_request_address] : 'x;
+      if (a_store) begin
+        memory_a[a_store_address] <= a_store_data;
+      end
+      a_read_valid <= a_array_valid;
+      a_read_data <= a_array_data;
+
+      b_request <= b_read_enable;
+      b_request_address <= b_read_address;
+      b_store <= b_write_enable;
+      b_store_address <= b_write_address;
+      b_store_data <= b_write_data;
+      b_array_valid <= b_request;
+      b_array_data <= b_request ? memory_b[b_request_address] : 'x;
+      if (b_store) begin
+        memory_b[b_store_address] <= b_store_data;
+      end
+      b_read_valid <= b_array_valid;
+      b_read_data <= b_array_data;
+    end
   end
 
   // Test state
@@ -129,6 +182,8 @@ module merge_tb;
   int      cycles_per_pass [PASSES+1];
   int      start_to_done;
   int      pass_total = PASSES;
+  int      seed = 1;
+  int      expected_start_to_done = -1;
   logic [31:0] random_state;
 
   always_ff @(posedge clk) begin
@@ -153,6 +208,9 @@ module merge_tb;
 
   // Check every buffer access against the pass schedule
   always @(posedge clk) begin
+    if (!reset && $isunknown({a_read_enable, b_read_enable, a_write_enable, b_write_enable, done, pass})) begin
+      fail("control output unknown after reset");
+    end
     if (checking && !reset) begin
       if (a_read_enable && a_write_enable) begin
         fail("buffer A read and written in one cycle");
@@ -296,6 +354,8 @@ module merge_tb;
       memory_b[w] = word;
     end
     build_expected();
+    -> preload;
+    #0;
   endtask
 
   // Run one chunk through all seven passes
@@ -347,6 +407,8 @@ module merge_tb;
     end
 
     // Compare the sorted chunk in buffer B
+    -> unload;
+    #0;
     for (int w = 0; w < BUFFER_WORDS; w++) begin
       for (int r = 0; r < RUN_RECORDS; r++) begin
         if (memory_b[w][r] !== expected[PASSES][w * RUN_RECORDS + r]) begin
@@ -362,6 +424,18 @@ module merge_tb;
       cycles_per_pass[p] = next_start - first_read[p];
     end
     start_to_done = done_cycle - start_cycle;
+
+    // Require the same cycle count for every pass and every chunk
+    for (int p = 2; p <= PASSES; p++) begin
+      if (cycles_per_pass[p] != cycles_per_pass[1]) begin
+        fail($sformatf("pass %0d took %0d cycles, pass 1 took %0d", p, cycles_per_pass[p], cycles_per_pass[1]));
+      end
+    end
+    if (expected_start_to_done < 0) begin
+      expected_start_to_done = start_to_done;
+    end else if (start_to_done != expected_start_to_done) begin
+      fail($sformatf("%0d cycles from start to done, earlier chunks took %0d", start_to_done, expected_start_to_done));
+    end
 
     if (case_failures == 0) begin
       cases_passed++;
@@ -409,8 +483,11 @@ module merge_tb;
   };
 
   initial begin
-    random_state = 32'h1234_5678 ^ SEED;
-    $display("merge_tb: MERGE_WIDTH = %0d", MERGE_WIDTH);
+    if ($value$plusargs("seed=%d", seed)) begin
+      $display("merge_tb: seed %0d", seed);
+    end
+    random_state = 32'h1234_5678 ^ seed;
+    $display("merge_tb: MERGE_WIDTH = %0d, %s", MERGE_WIDTH, REAL_BUFFERS ? "key buffer RTL" : "key buffer models");
     repeat (4) @(negedge clk);
     reset = 1'b0;
     repeat (2) @(negedge clk);
