@@ -61,8 +61,12 @@ $(EQCHECK_DIR)/result.txt: $(EQCHECK_DIR)/inputs.sha256 | $(EQCHECK_NETLIST)
 	  --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES)
 	$(PYTHON) tools/eqcheck/remove_ports.py $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/netlist.v $(EQCHECK_REMOVED_PORTS)
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
+	@# Let an x of the RTL take any value where the reference holds one
+	golden_x=free; \
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQCHECK_DIR)/in/ref.findings; then golden_x=dont_care; fi; \
+	echo "eqcheck: golden_x $$golden_x"; \
 	sed -e "s|@LIBERTY@|$(foreach lib,$(EQCHECK_LIBS),'$(abspath $(lib))',)|; s|,]|]|" \
-	  -e "s|@THREADS@|$(THREADS)|; s|@BUDGET@|$(EQCHECK_BUDGET_S)|" tools/eqcheck/job.yaml.in > $(EQCHECK_DIR)/job.yaml
+	  -e "s|@THREADS@|$(THREADS)|; s|@BUDGET@|$(EQCHECK_BUDGET_S)|; s|@GOLDEN_X@|$$golden_x|" tools/eqcheck/job.yaml.in > $(EQCHECK_DIR)/job.yaml
 	@echo "eqcheck: $(EQCHECK_NETLIST) against the RTL"
 	cd $(EQCHECK_DIR) && { eqcheck --config job.yaml; echo "exit $$?" > result.new; } 2>&1 | tail -40
 	@if [ "$$(cat $(EQCHECK_DIR)/result.new)" = "exit 0" ]; then mv $(EQCHECK_DIR)/result.new $@; echo "eqcheck: equivalent"; \
