@@ -37,13 +37,10 @@ module bvhb_merge_realign
     end
   end
 
+  // Load both in every cycle, because each is read only in the next one
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      top <= in_data[WIDTH-1];
-    end
-    if (in_valid && in_last) begin
-      drain_held <= drain;
-    end
+    top <= in_data[WIDTH-1];
+    drain_held <= drain;
   end
 
   // Shift the stream by W - 1 records, or close the merge
@@ -63,13 +60,10 @@ module bvhb_merge_realign
     assign word_ready = top_valid;
 
     always_ff @(posedge clk) begin
-      if (top_valid) begin
-        write_data <= aligned;
-      end
+      write_data <= aligned;
     end
   end else begin : g_half_word
-    logic                           upper_half;
-    logic [WIDTH-1:0][KEY_BITS-1:0] lower_data;
+    logic upper_half;
 
     assign word_ready = top_valid && upper_half;
 
@@ -81,12 +75,15 @@ module bvhb_merge_realign
       end
     end
 
+    // Fill the word a half at a time
+    // The lower half of the next word is loaded in the cycle of the write, so the word stays whole
+    // while it is written.
     always_ff @(posedge clk) begin
       if (top_valid && !upper_half) begin
-        lower_data <= aligned;
+        write_data[WIDTH-1:0] <= aligned;
       end
       if (word_ready) begin
-        write_data <= {aligned, lower_data};
+        write_data[RUN_RECORDS-1:WIDTH] <= aligned;
       end
     end
   end

@@ -50,10 +50,10 @@ module bvhb_merge_stage
   end
 
   // Keep the largest record, pass the rest on
+  // The feedback register loads in every cycle. Groups of a merge arrive back to back, and the
+  // first group of a merge ignores it, so a record loaded between passes is never used.
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      feedback <= largest;
-    end
+    feedback <= largest;
     out_data <= merged;
   end
 
