@@ -10,23 +10,51 @@
     "rtl/bvhb_control.sv",
     "rtl/bvhb_regs.sv",
     "rtl/bvhb_key.sv",
+    "rtl/bvhb_bitonic_compare.sv",
     "rtl/bvhb_bitonic.sv",
     "rtl/bvhb_key_buffer.sv",
     "rtl/bvhb_box_store.sv",
+    "rtl/bvhb_merge_queue.sv",
+    "rtl/bvhb_merge_reader.sv",
+    "rtl/bvhb_merge_selector.sv",
+    "rtl/bvhb_merge_stage.sv",
+    "rtl/bvhb_merge_realign.sv",
     "rtl/bvhb_merge.sv",
+    "rtl/bvhb_emitter_fetch.sv",
+    "rtl/bvhb_emitter_stack.sv",
     "rtl/bvhb_emitter.sv",
     "rtl/bvhb.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "fab_clk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fab_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "bvhb_tb",
-    "files": ["tb/bvhb_tb.sv"],
+    "files": [
+      "tb/bvhb_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
@@ -45,9 +73,26 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/bvhb_model.py",
-  "macros": ["fakeram7_128x64", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/bvhb.sdc"]},
-  "goal": {"figure": "bench_chunk_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["High-Performance Hardware Merge Sorter", "Parallel Hardware Merge Sorter"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/bvhb.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_chunk_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "High-Performance Hardware Merge Sorter",
+      "Parallel Hardware Merge Sorter"
+    ]
+  }
 }
