@@ -2,7 +2,7 @@
 module bvhb_merge
   import bvhb_pkg::*;
 #(
-  parameter int MERGE_WIDTH = 8
+  parameter int MERGE_WIDTH = 4
 ) (
   input  logic                                 clk,
   input  logic                                 reset,
