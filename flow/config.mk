@@ -1,0 +1,67 @@
+# Amritsar-BVHB flow settings
+
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)..)
+
+# Design and kit
+export DESIGN_NAME = bvhb
+export DESIGN_NICKNAME = bvhb
+export PLATFORM = asap7
+export ASAP7_USE_VT = LVT RVT
+
+# Macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
+                    $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+
+# Timing corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# Constraints
+export SDC_FILE = $(PROJECT_DIR)/constraints/bvhb.sdc
+
+# Keep fractional drives, scan flops, latches and clock gates out of repair
+# The list joins the platform's to the one of synthesis. The platform assigns it
+# without ?=, so only an override keeps it.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* *x?p* SDF* ICG* DHL* DLL* \
+                                 DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
+
+# Outline
+# Core area = (scan netlist cells + macros) / 0.53. The first full synthesis has
+# 6,930 um2 of cells, the scan swap of its 12,681 flops adds 924 um2 and the
+# macros hold 5,698 um2, so the core needs 25,570 um2. It is 4,196 sites by
+# 418 rows (226.584 x 112.86 um) inside a ring of 4 rows.
+export DIE_AREA = 0 0 228.744 115.02
+export CORE_AREA = 1.08 1.08 227.664 113.94
+export UTILIZATION_TARGET = 53
+
+# Floorplan and pins
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)floorplan.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)pins.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+
+# Power grid
+export PDN_TCL = $(FLOW_DIR)pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Scan
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
+export SCAN_CHAINS_CORE = 15
+export SCAN_CHAINS_FABRIC = 1
+
+# Placement
+export PLACE_DENSITY = 0.58
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1
