@@ -23,13 +23,17 @@ set_load 10 [all_outputs]
 
 # Core reset
 # core_rst_n is asynchronous to core_clk and reaches only the first stage of its
-# synchronizer, so it gets a bounded wire delay in place of a clocked budget,
-# and no hold check.
+# synchronizer, so it gets a bounded delay in place of a clocked budget, and no
+# hold check. Its input delay of 0 only gives the timer a start point, and the
+# bound covers the whole path from the port.
+source /opt/signoff/sdc.tcl
+set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports core_rst_n]
 set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # Fabric reset
 # fab_rst_n is bounded like core_rst_n, for the same reason.
+set_input_delay {*}[at_mean_arrival fab_clk] 0 [get_ports fab_rst_n]
 set_max_delay 909 -ignore_clock_latency -from [get_ports fab_rst_n]
 set_false_path -hold -from [get_ports fab_rst_n]
 
