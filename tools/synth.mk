@@ -57,7 +57,7 @@ $(EQCHECK_DIR)/result.txt: $(EQCHECK_DIR)/inputs.sha256 | $(EQCHECK_NETLIST)
 	rm -rf $(EQCHECK_DIR)/in $(EQCHECK_DIR)/report.json $(EQCHECK_DIR)/eqcheck.log $@
 	mkdir -p $(EQCHECK_DIR)/in
 	@echo "eqcheck: reference from $(words $(RTL_FILES)) RTL files"
-	gatesyn ref --top bvhb $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --remove-port ,$(EQCHECK_REMOVED_PORTS)) \
+	gatesyn ref --top bvhb $(if $(MERGE_WIDTH),-G MERGE_WIDTH=$(MERGE_WIDTH)) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --remove-port ,$(EQCHECK_REMOVED_PORTS)) \
 	  --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES)
 	$(PYTHON) tools/eqcheck/remove_ports.py $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/netlist.v $(EQCHECK_REMOVED_PORTS)
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
