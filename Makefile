@@ -10,8 +10,8 @@ BUILD_DIR := build/$(DESIGN)
 THREADS ?= 4
 PYTHON ?= python3
 
-# RTL sources, the package first
-RTL_FILES ?= rtl/bvhb_pkg.sv $(filter-out rtl/bvhb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# RTL sources in compile order
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # Liberty of the slow corner
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
