@@ -32,12 +32,12 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* *x?p* SDF* ICG* DHL* D
                                  DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
 
 # Outline
-# Core area = (scan netlist cells + macros) / 0.53. The first full synthesis has
-# 6,930 um2 of cells, the scan swap of its 12,681 flops adds 924 um2 and the
-# macros hold 5,698 um2, so the core needs 25,570 um2. It is 4,196 sites by
-# 418 rows (226.584 x 112.86 um) inside a ring of 4 rows.
-export DIE_AREA = 0 0 228.744 115.02
-export CORE_AREA = 1.08 1.08 227.664 113.94
+# Core area = (scan netlist cells + macros) / 0.53. Synthesis at the merge width
+# of 4 gives 5,154 um2 of cells, the scan swap of its 9,391 flops adds 685 um2
+# and the macros hold 5,698 um2, so the core needs 21,767 um2. It is 3,868
+# sites by 386 rows (208.872 x 104.22 um) inside a ring of 4 rows.
+export DIE_AREA = 0 0 211.032 106.38
+export CORE_AREA = 1.08 1.08 209.952 105.3
 export UTILIZATION_TARGET = 53
 
 # Floorplan and pins

@@ -4,7 +4,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_right [expr {[$core xMax] / double($dbu)}]
-set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
 
 # Snap to sites in x (0.054) and M5 tracks (0.048), rows (0.27) and M4 tracks (0.048) in y
 # Hooks run inside a proc, so the procs below read these from the global namespace.
@@ -51,14 +50,12 @@ proc place_column {names x orientation} {
 }
 
 # Place buffer A with its pins facing the merge unit
-# The buffer columns keep the plan's share of the width (x 40 and 120 of 210 um),
-# which leaves the key and bitonic units to the west and the merge unit between.
 set buffer_a [column_macros fakeram7_128x64 u_buffer_a*]
-place_column $buffer_a [expr {$die_width * 40.0 / 210.0}] MY
+place_column $buffer_a 40.0 MY
 
 # Place buffer B with its pins facing the merge unit
 set buffer_b [column_macros fakeram7_128x64 u_buffer_b*]
-place_column $buffer_b [expr {$die_width * 120.0 / 210.0}] R0
+place_column $buffer_b 120.0 R0
 
 # Place box store banks 0 and 1 facing the emitter
 set box_store [column_macros fakeram_256x64 u_box_store*]

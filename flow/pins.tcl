@@ -43,10 +43,10 @@ place_field $ingest west {M4 M6} 2.0 [expr {$die_height - 2.0}]
 set node [concat {node_valid node_last} [bits node_data 96]]
 place_field $node east {M4 M6} 8.0 [expr {$die_height - 8.0}]
 
-# Place the core clock at the middle of the south edge
+# Place the core clock at the middle of the south edge, with the core reset and scan_en beside it
 set middle [expr {$die_width / 2.0}]
 place_pin -pin_name core_clk -layer M5 -location [list $middle 0] -force_to_die_boundary
-place_field {core_rst_n} south {M5} [expr {$middle + 1.0}] [expr {$middle + 2.0}]
+place_field {core_rst_n scan_en} south {M5 M7} [expr {$middle + 1.0}] [expr {$middle + 3.0}]
 
 # Place the AHB port, its clock and reset and the fabric scan chain under the merge unit
 set ahb [concat {ahb_hsel} [bits ahb_haddr 12] [bits ahb_htrans 2] {ahb_hwrite} [bits ahb_hsize 3] \
@@ -55,7 +55,7 @@ set ahb [concat {ahb_hsel} [bits ahb_haddr 12] [bits ahb_htrans 2] {ahb_hwrite} 
 place_field $ahb south {M5 M7} 60.0 [expr {$middle - 2.0}]
 
 # Place the core scan chains in pairs, west and east of the AHB field
-set west_pairs {scan_en}
+set west_pairs {}
 set east_pairs {}
 for {set chain 0} {$chain < 15} {incr chain} {
   set pair [list "scan_in\[$chain\]" "scan_out\[$chain\]"]

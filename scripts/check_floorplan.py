@@ -9,16 +9,14 @@ import sys
 
 PLATFORM_LEF_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
 
-# Macro columns from west to east: instance pattern, orientation, west edge on a 210 um die, macros
-# The plan's x positions scale with the die width, within COLUMN_TOLERANCE of it.
+# Macro columns from west to east: instance pattern, orientation, planned west edge in um, macros
 COLUMNS = [
     ("buffer A", r"u_buffer_a\W.*u_bank[0-3]", "FN", 40.0, 4),
     ("buffer B", r"u_buffer_b\W.*u_bank[0-3]", "N", 120.0, 4),
     ("box store banks 0 and 1", r"u_box_store\W.*u_bank[01]\W", "FN", 139.0, 2),
     ("box store banks 2 and 3", r"u_box_store\W.*u_bank[23]\W", "N", 188.0, 2),
 ]
-PLAN_WIDTH = 210.0
-COLUMN_TOLERANCE = 0.02
+COLUMN_TOLERANCE = 3.0
 
 # Pin sides and layers by port
 PIN_FIELDS = [
@@ -236,15 +234,13 @@ def check_macros(checker, design, sizes, core, halo):
     boxes = macro_boxes(design, sizes)
     checker.report("twelve macros placed", len(boxes) == 12, "%d found" % len(boxes))
     column_boxes = []
-    die_width = design["die"][2] - design["die"][0]
-    for label, pattern, orient, plan_x, count in COLUMNS:
+    for label, pattern, orient, target, count in COLUMNS:
         names = sorted(name for name in boxes if re.search(pattern, name))
         found = [boxes[name] for name in names]
         orients = {design["components"][name]["orient"] for name in names}
         xs = {round(box[0], 3) for box in found}
-        target = plan_x * die_width / PLAN_WIDTH
         ok = len(names) == count and orients == {orient} and len(xs) == 1 and all(
-            abs(box[0] - target) <= COLUMN_TOLERANCE * die_width for box in found)
+            abs(box[0] - target) <= COLUMN_TOLERANCE for box in found)
         checker.report("column %s" % label, ok, "%d macros, x %s (plan %.1f), %s" % (
             len(names), ", ".join("%.3f" % x for x in sorted(xs)), target, "/".join(sorted(orients))))
         stack = sorted(found, key=lambda box: box[1])
