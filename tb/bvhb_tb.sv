@@ -299,6 +299,7 @@ module bvhb_tb;
   int            accepted_beats = 0;
   int            latency_by_size[CHUNK_PRIMITIVES + 1];
   int            single_rise_delay = -1;
+  int            merge_latency = -1;
 
   // Snapshot-visible core state
   int       model_chunks = 0;
@@ -417,6 +418,13 @@ module bvhb_tb;
     end else if (latency_by_size[closed_size] != latency) begin
       fail($sformatf("latency %0d for N = %0d, earlier %0d", latency, closed_size,
                      latency_by_size[closed_size]));
+    end
+
+    // Every pass handles all records and the emitter takes 2(N - 1) cycles
+    if (merge_latency < 0) begin
+      merge_latency = latency - 2 * (closed_size - 1);
+    end else if (latency - 2 * (closed_size - 1) != merge_latency) begin
+      fail($sformatf("latency %0d for N = %0d is not %0d + 2(N - 1)", latency, closed_size, merge_latency));
     end
     if (closed_size == CHUNK_PRIMITIVES) begin
       if (full_chunks == 0 || latency < full_latency_min) begin
@@ -1448,7 +1456,7 @@ module bvhb_tb;
     end
     if (!write_first) begin
       core_cycles(200);
-      if (closed_chunks != completed_chunks || ingest_state != INGEST_IDLE) begin
+      if (ingest_state != INGEST_IDLE || chunk_busy || beat_queue.size() == 0) begin
         fail("a chunk started after the fabric reset without enable");
       end
       check_status();
@@ -1474,6 +1482,32 @@ module bvhb_tb;
     check_status();
     $display("fabric: reset after two clears");
     fabric_reset_mid_chunk(1'b1);
+
+    // Both resets together leave the core idle with enable clear
+    $display("fabric: both resets together");
+    queue_chunk(BOXES_RANDOM, CHUNK_PRIMITIVES);
+    while (node_index < 100) begin
+      @(negedge core_clk);
+    end
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    abandon_request = 1'b1;
+    fab_cycles(6);
+    queue_chunk(BOXES_RANDOM, 30);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    @(negedge fab_clk);
+    fab_rst_n = 1'b1;
+    core_cycles(300);
+    if (ingest_state != INGEST_IDLE || chunk_busy || beat_queue.size() == 0) begin
+      fail("a chunk started after both resets without enable");
+    end
+    expect_register(CONTROL_OFFSET, 32'h0, "CONTROL after both resets");
+    check_status();
+    set_enable(1'b1);
+    wait_idle();
+    check_status();
   endtask
 
   // Register map, responses and the clear handshake
@@ -1633,6 +1667,44 @@ module bvhb_tb;
     start_clear(1'b1);
     start_clear(1'b0);
     wait_clear();
+    check_status();
+
+    // Clear enable while a chunk is in ingest and the next one is offered
+    $display("fabric: enable cleared during ingest");
+    gap_percent = 70;
+    queue_chunk(BOXES_RANDOM, 60);
+    queue_chunk(BOXES_RANDOM, 40);
+    wait (ingest_state == INGEST_CHUNK);
+    set_enable(1'b0);
+    wait_closed(closed_chunks + 1);
+    while (chunk_busy || ingest_state != INGEST_IDLE) begin
+      @(negedge core_clk);
+    end
+    core_cycles(300);
+    if (ingest_state != INGEST_IDLE || beat_queue.size() == 0) begin
+      fail("a chunk started with enable clear");
+    end
+    check_status();
+    gap_percent = 0;
+    set_enable(1'b1);
+    wait_idle();
+    check_status();
+
+    // Clear enable while idle with beats offered
+    $display("fabric: enable cleared while idle");
+    queue_chunk(BOXES_RANDOM, 20);
+    queue_chunk(BOXES_RANDOM, 20);
+    set_enable(1'b0);
+    core_cycles(ENABLE_SETTLE_CYCLES + 2);
+    while (chunk_busy || ingest_state != INGEST_IDLE) begin
+      @(negedge core_clk);
+    end
+    core_cycles(200);
+    if (beat_queue.size() == 0) begin
+      fail("both chunks started with enable clear");
+    end
+    set_enable(1'b1);
+    wait_idle();
     check_status();
     set_enable(1'b0);
     core_cycles(ENABLE_SETTLE_CYCLES + 2);
