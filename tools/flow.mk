@@ -6,7 +6,7 @@ OPENROAD ?= $(shell command -v openroad)
 PYTHON ?= python3
 
 BVHB_BUILD := $(abspath build/bvhb)
-BVHB_NETLIST ?= $(BVHB_BUILD)/synth/bvhb.v
+BVHB_NETLIST ?= build/bvhb/synth/bvhb.v
 ORFS_WORK := $(BVHB_BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/bvhb/base
 ORFS_LOGS := $(ORFS_WORK)/logs/asap7/bvhb/base
@@ -27,10 +27,14 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 place: $(PLACE_DEF)
 
+# Hash the placement inputs
+$(BVHB_BUILD)/place_inputs.sha256: FORCE $(BVHB_NETLIST)
+	$(call content_hash,$@,$(BVHB_NETLIST) $(FLOW_SOURCES) tools/flow.mk scripts/column_crossings.py,laypnr $(shell $(LAYPNR) -version 2>/dev/null) flow=$(FLOW_HOME))
+
 # Run floorplan, scan, power grid and placement from a clean work folder
-$(PLACE_DEF): $(BVHB_NETLIST) $(FLOW_SOURCES)
+$(PLACE_DEF): $(BVHB_BUILD)/place_inputs.sha256
 	@test -n "$(LAYPNR)" || { echo "place: laypnr not found"; exit 1; }
-	@test -f $(BVHB_NETLIST) || { echo "place: no netlist at $(BVHB_NETLIST), run make synth"; exit 1; }
+	@echo "place: laypnr on $(BVHB_NETLIST), 8 threads"
 	rm -rf $(ORFS_WORK) $(PLACE_DIR)
 	mkdir -p $(PLACE_DIR)
 	echo "source $(abspath constraints/bvhb.sdc)" > $(FLOW_SDC)
