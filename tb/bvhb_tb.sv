@@ -617,6 +617,12 @@ module bvhb_tb;
     core_sync_first = core_rst_n;
   end
 
+  // Bus samples taken by the fabric monitor
+  event        bus_sampled;
+  logic        sampled_hreadyout = 1'b1;
+  logic        sampled_hresp = 1'b0;
+  logic [31:0] sampled_hrdata = '0;
+
   // Fabric reset synchronizer model
   logic fab_sync_first = 1'b0;
   logic fab_sync_second = 1'b0;
@@ -841,11 +847,6 @@ module bvhb_tb;
     transfers.push_back(transfer);
   endtask
 
-  // Bus samples taken by the fabric monitor
-  event        bus_sampled;
-  logic        sampled_hreadyout = 1'b1;
-  logic        sampled_hresp = 1'b0;
-  logic [31:0] sampled_hrdata = '0;
   logic        ahb_request = 1'b0;
   logic        ahb_synchronize = 1'b1;
 
@@ -1722,6 +1723,23 @@ module bvhb_tb;
     if (dropped_beats != 3) begin
       fail($sformatf("%0d beats dropped, expected 3", dropped_beats));
     end
+
+    // One beat too many, dropped in the cycle after the closing beat
+    $display("core: chunk of 1,026 primitives");
+    queue_chunk(BOXES_RANDOM, 1026);
+    wait_idle();
+    check_status();
+
+    // ing_single without ing_last, then ing_last at once
+    $display("core: ing_single without ing_last, ing_last next");
+    request_stimulus(BOXES_RANDOM, 3, 1'b0, 1'b0);
+    queue_beat(stimulus[0], stimulus[1], 1'b0, 1'b0);
+    queue_beat(stimulus[2], random_box(), 1'b0, 1'b1);
+    queue_beat(random_box(), random_box(), 1'b1, 1'b0);
+    wait_idle();
+    check_status();
+    clear_errors();
+    check_status();
 
     // A full chunk without ing_last, the rest sent after its nodes
     $display("core: full chunk without ing_last");
