@@ -41,6 +41,7 @@ export CORE_AREA = 1.08 1.08 209.952 105.3
 export UTILIZATION_TARGET = 53
 
 # Floorplan and pins
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)floorplan_dont_use.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)pins.tcl
 export MACRO_ROWS_HALO_X = 2.16

@@ -195,6 +195,9 @@ def check_settings(checker, config):
     checker.report("floorplan, pin, grid and scan hooks", hooks, "scan swap %s, stitch %s" % (
         os.path.basename(config.get("POST_FLOORPLAN_TCL", "")).replace("$(FLOW_DIR)", ""),
         os.path.basename(config.get("POST_GLOBAL_PLACE_TCL", "")).replace("$(FLOW_DIR)", "")))
+    barred = config.get("DONT_USE_CELLS", "").split()
+    checker.report("fractional drives barred from repair", "*xp*_ASAP7*" in barred and "*x1p*_ASAP7*" in barred,
+                   "DONT_USE_CELLS %s" % " ".join(barred))
     chains = (config.get("SCAN_CHAINS_CORE"), config.get("SCAN_CHAINS_FABRIC"))
     checker.report("chain counts in the settings", chains == ("15", "1"), "core %s, fabric %s" % chains)
     return die, core
@@ -365,6 +368,10 @@ def check_chains(checker, design):
                 elif PASS_THROUGH.match(master) and pin == "A":
                     queue.append(pins_of[inst].get("Y"))
         return found
+
+    fractional = sorted({entry["master"] for entry in components.values() if re.search(r"x\d*p\d", entry["master"])})
+    checker.report("no fractional-drive cells placed", not fractional, "%d masters%s" % (
+        len(fractional), (": " + " ".join(fractional[:4])) if fractional else ""))
 
     flops = {name for name, entry in components.items() if entry["master"].startswith("SDF")}
     plain = [name for name, entry in components.items() if re.match(r"^(DFF|DHL|DLL)", entry["master"])]
