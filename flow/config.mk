@@ -49,6 +49,7 @@ export MACRO_ROWS_HALO_Y = 2.16
 
 # Power grid
 export PDN_TCL = $(FLOW_DIR)pdn.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)final_report_rc.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
