@@ -84,17 +84,21 @@ module bvhb_key
   end
 
   // Count primitives of the chunk
+  // Both sums come from registers, so the port only selects between them: a beat arrives
+  // 410 ps into the cycle and has no time left for the carry chain.
   logic [COUNT_BITS-1:0] chunk_base;
-  logic [COUNT_BITS-1:0] beat_primitives;
+  logic [COUNT_BITS-1:0] count_plus_one;
+  logic [COUNT_BITS-1:0] count_plus_two;
 
   assign chunk_base = (state == STATE_IDLE) ? '0 : primitive_count;
-  assign beat_primitives = ing_single ? COUNT_BITS'(1) : COUNT_BITS'(2);
+  assign count_plus_one = chunk_base + COUNT_BITS'(1);
+  assign count_plus_two = chunk_base + COUNT_BITS'(2);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       primitive_count <= '0;
     end else if (keep) begin
-      primitive_count <= chunk_base + beat_primitives;
+      primitive_count <= ing_single ? count_plus_one : count_plus_two;
     end
   end
 
