@@ -96,6 +96,14 @@ module bvhb_xcheck_tb;
     end
   end
 
+  // Stop a run that hangs
+  initial begin
+    #200000.0;
+    $display("XCHECK FAIL: watchdog");
+    $error("run still going after 200 us");
+    $finish;
+  end
+
   // Write one register on the falling edge
   task automatic write_register(input logic [11:0] address, input logic [31:0] data);
     @(negedge fab_clk);

@@ -15,7 +15,7 @@ bench="tb/models/fakeram7_128x64.sv tb/models/fakeram_256x64.sv tests/xcheck/clo
 
 # Run the RTL as it is
 echo "xcheck: simulating the RTL in four states"
-if ! tools/simulate.sh bvhb_xcheck_tb rtl $rtl $bench > "$build/good.log" 2>&1; then
+if ! timeout 600 tools/simulate.sh bvhb_xcheck_tb rtl $rtl $bench > "$build/good.log" 2>&1; then
   tail -n 20 "$build/good.log"
   echo "xcheck: FAIL, the RTL leaves a control output unknown (log $build/good.log)"
   exit 1
@@ -39,7 +39,7 @@ if cmp -s rtl/bvhb_control.sv "$build/bad/bvhb_control.sv"; then
   exit 1
 fi
 echo "xcheck: simulating a copy without the reset of the control state"
-if tools/simulate.sh bvhb_xcheck_tb "$build/bad" $bad_rtl $bench > "$build/bad.log" 2>&1; then
+if timeout 600 tools/simulate.sh bvhb_xcheck_tb "$build/bad" $bad_rtl $bench > "$build/bad.log" 2>&1; then
   echo "xcheck: FAIL, the copy without a reset passed (log $build/bad.log)"
   exit 1
 fi
