@@ -1,0 +1,88 @@
+#!/usr/bin/env python3
+"""Check runner for CI."""
+
+import argparse
+import subprocess
+import sys
+import threading
+import time
+from pathlib import Path
+
+
+def parse_lane(text):
+    steps = []
+    for item in text.split(";;"):
+        item = item.strip()
+        if not item:
+            continue
+        name, _, command = item.partition("=")
+        steps.append((name.strip(), command.strip()))
+    return steps
+
+
+def run_lane(steps, log_dir, results, lock):
+    blocked_by = None
+    for name, command in steps:
+        if blocked_by is not None:
+            with lock:
+                results.append((name, False, 0.0, f"not run, because {blocked_by} failed"))
+                print(f"check {name}: FAIL (not run, because {blocked_by} failed)", flush=True)
+            continue
+
+        # Run one step and keep its log
+        log_path = log_dir / f"{name}.log"
+        with lock:
+            print(f"check {name}: start: {command}", flush=True)
+        start = time.monotonic()
+        with open(log_path, "w") as log:
+            status = subprocess.call(command, shell=True, stdout=log, stderr=subprocess.STDOUT)
+        seconds = time.monotonic() - start
+        passed = status == 0
+        with lock:
+            results.append((name, passed, seconds, f"exit {status}"))
+            verdict = "PASS" if passed else "FAIL"
+            print(f"check {name}: {verdict} in {seconds:.0f} s (exit {status}, log {log_path})", flush=True)
+            if not passed:
+                lines = log_path.read_text(errors="replace").splitlines()
+                for line in lines[-30:]:
+                    print(f"  {name}| {line}", flush=True)
+        if not passed:
+            blocked_by = name
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--logs", default="build/ci")
+    parser.add_argument("--lane", action="append", default=[],
+                        help="steps NAME=COMMAND separated by ';;', run in order; lanes run side by side")
+    args = parser.parse_args()
+
+    log_dir = Path(args.logs)
+    log_dir.mkdir(parents=True, exist_ok=True)
+    results = []
+    lock = threading.Lock()
+
+    # Start every lane
+    threads = []
+    for lane in args.lane:
+        thread = threading.Thread(target=run_lane, args=(parse_lane(lane), log_dir, results, lock))
+        thread.start()
+        threads.append(thread)
+    for thread in threads:
+        thread.join()
+
+    # Summarize
+    passed = sum(1 for result in results if result[1])
+    failed = len(results) - passed
+    print("", flush=True)
+    for name, ok, seconds, note in results:
+        print(f"  {'PASS' if ok else 'FAIL'}  {name:24s} {seconds:6.0f} s  {note}")
+    if not results:
+        print("no checks were run")
+        return 1
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
