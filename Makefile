@@ -43,3 +43,13 @@ banned-cells-selftest:
 	@if $(PYTHON) scripts/count_banned_cells.py tests/cases/banned_cells.v; then \
 	  echo "banned-cells-selftest: FAIL, tests/cases/banned_cells.v passed"; exit 1; \
 	else echo "banned-cells-selftest: PASS, tests/cases/banned_cells.v was refused"; fi
+
+# Check the SLVT share of the placed design, once the check has refused a netlist over the limit
+VT_SHARE_DESIGN ?= $(PLACE_DEF)
+
+.PHONY: vt-share
+vt-share: $(VT_SHARE_DESIGN)
+	@result=$$($(PYTHON) scripts/check_vt_share.py tests/cases/vt_share_over.v || true); \
+	if echo "$$result" | grep -q "FAIL, SLVT"; then echo "vt-share: tests/cases/vt_share_over.v refused as it must"; \
+	else echo "$$result"; echo "vt-share: FAIL, tests/cases/vt_share_over.v was not refused for its SLVT share"; exit 1; fi
+	$(PYTHON) scripts/check_vt_share.py $<
