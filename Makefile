@@ -53,3 +53,32 @@ vt-share: $(VT_SHARE_DESIGN)
 	if echo "$$result" | grep -q "FAIL, SLVT"; then echo "vt-share: tests/cases/vt_share_over.v refused as it must"; \
 	else echo "$$result"; echo "vt-share: FAIL, tests/cases/vt_share_over.v was not refused for its SLVT share"; exit 1; fi
 	$(PYTHON) scripts/check_vt_share.py $<
+
+# Show that the floorplan check fails on a placed layout with a turned macro and a pin on the wrong edge
+.PHONY: floorplan-check-selftest
+floorplan-check-selftest: $(PLACE_DEF)
+	@mkdir -p build/selftest
+	sed -E -e '/^ *- u_buffer_a\.u_bank0\.u_macro fakeram7_128x64 /s/\) FN ;/) N ;/' $(PLACE_DEF) > build/selftest/turned_macro.def
+	@if cmp -s $(PLACE_DEF) build/selftest/turned_macro.def; then echo "floorplan-check-selftest: FAIL, no macro was turned"; exit 1; fi
+	@if $(PYTHON) scripts/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_DEF) build/selftest/turned_macro.def > build/selftest/turned_macro.log 2>&1; then \
+	  echo "floorplan-check-selftest: FAIL, a turned buffer A macro passed"; exit 1; \
+	else echo "floorplan-check-selftest: PASS, a turned buffer A macro was refused"; fi
+
+# Checks of a landing, in two lanes side by side
+CI_SIGNOFF_OUT := build/signoff/ci
+CI_FUNCTION := lock,design,bench,coverage,mutants
+.PHONY: ci
+ci:
+	$(PYTHON) scripts/run_checks.py --logs build/ci \
+	  --lane "model=$(PYTHON) -m pytest -p no:cacheprovider -q tests/model ;; \
+	    elaboration=tests/elab/run.sh ;; \
+	    function=signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION) -j 4 --out $(CI_SIGNOFF_OUT)/function ;; \
+	    reset_xcheck=tests/xcheck/run.sh" \
+	  --lane "synth=$(MAKE) synth ;; \
+	    banned_cells=$(MAKE) banned-cells banned-cells-selftest ;; \
+	    vt_share=$(MAKE) vt-share ;; \
+	    place=$(MAKE) place ;; \
+	    floorplan=$(MAKE) floorplan-check floorplan-check-selftest ;; \
+	    early=signoff run signoff/$(DESIGN).toml --early $(PLACE_DEF) -j 4 --out $(CI_SIGNOFF_OUT)/early ;; \
+	    scan_shift=$(MAKE) scan-sim ;; \
+	    eqcheck=$(MAKE) eqcheck EQCHECK_NETLIST=$(SCAN_NETLIST)"
