@@ -105,7 +105,10 @@ Clocks and resets
    * - ``fab_rst_n``
      - The AHB bus reset, active low, asynchronous. Hold it for at least 4
        ``fab_clk`` cycles with both clocks running, and keep every AHB master
-       at IDLE while it is asserted.
+       at IDLE while it is asserted. The interconnect must drive
+       ``ahb_hready`` high at one ``fab_clk`` edge or more during it, as AHB
+       interconnects do, because the slave's address-phase registers have no
+       reset.
 
 Either reset can be applied alone. A fabric reset leaves the chunk in progress
 to finish, and the block starts no new chunk until software sets

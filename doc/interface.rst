@@ -429,8 +429,8 @@ returns the new value. A write to an RO register is ignored and gets OKAY.
 Every other access (any other size, any other offset, an unaligned address)
 gets the two-cycle ERROR response and changes nothing. ``ahb_hreadyout`` is
 low with ``ahb_hresp`` high in the first cycle, and both are high in the
-second. ``ahb_hrdata`` carries no meaning outside the data phase of a legal
-read, and is never unknown after reset.
+second. ``ahb_hrdata`` is zero in every cycle outside the data phase of a
+legal read, and is never unknown after reset.
 
 Clearing errors
 ~~~~~~~~~~~~~~~
@@ -483,7 +483,10 @@ Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
 ``fab_rst_n`` is the AHB bus reset. The master must hold ``ahb_htrans`` at IDLE
-while it is asserted, and ``ahb_hreadyout`` is high.
+while it is asserted, and ``ahb_hready`` must be high at one rising edge of
+``fab_clk`` or more in that time, as AHB interconnects drive it during the bus
+reset. The slave's address-phase registers have no reset and take IDLE from
+that edge, after which ``ahb_hreadyout`` is high.
 
 - Every register returns to its reset value, so enable becomes 0. STATUS,
   CHUNKS, LATENCY and ERRORS read 0 until the first snapshot after the reset,

@@ -32,7 +32,9 @@ module bvhb_xcheck_tb;
   logic [15:0]  scan_out;
 
   // Single slave on the bus
-  assign ahb_hready = ahb_hreadyout;
+  // The interconnect drives HREADY high while the bus reset is asserted, which loads IDLE into the
+  // slave's address-phase registers. They have no reset of their own.
+  assign ahb_hready = ~fab_rst_n | ahb_hreadyout;
 
   bvhb dut (
     .core_clk(core_clk),
@@ -88,10 +90,11 @@ module bvhb_xcheck_tb;
 
   always @(posedge fab_clk) begin
     fab_edges++;
-    if (fab_edges > 3 && $isunknown({ahb_hreadyout, ahb_hresp})) begin
+    if (fab_edges > 3 && $isunknown({ahb_hreadyout, ahb_hresp, ahb_hrdata})) begin
       unknown_count++;
       if (unknown_count <= 10) begin
-        $display("xcheck: %0.3f ns ahb_hreadyout %b ahb_hresp %b", $realtime, ahb_hreadyout, ahb_hresp);
+        $display("xcheck: %0.3f ns ahb_hreadyout %b ahb_hresp %b ahb_hrdata %h", $realtime, ahb_hreadyout,
+                 ahb_hresp, ahb_hrdata);
       end
     end
   end
@@ -129,11 +132,12 @@ module bvhb_xcheck_tb;
     @(negedge fab_clk);
     fab_rst_n = 1'b1;
     $display("xcheck: resets released");
+
+    // Enable the core right after the fabric reset
+    write_register(12'h004, 32'h1);
     repeat (20) @(posedge fab_clk);
 
-    // Enable the core and send a chunk of 16 primitives
-    write_register(12'h004, 32'h1);
-    repeat (20) @(negedge core_clk);
+    // Send a chunk of 16 primitives
     $display("xcheck: chunk of 16 primitives");
     for (int beat = 0; beat < 8; beat++) begin
       ing_valid = 1'b1;

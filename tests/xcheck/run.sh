@@ -5,7 +5,7 @@
 set -eu
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-build=build/tb/xcheck
+build=${XCHECK_BUILD:-build/tb/xcheck}
 rm -rf "$build"
 mkdir -p "$build/bad"
 
