@@ -43,6 +43,7 @@ module bvhb_tb;
   localparam int BOXES_EQUAL = 3;
   localparam int BOXES_CLUSTER = 4;
   localparam int BOXES_EXTREME = 5;
+  localparam int BOXES_DEEP = 6;
 
   // Run settings
   real core_period_ns = 0.909;
@@ -77,7 +78,9 @@ module bvhb_tb;
   logic [15:0]  scan_out;
 
   // Single slave on the bus
-  assign ahb_hready = ahb_hreadyout;
+  // The interconnect drives HREADY high while the bus reset is asserted, as AHB interconnects do.
+  // The slave's address-phase registers have no reset and load IDLE from it.
+  assign ahb_hready = ~fab_rst_n | ahb_hreadyout;
 
   bvhb dut (
     .core_clk(core_clk),
@@ -216,6 +219,7 @@ module bvhb_tb;
   // Expected node stream
   logic [95:0] chunk_boxes[$];
   logic [95:0] expected_nodes[$];
+  int          full_stack_chunks = 0;
 
   function automatic void build_expected_nodes();
     logic [30:0] keys[$];
@@ -259,6 +263,10 @@ module bvhb_tb;
         current_count = union_count;
       end
       if (i < count - 1) begin
+        if (depth == 30) begin
+          full_stack_chunks++;
+          $display("core: chunk stack reaches 31 entries at leaf %0d", i);
+        end
         stack_number[depth] = i;
         stack_level[depth] = level;
         stack_child[depth] = current_child;
@@ -520,7 +528,12 @@ module bvhb_tb;
       dropped_beats++;
       if (ing_last) begin
         ingest_state = INGEST_IDLE;
-        if (!chunk_busy) begin
+
+        // Keep counting from the close while a chunk of one primitive is still in the core
+        if (closed_size == 1 && core_cycle - chunk_close_cycle < SINGLE_READY_LIMIT) begin
+          start_wait(WAIT_SINGLE);
+          wait_count = core_cycle - chunk_close_cycle;
+        end else if (!chunk_busy) begin
           start_wait(WAIT_DROP);
         end
       end
@@ -619,6 +632,7 @@ module bvhb_tb;
 
   // Bus samples taken by the fabric monitor
   event        bus_sampled;
+  logic        sampled_hready = 1'b1;
   logic        sampled_hreadyout = 1'b1;
   logic        sampled_hresp = 1'b0;
   logic [31:0] sampled_hrdata = '0;
@@ -778,6 +792,11 @@ module bvhb_tb;
       if ($isunknown({ahb_hreadyout, ahb_hresp, ahb_hrdata})) begin
         fail($sformatf("unknown AHB output: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
       end
+
+      // Expect zero read data outside the data phase of a legal read
+      if (!(data_phase && data_legal && !data_write) && ahb_hrdata !== 32'h0) begin
+        fail($sformatf("hrdata %h outside a read data phase", ahb_hrdata));
+      end
       if (data_phase) begin
         check_data_phase(in_reset);
       end else if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
@@ -812,6 +831,7 @@ module bvhb_tb;
 
     fab_sync_second = fab_sync_first;
     fab_sync_first = fab_rst_n;
+    sampled_hready = ahb_hready;
     sampled_hreadyout = ahb_hreadyout;
     sampled_hresp = ahb_hresp;
     sampled_hrdata = ahb_hrdata;
@@ -881,7 +901,7 @@ module bvhb_tb;
         end
         do begin
           @(bus_sampled);
-        end while (sampled_hreadyout !== 1'b1);
+        end while (sampled_hready !== 1'b1);
         if (i > 0) begin
           transfers[i - 1].read_data = sampled_hrdata;
           transfers[i - 1].response = sampled_hresp;
@@ -1076,12 +1096,34 @@ module bvhb_tb;
     endcase
   endfunction
 
+  // Morton code of primitive index in a full chunk whose stack reaches 31 entries
+  // Its 32 largest keys split at levels 30, 29, and so on down to 0, so the emitter pushes 31 nodes
+  // in a row and then pops them all. Indices 1 to 21 carry the codes that set levels 30 to 10, the
+  // indices whose upper bits are all ones set levels 9 to 0, and every other key lies below them.
+  function automatic logic [20:0] deep_code(input int index);
+    logic [9:0] upper_ones;
+    for (int ones = 0; ones <= 10; ones++) begin
+      upper_ones = 10'((1 << ones) - 1) << (10 - ones);
+      if (index == int'(upper_ones)) begin
+        return 21'h1f_ffff;
+      end
+    end
+    if (index == 1) begin
+      return 21'h0f_ffff;
+    end
+    if (index >= 2 && index <= 21) begin
+      return 21'(((1 << (index - 1)) - 1) << (22 - index));
+    end
+    return 21'(random_below(21'h0f_ffff));
+  endfunction
+
   function automatic logic [95:0] make_box(input int pattern, input int index, input int count);
     logic [95:0] box;
     case (pattern)
       BOXES_SORTED: return box_with_code(21'(index * 2048 + random_below(2048)));
       BOXES_REVERSE: return box_with_code(21'((count - 1 - index) * 2048 + random_below(2048)));
       BOXES_EQUAL: return equal_box;
+      BOXES_DEEP: return box_with_code(deep_code(index));
       BOXES_CLUSTER: begin
         box = cluster_boxes[random_below(4)];
         for (int axis = 0; axis < 3; axis++) begin
@@ -1340,6 +1382,10 @@ module bvhb_tb;
     logic [31:0] value;
     start_up(1'b1);
 
+    // Fill the whole stack right after the reset
+    $display("core: chunk with a full stack after the reset");
+    run_chunk(BOXES_DEEP, CHUNK_PRIMITIVES);
+
     // Reset in mid-ingest, with the next chunk offered during the reset
     $display("core: reset in mid-ingest");
     queue_chunk(BOXES_RANDOM, CHUNK_PRIMITIVES);
@@ -1387,6 +1433,24 @@ module bvhb_tb;
     wait_clear();
     wait_idle();
     check_status();
+
+    // Reset in mid-emit with the stack deep, then fill it again
+    // The last 31 nodes of the chunk leave after its 31 pushes in a row, so the reset falls among
+    // those pops.
+    $display("core: reset in mid-emit with the stack deep");
+    queue_chunk(BOXES_DEEP, CHUNK_PRIMITIVES);
+    wait_closed(closed_chunks + 1);
+    while (node_index < CHUNK_PRIMITIVES - 28) begin
+      @(negedge core_clk);
+    end
+    assert_core_reset();
+    core_cycles(4);
+    queue_chunk(BOXES_DEEP, CHUNK_PRIMITIVES);
+    release_core_reset();
+    wait_idle();
+    if (full_stack_chunks != 3) begin
+      fail($sformatf("%0d chunks filled the stack, expected 3", full_stack_chunks));
+    end
 
     // Reset while the gated units are idle
     $display("core: reset while idle");
@@ -1444,6 +1508,9 @@ module bvhb_tb;
       if (transfers[i].response !== 1'b0) begin
         fail($sformatf("transfer %0d after the fabric reset answered ERROR", i));
       end
+    end
+    if (transfers[write_first ? 1 : 0].read_data !== {31'b0, write_first}) begin
+      fail($sformatf("CONTROL read %h after the fabric reset", transfers[write_first ? 1 : 0].read_data));
     end
     if (held_transfers == 0) begin
       fail("first transfer after the fabric reset was not held");
@@ -1529,6 +1596,34 @@ module bvhb_tb;
     expect_register(LATENCY_OFFSET, 32'h0, "LATENCY");
     expect_register(ERRORS_OFFSET, 32'h0, "ERRORS");
     expect_register(ERROR_CLEAR_OFFSET, 32'h0, "ERROR_CLEAR");
+
+    // Back-to-back transfers from the first cycle after a fabric reset
+    $display("fabric: back-to-back transfers from the first cycle after a fabric reset");
+    @(negedge fab_clk);
+    fab_rst_n = 1'b0;
+    fab_cycles(5);
+    @(negedge fab_clk);
+    fab_rst_n = 1'b1;
+    transfers.delete();
+    add_transfer(1'b1, CONTROL_OFFSET, 32'h1);
+    add_transfer(1'b0, CONTROL_OFFSET);
+    add_transfer(1'b1, CONTROL_OFFSET, 32'h0);
+    add_transfer(1'b0, CONTROL_OFFSET);
+    run_transfers(1'b0);
+    foreach (transfers[i]) begin
+      if (transfers[i].response !== 1'b0) begin
+        fail($sformatf("transfer %0d after the fabric reset answered ERROR", i));
+      end
+    end
+    if (transfers[1].read_data !== 32'h1 || transfers[3].read_data !== 32'h0) begin
+      fail($sformatf("CONTROL read %h then %h after the fabric reset", transfers[1].read_data,
+                     transfers[3].read_data));
+    end
+    if (held_transfers != 1) begin
+      fail($sformatf("%0d transfers held after the fabric reset, expected 1", held_transfers));
+    end
+    held_transfers = 0;
+    core_cycles(ENABLE_SETTLE_CYCLES + 2);
 
     // Wrong sizes and unmapped offsets
     $display("fabric: ERROR responses");
@@ -1736,6 +1831,16 @@ module bvhb_tb;
     queue_beat(stimulus[0], stimulus[1], 1'b0, 1'b0);
     queue_beat(stimulus[2], random_box(), 1'b0, 1'b1);
     queue_beat(random_box(), random_box(), 1'b1, 1'b0);
+    wait_idle();
+    check_status();
+    clear_errors();
+    check_status();
+
+    // ing_single without ing_last on the first beat, ing_last next
+    $display("core: ing_single without ing_last on the first beat, ing_last next");
+    queue_beat(random_box(), random_box(), 1'b0, 1'b1);
+    queue_beat(random_box(), random_box(), 1'b1, 1'b0);
+    queue_chunk(BOXES_RANDOM, 6);
     wait_idle();
     check_status();
     clear_errors();
