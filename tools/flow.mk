@@ -14,6 +14,10 @@ PLACE_DIR := $(BVHB_BUILD)/place
 PLACE_DEF := $(PLACE_DIR)/bvhb.def
 FLOORPLAN_DEF := $(PLACE_DIR)/bvhb_floorplan.def
 FLOW_SOURCES := $(wildcard flow/*.tcl) flow/config.mk $(wildcard constraints/*.sdc)
+CTS_SOURCES := flow/cts_setup.tcl flow/cts_repair.tcl flow/clock_arrival.tcl flow/stage_report.tcl
+GRT_SOURCES := flow/global_route_setup.tcl flow/grt_report.tcl
+FINAL_SOURCES := flow/final_report.tcl flow/final_report_rc.tcl
+PLACE_SOURCES := $(filter-out $(CTS_SOURCES) $(GRT_SOURCES) $(FINAL_SOURCES),$(FLOW_SOURCES))
 FLOW_SDC := $(BVHB_BUILD)/flow.sdc
 
 # The netlist comes from synthesis, so the flow's own synthesis only copies it.
@@ -23,13 +27,13 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base \
   OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(abspath $(BVHB_NETLIST)) SDC_FILE=$(FLOW_SDC) NUM_CORES=8
 
-.PHONY: place floorplan-check place-image
+.PHONY: place cts grt route final gds floorplan-check place-image
 
 place: $(PLACE_DEF)
 
 # Hash the placement inputs
 $(BVHB_BUILD)/place_inputs.sha256: FORCE $(BVHB_NETLIST)
-	$(call content_hash,$@,$(BVHB_NETLIST) $(FLOW_SOURCES) tools/flow.mk scripts/column_crossings.py,laypnr $(shell $(LAYPNR) -version 2>/dev/null) flow=$(FLOW_HOME))
+	$(call content_hash,$@,$(BVHB_NETLIST) $(PLACE_SOURCES) scripts/column_crossings.py,laypnr $(shell $(LAYPNR) -version 2>/dev/null) flow=$(FLOW_HOME))
 
 # Run floorplan, scan, power grid and placement from a clean work folder
 $(PLACE_DEF): $(BVHB_BUILD)/place_inputs.sha256
@@ -56,3 +60,91 @@ place-image: $(PLACE_DEF)
 	cd $(PLACE_DIR) && QT_QPA_PLATFORM=offscreen PLACE_DEF=$(PLACE_DEF) PLACE_REPORTS=$(PLACE_DIR) \
 	  FLOW_HOME=$(FLOW_HOME) timeout 600 $(OPENROAD) -exit -no_splash -threads 4 $(abspath flow/layout_image.tcl) < /dev/null
 	cp $(PLACE_DIR)/layout.png doc/layout.png
+
+# Later stages
+# Each stage starts from the saved database of the one before and is redone
+# when the content of its own scripts, or of the stage before, changes.
+CTS_DIR := $(BVHB_BUILD)/cts
+GRT_DIR := $(BVHB_BUILD)/grt
+ROUTE_DIR := $(BVHB_BUILD)/route
+FINAL_DIR := $(BVHB_BUILD)/final
+FINAL_DEF := $(FINAL_DIR)/bvhb.def
+FINAL_GDS := $(FINAL_DIR)/bvhb.gds
+ROUTE_WNS_LIMIT_PS ?= -5
+LAYPNR_VERSION := laypnr $(shell $(LAYPNR) -version 2>/dev/null) flow=$(FLOW_HOME)
+
+cts: $(CTS_DIR)/stage.log
+grt: $(GRT_DIR)/stage.log
+route: $(ROUTE_DIR)/stage.log
+final gds: $(FINAL_GDS)
+
+# Build the clock trees, hang the macro clocks on earlier taps, repair timing
+$(CTS_DIR)/inputs.sha256: FORCE $(PLACE_DEF)
+	$(call content_hash,$@,$(BVHB_BUILD)/place_inputs.sha256 $(CTS_SOURCES),$(LAYPNR_VERSION))
+
+$(CTS_DIR)/stage.log: $(CTS_DIR)/inputs.sha256
+	@echo "cts: clock trees and repair on the placed design"
+	rm -rf $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_* $(GRT_DIR) $(ROUTE_DIR) $(FINAL_DIR)
+	$(ORFS_MAKE) do-cts
+	grep -h "^cts:\|^stage\|^tns\|^Design area" $(ORFS_LOGS)/4_1_cts.log > $(CTS_DIR)/stage.new
+	cp $(ORFS_WORK)/reports/asap7/bvhb/base/cts_clock_arrivals.tsv $(CTS_DIR)/
+	$(PYTHON) scripts/clock_report.py --report-only $(CTS_DIR)/cts_clock_arrivals.tsv | tee -a $(CTS_DIR)/stage.new
+	mv $(CTS_DIR)/stage.new $@
+
+# Route globally with timing repair, and stop before detailed routing on any overflow
+# or on a setup miss beyond ROUTE_WNS_LIMIT_PS at the slow corner.
+$(GRT_DIR)/inputs.sha256: FORCE $(CTS_DIR)/stage.log
+	$(call content_hash,$@,$(CTS_DIR)/inputs.sha256 $(GRT_SOURCES),$(LAYPNR_VERSION))
+
+$(GRT_DIR)/stage.log: $(GRT_DIR)/inputs.sha256
+	@echo "grt: global route on the clock-tree database"
+	rm -rf $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_* $(ROUTE_DIR) $(FINAL_DIR)
+	mkdir -p $(GRT_DIR)
+	$(ORFS_MAKE) do-5_1_grt
+	grep -h "^stage\|^tns\|^Design area" $(ORFS_LOGS)/5_1_grt.log > $(GRT_DIR)/stage.new
+	sed -n '/Final congestion report/,/Total wirelength/p' $(ORFS_LOGS)/5_1_grt.log | tail -16 >> $(GRT_DIR)/stage.new
+	cp $(ORFS_WORK)/reports/asap7/bvhb/base/grt_clock_arrivals.tsv $(GRT_DIR)/
+	$(PYTHON) scripts/clock_report.py --report-only $(GRT_DIR)/grt_clock_arrivals.tsv | tee -a $(GRT_DIR)/stage.new
+	@overflow=$$(awk '/^Total/ {total = $$NF} END {print total}' $(GRT_DIR)/stage.new); \
+	wns=$$(awk '/^stage grt: slow setup worst slack/ {print $$7}' $(GRT_DIR)/stage.new); \
+	echo "grt: overflow $$overflow, slow setup worst slack $$wns ps"; \
+	if [ -z "$$overflow" ] || [ -z "$$wns" ]; then echo "grt: no overflow or slack figure in $@" >&2; exit 1; fi; \
+	if [ "$$overflow" != "0" ]; then echo "grt: overflow, no detailed route" >&2; exit 1; fi; \
+	if awk "BEGIN {exit !($$wns < $(ROUTE_WNS_LIMIT_PS))}"; then echo "grt: setup beyond $(ROUTE_WNS_LIMIT_PS) ps, no detailed route" >&2; exit 1; fi
+	mv $(GRT_DIR)/stage.new $@
+
+# Route in detail, repair antennas, place fill cells
+$(ROUTE_DIR)/inputs.sha256: FORCE $(GRT_DIR)/stage.log
+	$(call content_hash,$@,$(GRT_DIR)/inputs.sha256,$(LAYPNR_VERSION))
+
+$(ROUTE_DIR)/stage.log: $(ROUTE_DIR)/inputs.sha256
+	@echo "route: detailed route, antennas and fill on 8 threads"
+	rm -rf $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route* $(ORFS_RESULTS)/6_* $(FINAL_DIR)
+	mkdir -p $(ROUTE_DIR)
+	$(ORFS_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	grep -h "violations\|^\[INFO ANT\|antenna\|^Design area" $(ORFS_LOGS)/5_2_route.log | tail -20 > $(ROUTE_DIR)/stage.new
+	mv $(ROUTE_DIR)/stage.new $@
+
+# Extract and report, write the final DEF, and stream the GDS with the platform's layer map
+$(FINAL_DIR)/inputs.sha256: FORCE $(ROUTE_DIR)/stage.log
+	$(call content_hash,$@,$(ROUTE_DIR)/inputs.sha256 $(FINAL_SOURCES),$(LAYPNR_VERSION))
+
+$(FINAL_GDS): $(FINAL_DIR)/inputs.sha256
+	@echo "final: reports, DEF and GDS"
+	rm -f $(ORFS_RESULTS)/6_* $(FINAL_DEF) $(FINAL_GDS)
+	mkdir -p $(FINAL_DIR)
+	$(ORFS_MAKE) do-finish
+	$(ORFS_MAKE) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=final_def \
+	  ODB_FILE=$(ORFS_RESULTS)/6_final.odb DEF_FILE=$(FINAL_DEF)
+	$(ORFS_MAKE) do-gds
+	grep -h "^stage\|^tns\|^Design area" $(ORFS_LOGS)/6_report.log > $(FINAL_DIR)/stage.log
+	cp $(ORFS_WORK)/reports/asap7/bvhb/base/final_clock_arrivals.tsv $(FINAL_DIR)/
+	$(PYTHON) scripts/clock_report.py --report-only $(FINAL_DIR)/final_clock_arrivals.tsv | tee -a $(FINAL_DIR)/stage.log
+	cp $(ORFS_RESULTS)/6_final.gds $(FINAL_GDS)
+
+# Draw the routed layout with OpenROAD's viewer, and refresh the picture in doc/
+.PHONY: route-image
+route-image: $(FINAL_GDS)
+	cd $(FINAL_DIR) && QT_QPA_PLATFORM=offscreen FINAL_DEF=$(FINAL_DEF) IMAGE_FILE=$(FINAL_DIR)/layout.png \
+	  FLOW_HOME=$(FLOW_HOME) timeout 600 $(OPENROAD) -exit -no_splash -threads 4 $(abspath flow/route_image.tcl) < /dev/null
+	cp $(FINAL_DIR)/layout.png doc/layout.png
