@@ -50,6 +50,7 @@ export MACRO_ROWS_HALO_Y = 2.16
 # Power grid
 export PDN_TCL = $(FLOW_DIR)pdn.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)final_report_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)final_report.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
@@ -67,3 +68,26 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# Whole-number LVT buffers only, and a bound on skew, which the tree builder
+# would otherwise spend on data paths. The port skew check allows 30 ps.
+export PRE_CTS_TCL = $(FLOW_DIR)cts_setup.tcl
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+                  -root_buf BUFx16f_ASAP7_75t_L -max_skew 20
+export MACRO_CLOCK_OFFSET = 55
+
+# Timing repair after the tree, against the SDC read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)cts_repair.tcl
+export BVHB_SDC = $(PROJECT_DIR)/constraints/bvhb.sdc
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
+
+# Global and detailed route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)grt_report.tcl
+
+# Antennas and fill
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

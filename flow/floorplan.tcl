@@ -13,6 +13,11 @@ set ::grid_x 0.432
 set ::grid_y 2.16
 set grid_x $::grid_x
 
+# Leave nine M4 tracks between stacked macros
+# rd_out[0] lies 0.048 um above a macro's lower edge and clk 0.216 um below its
+# upper edge, so flush neighbours left the router no legal M4 access to them.
+set ::stack_gap 0.432
+
 proc snap {value grid} {
   return [expr {round($value / $grid) * $grid}]
 }
@@ -31,9 +36,9 @@ proc column_macros {master pattern} {
   return [lsort -dictionary $found]
 }
 
-# Stack a column flush, centred on the core height, so that both stack ends keep a routing channel
+# Stack a column, centred on the core height, so that both stack ends keep a routing channel
 proc place_column {names x orientation} {
-  set height 0.0
+  set height [expr {($::stack_gap) * ([llength $names] - 1)}]
   foreach name $names {
     set master [[[ord::get_db_block] findInst $name] getMaster]
     set height [expr {$height + [$master getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -45,7 +50,7 @@ proc place_column {names x orientation} {
     set inst [[ord::get_db_block] findInst $name]
     $inst setPlacementStatus FIRM
     puts "floorplan: $name at [format %.3f $x] [format %.3f $y], $orientation"
-    set y [expr {$y + [[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set y [expr {$y + [[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron]) + $::stack_gap}]
   }
 }
 

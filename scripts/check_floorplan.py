@@ -28,6 +28,7 @@ PIN_FIELDS = [
 SITE_WIDTH = 0.054
 M4_PITCH = 0.048
 MIN_CHANNEL = 5.0
+STACK_GAP = 0.432
 NARROW_GAP = 10.0
 UTILIZATION_TOLERANCE = 1.5
 CHAINS = {"core_clk": 15, "fab_clk": 1}
@@ -247,8 +248,8 @@ def check_macros(checker, design, sizes, core, halo):
         checker.report("column %s" % label, ok, "%d macros, x %s (plan %.1f), %s" % (
             len(names), ", ".join("%.3f" % x for x in sorted(xs)), target, "/".join(sorted(orients))))
         stack = sorted(found, key=lambda box: box[1])
-        flush = all(abs(upper[1] - lower[3]) < 1e-3 for lower, upper in zip(stack, stack[1:]))
-        checker.report("column %s stacked flush" % label, bool(stack) and flush, "y %s" % ", ".join(
+        flush = all(abs(upper[1] - lower[3] - STACK_GAP) < 1e-3 for lower, upper in zip(stack, stack[1:]))
+        checker.report("column %s stacked %.3f um apart" % (label, STACK_GAP), bool(stack) and flush, "y %s" % ", ".join(
             "%.3f" % box[1] for box in stack))
         if stack:
             bottom = stack[0][1] - core[1]

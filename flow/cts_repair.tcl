@@ -1,0 +1,105 @@
+# Clock tree timing repair
+
+# Read the constraints again against the built tree
+# Port budgets count from the mean register arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(BVHB_SDC)
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] clock_arrival.tcl]
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set offset $::env(MACRO_CLOCK_OFFSET)
+set register_mean [mean_clock_arrival core_clk fast]
+puts [format "cts: core_clk registers at %.1f ps (fast), macros aimed %.0f ps earlier" $register_mean $offset]
+
+set root [[$block findBTerm core_clk] getNet]
+puts "cts: [llength [clock_taps $root]] taps on the core_clk tree"
+
+# Hang each macro clock gate on the tap that clocks its macros the offset ahead
+# The SRAMs need 50 ps of hold at every corner. Clocking them ahead of the
+# registers that feed them meets it without chains of hold buffers. Taps are
+# chosen at the fast corner, where the tree is shortest and so is the offset.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set moved 0
+foreach gate $gates {
+  set macro_pins [macro_clock_pins [[$gate findITerm GCLK] getNet]]
+  if {[llength $macro_pins] == 0} {
+    continue
+  }
+  set gate_name [$gate getName]
+  set gate_arrival [pin_arrival [get_pins $gate_name/CLK] core_clk fast]
+  set macro_sum 0.0
+  foreach iterm $macro_pins {
+    set macro_sum [expr {$macro_sum + [pin_arrival [get_pins [[$iterm getInst] getName]/clk] core_clk fast]}]
+  }
+  set behind [expr {$macro_sum / [llength $macro_pins] - $gate_arrival}]
+  set target [expr {$register_mean - $offset - $behind}]
+
+  # Price each tap by its arrival error and by the wire to the gate
+  set gate_box [$gate getBBox]
+  set best ""
+  set best_cost 1e9
+  foreach tap [clock_taps $root] {
+    lassign $tap net parity driver
+    if {$parity != 0} {
+      continue
+    }
+    set arrival [pin_arrival [get_pins [$driver getName]/Y] core_clk fast]
+    set box [$driver getBBox]
+    set distance [expr {(abs([$box xMin] - [$gate_box xMin]) + abs([$box yMin] - [$gate_box yMin])) / double($dbu)}]
+    set cost [expr {abs($arrival - $target) + 0.2 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best [list $net $arrival $distance]
+    }
+  }
+  lassign $best tap_net tap_arrival tap_distance
+
+  # Move the gate's clock pin, then remove tree cells left without loads
+  set clock_pin [$gate findITerm CLK]
+  set old_net [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $tap_net
+  while {$old_net ne "NULL" && $old_net ne $root && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+    set driver [[lindex [$old_net getITerms] 0] getInst]
+    set input_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    set old_net $input_net
+  }
+  puts [format "cts: %s on %s (%.1f ps, %.1f um away), %d macros, %.1f ps behind the gate" \
+    $gate_name [$tap_net getName] $tap_arrival $tap_distance [llength $macro_pins] $behind]
+  incr moved
+}
+if {$moved == 0} {
+  utl::error FLW 31 "no clock gate drives a macro"
+}
+
+# Report the macro clocks against the registers
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  set mean [mean_clock_arrival core_clk $corner]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set arrival [pin_arrival [get_pins [$inst getName]/clk] core_clk $corner]
+      puts [format "cts: %s %s clock %.1f ps, %.1f ps ahead of the registers" $corner [$inst getName] $arrival [expr {$mean - $arrival}]]
+    }
+  }
+}
+
+# Repair setup and hold at both corners, then legalize
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the repaired tree
+source [file join [file dirname [info script]] stage_report.tcl]
+report_stage cts
