@@ -16,14 +16,18 @@ PAD_KEY = 0x7FFFFFFF
 STACK_ENTRIES = 31
 WIDTHS = (4, 8)
 
-# Per-unit cycle counts. The pass overhead is the planned figure until the RTL's
-# own count is known; set every entry to the RTL's figure when it is.
+# Per-unit cycle counts, as measured in the RTL. A merge pass takes 1,024 / W groups
+# plus its overhead, and the emitter takes 2(N - 1) + 9 cycles from start to done,
+# or one cycle for N = 1.
 CYCLES = {
-    "key_to_buffer": 7,
-    "pass_overhead": 20,
-    "emit_start": 6,
+    "key_to_buffer": 6,
+    "handoffs": 3,
+    "pass_overhead": {4: 12, 8: 20},
+    "merge_finish": 1,
+    "emit_start": 8,
     "emit_output": 1,
-    "restart": 2,
+    "emit_single": 1,
+    "restart": 1,
 }
 
 LATENCY_LIMIT = {8: 3200, 4: 4096}
@@ -405,9 +409,15 @@ def emit(sorted_keys, leaf_boxes):
 def chunk_timing(n, width=8, cycles=None):
     cycles = cycles or CYCLES
     groups = CHUNK_PRIMITIVES // width
-    merge = PASSES * (groups + cycles["pass_overhead"])
-    emit_base = cycles["key_to_buffer"] + merge + cycles["emit_start"]
+    merge = PASSES * (groups + cycles["pass_overhead"][width]) + cycles["merge_finish"]
+    merge_end = cycles["key_to_buffer"] + cycles["handoffs"] + merge
+    emit_base = merge_end + cycles["emit_start"]
     latency = emit_base + 2 * (n - 1) + cycles["emit_output"]
+
+    # count the emitter's single cycle for N = 1
+    if n == 1:
+        latency = merge_end + cycles["emit_single"]
+
     beats = (n + 1) // 2
     period = (beats - 1) + latency + cycles["restart"]
     return {"latency": latency, "period": period, "emit_base": emit_base, "merge": merge}

@@ -311,6 +311,23 @@ def test_latency_and_period_within_limits(width):
     assert timing["period"] <= model.PERIOD_LIMIT[width]
 
 
+@pytest.mark.parametrize("width, merge", [(4, 1877), (8, 1037)])
+def test_merge_cycles_match_the_unit_test(width, merge):
+    assert model.chunk_timing(1024, width)["merge"] == merge
+
+
+def test_full_chunk_matches_the_workload_run():
+    timing = model.chunk_timing(1024, 4)
+    print("width 4 latency %d period %d" % (timing["latency"], timing["period"]))
+    assert (timing["latency"], timing["period"]) == (3941, 4453)
+
+
+@pytest.mark.parametrize("n", [2, 3, 9, 600, 1023])
+def test_partial_latency_grows_by_two_a_primitive(n):
+    full = model.chunk_timing(1024, 4)["latency"]
+    assert model.chunk_timing(n, 4)["latency"] == full - 2 * (1024 - n)
+
+
 def test_latency_same_for_every_full_chunk():
     latencies = {model.run_chunk(model.pattern_boxes(pattern, 1024, seed=4)).latency
                  for pattern in ("random", "sorted", "reverse", "equal")}
