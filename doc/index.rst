@@ -2,12 +2,15 @@ Amritsar-BVHB
 =============
 
 Amritsar-BVHB is the bitonic-merge BVH builder of the ray-tracing accelerator,
-one block a cluster on ASAP7 at 1.1 GHz.
+one block a cluster on ASAP7 at 1.1 GHz, built with a merge width of 4.
 
-.. toctree::
-   :maxdepth: 2
+- `Specification <specification.rst>`_ describes the design, its sizes,
+  floorplan, latency and throughput.
+- `Interface <interface.rst>`_ gives the ports, chunk rules, node format,
+  registers and resets.
+- `Integration <integration.rst>`_ states what the cluster top provides and
+  assumes.
+- `Design review <design_review.rst>`_ lists the failing cases, their fixes,
+  and the tests and runs that cover them.
 
-   specification
-   interface
-   integration
-   design_review
+The run records are in ``runs/``.

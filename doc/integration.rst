@@ -1,7 +1,7 @@
 Integration
 ===========
 
-Amritsar-BVHB is a flat hard block of about 210 um by 105 um, placed once in
+Amritsar-BVHB is a flat hard block of 211.0 um by 106.4 um, placed once in
 each of the eight ray-tracing clusters. The geometry front end feeds it from
 the west, the node writer takes its output on the east, and the cluster's
 AHB-Lite fabric, clocks, resets and scan reach it from the south. This page
@@ -79,8 +79,8 @@ Node writer
   ready.
 - A chunk of N primitives gives N - 1 nodes, the root last with ``node_last``,
   and a chunk of one primitive gives none. The latency from the closing beat to
-  ``node_last`` depends only on N, and is the same for every full chunk (at
-  most 3,200 ``core_clk`` cycles at ``MERGE_WIDTH`` = 8).
+  ``node_last`` depends only on N, and is the same for every full chunk, at
+  most 4,096 ``core_clk`` cycles at the block's ``MERGE_WIDTH`` of 4.
 - A core reset ends a chunk without ``node_last``. Discard the nodes of that
   chunk and release what was reserved for it.
 
@@ -138,9 +138,9 @@ Scan
 ``scan_en`` is 0 in functional mode and 1 in shift mode, and is the test
 enable of every clock gate in the block. There are 16 chains, from
 ``scan_in[j]`` to ``scan_out[j]``. Chains 0 to 14 are on ``core_clk`` and
-chain 15 is on ``fab_clk``. Chain lengths come with the hand-off. Shift at
-100 MHz (10 ns on both clocks), and apply both resets before returning to
-functional mode.
+chain 15 is on ``fab_clk``, and the interface document gives their lengths.
+Shift at 100 MHz (10 ns on both clocks), and apply both resets before
+returning to functional mode.
 
 Hand-off views
 --------------

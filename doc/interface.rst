@@ -335,15 +335,20 @@ t(close) is the rising edge that accepts the closing beat and t(last) the edge
 at which ``node_last`` is high. It depends only on N, so it is the same for
 every full chunk. The chunk period is the number of cycles from the first beat
 of one full chunk to the first beat of the next, with ``ing_valid`` held high
-and enable set.
+and enable set. The block is built with ``MERGE_WIDTH`` = 4, and a build at 8
+is also legal.
 
 ================================  =================  =================
-Figure                            MERGE_WIDTH = 8    MERGE_WIDTH = 4
+Figure                            MERGE_WIDTH = 4    MERGE_WIDTH = 8
 ================================  =================  =================
-Latency of a full chunk           at most 3,200      at most 4,096
+Latency of a full chunk           at most 4,096      at most 3,200
 Spread of full-chunk latencies    0                  0
-Chunk period                      at most 3,700      at most 4,596
+Chunk period                      at most 4,596      at most 3,700
 ================================  =================  =================
+
+The bounds at 4 are the specification's for the block as built. The sign-off
+limits were set for a width of 8 and hold its bounds. The measured figures are
+in the specification.
 
 Registers
 ---------
@@ -565,8 +570,16 @@ Scan
 ----
 
 The block is full scan with 16 chains. Chain j runs from ``scan_in[j]`` to
-``scan_out[j]``. Chains 0 to 14 hold ``core_clk`` registers and chain 15 holds
-the ``fab_clk`` registers. No chain mixes domains. In shift mode
-(``scan_en`` = 1) both clocks run at 10 ns and every clock gate is open. Hold
-``scan_en`` at 0 in functional mode. After shift mode, assert both resets
-before functional use.
+``scan_out[j]``. No chain mixes domains. The lengths are those of the placed
+netlist, traced by the scan shift simulation.
+
+=========  ============  ===============================
+Chains     Clock         Flip-flops a chain
+=========  ============  ===============================
+0 to 14    ``core_clk``  622 or 623 (9,335 in all)
+15         ``fab_clk``   56
+=========  ============  ===============================
+
+In shift mode (``scan_en`` = 1) both clocks run at 10 ns and every clock gate
+is open. Hold ``scan_en`` at 0 in functional mode. After shift mode, assert
+both resets before functional use.

@@ -5,9 +5,9 @@ Amritsar-BVHB is the bitonic-merge BVH builder of the cloud ray-tracing
 accelerator. It builds one bounding-volume hierarchy for each chunk of up to
 1,024 primitives, at a fixed latency, so that the node writer to its east can
 reserve memory on a fixed schedule. The accelerator places eight copies, one
-per ray-tracing cluster. The block is flat on ASAP7, closed at 1.1 GHz at the
-slow corner (SS, 0.63 V, 100 C), with twelve SRAM macros and about 50,000
-instances.
+per ray-tracing cluster. The block is flat on ASAP7 with twelve SRAM macros,
+and is designed for 1.1 GHz at the slow corner (SS, 0.63 V, 100 C). It is built
+with a merge width of 4, at which synthesis gives 33,279 cells (see Sizes).
 
 What you see at the ports and registers is specified in the interface
 document, which holds every rule that verification needs (box, key and node
@@ -112,9 +112,11 @@ Bitonic unit
 The bitonic unit gathers four beats (eight keys) and sorts them in the
 standard 6-level, 24-comparator network for eight inputs. Two compare levels
 fit in one cycle only in LVT (about 660 ps, against about 870 ps in RVT and
-882 ps available), so the unit places two levels a stage with LVT cells, or
-one level a stage at the cost of three cycles of latency. It writes each sorted
-group as run word g of buffer A and pulses done after the chunk's last word.
+882 ps available), so the network is three stages of two levels and LVT cells
+are allowed in it. The key unit forms a key 2 cycles after its beat is
+accepted, and the last run word is written 6 cycles after the closing beat
+(key and bitonic unit tests). The unit writes each sorted group as run word g
+of buffer A and pulses done in the cycle after the chunk's last word.
 
 Merge unit
 ----------
@@ -124,9 +126,10 @@ Sorter" (Mashimo, Van Chu and Kise, FCCM 2017), sections II and III: a
 pipelined head selector (section III) feeding an insertion network of W - 1
 stages with one feedback register each (section II, the (E - 1)-stage network
 of subsection C). W is the RTL parameter ``MERGE_WIDTH``, the number of records
-retired a cycle. It is planned at 8, and 4 is the only other value that
-divides the 8-record run word, so the RTL rejects every other value at
-elaboration. The multiway merge tree of section IV is not used, because its
+retired a cycle. The block is built at W = 4, which the first synthesis chose
+(see Sizes), and W = 8 remains a legal build. Of the widths from 4 to 8 only
+these two divide the 8-record run word, so the RTL stops elaboration at 5, 6
+and 7. The multiway merge tree of section IV is not used, because its
 rate depends on the data. The dummy records and stalls of section II-E are not
 needed either, because no FIFO runs dry and the buffer takes every word.
 
@@ -137,6 +140,30 @@ Pass p merges runs of 8 x 2^(p - 1) records pairwise, so seven passes turn 128
 runs of 8 into one run of 1,024. Odd passes read A and write B, even passes
 read B and write A, and pass 7 leaves the sorted chunk in B. Every pass handles
 1,024 records (1,024 / W groups) whatever N is, so its cycle count is fixed.
+The merge unit test (``tests/unit/run_merge.sh``) measures these counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Merge unit
+     - W = 4
+     - W = 8
+   * - Groups a pass
+     - 256
+     - 128
+   * - Overhead a pass
+     - 12
+     - 20
+   * - Pass
+     - 268
+     - 148
+   * - Start to done (seven passes and the done pulse)
+     - 1,877
+     - 1,037
+
+At W = 4 the overhead is the prefill of both FIFOs (6 cycles), the insertion
+network (4) and the realign and write (2).
 
 Read scheduler
 ~~~~~~~~~~~~~~
@@ -178,13 +205,16 @@ Drain and realign
 
 Stage s (1 to W - 1) drains through W - 1 - s delay registers behind its
 feedback register, so the W - 1 drained records reach the realign stage in
-the same cycle as the last group. At W = 8 the drain path holds 21 records
-(651 flip-flops). A single drain register per stage is not enough: in passes
-1 and 2 a merge is two or four groups long, so the next merge's last group
-passes the early stages before the current one leaves stage W - 1. The
-reference model reproduces that fault when given one register a stage: 12 of
-1,024 keys are lost at W = 8 with random, sorted and reverse-sorted keys
-(model test ``test_single_drain_register_is_detected``).
+the same cycle as the last group. The drain path holds 3 records (93
+flip-flops) at W = 4 and 21 records (651 flip-flops) at W = 8. A single drain
+register a stage is not enough, because in passes 1 and 2 a merge is two or
+four groups long and the next merge's last group passes the early stages
+before the current one leaves stage W - 1. The reference model reproduces
+that fault when given one register a stage, and loses 12 of 1,024 keys at
+W = 8 with random, sorted and reverse-sorted keys (model test
+``test_single_drain_register_is_detected``). The merge unit test compares
+every pass of the RTL with a software merge, and it fails on a copy of the RTL
+with one drain register a stage.
 
 The first group of a merge leaves the network with W - 1 minimum records ahead
 of its smallest record, so the output stream is offset by W - 1 records. The
@@ -215,7 +245,10 @@ does one of two things:
 After the last leaf the stack is popped empty. A node is emitted when it is
 popped, so both children come out before their parent and the root comes out
 last. A chunk of N primitives takes exactly N - 1 pushes and N - 1 pops, so the
-emit phase lasts 2(N - 1) cycles whatever the keys. The push-or-pop decision
+walk lasts 2(N - 1) cycles whatever the keys. With the prefetch and the output
+register the emitter takes 2N + 7 cycles from start to done for N of 2 or more,
+and one cycle for N = 1 (emitter unit test, ``tests/unit/run_emitter.sh``).
+The push-or-pop decision
 drives every stack entry, so it is computed a cycle ahead from registered
 levels. The emitter prefetches keys from buffer B and leaf boxes from the box
 store, so that the walk never waits for a read.
@@ -290,7 +323,7 @@ enable.
 Floorplan
 ---------
 
-The die is about 210 um by 105 um, long west to east, so that data runs
+The die is 211.0 um by 106.4 um, long west to east, so that data runs
 straight from the ingest pins on the west edge to the node pins on the east
 edge. The fakeram pins all lie on one long edge on M4 (the west edge in R0), so
 every macro faces the logic that uses it most.
@@ -438,140 +471,184 @@ the cluster, and the two add.
 Scan
 ----
 
-Full scan uses the ASAP7 scan flip-flops. There are 16 chains: 15 on
+Full scan uses the ASAP7 scan flip-flops. There are 16 chains, 15 on
 ``core_clk`` and one on ``fab_clk`` (chain 15), never mixing domains. They are
 stitched by location after global placement and balanced within each domain.
 No chain ends on a synchronizer's first stage. The scan ports are unread and
 tied low in the RTL.
 
-The flip-flop count is estimated at about 13,000 (merge about 6,800, emitter
-about 3,200, bitonic about 1,000, macro port registers about 1,300, the rest
-about 700), so a core chain holds about 860 flip-flops and a load takes about
-9 us at 100 MHz.
+The scan shift simulation of the placed netlist (``make scan-sim``) traces
+9,391 flip-flops in the 16 chains, whose lengths are given in the interface
+document. The longest chain holds 623, so a load takes 6.2 us at 100 MHz.
 
 Sizes
 -----
 
+The first synthesis chose ``MERGE_WIDTH`` by the cell count, against about
+30,000 cells in the plan. The table gives its counts by unit (first synthesis
+record, ``runs/synth_first.rst``, RTL at bc8a402).
+
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 15 15 15 15
 
    * - Unit
-     - Estimate at W = 8 (cells)
-   * - Merge (7 stages, selector, FIFOs, 21-record drain, realign)
+     - Cells W = 4
+     - Area W = 4 (um2)
+     - Cells W = 8
+     - Plan W = 8
+   * - Merge
+     - 9,374
+     - 1,609
+     - 20,266
      - 17,000
-   * - Emitter (31 x 85-bit stack)
+   * - Emitter
+     - 12,258
+     - 1,945
+     - 12,197
      - 7,000
    * - Bitonic
+     - 6,494
+     - 828
+     - 6,503
      - 4,500
-   * - Key, box write, control, registers, crossings
+   * - Key buffers (two)
+     - 3,071
+     - 3,212
+     - 3,072
+     -
+   * - Box store
+     - 932
+     - 2,889
+     - 933
+     -
+   * - Key, control, registers, top
+     - 1,684
+     - 245
+     - 1,675
      - 2,500
-   * - Synthesized total
+   * - Total
+     - 33,813
+     - 10,729
+     - 44,646
      - about 30,000
-   * - Placed, with repair, clock tree and taps
-     - 45,000 to 50,000
 
-The cells are counted at the first synthesis, and ``MERGE_WIDTH`` is set to
-4 or 8, whichever comes nearer the planned size. The estimates above are the
-plan's, not a synthesis result.
+Areas include the macros. Only the merge unit shrinks with the width, so W = 8
+would stay about 49% above the plan, while the emitter and the bitonic network
+exceed their own estimates at either width. The block is therefore built at
+W = 4. After the merge unit was trimmed for W = 4 (commit 7a3a999), synthesis
+gives 33,279 cells and 10,658 um2.
 
 Main sizes and margins
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Utilization is (cell area of the scan netlist + macro area) / core area, and
-starts at 53%.
+starts at 53%. The cell area is that of the synthesis at W = 4 from which the
+floorplan is sized.
 
-=========================================  ============================
-Item                                       Value
-=========================================  ============================
-fakeram_256x64                             16.72 x 42.0 um, 702.2 um2
-fakeram7_128x64                            16.72 x 21.6 um, 361.2 um2
-Macro area, 4 x 702.2 + 8 x 361.2          5,698 um2
-Cell area (planned, about 30,000 cells)    about 6,000 um2
-Core area, (6,000 + 5,698) / 0.53          about 22,070 um2
-Outline at 2:1                             about 210 x 105 um
-Cell density outside the macros            about 37%
-=========================================  ============================
+==============================================  ============================
+Item                                            Value
+==============================================  ============================
+fakeram_256x64                                  16.72 x 42.0 um, 702.2 um2
+fakeram7_128x64                                 16.72 x 21.6 um, 361.2 um2
+Macro area, 4 x 702.2 + 8 x 361.2               5,698 um2
+Cell area after synthesis                       5,154 um2
+Scan flip-flop swap (9,391 flip-flops)          685 um2
+Core area, (5,154 + 685 + 5,698) / 0.53         21,767 um2
+Core, 3,868 sites by 386 rows                   208.9 x 104.2 um
+Die, with a ring of 4 rows                      211.0 x 106.4 um
+Cell density outside the macros                 about 36%
+==============================================  ============================
 
 Latency and throughput
 ----------------------
 
 Latency counts from the edge that accepts the closing beat to the edge of
-``node_last``. Every pass handles all 1,024 records and the emitter takes
+``node_last``. Every pass handles all 1,024 records and the emitter walk takes
 2(N - 1) cycles, so the latency depends on N alone and is the same for every
-full chunk. The per-pass overhead (pipeline fill, drain, the write of the last
-word, and the turnaround of the single-port buffers before the next pass can
-prefill both FIFOs) is planned at 20 cycles until the RTL's figure is known.
+full chunk. The table sums the unit figures and compares them with the
+workload run of the testbench (``+test=workload``, RTL at 226c5c4). The W = 8
+column applies the merge unit's W = 8 count to the same sum, and the full
+block has not been simulated at that width.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 30
+   :widths: 46 12 12 30
 
    * - Step (full chunk)
-     - W = 8
      - W = 4
-     - RTL figure
-   * - Closing beat to last run word in buffer A (key 2, bitonic 3, write 2)
-     - 7
-     - 7
-     - open
-   * - Per-pass overhead (planned)
-     - 20
-     - 20
-     - open
-   * - Seven passes, 7 x (1,024 / W + overhead)
-     - 1,036
-     - 1,932
-     - open
-   * - Emitter start (first word, first box, first level)
-     - 6
-     - 6
-     - open
-   * - 1,023 pushes and 1,023 pops
-     - 2,046
-     - 2,046
-     - open
-   * - Output register
-     - 1
-     - 1
-     - open
+     - W = 8
+     - Source
+   * - Closing beat to key
+     - 2
+     - 2
+     - Key unit test
+   * - Key to last run word (three bitonic stages, run write)
+     - 4
+     - 4
+     - Bitonic unit test
+   * - Bitonic done, merge start, emitter start
+     - 3
+     - 3
+     - Workload run less the unit figures
+   * - Merge unit, start to done
+     - 1,877
+     - 1,037
+     - Merge unit test
+   * - Emitter, start to done (2N + 7)
+     - 2,055
+     - 2,055
+     - Emitter unit test
    * - Latency
-     - 3,096
-     - 3,992
-     - open
-   * - Limit
-     - 3,200
+     - 3,941
+     - 3,101
+     - Workload run at W = 4, the sum at W = 8
+   * - Bound
      - 4,096
+     - 3,200
      -
    * - Margin
-     - 104
-     - 104
+     - 155
+     - 99
      -
-   * - Ingest, first beat to closing beat
+   * - Ingest, first beat to closing beat (512 beats)
      - 511
      - 511
-     - open
+     -
    * - Restart, ``node_last`` to the next first beat
-     - 2
-     - 2
-     - open
+     - 1
+     - 1
+     - Workload run less the above
    * - Chunk period
-     - 3,609
-     - 4,505
-     - open
-   * - Limit
-     - 3,700
+     - 4,453
+     - 3,613
+     - Workload run at W = 4, the sum at W = 8
+   * - Bound
      - 4,596
+     - 3,700
+     -
+   * - Margin
+     - 143
+     - 87
      -
 
-The limits at W = 4 add 7 x 128 cycles to both bounds and are set at RTL
-freeze together with the width. The 104 cycles of margin at W = 8 leave about
-15 cycles a pass for added stages. A flush group after each merge would cost
-127 cycles and is not allowed. At W = 8 the block builds one full chunk every
-3,609 cycles, about 312 million primitives a second at 1.1 GHz. The RTL
-figures come from the testbench's workload run (``FIGURE latency_cycles`` and
-``FIGURE chunk_cycles``), and the per-unit constants of the reference model
-are set to them.
+The workload run measures the same latency for every full chunk (spread 0).
+For a partial chunk of N primitives (N of 2 or more) the latency is
+1,895 + 2(N - 1) cycles, and the testbench checks that relation for every
+chunk that ends with ``node_last``.
+
+The bounds at W = 8 are 3,200 cycles of latency and 3,700 of chunk period. At
+W = 4 each pass takes 128 more groups, so both bounds rise by 7 x 128 cycles,
+to 4,096 and 4,596, and these are the specification's bounds for the block as
+built. The sign-off limits (``signoff/bvhb.limits.toml``) were set for W = 8
+and still hold 3,200 and 3,700, so the W = 4 build exceeds them by 741 and 753
+cycles.
+
+A flush group after each of the 127 merges would cost 127 cycles and is not
+allowed. At W = 4 the block builds one full chunk every 4,453 cycles, about 253
+million primitives a second at 1.1 GHz. The workload run prints its figures as
+``FIGURE latency_cycles`` and ``FIGURE chunk_cycles``, and the per-unit
+constants of the reference model are set to the figures above.
 
 Kit update and ECO
 ------------------
@@ -619,6 +696,7 @@ chunk, the keys, stored boxes, every merge pass through a cycle model of the
 insertion network and its drain, the emitter stack and its depth, the node
 stream, the chunk rules with their errors, and the cycle counts of the table
 above, from per-unit constants kept in one place. Run
-``python3 model/bvhb_model.py --seed S --n N`` to print a chunk's node words
-(``--boxes-out`` and ``--nodes-out`` write hex files for the testbench).
+``python3 model/bvhb_model.py --width 4 --seed S --n N`` to print a chunk's
+node words (``--boxes-out`` and ``--nodes-out`` write hex files for the
+testbench).
 ``tests/model/test_model.py`` runs under pytest.
