@@ -14,6 +14,7 @@ MORTON_BITS = 21
 KEY_BITS = 31
 PAD_KEY = 0x7FFFFFFF
 STACK_ENTRIES = 31
+MERGE_WIDTH = 4
 WIDTHS = (4, 8)
 
 # Per-unit cycle counts, as measured in the RTL. A merge pass takes 1,024 / W groups
@@ -288,7 +289,7 @@ def insertion_network(groups, width, drain="delay"):
     return [record for word in words for record in word]
 
 
-def merge_pass(records, pass_number, width=8, drain="delay"):
+def merge_pass(records, pass_number, width=MERGE_WIDTH, drain="delay"):
     if width not in WIDTHS:
         raise ValueError("merge width must be 4 or 8")
     run_length = RUN_RECORDS << (pass_number - 1)
@@ -300,7 +301,7 @@ def merge_pass(records, pass_number, width=8, drain="delay"):
     return insertion_network(groups, width, drain)
 
 
-def merge_passes(buffer_a, width=8, drain="delay"):
+def merge_passes(buffer_a, width=MERGE_WIDTH, drain="delay"):
     results = []
     records = list(buffer_a)
     for pass_number in range(1, PASSES + 1):
@@ -406,7 +407,7 @@ def emit(sorted_keys, leaf_boxes):
 
 # Cycle counts
 
-def chunk_timing(n, width=8, cycles=None):
+def chunk_timing(n, width=MERGE_WIDTH, cycles=None):
     cycles = cycles or CYCLES
     groups = CHUNK_PRIMITIVES // width
     merge = PASSES * (groups + cycles["pass_overhead"][width]) + cycles["merge_finish"]
@@ -445,7 +446,7 @@ class ChunkResult:
         return [(word, number == len(self.nodes) - 1) for number, word in enumerate(self.nodes)]
 
 
-def run_chunk(boxes, width=8, errors=0, cycles=None):
+def run_chunk(boxes, width=MERGE_WIDTH, errors=0, cycles=None):
     n = len(boxes)
     if not 1 <= n <= CHUNK_PRIMITIVES:
         raise ValueError("a chunk holds 1 to 1,024 primitives")
@@ -462,7 +463,7 @@ def run_chunk(boxes, width=8, errors=0, cycles=None):
                        node_cycles, emitted.max_depth, timing["latency"], timing["period"], errors)
 
 
-def run_beats(beats, width=8):
+def run_beats(beats, width=MERGE_WIDTH):
     ingested = ingest(beats)
     return [run_chunk(chunk.boxes, width, chunk.errors) for chunk in ingested.chunks], ingested
 
@@ -520,7 +521,7 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Print the node words of one chunk.")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--n", type=int, default=CHUNK_PRIMITIVES)
-    parser.add_argument("--width", type=int, default=8, choices=WIDTHS)
+    parser.add_argument("--width", type=int, default=MERGE_WIDTH, choices=WIDTHS)
     parser.add_argument("--pattern", default="random",
                         choices=["random", "sorted", "reverse", "equal", "deep"])
     parser.add_argument("--input", help="boxes, one 24-digit hex word a line")
