@@ -17,7 +17,8 @@ FLOW_SOURCES := $(wildcard flow/*.tcl) flow/config.mk $(wildcard constraints/*.s
 CTS_SOURCES := flow/cts_setup.tcl flow/cts_repair.tcl flow/clock_arrival.tcl flow/stage_report.tcl
 GRT_SOURCES := flow/global_route_setup.tcl flow/grt_report.tcl
 FINAL_SOURCES := flow/final_report.tcl flow/final_report_rc.tcl
-PLACE_SOURCES := $(filter-out $(CTS_SOURCES) $(GRT_SOURCES) $(FINAL_SOURCES),$(FLOW_SOURCES))
+IMAGE_SOURCES := flow/layout_image.tcl flow/route_image.tcl
+PLACE_SOURCES := $(filter-out $(CTS_SOURCES) $(GRT_SOURCES) $(FINAL_SOURCES) $(IMAGE_SOURCES),$(FLOW_SOURCES))
 FLOW_SDC := $(BVHB_BUILD)/flow.sdc
 
 # The netlist comes from synthesis, so the flow's own synthesis only copies it.
@@ -144,7 +145,9 @@ $(FINAL_GDS): $(FINAL_DIR)/inputs.sha256
 
 # Draw the routed layout with OpenROAD's viewer, and refresh the picture in doc/
 .PHONY: route-image
+# The supply straps are left out of the picture's copy of the DEF, since they would cover the die.
 route-image: $(FINAL_GDS)
-	cd $(FINAL_DIR) && QT_QPA_PLATFORM=offscreen FINAL_DEF=$(FINAL_DEF) IMAGE_FILE=$(FINAL_DIR)/layout.png \
+	awk '/^SPECIALNETS/ {skip = 1} !skip {print} /^END SPECIALNETS/ {skip = 0}' $(FINAL_DEF) > $(FINAL_DIR)/picture.def
+	cd $(FINAL_DIR) && QT_QPA_PLATFORM=offscreen FINAL_DEF=$(FINAL_DIR)/picture.def IMAGE_FILE=$(FINAL_DIR)/layout.png \
 	  FLOW_HOME=$(FLOW_HOME) timeout 600 $(OPENROAD) -exit -no_splash -threads 4 $(abspath flow/route_image.tcl) < /dev/null
 	cp $(FINAL_DIR)/layout.png doc/layout.png
