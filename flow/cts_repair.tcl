@@ -94,6 +94,44 @@ foreach corner {slow fast} {
   }
 }
 
+# Buffer every output port that a register or gate drives directly
+# Scan stitching left a few chain ends on their ports without the port buffer.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_ports [$bterm getName]] \
+      -buffer_name port_buffer -net_name port_net
+    puts "cts: buffer added at [$bterm getName]"
+  }
+}
+
+# Add the scan ports' hold checks against the other clock
+# Shift mode times every scan port against both clocks, which share the tester's
+# waveform there, so each chain's first and last stages must also hold against
+# the other clock's arrival. Only minimum delays are added, so no setup check
+# of the functional clocks changes.
+set core_outside [at_mean_arrival core_clk]
+set fab_outside [at_mean_arrival fab_clk]
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS_CORE)} {incr chain} {
+  lappend core_scan_inputs "scan_in\[$chain\]"
+  lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$fab_outside -min 0 -add_delay [get_ports $core_scan_inputs]
+set_output_delay {*}$fab_outside -min 0 -add_delay [get_ports $core_scan_outputs]
+set_input_delay {*}$core_outside -min 0 -add_delay [get_ports {scan_in[15]}]
+set_output_delay {*}$core_outside -min 0 -add_delay [get_ports {scan_out[15]}]
+
 # Repair setup and hold at both corners, then legalize
 repair_timing_helper
 detailed_placement
