@@ -23,8 +23,7 @@ check_power_grid -net VSS -error_file $reports/grid_vss.rpt
 write_def $::env(PLACE_DEF)
 
 # Route globally for the congestion over the macro columns
-# Give it the extra congestion passes of the flow's own global route, which the
-# first pass alone lacks. Without them it left one or three M6 cells over at the
-# pin edge of buffer A that the flow's route clears in four passes.
+# Give it the extra congestion passes of the flow's own global route, so that both
+# judge congestion alike.
 global_route -verbose -allow_congestion -congestion_iterations 30 -congestion_report_file $reports/congestion.rpt
 write_guides $reports/bvhb.guide

@@ -34,6 +34,12 @@ what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[1]", "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "the slave treats SEQ as NONSEQ and BUSY as IDLE, so only HTRANS[1] is read, and every register field that a write sets is one bit wide, so only HWDATA[0] is read"
 
+# Constant AHB read data bits
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[19]", "ahb_hrdata[21]", "ahb_hrdata[23]", "ahb_hrdata[24]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "no register has a field in these bits and the ID value 32'h4256_4842 holds 0 there, so they always read 0"
+
 # Clock domain crossings
 [[crossing]]
 scheme = "synchroniser"
@@ -46,12 +52,6 @@ scheme = "synchroniser"
 from = ["fab_rst_n"]
 modes = ["func"]
 reason = "AHB bus reset pin, asynchronous to fab_clk, synchronized by u_fab_reset_sync on both edges"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "fab_rst_n"]
-modes = ["shift"]
-reason = "in shift mode the synchronizer flip-flops load their scan inputs, so the reset pins reach them only through the scan multiplexer; the chains are checked by the scan shift simulation"
 
 [[crossing]]
 scheme = "synchroniser"
