@@ -7,3 +7,4 @@ route_flush,2026-12-21,226c5c4,route,25.6,0,10.7,0,16,12124,,slack at global rou
 route_gap,2026-12-21,9a5f17c,final,51.6,0,9.5,0,0,12123,37749,0.432 um between stacked macros; extracted slack (SS setup; FF hold); cells exclude fill and taps; 56% utilization
 route_scan,2026-12-21,070a01e,final,15.7,0,9.7,0,0,12143,38119,output port buffers and scan-port hold against both clocks added after the tree; extracted slack of the flow
 signoff_first,2026-12-21,070a01e,signoff,19.7,0,9.5,0,0,12036,38119,SIGNOFF FAIL: structure (9 constant read-data bits); crossings (shift-mode reset entry); goals (latency 3941 and chunk 4453 cycles); record; IR drop 1.15%; 77.1 mW
+signoff_second,2026-12-21,30e49dd,signoff,19.7,0,9.5,0,0,12036,38119,SIGNOFF OPEN: only the goals set for merge width 8 are open (pending); recorded in runs/signoff.csv
