@@ -1,4 +1,4 @@
-# Clock arrival helpers
+# Clock arrival procedures
 
 # Return a pin's rising-edge clock arrival, midway between early and late
 proc pin_arrival {pin clock corner} {
