@@ -106,13 +106,19 @@ $(GRT_DIR)/stage.log: $(GRT_DIR)/inputs.sha256
 	sed -n '/Final congestion report/,/Total wirelength/p' $(ORFS_LOGS)/5_1_grt.log | tail -16 >> $(GRT_DIR)/stage.new
 	cp $(ORFS_WORK)/reports/asap7/bvhb/base/grt_clock_arrivals.tsv $(GRT_DIR)/
 	$(PYTHON) scripts/clock_report.py --report-only $(GRT_DIR)/grt_clock_arrivals.tsv | tee -a $(GRT_DIR)/stage.new
-	@overflow=$$(awk '/^Total/ {total = $$NF} END {print total}' $(GRT_DIR)/stage.new); \
-	wns=$$(awk '/^stage grt: slow setup worst slack/ {print $$7}' $(GRT_DIR)/stage.new); \
-	echo "grt: overflow $$overflow, slow setup worst slack $$wns ps"; \
-	if [ -z "$$overflow" ] || [ -z "$$wns" ]; then echo "grt: no overflow or slack figure in $@" >&2; exit 1; fi; \
-	if [ "$$overflow" != "0" ]; then echo "grt: overflow, no detailed route" >&2; exit 1; fi; \
-	if awk "BEGIN {exit !($$wns < $(ROUTE_WNS_LIMIT_PS))}"; then echo "grt: setup beyond $(ROUTE_WNS_LIMIT_PS) ps, no detailed route" >&2; exit 1; fi
+	$(MAKE) --no-print-directory grt-check GRT_STAGE_LOG=$(GRT_DIR)/stage.new
 	mv $(GRT_DIR)/stage.new $@
+
+# Refuse a global route with overflow, or with slow-corner setup below ROUTE_WNS_LIMIT_PS
+.PHONY: grt-check
+grt-check:
+	@test -n "$(GRT_STAGE_LOG)" || { echo "grt-check: give GRT_STAGE_LOG" >&2; exit 1; }
+	@overflow=$$(awk '/^Total/ {total = $$NF} END {print total}' $(GRT_STAGE_LOG)); \
+	wns=$$(awk '/^stage grt: slow setup worst slack/ {print $$7}' $(GRT_STAGE_LOG)); \
+	echo "grt-check: overflow $$overflow, slow setup worst slack $$wns ps"; \
+	if [ -z "$$overflow" ] || [ -z "$$wns" ]; then echo "grt-check: no overflow or slack figure in $(GRT_STAGE_LOG)" >&2; exit 1; fi; \
+	if [ "$$overflow" != "0" ]; then echo "grt-check: overflow, no detailed route" >&2; exit 1; fi; \
+	if awk "BEGIN {exit !($$wns < $(ROUTE_WNS_LIMIT_PS))}"; then echo "grt-check: setup beyond $(ROUTE_WNS_LIMIT_PS) ps, no detailed route" >&2; exit 1; fi
 
 # Route in detail, repair antennas, place fill cells
 $(ROUTE_DIR)/inputs.sha256: FORCE $(GRT_DIR)/stage.log
