@@ -157,3 +157,18 @@ route-image: $(FINAL_GDS)
 	cd $(FINAL_DIR) && QT_QPA_PLATFORM=offscreen FINAL_DEF=$(FINAL_DIR)/picture.def IMAGE_FILE=$(FINAL_DIR)/layout.png \
 	  FLOW_HOME=$(FLOW_HOME) timeout 600 $(OPENROAD) -exit -no_splash -threads 4 $(abspath flow/route_image.tcl) < /dev/null
 	cp $(FINAL_DIR)/layout.png doc/layout.png
+
+# Report the single-cycle loops on the placed and on the routed database
+LOOPS_DIR := $(BVHB_BUILD)/loops
+LOOPS_MERGE_WIDTH ?= $(or $(MERGE_WIDTH),$(shell sed -n 's/.*parameter int MERGE_WIDTH = \([0-9]*\).*/\1/p' rtl/bvhb.sv))
+
+.PHONY: loops
+loops: $(FINAL_GDS)
+	@test -n "$(LOOPS_MERGE_WIDTH)" || { echo "loops: no merge width found" >&2; exit 1; }
+	mkdir -p $(LOOPS_DIR)
+	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/report_loops.tcl) RUN_LOG_NAME_STEM=loops_place \
+	  LOOPS_STAGE=3_place LOOPS_MERGE_WIDTH=$(LOOPS_MERGE_WIDTH) LOOPS_REPORT=$(LOOPS_DIR)/place.tsv
+	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/report_loops.tcl) RUN_LOG_NAME_STEM=loops_final \
+	  LOOPS_STAGE=6_final LOOPS_MERGE_WIDTH=$(LOOPS_MERGE_WIDTH) LOOPS_REPORT=$(LOOPS_DIR)/final.tsv
+	@echo "loops: placed"; cat $(LOOPS_DIR)/place.tsv
+	@echo "loops: routed"; cat $(LOOPS_DIR)/final.tsv
