@@ -18,7 +18,7 @@ CTS_SOURCES := flow/cts_setup.tcl flow/cts_repair.tcl flow/clock_arrival.tcl flo
 GRT_SOURCES := flow/global_route_setup.tcl flow/grt_report.tcl
 FINAL_SOURCES := flow/final_report.tcl flow/final_report_rc.tcl
 IMAGE_SOURCES := flow/layout_image.tcl flow/route_image.tcl
-PLACE_SOURCES := $(filter-out $(CTS_SOURCES) $(GRT_SOURCES) $(FINAL_SOURCES) $(IMAGE_SOURCES),$(FLOW_SOURCES))
+PLACE_SOURCES := $(filter-out $(CTS_SOURCES) $(GRT_SOURCES) $(FINAL_SOURCES) $(IMAGE_SOURCES) flow/report_loops.tcl,$(FLOW_SOURCES))
 FLOW_SDC := $(BVHB_BUILD)/flow.sdc
 
 # The netlist comes from synthesis, so the flow's own synthesis only copies it.
