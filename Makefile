@@ -35,7 +35,8 @@ include $(sort $(wildcard tools/*.mk))
 # Count banned cells in the synthesized netlist
 # The frozen design may hold SLVT sequential cells, which the kit update swaps.
 .PHONY: banned-cells banned-cells-selftest
-banned-cells: $(BUILD_DIR)/synth/bvhb.v
+BANNED_NETLIST ?= $(BUILD_DIR)/synth/bvhb.v
+banned-cells: $(BANNED_NETLIST)
 	$(PYTHON) scripts/count_banned_cells.py --allow slvt_sequential $<
 
 # Show that the count fails on a netlist with banned cells
@@ -82,3 +83,18 @@ ci:
 	    early=signoff run signoff/$(DESIGN).toml --early $(PLACE_DEF) -j 4 --out $(CI_SIGNOFF_OUT)/early ;; \
 	    scan_shift=$(MAKE) scan-sim ;; \
 	    eqcheck=$(MAKE) eqcheck EQCHECK_NETLIST=$(SCAN_NETLIST)"
+
+# Rebuild the layout to GDS, then run the whole sign-off and the project's own checks on it
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+FINAL_NETLIST := $(ORFS_RESULTS)/6_final.v
+.PHONY: signoff
+signoff:
+	$(MAKE) final
+	$(PYTHON) scripts/run_checks.py --logs build/signoff_checks \
+	  --lane "signoff=signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_OUT) ;; \
+	    reset_xcheck=tests/xcheck/run.sh ;; \
+	    scan_shift=$(MAKE) scan-sim SCAN_DB=$(ORFS_RESULTS)/6_final.odb SCAN_DIR=build/scan_final ;; \
+	    vt_share=$(MAKE) vt-share VT_SHARE_DESIGN=$(FINAL_DEF) ;; \
+	    banned_cells=$(MAKE) banned-cells banned-cells-selftest BANNED_NETLIST=$(FINAL_NETLIST) ;; \
+	    floorplan=$(MAKE) floorplan-check floorplan-check-selftest ;; \
+	    loops=$(MAKE) loops"
