@@ -81,10 +81,11 @@ tests and the unit tests in ``tests/unit/``.
      - The frozen flow keeps the dont-use of fractional drives and uses no
        adder map with fractional cells. Clock cells use whole drives. The ECO
        swaps SLVT sequential cells in place.
-     - ``make banned-cells`` on the synthesized netlist, which finds no
-       banned cell. The same count on the ECO netlist.
-     - Passing on the synthesized netlist. Planned on the ECO
-       netlist.
+     - ``make banned-cells`` on the synthesized netlist and on the routed
+       netlist (``make signoff``), which find no banned cell. The same count
+       on the ECO netlist.
+     - Passing on the synthesized and the routed netlist, which hold no SLVT
+       cell at all. Planned on the ECO netlist.
    * - 7
      - Bumps staggered at 40 um a rail gave one rail 15 bumps and the other 10,
        and with the macro power added the drop on the weaker rail reached 3.9%
@@ -93,9 +94,10 @@ tests and the unit tests in ``tests/unit/``.
      - Equal bump rows for both rails, feed points over each pad, M7 straps so
        adjacent strap layers cross, dense M5 over the macros, macro clocks
        gated while idle
-     - Sign-off IR drop check on the routed block, with a run record of the
-       drop map
-     - Planned
+     - Sign-off IR drop check on the routed block, with the drop map in
+       runs/ir_first.rst
+     - Passing, 1.15% on VDD and 1.02% on VSS against 3% (estimates, since
+       the SRAM power views are typical only)
    * - 8
      - With N = 1,000 an exhausted run tied with an all-pad run in 31 bits,
        and the selector took a group of the next merge.
@@ -138,8 +140,10 @@ tests and the unit tests in ``tests/unit/``.
        ends. M6 straps stay at the stock pitch.
      - Global route of the placed block, and the congestion map over the
        macro columns
-     - Open, one M6 track overflows east of buffer A. Congestion map
-       planned.
+     - Passing. The flow's global route has no overflow (runs/route_first.rst).
+       The one-pass estimate of the placement report still shows one GCell
+       one track over at the pin edge of buffer A, where the crossing nets
+       peak at about 85% of the M6 tracks.
    * - 13
      - The single-port buffers must finish a pass's writes before the next
        pass prefills, about 20 cycles a pass, not 14.
@@ -163,9 +167,9 @@ tests and the unit tests in ``tests/unit/``.
      - Minor
      - Three stages of two levels, with LVT cells allowed
      - Placed and routed timing at the slow corner
-     - Open until the routed run lands. At placement the worst path
-       (WNS -7.5 ps at SS) was the key unit's primitive count, which
-       226c5c4 fixed.
+     - Passing. After routing the worst logic path at SS is in the bitonic
+       unit with +30.1 ps (runs/signoff_first.rst), and the whole block has
+       +19.7 ps.
    * - 16
      - The first AHB access after a fabric reset was answered OKAY but lost,
        because the slave was still held in its synchronized reset after
@@ -185,7 +189,8 @@ tests and the unit tests in ``tests/unit/``.
        the synchronized reset
      - ``+test=core_reset`` (no beat accepted and no node valid while the
        synchronized reset is asserted) and the sign-off crossing check
-     - Passing in the testbench. The crossing check is planned.
+     - Passing in the testbench and in the sign-off crossing check
+       (runs/signoff_first.rst).
    * - 18
      - After a core reset during ingest, the rest of the chunk was built as a
        new chunk with wrong indices.
