@@ -61,18 +61,18 @@ Routed with the gap
 Detailed routing then ended with no marker, and no antenna fault was found. Extracted, the final
 design meets setup and hold at both corners.
 
-===============================  ===========  ===========  ===========  ===========
-Figure                           Place        Clock tree   Global       Final
-===============================  ===========  ===========  ===========  ===========
-Setup WNS, SS                    +39.8 (ideal) +35.6       +47.4        +51.6
-Hold WNS, FF                     -10.8 (ideal) +10.0       +11.3        +9.5
-Setup WNS, FF                                 +239.3       +231.0       +247.6
-Hold WNS, SS                                  +31.4        +34.2        +32.0
-TNS (setup, hold)                0, 0         0, 0         0, 0         0, 0
-Overflow, router markers         1 (one pass)              0            0
-Cell area with macros (um2)      11,908       12,056       12,123       12,123
-Utilization                      55%          55%          56%          56%
-===============================  ===========  ===========  ===========  ===========
+===============================  =============  ===========  ===========  ===========
+Figure                           Place          Clock tree   Global       Final
+===============================  =============  ===========  ===========  ===========
+Setup WNS, SS                    +39.8 (ideal)  +35.6        +47.4        +51.6
+Hold WNS, FF                     -10.8 (ideal)  +10.0        +11.3        +9.5
+Setup WNS, FF                                   +239.3       +231.0       +247.6
+Hold WNS, SS                                    +31.4        +34.2        +32.0
+TNS (setup, hold)                0, 0           0, 0         0, 0         0, 0
+Overflow, router markers         1 (one pass)                0            0
+Cell area with macros (um2)      11,908         12,056       12,123       12,123
+Utilization                      55%            55%          56%          56%
+===============================  =============  ===========  ===========  ===========
 
 The final design holds 37,749 cells besides fill and taps. Clock arrivals at the registers, from the
 extracted layout (``scripts/clock_report.py``):

@@ -50,24 +50,24 @@ routing (no router marker), DRC (no marker beyond the stock ones), LVS, grid, IR
 equivalence with the synthesized netlist and the RTL, gate-level simulation, bench, coverage and
 mutants.
 
-==============================  ===========  ==============================
-Figure                          Value        Limit or note
-==============================  ===========  ==============================
-Setup slack, func SS            +19.7 ps     0
+==============================  ========================  ==============================
+Figure                          Value                     Limit or note
+==============================  ========================  ==============================
+Setup slack, func SS            +19.7 ps                  0
 Setup slack, func TT, FF        +181.8 ps, +262.9 ps
-Hold slack, func FF             +9.5 ps      0 (SS +31.6 ps, TT +18.8 ps)
+Hold slack, func FF             +9.5 ps                   0 (SS +31.6 ps, TT +18.8 ps)
 Setup slack, shift SS           +592.6 ps
 Clock latency (SS)              225.1 ps
 Clock skew, port skew           25.2 ps, 16.4 ps
-Clock slew at registers (TT)    27.2 ps      60 ps
-Static IR drop                  1.15% (8.1 mV)  3%
-Power                           77.1 mW      64.4 mW of it in the macros
+Clock slew at registers (TT)    27.2 ps                   60 ps
+Static IR drop                  1.15% (8.1 mV)            3%
+Power                           77.1 mW                   64.4 mW of it in the macros
 Placed cells, logic cells       38,119, 33,336
 Cell area, utilization          6,338 um2, 55.8%
-Wire length                     270,524 um   M2 to M7, nothing above
-Router markers, DRC markers     0, 0         36,916 stock markers
-Latency, chunk period (bench)   3,941, 4,453 cycles  see below
-==============================  ===========  ==============================
+Wire length                     270,524 um                M2 to M7, nothing above
+Router markers, DRC markers     0, 0                      36,916 stock markers
+Latency, chunk period (bench)   3,941, 4,453 cycles       see below
+==============================  ========================  ==============================
 
 The three worst setup paths at SS (+19.7 to +29.1 ps) run from ``scan_in`` ports to the first
 stages of their chains through the new hold buffers, at the functional port budget of 410 ps. The
