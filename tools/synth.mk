@@ -37,7 +37,7 @@ $(SYNTH_DIR)/bvhb.v: $(SYNTH_DIR)/inputs.sha256
 synth: $(SYNTH_DIR)/bvhb.v
 
 EQCHECK_DIR := $(BUILD_DIR)/eqcheck
-EQCHECK_NETLIST ?= $(SYNTH_DIR)/bvhb.v
+EQUIV_NETLIST ?= $(SYNTH_DIR)/bvhb.v
 EQCHECK_BUDGET_S ?= 1800
 EQCHECK_REMOVED_PORTS := scan_out
 
@@ -46,20 +46,20 @@ EQCHECK_LIB_SOURCES := $(foreach kind,AO OA SIMPLE INVBUF SEQ,$(wildcard $(LIB_S
 EQCHECK_LIBS := $(SYNTH_LIBS) $(patsubst %.gz,%,$(addprefix $(SYNTH_LIB_DIR)/,$(notdir $(EQCHECK_LIB_SOURCES))))
 
 # Hash the equivalence inputs
-EQCHECK_INPUTS := tools/eqcheck/job.yaml.in tools/eqcheck/remove_ports.py $(RTL_FILES) $(EQCHECK_NETLIST) $(SYNTH_DIR)/stages/hints.lec $(EQCHECK_LIBS)
+EQCHECK_INPUTS := tools/eqcheck/job.yaml.in tools/eqcheck/remove_ports.py $(RTL_FILES) $(EQUIV_NETLIST) $(SYNTH_DIR)/stages/hints.lec $(EQCHECK_LIBS)
 
 $(EQCHECK_DIR)/inputs.sha256: FORCE | $(EQCHECK_LIBS)
-	$(call content_hash,$@,$(EQCHECK_INPUTS),eqcheck $(shell eqcheck --version 2>/dev/null) threads=$(THREADS) budget=$(EQCHECK_BUDGET_S) netlist=$(EQCHECK_NETLIST))
+	$(call content_hash,$@,$(EQCHECK_INPUTS),eqcheck $(shell eqcheck --version 2>/dev/null) threads=$(THREADS) budget=$(EQCHECK_BUDGET_S) netlist=$(EQUIV_NETLIST))
 
 # Prove the netlist equal to the RTL with scan shift held off
 # eqcheck refuses inputs in its working folder, so they go one folder below.
-$(EQCHECK_DIR)/result.txt: $(EQCHECK_DIR)/inputs.sha256 | $(EQCHECK_NETLIST)
+$(EQCHECK_DIR)/result.txt: $(EQCHECK_DIR)/inputs.sha256 | $(EQUIV_NETLIST)
 	rm -rf $(EQCHECK_DIR)/in $(EQCHECK_DIR)/report.json $(EQCHECK_DIR)/eqcheck.log $@
 	mkdir -p $(EQCHECK_DIR)/in
 	@echo "eqcheck: reference from $(words $(RTL_FILES)) RTL files"
 	gatesyn ref --top bvhb $(if $(MERGE_WIDTH),-G MERGE_WIDTH=$(MERGE_WIDTH)) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --remove-port ,$(EQCHECK_REMOVED_PORTS)) \
 	  --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES)
-	$(PYTHON) tools/eqcheck/remove_ports.py $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/netlist.v $(EQCHECK_REMOVED_PORTS)
+	$(PYTHON) tools/eqcheck/remove_ports.py $(EQUIV_NETLIST) $(EQCHECK_DIR)/in/netlist.v $(EQCHECK_REMOVED_PORTS)
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
 	@# Let an x of the RTL take any value where the reference holds one
 	golden_x=free; \
@@ -67,10 +67,10 @@ $(EQCHECK_DIR)/result.txt: $(EQCHECK_DIR)/inputs.sha256 | $(EQCHECK_NETLIST)
 	echo "eqcheck: golden_x $$golden_x"; \
 	sed -e "s|@LIBERTY@|$(foreach lib,$(EQCHECK_LIBS),'$(abspath $(lib))',)|; s|,]|]|" \
 	  -e "s|@THREADS@|$(THREADS)|; s|@BUDGET@|$(EQCHECK_BUDGET_S)|; s|@GOLDEN_X@|$$golden_x|" tools/eqcheck/job.yaml.in > $(EQCHECK_DIR)/job.yaml
-	@echo "eqcheck: $(EQCHECK_NETLIST) against the RTL"
+	@echo "eqcheck: $(EQUIV_NETLIST) against the RTL"
 	cd $(EQCHECK_DIR) && { eqcheck --config job.yaml; echo "exit $$?" > result.new; } 2>&1 | tail -40
 	@if [ "$$(cat $(EQCHECK_DIR)/result.new)" = "exit 0" ]; then mv $(EQCHECK_DIR)/result.new $@; echo "eqcheck: equivalent"; \
 	 else cat $(EQCHECK_DIR)/result.new; rm -f $(EQCHECK_DIR)/result.new; echo "eqcheck: not proved equivalent" >&2; exit 1; fi
 
-.PHONY: eqcheck
-eqcheck: $(EQCHECK_DIR)/result.txt
+.PHONY: equivalence
+equivalence: $(EQCHECK_DIR)/result.txt
