@@ -82,7 +82,7 @@ ci:
 	    floorplan=$(MAKE) floorplan-check floorplan-check-selftest ;; \
 	    early=signoff run signoff/$(DESIGN).toml --early $(PLACE_DEF) -j 4 --out $(CI_SIGNOFF_OUT)/early ;; \
 	    scan_shift=$(MAKE) scan-sim ;; \
-	    eqcheck=$(MAKE) eqcheck EQCHECK_NETLIST=$(SCAN_NETLIST)"
+	    equivalence=$(MAKE) equivalence EQUIV_NETLIST=$(SCAN_NETLIST)"
 
 # Rebuild the layout to GDS, then run the whole sign-off and the project's own checks on it
 SIGNOFF_OUT := build/signoff/$(DESIGN)

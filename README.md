@@ -60,7 +60,7 @@ about 8 minutes on 15 cores.
 
 `make signoff` rebuilds the layout to GDS, runs the whole sign-off and then the project's own checks on the
 routed design (about an hour). Other targets: `make synth`, `make place`, `make cts`, `make grt`,
-`make route`, `make final`, `make eqcheck`, `make floorplan-check`, `make scan-sim`, `make vt-share`,
+`make route`, `make final`, `make equivalence`, `make floorplan-check`, `make scan-sim`, `make vt-share`,
 `make banned-cells`, `make loops`, `make route-image`. A stage is redone when the content of its inputs
 changes, and `build/` may be a link to a cache folder.
 
