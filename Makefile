@@ -65,7 +65,7 @@ floorplan-check-selftest: $(PLACE_DEF)
 	  echo "floorplan-check-selftest: FAIL, a turned buffer A macro passed"; exit 1; \
 	else echo "floorplan-check-selftest: PASS, a turned buffer A macro was refused"; fi
 
-# Checks of a landing, in two lanes side by side
+# Checks of a landing, in three lanes side by side
 CI_SIGNOFF_OUT := build/signoff/ci
 CI_FUNCTION := lock,design,bench,coverage,mutants
 .PHONY: ci
@@ -75,6 +75,10 @@ ci:
 	    elaboration=tests/elab/run.sh ;; \
 	    function=signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION) -j 4 --out $(CI_SIGNOFF_OUT)/function ;; \
 	    reset_xcheck=tests/xcheck/run.sh" \
+	  --lane "unit_merge=tests/unit/run_merge.sh ;; \
+	    unit_emitter=tests/unit/run_emitter.sh ;; \
+	    unit_ingest=tests/unit/run_units_a.sh ;; \
+	    unit_control=tests/unit/run_units_b.sh" \
 	  --lane "synth=$(MAKE) synth ;; \
 	    banned_cells=$(MAKE) banned-cells banned-cells-selftest ;; \
 	    vt_share=$(MAKE) vt-share ;; \
