@@ -145,30 +145,97 @@ returning to functional mode.
 Hand-off views
 --------------
 
-The Makefile builds these views for the cluster top:
+You build the views for the cluster top with ``make views``. The target reads
+the final DEF and GDS (``build/bvhb/final/``) and writes into
+``build/views/``. It never rebuilds the layout, so run ``make final`` first. It
+stops with a hint when either file is missing. The flow's results folder is
+not read, because a new placement empties it while the final DEF and GDS stay.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 14 30 56
 
    * - View
+     - File in ``build/views/``
      - Contents
    * - GDS
-     - Layout of the frozen block and of the block after the kit update ECO
+     - ``bvhb.gds``
+     - Copy of the final GDS
    * - LEF
-     - Abstract for the cluster top: outline, pins, M1 to M7 obstructions and
-       the M9 supply pins
+     - ``bvhb.lef``
+     - Abstract from ``write_abstract_lef``: outline, signal pins, the VDD
+       and VSS pins, and every layer that the block uses blocked over the die
    * - Liberty
-     - Timing views of the block at the slow and fast corners
+     - ``bvhb_slow.lib``, ``bvhb_typical.lib``, ``bvhb_fast.lib``
+     - Timing model from ``write_timing_model`` at the SS, TT and FF corners
    * - Netlist
-     - Verilog netlist of the frozen block and of the ECO
+     - ``bvhb.v``
+     - Routed netlist, written from the final DEF without fill, decap and tap cells
    * - SPEF
-     - Parasitics of the routed block
+     - ``bvhb.spef``
+     - Parasitics extracted from the final DEF with the flow's rules and its
+       one extraction corner
    * - SDC
-     - Constraints of both modes, by clock and interface
+     - ``sdc/bvhb_func.sdc``
+     - Copy of the functional mode's constraints, with the two files that it
+       sources beside it
    * - Pin order
-     - Every pin with its edge, layer and position
-   * - Databases
-     - The frozen database and the ECO database
-   * - ECO change list
-     - One page: what the kit update ECO changed
+     - ``bvhb_pins.csv``
+     - Every signal pin with its direction, edge, layer and position, in um
+       from the south-west corner along its edge
+
+Each Liberty view is written in a session of its own, because with several
+corners loaded every view takes the slow corner's clock-to-output, which would
+hide hold misses at the cluster top. The views are written from the layout's
+constraints without ``set_driving_cell``, since the timing model would
+otherwise count the clock port's driver into every arc. Those constraints
+leave ``scan_en`` free, so the scan ports have arcs too. The views keep the
+block's on-chip variation derate, so a top that derates the block's cell again
+counts it twice. The SRAM macros have one Liberty view, which serves all three
+corners. The copied SDC sources the sign-off command's clock arrival helper
+for the port budgets' reference pin.
+
+``make views`` then reads the views back. The abstract is read with
+``read_lef`` and must have the die's size, supply pins, and exactly the
+signal pins of the Liberty views and of the pin order. The three Liberty views
+are read with ``read_liberty`` and must have the same number of arcs. The
+check then times the block's cell alone, with ideal clock and 10 fF on
+``node_valid``, and fails unless the clock-to-output of ``node_valid`` at the
+fast corner is below the one at the slow corner. The self-test, which
+``make views`` also runs, shows the check refusing swapped slow and fast views
+and an abstract without ``node_valid``.
+
+The views of the routed block at commit 84ceaef read back as follows. The
+abstract is 211.032 um by 106.380 um with 417 signal pins (196 west, 123
+south, 98 east) and the VDD and VSS pins. Each Liberty view has 756 arc sets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - ``node_valid`` clock-to-output (ps)
+     - ``ing_valid`` setup (ps)
+   * - Slow
+     - 226.7
+     - 237.5
+   * - Typical
+     - 92.9
+     - 202.3
+   * - Fast
+     - 20.0
+     - 184.9
+
+Note that these figures come from the three views loaded as three corners of
+one session, and are well below the views' own tables (the fast view lists
+216 to 260 ps for ``node_valid`` at its smallest load). With the slow and fast
+files swapped the same session gives 317.9 and 111.2 ps, so the session does
+not read each corner's arcs from its own file. The check still orders the
+corners correctly, but the absolute figures are unchecked.
+
+
+The LEF, the Liberty views and the pin order are committed in ``views/``, and
+sign-off holds them equal to the ones in ``build/views/`` (Liberty figures
+within 1%). After a change to the layout, run ``make views`` and copy these
+five files into ``views/``. The GDS, netlist and SPEF are never committed. The
+ECO has no views yet.

@@ -82,3 +82,16 @@ reason = "status snapshot acknowledge, a four-phase level, into u_acknowledge_sy
 scheme = "qualified"
 from = ["u_status_handshake.hold_data*"]
 reason = "the hold register is frozen while the request is seen, and the destination copies it only once the synchronized acknowledge has risen"
+
+# Hand-off views
+[[rebuilt]]
+committed = "views/bvhb.lef"
+built = "build/views/bvhb.lef"
+
+[[rebuilt]]
+committed = "views/bvhb_*.lib"
+built = "build/views/bvhb_*.lib"
+
+[[rebuilt]]
+committed = "views/bvhb_pins.csv"
+built = "build/views/bvhb_pins.csv"
