@@ -13,12 +13,14 @@ ORFS_LOGS := $(ORFS_WORK)/logs/asap7/bvhb/base
 PLACE_DIR := $(BVHB_BUILD)/place
 PLACE_DEF := $(PLACE_DIR)/bvhb.def
 FLOORPLAN_DEF := $(PLACE_DIR)/bvhb_floorplan.def
-FLOW_SOURCES := $(wildcard flow/*.tcl) flow/config.mk $(wildcard constraints/*.sdc)
+# Each stage hashes only the scripts that it runs, named one by one, so that a new
+# report or view script never restarts the layout.
+FLOW_SOURCES := flow/config.mk $(wildcard constraints/*.sdc)
 CTS_SOURCES := flow/cts_setup.tcl flow/cts_repair.tcl flow/clock_arrival.tcl flow/stage_report.tcl
 GRT_SOURCES := flow/global_route_setup.tcl flow/grt_report.tcl
 FINAL_SOURCES := flow/final_report.tcl flow/final_report_rc.tcl
-IMAGE_SOURCES := flow/layout_image.tcl flow/route_image.tcl
-PLACE_SOURCES := $(filter-out $(CTS_SOURCES) $(GRT_SOURCES) $(FINAL_SOURCES) $(IMAGE_SOURCES) flow/report_loops.tcl,$(FLOW_SOURCES))
+PLACE_SOURCES := $(FLOW_SOURCES) flow/floorplan.tcl flow/floorplan_dont_use.tcl flow/pdn.tcl flow/pins.tcl \
+  flow/report_place.tcl flow/scan_stitch.tcl flow/scan_swap.tcl
 FLOW_SDC := $(BVHB_BUILD)/flow.sdc
 
 # The netlist comes from synthesis, so the flow's own synthesis only copies it.
