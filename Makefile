@@ -88,13 +88,13 @@ ci:
 	    scan_shift=$(MAKE) scan-sim ;; \
 	    equivalence=$(MAKE) equivalence EQUIV_NETLIST=$(SCAN_NETLIST)"
 
-# Rebuild the layout to GDS, then run the whole sign-off and the project's own checks on it
+# Rebuild the layout to GDS and the hand-off views, then run the whole sign-off and the project's own checks
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 FINAL_NETLIST := $(ORFS_RESULTS)/6_final.v
 .PHONY: signoff
 signoff:
-	$(MAKE) final
-	$(PYTHON) scripts/run_checks.py --logs build/signoff_checks \
+	$(MAKE) final views
+	$(PYTHON) scripts/run_checks.py --logs build/signoff_checks --keep-going \
 	  --lane "signoff=signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_OUT) ;; \
 	    reset_xcheck=tests/xcheck/run.sh ;; \
 	    scan_shift=$(MAKE) scan-sim SCAN_DB=$(ORFS_RESULTS)/6_final.odb SCAN_DIR=build/scan_final ;; \

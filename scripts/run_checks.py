@@ -20,7 +20,7 @@ def parse_lane(text):
     return steps
 
 
-def run_lane(steps, log_dir, results, lock):
+def run_lane(steps, log_dir, results, lock, keep_going):
     blocked_by = None
     for name, command in steps:
         if blocked_by is not None:
@@ -46,13 +46,15 @@ def run_lane(steps, log_dir, results, lock):
                 lines = log_path.read_text(errors="replace").splitlines()
                 for line in lines[-30:]:
                     print(f"  {name}| {line}", flush=True)
-        if not passed:
+        if not passed and not keep_going:
             blocked_by = name
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--logs", default="build/ci")
+    parser.add_argument("--keep-going", action="store_true",
+                        help="run the later steps of a lane after a step fails")
     parser.add_argument("--lane", action="append", default=[],
                         help="steps NAME=COMMAND separated by ';;', run in order; lanes run side by side")
     args = parser.parse_args()
@@ -65,7 +67,7 @@ def main():
     # Start every lane
     threads = []
     for lane in args.lane:
-        thread = threading.Thread(target=run_lane, args=(parse_lane(lane), log_dir, results, lock))
+        thread = threading.Thread(target=run_lane, args=(parse_lane(lane), log_dir, results, lock, args.keep_going))
         thread.start()
         threads.append(thread)
     for thread in threads:
