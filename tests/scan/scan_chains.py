@@ -413,6 +413,9 @@ def command_swap(arguments):
     second_text = text[second_span[0]:second_span[1]]
     spans = sorted([(first_span, second_text), (second_span, first_text)], reverse=True)
     for (start, end), replacement in spans:
+        # Keep the space that ends an escaped name
+        if replacement.startswith("\\") and not text[end:end + 1].isspace():
+            replacement += " "
         text = text[:start] + replacement + text[end:]
     with open(arguments.output, "w") as handle:
         handle.write(text)
