@@ -8,3 +8,4 @@ route_gap,2026-12-21,9a5f17c,final,51.6,0,9.5,0,0,12123,37749,0.432 um between s
 route_scan,2026-12-21,070a01e,final,15.7,0,9.7,0,0,12143,38119,output port buffers and scan-port hold against both clocks added after the tree; extracted slack of the flow
 signoff_first,2026-12-21,070a01e,signoff,19.7,0,9.5,0,0,12036,38119,SIGNOFF FAIL: structure (9 constant read-data bits); crossings (shift-mode reset entry); goals (latency 3941 and chunk 4453 cycles); record; IR drop 1.15%; 77.1 mW
 signoff_second,2026-12-21,30e49dd,signoff,19.7,0,9.5,0,0,12036,38119,SIGNOFF OPEN: only the goals set for merge width 8 are open (pending); recorded in runs/signoff.csv
+signoff_rebuild,2026-12-21,5381fd6,signoff,19.7,0,9.5,0,0,12036,38119,make signoff from the flow's stage hashes: layout rebuilt from synthesis to GDS with identical figures; SIGNOFF OPEN (29 passed; goals open); views rebuilt and held equal; scan swap case fixed after

@@ -9,17 +9,18 @@ places eight copies.
 
 ![Routed layout](doc/layout.png)
 
-The design is **not signed off**. The last whole sign-off run gave SIGNOFF OPEN: every check passed except
-the two locked goals on latency and chunk period, which were set for a merge width of 8 and stand in
-signoff/pending with their figures. The kit-update ECO has not been started.
+The design is **not signed off**. The last whole sign-off run (`make signoff` at commit 5381fd6,
+runs/signoff_rebuild.rst) gave SIGNOFF OPEN with 29 checks passed: every check passed except the two locked
+goals on latency and chunk period, which were set for a merge width of 8 and stand in signoff/pending with
+their figures. The kit-update ECO has not been started.
 
 **RTL freeze** is declared at commit 226c5c4 with `MERGE_WIDTH` = 4: 33,367 synthesized cells
 (33,336 of logic), 38,119 placed and routed cells. Later RTL changes go through an ECO.
 
 ## Targets and results
 
-Figures are from the whole sign-off run `signoff_first` (commit 070a01e, runs/signoff_first.rst) unless
-the run column says otherwise. SRAM views are typical only, so timing through the macros, power and drop are
+Figures are from the whole sign-off run `signoff_first` (commit 070a01e, runs/signoff_first.rst), which the
+rebuild at commit 5381fd6 repeated to the last digit, unless the run column says otherwise. SRAM views are typical only, so timing through the macros, power and drop are
 estimates.
 
 | Target | Limit | Result | Run |
@@ -52,16 +53,20 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the model tests, the merge-width elaboration check, sign-off's function group (lock, design, bench,
-coverage, mutants), the four-state reset check, synthesis, the banned-cell and Vt counts, placement, the
-floorplan check and its failing case, early sign-off on the placed DEF, the scan shift simulation and the
-equivalence proof of the placed netlist. It ends with a line that counts passed and failed checks and takes
-about 8 minutes on 15 cores.
+It runs the model tests, the unit tests, the merge-width elaboration check, sign-off's function group (lock,
+design, bench, coverage, mutants), the four-state reset check, synthesis, the banned-cell and Vt counts,
+placement, the floorplan check and its failing case, early sign-off on the placed DEF, the scan shift
+simulation and the equivalence proof of the placed netlist. It ends with a line that counts passed and failed
+checks and takes about 9 minutes on 15 cores.
 
-`make signoff` rebuilds the layout to GDS, runs the whole sign-off and then the project's own checks on the
-routed design (about an hour). Other targets: `make synth`, `make place`, `make cts`, `make grt`,
+`make signoff` rebuilds the layout to GDS and the hand-off views, runs the whole sign-off and then the
+project's own checks on the routed design (about 45 minutes). `make views` writes the hand-off views (GDS,
+LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC and the pin order) into `build/views/`; the LEF,
+Liberty and pin order are also committed in views/, and sign-off holds them to the rebuilt ones.
+
+Other targets: `make synth`, `make place`, `make cts`, `make grt`,
 `make route`, `make final`, `make equivalence`, `make floorplan-check`, `make scan-sim`, `make vt-share`,
-`make banned-cells`, `make loops`, `make route-image`. A stage is redone when the content of its inputs
+`make banned-cells`, `make loops`, `make views`, `make route-image`. A stage is redone when the content of its inputs
 changes, and `build/` may be a link to a cache folder.
 
 The project needs the installed `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
