@@ -14,7 +14,7 @@ MORTON_BITS = 21
 KEY_BITS = 31
 PAD_KEY = 0x7FFFFFFF
 STACK_ENTRIES = 31
-MERGE_WIDTH = 4
+MERGE_WIDTH = 8
 WIDTHS = (4, 8)
 
 # Per-unit cycle counts, as measured in the RTL. A merge pass takes 1,024 / W groups

@@ -2,7 +2,7 @@
 module bvhb
   import bvhb_pkg::*;
 #(
-  parameter int MERGE_WIDTH = 4
+  parameter int MERGE_WIDTH = 8
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

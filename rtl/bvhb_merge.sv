@@ -2,7 +2,7 @@
 module bvhb_merge
   import bvhb_pkg::*;
 #(
-  parameter int MERGE_WIDTH = 4
+  parameter int MERGE_WIDTH = 8
 ) (
   input  logic                                 clk,
   input  logic                                 reset,

@@ -18,17 +18,23 @@ module bvhb_merge_stage
   output logic [KEY_BITS-1:0]            drain
 );
 
+  // Two copies of the feedback record, one for the loop and one for the data path
+  // The loop closes only through the compare against the last lane and the largest-record
+  // multiplexer, so its copy drives nothing else. Both copies load the same value every cycle.
   logic [KEY_BITS-1:0] feedback;
+  logic [KEY_BITS-1:0] feedback_loop;
 
   // Compare the feedback record with every record of the group
   // A first group takes the feedback record as the minimum, so the previous merge's record stays
   // out of it and no flush group is needed between merges.
   logic [WIDTH-1:0] feedback_below;
+  logic             loop_below;
 
   always_comb begin
     for (int i = 0; i < WIDTH; i++) begin
       feedback_below[i] = in_first || (feedback < in_data[i]);
     end
+    loop_below = in_first || (feedback_loop < in_data[WIDTH-1]);
   end
 
   // Insert the feedback record with 3-input multiplexers
@@ -46,13 +52,14 @@ module bvhb_merge_stage
         merged[j] = in_data[j];
       end
     end
-    largest = feedback_below[WIDTH-1] ? in_data[WIDTH-1] : feedback;
+    largest = loop_below ? in_data[WIDTH-1] : feedback_loop;
   end
 
   // Keep the largest record, pass the rest on
   // The feedback register loads in every cycle. Groups of a merge arrive back to back, and the
   // first group of a merge ignores it, so a record loaded between passes is never used.
   always_ff @(posedge clk) begin
+    feedback_loop <= largest;
     feedback <= largest;
     out_data <= merged;
   end

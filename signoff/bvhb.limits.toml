@@ -89,3 +89,9 @@ max = 0
 [[goal]]
 figure = "bench_chunk_cycles"
 max = 3700
+
+# Outline at 53% starting utilization with MERGE_WIDTH 8
+[[goal]]
+figure = "die_area_um2"
+min = 24500
+max = 28000

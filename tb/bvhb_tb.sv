@@ -4,7 +4,7 @@
 module bvhb_tb;
 
   // Limits and windows of the interface, for the merge width of the top's default
-  localparam int MERGE_WIDTH = 4;
+  localparam int MERGE_WIDTH = 8;
   localparam int CHUNK_PRIMITIVES = 1024;
   localparam int LATENCY_LIMIT = (MERGE_WIDTH == 8) ? 3200 : 4096;
   localparam int CHUNK_PERIOD_LIMIT = (MERGE_WIDTH == 8) ? 3700 : 4596;
