@@ -33,11 +33,12 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* *x?p* SDF* ICG* DHL* D
 
 # Outline
 # Core area = (scan netlist cells + macros) / 0.53. Synthesis at the merge width
-# of 4 gives 5,154 um2 of cells, the scan swap of its 9,391 flops adds 685 um2
-# and the macros hold 5,698 um2, so the core needs 21,767 um2. It is 3,868
-# sites by 386 rows (208.872 x 104.22 um) inside a ring of 4 rows.
-export DIE_AREA = 0 0 211.032 106.38
-export CORE_AREA = 1.08 1.08 209.952 105.3
+# of 8 gives 6,792 um2 of cells, the scan swap of its 12,898 flops adds about
+# 940 um2 (0.073 um2 a flop) and the macros hold 5,698 um2, so the core needs
+# 25,340 um2. It is 4,168 sites by 417 rows (225.072 x 112.59 um) inside a ring
+# of 4 rows, and the die is 26,075 um2.
+export DIE_AREA = 0 0 227.232 114.75
+export CORE_AREA = 1.08 1.08 226.152 113.67
 export UTILIZATION_TARGET = 53
 
 # Floorplan and pins

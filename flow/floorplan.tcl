@@ -55,12 +55,17 @@ proc place_column {names x orientation} {
 }
 
 # Place buffer A with its pins facing the merge unit
+# The key unit and the bitonic network need about 1,100 um2 with scan, so 35 um of
+# core width west of buffer A keeps them below 30% and leaves room for the run
+# words that cross the column.
 set buffer_a [column_macros fakeram7_128x64 u_buffer_a*]
-place_column $buffer_a 40.0 MY
+place_column $buffer_a 36.0 MY
 
 # Place buffer B with its pins facing the merge unit
+# The merge unit at a width of 8 takes about 3,700 um2 with scan, plus control and
+# registers at its south edge, so its column is 79 um wide (about 45% full).
 set buffer_b [column_macros fakeram7_128x64 u_buffer_b*]
-place_column $buffer_b 120.0 R0
+place_column $buffer_b 132.0 R0
 
 # Place box store banks 0 and 1 facing the emitter
 set box_store [column_macros fakeram_256x64 u_box_store*]

@@ -11,10 +11,10 @@ PLATFORM_LEF_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "
 
 # Macro columns from west to east: instance pattern, orientation, planned west edge in um, macros
 COLUMNS = [
-    ("buffer A", r"u_buffer_a\W.*u_bank[0-3]", "FN", 40.0, 4),
-    ("buffer B", r"u_buffer_b\W.*u_bank[0-3]", "N", 120.0, 4),
-    ("box store banks 0 and 1", r"u_box_store\W.*u_bank[01]\W", "FN", 139.0, 2),
-    ("box store banks 2 and 3", r"u_box_store\W.*u_bank[23]\W", "N", 188.0, 2),
+    ("buffer A", r"u_buffer_a\W.*u_bank[0-3]", "FN", 36.0, 4),
+    ("buffer B", r"u_buffer_b\W.*u_bank[0-3]", "N", 132.0, 4),
+    ("box store banks 0 and 1", r"u_box_store\W.*u_bank[01]\W", "FN", 150.5, 2),
+    ("box store banks 2 and 3", r"u_box_store\W.*u_bank[23]\W", "N", 204.4, 2),
 ]
 COLUMN_TOLERANCE = 3.0
 
