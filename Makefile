@@ -102,3 +102,21 @@ signoff:
 	    banned_cells=$(MAKE) banned-cells banned-cells-selftest BANNED_NETLIST=$(FINAL_NETLIST) ;; \
 	    floorplan=$(MAKE) floorplan-check floorplan-check-selftest ;; \
 	    loops=$(MAKE) loops"
+
+# Layout picture by unit, drawn with OpenROAD
+UNIT_IMAGE_DEF ?= build/bvhb/final/bvhb.def
+UNIT_IMAGE_OUT ?= build/bvhb/images/units.png
+IMAGE_THREADS ?= 2
+
+# Draw the cells coloured by unit, with the macros labelled and a legend
+# The picture only reads the DEF, so it never starts a layout stage.
+.PHONY: unit-image
+unit-image:
+	@test -f $(UNIT_IMAGE_DEF) || { echo "unit-image: no $(UNIT_IMAGE_DEF), route the design or give UNIT_IMAGE_DEF" >&2; exit 1; }
+	@echo "unit-image: $(UNIT_IMAGE_DEF) to $(UNIT_IMAGE_OUT)"
+	mkdir -p $(dir $(UNIT_IMAGE_OUT))
+	rm -f $(UNIT_IMAGE_OUT)
+	cd $(dir $(UNIT_IMAGE_OUT)) && QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) \
+	  UNIT_IMAGE_DEF=$(abspath $(UNIT_IMAGE_DEF)) UNIT_IMAGE_OUT=$(abspath $(UNIT_IMAGE_OUT)) \
+	  timeout 600 $(OPENROAD) -exit -no_splash -threads $(IMAGE_THREADS) $(abspath flow/unit_image.tcl) < /dev/null
+	@test -s $(UNIT_IMAGE_OUT) || { echo "unit-image: no picture written" >&2; exit 1; }
