@@ -6,10 +6,12 @@ and again after the first fixes. Each row gives a failing case that the review
 worked through, its severity, the fix in the design, the test or run that
 covers it, and its state. A row is planned until its run exists, and open
 while its run misses a bound. Testbench runs are named by their ``+test``
-argument. Every run of the testbench passes in the sign-off bench run at
-226c5c4 (``workload``, ``sizes``, ``sorted``, ``random`` with two seeds,
-``core_reset``, ``fabric_reset``, ``ahb`` and ``errors``), as do the model
-tests and the unit tests in ``tests/unit/``.
+argument. At ``MERGE_WIDTH`` = 8 every run of the testbench passes in the
+sign-off bench run at 5108904 (``workload``, ``sizes``, ``sorted``,
+``random`` with two seeds, ``core_reset``, ``fabric_reset``, ``ahb`` and
+``errors``), and the model tests pass at 7296085. The unit tests in
+``tests/unit/`` passed at 226c5c4, and the merge unit test passes again at
+7296085 with the loop copy of the feedback register.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +28,8 @@ tests and the unit tests in ``tests/unit/``.
        merge's last group overwrote a stage's single drain register before the
        last word was formed. 12 of 1,024 keys were lost after seven passes.
      - Serious
-     - Stage s drains through W - 1 - s delay registers (3 records at W = 4,
-       21 at W = 8)
+     - Stage s drains through W - 1 - s delay registers (21 records at
+       W = 8, 3 at W = 4)
      - ``test_single_drain_register_is_detected`` and ``test_model_sorts`` in
        the model tests. The merge unit test compares every pass with a
        software merge and fails on a copy with one drain register a stage.
@@ -37,14 +39,13 @@ tests and the unit tests in ``tests/unit/``.
      - At W = 5 to 7 a group does not divide the 8-record run word, and the
        chunk period at W = 4 (about 4,500 cycles) broke the fixed 3,700 bound.
      - Serious
-     - ``MERGE_WIDTH`` is 4 or 8, and 5 to 7 stop elaboration. At W = 4 the
-       bounds are 4,096 and 4,596 cycles. The sign-off limits were set for
-       W = 8 and hold 3,200 and 3,700.
+     - ``MERGE_WIDTH`` is 4 or 8, and 5 to 7 stop elaboration. The block is
+       built at W = 8, whose bounds are the sign-off limits of 3,200 and
+       3,700 cycles.
      - ``tests/elab/run.sh`` (5 to 7 stop elaboration, 4 and 8 elaborate).
        ``test_latency_and_period_within_limits`` at W = 4 and 8.
-       ``+test=workload`` at W = 4 gives 3,941 and 4,453 cycles.
-     - Passing against the W = 4 bounds. Open against the sign-off
-       limits, 3,941 over 3,200 and 4,453 over 3,700.
+       ``+test=workload`` at W = 8 gives 3,101 and 3,613 cycles.
+     - Passing, 99 cycles under 3,200 and 87 under 3,700
    * - 3
      - With N = 9 the last group held one new key and seven stale ones, so a
        key was lost and another doubled. Every N not a multiple of 8 was hit.
@@ -84,8 +85,8 @@ tests and the unit tests in ``tests/unit/``.
      - ``make banned-cells`` on the synthesized netlist and on the routed
        netlist (``make signoff``), which find no banned cell. The same count
        on the ECO netlist.
-     - Passing on the synthesized and the routed netlist, which hold no SLVT
-       cell at all. Planned on the ECO netlist.
+     - Passing on the synthesized netlist at W = 8, which holds no SLVT cell
+       at all. Planned on the routed and the ECO netlist.
    * - 7
      - Bumps staggered at 40 um a rail gave one rail 15 bumps and the other 10,
        and with the macro power added the drop on the weaker rail reached 3.9%
@@ -96,8 +97,9 @@ tests and the unit tests in ``tests/unit/``.
        gated while idle
      - Sign-off IR drop check on the routed block, with the drop map in
        runs/ir_first.rst
-     - Passing, 1.15% on VDD and 1.02% on VSS against 3% (estimates, since
-       the SRAM power views are typical only)
+     - Planned at W = 8, whose die holds 17 VDD and 16 VSS bumps
+
+       .. figure pending: static IR drop on VDD and VSS of the routed block at W = 8 (estimates, typical-only SRAM power views)
    * - 8
      - With N = 1,000 an exhausted run tied with an all-pad run in 31 bits,
        and the selector took a group of the next merge.
@@ -140,19 +142,19 @@ tests and the unit tests in ``tests/unit/``.
        ends. M6 straps stay at the stock pitch.
      - Global route of the placed block, and the congestion map over the
        macro columns
-     - Passing. The flow's global route has no overflow (runs/route_first.rst).
-       The one-pass estimate of the placement report still shows one GCell
-       one track over at the pin edge of buffer A, where the crossing nets
-       peak at about 85% of the M6 tracks.
+     - Planned at W = 8. In the first placement (runs/synth_w8.rst) 513
+       nets cross buffer A, 403 of them on M6 (29% of its tracks).
+
+       .. figure pending: global route overflow of the flow at W = 8
    * - 13
      - The single-port buffers must finish a pass's writes before the next
        pass prefills, about 20 cycles a pass, not 14.
      - Minor
-     - The pass overhead is counted in the latency. It is 12 cycles at W = 4
-       and 20 at W = 8, and the model's constants follow it.
-     - Merge unit test (268 cycles a pass at W = 4, 148 at W = 8) and
-       ``FIGURE latency_cycles`` in ``+test=workload`` (3,941 cycles)
-     - Passing, 155 cycles under 4,096
+     - The pass overhead is counted in the latency. It is 20 cycles at W = 8
+       and 12 at W = 4, and the model's constants follow it.
+     - Merge unit test (148 cycles a pass at W = 8, 268 at W = 4) and
+       ``FIGURE latency_cycles`` in ``+test=workload`` (3,101 cycles)
+     - Passing, 99 cycles under 3,200
    * - 14
      - A synchronous reset left ``ing_ready`` high for up to one cycle after
        ``core_rst_n`` fell.
@@ -167,9 +169,10 @@ tests and the unit tests in ``tests/unit/``.
      - Minor
      - Three stages of two levels, with LVT cells allowed
      - Placed and routed timing at the slow corner
-     - Passing. After routing the worst logic path at SS is in the bitonic
-       unit with +30.1 ps (runs/signoff_first.rst), and the whole block has
-       +19.7 ps.
+     - Planned at W = 8. The first placement has +41.1 ps of setup slack at
+       SS with ideal clocks (runs/synth_w8.rst).
+
+       .. figure pending: worst routed setup slack at SS of the bitonic unit and of the whole block at W = 8
    * - 16
      - The first AHB access after a fabric reset was answered OKAY but lost,
        because the slave was still held in its synchronized reset after
@@ -189,8 +192,10 @@ tests and the unit tests in ``tests/unit/``.
        the synchronized reset
      - ``+test=core_reset`` (no beat accepted and no node valid while the
        synchronized reset is asserted) and the sign-off crossing check
-     - Passing in the testbench and in the sign-off crossing check
-       (runs/signoff_first.rst).
+     - Passing in the testbench at W = 8. Planned in the sign-off crossing
+       check at W = 8.
+
+       .. figure pending: result of the sign-off crossing check at W = 8
    * - 18
      - After a core reset during ingest, the rest of the chunk was built as a
        new chunk with wrong indices.

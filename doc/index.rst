@@ -2,7 +2,7 @@ Amritsar-BVHB
 =============
 
 Amritsar-BVHB is the bitonic-merge BVH builder of the ray-tracing accelerator,
-one block a cluster on ASAP7 at 1.1 GHz, built with a merge width of 4.
+one block a cluster on ASAP7 at 1.1 GHz, built with a merge width of 8.
 
 - `Specification <specification.rst>`_ describes the design, its sizes,
   floorplan, latency and throughput.

@@ -1,7 +1,7 @@
 Integration
 ===========
 
-Amritsar-BVHB is a flat hard block of 211.0 um by 106.4 um, placed once in
+Amritsar-BVHB is a flat hard block of 227.232 um by 114.75 um, placed once in
 each of the eight ray-tracing clusters. The geometry front end feeds it from
 the west, the node writer takes its output on the east, and the cluster's
 AHB-Lite fabric, clocks, resets and scan reach it from the south. This page
@@ -80,7 +80,7 @@ Node writer
 - A chunk of N primitives gives N - 1 nodes, the root last with ``node_last``,
   and a chunk of one primitive gives none. The latency from the closing beat to
   ``node_last`` depends only on N, and is the same for every full chunk, at
-  most 4,096 ``core_clk`` cycles at the block's ``MERGE_WIDTH`` of 4.
+  most 3,200 ``core_clk`` cycles at the block's ``MERGE_WIDTH`` of 8.
 - A core reset ends a chunk without ``node_last``. Discard the nodes of that
   chunk and release what was reserved for it.
 
@@ -125,7 +125,7 @@ places micro-bumps over it on M9 in this pattern:
 - rows are 35 um apart,
 - adjacent rows are offset by 20 um,
 
-so both rails get the same number of bumps (15 each over the block). The
+which gives 3 rows of 11 bumps over the block, 17 on VDD and 16 on VSS. The
 static IR drop of the block is signed off at 3% per rail, counted from the
 bump pads. The drop in the bumps, the package and the cluster's own
 distribution adds to it and must be budgeted at the cluster level within the

@@ -335,20 +335,19 @@ t(close) is the rising edge that accepts the closing beat and t(last) the edge
 at which ``node_last`` is high. It depends only on N, so it is the same for
 every full chunk. The chunk period is the number of cycles from the first beat
 of one full chunk to the first beat of the next, with ``ing_valid`` held high
-and enable set. The block is built with ``MERGE_WIDTH`` = 4, and a build at 8
-is also legal.
+and enable set. The block is built with ``MERGE_WIDTH`` = 8.
 
-================================  =================  =================
-Figure                            MERGE_WIDTH = 4    MERGE_WIDTH = 8
-================================  =================  =================
-Latency of a full chunk           at most 4,096      at most 3,200
-Spread of full-chunk latencies    0                  0
-Chunk period                      at most 4,596      at most 3,700
-================================  =================  =================
+================================  ==============
+Figure                            Bound
+================================  ==============
+Latency of a full chunk           at most 3,200
+Spread of full-chunk latencies    0
+Chunk period                      at most 3,700
+================================  ==============
 
-The bounds at 4 are the specification's for the block as built. The sign-off
-limits were set for a width of 8 and hold its bounds. The measured figures are
-in the specification.
+These are the sign-off limits. A build with ``MERGE_WIDTH`` = 4 is also legal,
+and its bounds are 4,096 cycles of latency and 4,596 of chunk period. The
+measured figures are in the specification.
 
 Registers
 ---------
@@ -570,15 +569,17 @@ Scan
 ----
 
 The block is full scan with 16 chains. Chain j runs from ``scan_in[j]`` to
-``scan_out[j]``. No chain mixes domains. The lengths are those of the placed
-netlist, traced by the scan shift simulation.
+``scan_out[j]``. No chain mixes domains. The lengths are those of the chains
+as stitched in the placed netlist at ``MERGE_WIDTH`` = 8.
 
 =========  ============  ===============================
 Chains     Clock         Flip-flops a chain
 =========  ============  ===============================
-0 to 14    ``core_clk``  622 or 623 (9,335 in all)
+0 to 14    ``core_clk``  856 or 857 (12,842 in all)
 15         ``fab_clk``   56
 =========  ============  ===============================
+
+.. figure pending: chain lengths traced by the scan shift simulation of the placed netlist at MERGE_WIDTH = 8
 
 In shift mode (``scan_en`` = 1) both clocks run at 10 ns and every clock gate
 is open. Hold ``scan_en`` at 0 in functional mode. After shift mode, assert

@@ -7,7 +7,7 @@ accelerator. It builds one bounding-volume hierarchy for each chunk of up to
 reserve memory on a fixed schedule. The accelerator places eight copies, one
 per ray-tracing cluster. The block is flat on ASAP7 with twelve SRAM macros,
 and is designed for 1.1 GHz at the slow corner (SS, 0.63 V, 100 C). It is built
-with a merge width of 4, at which synthesis gives 33,279 cells (see Sizes).
+with a merge width of 8, at which synthesis gives 44,460 cells (see Sizes).
 
 What you see at the ports and registers is specified in the interface
 document, which holds every rule that verification needs (box, key and node
@@ -121,17 +121,17 @@ of buffer A and pulses done in the cycle after the chunk's last word.
 Merge unit
 ----------
 
-The merge unit is the record merger of "High-Performance Hardware Merge
-Sorter" (Mashimo, Van Chu and Kise, FCCM 2017), sections II and III: a
-pipelined head selector (section III) feeding an insertion network of W - 1
-stages with one feedback register each (section II, the (E - 1)-stage network
-of subsection C). W is the RTL parameter ``MERGE_WIDTH``, the number of records
-retired a cycle. The block is built at W = 4, which the first synthesis chose
-(see Sizes), and W = 8 remains a legal build. Of the widths from 4 to 8 only
-these two divide the 8-record run word, so the RTL stops elaboration at 5, 6
-and 7. The multiway merge tree of section IV is not used, because its
-rate depends on the data. The dummy records and stalls of section II-E are not
-needed either, because no FIFO runs dry and the buffer takes every word.
+The merge unit is the record merger of "High-Performance Hardware Merge Sorter"
+(Mashimo, Van Chu and Kise, FCCM 2017), sections II and III: a pipelined head
+selector (section III) feeding an insertion network of W - 1 stages with one
+feedback record each (section II, the (E - 1)-stage network of subsection C). W
+is the RTL parameter ``MERGE_WIDTH``, the number of records retired a cycle.
+The block is built at W = 8, the width that comes nearest the planned size (see
+Sizes), and W = 4 remains a legal build. Of the widths from 4 to 8 only these
+two divide the 8-record run word, so the RTL stops elaboration at 5, 6 and 7.
+The multiway merge tree of section IV is not used, because its rate depends on
+the data. The dummy records and stalls of section II-E are not needed either,
+because no FIFO runs dry and the buffer takes every word.
 
 Passes
 ~~~~~~
@@ -147,35 +147,36 @@ The merge unit test (``tests/unit/run_merge.sh``) measures these counts.
    :widths: 52 24 24
 
    * - Merge unit
-     - W = 4
      - W = 8
+     - W = 4
    * - Groups a pass
-     - 256
      - 128
+     - 256
    * - Overhead a pass
-     - 12
      - 20
+     - 12
    * - Pass
-     - 268
      - 148
+     - 268
    * - Start to done (seven passes and the done pulse)
-     - 1,877
      - 1,037
+     - 1,877
 
-At W = 4 the overhead is the prefill of both FIFOs (6 cycles), the insertion
-network (4) and the realign and write (2).
+At W = 8 the overhead is the prefill of both FIFOs (10 cycles), the insertion
+network (8) and the realign and write (2). At W = 4 the prefill takes 6 cycles
+and the network 4.
 
 Read scheduler
 ~~~~~~~~~~~~~~
 
-The scheduler keeps one prefetch FIFO per side. Side A is fed from runs 0, 2,
-4 and so on in order, and side B from runs 1, 3, 5, across run boundaries, so
-the first groups of the next merge are fetched before the current merge ends.
-Each cycle it requests one buffer read for the side that the selector consumed.
-A FIFO holds the read latency plus two groups (five words), so a side that is
-taken every cycle never starves. Both FIFOs are emptied at the start of each
-pass. The order of reads depends on the data, but the order of writes and the
-cycle count of a pass do not. An assertion checks in every simulation that
+The scheduler keeps one prefetch FIFO per side. Side A is fed from runs 0, 2, 4
+and so on in order, and side B from runs 1, 3, 5, across run boundaries, so the
+first groups of the next merge are fetched before the current merge ends. Each
+cycle it requests one buffer read for the side that the selector consumed. A
+FIFO holds the read latency plus two groups (five words at W = 8), so a side
+that is taken every cycle never starves. Both FIFOs are emptied at the start of
+each pass. The order of reads depends on the data, but the order of writes and
+the cycle count of a pass do not. An assertion checks in every simulation that
 the selector never finds an empty FIFO.
 
 Head selector
@@ -200,13 +201,24 @@ Merges follow each other with no bubble. A group carries two flags:
 - last, which copies the record that each stage feeds back after that group
   into the drain path.
 
+Each stage holds its feedback record in two registers, which load the same
+value every cycle. The loop copy (``feedback_loop``) drives only a compare
+against the last record of the group and the multiplexer that keeps the largest
+record, which together close the one-cycle loop. The data copy (``feedback``)
+drives the W compares that steer the insertion multiplexers, the multiplexers
+themselves and the drain path. With one register at W = 8, the loop carried the
+load of eight compares and eight multiplexers, and the worst stage missed the
+clock by 34 ps in the synthesis estimate. With the loop copy the worst stage
+has +82 ps (``runs/synth_w8.rst``). Synthesis runs with registers kept, so the
+synthesized netlist holds both copies (217 flip-flops each).
+
 Drain and realign
 ~~~~~~~~~~~~~~~~~
 
 Stage s (1 to W - 1) drains through W - 1 - s delay registers behind its
 feedback register, so the W - 1 drained records reach the realign stage in
-the same cycle as the last group. The drain path holds 3 records (93
-flip-flops) at W = 4 and 21 records (651 flip-flops) at W = 8. A single drain
+the same cycle as the last group. The drain path holds 21 records (651
+flip-flops) at W = 8 and 3 records (93 flip-flops) at W = 4. A single drain
 register a stage is not enough, because in passes 1 and 2 a merge is two or
 four groups long and the next merge's last group passes the early stages
 before the current one leaves stage W - 1. The reference model reproduces
@@ -323,44 +335,79 @@ enable.
 Floorplan
 ---------
 
-The die is 211.0 um by 106.4 um, long west to east, so that data runs
-straight from the ingest pins on the west edge to the node pins on the east
-edge. The fakeram pins all lie on one long edge on M4 (the west edge in R0), so
-every macro faces the logic that uses it most.
+The die is 227.232 um by 114.75 um (1.98:1), long west to east, so that data
+runs straight from the ingest pins on the west edge to the node pins on the
+east edge. The fakeram pins all lie on one long edge on M4 (the west edge in
+R0), so every macro faces the logic that uses it most.
+
+Outline
+~~~~~~~
+
+Utilization is (cell area of the scan netlist + macro area) / core area, and
+starts at 53%. The cell area is that of the synthesis at W = 8 (see Sizes),
+and the scan swap is estimated at 0.073 um2 a flip-flop.
+
+==============================================  ============================
+Item                                            Value
+==============================================  ============================
+fakeram_256x64                                  16.72 x 42.0 um, 702.2 um2
+fakeram7_128x64                                 16.72 x 21.6 um, 361.2 um2
+Macro area, 4 x 702.2 + 8 x 361.2               5,698 um2
+Cell area after synthesis                       6,792 um2
+Scan flip-flop swap (12,898 flip-flops)         about 940 um2
+Core area, (6,792 + 940 + 5,698) / 0.53         25,340 um2
+Core, 4,168 sites by 417 rows                   225.072 x 112.59 um
+Die, with a ring of 4 rows                      227.232 x 114.75 um
+Die area                                        26,075 um2
+==============================================  ============================
+
+The floorplan check of the first placement at W = 8 (``runs/synth_w8.rst``)
+measured 53.8% starting utilization, from 7,931 um2 of cells and 5,698 um2 of
+macros in 25,341 um2 of core, and 55.0% after placement. Outside the macros the
+cells then fill about 40% of the core. The die area must lie between 24,500 and
+28,000 um2 (``die_area_um2`` in the sign-off limits).
+
+Columns
+~~~~~~~
+
+The macros are placed in four columns. The x values are the west edges of the
+macros as ``flow/floorplan.tcl`` places them, on a 0.432 um grid, and each
+column is 16.72 um wide.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 18 82
 
    * - x (um)
      - Contents
-   * - 0 to 15
+   * - 0 to 35.9
      - Ingest pin field and registers, key unit, start of the box-store write
-       pipeline
-   * - 15 to 40
-     - Bitonic network and run writer
-   * - 40 to 57
-     - Buffer A, four 128x64 stacked (86.4 um), mirrored (MY) so the pins face
-       east
-   * - 57 to 120
-     - Merge unit, with the AHB slave and the control at its south edge
-   * - 120 to 137
+       pipeline, bitonic network and run writer (about 1,100 um2 with scan)
+   * - 35.856
+     - Buffer A, four 128x64 stacked, mirrored (MY) so the pins face east
+   * - 52.6 to 132.2
+     - Merge unit (about 3,700 um2 with scan), with the AHB slave and the
+       control at its south edge
+   * - 132.192
      - Buffer B, four 128x64 stacked, unmirrored (R0) so the pins face west
-   * - 139 to 156
-     - Box-store banks 0 and 1, two 256x64 stacked (84 um), mirrored (MY) so
-       the pins face east
-   * - 156 to 188
+   * - 150.768
+     - Box-store banks 0 and 1, two 256x64 stacked, mirrored (MY) so the pins
+       face east
+   * - 167.5 to 204.8
      - Emitter, with the key fetch from buffer B carried over the macros
-   * - 188 to 205
+   * - 204.768
      - Box-store banks 2 and 3, unmirrored (R0) so the pins face west
-   * - 205 to 210
+   * - 221.5 to 227.2
      - Node output registers and pin field
 
-The merge unit sits between the pin fields of both buffers, and its stage
-registers are kept in one region so that neither 256-bit field pulls them
-apart. Each single-cycle loop (selector, insertion stages, emitter decision)
-stays within one placement region. Gaps between macros narrower than a tap row
-are hard placement blockages.
+The key unit and the bitonic network have 35 um of width, and the emitter
+37 um. The merge column is 79 um wide, because the merge unit holds half the
+logic area at W = 8. The merge unit sits between the pin fields of both
+buffers, and its stage registers are kept in one region so that neither 256-bit
+field pulls them apart. Each single-cycle loop (selector, insertion stages,
+emitter decision) stays within one placement region. Gaps between macros
+narrower than a tap row are hard placement blockages, such as the 1.9 um gap
+between buffer B and box-store banks 0 and 1.
 
 Pin fields
 ~~~~~~~~~~
@@ -416,17 +463,19 @@ the M6 capacity over a buffer stack.
 ====================================================  =============
 Item                                                  Value
 ====================================================  =============
-Stack height                                          86.4 um
+Stack height, four macros and three gaps              87.7 um
 M6 pitch                                              0.064 um
-M6 tracks over the stack                              1,350
-Tracks left beside stock M6 straps (5.4 um pitch)     about 1,160
+M6 tracks over the stack                              1,370
+Tracks left beside stock M6 straps (5.4 um pitch)     about 1,180
 Nets across buffer A (run word 256, box write 109)    about 370
 Nets across buffer B (key read 256, box write 109)    about 370
-Share of free tracks                                  about 32%
+Share of free tracks                                  about 31%
 ====================================================  =============
 
-So the M6 straps over the macros stay at the stock pitch. The box-store write
-bus carries two pipeline stages, which cost nothing on the
+So the M6 straps over the macros stay at the stock pitch. In the first
+placement at W = 8 (``runs/synth_w8.rst``), 513 nets cross buffer A, 403 of
+them on M6 (29% of its tracks), and fewer than 200 cross each other column. The
+box-store write bus carries two pipeline stages, which cost nothing on the
 latency path.
 
 Power grid
@@ -446,18 +495,18 @@ and adjacent rows are offset by 20 um.
 
    * - Item
      - Value
-   * - Bump rows on 105 um
+   * - Bump rows on 114.75 um
      - 3
-   * - Bumps a row on 210 um at 20 um
-     - 10 (5 VDD, 5 VSS)
+   * - Bumps a row on 227.232 um at 20 um
+     - 11 (6 of one rail and 5 of the other, in turn by row)
    * - Bumps a rail
-     - 15
+     - 17 VDD, 16 VSS
    * - Macro power for IR (4 mW a 128x64, 6 mW a 256x64)
      - 56 mW, added to each macro's own Liberty power (about 3 mW)
    * - Block power (estimate)
      - 80 to 110 mW
    * - Current a rail at 0.7 V (typical corner)
-     - up to 157 mA, about 10.5 mA a bump
+     - up to 157 mA, about 9.8 mA a bump on VSS
    * - Drop allowed a rail (3%)
      - 21 mV
    * - Effective grid resistance allowed
@@ -477,88 +526,73 @@ stitched by location after global placement and balanced within each domain.
 No chain ends on a synchronizer's first stage. The scan ports are unread and
 tied low in the RTL.
 
-The scan shift simulation of the placed netlist (``make scan-sim``) traces
-9,391 flip-flops in the 16 chains, whose lengths are given in the interface
-document. The longest chain holds 623, so a load takes 6.2 us at 100 MHz.
+The placed netlist at W = 8 has 12,898 scan flip-flops in the 16 chains, whose
+lengths are given in the interface document. The longest chain holds 857, so a
+load takes 8.6 us at 100 MHz. The scan shift simulation (``make scan-sim``)
+shifts a walking one through every chain of the placed netlist and traces each
+chain's length.
+
+.. figure pending: scan shift simulation of the placed netlist at W = 8, flip-flops traced and result
 
 Sizes
 -----
 
-The first synthesis chose ``MERGE_WIDTH`` by the cell count, against about
-30,000 cells in the plan. The table gives its counts by unit (first synthesis
-record, ``runs/synth_first.rst``, RTL at bc8a402).
+``MERGE_WIDTH`` moves the size most, and only the merge unit grows with it.
+The table gives the synthesis at W = 8 (``runs/synth_w8.rst``, ``make synth``)
+next to the first synthesis at W = 4 (``runs/synth_first.rst``, RTL at
+bc8a402).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 40 20 20 20
 
    * - Unit
-     - Cells W = 4
-     - Area W = 4 (um2)
      - Cells W = 8
-     - Plan W = 8
+     - Area W = 8 (um2)
+     - Cells W = 4
    * - Merge
+     - 20,345
+     - 3,362.5
      - 9,374
-     - 1,609
-     - 20,266
-     - 17,000
    * - Emitter
+     - 11,898
+     - 1,941.1
      - 12,258
-     - 1,945
-     - 12,197
-     - 7,000
    * - Bitonic
+     - 6,539
+     - 836.2
      - 6,494
-     - 828
-     - 6,503
-     - 4,500
    * - Key buffers (two)
+     - 3,074
+     - 3,214.6
      - 3,071
-     - 3,212
-     - 3,072
-     -
    * - Box store
-     - 932
-     - 2,889
      - 933
-     -
+     - 2,889.5
+     - 932
    * - Key, control, registers, top
+     - 1,671
+     - 246.4
      - 1,684
-     - 245
-     - 1,675
-     - 2,500
    * - Total
+     - 44,460
+     - 12,490.4
      - 33,813
-     - 10,729
-     - 44,646
-     - about 30,000
 
-Areas include the macros. Only the merge unit shrinks with the width, so W = 8
-would stay about 49% above the plan, while the emitter and the bitonic network
-exceed their own estimates at either width. The block is therefore built at
-W = 4. After the merge unit was trimmed for W = 4 (commit 7a3a999), synthesis
-gives 33,279 cells and 10,658 um2.
+At W = 8 the key unit has 697 cells, the control 312, the registers 84 and the
+top level 578. Areas include the macros, which hold 5,698 um2, so the logic
+takes 6,792 um2. Of the 44,460 cells, 12,898 are registers.
 
-Main sizes and margins
-~~~~~~~~~~~~~~~~~~~~~~
-
-Utilization is (cell area of the scan netlist + macro area) / core area, and
-starts at 53%. The cell area is that of the synthesis at W = 4 from which the
-floorplan is sized.
-
-==============================================  ============================
-Item                                            Value
-==============================================  ============================
-fakeram_256x64                                  16.72 x 42.0 um, 702.2 um2
-fakeram7_128x64                                 16.72 x 21.6 um, 361.2 um2
-Macro area, 4 x 702.2 + 8 x 361.2               5,698 um2
-Cell area after synthesis                       5,154 um2
-Scan flip-flop swap (9,391 flip-flops)          685 um2
-Core area, (5,154 + 685 + 5,698) / 0.53         21,767 um2
-Core, 3,868 sites by 386 rows                   208.9 x 104.2 um
-Die, with a ring of 4 rows                      211.0 x 106.4 um
-Cell density outside the macros                 about 36%
-==============================================  ============================
+The block is sized at about 50,000 instances. The width was first chosen on the
+assumption of 1.5 to 1.67 placed cells for each synthesized one, which put
+W = 4 near that size. The routed design at W = 4 had 38,119 cells without taps
+and fill for 33,367 synthesized, only 1.14 placed cells for each synthesized
+one (``runs/signoff_first.rst`` and its figure ``synth_cells``). At that ratio
+W = 4 gives about 38,000 placed cells and W = 8 about 51,000, so W = 8 comes
+nearest the planned size. The requirements also ask for eight records a cycle,
+and the locked bounds of 3,200 cycles of latency and 3,700 of chunk period are
+those of W = 8. The block is therefore built at W = 8, and the build at W = 4
+that was frozen at 226c5c4 is withdrawn.
 
 Latency and throughput
 ----------------------
@@ -566,86 +600,69 @@ Latency and throughput
 Latency counts from the edge that accepts the closing beat to the edge of
 ``node_last``. Every pass handles all 1,024 records and the emitter walk takes
 2(N - 1) cycles, so the latency depends on N alone and is the same for every
-full chunk. The table sums the unit figures and compares them with the
-workload run of the testbench (``+test=workload``, RTL at 226c5c4). The W = 8
-column applies the merge unit's W = 8 count to the same sum, and the full
-block has not been simulated at that width.
+full chunk. The table sums the unit figures at W = 8 and compares them with
+the workload run of the testbench (``+test=workload``, sign-off bench run at
+5108904).
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 12 12 30
+   :widths: 56 14 30
 
    * - Step (full chunk)
-     - W = 4
-     - W = 8
+     - Cycles
      - Source
    * - Closing beat to key
-     - 2
      - 2
      - Key unit test
    * - Key to last run word (three bitonic stages, run write)
      - 4
-     - 4
      - Bitonic unit test
    * - Bitonic done, merge start, emitter start
      - 3
-     - 3
      - Workload run less the unit figures
    * - Merge unit, start to done
-     - 1,877
      - 1,037
      - Merge unit test
    * - Emitter, start to done (2N + 7)
      - 2,055
-     - 2,055
      - Emitter unit test
    * - Latency
-     - 3,941
      - 3,101
-     - Workload run at W = 4, the sum at W = 8
+     - Workload run
    * - Bound
-     - 4,096
      - 3,200
      -
    * - Margin
-     - 155
      - 99
      -
    * - Ingest, first beat to closing beat (512 beats)
      - 511
-     - 511
      -
    * - Restart, ``node_last`` to the next first beat
      - 1
-     - 1
      - Workload run less the above
    * - Chunk period
-     - 4,453
      - 3,613
-     - Workload run at W = 4, the sum at W = 8
+     - Workload run
    * - Bound
-     - 4,596
      - 3,700
      -
    * - Margin
-     - 143
      - 87
      -
 
 The workload run measures the same latency for every full chunk (spread 0).
 For a partial chunk of N primitives (N of 2 or more) the latency is
-1,895 + 2(N - 1) cycles, and the testbench checks that relation for every
+1,055 + 2(N - 1) cycles, and the testbench checks that relation for every
 chunk that ends with ``node_last``.
 
-The bounds at W = 8 are 3,200 cycles of latency and 3,700 of chunk period. At
-W = 4 each pass takes 128 more groups, so both bounds rise by 7 x 128 cycles,
-to 4,096 and 4,596, and these are the specification's bounds for the block as
-built. The sign-off limits (``signoff/bvhb.limits.toml``) were set for W = 8
-and still hold 3,200 and 3,700, so the W = 4 build exceeds them by 741 and 753
-cycles.
+The bounds of 3,200 cycles of latency and 3,700 of chunk period are the
+sign-off limits (``signoff/bvhb.limits.toml``). A build at W = 4 takes 128
+more groups in each pass, so its bounds would be 7 x 128 cycles higher, 4,096
+and 4,596.
 
 A flush group after each of the 127 merges would cost 127 cycles and is not
-allowed. At W = 4 the block builds one full chunk every 4,453 cycles, about 253
+allowed. At W = 8 the block builds one full chunk every 3,613 cycles, about 312
 million primitives a second at 1.1 GHz. The workload run prints its figures as
 ``FIGURE latency_cycles`` and ``FIGURE chunk_cycles``, and the per-unit
 constants of the reference model are set to the figures above.
@@ -696,7 +713,7 @@ chunk, the keys, stored boxes, every merge pass through a cycle model of the
 insertion network and its drain, the emitter stack and its depth, the node
 stream, the chunk rules with their errors, and the cycle counts of the table
 above, from per-unit constants kept in one place. Run
-``python3 model/bvhb_model.py --width 4 --seed S --n N`` to print a chunk's
+``python3 model/bvhb_model.py --width 8 --seed S --n N`` to print a chunk's
 node words (``--boxes-out`` and ``--nodes-out`` write hex files for the
 testbench).
 ``tests/model/test_model.py`` runs under pytest.
