@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work started,
-and again after the first fixes. Each row gives a failing case that the review
+and again after the first fixes. The rows from 20 on come from a review of
+the width-8 plan and the changed merge RTL. Each row gives a failing case that the review
 worked through, its severity, the fix in the design, the test or run that
 covers it, and its state. A row is planned until its run exists, and open
 while its run misses a bound. Testbench runs are named by their ``+test``
@@ -216,3 +217,30 @@ sign-off bench run at 5108904 (``workload``, ``sizes``, ``sorted``,
        ``ing_last`` followed by another chunk) and
        ``test_full_chunk_without_last_drops_next_chunk``
      - Passing
+   * - 20
+     - The width-8 review found that each insertion stage's output path, from
+       the data copy of the feedback record through the W compares and the
+       3-input multiplexers into ``out_data``, is as deep as the old loop and
+       drives select nets of 33 and 60 loads, while the plan budgeted only the
+       loop. A stage estimate at SS without wires gave +27 ps in RVT after
+       sizing, against +177 ps for the loop.
+     - Moderate
+     - The path is not a loop, so repair can size and buffer it. It is
+       reported with the loops and held to the same margin for the kit
+       update.
+     - ``make loops`` (insertion stage 1 to 7 output, after placement and
+       after routing at SS) and sign-off's setup check of the ECO at the new
+       capacitance
+     - Passing after routing at W = 8, see runs/route_w8.rst
+   * - 21
+     - The width-8 review found that the outline was derived from the
+       synthesized cell area and an estimate of the scan swap, which leaves
+       out taps and end caps (about 200 um2), so the floorplan check measured
+       53.8% starting utilization against the 53% stated.
+     - Minor
+     - The core is derived from the cell area that the first placement
+       measured (7,931 um2 with scan flops, taps and end caps), 25,715 um2
+       and a die of 228.96 x 115.56 um.
+     - The floorplan check's starting utilization in CI (``make
+       floorplan-check``)
+     - Passing, see runs/route_w8.rst

@@ -21,7 +21,22 @@ for {set stage 1} {$stage < $merge_width} {incr stage} {
 }
 lappend loops [list "emitter push decision" "u_emitter.u_stack.*" "u_emitter.u_stack.push*"]
 
+# Add each insertion stage's output path, which is no loop but shares the stage's compares
+# The data copy of the feedback record drives the W compares and 3-input multiplexers into
+# out_data, so the kit update's added capacitance hits it as hard as the loop.
+for {set stage 1} {$stage < $merge_width} {incr stage} {
+  set stage_cells "u_merge.g_stage?${stage}?.u_stage"
+  lappend loops [list "insertion stage $stage output" "$stage_cells.feedback*" "$stage_cells.out_data*"]
+}
+
 # Report the worst setup path of each loop at the slow corner
+# A loop below LOOPS_MARGIN_PS, where given, fails the report, because the kit update
+# must close on the same placement.
+set margin ""
+if {[info exists ::env(LOOPS_MARGIN_PS)]} {
+  set margin $::env(LOOPS_MARGIN_PS)
+}
+set short 0
 set report [open $::env(LOOPS_REPORT) w]
 puts $report "loop\tslack_ps\tstartpoint\tendpoint"
 foreach loop $loops {
@@ -45,5 +60,12 @@ foreach loop $loops {
   set endpoint [get_full_name [get_property $path endpoint]]
   puts $report "$name\t$slack\t$startpoint\t$endpoint"
   puts "loops: $name slack $slack ps ($startpoint to $endpoint)"
+  if {$margin ne "" && $slack < $margin} {
+    puts "loops: FAIL, $name is $slack ps, below the margin of $margin ps"
+    incr short
+  }
 }
 close $report
+if {$short > 0} {
+  exit 1
+}
