@@ -164,13 +164,38 @@ route-image: $(FINAL_GDS)
 LOOPS_DIR := $(BVHB_BUILD)/loops
 LOOPS_MERGE_WIDTH ?= $(or $(MERGE_WIDTH),$(shell sed -n 's/.*parameter int MERGE_WIDTH = \([0-9]*\).*/\1/p' rtl/bvhb.sv))
 
-.PHONY: loops
+# After routing every loop and stage output must keep LOOPS_MARGIN_PS for the kit update.
+LOOPS_MARGIN_PS ?= 20
+
+.PHONY: loops loops-selftest
 loops: $(FINAL_GDS)
 	@test -n "$(LOOPS_MERGE_WIDTH)" || { echo "loops: no merge width found" >&2; exit 1; }
 	mkdir -p $(LOOPS_DIR)
 	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/report_loops.tcl) RUN_LOG_NAME_STEM=loops_place \
 	  LOOPS_STAGE=3_place LOOPS_MERGE_WIDTH=$(LOOPS_MERGE_WIDTH) LOOPS_REPORT=$(LOOPS_DIR)/place.tsv
 	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/report_loops.tcl) RUN_LOG_NAME_STEM=loops_final \
-	  LOOPS_STAGE=6_final LOOPS_MERGE_WIDTH=$(LOOPS_MERGE_WIDTH) LOOPS_REPORT=$(LOOPS_DIR)/final.tsv
+	  LOOPS_STAGE=6_final LOOPS_MERGE_WIDTH=$(LOOPS_MERGE_WIDTH) LOOPS_REPORT=$(LOOPS_DIR)/final.tsv \
+	  LOOPS_MARGIN_PS=$(LOOPS_MARGIN_PS)
 	@echo "loops: placed"; cat $(LOOPS_DIR)/place.tsv
 	@echo "loops: routed"; cat $(LOOPS_DIR)/final.tsv
+
+# Show that the routed report fails a loop below its margin
+loops-selftest: $(FINAL_GDS)
+	mkdir -p $(LOOPS_DIR)/selftest
+	@if $(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/report_loops.tcl) RUN_LOG_NAME_STEM=loops_selftest \
+	  LOOPS_STAGE=6_final LOOPS_MERGE_WIDTH=$(LOOPS_MERGE_WIDTH) LOOPS_REPORT=$(LOOPS_DIR)/selftest/final.tsv \
+	  LOOPS_MARGIN_PS=1000 > $(LOOPS_DIR)/selftest/final.log 2>&1; then \
+	  echo "loops-selftest: FAIL, a margin of 1000 ps passed"; exit 1; fi
+	@grep -q "^loops: FAIL, .* below the margin of 1000 ps" $(LOOPS_DIR)/selftest/final.log || \
+	  { echo "loops-selftest: FAIL, the report failed for another reason"; exit 1; }
+	@echo "loops-selftest: PASS, a margin of 1000 ps was refused"
+
+# List the ten worst setup and hold endpoints of the routed design
+PATHS_DIR := $(BVHB_BUILD)/paths
+
+.PHONY: paths
+paths: $(FINAL_GDS)
+	mkdir -p $(PATHS_DIR)
+	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/report_paths.tcl) RUN_LOG_NAME_STEM=paths_final \
+	  PATHS_STAGE=6_final PATHS_REPORT=$(PATHS_DIR)/final.tsv
+	@echo "paths: routed"; cat $(PATHS_DIR)/final.tsv
