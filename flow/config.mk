@@ -32,13 +32,13 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* *x?p* SDF* ICG* DHL* D
                                  DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
 
 # Outline
-# Core area = (scan netlist cells + macros) / 0.53. Synthesis at the merge width
-# of 8 gives 6,792 um2 of cells, the scan swap of its 12,898 flops adds about
-# 940 um2 (0.073 um2 a flop) and the macros hold 5,698 um2, so the core needs
-# 25,340 um2. It is 4,168 sites by 417 rows (225.072 x 112.59 um) inside a ring
-# of 4 rows, and the die is 26,075 um2.
-export DIE_AREA = 0 0 227.232 114.75
-export CORE_AREA = 1.08 1.08 226.152 113.67
+# Core area = (placed cells of the scan netlist + macros) / 0.53. The first
+# placement at the merge width of 8 measured 7,931 um2 of cells with the scan
+# flops, taps and end caps, and the macros hold 5,698 um2, so the core needs
+# 25,715 um2. It is 4,200 sites by 420 rows (226.8 x 113.4 um) inside a ring of
+# 4 rows, and the die is 26,458 um2.
+export DIE_AREA = 0 0 228.96 115.56
+export CORE_AREA = 1.08 1.08 227.88 114.48
 export UTILIZATION_TARGET = 53
 
 # Floorplan and pins

@@ -151,8 +151,17 @@ foreach {chain domain members} $chains {
   }
 
   # Keep a synchronizer's first stage off the end of the chain
+  # A synchronizer of several bits puts its first stages side by side, so the last
+  # flop that is no first stage moves to the end.
   if {[string match *first_stage* [[lindex $insts end] getName]]} {
-    set insts [concat [lrange $insts 0 end-2] [lindex $insts end] [lindex $insts end-1]]
+    set index [expr {[llength $insts] - 1}]
+    while {$index >= 0 && [string match *first_stage* [[lindex $insts $index] getName]]} {
+      incr index -1
+    }
+    if {$index < 0} {
+      utl::error FLW 22 "chain $chain holds only synchronizer first stages"
+    }
+    set insts [concat [lreplace $insts $index $index] [list [lindex $insts $index]]]
   }
 
   set previous [input_net [$block findBTerm "scan_in\[$chain\]"]]

@@ -14,7 +14,7 @@ COLUMNS = [
     ("buffer A", r"u_buffer_a\W.*u_bank[0-3]", "FN", 36.0, 4),
     ("buffer B", r"u_buffer_b\W.*u_bank[0-3]", "N", 132.0, 4),
     ("box store banks 0 and 1", r"u_box_store\W.*u_bank[01]\W", "FN", 150.5, 2),
-    ("box store banks 2 and 3", r"u_box_store\W.*u_bank[23]\W", "N", 204.4, 2),
+    ("box store banks 2 and 3", r"u_box_store\W.*u_bank[23]\W", "N", 206.5, 2),
 ]
 COLUMN_TOLERANCE = 3.0
 
