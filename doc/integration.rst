@@ -1,7 +1,7 @@
 Integration
 ===========
 
-Amritsar-BVHB is a flat hard block of 227.232 um by 114.75 um, placed once in
+Amritsar-BVHB is a flat hard block of 228.96 um by 115.56 um, placed once in
 each of the eight ray-tracing clusters. The geometry front end feeds it from
 the west, the node writer takes its output on the east, and the cluster's
 AHB-Lite fabric, clocks, resets and scan reach it from the south. This page
@@ -145,22 +145,24 @@ returning to functional mode.
 Hand-off views
 --------------
 
-You build the views for the cluster top with ``make views``. The target reads
-the final DEF and GDS (``build/bvhb/final/``) and writes into
-``build/views/``. It never rebuilds the layout, so run ``make final`` first. It
-stops with a hint when either file is missing. The flow's results folder is
-not read, because a new placement empties it while the final DEF and GDS stay.
+You build the views for the cluster top with ``make views``. It reads the
+frozen block's final DEF and GDS (``build/bvhb/final/``) and writes into
+``build/views/frozen/``. ``make views-eco`` does the same for the ECO database
+(``build/eco/bvhb.def`` and ``bvhb.gds``) and writes into ``build/views/eco/``.
+Neither target rebuilds the layout, so run ``make final`` or ``make eco``
+first. A missing input stops the target with a hint. The views are redone
+only when the content of the DEF, the GDS or the extraction rules changes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 56
+   :widths: 12 30 58
 
    * - View
-     - File in ``build/views/``
+     - Files
      - Contents
    * - GDS
      - ``bvhb.gds``
-     - Copy of the final GDS
+     - Copy of the level's GDS
    * - LEF
      - ``bvhb.lef``
      - Abstract from ``write_abstract_lef``: outline, signal pins, the VDD
@@ -170,72 +172,124 @@ not read, because a new placement empties it while the final DEF and GDS stay.
      - Timing model from ``write_timing_model`` at the SS, TT and FF corners
    * - Netlist
      - ``bvhb.v``
-     - Routed netlist, written from the final DEF without fill, decap and tap cells
+     - Routed netlist without fill, decap and tap cells
    * - SPEF
-     - ``bvhb.spef``
-     - Parasitics extracted from the final DEF with the flow's rules and its
-       one extraction corner
+     - ``bvhb_slow.spef``, ``bvhb_typical.spef``, ``bvhb_fast.spef``
+     - Parasitics of each corner, extracted from the level's DEF
    * - SDC
-     - ``sdc/bvhb_func.sdc``
-     - Copy of the functional mode's constraints, with the two files that it
-       sources beside it
+     - ``sdc/bvhb_func.sdc``, ``sdc/bvhb_shift.sdc``
+     - Constraints of the functional and the scan shift mode, with the two
+       files that they source beside them
    * - Pin order
      - ``bvhb_pins.csv``
      - Every signal pin with its direction, edge, layer and position, in um
        from the south-west corner along its edge
 
-Each Liberty view is written in a session of its own, because with several
-corners loaded every view takes the slow corner's clock-to-output, which would
-hide hold misses at the cluster top. The views are written from the layout's
-constraints without ``set_driving_cell``, since the timing model would
-otherwise count the clock port's driver into every arc. Those constraints
-leave ``scan_en`` free, so the scan ports have arcs too. The views keep the
-block's on-chip variation derate, so a top that derates the block's cell again
-counts it twice. The SRAM macros have one Liberty view, which serves all three
-corners. The copied SDC sources the sign-off command's clock arrival helper
-for the port budgets' reference pin.
+Every view is written in a session of its own. Each corner's SPEF is
+extracted with that corner's rules. ASAP7 has one set of rules, so the three
+SPEF files of the frozen level are the same. The ECO level extracts with the
+rules of the kit update, whose capacitance is 10% higher on M1 to M5
+(``ECO_RCX_RULES``). Each Liberty view is written in a session that holds only
+its corner's libraries and SPEF, because with several corners loaded every view
+takes the slow corner's clock-to-output, which would hide hold misses at the
+cluster top. The views are written from the layout's constraints without
+``set_driving_cell``, since the timing model would otherwise count the clock
+port's driver into every arc. Those constraints leave ``scan_en`` free, so the
+scan ports have arcs too. The copied SDC sources the sign-off command's clock
+arrival helper for the port budgets' reference pin. The writer leaves out exceptions given with
+``-through`` or ``-to`` (the ``scan_en`` paths between the clocks, the reset
+bounds and the crossings), so those arcs are timed as plain paths and can be
+pessimistic.
 
-``make views`` then reads the views back. The abstract is read with
-``read_lef`` and must have the die's size, supply pins, and exactly the
-signal pins of the Liberty views and of the pin order. The three Liberty views
-are read with ``read_liberty`` and must have the same number of arcs. The
-check then times the block's cell alone, with ideal clock and 10 fF on
-``node_valid``, and fails unless the clock-to-output of ``node_valid`` at the
-fast corner is below the one at the slow corner. The self-test, which
-``make views`` also runs, shows the check refusing swapped slow and fast views
-and an abstract without ``node_valid``.
+Timing the block at the cluster top
+-----------------------------------
 
-The views of the routed block at commit 84ceaef read back as follows. The
-abstract is 211.032 um by 106.380 um with 417 signal pins (196 west, 123
-south, 98 east) and the VDD and VSS pins. Each Liberty view has 756 arc sets.
+The Liberty views hold the block's clock insertion delay as clock tree path
+arcs. Their clock-to-output arcs have no on-chip variation derate, and their
+setup arcs include the block's 5% derate. Neither holds clock uncertainty.
+Time the block at the cluster top as follows:
+
+- Propagate ``core_clk`` and ``fab_clk``. With an ideal clock the timer takes
+  the insertion delay off every clock-to-output arc (240 ps for ``core_clk``
+  in the committed slow view).
+- Derate the block's cell by 5% like every other cell, and give its checks no
+  derate of their own. The views then reproduce the block's own timing (see
+  the check below).
+- Apply the clock uncertainty once, at the top.
+- Load one corner of the views in each session, as sign-off does.
+
+No port of the block has a path to or from an SRAM macro without a register
+between, so no port arc rests on the macros' typical-only timing view. The
+minimum period of each clock in the views follows from the block's internal
+paths, those through the SRAMs included, and is an estimate at SS and FF.
+Hold arcs are not compared with the block.
+
+Checks of the views
+-------------------
+
+``make views`` then reads the views back. Each step runs in a session of its
+own, and a session that crashes, runs out of time or leaves a figure out
+fails the check:
+
+- The abstract is read with ``read_lef`` and must have the die's size, supply
+  pins, and exactly the signal pins of the pin order.
+- Each Liberty view is read in ``sta`` into a wrapper that ties every pin to a
+  port of its own. It must have exactly the pins of the pin order, and all
+  three views the same number of arc sets. The wrapper is timed with
+  propagated clocks, the 5% cell derate and 10 fF on each output.
+- The routed block is timed at each corner from its DEF, that corner's SPEF,
+  the full cell libraries and the constraints of the views, with zero delay
+  on the sample ports and no clock uncertainty. Every cell with signal pins
+  must have a timing view.
+- For the sample ports ``node_valid``, ``node_data[0]``, ``ing_ready``,
+  ``ahb_hreadyout`` and ``ahb_hrdata[0]`` (clock-to-output) and
+  ``ing_valid``, ``ing_box[0]`` and ``ahb_hsel`` (setup), rise and fall, the
+  view and the block must agree within 10 ps or 5%, whichever is larger. The
+  view of the next corner misses the block's clock-to-output at these ports
+  by 66 ps or more.
+- Every clock-to-output of the sample ports must fall from slow to typical to
+  fast.
+
+The self-test, which ``make views`` also runs, gives the check swapped slow and
+fast views, an abstract without ``node_valid``, and a slow view whose
+``node_valid`` clock-to-output is 50 ps late. Each must fail with its own
+message, so a crash or another failure does not count.
+
+The frozen views of the routed block at commit 84ceaef (``MERGE_WIDTH`` of 4)
+read back as follows. The abstract is 211.032 um by 106.380 um with 417 signal
+pins and the VDD and VSS pins, and each Liberty view has 756 arc sets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 16 28 28 28
 
    * - Corner
-     - ``node_valid`` clock-to-output (ps)
-     - ``ing_valid`` setup (ps)
+     - ``node_valid`` rise clock-to-output, view and block (ps)
+     - ``ing_valid`` rise setup, view and block (ps)
+     - Largest difference of the 16 figures (ps)
    * - Slow
-     - 226.7
-     - 237.5
+     - 490.0 and 489.4
+     - 91.5 and 85.9
+     - 8.2 (``ing_valid`` fall setup)
    * - Typical
-     - 92.9
-     - 202.3
+     - 349.6 and 349.4
+     - 56.2 and 52.5
+     - 5.5 (``ing_valid`` fall setup)
    * - Fast
-     - 20.0
-     - 184.9
+     - 271.6 and 271.3
+     - 38.8 and 36.1
+     - 4.2 (``ing_valid`` fall setup)
 
-Note that these figures come from the three views loaded as three corners of
-one session, and are well below the views' own tables (the fast view lists
-216 to 260 ps for ``node_valid`` at its smallest load). With the slow and fast
-files swapped the same session gives 317.9 and 111.2 ps, so the session does
-not read each corner's arcs from its own file. The check still orders the
-corners correctly, but the absolute figures are unchecked.
+Every other figure agrees within 1.1 ps. The ``ing_valid`` setup of the views
+is later than the block's at every corner, so it errs on the safe side. The
+figures of every sample are in ``build/views/LEVEL/check/agreement.tsv``.
 
+Committed views
+---------------
 
-The LEF, the Liberty views and the pin order are committed in ``views/``, and
-sign-off holds them equal to the ones in ``build/views/`` (Liberty figures
-within 1%). After a change to the layout, run ``make views`` and copy these
-five files into ``views/``. The GDS, netlist and SPEF are never committed. The
-ECO has no views yet.
+The LEF, the Liberty views and the pin order of each level are committed in
+``views/frozen/`` and ``views/eco/``. Sign-off holds each level's files equal
+to the ones in ``build/views/LEVEL/`` (Liberty figures within 1%). After a
+change to the layout, run ``make views`` or ``make views-eco`` and copy these
+five files into the level's folder. The GDS, netlist, SPEF and SDC are never
+committed.

@@ -335,7 +335,7 @@ enable.
 Floorplan
 ---------
 
-The die is 227.232 um by 114.75 um (1.98:1), long west to east, so that data
+The die is 228.96 um by 115.56 um (1.98:1), long west to east, so that data
 runs straight from the ingest pins on the west edge to the node pins on the
 east edge. The fakeram pins all lie on one long edge on M4 (the west edge in
 R0), so every macro faces the logic that uses it most.
@@ -344,8 +344,10 @@ Outline
 ~~~~~~~
 
 Utilization is (cell area of the scan netlist + macro area) / core area, and
-starts at 53%. The cell area is that of the synthesis at W = 8 (see Sizes),
-and the scan swap is estimated at 0.073 um2 a flip-flop.
+starts at 53%. The cell area is the one that the first placement at W = 8
+measured, with scan flip-flops, taps and end caps (``runs/route_w8.rst``).
+An estimate from the synthesized area and the scan swap alone left out about
+200 um2 of taps and end caps and started at 53.8%.
 
 ==============================================  ============================
 Item                                            Value
@@ -354,18 +356,17 @@ fakeram_256x64                                  16.72 x 42.0 um, 702.2 um2
 fakeram7_128x64                                 16.72 x 21.6 um, 361.2 um2
 Macro area, 4 x 702.2 + 8 x 361.2               5,698 um2
 Cell area after synthesis                       6,792 um2
-Scan flip-flop swap (12,898 flip-flops)         about 940 um2
-Core area, (6,792 + 940 + 5,698) / 0.53         25,340 um2
-Core, 4,168 sites by 417 rows                   225.072 x 112.59 um
-Die, with a ring of 4 rows                      227.232 x 114.75 um
-Die area                                        26,075 um2
+Cell area placed, with scan, taps, end caps     7,931 um2
+Core area, (7,931 + 5,698) / 0.53               25,715 um2
+Core, 4,200 sites by 420 rows                   226.8 x 113.4 um
+Die, with a ring of 4 rows                      228.96 x 115.56 um
+Die area                                        26,458 um2
 ==============================================  ============================
 
-The floorplan check of the first placement at W = 8 (``runs/synth_w8.rst``)
-measured 53.8% starting utilization, from 7,931 um2 of cells and 5,698 um2 of
-macros in 25,341 um2 of core, and 55.0% after placement. Outside the macros the
-cells then fill about 40% of the core. The die area must lie between 24,500 and
-28,000 um2 (``die_area_um2`` in the sign-off limits).
+The floorplan check measures 53.0% starting utilization (7,931 um2 of cells
+and 5,698 um2 of macros in 25,719 um2 of core) and 54.0% after placement.
+Outside the macros the cells then fill about 40% of the core. The die area must
+lie between 24,500 and 28,000 um2 (``die_area_um2`` in the sign-off limits).
 
 Columns
 ~~~~~~~
@@ -393,15 +394,15 @@ column is 16.72 um wide.
    * - 150.768
      - Box-store banks 0 and 1, two 256x64 stacked, mirrored (MY) so the pins
        face east
-   * - 167.5 to 204.8
+   * - 167.5 to 206.5
      - Emitter, with the key fetch from buffer B carried over the macros
-   * - 204.768
+   * - 206.496
      - Box-store banks 2 and 3, unmirrored (R0) so the pins face west
-   * - 221.5 to 227.2
+   * - 223.2 to 229.0
      - Node output registers and pin field
 
 The key unit and the bitonic network have 35 um of width, and the emitter
-37 um. The merge column is 79 um wide, because the merge unit holds half the
+39 um. The merge column is 79 um wide, because the merge unit holds half the
 logic area at W = 8. The merge unit sits between the pin fields of both
 buffers, and its stage registers are kept in one region so that neither 256-bit
 field pulls them apart. Each single-cycle loop (selector, insertion stages,
@@ -495,9 +496,9 @@ and adjacent rows are offset by 20 um.
 
    * - Item
      - Value
-   * - Bump rows on 114.75 um
+   * - Bump rows on 115.56 um
      - 3
-   * - Bumps a row on 227.232 um at 20 um
+   * - Bumps a row on 228.96 um at 20 um
      - 11 (6 of one rail and 5 of the other, in turn by row)
    * - Bumps a rail
      - 17 VDD, 16 VSS
