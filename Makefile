@@ -20,10 +20,12 @@ MACROS := fakeram7_128x64 fakeram_256x64
 
 # Write a hash of the content of $(2), and of the words in $(3), to $(1)
 # The file keeps its date while the hash stays the same, so a result that
-# depends on it is redone only when the content of an input changes.
+# depends on it is redone only when the content of an input changes. Paths are
+# written relative to the checkout, so that a build folder moved to another
+# checkout keeps its stages.
 define content_hash
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	@{ sha256sum $(2) | sed 's| $(CURDIR)/| |'; echo '$(3)'; } > $(1).new
 	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); echo "hash: $(1) changed"; fi
 endef
 

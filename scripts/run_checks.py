@@ -57,6 +57,8 @@ def main():
                         help="run the later steps of a lane after a step fails")
     parser.add_argument("--lane", action="append", default=[],
                         help="steps NAME=COMMAND separated by ';;', run in order; lanes run side by side")
+    parser.add_argument("--level", action="append", default=[],
+                        help="LEVEL=PREFIX: end with one line for the checks named PREFIX..., with the sign-off verdict in their logs")
     args = parser.parse_args()
 
     log_dir = Path(args.logs)
@@ -83,7 +85,24 @@ def main():
         print("no checks were run")
         return 1
     print(f"{passed} passed, {failed} failed")
-    return 0 if failed == 0 else 1
+
+    # Give one line for each level, with its sign-off verdict and own checks
+    levels_ok = True
+    for item in args.level:
+        level, _, prefix = item.partition("=")
+        mine = [result for result in results if result[0].startswith(prefix)]
+        verdicts = []
+        for name, _, _, _ in mine:
+            log_path = log_dir / f"{name}.log"
+            if log_path.exists():
+                verdicts += [line.strip() for line in log_path.read_text(errors="replace").splitlines()
+                             if line.startswith("SIGNOFF ")]
+        verdict = verdicts[-1] if verdicts else "no sign-off verdict found"
+        level_passed = sum(1 for result in mine if result[1])
+        if not mine or not verdict.startswith("SIGNOFF PASS") or level_passed != len(mine):
+            levels_ok = False
+        print(f"level {level}: {verdict}; {level_passed} of {len(mine)} checks passed")
+    return 0 if failed == 0 and levels_ok else 1
 
 
 if __name__ == "__main__":
