@@ -130,3 +130,25 @@ eco-check-vt-share-selftest:
 	@if $(PYTHON) scripts/check_vt_share.py tests/cases/vt_share_over.v; then \
 	  echo "eco-check-vt-share-selftest: FAIL, tests/cases/vt_share_over.v passed"; exit 1; \
 	else echo "eco-check-vt-share-selftest: PASS, tests/cases/vt_share_over.v was refused"; fi
+
+# Report the single-cycle loops at the new capacitance, on the frozen and on the ECO database
+# Both read wires extracted with the updated rules, the frozen one before any repair.
+ECO_LOOPS_DIR := $(ECO_DIR)/loops
+
+.PHONY: loops-eco
+loops-eco: $(ECO_GDS)
+	@test -n "$(LOOPS_MERGE_WIDTH)" || { echo "loops-eco: no merge width found" >&2; exit 1; }
+	mkdir -p $(ECO_LOOPS_DIR) $(ECO_RESULTS)
+	cp $(ECO_FROZEN_ODB) $(ECO_RESULTS)/6_frozen.odb
+	cp $(ECO_FROZEN_SDC) $(ECO_RESULTS)/6_frozen.sdc
+	cp $(ECO_DIR)/$(ECO_NAME)_frozen.spef $(ECO_RESULTS)/6_frozen.spef
+	cp $(ECO_DIR)/$(ECO_NAME).odb $(ECO_RESULTS)/6_final.odb
+	cp $(ECO_DIR)/$(ECO_NAME).sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(ECO_DIR)/$(ECO_NAME)_eco.spef $(ECO_RESULTS)/6_final.spef
+	$(ECO_ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/report_loops.tcl) RUN_LOG_NAME_STEM=loops_frozen \
+	  LOOPS_STAGE=6_frozen LOOPS_MERGE_WIDTH=$(LOOPS_MERGE_WIDTH) LOOPS_REPORT=$(abspath $(ECO_LOOPS_DIR))/frozen.tsv
+	$(ECO_ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/report_loops.tcl) RUN_LOG_NAME_STEM=loops_eco \
+	  LOOPS_STAGE=6_final LOOPS_MERGE_WIDTH=$(LOOPS_MERGE_WIDTH) LOOPS_REPORT=$(abspath $(ECO_LOOPS_DIR))/eco.tsv \
+	  LOOPS_MARGIN_PS=0
+	@echo "loops-eco: frozen at the new capacitance"; cat $(ECO_LOOPS_DIR)/frozen.tsv
+	@echo "loops-eco: ECO"; cat $(ECO_LOOPS_DIR)/eco.tsv
