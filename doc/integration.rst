@@ -148,10 +148,12 @@ Hand-off views
 You build the views for the cluster top with ``make views``. It reads the
 frozen block's final DEF and GDS (``build/bvhb/final/``) and writes into
 ``build/views/frozen/``. ``make views-eco`` does the same for the ECO database
-(``build/eco/bvhb.def`` and ``bvhb.gds``) and writes into ``build/views/eco/``.
-Neither target rebuilds the layout, so run ``make final`` or ``make eco``
-first. A missing input stops the target with a hint. The views are redone
-only when the content of the DEF, the GDS or the extraction rules changes.
+(``build/eco/bvhb_eco.def`` and ``bvhb_eco.gds``) on the kit update's platform
+in ``build/eco/kit/``, and writes into ``build/views/eco/``. Neither target
+rebuilds the layout, so run ``make final`` or ``make eco`` first. A missing
+input stops the target with a hint. The views are redone only when the
+content of the DEF, the GDS, the technology LEF or the extraction rules
+changes, or the script that writes them.
 
 .. list-table::
    :header-rows: 1
@@ -188,18 +190,17 @@ only when the content of the DEF, the GDS or the extraction rules changes.
 Every view is written in a session of its own. Each corner's SPEF is
 extracted with that corner's rules. ASAP7 has one set of rules, so the three
 SPEF files of the frozen level are the same. The ECO level extracts with the
-rules of the kit update, whose capacitance is 10% higher on M1 to M5
-(``ECO_RCX_RULES``). Each Liberty view is written in a session that holds only
-its corner's libraries and SPEF, because with several corners loaded every view
-takes the slow corner's clock-to-output, which would hide hold misses at the
-cluster top. The views are written from the layout's constraints without
+rules of the kit update, whose capacitance is 10% higher on M1 to M5. Each
+Liberty view is written in a session that holds only its corner's libraries
+and SPEF, because with several corners loaded every view takes the slow
+corner's clock-to-output, which would hide hold misses at the cluster top. The views are written from the layout's constraints without
 ``set_driving_cell``, since the timing model would otherwise count the clock
 port's driver into every arc. Those constraints leave ``scan_en`` free, so the
 scan ports have arcs too. The copied SDC sources the sign-off command's clock
-arrival helper for the port budgets' reference pin. The writer leaves out exceptions given with
-``-through`` or ``-to`` (the ``scan_en`` paths between the clocks, the reset
-bounds and the crossings), so those arcs are timed as plain paths and can be
-pessimistic.
+arrival helper for the port budgets' reference pin. The writer leaves out
+exceptions given with ``-through`` or ``-to`` (the ``scan_en`` paths between
+the clocks, the reset bounds and the crossings), so those arcs are timed as
+plain paths and can be pessimistic.
 
 Timing the block at the cluster top
 -----------------------------------

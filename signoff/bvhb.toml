@@ -85,13 +85,13 @@ reason = "the hold register is frozen while the request is seen, and the destina
 
 # Hand-off views
 [[rebuilt]]
-committed = "views/bvhb.lef"
-built = "build/views/bvhb.lef"
+committed = "views/frozen/bvhb.lef"
+built = "build/views/frozen/bvhb.lef"
 
 [[rebuilt]]
-committed = "views/bvhb_*.lib"
-built = "build/views/bvhb_*.lib"
+committed = "views/frozen/bvhb_*.lib"
+built = "build/views/frozen/bvhb_*.lib"
 
 [[rebuilt]]
-committed = "views/bvhb_pins.csv"
-built = "build/views/bvhb_pins.csv"
+committed = "views/frozen/bvhb_pins.csv"
+built = "build/views/frozen/bvhb_pins.csv"

@@ -117,3 +117,16 @@ scheme = "qualified"
 from = ["u_status_handshake.hold_data*"]
 reason = "the hold register is frozen while the request is seen, and the destination copies it only once the synchronized acknowledge has risen"
 
+
+# Hand-off views
+[[rebuilt]]
+committed = "views/eco/bvhb.lef"
+built = "build/views/eco/bvhb.lef"
+
+[[rebuilt]]
+committed = "views/eco/bvhb_*.lib"
+built = "build/views/eco/bvhb_*.lib"
+
+[[rebuilt]]
+committed = "views/eco/bvhb_pins.csv"
+built = "build/views/eco/bvhb_pins.csv"
