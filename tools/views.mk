@@ -1,58 +1,101 @@
-# Hand-off views of the routed block, written with laypnr and read back with openroad
+# Hand-off views of the routed block, written with laypnr and read back with openroad and sta
 
-VIEWS_DIR := build/views
+# Level and its inputs
+# The frozen level reads the final stage on the installed platform. The ECO
+# level reads the ECO's DEF and GDS (ECO_DEF, ECO_GDS) on the kit update's
+# platform (ECO_PLATFORM), all three named in eco.mk, so that its parasitics
+# come from the update's extraction rules.
+VIEWS_LEVEL ?= frozen
+ifeq ($(filter frozen eco,$(VIEWS_LEVEL)),)
+$(error views: VIEWS_LEVEL is frozen or eco, not '$(VIEWS_LEVEL)')
+endif
+VIEWS_DEF_frozen = $(FINAL_DEF)
+VIEWS_GDS_frozen = $(FINAL_GDS)
+VIEWS_PLATFORM_frozen = $(PLATFORM_DIR)
+VIEWS_HINT_frozen := make final
+VIEWS_DEF_eco = $(ECO_DEF)
+VIEWS_GDS_eco = $(ECO_GDS)
+VIEWS_PLATFORM_eco = $(abspath $(ECO_PLATFORM))
+VIEWS_HINT_eco := make eco
+VIEWS_DEF ?= $(VIEWS_DEF_$(VIEWS_LEVEL))
+VIEWS_GDS ?= $(VIEWS_GDS_$(VIEWS_LEVEL))
+VIEWS_PLATFORM ?= $(VIEWS_PLATFORM_$(VIEWS_LEVEL))
+VIEWS_RCX_RULES ?= $(VIEWS_PLATFORM)/rcx_patterns.rules
+VIEWS_DIR ?= build/views/$(VIEWS_LEVEL)
+
 VIEWS_CORNERS := slow typical fast
 VIEWS_THREADS ?= 4
-VIEWS_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-VIEWS_FUNC_SDC := $(addprefix $(VIEWS_DIR)/sdc/,bvhb_func.sdc bvhb_common.sdc bvhb_ports.sdc)
+VIEWS_TECH_LEF = $(VIEWS_PLATFORM)/lef/asap7_tech_1x_201209.lef
+VIEWS_SDC := $(addprefix $(VIEWS_DIR)/sdc/,bvhb_func.sdc bvhb_shift.sdc bvhb_common.sdc bvhb_ports.sdc)
 VIEWS_MODEL_SDC := $(addprefix $(VIEWS_DIR)/model_sdc/,bvhb.sdc bvhb_common.sdc bvhb_ports.sdc)
+VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/bvhb_$(corner).spef)
 VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/bvhb_$(corner).lib)
 VIEWS := $(VIEWS_DIR)/bvhb.gds $(VIEWS_DIR)/bvhb.lef $(VIEWS_LIBERTY) $(VIEWS_DIR)/bvhb.v \
-  $(VIEWS_DIR)/bvhb.spef $(VIEWS_FUNC_SDC) $(VIEWS_DIR)/bvhb_pins.csv
+  $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_DIR)/bvhb_pins.csv
 
-# Libraries of each corner, named by the flow's variables
+# Libraries and extraction rules of each corner
+# ASAP7 has one set of rules, which serves all three corners.
 VIEWS_LIBS_slow := SLOW_LIB_FILES
 VIEWS_LIBS_typical := TC_NLDM_LIB_FILES MACRO_LIBS
 VIEWS_LIBS_fast := FAST_LIB_FILES
+VIEWS_RCX_slow ?= $(VIEWS_RCX_RULES)
+VIEWS_RCX_typical ?= $(VIEWS_RCX_RULES)
+VIEWS_RCX_fast ?= $(VIEWS_RCX_RULES)
 
-# One laypnr session on the final DEF, with its log in the views folder
-VIEWS_RUN = $(ORFS_MAKE) run NUM_CORES=$(VIEWS_THREADS) LOG_DIR=$(abspath $(VIEWS_DIR)/logs) \
-  RUN_SCRIPT=$(abspath flow/views.tcl) VIEWS_DEF=$(FINAL_DEF)
+# One laypnr session on the level's DEF, with its log in the views folder
+VIEWS_RUN = $(ORFS_MAKE) run PLATFORM_DIR=$(VIEWS_PLATFORM) NUM_CORES=$(VIEWS_THREADS) \
+  LOG_DIR=$(abspath $(VIEWS_DIR)/logs) RUN_SCRIPT=$(abspath flow/views.tcl) VIEWS_DEF=$(abspath $(VIEWS_DEF))
 
-# One openroad session that reads the views back
-VIEWS_CHECK = VIEWS_STEP=check VIEWS_DEF=$(FINAL_DEF) VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) \
-  VIEWS_PINS=$(VIEWS_DIR)/bvhb_pins.csv VIEWS_CHECK_DIR=$(VIEWS_DIR)/check \
-  $(OPENROAD) -exit -no_init -no_splash -threads $(VIEWS_THREADS) flow/views.tcl
+# One openroad session on the level's DEF, with the flow's settings
+VIEWS_OPENROAD_RUN = $(ORFS_MAKE) run OPENROAD_EXE=$(OPENROAD) PLATFORM_DIR=$(VIEWS_PLATFORM) NUM_CORES=$(VIEWS_THREADS) \
+  LOG_DIR=$(abspath $(VIEWS_DIR)/check) RUN_SCRIPT=$(abspath flow/views.tcl) VIEWS_DEF=$(abspath $(VIEWS_DEF))
 
-.PHONY: views views-inputs views-check views-check-selftest
+# Read the views back: the abstract in openroad, each timing view in sta
+STA ?= $(shell command -v sta)
+VIEWS_CHECK = $(PYTHON) scripts/views_check.py --def $(VIEWS_DEF) --tech-lef $(VIEWS_TECH_LEF) \
+  --pins $(VIEWS_DIR)/bvhb_pins.csv --openroad $(OPENROAD) --sta $(STA) --threads $(VIEWS_THREADS) \
+  $(foreach corner,$(VIEWS_CORNERS),--block $(corner)=$(VIEWS_DIR)/check/block_$(corner).tsv)
+VIEWS_CHECK_LIBS = $(foreach corner,$(VIEWS_CORNERS),--lib $(corner)=$(VIEWS_DIR)/bvhb_$(corner).lib)
+VIEWS_BLOCK_FIGURES := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/check/block_$(corner).tsv)
+
+.PHONY: views views-eco views-inputs views-check views-check-selftest
 
 views: views-check views-check-selftest
 
-# The views read the final stage's DEF and GDS and never rebuild them. The DEF
-# is a plain prerequisite, which no rule makes, and the GDS is copied from
-# $(FINAL_GDS) without naming it as one, because its own rule would start the
-# layout flow. The flow's results folder is not read, because a new placement
-# empties it while the final DEF and GDS stay. A missing file stops here with a hint.
+views-eco:
+	$(MAKE) --no-print-directory views VIEWS_LEVEL=eco
+
+# The views read the level's DEF and GDS and never rebuild them. Neither is a
+# prerequisite, because their own rules would start the layout or the ECO. A
+# hash of their content stands in for them, so that the views are redone only
+# when the layout changes. A missing file stops here with a hint.
 views-inputs:
-	@for file in $(FINAL_DEF) $(FINAL_GDS); do \
-	  test -f $$file || { echo "views: $$file is missing, build the final stage first (make final)" >&2; exit 1; }; \
+	@for file in $(VIEWS_DEF) $(VIEWS_GDS) $(VIEWS_RCX_RULES); do \
+	  test -f $$file || { echo "views: $$file is missing, run $(VIEWS_HINT_$(VIEWS_LEVEL)) first" >&2; exit 1; }; \
 	done
 
+$(VIEWS_DIR)/inputs.sha256: FORCE | views-inputs
+	$(call content_hash,$@,$(VIEWS_DEF) $(VIEWS_GDS) $(VIEWS_TECH_LEF) $(sort $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_RCX_$(corner)))),level=$(VIEWS_LEVEL))
+
 # Copy the layout
-$(VIEWS_DIR)/bvhb.gds: $(FINAL_DEF) | views-inputs
-	mkdir -p $(VIEWS_DIR)
-	cp $(FINAL_GDS) $@
+$(VIEWS_DIR)/bvhb.gds: $(VIEWS_DIR)/inputs.sha256
+	cp $(VIEWS_GDS) $@
 
-# Write the netlist and extract the parasitics
-$(VIEWS_DIR)/bvhb.spef: $(FINAL_DEF) flow/views.tcl | views-inputs
+# Write the netlist
+$(VIEWS_DIR)/bvhb.v: $(VIEWS_DIR)/inputs.sha256 flow/views.tcl
 	mkdir -p $(VIEWS_DIR)/logs
-	$(VIEWS_RUN) RUN_LOG_NAME_STEM=netlist VIEWS_STEP=netlist VIEWS_SPEF=$(abspath $@) \
-	  VIEWS_NETLIST=$(abspath $(VIEWS_DIR)/bvhb.v)
+	$(VIEWS_RUN) RUN_LOG_NAME_STEM=netlist VIEWS_STEP=netlist VIEWS_OUTPUT=$(abspath $@.raw)
+	mv $@.raw $@
 
-$(VIEWS_DIR)/bvhb.v: $(VIEWS_DIR)/bvhb.spef
-	@test -f $@ || { echo "views: $@ was not written with $<" >&2; exit 1; }
+# Extract one corner's parasitics
+$(VIEWS_DIR)/bvhb_%.spef: $(VIEWS_DIR)/inputs.sha256 flow/views.tcl
+	@test -n "$(VIEWS_LIBS_$*)" || { echo "views: no corner named $*" >&2; exit 1; }
+	mkdir -p $(VIEWS_DIR)/logs
+	$(VIEWS_RUN) RUN_LOG_NAME_STEM=spef_$* VIEWS_STEP=spef VIEWS_CORNER=$* \
+	  VIEWS_RCX_RULES=$(abspath $(VIEWS_RCX_$*)) VIEWS_OUTPUT=$(abspath $@.raw)
+	mv $@.raw $@
 
-# Copy the functional constraints
+# Copy the constraints of each mode
 $(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc
 	mkdir -p $(dir $@)
 	cp $< $@
@@ -65,52 +108,59 @@ $(VIEWS_DIR)/model_sdc/%.sdc: constraints/%.sdc
 
 # Write the abstract
 # Each view gets its own first line in place of the writer's stamp.
-$(VIEWS_DIR)/bvhb.lef: $(FINAL_DEF) flow/views.tcl | views-inputs
+$(VIEWS_DIR)/bvhb.lef: $(VIEWS_DIR)/inputs.sha256 flow/views.tcl
 	mkdir -p $(VIEWS_DIR)/logs
 	$(VIEWS_RUN) RUN_LOG_NAME_STEM=lef VIEWS_STEP=lef VIEWS_OUTPUT=$(abspath $@.raw)
-	{ echo "# Generated by make views (flow/views.tcl, write_abstract_lef) from the final DEF"; sed "/^\(#\|\/\*\) generated-by:/d" $@.raw; } > $@
+	{ echo "# Generated by make views (flow/views.tcl, write_abstract_lef) from the $(VIEWS_LEVEL) DEF"; sed "/^\(#\|\/\*\) generated-by:/d" $@.raw; } > $@
 	rm $@.raw
 
-# Write one corner's timing view
-$(VIEWS_DIR)/bvhb_%.lib: $(FINAL_DEF) $(VIEWS_DIR)/bvhb.spef $(VIEWS_MODEL_SDC) flow/views.tcl | views-inputs
-	@test -n "$(VIEWS_LIBS_$*)" || { echo "views: no corner named $*" >&2; exit 1; }
+# Write one corner's timing view with that corner's parasitics
+$(VIEWS_DIR)/bvhb_%.lib: $(VIEWS_DIR)/bvhb_%.spef $(VIEWS_MODEL_SDC) flow/views.tcl
 	mkdir -p $(VIEWS_DIR)/logs
 	$(VIEWS_RUN) RUN_LOG_NAME_STEM=liberty_$* VIEWS_STEP=liberty VIEWS_CORNER=$* \
-	  VIEWS_LIB_VARIABLES="$(VIEWS_LIBS_$*)" VIEWS_SPEF=$(abspath $(VIEWS_DIR)/bvhb.spef) \
+	  VIEWS_LIB_VARIABLES="$(VIEWS_LIBS_$*)" VIEWS_SPEF=$(abspath $<) \
 	  VIEWS_SDC=$(abspath $(VIEWS_DIR)/model_sdc/bvhb.sdc) VIEWS_OUTPUT=$(abspath $@.raw)
-	{ echo "/* Generated by make views (flow/views.tcl, write_timing_model) from the final DEF at the $* corner */"; sed "/^\(#\|\/\*\) generated-by:/d" $@.raw; } > $@
+	{ echo "/* Generated by make views (flow/views.tcl, write_timing_model) from the $(VIEWS_LEVEL) DEF at the $* corner */"; sed "/^\(#\|\/\*\) generated-by:/d" $@.raw; } > $@
 	rm $@.raw
 
 # Write the pin order
-$(VIEWS_DIR)/bvhb_pins.csv: $(FINAL_DEF) scripts/pin_order.py | views-inputs
-	mkdir -p $(VIEWS_DIR)
-	$(PYTHON) scripts/pin_order.py $(FINAL_DEF) $@
+$(VIEWS_DIR)/bvhb_pins.csv: $(VIEWS_DIR)/inputs.sha256 scripts/pin_order.py
+	$(PYTHON) scripts/pin_order.py $(VIEWS_DEF) $@
 
-# Read the abstract and the timing views back
-views-check: $(VIEWS)
+# Time the routed block at one corner, as the views were written
+$(VIEWS_DIR)/check/block_%.tsv: $(VIEWS_DIR)/bvhb_%.spef $(VIEWS_MODEL_SDC) flow/views.tcl
 	mkdir -p $(VIEWS_DIR)/check
-	VIEWS_LEF=$(VIEWS_DIR)/bvhb.lef VIEWS_LIB_SLOW=$(VIEWS_DIR)/bvhb_slow.lib \
-	  VIEWS_LIB_TYPICAL=$(VIEWS_DIR)/bvhb_typical.lib VIEWS_LIB_FAST=$(VIEWS_DIR)/bvhb_fast.lib \
-	  $(VIEWS_CHECK) | tee $(VIEWS_DIR)/check/check.log
-	grep -q "^views: PASS" $(VIEWS_DIR)/check/check.log
+	$(VIEWS_OPENROAD_RUN) RUN_LOG_NAME_STEM=block_$* VIEWS_STEP=check_block VIEWS_CORNER=$* \
+	  VIEWS_LIB_VARIABLES="$(VIEWS_LIBS_$*)" VIEWS_SPEF=$(abspath $<) \
+	  VIEWS_SDC=$(abspath $(VIEWS_DIR)/model_sdc/bvhb.sdc) VIEWS_MACROS="$(MACROS)" VIEWS_RESULT=$(abspath $@.new)
+	mv $@.new $@
 
-# Show that the check refuses swapped corners and an abstract without a pin
-views-check-selftest: $(VIEWS)
+# Read the abstract and the timing views back, and hold each view to the block at its corner
+views-check: $(VIEWS) $(VIEWS_BLOCK_FIGURES)
+	$(VIEWS_CHECK) --lef $(VIEWS_DIR)/bvhb.lef $(VIEWS_CHECK_LIBS) --work $(VIEWS_DIR)/check \
+	  2>&1 | tee $(VIEWS_DIR)/check/check.log
+
+# Show that the check refuses swapped corners, an abstract without a pin, and a later clock-to-output
+# Each case must fail with its own message: a crash or another failure does not count.
+views-check-selftest: $(VIEWS) $(VIEWS_BLOCK_FIGURES)
 	mkdir -p $(VIEWS_DIR)/selftest
-	@if VIEWS_LEF=$(VIEWS_DIR)/bvhb.lef VIEWS_LIB_SLOW=$(VIEWS_DIR)/bvhb_fast.lib \
-	  VIEWS_LIB_TYPICAL=$(VIEWS_DIR)/bvhb_typical.lib VIEWS_LIB_FAST=$(VIEWS_DIR)/bvhb_slow.lib \
-	  $(VIEWS_CHECK) > $(VIEWS_DIR)/selftest/swapped.log 2>&1; then \
-	  echo "views-check-selftest: FAIL, swapped slow and fast views passed"; exit 1; fi
-	@grep "is not below slow" $(VIEWS_DIR)/selftest/swapped.log || \
-	  { echo "views-check-selftest: FAIL, swapped views failed for another reason"; exit 1; }
+	$(VIEWS_CHECK) --lef $(VIEWS_DIR)/bvhb.lef --work $(VIEWS_DIR)/selftest/swapped \
+	  --lib slow=$(VIEWS_DIR)/bvhb_fast.lib --lib typical=$(VIEWS_DIR)/bvhb_typical.lib --lib fast=$(VIEWS_DIR)/bvhb_slow.lib \
+	  --case "swapped slow and fast views" --expect "is not below" > $(VIEWS_DIR)/selftest/swapped.log 2>&1 || \
+	  { tail -3 $(VIEWS_DIR)/selftest/swapped.log; exit 1; }
+	tail -1 $(VIEWS_DIR)/selftest/swapped.log
 	awk '/^  PIN node_valid$$/ {skip = 1} !skip {print} skip && /^  END node_valid$$/ {skip = 0}' \
 	  $(VIEWS_DIR)/bvhb.lef > $(VIEWS_DIR)/selftest/no_node_valid.lef
 	@if cmp -s $(VIEWS_DIR)/bvhb.lef $(VIEWS_DIR)/selftest/no_node_valid.lef; then \
 	  echo "views-check-selftest: FAIL, no pin was taken out of the abstract"; exit 1; fi
-	@if VIEWS_LEF=$(VIEWS_DIR)/selftest/no_node_valid.lef VIEWS_LIB_SLOW=$(VIEWS_DIR)/bvhb_slow.lib \
-	  VIEWS_LIB_TYPICAL=$(VIEWS_DIR)/bvhb_typical.lib VIEWS_LIB_FAST=$(VIEWS_DIR)/bvhb_fast.lib \
-	  $(VIEWS_CHECK) > $(VIEWS_DIR)/selftest/no_pin.log 2>&1; then \
-	  echo "views-check-selftest: FAIL, an abstract without node_valid passed"; exit 1; fi
-	@grep "pins differ" $(VIEWS_DIR)/selftest/no_pin.log || \
-	  { echo "views-check-selftest: FAIL, the abstract without node_valid failed for another reason"; exit 1; }
-	@echo "views-check-selftest: PASS, swapped corners and a missing pin were refused"
+	$(VIEWS_CHECK) --lef $(VIEWS_DIR)/selftest/no_node_valid.lef $(VIEWS_CHECK_LIBS) --work $(VIEWS_DIR)/selftest/no_pin \
+	  --case "an abstract without node_valid" --expect "only in the pin order (node_valid)" > $(VIEWS_DIR)/selftest/no_pin.log 2>&1 || \
+	  { tail -3 $(VIEWS_DIR)/selftest/no_pin.log; exit 1; }
+	tail -1 $(VIEWS_DIR)/selftest/no_pin.log
+	$(PYTHON) scripts/views_alter_liberty.py $(VIEWS_DIR)/bvhb_slow.lib node_valid 50 $(VIEWS_DIR)/selftest/late_node_valid.lib
+	$(VIEWS_CHECK) --lef $(VIEWS_DIR)/bvhb.lef --work $(VIEWS_DIR)/selftest/late \
+	  --lib slow=$(VIEWS_DIR)/selftest/late_node_valid.lib --lib typical=$(VIEWS_DIR)/bvhb_typical.lib --lib fast=$(VIEWS_DIR)/bvhb_fast.lib \
+	  --case "a slow view with node_valid 50 ps late" --expect "slow node_valid rise clock-to-output: view" > $(VIEWS_DIR)/selftest/late.log 2>&1 || \
+	  { tail -3 $(VIEWS_DIR)/selftest/late.log; exit 1; }
+	tail -1 $(VIEWS_DIR)/selftest/late.log
+	@echo "views-check-selftest: PASS, swapped corners, a missing pin and a late clock-to-output were refused"
