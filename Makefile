@@ -90,20 +90,29 @@ ci:
 	    scan_shift=$(MAKE) scan-sim ;; \
 	    equivalence=$(MAKE) equivalence EQUIV_NETLIST=$(SCAN_NETLIST)"
 
-# Rebuild the layout to GDS and the hand-off views, then run the whole sign-off and the project's own checks
+# Rebuild both levels, frozen and ECO, to GDS and the hand-off views, then run both
+# sign-off configurations and the project's own checks of each level
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 FINAL_NETLIST := $(ORFS_RESULTS)/6_final.v
 .PHONY: signoff
 signoff:
-	$(MAKE) final views
+	$(MAKE) final
+	$(MAKE) eco
+	$(MAKE) views
+	$(MAKE) views-eco
 	$(PYTHON) scripts/run_checks.py --logs build/signoff_checks --keep-going \
-	  --lane "signoff=signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_OUT) ;; \
-	    reset_xcheck=tests/xcheck/run.sh ;; \
-	    scan_shift=$(MAKE) scan-sim SCAN_DB=$(ORFS_RESULTS)/6_final.odb SCAN_DIR=build/scan_final ;; \
-	    vt_share=$(MAKE) vt-share VT_SHARE_DESIGN=$(FINAL_DEF) ;; \
-	    banned_cells=$(MAKE) banned-cells banned-cells-selftest BANNED_NETLIST=$(FINAL_NETLIST) ;; \
-	    floorplan=$(MAKE) floorplan-check floorplan-check-selftest ;; \
-	    loops=$(MAKE) loops"
+	  --lane "frozen_signoff=signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_OUT) ;; \
+	    frozen_reset_xcheck=tests/xcheck/run.sh ;; \
+	    frozen_scan_shift=$(MAKE) scan-sim SCAN_DB=$(ORFS_RESULTS)/6_final.odb SCAN_DIR=build/scan_final ;; \
+	    frozen_vt_share=$(MAKE) vt-share VT_SHARE_DESIGN=$(FINAL_DEF) ;; \
+	    frozen_banned_cells=$(MAKE) banned-cells banned-cells-selftest BANNED_NETLIST=$(FINAL_NETLIST) ;; \
+	    frozen_floorplan=$(MAKE) floorplan-check floorplan-check-selftest ;; \
+	    frozen_loops=$(MAKE) loops loops-selftest" \
+	  --lane "eco_signoff=signoff run signoff/$(DESIGN)_eco.toml -j 6 --out $(SIGNOFF_OUT)_eco ;; \
+	    eco_checks=$(MAKE) eco-check eco-kit-selftest ;; \
+	    eco_scan_shift=$(MAKE) scan-sim SCAN_DB=$(ECO_DIR)/$(ECO_NAME).odb SCAN_DIR=build/scan_eco ;; \
+	    eco_loops=$(MAKE) loops-eco" \
+	  --level frozen=frozen_ --level eco=eco_
 
 # Layout picture by unit, drawn with OpenROAD
 UNIT_IMAGE_DEF ?= build/bvhb/final/bvhb.def
