@@ -179,6 +179,12 @@ each pass. The order of reads depends on the data, but the order of writes and
 the cycle count of a pass do not. An assertion checks in every simulation that
 the selector never finds an empty FIFO.
 
+A pass reads each of the 128 words of its source buffer once, and pass 1 reads
+only the ceil(N / 8) words of A that hold records. Each read enables the four
+macros of the buffer together. A buffer is read only while it is the source of
+the running pass or, for B, while the emitter reads it, so A is read only in
+passes 1, 3, 5 and 7, and B only in passes 2, 4 and 6 and in the emit phase.
+
 Head selector
 ~~~~~~~~~~~~~
 
@@ -264,6 +270,29 @@ The push-or-pop decision
 drives every stack entry, so it is computed a cycle ahead from registered
 levels. The emitter prefetches keys from buffer B and leaf boxes from the box
 store, so that the walk never waits for a read.
+
+For N of 2 or more the emitter reads each of the ceil(N / 8) key words of
+buffer B once and each leaf box once, so box-store bank b is read once for
+every primitive index below N that equals b modulo 4. For N = 1 it reads
+neither memory. A chunk therefore makes the reads below in each macro, and none
+is made while the block is idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 48 24
+
+   * - Macro
+     - Reads for a chunk of N primitives
+     - Full chunk
+   * - Buffer A, each bank
+     - ceil(N / 8) + 384
+     - 512
+   * - Buffer B, each bank
+     - 384 + ceil(N / 8), and 384 for N = 1
+     - 512
+   * - Box store, bank b
+     - Indices below N that equal b modulo 4, and none for N = 1
+     - 256
 
 The deepest stack needs levels 30 down to 0 pending together. The reference
 model builds such a chunk (21 primitives on a Morton spine and the rest
