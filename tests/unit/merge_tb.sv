@@ -281,6 +281,98 @@ module merge_tb;
     last_write[p] = cycle;
   endtask
 
+  // Buffer reads by pass, with pass 0 for idle
+  int a_reads [PASSES+1];
+  int b_reads [PASSES+1];
+
+  function automatic string buffer_name(input bit buffer_b);
+    return buffer_b ? "B" : "A";
+  endfunction
+
+  // Reads of one buffer in one pass of a chunk
+  function automatic int expected_reads(input bit buffer_b, input int p);
+    if (p == 0 || p[0] == buffer_b) begin
+      return 0;
+    end
+    return (p == 1) ? words_used : BUFFER_WORDS;
+  endfunction
+
+  task automatic read_error(input string message);
+    failures++;
+    case_failures++;
+    $error("cycle %0d: %s", cycle, message);
+  endtask
+
+  task automatic clear_reads();
+    for (int p = 0; p <= PASSES; p++) begin
+      a_reads[p] = 0;
+      b_reads[p] = 0;
+    end
+  endtask
+
+  // Count one read and flag the first read beyond the pass's share
+  task automatic count_read(input bit buffer_b, input int p);
+    int reads;
+    int limit;
+    if (buffer_b) begin
+      b_reads[p]++;
+      reads = b_reads[p];
+    end else begin
+      a_reads[p]++;
+      reads = a_reads[p];
+    end
+    limit = expected_reads(buffer_b, p);
+    if (reads == limit + 1) begin
+      if (p == 0) begin
+        read_error($sformatf("buffer %s read while the unit is idle", buffer_name(buffer_b)));
+      end else if (limit == 0) begin
+        read_error($sformatf("buffer %s read in pass %0d, which reads only buffer %s", buffer_name(buffer_b), p,
+                             buffer_name(!buffer_b)));
+      end else begin
+        read_error($sformatf("buffer %s read count in pass %0d exceeds %0d", buffer_name(buffer_b), p, limit));
+      end
+    end
+  endtask
+
+  // Count the reads of both ports at every edge, reset included, because the memory reads whatever
+  // the enable holds and the sample in the first cycle of a reset still belongs to the pass before it.
+  always @(posedge clk) begin
+    if (a_read_enable === 1'b1) begin
+      count_read(1'b0, int'(pass));
+    end
+    if (b_read_enable === 1'b1) begin
+      count_read(1'b1, int'(pass));
+    end
+  end
+
+  // Compare the reads of a finished chunk by pass and in total
+  task automatic check_reads();
+    int a_total = 0;
+    int b_total = 0;
+    int a_expected = 0;
+    int b_expected = 0;
+    for (int p = 0; p <= PASSES; p++) begin
+      if (a_reads[p] != expected_reads(1'b0, p)) begin
+        read_error($sformatf("buffer A read count in pass %0d is %0d, expected %0d", p, a_reads[p],
+                             expected_reads(1'b0, p)));
+      end
+      if (b_reads[p] != expected_reads(1'b1, p)) begin
+        read_error($sformatf("buffer B read count in pass %0d is %0d, expected %0d", p, b_reads[p],
+                             expected_reads(1'b1, p)));
+      end
+      a_total += a_reads[p];
+      b_total += b_reads[p];
+      a_expected += expected_reads(1'b0, p);
+      b_expected += expected_reads(1'b1, p);
+    end
+    if (a_total != a_expected) begin
+      read_error($sformatf("buffer A read count in the chunk is %0d, expected %0d", a_total, a_expected));
+    end
+    if (b_total != b_expected) begin
+      read_error($sformatf("buffer B read count in the chunk is %0d, expected %0d", b_total, b_expected));
+    end
+  endtask
+
   // Merge blocks of the previous pass in software
   task automatic build_expected();
     for (int p = 1; p <= pass_total; p++) begin
@@ -364,6 +456,7 @@ module merge_tb;
 
     case_failures = 0;
     load_chunk(kind, count);
+    clear_reads();
     for (int p = 0; p <= PASSES; p++) begin
       first_read[p] = -1;
       last_write[p] = -1;
@@ -405,6 +498,7 @@ module merge_tb;
     if (done_cycle != last_write[PASSES] + 1) begin
       fail("done is not the cycle after the last write");
     end
+    check_reads();
 
     // Compare the sorted chunk in buffer B
     -> unload;
@@ -449,6 +543,7 @@ module merge_tb;
   // Abandon a chunk by reset in the middle of pass 3
   task automatic run_reset_case();
     load_chunk("random", 1024);
+    clear_reads();
     @(negedge clk);
     chunk_size = 11'd1024;
     start = 1'b1;
@@ -502,6 +597,9 @@ module merge_tb;
         $display("merge_tb: cycles per pass %0d %0d %0d %0d %0d %0d %0d (last to done), start to done %0d",
                  cycles_per_pass[1], cycles_per_pass[2], cycles_per_pass[3], cycles_per_pass[4],
                  cycles_per_pass[5], cycles_per_pass[6], cycles_per_pass[7], start_to_done);
+        $display("merge_tb: reads per pass, buffer A %0d %0d %0d %0d %0d %0d %0d, buffer B %0d %0d %0d %0d %0d %0d %0d",
+                 a_reads[1], a_reads[2], a_reads[3], a_reads[4], a_reads[5], a_reads[6], a_reads[7],
+                 b_reads[1], b_reads[2], b_reads[3], b_reads[4], b_reads[5], b_reads[6], b_reads[7]);
       end
     end
 

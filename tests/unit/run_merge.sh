@@ -83,12 +83,12 @@ expect_fail() {
   echo "run_merge: $run failed as expected ('$message')"
 }
 
-# Copy the unit top with one edit, and refuse an edit that matched nothing
+# Copy one RTL file with one edit, and refuse an edit that matched nothing
 broken_copy() {
-  local name=$1 edit=$2
+  local name=$1 file=$2 edit=$3
   mkdir -p "$build/$name"
-  sed "$edit" "$root/rtl/bvhb_merge.sv" > "$build/$name/bvhb_merge.sv"
-  if cmp -s "$root/rtl/bvhb_merge.sv" "$build/$name/bvhb_merge.sv"; then
+  sed "$edit" "$root/rtl/$file" > "$build/$name/$file"
+  if cmp -s "$root/rtl/$file" "$build/$name/$file"; then
     echo "run_merge: the edit for $name matched nothing"
     exit 1
   fi
@@ -107,13 +107,23 @@ build_bench width4_buffer 4 1 "${sources[@]}"
 expect_pass width4_buffer width4_buffer +seed=4
 
 # Break the queue depth, so that a side taken every cycle starves
-broken_copy shallow 's/READ_LATENCY + 2 + GROUPS_PER_WORD - 1/READ_LATENCY + 1 + GROUPS_PER_WORD - 1/'
+broken_copy shallow bvhb_merge.sv 's/READ_LATENCY + 2 + GROUPS_PER_WORD - 1/READ_LATENCY + 1 + GROUPS_PER_WORD - 1/'
 build_bench shallow 8 0 "${sources[@]/$root\/rtl\/bvhb_merge.sv/$build/shallow/bvhb_merge.sv}"
 expect_fail shallow shallow "empty queue"
 
 # Give every stage one drain register, which loses keys in passes 1 and 2
-broken_copy short_drain 's/\.DRAIN_DELAY(WIDTH - 1 - s)/.DRAIN_DELAY((s == WIDTH - 1) ? 0 : 1)/'
+broken_copy short_drain bvhb_merge.sv 's/\.DRAIN_DELAY(WIDTH - 1 - s)/.DRAIN_DELAY((s == WIDTH - 1) ? 0 : 1)/'
 build_bench short_drain 8 0 "${sources[@]/$root\/rtl\/bvhb_merge.sv/$build/short_drain/bvhb_merge.sv}"
 expect_fail short_drain short_drain "pass 1 word"
+
+# Hold the read enable of buffer A high, which reads A while idle and in passes 2, 4 and 6
+broken_copy read_a_always bvhb_merge_reader.sv "s/a_read_enable <= .*;/a_read_enable <= 1'b1;/"
+build_bench read_a_always 8 0 "${sources[@]/$root\/rtl\/bvhb_merge_reader.sv/$build/read_a_always/bvhb_merge_reader.sv}"
+expect_fail read_a_always read_a_always "buffer A read while the unit is idle"
+
+# Read buffer B at the start of every pass, which adds a read of B word 0 to passes 1, 3, 5 and 7
+broken_copy read_b_first bvhb_merge_reader.sv "s/b_read_enable <= !pass_next\[0\];/b_read_enable <= 1'b1;/"
+build_bench read_b_first 8 0 "${sources[@]/$root\/rtl\/bvhb_merge_reader.sv/$build/read_b_first/bvhb_merge_reader.sv}"
+expect_fail read_b_first read_b_first "buffer B read in pass 1, which reads only buffer A"
 
 echo "run_merge: all runs passed"
