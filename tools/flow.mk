@@ -58,11 +58,10 @@ $(PLACE_DEF): $(BVHB_BUILD)/place_inputs.sha256
 floorplan-check: $(PLACE_DEF)
 	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_DEF) $(PLACE_DEF)
 
-# Draw the placed layout and its congestion with OpenROAD's viewer, and refresh the picture in doc/
+# Draw the placed layout and its congestion with OpenROAD's viewer
 place-image: $(PLACE_DEF)
 	cd $(PLACE_DIR) && QT_QPA_PLATFORM=offscreen PLACE_DEF=$(PLACE_DEF) PLACE_REPORTS=$(PLACE_DIR) \
 	  FLOW_HOME=$(FLOW_HOME) timeout 600 $(OPENROAD) -exit -no_splash -threads 4 $(abspath flow/layout_image.tcl) < /dev/null
-	cp $(PLACE_DIR)/layout.png doc/layout.png
 
 # Later stages
 # Each stage starts from the saved database of the one before and is redone
@@ -158,7 +157,6 @@ route-image: $(FINAL_GDS)
 	awk '/^SPECIALNETS/ {skip = 1} !skip {print} /^END SPECIALNETS/ {skip = 0}' $(FINAL_DEF) > $(FINAL_DIR)/picture.def
 	cd $(FINAL_DIR) && QT_QPA_PLATFORM=offscreen FINAL_DEF=$(FINAL_DIR)/picture.def IMAGE_FILE=$(FINAL_DIR)/layout.png \
 	  FLOW_HOME=$(FLOW_HOME) timeout 600 $(OPENROAD) -exit -no_splash -threads 4 $(abspath flow/route_image.tcl) < /dev/null
-	cp $(FINAL_DIR)/layout.png doc/layout.png
 
 # Report the single-cycle loops on the placed and on the routed database
 LOOPS_DIR := $(BVHB_BUILD)/loops
