@@ -22,11 +22,12 @@ MACROS := fakeram7_128x64 fakeram_256x64
 # The file keeps its date while the hash stays the same, so a result that
 # depends on it is redone only when the content of an input changes. Paths are
 # written relative to the checkout, so that a build folder moved to another
-# checkout keeps its stages.
+# checkout keeps its stages, and each call writes its own temporary file, since
+# the lanes of make signoff can hash the same stage at once.
 define content_hash
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2) | sed 's| $(CURDIR)/| |'; echo '$(3)'; } > $(1).new
-	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); echo "hash: $(1) changed"; fi
+	@{ sha256sum $(2) | sed 's| $(CURDIR)/| |'; echo '$(3)'; } > $(1).new.$$$$
+	@if cmp -s $(1).new.$$$$ $(1); then rm -f $(1).new.$$$$; else mv -f $(1).new.$$$$ $(1); echo "hash: $(1) changed"; fi
 endef
 
 .PHONY: FORCE
@@ -92,7 +93,9 @@ ci:
 
 # Rebuild both levels, frozen and ECO, to GDS and the hand-off views, then run both
 # sign-off configurations and the project's own checks of each level
+# SIGNOFF_FLAGS=--release makes both sign-off runs the release gate.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
+SIGNOFF_FLAGS ?=
 FINAL_NETLIST := $(ORFS_RESULTS)/6_final.v
 .PHONY: signoff
 signoff:
@@ -101,14 +104,14 @@ signoff:
 	$(MAKE) views
 	$(MAKE) views-eco
 	$(PYTHON) scripts/run_checks.py --logs build/signoff_checks --keep-going \
-	  --lane "frozen_signoff=signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_OUT) ;; \
+	  --lane "frozen_signoff=signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) -j 8 --out $(SIGNOFF_OUT) ;; \
 	    frozen_reset_xcheck=tests/xcheck/run.sh ;; \
 	    frozen_scan_shift=$(MAKE) scan-sim SCAN_DB=$(ORFS_RESULTS)/6_final.odb SCAN_DIR=build/scan_final ;; \
 	    frozen_vt_share=$(MAKE) vt-share VT_SHARE_DESIGN=$(FINAL_DEF) ;; \
 	    frozen_banned_cells=$(MAKE) banned-cells banned-cells-selftest BANNED_NETLIST=$(FINAL_NETLIST) ;; \
 	    frozen_floorplan=$(MAKE) floorplan-check floorplan-check-selftest ;; \
 	    frozen_loops=$(MAKE) loops loops-selftest" \
-	  --lane "eco_signoff=signoff run signoff/$(DESIGN)_eco.toml -j 6 --out $(SIGNOFF_OUT)_eco ;; \
+	  --lane "eco_signoff=signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) -j 6 --out $(SIGNOFF_OUT)_eco ;; \
 	    eco_checks=$(MAKE) eco-check eco-kit-selftest ;; \
 	    eco_scan_shift=$(MAKE) scan-sim SCAN_DB=$(ECO_DIR)/$(ECO_NAME).odb SCAN_DIR=build/scan_eco ;; \
 	    eco_loops=$(MAKE) loops-eco" \
