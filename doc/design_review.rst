@@ -98,9 +98,9 @@ sign-off bench run at 5108904 (``workload``, ``sizes``, ``sorted``,
        gated while idle
      - Sign-off IR drop check on the routed block, with the drop map in
        runs/ir_first.rst
-     - Planned at W = 8, whose die holds 17 VDD and 16 VSS bumps
-
-       .. figure pending: static IR drop on VDD and VSS of the routed block at W = 8 (estimates, typical-only SRAM power views)
+     - Passing at W = 8, whose die holds 17 VDD and 16 VSS bumps: 1.13% on
+       VDD and 1.30% on VSS (runs/signoff_w8.rst, estimates on typical-only
+       SRAM views)
    * - 8
      - With N = 1,000 an exhausted run tied with an all-pad run in 31 bits,
        and the selector took a group of the next merge.
@@ -143,10 +143,11 @@ sign-off bench run at 5108904 (``workload``, ``sizes``, ``sorted``,
        ends. M6 straps stay at the stock pitch.
      - Global route of the placed block, and the congestion map over the
        macro columns
-     - Planned at W = 8. In the first placement (runs/synth_w8.rst) 513
-       nets cross buffer A, 403 of them on M6 (29% of its tracks).
-
-       .. figure pending: global route overflow of the flow at W = 8
+     - Passing at W = 8. In the first placement (runs/synth_w8.rst) 513
+       nets cross buffer A, 403 of them on M6 (29% of its tracks). Global
+       route overflowed by one M6 track at buffer A's pin edge until M6's
+       reserve for pin access was cut to 15%, and then had none
+       (runs/route_w8.rst).
    * - 13
      - The single-port buffers must finish a pass's writes before the next
        pass prefills, about 20 cycles a pass, not 14.
@@ -170,10 +171,9 @@ sign-off bench run at 5108904 (``workload``, ``sizes``, ``sorted``,
      - Minor
      - Three stages of two levels, with LVT cells allowed
      - Placed and routed timing at the slow corner
-     - Planned at W = 8. The first placement has +41.1 ps of setup slack at
-       SS with ideal clocks (runs/synth_w8.rst).
-
-       .. figure pending: worst routed setup slack at SS of the bitonic unit and of the whole block at W = 8
+     - Passing at W = 8. The bitonic unit's last compare into the run word
+       is the flow's worst routed path at SS (+21.0 ps, runs/route_w8.rst),
+       and sign-off's worst setup is +24.0 ps (runs/signoff_w8.rst).
    * - 16
      - The first AHB access after a fabric reset was answered OKAY but lost,
        because the slave was still held in its synchronized reset after
@@ -193,10 +193,8 @@ sign-off bench run at 5108904 (``workload``, ``sizes``, ``sorted``,
        the synchronized reset
      - ``+test=core_reset`` (no beat accepted and no node valid while the
        synchronized reset is asserted) and the sign-off crossing check
-     - Passing in the testbench at W = 8. Planned in the sign-off crossing
-       check at W = 8.
-
-       .. figure pending: result of the sign-off crossing check at W = 8
+     - Passing in the testbench and in the sign-off crossing check at W = 8
+       (runs/signoff_w8.rst)
    * - 18
      - After a core reset during ingest, the rest of the chunk was built as a
        new chunk with wrong indices.

@@ -579,7 +579,7 @@ Chains     Clock         Flip-flops a chain
 15         ``fab_clk``   56
 =========  ============  ===============================
 
-.. figure pending: chain lengths traced by the scan shift simulation of the placed netlist at MERGE_WIDTH = 8
+The scan shift simulation of the placed netlist traces the same lengths.
 
 In shift mode (``scan_en`` = 1) both clocks run at 10 ns and every clock gate
 is open. Hold ``scan_en`` at 0 in functional mode. After shift mode, assert

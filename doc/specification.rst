@@ -560,9 +560,9 @@ The placed netlist at W = 8 has 12,898 scan flip-flops in the 16 chains, whose
 lengths are given in the interface document. The longest chain holds 857, so a
 load takes 8.6 us at 100 MHz. The scan shift simulation (``make scan-sim``)
 shifts a walking one through every chain of the placed netlist and traces each
-chain's length.
-
-.. figure pending: scan shift simulation of the placed netlist at W = 8, flip-flops traced and result
+chain's length. At W = 8 it traced all 16 chains (856 or 857 flip-flops on
+``core_clk``, 56 on ``fab_clk``) with no wrong bit, and refused a copy with two
+links swapped (``make ci`` at commit 2a20ab2).
 
 Sizes
 -----

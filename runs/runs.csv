@@ -9,3 +9,11 @@ route_scan,2026-12-21,070a01e,final,15.7,0,9.7,0,0,12143,38119,output port buffe
 signoff_first,2026-12-21,070a01e,signoff,19.7,0,9.5,0,0,12036,38119,SIGNOFF FAIL: structure (9 constant read-data bits); crossings (shift-mode reset entry); goals (latency 3941 and chunk 4453 cycles); record; IR drop 1.15%; 77.1 mW
 signoff_second,2026-12-21,30e49dd,signoff,19.7,0,9.5,0,0,12036,38119,SIGNOFF OPEN: only the goals set for merge width 8 are open (pending); recorded in runs/signoff.csv
 signoff_rebuild,2026-12-21,5381fd6,signoff,19.7,0,9.5,0,0,12036,38119,make signoff from the flow's stage hashes: layout rebuilt from synthesis to GDS with identical figures; SIGNOFF OPEN (29 passed; goals open); views rebuilt and held equal; scan swap case fixed after
+synth_w8,2026-12-21,7296085,synth,-14,,,,,12490.4,44460,MERGE_WIDTH 8 with the loop copy of each insertion stage's feedback register; WNS by the synthesis layout estimate (reset-gated ing_ready); area includes 5698 um2 of macros
+place_w8,2026-12-21,7296085,place,41.1,0,-9.2,5,,14068,,first outline 227.232 x 114.75 um (53.8% start); SS setup and FF hold with ideal clocks; overflow of the placement report's global route (M6 at buffer A)
+grt_w8,2026-12-21,7296085,grt,23.6,0,10.9,4,,14363,,M6 over by one track in four gcells at buffer A's pin edge; no detailed route
+route_w8_first,2026-12-21,d316199,final,29.7,0,10.1,0,0,14359,,M6 reserve 15%; first outline; extracted slack of the flow; skew 15.5 ps
+signoff_w8_first,2026-12-21,d316199,signoff,34.7,0,9.4,0,0,14359,,SIGNOFF FAIL only on the stale pending rows and the W = 4 record; first outline
+route_w8,2026-12-21,d244a9e,final,21.0,0,9.1,0,0,14322,49966,outline from the placed area 228.96 x 115.56 um (53.0% start); chain end off synchronizers; cells exclude fill and taps
+signoff_w8,2026-12-21,d244a9e,signoff,24.0,0,9.1,0,0,14203,49966,SIGNOFF FAIL on a trial bench check (reaching inside) and views not yet built; both passed in a rerun; figures recorded; area is sign-off cell area with macros; IR 1.13%/1.30%; 82.0 mW
+eco_w8,2026-12-21,595e2dd,eco,20.5,0,12.8,0,0,14254,50594,kit update: 0 banned, 628 added, 174 resized, 99.65% in place; sign-off failed only on the missing record; area is sign-off cell area with macros; IR 1.13%/1.30%; 82.1 mW
