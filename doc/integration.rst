@@ -256,34 +256,47 @@ fast views, an abstract without ``node_valid``, and a slow view whose
 ``node_valid`` clock-to-output is 50 ps late. Each must fail with its own
 message, so a crash or another failure does not count.
 
-The frozen views of the routed block at commit 84ceaef (``MERGE_WIDTH`` of 4)
-read back as follows. The abstract is 211.032 um by 106.380 um with 417 signal
-pins and the VDD and VSS pins, and each Liberty view has 756 arc sets.
+The views of both levels at ``MERGE_WIDTH`` = 8 (``make views`` and ``make
+views-eco`` at commit e69c051, on the layout of commit d244a9e and its ECO)
+read back as follows. The abstract is 228.96 um by 115.56 um with 417 signal
+pins and the VDD and VSS pins, the same at both levels.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 18 28 28 26
 
-   * - Corner
+   * - Level, corner
      - ``node_valid`` rise clock-to-output, view and block (ps)
      - ``ing_valid`` rise setup, view and block (ps)
-     - Largest difference of the 16 figures (ps)
-   * - Slow
-     - 490.0 and 489.4
-     - 91.5 and 85.9
-     - 8.2 (``ing_valid`` fall setup)
-   * - Typical
-     - 349.6 and 349.4
-     - 56.2 and 52.5
-     - 5.5 (``ing_valid`` fall setup)
-   * - Fast
-     - 271.6 and 271.3
-     - 38.8 and 36.1
-     - 4.2 (``ing_valid`` fall setup)
+     - Largest difference of the sampled figures (ps)
+   * - Frozen, slow
+     - 618.2 and 617.7
+     - 96.7 and 96.7
+     - 2.7 (``ing_valid`` fall setup)
+   * - Frozen, typical
+     - 438.5 and 438.4
+     - 43.9 and 43.9
+     - 3.0 (``ing_valid`` fall setup)
+   * - Frozen, fast
+     - 338.1 and 337.8
+     - 18.4 and 18.3
+     - 1.9 (``ing_valid`` fall setup)
+   * - ECO, slow
+     - 624.6 and 623.5
+     - 97.2 and 97.2
+     - 3.6 (``ing_valid`` fall setup)
+   * - ECO, typical
+     - 442.2 and 442.1
+     - 44.2 and 44.2
+     - 3.1 (``ing_valid`` fall setup)
+   * - ECO, fast
+     - 340.7 and 340.4
+     - 18.6 and 18.5
+     - 1.9 (``ing_valid`` fall setup)
 
-Every other figure agrees within 1.1 ps. The ``ing_valid`` setup of the views
-is later than the block's at every corner, so it errs on the safe side. The
-figures of every sample are in ``build/views/LEVEL/check/agreement.tsv``.
+The ``ing_valid`` setup of the views is later than the block's, so it errs on
+the safe side. The figures of every sample are in
+``build/views/LEVEL/check/agreement.tsv``.
 
 Committed views
 ---------------
