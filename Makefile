@@ -26,8 +26,8 @@ MACROS := fakeram7_128x64 fakeram_256x64
 # the lanes of make signoff can hash the same stage at once.
 define content_hash
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2) | sed 's| $(CURDIR)/| |'; echo '$(3)'; } > $(1).new.$$$$
-	@if cmp -s $(1).new.$$$$ $(1); then rm -f $(1).new.$$$$; else mv -f $(1).new.$$$$ $(1); echo "hash: $(1) changed"; fi
+	@new=$(1).new.$$$$; { sha256sum $(2) | sed 's| $(CURDIR)/| |'; echo '$(3)'; } > $$new; \
+	  if cmp -s $$new $(1); then rm -f $$new; else mv -f $$new $(1); echo "hash: $(1) changed"; fi
 endef
 
 .PHONY: FORCE
