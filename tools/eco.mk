@@ -152,3 +152,14 @@ loops-eco: $(ECO_GDS)
 	  LOOPS_MARGIN_PS=0
 	@echo "loops-eco: frozen at the new capacitance"; cat $(ECO_LOOPS_DIR)/frozen.tsv
 	@echo "loops-eco: ECO"; cat $(ECO_LOOPS_DIR)/eco.tsv
+
+# List the ten worst setup and hold endpoints of the ECO database at the new capacitance
+.PHONY: paths-eco
+paths-eco: $(ECO_GDS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_DIR)/$(ECO_NAME).odb $(ECO_RESULTS)/6_final.odb
+	cp $(ECO_DIR)/$(ECO_NAME).sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(ECO_DIR)/$(ECO_NAME)_eco.spef $(ECO_RESULTS)/6_final.spef
+	$(ECO_ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/report_paths.tcl) RUN_LOG_NAME_STEM=paths_eco \
+	  PATHS_STAGE=6_final PATHS_REPORT=$(abspath $(ECO_DIR))/paths.tsv
+	@echo "paths-eco: routed"; cat $(ECO_DIR)/paths.tsv
