@@ -87,6 +87,39 @@ Stage 7 output              +38.1       +30.8               +30.8
 The added capacitance costs each loop 3 to 17 ps and each stage output 5 to 7 ps, and the ECO's
 repair left them as they were, since none was below its margin.
 
+Worst paths
+-----------
+
+``make paths-eco`` on the ECO database at the new capacitance (ten worst endpoints, flow's timing):
+
+.. code-block:: text
+
+   setup slow 16.0 ps  u_bitonic.stage_second[1] to u_bitonic.run_write_data[32]
+   setup slow 20.3 ps  u_bitonic.stage_second[1] to u_bitonic.run_write_data[35]
+   setup slow 20.8 ps  u_merge.g_stage[2].u_stage.feedback[1] to u_merge.g_stage[2].u_stage.out_data[169]
+   setup slow 20.9 ps  u_bitonic.stage_second[1] to u_bitonic.run_write_data[38]
+   setup slow 21.2 ps  u_bitonic.stage_second[1] to u_bitonic.run_write_data[3]
+   setup slow 22.0 ps  u_bitonic.stage_second[1] to u_bitonic.run_write_data[28]
+   setup slow 22.2 ps  u_merge.g_stage[2].u_stage.feedback[1] to u_merge.g_stage[2].u_stage.out_data[239]
+   setup slow 22.2 ps  u_merge.g_stage[2].u_stage.feedback[1] to u_merge.g_stage[2].u_stage.out_data[240]
+   setup slow 22.7 ps  u_merge.g_stage[2].u_stage.feedback[1] to u_merge.g_stage[2].u_stage.out_data[176]
+   setup slow 22.8 ps  u_bitonic.stage_second[1] to u_bitonic.run_write_data[7]
+   hold fast  12.5 ps  ahb_haddr[4] to u_regs.transfer_index[2]
+   hold fast  12.9 ps  u_merge.u_selector.group_data[218] to u_merge.u_selector.group_data[187] (SI)
+   hold fast  13.0 ps  u_bitonic.group[206] to u_bitonic.group[73] (SI)
+   hold fast  13.9 ps  u_bitonic.stage_second[1] to u_bitonic.stage_second[0] (SI)
+   hold fast  13.9 ps  u_bitonic.stage_second[45] to u_bitonic.stage_second[226] (SI)
+   hold fast  14.1 ps  u_bitonic.stage_first[115] to u_bitonic.stage_first[215] (SI)
+   hold fast  14.5 ps  u_bitonic.stage_first[113] to u_bitonic.stage_first[54] (SI)
+   hold fast  14.7 ps  u_bitonic.stage_first[114] to u_bitonic.stage_first[18] (SI)
+   hold fast  14.7 ps  u_bitonic.group[83] to u_bitonic.group[23] (SI)
+   hold fast  14.9 ps  u_bitonic.stage_second[3] to u_bitonic.stage_second[95] (SI)
+
+The paths from the bitonic register ``stage_second[1]``, which reaches many bits of the run word,
+and insertion stage 2's output path are the first to lose margin to the added capacitance. Next to try,
+if a later update takes more: a second copy of that register, as the insertion stages have for
+their loops, which is an RTL change and would come as a patch in eco/.
+
 Sign-off
 --------
 
