@@ -16,3 +16,20 @@ bvhb,setup_slack_ns,0.02402
 bvhb,synth_cells,44448
 bvhb,timed_endpoints,53490
 bvhb,wire_length_um,354759
+bvhb_eco,bench_chunk_cycles,3613
+bvhb_eco,bench_latency_cycles,3101
+bvhb_eco,bench_latency_spread_cycles,0
+bvhb_eco,cell_area_um2,8555.51
+bvhb_eco,core_area_um2,25719.1
+bvhb_eco,die_area_um2,26458.6
+bvhb_eco,excepted_endpoints,192
+bvhb_eco,exceptions,12
+bvhb_eco,hold_slack_ns,0.012806
+bvhb_eco,latency_across_runs_cycles,0
+bvhb_eco,max_delays_ns,0.909
+bvhb_eco,period_ns,0.909
+bvhb_eco,power_mw,82.1323
+bvhb_eco,setup_slack_ns,0.020466
+bvhb_eco,synth_cells,44448
+bvhb_eco,timed_endpoints,53490
+bvhb_eco,wire_length_um,355122
