@@ -10,9 +10,9 @@ while its run misses a bound. Testbench runs are named by their ``+test``
 argument. At ``MERGE_WIDTH`` = 8 every run of the testbench passes in the
 sign-off bench run at 5108904 (``workload``, ``sizes``, ``sorted``,
 ``random`` with two seeds, ``core_reset``, ``fabric_reset``, ``ahb`` and
-``errors``), and the model tests pass at 7296085. The unit tests in
-``tests/unit/`` passed at 226c5c4, and the merge unit test passes again at
-7296085 with the loop copy of the feedback register.
+``errors``). The model tests and every unit test in ``tests/unit/`` pass in
+``make ci`` at commit 2a20ab2, the merge unit test with the loop copy of the
+feedback register.
 
 .. list-table::
    :header-rows: 1
