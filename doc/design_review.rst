@@ -86,8 +86,9 @@ feedback register.
      - ``make banned-cells`` on the synthesized netlist and on the routed
        netlist (``make signoff``), which find no banned cell. The same count
        on the ECO netlist.
-     - Passing on the synthesized netlist at W = 8, which holds no SLVT cell
-       at all. Planned on the routed and the ECO netlist.
+     - Passing at W = 8 on the synthesized, the routed and the ECO netlist,
+       none of which holds an SLVT or fractional-drive cell
+       (runs/signoff_release.rst)
    * - 7
      - Bumps staggered at 40 um a rail gave one rail 15 bumps and the other 10,
        and with the macro power added the drop on the weaker rail reached 3.9%
@@ -134,7 +135,9 @@ feedback register.
      - Minor
      - The ECO sign-off configuration names the generated rules and LEF
      - ECO sign-off run, whose record shows the rules in use
-     - Planned
+     - Passing: the ECO is timed with the generated rules, setup +20.5 ps at
+       SS against +24.0 ps for the frozen block (runs/eco_w8.rst,
+       runs/signoff_release.rst)
    * - 12
      - East-west buses were planned on M5 and M7, which run north to south,
        and M1 to M4 are blocked over the macros.

@@ -16,4 +16,6 @@ route_w8_first,2026-12-21,d316199,final,29.7,0,10.1,0,0,14359,,M6 reserve 15%; f
 signoff_w8_first,2026-12-21,d316199,signoff,34.7,0,9.4,0,0,14359,,SIGNOFF FAIL only on the stale pending rows and the W = 4 record; first outline
 route_w8,2026-12-21,d244a9e,final,21.0,0,9.1,0,0,14322,49966,outline from the placed area 228.96 x 115.56 um (53.0% start); chain end off synchronizers; cells exclude fill and taps
 signoff_w8,2026-12-21,d244a9e,signoff,24.0,0,9.1,0,0,14203,49966,SIGNOFF FAIL on a trial bench check (reaching inside) and views not yet built; both passed in a rerun; figures recorded; area is sign-off cell area with macros; IR 1.13%/1.30%; 82.0 mW
-eco_w8,2026-12-21,595e2dd,eco,20.5,0,12.8,0,0,14254,50594,kit update: 0 banned, 628 added, 174 resized, 99.65% in place; sign-off failed only on the missing record; area is sign-off cell area with macros; IR 1.13%/1.30%; 82.1 mW
+eco_w8,2026-12-21,595e2dd,eco,20.5,0,12.8,0,0,14254,50594,"kit update: 0 banned, 628 added, 174 resized, 99.65% in place; sign-off failed only on the missing record; area is sign-off cell area with macros; IR 1.13%/1.30%; 82.1 mW"
+eco_w8_record,2026-12-21,6f22ef4,signoff,20.5,0,12.8,0,0,14254,50594,ECO sign-off with --record on the working tree whose figures 6f22ef4 committed: SIGNOFF PASS (30 passed)
+signoff_release,2026-12-21,6f22ef4,signoff,24.0,0,9.1,0,0,14203,49966,release 1.0 gate: make signoff SIGNOFF_FLAGS=--release on a clean clone; frozen SIGNOFF PASS (30) and ECO SIGNOFF PASS (31) with setup +20.5 ps and hold +12.8 ps at the new capacitance; every own check passed; 58 minutes

@@ -2,50 +2,57 @@
 
 Amritsar-BVHB is the bitonic-merge BVH builder of a ray-tracing accelerator. It takes a chunk of up to
 1,024 primitive boxes on a 192-bit valid/ready port, forms a 31-bit Morton key for each, sorts the keys with
-an eight-input bitonic network and seven merge passes through two banks of SRAM, and sends every internal node
-of the binary radix tree, with its children and refitted box, out on a 96-bit port at a fixed latency. It is a
-flat block on ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V, 100 C) with twelve SRAM macros, and the cluster top
-places eight copies.
+an eight-input bitonic network and seven merge passes through two banks of SRAM at eight records a cycle,
+and sends every internal node of the binary radix tree, with its children and refitted box, out on a 96-bit
+port at a fixed latency. It is a flat block on ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V, 100 C) with twelve
+SRAM macros and about 50,000 cells, and the cluster top places eight copies. The block is handed over at two
+levels: the frozen block, and the same block after the kit-update ECO.
 
-![Routed layout](doc/layout.png)
+![Routed block, cells coloured by unit](doc/layout.png)
 
-The design is **not signed off**. The last whole sign-off run (`make signoff` at commit 5381fd6,
-runs/signoff_rebuild.rst) gave SIGNOFF OPEN with 29 checks passed: every check passed except the two locked
-goals on latency and chunk period, which were set for a merge width of 8 and stand in signoff/pending with
-their figures. The kit-update ECO has not been started.
+The routed frozen block, cells coloured by unit (`make unit-image` on the final DEF at commit d244a9e, reduced
+to 1,000 pixels). From west to east: key (green) and bitonic network (yellow), buffer A, the merge unit
+(cyan) with control and registers at its south edge, buffer B and box-store banks 0 and 1, the emitter
+(magenta), box-store banks 2 and 3. Clock tree and repair cells are grey.
 
-**RTL freeze** is declared at commit 226c5c4 with `MERGE_WIDTH` = 4: 33,367 synthesized cells
-(33,336 of logic), 38,119 placed and routed cells. Later RTL changes go through an ECO.
+**Release 1.0** is commit 6f22ef4 (tag `v1.0`), and every figure below comes from it. `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of that commit, with an empty build folder, rebuilt both levels and
+ran both sign-off configurations as the release gate (runs/signoff_release.rst): **SIGNOFF PASS** for the
+frozen block (`signoff/bvhb.toml`) and **SIGNOFF PASS** for the kit-update ECO (`signoff/bvhb_eco.toml`), and
+every own check of each level passed. Both levels are signed off against the specification's targets. The
+SRAM macros have typical-only views, so paths through them, power and IR drop are estimates that the sign-off
+marks as such; you must not rely on them as silicon figures.
+
+**RTL freeze** is declared at commit 5108904 with `MERGE_WIDTH` = 8: 44,460 synthesized cells
+(runs/synth_w8.rst), 49,966 placed and routed cells besides macros, taps and fill, and an outline of
+228.96 x 115.56 um (26,459 um2) at 53.0% starting utilization. The width-4 freeze at 226c5c4 is withdrawn.
+Later changes to the frozen design go through an ECO, as the kit update did.
 
 ## Targets and results
 
-Figures are from the whole sign-off run `signoff_first` (commit 070a01e, runs/signoff_first.rst), which the
-rebuild at commit 5381fd6 repeated to the last digit, unless the run column says otherwise. SRAM views are typical only, so timing through the macros, power and drop are
-estimates.
+Each figure names its run. SRAM views are typical only, so timing through the macros, power and IR drop
+are estimates, and you must not rely on them beyond that (see doc/integration.rst).
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Core clock setup at SS, 0.63 V, 100 C | 909 ps, 27 ps uncertainty, 5% OCV | +19.7 ps | signoff_first |
-| Hold at FF and SS | 8 ps uncertainty | +9.5 ps (FF), +31.6 ps (SS) | signoff_first |
-| Fabric clock, scan shift | 2,000 ps, 10,000 ps | met in both modes, shift setup +592.6 ps | signoff_first |
-| Port budgets: ingest, node, AHB, scan | 410, 360, 900, 4,000 ps | met (sdc, slack, clocks checks pass) | signoff_first |
-| Clock skew, port register skew | 5% or 30 ps at ports | 25.2 ps, 16.4 ps | signoff_first |
-| Single-cycle loops after routing (SS) | positive margin for the ECO | selector +159.4, stages +96.9 / +124.9 / +110.8, emitter decision +320.5 ps | `make loops`, commit 78bcfc4 |
-| Latency, last primitive in to last node out | 3,200 locked (W = 8); 4,096 at W = 4 | 3,941 cycles, spread 0 | bench `+test=workload`, signoff_first |
-| Chunk period, back to back | 3,700 locked (W = 8); 4,596 at W = 4 | 4,453 cycles | bench `+test=workload`, signoff_first |
-| Outline, starting utilization | about 2:1, 53% | 211.0 x 106.4 um, 53.1% (55.8% routed) | runs/route_first.rst, signoff_first |
-| Signal layers | M1 to M7 | M2 to M7 used, nothing above | signoff_first |
-| SLVT share | at most 35% | 0% | `make vt-share`, commit 070a01e |
-| Static IR drop | 3% a rail | 1.15% VDD, 1.02% VSS | runs/ir_first.rst |
-| DRC, LVS, routing | no class beyond a stock block's | 0 router markers, 0 DRC markers beyond the stock ones, LVS clean | signoff_first |
-| Scan | 15 chains on core_clk, 1 on fab_clk | 622 or 623 flops a core chain, 56 on fab_clk, shift simulation passes | `make scan-sim` |
-| Banned cells of the kit update | none after the ECO | none in the frozen synthesized and routed netlists | `make banned-cells` |
-| Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | 100% lines and branches; 30/30 and 17/20 | CI function group |
-| Power (workload) | | 77.1 mW, 64.4 mW of it in the macros | signoff_first |
-
-`MERGE_WIDTH` is 4, chosen at the first synthesis because it comes nearest the planned size
-(runs/synth_first.rst). The specification's bounds at that width are 4,096 cycles of latency and 4,596 cycles
-a chunk; the locked goals still carry the width-8 bounds.
+| Target | Limit | Frozen | ECO (kit update) | Run |
+|---|---|---|---|---|
+| Core clock setup at SS, 0.63 V, 100 C | 909 ps, 27 ps uncertainty, 5% OCV | +24.0 ps | +20.5 ps (new capacitance) | signoff_release (6f22ef4) |
+| Hold at FF and SS | 8 ps uncertainty | +9.1 ps (FF), +32.1 ps (SS) | +12.8 ps (FF), +37.2 ps (SS) | signoff_release (6f22ef4) |
+| Fabric clock, scan shift | 2,000 ps, 10,000 ps | met in both modes | met in both modes | signoff_release (6f22ef4) |
+| Port budgets: ingest, node, AHB, scan | 410, 360, 900, 4,000 ps | met | met | signoff_release (6f22ef4) |
+| Port register skew | 5% of the period | 5.8 ps | 5.8 ps | signoff_release (6f22ef4) |
+| Single-cycle loops after routing, SS | 20 ps for the kit update | loops +71.0 or more, stage outputs +26.6 or more | loops +66.5 or more, stage outputs +20.8 or more | `make loops`, `make loops-eco` in signoff_release (6f22ef4) |
+| Latency, last primitive in to last node out | 3,200 cycles, the same for every chunk | 3,101, spread 0 | 3,101, spread 0 | signoff_release (6f22ef4) |
+| Chunk period, back to back | 3,700 cycles | 3,613 | 3,613 | signoff_release (6f22ef4) |
+| Outline, starting utilization | about 2:1, 53%; die 24,500 to 28,000 um2 | 228.96 x 115.56 um (1.98:1), 53.0%, 26,459 um2 | unchanged | runs/route_w8.rst, signoff_release (6f22ef4) |
+| Signal layers | M1 to M7 | nothing above M7 | nothing above M7 | signoff_release (6f22ef4) |
+| SLVT share | at most 35% | 0% | 0% | `make vt-share`, `make eco-check` in signoff_release (6f22ef4) |
+| Static IR drop | 3% a rail | VDD 1.13%, VSS 1.30% | VDD 1.13%, VSS 1.30% | signoff_release (6f22ef4) (estimates) |
+| DRC, LVS, routing | no class beyond a stock block's | clean | clean | signoff_release (6f22ef4) |
+| Scan | 15 chains on core_clk, 1 on fab_clk | 856 or 857 flops a core chain, 56 on fab_clk, shift simulation passes | the same chains | `make scan-sim` in signoff_release (6f22ef4) |
+| Banned cells of the kit update | none after the ECO | none | none | `make banned-cells`, `make eco-check` in signoff_release (6f22ef4) |
+| Frozen instances at frozen locations | at least 90% | | 99.65% (49,804 of 49,978) | `make eco-check` in signoff_release (6f22ef4) |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 16 of 20 | the same | signoff_release (6f22ef4) |
+| Power (workload at TT) | | 82.0 mW | 82.1 mW | signoff_release (6f22ef4) (estimates) |
 
 ## Using the repository
 
@@ -57,27 +64,38 @@ It runs the model tests, the unit tests, the merge-width elaboration check, sign
 design, bench, coverage, mutants), the four-state reset check, synthesis, the banned-cell and Vt counts,
 placement, the floorplan check and its failing case, early sign-off on the placed DEF, the scan shift
 simulation and the equivalence proof of the placed netlist. It ends with a line that counts passed and failed
-checks and takes about 9 minutes on 15 cores.
+checks.
 
-`make signoff` rebuilds the layout to GDS and the hand-off views, runs the whole sign-off and then the
-project's own checks on the routed design (about 45 minutes). `make views` writes the hand-off views (GDS,
-LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC and the pin order) into `build/views/`; the LEF,
-Liberty and pin order are also committed in views/, and sign-off holds them to the rebuilt ones.
+`make signoff` rebuilds both levels from a clean checkout: the frozen block to GDS, the kit-update ECO on its
+database, and the hand-off views of each. It then runs both sign-off configurations (`signoff/bvhb.toml`,
+`signoff/bvhb_eco.toml`) and each level's own checks, and ends with one line per level.
 
-Other targets: `make synth`, `make place`, `make cts`, `make grt`,
-`make route`, `make final`, `make equivalence`, `make floorplan-check`, `make scan-sim`, `make vt-share`,
-`make banned-cells`, `make loops`, `make views`, `make route-image`. A stage is redone when the content of its inputs
-changes, and `build/` may be a link to a cache folder.
+| Target | What it does |
+|---|---|
+| `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make final` | Layout stages of the frozen block; a stage is redone when the content of its inputs changes |
+| `make eco-kit` | The updated kit from the installed platform: +10% capacitance on M1 to M5 and the banned list, in `build/eco/kit/` |
+| `make eco` | The kit-update ECO on the frozen routed database, to `build/eco/` (DEF, GDS, netlist, report) |
+| `make views`, `make views-eco` | Hand-off views of each level in `build/views/frozen/` and `build/views/eco/`: GDS, netlist, SPEF and Liberty at SS, TT and FF, SDC by mode, LEF abstract, pin order |
+| `make loops`, `make loops-eco` in signoff_release (6f22ef4) | Slack of every single-cycle loop and insertion-stage output, at the frozen and at the new capacitance |
+| `make paths` | The ten worst setup and hold endpoints of the routed block |
+| `make eco-check` in signoff_release (6f22ef4) | No banned cell, at least 90% of frozen instances in place, SLVT share, each with its failing case |
+| `make floorplan-check`, `make scan-sim`, `make vt-share`, `make banned-cells`, `make equivalence` | The project's own checks of the frozen block |
+| `make unit-image` | The picture above |
+
+The LEF, Liberty and pin order of both levels are committed in `views/frozen/` and `views/eco/`, and each
+sign-off configuration holds them to the rebuilt ones. `build/` may be a link to a cache folder.
 
 The project needs the installed `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
-OpenROAD-flow-scripts in `$FLOW_HOME` with its asap7 platform, OpenROAD for pictures, Verilator, Python 3
-with pytest, and the team's synthesis, place-and-route, simulation and equivalence tools, which
-tools/README.rst names with their versions and the step that each runs.
+OpenROAD-flow-scripts in `$FLOW_HOME` with its asap7 platform, OpenROAD for pictures and view checks,
+Verilator, Python 3 with pytest, ImageMagick for reducing the picture, and the team's synthesis,
+place-and-route, simulation and equivalence tools, which tools/README.rst names with their versions and the
+step that each runs.
 
 ## Documents
 
 - doc/specification.rst: the plan and specification, with floorplan, clocking and the latency derivation
 - doc/interface.rst: ports, registers and the outcome wherever requests meet
-- doc/integration.rst: what the cluster top provides and assumes
+- doc/integration.rst: the hand-off views and what the cluster top provides and assumes
+- doc/eco.rst: what the kit-update ECO changed
 - doc/design_review.rst: the design review table
 - runs/: the run table (runs.csv), sign-off figures (signoff.csv) and a record of each run that decided something
