@@ -44,7 +44,8 @@ What did not change
   abstract's pin shapes
 - The macro placement, the power grid and the bump model
 - The clock trees, including the SRAM clock taps
-- The logic: sign-off proves the ECO netlist equal to the RTL
+- The logic: sign-off proves the ECO netlist equal to the RTL. The update
+  changed no RTL and no test, so the ECO applies no patch.
 - The port budgets and the timing modes (functional, scan shift)
 
 Timing at the new capacitance
