@@ -6,7 +6,14 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := synth
 
 DESIGN := bvhb
-BUILD_DIR := build/$(DESIGN)
+
+# Level of the build: the released block, or the 1,200 MHz grade (GRADE=1200) in folders of its own
+GRADE ?=
+ifneq ($(filter-out 1200,$(GRADE)),)
+$(error GRADE is empty or 1200, not '$(GRADE)')
+endif
+LEVEL := $(DESIGN)$(if $(GRADE),_$(GRADE))
+BUILD_DIR := build/$(LEVEL)
 THREADS ?= 4
 PYTHON ?= python3
 
