@@ -5,18 +5,34 @@ LAYPNR ?= $(shell command -v laypnr)
 OPENROAD ?= $(shell command -v openroad)
 PYTHON ?= python3
 
-BVHB_BUILD := $(abspath build/bvhb)
-BVHB_NETLIST ?= build/bvhb/synth/bvhb.v
+BVHB_BUILD := $(abspath $(BUILD_DIR))
+BVHB_NETLIST ?= $(BUILD_DIR)/synth/bvhb.v
+FLOW_VARIANT := $(if $(GRADE),g$(GRADE),base)
 ORFS_WORK := $(BVHB_BUILD)/orfs
-ORFS_RESULTS := $(ORFS_WORK)/results/asap7/bvhb/base
-ORFS_LOGS := $(ORFS_WORK)/logs/asap7/bvhb/base
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/bvhb/$(FLOW_VARIANT)
+ORFS_LOGS := $(ORFS_WORK)/logs/asap7/bvhb/$(FLOW_VARIANT)
+ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/bvhb/$(FLOW_VARIANT)
 PLACE_DIR := $(BVHB_BUILD)/place
 PLACE_DEF := $(PLACE_DIR)/bvhb.def
 FLOORPLAN_DEF := $(PLACE_DIR)/bvhb_floorplan.def
 # Each stage hashes only the scripts that it runs, named one by one, so that a new
 # report or view script never restarts the layout.
 FLOW_SOURCES := flow/config.mk $(wildcard constraints/*.sdc)
+FLOW_CONFIG := flow/config.mk
+FLOW_CONSTRAINTS := constraints/bvhb.sdc
+FLOW_PLATFORM :=
+
+# The grade adds its settings and constraints, and runs on the updated kit from placement on
+ifeq ($(GRADE),1200)
+FLOW_SOURCES += flow/config_1200.mk $(wildcard constraints/bvhb_1200/*.sdc) $(ECO_KIT)
+FLOW_CONFIG := flow/config_1200.mk
+FLOW_CONSTRAINTS := constraints/bvhb_1200/bvhb_1200.sdc
+FLOW_PLATFORM := $(abspath build/eco/kit/platform)
+endif
 CTS_SOURCES := flow/cts_setup.tcl flow/cts_repair.tcl flow/clock_arrival.tcl flow/stage_report.tcl
+ifeq ($(GRADE),1200)
+CTS_SOURCES += tools/cts_balance.tcl flow/macro_clock_buffers.tcl
+endif
 GRT_SOURCES := flow/global_route_setup.tcl flow/grt_report.tcl
 FINAL_SOURCES := flow/final_report.tcl flow/final_report_rc.tcl
 PLACE_SOURCES := $(FLOW_SOURCES) flow/floorplan.tcl flow/floorplan_dont_use.tcl flow/pdn.tcl flow/pins.tcl \
@@ -27,15 +43,16 @@ FLOW_SDC := $(BVHB_BUILD)/flow.sdc
 # The flow copies its SDC into the results folder, away from the files that the
 # SDC sources, so it gets a wrapper that sources the SDC where it stands.
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base \
-  OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(abspath $(BVHB_NETLIST)) SDC_FILE=$(FLOW_SDC) NUM_CORES=8
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+  OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(abspath $(BVHB_NETLIST)) SDC_FILE=$(FLOW_SDC) NUM_CORES=8 \
+  $(if $(FLOW_PLATFORM),PLATFORM_DIR=$(FLOW_PLATFORM))
 
 .PHONY: place cts grt route final gds floorplan-check place-image
 
 place: $(PLACE_DEF)
 
 # Hash the placement inputs
-$(BVHB_BUILD)/place_inputs.sha256: FORCE $(BVHB_NETLIST)
+$(BVHB_BUILD)/place_inputs.sha256: FORCE $(BVHB_NETLIST) $(if $(GRADE),$(ECO_KIT))
 	$(call content_hash,$@,$(BVHB_NETLIST) $(PLACE_SOURCES) scripts/column_crossings.py,laypnr $(shell $(LAYPNR) -version 2>/dev/null) flow=$(FLOW_HOME))
 
 # Run floorplan, scan, power grid and placement from a clean work folder
@@ -44,7 +61,7 @@ $(PLACE_DEF): $(BVHB_BUILD)/place_inputs.sha256
 	@echo "place: laypnr on $(BVHB_NETLIST), 8 threads"
 	rm -rf $(ORFS_WORK) $(PLACE_DIR)
 	mkdir -p $(PLACE_DIR)
-	echo "source $(abspath constraints/bvhb.sdc)" > $(FLOW_SDC)
+	echo "source $(abspath $(FLOW_CONSTRAINTS))" > $(FLOW_SDC)
 	$(ORFS_MAKE) place
 	$(ORFS_MAKE) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=floorplan_def \
 	  ODB_FILE=$(ORFS_RESULTS)/2_floorplan.odb DEF_FILE=$(FLOORPLAN_DEF)
@@ -89,7 +106,7 @@ $(CTS_DIR)/stage.log: $(CTS_DIR)/inputs.sha256
 	rm -rf $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_* $(GRT_DIR) $(ROUTE_DIR) $(FINAL_DIR)
 	$(ORFS_MAKE) do-cts
 	grep -h "^cts:\|^stage\|^tns\|^Design area" $(ORFS_LOGS)/4_1_cts.log > $(CTS_DIR)/stage.new
-	cp $(ORFS_WORK)/reports/asap7/bvhb/base/cts_clock_arrivals.tsv $(CTS_DIR)/
+	cp $(ORFS_REPORTS)/cts_clock_arrivals.tsv $(CTS_DIR)/
 	$(PYTHON) scripts/clock_report.py --report-only $(CTS_DIR)/cts_clock_arrivals.tsv | tee -a $(CTS_DIR)/stage.new
 	mv $(CTS_DIR)/stage.new $@
 
@@ -105,7 +122,7 @@ $(GRT_DIR)/stage.log: $(GRT_DIR)/inputs.sha256
 	$(ORFS_MAKE) do-5_1_grt
 	grep -h "^stage\|^tns\|^Design area" $(ORFS_LOGS)/5_1_grt.log > $(GRT_DIR)/stage.new
 	sed -n '/Final congestion report/,/Total wirelength/p' $(ORFS_LOGS)/5_1_grt.log | tail -16 >> $(GRT_DIR)/stage.new
-	cp $(ORFS_WORK)/reports/asap7/bvhb/base/grt_clock_arrivals.tsv $(GRT_DIR)/
+	cp $(ORFS_REPORTS)/grt_clock_arrivals.tsv $(GRT_DIR)/
 	$(PYTHON) scripts/clock_report.py --report-only $(GRT_DIR)/grt_clock_arrivals.tsv | tee -a $(GRT_DIR)/stage.new
 	$(MAKE) --no-print-directory grt-check GRT_STAGE_LOG=$(GRT_DIR)/stage.new
 	mv $(GRT_DIR)/stage.new $@
@@ -146,7 +163,7 @@ $(FINAL_GDS): $(FINAL_DIR)/inputs.sha256
 	  ODB_FILE=$(ORFS_RESULTS)/6_final.odb DEF_FILE=$(FINAL_DEF)
 	$(ORFS_MAKE) do-gds
 	grep -h "^stage\|^tns\|^Design area" $(ORFS_LOGS)/6_report.log > $(FINAL_DIR)/stage.log
-	cp $(ORFS_WORK)/reports/asap7/bvhb/base/final_clock_arrivals.tsv $(FINAL_DIR)/
+	cp $(ORFS_REPORTS)/final_clock_arrivals.tsv $(FINAL_DIR)/
 	$(PYTHON) scripts/clock_report.py --report-only $(FINAL_DIR)/final_clock_arrivals.tsv | tee -a $(FINAL_DIR)/stage.log
 	cp $(ORFS_RESULTS)/6_final.gds $(FINAL_GDS)
 

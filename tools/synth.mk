@@ -4,10 +4,20 @@ SYNTH_DIR := $(BUILD_DIR)/synth
 SYNTH_LIB_DIR := $(SYNTH_DIR)/lib
 SYNTH_SDC := constraints/bvhb.sdc
 SYNTH_SDC_FILES := $(wildcard constraints/*.sdc)
+SYNTH_THRESHOLDS := LVT RVT
 MERGE_WIDTH ?=
 
+# The grade's constraints, and SLVT logic cells beside LVT and RVT
+ifeq ($(GRADE),1200)
+SYNTH_SDC := constraints/bvhb_1200/bvhb_1200.sdc
+SYNTH_SDC_FILES := $(wildcard constraints/bvhb_1200/*.sdc)
+SYNTH_THRESHOLDS := LVT RVT SLVT
+endif
+
 # Unzipped copies of the slow corner, LVT and RVT, and the macros
+# SLVT registers are banned, so the grade reads no SLVT sequential library.
 SYNTH_LIB_SOURCES := $(foreach vt,LVT RVT,$(foreach kind,AO OA SIMPLE INVBUF SEQ,$(wildcard $(LIB_SOURCE_DIR)/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_*.lib*))) \
+                     $(if $(filter SLVT,$(SYNTH_THRESHOLDS)),$(foreach kind,AO OA SIMPLE INVBUF,$(wildcard $(LIB_SOURCE_DIR)/asap7sc7p5t_$(kind)_SLVT_SS_nldm_*.lib*))) \
                      $(foreach macro,$(MACROS),$(LIB_SOURCE_DIR)/$(macro).lib)
 SYNTH_LIBS := $(patsubst %.gz,%,$(addprefix $(SYNTH_LIB_DIR)/,$(notdir $(SYNTH_LIB_SOURCES))))
 
@@ -23,13 +33,13 @@ $(SYNTH_LIB_DIR)/%.lib: $(LIB_SOURCE_DIR)/%.lib
 SYNTH_INPUTS := tools/synth.tcl tools/check_synth_log.sh $(RTL_FILES) $(SYNTH_SDC_FILES) $(SYNTH_LIBS)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE | $(SYNTH_LIBS)
-	$(call content_hash,$@,$(SYNTH_INPUTS),gatesyn $(shell gatesyn --version 2>/dev/null) threads=$(THREADS) width=$(MERGE_WIDTH) rtl=$(RTL_FILES))
+	$(call content_hash,$@,$(SYNTH_INPUTS),gatesyn $(shell gatesyn --version 2>/dev/null) threads=$(THREADS) width=$(MERGE_WIDTH) rtl=$(RTL_FILES)$(if $(GRADE), thresholds=$(SYNTH_THRESHOLDS)))
 
 # Synthesize, then fail on any constraint that matched nothing or left an endpoint untimed
 $(SYNTH_DIR)/bvhb.v: $(SYNTH_DIR)/inputs.sha256
 	@echo "synth: gatesyn on $(words $(RTL_FILES)) RTL files, $(THREADS) threads"
 	rm -rf $(SYNTH_DIR)/stages
-	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_LIB_DIR) $(SYNTH_SDC) $(THREADS) '$(MERGE_WIDTH)' $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_LIB_DIR) $(SYNTH_SDC) $(THREADS) '$(MERGE_WIDTH)' '$(SYNTH_THRESHOLDS)' $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	tools/check_synth_log.sh $(SYNTH_DIR)/synth.log $(SYNTH_DIR)/untimed.txt
 	cp $(SYNTH_SDC_FILES) $(SYNTH_DIR)/
 

@@ -1,12 +1,13 @@
 # Amritsar-BVHB synthesis script for gatesyn
-lassign $argv out_dir lib_dir sdc_file threads merge_width
-set rtl_files [lrange $argv 5 end]
+lassign $argv out_dir lib_dir sdc_file threads merge_width thresholds
+set rtl_files [lrange $argv 6 end]
 
 set_thread_count $threads
 
-# Read the slow corner, LVT ahead of RVT, macros last
-read_liberty [lsort [glob $lib_dir/asap7sc7p5t_*_LVT_SS_*.lib]]
-read_liberty [lsort [glob $lib_dir/asap7sc7p5t_*_RVT_SS_*.lib]]
+# Read the slow corner, LVT ahead of RVT, then SLVT where given, macros last
+foreach threshold $thresholds {
+  read_liberty [lsort [glob $lib_dir/asap7sc7p5t_*_${threshold}_SS_*.lib]]
+}
 read_liberty [list $lib_dir/fakeram7_128x64.lib $lib_dir/fakeram_256x64.lib]
 
 # Bar fractional drives, flops without a scan twin, scan flops and latches
@@ -16,6 +17,11 @@ read_liberty [list $lib_dir/fakeram7_128x64.lib $lib_dir/fakeram_256x64.lib]
 # function, so the scan swap could not take them.
 set_dont_use {*xp* *x?p* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF* DHL* DLL* ICG*}
 unset_dont_use ICGx2_ASAP7_75t_L
+
+# Bar SLVT registers, latches and clock gates, which the updated kit removes
+if {"SLVT" in $thresholds} {
+  set_dont_use -quiet {*DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL SDF*_ASAP7_75t_SL}
+}
 
 # Keep registers as written
 # The register-level check of sign-off pairs every register of the RTL with
