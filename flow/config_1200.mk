@@ -1,0 +1,22 @@
+# Amritsar-BVHB 1,200 MHz grade flow settings
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Cells
+# LVT stays first, so the flow's flops and clock buffers stay LVT, and repair may
+# take SLVT logic cells. The updated kit bans SLVT registers, latches and clock gates.
+export ASAP7_USE_VT = LVT RVT SLVT
+override DONT_USE_CELLS += DFF*_ASAP7_75t_SL ASYNC*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL \
+                           ICG*_ASAP7_75t_SL SDF*_ASAP7_75t_SL
+
+# Constraints
+export SDC_FILE = $(PROJECT_DIR)/constraints/bvhb_1200/bvhb_1200.sdc
+export BVHB_SDC = $(PROJECT_DIR)/constraints/bvhb_1200/bvhb_1200.sdc
+
+# Clock tree
+# Each macro clock gate gets a buffer beside its tap once the released repair
+# script has moved it, and before timing repair.
+export POST_CTS_TCL = $(PROJECT_DIR)/tools/cts_balance.tcl
+export CLOCK_REPAIR_TCL = $(FLOW_DIR)cts_repair.tcl
+export MACRO_CLOCK_BUFFERS_TCL = $(FLOW_DIR)macro_clock_buffers.tcl
+export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
