@@ -14,9 +14,7 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/bvhb_1200/bvhb_1200.sdc
 export BVHB_SDC = $(PROJECT_DIR)/constraints/bvhb_1200/bvhb_1200.sdc
 
 # Clock tree
-# Each macro clock gate gets a buffer beside its tap once the released repair
-# script has moved it, and before timing repair.
-export POST_CTS_TCL = $(PROJECT_DIR)/tools/cts_balance.tcl
-export CLOCK_REPAIR_TCL = $(FLOW_DIR)cts_repair.tcl
-export MACRO_CLOCK_BUFFERS_TCL = $(FLOW_DIR)macro_clock_buffers.tcl
+# Each macro clock gate gets a buffer beside its tap once it is moved, and the
+# port budgets are read after that, against the final tree.
+export POST_CTS_TCL = $(FLOW_DIR)cts_repair_1200.tcl
 export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L

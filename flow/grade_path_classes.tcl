@@ -4,14 +4,16 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CLASSES_ODB)
 
-# Read the grade's constraints against the built tree
-# Port budgets count from the mean register arrival, so the tree must count as built.
-set ::clock_tree_built 1
-read_sdc $::env(CLASSES_SDC)
-set_propagated_clock [all_clocks]
+# Read the grade's constraints, against the built tree after routing
+# Port budgets count from the mean register arrival, so a routed database must
+# count as built. A placed one has no tree and is timed with ideal clocks.
 if {$::env(CLASSES_SPEF) ne ""} {
+  set ::clock_tree_built 1
+  read_sdc $::env(CLASSES_SDC)
+  set_propagated_clock [all_clocks]
   read_spef $::env(CLASSES_SPEF)
 } else {
+  read_sdc $::env(CLASSES_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
 }
@@ -25,7 +27,7 @@ proc path_class {start end} {
   if {[string match scan_* $start] || $end_pin in {SI SE}} {
     return "scan"
   }
-  if {[string match ICG* [get_property [get_cells -quiet $end_cell] ref_name]] && $end_cell ne ""} {
+  if {[string first / $end] >= 0 && [string match ICG* [get_property [get_cells $end_cell] ref_name]]} {
     return "clock-gate enable"
   }
   if {[string first / $start] < 0} {
