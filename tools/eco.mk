@@ -6,6 +6,7 @@ ECO_FROZEN_SDC ?= $(patsubst %.odb,%.sdc,$(ECO_FROZEN_ODB))
 ECO_FROZEN_DEF ?= $(FINAL_DEF)
 ECO_THREADS ?= 4
 ECO_NAME := bvhb_eco
+ECO_CONFIG ?= flow/config.mk
 ECO_KIT_DIR := $(ECO_DIR)/kit
 ECO_PLATFORM := $(ECO_KIT_DIR)/platform
 ECO_KIT := $(ECO_KIT_DIR)/kit.log
@@ -21,7 +22,7 @@ ECO_KIT_SOURCES = scripts/eco_kit.py scripts/count_banned_cells.py \
 
 # The flow on the generated platform copy, in the ECO's own work folder
 ECO_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ECO_DIR))/orfs FLOW_VARIANT=eco \
+  DESIGN_CONFIG=$(abspath $(ECO_CONFIG)) WORK_HOME=$(abspath $(ECO_DIR))/orfs FLOW_VARIANT=eco \
   OPENROAD_EXE=$(LAYPNR) PLATFORM_DIR=$(abspath $(ECO_PLATFORM)) NUM_CORES=$(ECO_THREADS)
 ECO_RESULTS := $(ECO_DIR)/orfs/results/asap7/bvhb/eco
 
@@ -73,8 +74,8 @@ eco-kit-selftest:
 
 # Run the ECO stage on the frozen database, then stream its GDS
 $(ECO_DIR)/inputs.sha256: FORCE $(ECO_KIT)
-	$(call content_hash,$@,$(ECO_FROZEN_ODB) $(ECO_FROZEN_SDC) flow/eco.tcl flow/config.mk $(ECO_KIT) \
-	  $(ECO_KIT_DIR)/banned_cells.txt $(ECO_KIT_DIR)/dont_use.txt $(ECO_KIT_DIR)/replacements.tsv,$(LAYPNR_VERSION) threads=$(ECO_THREADS))
+	$(call content_hash,$@,$(ECO_FROZEN_ODB) $(ECO_FROZEN_SDC) flow/eco.tcl $(ECO_CONFIG) $(ECO_KIT) \
+	  $(ECO_KIT_DIR)/banned_cells.txt $(ECO_KIT_DIR)/dont_use.txt $(ECO_KIT_DIR)/replacements.tsv,$(LAYPNR_VERSION) threads=$(ECO_THREADS)$(if $(SETUP_SLACK_MARGIN), margin=$(SETUP_SLACK_MARGIN)))
 
 $(ECO_REPORT): $(ECO_DIR)/inputs.sha256
 	@echo "eco: laypnr on $(ECO_FROZEN_ODB), $(ECO_THREADS) threads"

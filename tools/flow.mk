@@ -28,10 +28,11 @@ FLOW_SOURCES += flow/config_1200.mk $(wildcard constraints/bvhb_1200/*.sdc) $(EC
 FLOW_CONFIG := flow/config_1200.mk
 FLOW_CONSTRAINTS := constraints/bvhb_1200/bvhb_1200.sdc
 FLOW_PLATFORM := $(abspath build/eco/kit/platform)
+CLOCK_REPORT_ARGS := --period-ps 833
 endif
 CTS_SOURCES := flow/cts_setup.tcl flow/cts_repair.tcl flow/clock_arrival.tcl flow/stage_report.tcl
 ifeq ($(GRADE),1200)
-CTS_SOURCES += tools/cts_balance.tcl flow/macro_clock_buffers.tcl
+CTS_SOURCES += flow/cts_repair_1200.tcl flow/macro_clock_buffers.tcl
 endif
 GRT_SOURCES := flow/global_route_setup.tcl flow/grt_report.tcl
 FINAL_SOURCES := flow/final_report.tcl flow/final_report_rc.tcl
@@ -107,7 +108,7 @@ $(CTS_DIR)/stage.log: $(CTS_DIR)/inputs.sha256
 	$(ORFS_MAKE) do-cts
 	grep -h "^cts:\|^stage\|^tns\|^Design area" $(ORFS_LOGS)/4_1_cts.log > $(CTS_DIR)/stage.new
 	cp $(ORFS_REPORTS)/cts_clock_arrivals.tsv $(CTS_DIR)/
-	$(PYTHON) scripts/clock_report.py --report-only $(CTS_DIR)/cts_clock_arrivals.tsv | tee -a $(CTS_DIR)/stage.new
+	$(PYTHON) scripts/clock_report.py --report-only $(CLOCK_REPORT_ARGS) $(CTS_DIR)/cts_clock_arrivals.tsv | tee -a $(CTS_DIR)/stage.new
 	mv $(CTS_DIR)/stage.new $@
 
 # Route globally with timing repair, and stop before detailed routing on any overflow
@@ -123,7 +124,7 @@ $(GRT_DIR)/stage.log: $(GRT_DIR)/inputs.sha256
 	grep -h "^stage\|^tns\|^Design area" $(ORFS_LOGS)/5_1_grt.log > $(GRT_DIR)/stage.new
 	sed -n '/Final congestion report/,/Total wirelength/p' $(ORFS_LOGS)/5_1_grt.log | tail -16 >> $(GRT_DIR)/stage.new
 	cp $(ORFS_REPORTS)/grt_clock_arrivals.tsv $(GRT_DIR)/
-	$(PYTHON) scripts/clock_report.py --report-only $(GRT_DIR)/grt_clock_arrivals.tsv | tee -a $(GRT_DIR)/stage.new
+	$(PYTHON) scripts/clock_report.py --report-only $(CLOCK_REPORT_ARGS) $(GRT_DIR)/grt_clock_arrivals.tsv | tee -a $(GRT_DIR)/stage.new
 	$(MAKE) --no-print-directory grt-check GRT_STAGE_LOG=$(GRT_DIR)/stage.new
 	mv $(GRT_DIR)/stage.new $@
 
@@ -164,7 +165,7 @@ $(FINAL_GDS): $(FINAL_DIR)/inputs.sha256
 	$(ORFS_MAKE) do-gds
 	grep -h "^stage\|^tns\|^Design area" $(ORFS_LOGS)/6_report.log > $(FINAL_DIR)/stage.log
 	cp $(ORFS_REPORTS)/final_clock_arrivals.tsv $(FINAL_DIR)/
-	$(PYTHON) scripts/clock_report.py --report-only $(FINAL_DIR)/final_clock_arrivals.tsv | tee -a $(FINAL_DIR)/stage.log
+	$(PYTHON) scripts/clock_report.py --report-only $(CLOCK_REPORT_ARGS) $(FINAL_DIR)/final_clock_arrivals.tsv | tee -a $(FINAL_DIR)/stage.log
 	cp $(ORFS_RESULTS)/6_final.gds $(FINAL_GDS)
 
 # Draw the routed layout with OpenROAD's viewer, and refresh the picture in doc/
