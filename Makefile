@@ -44,10 +44,12 @@ include $(sort $(wildcard tools/*.mk))
 
 # Count banned cells in the synthesized netlist
 # The frozen design may hold SLVT sequential cells, which the kit update swaps.
+# The grade is built on the updated kit, so it may hold none.
 .PHONY: banned-cells banned-cells-selftest
 BANNED_NETLIST ?= $(BUILD_DIR)/synth/bvhb.v
+BANNED_ALLOW ?= $(if $(GRADE),,--allow slvt_sequential)
 banned-cells: $(BANNED_NETLIST)
-	$(PYTHON) scripts/count_banned_cells.py --allow slvt_sequential $<
+	$(PYTHON) scripts/count_banned_cells.py $(BANNED_ALLOW) $<
 
 # Show that the count fails on a netlist with banned cells
 banned-cells-selftest:
@@ -68,14 +70,39 @@ vt-share: $(VT_SHARE_DESIGN)
 # Show that the floorplan check fails on a placed layout with a turned macro and a pin on the wrong edge
 .PHONY: floorplan-check-selftest
 floorplan-check-selftest: $(PLACE_DEF)
-	@mkdir -p build/selftest
-	sed -E -e '/^ *- u_buffer_a\.u_bank0\.u_macro fakeram7_128x64 /s/\) FN ;/) N ;/' $(PLACE_DEF) > build/selftest/turned_macro.def
-	@if cmp -s $(PLACE_DEF) build/selftest/turned_macro.def; then echo "floorplan-check-selftest: FAIL, no macro was turned"; exit 1; fi
-	@if $(PYTHON) scripts/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_DEF) build/selftest/turned_macro.def > build/selftest/turned_macro.log 2>&1; then \
+	@mkdir -p $(BUILD_DIR)/selftest
+	sed -E -e '/^ *- u_buffer_a\.u_bank0\.u_macro fakeram7_128x64 /s/\) FN ;/) N ;/' $(PLACE_DEF) > $(BUILD_DIR)/selftest/turned_macro.def
+	@if cmp -s $(PLACE_DEF) $(BUILD_DIR)/selftest/turned_macro.def; then echo "floorplan-check-selftest: FAIL, no macro was turned"; exit 1; fi
+	@if $(PYTHON) scripts/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_DEF) $(BUILD_DIR)/selftest/turned_macro.def > $(BUILD_DIR)/selftest/turned_macro.log 2>&1; then \
 	  echo "floorplan-check-selftest: FAIL, a turned buffer A macro passed"; exit 1; \
 	else echo "floorplan-check-selftest: PASS, a turned buffer A macro was refused"; fi
 
-# Checks of a landing, in three lanes side by side
+# Hold the pins of the routed layout to release 1.0's order
+PIN_ORDER_REFERENCE := views/frozen/bvhb_pins.csv
+PIN_ORDER_DIR := $(BUILD_DIR)/pins
+PIN_ORDER_DEF ?= $(FINAL_DEF)
+
+.PHONY: pin-order pin-order-selftest
+pin-order: $(PIN_ORDER_DEF)
+	@mkdir -p $(PIN_ORDER_DIR)
+	$(PYTHON) scripts/pin_order.py $(PIN_ORDER_DEF) $(PIN_ORDER_DIR)/bvhb_pins.csv
+	@if diff <(tail -n +2 $(PIN_ORDER_REFERENCE)) <(tail -n +2 $(PIN_ORDER_DIR)/bvhb_pins.csv) > $(PIN_ORDER_DIR)/diff.txt; then \
+	  echo "pin-order: PASS, $$(tail -n +3 $(PIN_ORDER_REFERENCE) | wc -l) pins as in $(PIN_ORDER_REFERENCE)"; \
+	else head -n 20 $(PIN_ORDER_DIR)/diff.txt; echo "pin-order: FAIL, pins differ from $(PIN_ORDER_REFERENCE)"; exit 1; fi
+
+# Show that the comparison refuses a layout with two input pins swapped
+pin-order-selftest: $(PIN_ORDER_DEF)
+	@mkdir -p $(PIN_ORDER_DIR)/selftest
+	sed -e 's/^    - ing_box\[0\] + NET ing_box\[0\] /    - SWAPPED + NET SWAPPED /' \
+	  -e 's/^    - ing_box\[1\] + NET ing_box\[1\] /    - ing_box[0] + NET ing_box[0] /' \
+	  -e 's/^    - SWAPPED + NET SWAPPED /    - ing_box[1] + NET ing_box[1] /' $(PIN_ORDER_DEF) > $(PIN_ORDER_DIR)/selftest/swapped.def
+	@if cmp -s $(PIN_ORDER_DEF) $(PIN_ORDER_DIR)/selftest/swapped.def; then echo "pin-order-selftest: FAIL, no pin was swapped"; exit 1; fi
+	$(PYTHON) scripts/pin_order.py $(PIN_ORDER_DIR)/selftest/swapped.def $(PIN_ORDER_DIR)/selftest/bvhb_pins.csv
+	@if diff -q <(tail -n +2 $(PIN_ORDER_REFERENCE)) <(tail -n +2 $(PIN_ORDER_DIR)/selftest/bvhb_pins.csv) > /dev/null; then \
+	  echo "pin-order-selftest: FAIL, a layout with ing_box[0] and ing_box[1] swapped passed"; exit 1; \
+	else echo "pin-order-selftest: PASS, a layout with ing_box[0] and ing_box[1] swapped was refused"; fi
+
+# Checks of a landing, in four lanes side by side
 CI_SIGNOFF_OUT := build/signoff/ci
 CI_FUNCTION := lock,design,bench,coverage,mutants
 .PHONY: ci
@@ -96,33 +123,48 @@ ci:
 	    floorplan=$(MAKE) floorplan-check floorplan-check-selftest ;; \
 	    early=signoff run signoff/$(DESIGN).toml --early $(PLACE_DEF) -j 4 --out $(CI_SIGNOFF_OUT)/early ;; \
 	    scan_shift=$(MAKE) scan-sim ;; \
-	    equivalence=$(MAKE) equivalence EQUIV_NETLIST=$(SCAN_NETLIST)"
+	    equivalence=$(MAKE) equivalence EQUIV_NETLIST=$(SCAN_NETLIST)" \
+	  --lane "grade_synth=$(MAKE) synth GRADE=1200 ;; \
+	    grade_banned_cells=$(MAKE) banned-cells eco-check-banned-selftest GRADE=1200 ;; \
+	    grade_place=$(MAKE) place GRADE=1200 ;; \
+	    grade_early=signoff run signoff/$(DESIGN)_1200.toml --early build/bvhb_1200/place/bvhb.def -j 4 --out $(CI_SIGNOFF_OUT)/early_1200"
 
-# Rebuild both levels, frozen and ECO, to GDS and the hand-off views, then run both
-# sign-off configurations and the project's own checks of each level
-# SIGNOFF_FLAGS=--release makes both sign-off runs the release gate.
+# Rebuild every level, frozen, ECO and the 1,200 MHz grade, to GDS and the hand-off
+# views, then run each level's sign-off configuration and own checks
+# SIGNOFF_FLAGS=--release makes every sign-off run the release gate.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 FINAL_NETLIST := $(ORFS_RESULTS)/6_final.v
+GRADE_ECO := build/bvhb_1200/eco/bvhb_1200_eco
 .PHONY: signoff
 signoff:
 	$(MAKE) final
 	$(MAKE) eco
+	$(MAKE) grade-eco
 	$(MAKE) views
 	$(MAKE) views-eco
+	$(MAKE) views-grade
 	$(PYTHON) scripts/run_checks.py --logs build/signoff_checks --keep-going \
-	  --lane "frozen_signoff=signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) -j 8 --out $(SIGNOFF_OUT) ;; \
+	  --lane "frozen_signoff=signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) -j 5 --out $(SIGNOFF_OUT) ;; \
 	    frozen_reset_xcheck=tests/xcheck/run.sh ;; \
 	    frozen_scan_shift=$(MAKE) scan-sim SCAN_DB=$(ORFS_RESULTS)/6_final.odb SCAN_DIR=build/scan_final ;; \
 	    frozen_vt_share=$(MAKE) vt-share VT_SHARE_DESIGN=$(FINAL_DEF) ;; \
 	    frozen_banned_cells=$(MAKE) banned-cells banned-cells-selftest BANNED_NETLIST=$(FINAL_NETLIST) ;; \
 	    frozen_floorplan=$(MAKE) floorplan-check floorplan-check-selftest ;; \
 	    frozen_loops=$(MAKE) loops loops-selftest" \
-	  --lane "eco_signoff=signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) -j 6 --out $(SIGNOFF_OUT)_eco ;; \
+	  --lane "eco_signoff=signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) -j 5 --out $(SIGNOFF_OUT)_eco ;; \
 	    eco_checks=$(MAKE) eco-check eco-kit-selftest ;; \
 	    eco_scan_shift=$(MAKE) scan-sim SCAN_DB=$(ECO_DIR)/$(ECO_NAME).odb SCAN_DIR=build/scan_eco ;; \
 	    eco_loops=$(MAKE) loops-eco" \
-	  --level frozen=frozen_ --level eco=eco_
+	  --lane "grade_signoff=signoff run signoff/$(DESIGN)_1200.toml $(SIGNOFF_FLAGS) -j 5 --out $(SIGNOFF_OUT)_1200 ;; \
+	    grade_reset_xcheck=env XCHECK_BUILD=build/tb/xcheck_1200 tests/xcheck/run.sh ;; \
+	    grade_scan_shift=$(MAKE) scan-sim GRADE=1200 SCAN_DB=$(GRADE_ECO).odb SCAN_DIR=build/scan_1200 ;; \
+	    grade_vt_share=$(MAKE) vt-share GRADE=1200 VT_SHARE_DESIGN=$(GRADE_ECO).def ;; \
+	    grade_banned_cells=$(MAKE) banned-cells banned-cells-selftest eco-check-banned-selftest GRADE=1200 BANNED_NETLIST=$(GRADE_ECO).v ;; \
+	    grade_floorplan=$(MAKE) floorplan-check floorplan-check-selftest GRADE=1200 ;; \
+	    grade_loops=$(MAKE) loops-eco loops-selftest $(GRADE_ECO_ARGS) ;; \
+	    grade_pin_order=$(MAKE) pin-order pin-order-selftest GRADE=1200 PIN_ORDER_DEF=$(GRADE_ECO).def" \
+	  --level frozen=frozen_ --level eco=eco_ --level grade=grade_
 
 # Layout picture by unit, drawn with OpenROAD
 UNIT_IMAGE_DEF ?= build/bvhb/final/bvhb.def

@@ -8,8 +8,8 @@ kit = "build/eco/kit/platform"
 
 [files]
 synth = "$grade/synth/bvhb.v"
-def = "$grade/final/bvhb.def"
-gds = "$grade/final/bvhb.gds"
+def = "$grade/eco/bvhb_1200_eco.def"
+gds = "$grade/eco/bvhb_1200_eco.gds"
 
 # Updated kit: capacitance raised by 10% on M1 to M5
 [[corner]]
