@@ -131,40 +131,49 @@ ci:
 
 # Rebuild every level, frozen, ECO and the 1,200 MHz grade, to GDS and the hand-off
 # views, then run each level's sign-off configuration and own checks
-# SIGNOFF_FLAGS=--release makes every sign-off run the release gate.
+# SIGNOFF_FLAGS=--release makes every sign-off run the release gate, and
+# SIGNOFF_LEVELS names a part of the levels, which are built in this order.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
+SIGNOFF_LEVELS ?= frozen eco grade
 FINAL_NETLIST := $(ORFS_RESULTS)/6_final.v
 GRADE_ECO := build/bvhb_1200/eco/bvhb_1200_eco
+ifneq ($(filter-out frozen eco grade,$(SIGNOFF_LEVELS)),)
+$(error SIGNOFF_LEVELS takes frozen, eco and grade, not '$(SIGNOFF_LEVELS)')
+endif
+
+# Layout and views of each level
+SIGNOFF_BUILD_frozen := final views
+SIGNOFF_BUILD_eco := eco views-eco
+SIGNOFF_BUILD_grade := grade-eco views-grade
+
+# Sign-off and own checks of each level, one lane each
+SIGNOFF_LANE_frozen := frozen_signoff=signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) -j 5 --out $(SIGNOFF_OUT) ;; \
+  frozen_reset_xcheck=tests/xcheck/run.sh ;; \
+  frozen_scan_shift=$(MAKE) scan-sim SCAN_DB=$(ORFS_RESULTS)/6_final.odb SCAN_DIR=build/scan_final ;; \
+  frozen_vt_share=$(MAKE) vt-share VT_SHARE_DESIGN=$(FINAL_DEF) ;; \
+  frozen_banned_cells=$(MAKE) banned-cells banned-cells-selftest BANNED_NETLIST=$(FINAL_NETLIST) ;; \
+  frozen_floorplan=$(MAKE) floorplan-check floorplan-check-selftest ;; \
+  frozen_loops=$(MAKE) loops loops-selftest
+SIGNOFF_LANE_eco := eco_signoff=signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) -j 5 --out $(SIGNOFF_OUT)_eco ;; \
+  eco_checks=$(MAKE) eco-check eco-kit-selftest ;; \
+  eco_scan_shift=$(MAKE) scan-sim SCAN_DB=$(ECO_DIR)/$(ECO_NAME).odb SCAN_DIR=build/scan_eco ;; \
+  eco_loops=$(MAKE) loops-eco
+SIGNOFF_LANE_grade := grade_signoff=signoff run signoff/$(DESIGN)_1200.toml $(SIGNOFF_FLAGS) -j 5 --out $(SIGNOFF_OUT)_1200 ;; \
+  grade_reset_xcheck=env XCHECK_BUILD=build/tb/xcheck_1200 tests/xcheck/run.sh ;; \
+  grade_scan_shift=$(MAKE) scan-sim GRADE=1200 SCAN_DB=$(GRADE_ECO).odb SCAN_DIR=build/scan_1200 ;; \
+  grade_vt_share=$(MAKE) vt-share GRADE=1200 VT_SHARE_DESIGN=$(GRADE_ECO).def ;; \
+  grade_banned_cells=$(MAKE) banned-cells banned-cells-selftest eco-check-banned-selftest GRADE=1200 BANNED_NETLIST=$(GRADE_ECO).v ;; \
+  grade_floorplan=$(MAKE) floorplan-check floorplan-check-selftest GRADE=1200 ;; \
+  grade_loops=$(MAKE) loops-eco loops-selftest $(GRADE_ECO_ARGS) ;; \
+  grade_pin_order=$(MAKE) pin-order pin-order-selftest GRADE=1200 PIN_ORDER_DEF=$(GRADE_ECO).def
+
 .PHONY: signoff
 signoff:
-	$(MAKE) final
-	$(MAKE) eco
-	$(MAKE) grade-eco
-	$(MAKE) views
-	$(MAKE) views-eco
-	$(MAKE) views-grade
+	@echo "signoff: levels $(SIGNOFF_LEVELS)"
+	$(foreach level,$(SIGNOFF_LEVELS),$(foreach target,$(SIGNOFF_BUILD_$(level)),$(MAKE) $(target) &&)) true
 	$(PYTHON) scripts/run_checks.py --logs build/signoff_checks --keep-going \
-	  --lane "frozen_signoff=signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) -j 5 --out $(SIGNOFF_OUT) ;; \
-	    frozen_reset_xcheck=tests/xcheck/run.sh ;; \
-	    frozen_scan_shift=$(MAKE) scan-sim SCAN_DB=$(ORFS_RESULTS)/6_final.odb SCAN_DIR=build/scan_final ;; \
-	    frozen_vt_share=$(MAKE) vt-share VT_SHARE_DESIGN=$(FINAL_DEF) ;; \
-	    frozen_banned_cells=$(MAKE) banned-cells banned-cells-selftest BANNED_NETLIST=$(FINAL_NETLIST) ;; \
-	    frozen_floorplan=$(MAKE) floorplan-check floorplan-check-selftest ;; \
-	    frozen_loops=$(MAKE) loops loops-selftest" \
-	  --lane "eco_signoff=signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) -j 5 --out $(SIGNOFF_OUT)_eco ;; \
-	    eco_checks=$(MAKE) eco-check eco-kit-selftest ;; \
-	    eco_scan_shift=$(MAKE) scan-sim SCAN_DB=$(ECO_DIR)/$(ECO_NAME).odb SCAN_DIR=build/scan_eco ;; \
-	    eco_loops=$(MAKE) loops-eco" \
-	  --lane "grade_signoff=signoff run signoff/$(DESIGN)_1200.toml $(SIGNOFF_FLAGS) -j 5 --out $(SIGNOFF_OUT)_1200 ;; \
-	    grade_reset_xcheck=env XCHECK_BUILD=build/tb/xcheck_1200 tests/xcheck/run.sh ;; \
-	    grade_scan_shift=$(MAKE) scan-sim GRADE=1200 SCAN_DB=$(GRADE_ECO).odb SCAN_DIR=build/scan_1200 ;; \
-	    grade_vt_share=$(MAKE) vt-share GRADE=1200 VT_SHARE_DESIGN=$(GRADE_ECO).def ;; \
-	    grade_banned_cells=$(MAKE) banned-cells banned-cells-selftest eco-check-banned-selftest GRADE=1200 BANNED_NETLIST=$(GRADE_ECO).v ;; \
-	    grade_floorplan=$(MAKE) floorplan-check floorplan-check-selftest GRADE=1200 ;; \
-	    grade_loops=$(MAKE) loops-eco loops-selftest $(GRADE_ECO_ARGS) ;; \
-	    grade_pin_order=$(MAKE) pin-order pin-order-selftest GRADE=1200 PIN_ORDER_DEF=$(GRADE_ECO).def" \
-	  --level frozen=frozen_ --level eco=eco_ --level grade=grade_
+	  $(foreach level,$(SIGNOFF_LEVELS),--lane "$(SIGNOFF_LANE_$(level))" --level $(level)=$(level)_)
 
 # Layout picture by unit, drawn with OpenROAD
 UNIT_IMAGE_DEF ?= build/bvhb/final/bvhb.def
