@@ -102,6 +102,28 @@ pin-order-selftest: $(PIN_ORDER_DEF)
 	  echo "pin-order-selftest: FAIL, a layout with ing_box[0] and ing_box[1] swapped passed"; exit 1; \
 	else echo "pin-order-selftest: PASS, a layout with ing_box[0] and ing_box[1] swapped was refused"; fi
 
+# Hold a released level's DEF to release 1.0's, byte for byte
+# The hashes were taken from the release 1.0 gate's build (runs/signoff_release.rst).
+RELEASE_DEFS := runs/release_1.0_defs.sha256
+RELEASED_DEF ?= $(FINAL_DEF)
+RELEASED_DEF_NAME = $(patsubst $(CURDIR)/%,%,$(RELEASED_DEF))
+
+.PHONY: released-def released-def-selftest
+released-def: $(RELEASED_DEF)
+	@grep -q "  $(RELEASED_DEF_NAME)$$" $(RELEASE_DEFS) || { echo "released-def: FAIL, $(RELEASE_DEFS) has no hash of $(RELEASED_DEF_NAME)"; exit 1; }
+	@if grep "  $(RELEASED_DEF_NAME)$$" $(RELEASE_DEFS) | sha256sum --check --strict; then \
+	  echo "released-def: PASS, $(RELEASED_DEF_NAME) is release 1.0's"; \
+	else echo "released-def: FAIL, $(RELEASED_DEF_NAME) differs from release 1.0's"; exit 1; fi
+
+# Show that the comparison refuses a DEF with one coordinate changed
+released-def-selftest: $(RELEASED_DEF)
+	@mkdir -p $(BUILD_DIR)/selftest
+	sed '0,/ FIXED ( \([0-9]*\) /s// FIXED ( 1\1 /' $(RELEASED_DEF) > $(BUILD_DIR)/selftest/moved.def
+	@if cmp -s $(RELEASED_DEF) $(BUILD_DIR)/selftest/moved.def; then echo "released-def-selftest: FAIL, nothing was changed"; exit 1; fi
+	@if grep "  $(RELEASED_DEF_NAME)$$" $(RELEASE_DEFS) | sed 's|  .*|  $(BUILD_DIR)/selftest/moved.def|' | sha256sum --check --strict --quiet 2>/dev/null; then \
+	  echo "released-def-selftest: FAIL, a moved copy passed"; exit 1; \
+	else echo "released-def-selftest: PASS, a copy with one coordinate changed was refused"; fi
+
 # Checks of a landing, in four lanes side by side
 CI_SIGNOFF_OUT := build/signoff/ci
 CI_FUNCTION := lock,design,bench,coverage,mutants
@@ -154,11 +176,13 @@ SIGNOFF_LANE_frozen := frozen_signoff=signoff run signoff/$(DESIGN).toml $(SIGNO
   frozen_vt_share=$(MAKE) vt-share VT_SHARE_DESIGN=$(FINAL_DEF) ;; \
   frozen_banned_cells=$(MAKE) banned-cells banned-cells-selftest BANNED_NETLIST=$(FINAL_NETLIST) ;; \
   frozen_floorplan=$(MAKE) floorplan-check floorplan-check-selftest ;; \
-  frozen_loops=$(MAKE) loops loops-selftest
+  frozen_loops=$(MAKE) loops loops-selftest ;; \
+  frozen_release_def=$(MAKE) released-def released-def-selftest
 SIGNOFF_LANE_eco := eco_signoff=signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) -j 5 --out $(SIGNOFF_OUT)_eco ;; \
   eco_checks=$(MAKE) eco-check eco-kit-selftest ;; \
   eco_scan_shift=$(MAKE) scan-sim SCAN_DB=$(ECO_DIR)/$(ECO_NAME).odb SCAN_DIR=build/scan_eco ;; \
-  eco_loops=$(MAKE) loops-eco
+  eco_loops=$(MAKE) loops-eco ;; \
+  eco_release_def=$(MAKE) released-def RELEASED_DEF=$(ECO_DEF)
 SIGNOFF_LANE_grade := grade_signoff=signoff run signoff/$(DESIGN)_1200.toml $(SIGNOFF_FLAGS) -j 5 --out $(SIGNOFF_OUT)_1200 ;; \
   grade_reset_xcheck=env XCHECK_BUILD=build/tb/xcheck_1200 tests/xcheck/run.sh ;; \
   grade_scan_shift=$(MAKE) scan-sim GRADE=1200 SCAN_DB=$(GRADE_ECO).odb SCAN_DIR=build/scan_1200 ;; \
