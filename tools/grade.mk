@@ -16,11 +16,12 @@ grade-start:
 	  > $(GRADE_START_DIR)/classes.log 2>&1 || { tail -20 $(GRADE_START_DIR)/classes.log; exit 1; }
 	grep "^classes:" $(GRADE_START_DIR)/classes.log
 
-# Class the failing endpoints of the grade, placed and routed
+# Class the failing endpoints of the grade, placed, routed and after its ECO
 GRADE_CLASSES_DIR := build/bvhb_1200/classes
 
 .PHONY: grade-classes
 grade-classes: $(FINAL_GDS)
+	@test -f $(GRADE_ECO_DIR)/$(GRADE_ECO_NAME).odb || { echo "grade-classes: run make grade-eco first" >&2; exit 1; }
 	@test "$(GRADE)" = 1200 || { echo "grade-classes: give GRADE=1200" >&2; exit 1; }
 	mkdir -p $(GRADE_CLASSES_DIR)
 	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/grade_path_classes.tcl) RUN_LOG_NAME_STEM=classes_place \
@@ -29,7 +30,11 @@ grade-classes: $(FINAL_GDS)
 	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/grade_path_classes.tcl) RUN_LOG_NAME_STEM=classes_final \
 	  CLASSES_ODB=$(ORFS_RESULTS)/6_final.odb CLASSES_SDC=$(abspath $(FLOW_CONSTRAINTS)) CLASSES_SPEF=$(ORFS_RESULTS)/6_final.spef \
 	  CLASSES_REPORT=$(abspath $(GRADE_CLASSES_DIR))/final.tsv > $(GRADE_CLASSES_DIR)/final.log 2>&1 || { tail -20 $(GRADE_CLASSES_DIR)/final.log; exit 1; }
-	grep "^classes:" $(GRADE_CLASSES_DIR)/place.log $(GRADE_CLASSES_DIR)/final.log
+	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/grade_path_classes.tcl) RUN_LOG_NAME_STEM=classes_eco \
+	  CLASSES_ODB=$(abspath $(GRADE_ECO_DIR)/$(GRADE_ECO_NAME).odb) CLASSES_SDC=$(abspath $(FLOW_CONSTRAINTS)) \
+	  CLASSES_SPEF=$(abspath $(GRADE_ECO_DIR)/$(GRADE_ECO_NAME)_eco.spef) \
+	  CLASSES_REPORT=$(abspath $(GRADE_CLASSES_DIR))/eco.tsv > $(GRADE_CLASSES_DIR)/eco.log 2>&1 || { tail -20 $(GRADE_CLASSES_DIR)/eco.log; exit 1; }
+	grep "^classes:" $(GRADE_CLASSES_DIR)/place.log $(GRADE_CLASSES_DIR)/final.log $(GRADE_CLASSES_DIR)/eco.log
 
 # Fix the grade's last violations by the ECO stage on its routed database
 # The stage is the kit update's, on the grade's database, settings and constraints;
