@@ -1,13 +1,14 @@
-# Hand-off views of the routed block, written with laypnr and read back with openroad and sta
+# Hand-off views of the routed block, written with laypnr and openroad and read back with openroad and sta
 
 # Level and its inputs
 # The frozen level reads the final stage on the installed platform. The ECO
 # level reads the ECO's DEF and GDS (ECO_DEF, ECO_GDS) on the kit update's
 # platform (ECO_PLATFORM), all three named in eco.mk, so that its parasitics
 # come from the update's extraction rules.
+VIEWS_LEVELS := frozen eco
 VIEWS_LEVEL ?= frozen
-ifeq ($(filter frozen eco,$(VIEWS_LEVEL)),)
-$(error views: VIEWS_LEVEL is frozen or eco, not '$(VIEWS_LEVEL)')
+ifeq ($(filter $(VIEWS_LEVELS),$(VIEWS_LEVEL)),)
+$(error views: VIEWS_LEVEL is one of $(VIEWS_LEVELS), not '$(VIEWS_LEVEL)')
 endif
 VIEWS_DEF_frozen = $(FINAL_DEF)
 VIEWS_GDS_frozen = $(FINAL_GDS)
@@ -23,10 +24,21 @@ VIEWS_PLATFORM ?= $(VIEWS_PLATFORM_$(VIEWS_LEVEL))
 VIEWS_RCX_RULES ?= $(VIEWS_PLATFORM)/rcx_patterns.rules
 VIEWS_DIR ?= build/views/$(VIEWS_LEVEL)
 
+# Constraints of each mode, as MODE=SDC
+# The ECO keeps the frozen block's constraints. Every constraint file beside a
+# mode's counts as its source, since the modes source the files they share.
+VIEWS_MODE_SDC_frozen := func=constraints/bvhb_func.sdc shift=constraints/bvhb_shift.sdc
+VIEWS_MODE_SDC_eco := $(VIEWS_MODE_SDC_frozen)
+VIEWS_MODE_SDC ?= $(VIEWS_MODE_SDC_$(VIEWS_LEVEL))
+VIEWS_MODES := $(foreach pair,$(VIEWS_MODE_SDC),$(firstword $(subst =, ,$(pair))))
+views_mode_sdc = $(patsubst $(1)=%,%,$(filter $(1)=%,$(VIEWS_MODE_SDC)))
+VIEWS_SDC_SOURCES := $(sort $(wildcard constraints/*.sdc) \
+  $(foreach mode,$(VIEWS_MODES),$(wildcard $(dir $(call views_mode_sdc,$(mode)))*.sdc)))
+
 VIEWS_CORNERS := slow typical fast
 VIEWS_THREADS ?= 4
 VIEWS_TECH_LEF = $(VIEWS_PLATFORM)/lef/asap7_tech_1x_201209.lef
-VIEWS_SDC := $(addprefix $(VIEWS_DIR)/sdc/,bvhb_func.sdc bvhb_shift.sdc bvhb_common.sdc bvhb_ports.sdc)
+VIEWS_SDC := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/sdc/bvhb_$(mode).sdc)
 VIEWS_MODEL_SDC := $(addprefix $(VIEWS_DIR)/model_sdc/,bvhb.sdc bvhb_common.sdc bvhb_ports.sdc)
 VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/bvhb_$(corner).spef)
 VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/bvhb_$(corner).lib)
@@ -58,9 +70,9 @@ VIEWS_CHECK = $(PYTHON) scripts/views_check.py --def $(VIEWS_DEF) --tech-lef $(V
 VIEWS_CHECK_LIBS = $(foreach corner,$(VIEWS_CORNERS),--lib $(corner)=$(VIEWS_DIR)/bvhb_$(corner).lib)
 VIEWS_BLOCK_FIGURES := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/check/block_$(corner).tsv)
 
-.PHONY: views views-eco views-inputs views-check views-check-selftest
+.PHONY: views views-eco views-inputs views-check views-check-selftest views-sdc-check views-sdc-check-selftest
 
-views: views-check views-check-selftest
+views: views-check views-check-selftest views-sdc-check views-sdc-check-selftest
 
 views-eco:
 	$(MAKE) --no-print-directory views VIEWS_LEVEL=eco
@@ -95,10 +107,27 @@ $(VIEWS_DIR)/bvhb_%.spef: $(VIEWS_DIR)/inputs.sha256 flow/views.tcl
 	  VIEWS_RCX_RULES=$(abspath $(VIEWS_RCX_$*)) VIEWS_OUTPUT=$(abspath $@.raw)
 	mv $@.raw $@
 
-# Copy the constraints of each mode
-$(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc
-	mkdir -p $(dir $@)
-	cp $< $@
+# Write each mode's constraints from the routed block at every corner
+# openroad writes them, one session for each mode side by side. laypnr's timer
+# keeps the clock gates' rising arc with scan_en held at 1 and took a gated
+# register as the shift mode's reference, which an OpenSTA session leaves
+# without a rising clock in that mode, so every budget counted from it was lost.
+# Files of an earlier hand-off that are no mode's are removed from the folder.
+VIEWS_SDC_RUN = $(ORFS_MAKE) run OPENROAD_EXE=$(OPENROAD) PLATFORM_DIR=$(VIEWS_PLATFORM) NUM_CORES=1 \
+  LOG_DIR=$(abspath $(VIEWS_DIR)/logs) RUN_SCRIPT=$(abspath flow/views.tcl) VIEWS_DEF=$(abspath $(VIEWS_DEF)) \
+  VIEWS_STEP=sdc VIEWS_LEVEL=$(VIEWS_LEVEL) VIEWS_CORNERS="$(VIEWS_CORNERS)" \
+  $(foreach corner,$(VIEWS_CORNERS),VIEWS_LIBS_$(corner)="$(VIEWS_LIBS_$(corner))" \
+    VIEWS_SPEF_$(corner)=$(abspath $(VIEWS_DIR)/bvhb_$(corner).spef))
+$(VIEWS_SDC) &: $(VIEWS_SPEF) $(VIEWS_SDC_SOURCES) flow/views.tcl
+	mkdir -p $(VIEWS_DIR)/sdc $(VIEWS_DIR)/logs
+	rm -f $(VIEWS_DIR)/sdc/*
+	@echo "views: writing the constraints of $(VIEWS_MODES) side by side, logs $(VIEWS_DIR)/logs/sdc_MODE.log"
+	pids=""; $(foreach mode,$(VIEWS_MODES),$(VIEWS_SDC_RUN) RUN_LOG_NAME_STEM=sdc_$(mode) VIEWS_MODE=$(mode) \
+	  VIEWS_SDC=$(abspath $(call views_mode_sdc,$(mode))) VIEWS_OUTPUT=$(abspath $(VIEWS_DIR)/sdc/bvhb_$(mode).sdc.raw) \
+	  > /dev/null 2>&1 & pids="$$pids $$!";) \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "^views: " $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/logs/sdc_$(mode).log); exit $$status
+	$(foreach mode,$(VIEWS_MODES),mv $(VIEWS_DIR)/sdc/bvhb_$(mode).sdc.raw $(VIEWS_DIR)/sdc/bvhb_$(mode).sdc;)
 
 # Write the timing views' constraints without the port drivers
 $(VIEWS_DIR)/model_sdc/%.sdc: constraints/%.sdc
@@ -164,3 +193,57 @@ views-check-selftest: $(VIEWS) $(VIEWS_BLOCK_FIGURES)
 	  { tail -3 $(VIEWS_DIR)/selftest/late.log; exit 1; }
 	tail -1 $(VIEWS_DIR)/selftest/late.log
 	@echo "views-check-selftest: PASS, swapped corners, a missing pin and a late clock-to-output were refused"
+
+# Hold each written SDC to the block's own constraints at SS and FF
+# Both are timed in sta on the level's netlist and parasitics with the kit's
+# libraries of the corner. The block's own constraints source the sign-off
+# command's helper, which only this reference session reads.
+VIEWS_SDC_CORNERS := slow fast
+VIEWS_SDC_CHECK_DIR = $(VIEWS_DIR)/sdc_check
+VIEWS_SDC_CHECK = $(PYTHON) scripts/views_sdc_check.py --netlist $(VIEWS_DIR)/bvhb.v --sta $(STA) \
+  --threads $(VIEWS_THREADS) --corners "$(VIEWS_SDC_CORNERS)" --block-figures $(VIEWS_SDC_CHECK_DIR)/block.tsv \
+  $(foreach corner,$(VIEWS_SDC_CORNERS),--spef $(corner)=$(VIEWS_DIR)/bvhb_$(corner).spef \
+    --libraries $(corner)=$(VIEWS_SDC_CHECK_DIR)/libraries_$(corner).txt)
+VIEWS_SDC_CHECK_INPUTS = $(VIEWS_DIR)/bvhb.v $(foreach corner,$(VIEWS_SDC_CORNERS),$(VIEWS_DIR)/bvhb_$(corner).spef \
+  $(VIEWS_SDC_CHECK_DIR)/libraries_$(corner).txt) flow/views.tcl scripts/views_sdc_check.py
+
+# List one corner's libraries as the flow names them
+$(VIEWS_SDC_CHECK_DIR)/libraries_%.txt: $(VIEWS_DIR)/inputs.sha256
+	@test -n "$(VIEWS_LIBS_$*)" || { echo "views: no corner named $*" >&2; exit 1; }
+	mkdir -p $(dir $@)
+	$(ORFS_MAKE) PLATFORM_DIR=$(VIEWS_PLATFORM) $(addprefix print-,$(VIEWS_LIBS_$*)) \
+	  | sed -n 's/^[A-Z_]*: //p' | tr ' ' '\n' | sed '/^$$/d' > $@.new
+	@test -s $@.new || { echo "views: no $* libraries listed" >&2; exit 1; }
+	mv $@.new $@
+
+# Time the block with its own constraints
+$(VIEWS_SDC_CHECK_DIR)/block.tsv: $(VIEWS_SDC_CHECK_INPUTS) $(VIEWS_SDC_SOURCES)
+	$(VIEWS_SDC_CHECK) --work $(VIEWS_SDC_CHECK_DIR)/block \
+	  $(foreach mode,$(VIEWS_MODES),--block $(mode)=$(call views_mode_sdc,$(mode))) 2>&1 | tee $(VIEWS_SDC_CHECK_DIR)/block.log
+
+views-sdc-check: $(VIEWS_SDC) $(VIEWS_SDC_CHECK_DIR)/block.tsv
+	$(VIEWS_SDC_CHECK) --work $(VIEWS_SDC_CHECK_DIR)/written --folder $(VIEWS_DIR)/sdc \
+	  $(foreach mode,$(VIEWS_MODES),--sdc $(mode)=$(VIEWS_DIR)/sdc/bvhb_$(mode).sdc) 2>&1 | tee $(VIEWS_SDC_CHECK_DIR)/check.log
+
+# Show that the check refuses copies of the block's constraints and a file without its reference registers
+# Each case must fail with its own message: a crash or another failure does not count.
+VIEWS_SDC_SELFTEST_DIR = $(VIEWS_SDC_CHECK_DIR)/selftest
+VIEWS_SDC_SELFTEST_MODE = $(firstword $(VIEWS_MODES))
+views-sdc-check-selftest: $(VIEWS_SDC) $(VIEWS_SDC_CHECK_DIR)/block.tsv
+	mkdir -p $(VIEWS_SDC_SELFTEST_DIR)/copied
+	$(foreach mode,$(VIEWS_MODES),cp $(call views_mode_sdc,$(mode)) $(VIEWS_SDC_SELFTEST_DIR)/copied/bvhb_$(mode).sdc;)
+	$(VIEWS_SDC_CHECK) --work $(VIEWS_SDC_SELFTEST_DIR)/copied \
+	  $(foreach mode,$(VIEWS_MODES),--sdc $(mode)=$(VIEWS_SDC_SELFTEST_DIR)/copied/bvhb_$(mode).sdc) \
+	  --case "copies of the block's own constraints" --expect "runs source (source /opt/signoff/sdc.tcl)" \
+	  > $(VIEWS_SDC_SELFTEST_DIR)/copied.log 2>&1 || { tail -3 $(VIEWS_SDC_SELFTEST_DIR)/copied.log; exit 1; }
+	tail -1 $(VIEWS_SDC_SELFTEST_DIR)/copied.log
+	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(VIEWS_DIR)/sdc/bvhb_$(VIEWS_SDC_SELFTEST_MODE).sdc \
+	  > $(VIEWS_SDC_SELFTEST_DIR)/no_reference.sdc
+	@if cmp -s $(VIEWS_DIR)/sdc/bvhb_$(VIEWS_SDC_SELFTEST_MODE).sdc $(VIEWS_SDC_SELFTEST_DIR)/no_reference.sdc; then \
+	  echo "views-sdc-check-selftest: FAIL, no reference register was taken out"; exit 1; fi
+	$(VIEWS_SDC_CHECK) --corners slow --work $(VIEWS_SDC_SELFTEST_DIR)/no_reference \
+	  --sdc $(VIEWS_SDC_SELFTEST_MODE)=$(VIEWS_SDC_SELFTEST_DIR)/no_reference.sdc \
+	  --case "written $(VIEWS_SDC_SELFTEST_MODE) constraints without reference registers" --expect "ps apart, more than" \
+	  > $(VIEWS_SDC_SELFTEST_DIR)/no_reference.log 2>&1 || { tail -3 $(VIEWS_SDC_SELFTEST_DIR)/no_reference.log; exit 1; }
+	tail -1 $(VIEWS_SDC_SELFTEST_DIR)/no_reference.log
+	@echo "views-sdc-check-selftest: PASS, copies of the block's constraints and a file without reference registers were refused"
