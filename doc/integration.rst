@@ -56,8 +56,8 @@ assumption.
      - Asynchronous resets, no budget
 
 The budgets hold only if the front end, the block and the node writer see one
-balanced ``core_clk``, so the cluster must balance its tree to all three. The
-block's insertion delay is in its Liberty view.
+balanced ``core_clk``, so the cluster must balance its tree to all three at the
+block's mean register arrival, which the section on the clock tree gives.
 
 Front end
 ---------
@@ -115,6 +115,93 @@ to finish, and the block starts no new chunk until software sets
 CONTROL.enable again. A core reset loses the chunk in progress at both ends
 and keeps CONTROL.
 
+Clock tree
+----------
+
+The block's insertion delay is the mean arrival of each clock at its
+registers. Sign-off measures it in the release gate (signoff_release at
+6f22ef4):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - Frozen, SS
+     - Frozen, FF
+     - ECO, SS
+     - ECO, FF
+   * - ``core_clk`` mean register arrival
+     - 237.8 ps
+     - 145.2 ps
+     - 238.8 ps
+     - 145.8 ps
+   * - ``fab_clk`` mean register arrival
+     - 92.1 ps
+     - 55.6 ps
+     - 92.5 ps
+     - 55.8 ps
+   * - Port registers, farthest from the ``core_clk`` mean
+     - 5.8 ps
+     - 7.9 ps
+     - 5.8 ps
+     - 8.0 ps
+   * - ``core_clk`` skew over all registers
+     - 42.3 ps
+     -
+     - 42.3 ps
+     -
+
+Balance the cluster's ``core_clk`` to the block's clock pin so that the front
+end and the node writer are clocked at the mean arrival. Every register on a
+port path lies within 8.0 ps of that mean at every corner, against sign-off's
+bar of 45.5 ps (5% of the period), and the Liberty views carry each port
+register's own arrival in their arcs. You therefore time each port against the
+mean and add no margin for the block's internal skew.
+
+The skew over all registers is 42.3 ps against the same bar of 45.5 ps, which
+is the least margin of any bar in the block. It comes from one group of
+registers. The flow's arrival table of the frozen block
+(``build/bvhb/final/final_clock_arrivals.tsv``, 12,842 ``core_clk`` registers)
+groups as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 21 21
+
+   * - Registers
+     - Count
+     - Arrival at SS
+     - Arrival at FF
+   * - Read data of the box store (48) and of SRAM buffers A (37) and B (123),
+       the box store's bank controls (19) and buffer B's request (6)
+     - 233
+     - 266.0 to 271.5 ps
+     - 157.2 to 161.2 ps
+   * - All other registers
+     - 12,609
+     - 229.8 to 244.1 ps, mean 237.1 ps
+     - 140.1 to 152.6 ps, mean 144.4 ps
+   * - Port registers, among the others
+     - 312
+     - 231.5 to 241.8 ps
+     - 140.1 to 152.1 ps
+
+The 233 registers arrive 28.9 to 34.4 ps after the mean of the others at SS,
+and 12.7 to 16.8 ps after it at FF. Without them the skew would be 14.3 ps at
+SS. None of them sits behind a clock gate. They hang on the branch of the tree
+below the level-two buffer ``clkbuf_2_2__f_core_clk`` (a BUFx4). The clock
+tree stage moves the clock gates of the four box-store macros onto that
+buffer's net, so that the macros are clocked ahead of the registers that feed
+them, and the gates lie up to 78 um from the buffer (the stage's log,
+``build/bvhb/cts/stage.log``). The added load and wire slow the buffer and
+everything below it. The ECO keeps the clock tree, so its skew is the same.
+
+Every path that starts or ends at one of these registers is internal to the
+block and is signed off with the late clock included. None of them is a port
+register, so the cluster top needs no assumption about them. Note that any
+later change of the block's clock tree has only 3.2 ps left under the bar.
+
 Power
 -----
 
@@ -153,7 +240,8 @@ in ``build/eco/kit/``, and writes into ``build/views/eco/``. Neither target
 rebuilds the layout, so run ``make final`` or ``make eco`` first. A missing
 input stops the target with a hint. The views are redone only when the
 content of the DEF, the GDS, the technology LEF or the extraction rules
-changes, or the script that writes them.
+changes, or the script that writes them. The SDC files are also redone when
+the block's constraints change.
 
 .. list-table::
    :header-rows: 1
@@ -180,8 +268,8 @@ changes, or the script that writes them.
      - Parasitics of each corner, extracted from the level's DEF
    * - SDC
      - ``sdc/bvhb_func.sdc``, ``sdc/bvhb_shift.sdc``
-     - Constraints of the functional and the scan shift mode, with the two
-       files that they source beside them
+     - Constraints of the functional and the scan shift mode, written by the
+       timer from the routed block. Each file stands alone (see below).
    * - Pin order
      - ``bvhb_pins.csv``
      - Every signal pin with its direction, edge, layer and position, in um
@@ -193,14 +281,54 @@ SPEF files of the frozen level are the same. The ECO level extracts with the
 rules of the kit update, whose capacitance is 10% higher on M1 to M5. Each
 Liberty view is written in a session that holds only its corner's libraries
 and SPEF, because with several corners loaded every view takes the slow
-corner's clock-to-output, which would hide hold misses at the cluster top. The views are written from the layout's constraints without
+corner's clock-to-output, which would hide hold misses at the cluster top.
+The Liberty views are written from the layout's constraints without
 ``set_driving_cell``, since the timing model would otherwise count the clock
 port's driver into every arc. Those constraints leave ``scan_en`` free, so the
-scan ports have arcs too. The copied SDC sources the sign-off command's clock
-arrival helper for the port budgets' reference pin. The writer leaves out
+scan ports have arcs too. The writer leaves out
 exceptions given with ``-through`` or ``-to`` (the ``scan_en`` paths between
 the clocks, the reset bounds and the crossings), so those arcs are timed as
 plain paths and can be pessimistic.
+
+Constraints of the views
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's own constraints (``constraints/bvhb_func.sdc`` and
+``bvhb_shift.sdc``) count each port budget from the mean clock arrival at the
+registers, and find that arrival with a helper of the sign-off command, which
+is not part of the hand-off. The views therefore carry an SDC file of their own
+for each mode, which names no other file. ``make views`` writes each in an
+OpenROAD session that loads the level's DEF with the libraries and parasitics
+of SS, TT and FF, reads the mode's constraints with the clock tree built, and
+writes them back with ``write_sdc``. Every port delay then counts from a
+register clock pin given with ``-reference_pin``. For each clock this is one
+register, the one nearest the mean arrival at all three corners, and the timer
+counts each budget from that register's arrival at whatever corner it times.
+An insertion delay given as a number would hold at one corner only, since the
+mean ``core_clk`` arrival on the frozen level's SPEF is 242.7 ps at SS,
+183.1 ps at TT and 150.3 ps at FF (243.5, 183.7 and 150.8 ps after the ECO).
+
+The reference is a pin inside the block, so the files serve when you time the
+block flat from its netlist and SPEF. With the Liberty views, the cluster's
+own constraints apply.
+
+Each file begins with a heading that names the two reference registers and
+the mean arrivals, and gives the reason for the exceptions. The writer drops
+the comments of the block's constraints and puts every port and pin on a line
+of its own. It names the macros' Liberty libraries in their derates
+(``fakeram7_128x64``, ``fakeram_256x64``), and gives the port driver by cell
+name alone, so that the timer takes the cell of the corner it reads.
+
+Shift mode needs care in a timer built on OpenSTA. With ``scan_en`` held at 1,
+such a timer disables the rising arc through the kit's clock gate
+(``ICGx2_ASAP7_75t_L``), so the registers behind clock gates get no clock in
+shift mode. An OpenROAD session on the frozen DEF with the block's own shift
+constraints left 18,261 endpoints unconstrained at SS. Sign-off reports none in
+shift mode, so its own session does not show this. In such a timer the mean of
+the shift mode is taken over the registers without a clock gate (246.5 ps at SS
+on the frozen level), and the reference register of the shift file has no
+clock gate, so its budgets stand in any timer. Time the shift mode in a timer
+that passes the clock through a gate whose test enable is held at 1.
 
 Timing the block at the cluster top
 -----------------------------------
@@ -239,9 +367,9 @@ fails the check:
   three views the same number of arc sets. The wrapper is timed with
   propagated clocks, the 5% cell derate and 10 fF on each output.
 - The routed block is timed at each corner from its DEF, that corner's SPEF,
-  the full cell libraries and the constraints of the views, with zero delay
-  on the sample ports and no clock uncertainty. Every cell with signal pins
-  must have a timing view.
+  the full cell libraries and the constraints of the Liberty views, with zero
+  delay on the sample ports and no clock uncertainty. Every cell with signal
+  pins must have a timing view.
 - For the sample ports ``node_valid``, ``node_data[0]``, ``ing_ready``,
   ``ahb_hreadyout`` and ``ahb_hrdata[0]`` (clock-to-output) and
   ``ing_valid``, ``ing_box[0]`` and ``ahb_hsel`` (setup), rise and fall, the
@@ -250,11 +378,24 @@ fails the check:
   by 66 ps or more.
 - Every clock-to-output of the sample ports must fall from slow to typical to
   fast.
+- The ``sdc`` folder must hold exactly one file for each mode, and no file may
+  run ``source``, call a command that reads a file, or name a file or path. A
+  file that does is not timed.
+- Each SDC file is timed in ``sta`` at SS and at FF, with only the kit's
+  libraries of that corner, the level's netlist and that corner's SPEF. The
+  block's own constraints of the mode are timed in a session of the same kind.
+  The worst setup and the worst hold slack, over all paths, over the paths
+  from inputs and over the paths to outputs, must agree within 1 ps. The two
+  differ only in their reference register, because the written file names one
+  register for all corners, while the block's own constraints take the one
+  nearest the mean at the corner timed.
 
 The self-test, which ``make views`` also runs, gives the check swapped slow and
 fast views, an abstract without ``node_valid``, and a slow view whose
-``node_valid`` clock-to-output is 50 ps late. Each must fail with its own
-message, so a crash or another failure does not count.
+``node_valid`` clock-to-output is 50 ps late. For the SDC it gives copies of
+the block's own constraints, which source the helper, and the written
+functional file without its reference registers, at SS. Each must fail with
+its own message, so a crash or another failure does not count.
 
 The views of both levels at ``MERGE_WIDTH`` = 8 (``make views`` and ``make
 views-eco`` at commit e69c051, on the layout of commit d244a9e and its ECO)
@@ -297,6 +438,58 @@ pins and the VDD and VSS pins, the same at both levels.
 The ``ing_valid`` setup of the views is later than the block's, so it errs on
 the safe side. The figures of every sample are in
 ``build/views/LEVEL/check/agreement.tsv``.
+
+The SDC files of both levels (``make views`` and ``make views-eco`` on the
+layouts of release 1.0, commit 6f22ef4) agree with the block's own
+constraints as follows. The written file's figure comes first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 24 28
+
+   * - Level, mode, corner
+     - Worst setup slack (ps)
+     - Worst hold slack (ps)
+     - Largest difference of the six figures (ps)
+   * - Frozen, func, SS
+     - 21.99 and 21.99
+     - 31.95 and 31.65
+     - 0.41 (hold to outputs)
+   * - Frozen, func, FF
+     - 254.00 and 254.10
+     - 8.10 and 8.10
+     - 0.13 (hold to outputs)
+   * - Frozen, shift, SS
+     - 584.09 and 583.53
+     - 31.95 and 31.65
+     - 0.76 (hold to outputs)
+   * - Frozen, shift, FF
+     - 713.54 and 714.27
+     - 8.61 and 8.61
+     - 0.73 (setup)
+   * - ECO, func, SS
+     - 16.96 and 16.96
+     - 36.95 and 36.95
+     - 0.31 (hold from inputs)
+   * - ECO, func, FF
+     - 252.89 and 253.12
+     - 12.54 and 12.54
+     - 0.24 (setup)
+   * - ECO, shift, SS
+     - 583.33 and 582.60
+     - 40.98 and 40.67
+     - 0.73 (setup)
+   * - ECO, shift, FF
+     - 713.06 and 713.76
+     - 15.12 and 15.12
+     - 0.70 (setup)
+
+The functional file without its reference registers missed the block by 134
+to 265 ps at SS. These sessions read the views' SPEF, so their slack differs
+by a few picoseconds from sign-off's, which extracts the layout itself. The
+figures are in ``build/views/LEVEL/sdc_check/written/agreement.tsv``. TT is
+not compared, and a path that the timer leaves without a clock in shift mode
+is in neither session.
 
 Committed views
 ---------------

@@ -50,9 +50,11 @@ core_clk skew, SS                15.5                            41.7
 Cell area with macros (um2)      14,359                          14,322
 ===============================  ==============  ==============  ==============
 
-The skew of the second outline comes from the 233 box-store read-data registers, which sit behind
-their clock gate near the emitter and arrive at 271 ps against a mean of 238 ps. The port registers
-stay within 6.2 ps of the mean. Sign-off's clock check allows 5% of the period (45.5 ps).
+The skew of the second outline comes from 233 read-data and bank-control registers of the box store
+and of SRAM buffers A and B, which arrive at up to 271 ps against a mean of 238 ps. None of them is
+behind a clock gate. They hang below the tree buffer onto whose net the clock stage moves the box-store
+macro clock gates, and the gates' wires slow that buffer (doc/integration.rst, clock tree). The port
+registers stay within 6.2 ps of the mean. Sign-off's clock check allows 5% of the period (45.5 ps).
 
 Worst paths
 -----------

@@ -1,7 +1,7 @@
 Release 1.0 gate
 ================
 
-Release 1.0 is commit 6f22ef4, tagged ``v1.0``. A fresh clone of that commit, whose ``build/`` was a link to
+Release 1.0 is commit 6f22ef4. A fresh clone of that commit, whose ``build/`` was a link to
 an empty folder, ran ``make signoff SIGNOFF_FLAGS=--release``: synthesis, the frozen layout to GDS, the
 kit-update ECO, the hand-off views of both levels, then ``signoff run signoff/bvhb.toml --release`` and
 ``signoff run signoff/bvhb_eco.toml --release`` side by side with each level's own checks. It took 58

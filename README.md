@@ -15,7 +15,7 @@ to 1,000 pixels). From west to east: key (green) and bitonic network (yellow), b
 (cyan) with control and registers at its south edge, buffer B and box-store banks 0 and 1, the emitter
 (magenta), box-store banks 2 and 3. Clock tree and repair cells are grey.
 
-**Release 1.0** is commit 6f22ef4 (tag `v1.0`), and every figure below comes from it. `make signoff
+**Release 1.0** is commit 6f22ef4, and every figure below comes from it. `make signoff
 SIGNOFF_FLAGS=--release` on a clean clone of that commit, with an empty build folder, rebuilt both levels and
 ran both sign-off configurations as the release gate (runs/signoff_release.rst): **SIGNOFF PASS** for the
 frozen block (`signoff/bvhb.toml`) and **SIGNOFF PASS** for the kit-update ECO (`signoff/bvhb_eco.toml`), and
@@ -39,7 +39,8 @@ are estimates, and you must not rely on them beyond that (see doc/integration.rs
 | Hold at FF and SS | 8 ps uncertainty | +9.1 ps (FF), +32.1 ps (SS) | +12.8 ps (FF), +37.2 ps (SS) | signoff_release (6f22ef4) |
 | Fabric clock, scan shift | 2,000 ps, 10,000 ps | met in both modes | met in both modes | signoff_release (6f22ef4) |
 | Port budgets: ingest, node, AHB, scan | 410, 360, 900, 4,000 ps | met | met | signoff_release (6f22ef4) |
-| Port register skew | 5% of the period | 5.8 ps | 5.8 ps | signoff_release (6f22ef4) |
+| Port register skew, worst corner | 5% of the period | 7.9 ps (FF) | 8.0 ps (FF) | signoff_release (6f22ef4) |
+| core_clk skew, all registers | 5% of the period (45.5 ps) | 42.3 ps, the block's least margin against a bar | 42.3 ps | signoff_release (6f22ef4) |
 | Single-cycle loops after routing, SS | 20 ps for the kit update | loops +71.0 or more, stage outputs +26.6 or more | loops +66.5 or more, stage outputs +20.8 or more | `make loops`, `make loops-eco` in signoff_release (6f22ef4) |
 | Latency, last primitive in to last node out | 3,200 cycles, the same for every chunk | 3,101, spread 0 | 3,101, spread 0 | signoff_release (6f22ef4) |
 | Chunk period, back to back | 3,700 cycles | 3,613 | 3,613 | signoff_release (6f22ef4) |
@@ -76,9 +77,9 @@ database, and the hand-off views of each. It then runs both sign-off configurati
 | `make eco-kit` | The updated kit from the installed platform: +10% capacitance on M1 to M5 and the banned list, in `build/eco/kit/` |
 | `make eco` | The kit-update ECO on the frozen routed database, to `build/eco/` (DEF, GDS, netlist, report) |
 | `make views`, `make views-eco` | Hand-off views of each level in `build/views/frozen/` and `build/views/eco/`: GDS, netlist, SPEF and Liberty at SS, TT and FF, SDC by mode, LEF abstract, pin order |
-| `make loops`, `make loops-eco` in signoff_release (6f22ef4) | Slack of every single-cycle loop and insertion-stage output, at the frozen and at the new capacitance |
+| `make loops`, `make loops-eco` | Slack of every single-cycle loop and insertion-stage output, at the frozen and at the new capacitance |
 | `make paths` | The ten worst setup and hold endpoints of the routed block |
-| `make eco-check` in signoff_release (6f22ef4) | No banned cell, at least 90% of frozen instances in place, SLVT share, each with its failing case |
+| `make eco-check` | No banned cell, at least 90% of frozen instances in place, SLVT share, each with its failing case |
 | `make floorplan-check`, `make scan-sim`, `make vt-share`, `make banned-cells`, `make equivalence` | The project's own checks of the frozen block |
 | `make unit-image` | The picture above |
 
