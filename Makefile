@@ -165,9 +165,15 @@ $(error SIGNOFF_LEVELS takes frozen, eco and grade, not '$(SIGNOFF_LEVELS)')
 endif
 
 # Layout and views of each level
-SIGNOFF_BUILD_frozen := final views
-SIGNOFF_BUILD_eco := eco views-eco
-SIGNOFF_BUILD_grade := grade-eco views-grade
+# The layouts are built in turn, since the ECO starts from the frozen database.
+# The views of the levels are written side by side, each in its own folder.
+SIGNOFF_LAYOUT_frozen := final
+SIGNOFF_LAYOUT_eco := eco
+SIGNOFF_LAYOUT_grade := grade-eco
+SIGNOFF_VIEWS_frozen := views
+SIGNOFF_VIEWS_eco := views-eco
+SIGNOFF_VIEWS_grade := views-grade
+SIGNOFF_VIEWS_LOGS := build/signoff_views
 
 # Sign-off and own checks of each level, one lane each
 SIGNOFF_LANE_frozen := frozen_signoff=signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) -j 5 --out $(SIGNOFF_OUT) ;; \
@@ -195,7 +201,15 @@ SIGNOFF_LANE_grade := grade_signoff=signoff run signoff/$(DESIGN)_1200.toml $(SI
 .PHONY: signoff
 signoff:
 	@echo "signoff: levels $(SIGNOFF_LEVELS)"
-	$(foreach level,$(SIGNOFF_LEVELS),$(foreach target,$(SIGNOFF_BUILD_$(level)),$(MAKE) $(target) &&)) true
+	$(foreach level,$(SIGNOFF_LEVELS),$(MAKE) $(SIGNOFF_LAYOUT_$(level)) &&) true
+	@mkdir -p $(SIGNOFF_VIEWS_LOGS)
+	@pids=""; for target in $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_VIEWS_$(level))); do \
+	  echo "signoff: $$target, log $(SIGNOFF_VIEWS_LOGS)/$$target.log"; \
+	  $(MAKE) --no-print-directory $$target > $(SIGNOFF_VIEWS_LOGS)/$$target.log 2>&1 & pids="$$pids $$!:$$target"; \
+	done; failed=0; for entry in $$pids; do \
+	  if wait $${entry%%:*}; then echo "signoff: $${entry#*:} done"; \
+	  else tail -n 20 $(SIGNOFF_VIEWS_LOGS)/$${entry#*:}.log; echo "signoff: $${entry#*:} FAILED"; failed=1; fi; \
+	done; exit $$failed
 	$(PYTHON) scripts/run_checks.py --logs build/signoff_checks --keep-going \
 	  $(foreach level,$(SIGNOFF_LEVELS),--lane "$(SIGNOFF_LANE_$(level))" --level $(level)=$(level)_)
 
