@@ -229,6 +229,57 @@ chain 15 is on ``fab_clk``, and the interface document gives their lengths.
 Shift at 100 MHz (10 ns on both clocks), and apply both resets before
 returning to functional mode.
 
+Speed grade bvhb_1200
+---------------------
+
+The 1,200 MHz grade is the same block for the cluster's faster bin. It has the function, ports, pin
+order and outline of the other levels and takes the same place in the cluster. It is built anew from
+the same RTL on the updated kit, so nothing in its layout is shared with the frozen block. Use its own
+views (``make views-grade`` writes ``build/views/g1200/``, and the LEF, Liberty and pin order are
+committed in ``views/g1200/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Frozen and ECO levels
+     - Grade
+   * - ``core_clk`` period at SS
+     - 909 ps
+     - 833 ps
+   * - Cells
+     - LVT and RVT
+     - LVT, RVT and 7.1% SLVT logic cells
+   * - ``core_clk`` mean register arrival, SS
+     - 237.8 ps (frozen), 238.8 ps (ECO)
+     - 225.8 ps
+   * - ``core_clk`` skew over all registers
+     - 42.3 ps
+     - 18.8 ps
+   * - Port registers, farthest from the mean
+     - 7.9 ps (frozen), 8.0 ps (ECO)
+     - 7.2 ps
+   * - Power, workload at TT
+     - 82.0 mW (frozen), 82.1 mW (ECO)
+     - 89.9 mW at 833 ps (estimate)
+   * - Static IR drop, worse rail
+     - 1.30%
+     - 1.43% (estimate)
+
+The grade's figures come from its sign-off at 54a8569 (runs/signoff_1200.rst), the others from the release
+1.0 gate.
+
+The port budgets are the same numbers of picoseconds as for the other levels, so the front end and the
+node writer keep the same logic depth, in a shorter period. Balance the cluster's ``core_clk`` to the
+grade's own mean arrival, which is 12 ps earlier at SS than the frozen block's. The grade's macro clocks
+run 15 to 27 ps ahead of its registers at FF (23 to 50 ps in the other levels), which only the block's
+own timing sees.
+
+In the grade's shift mode the tightest paths are the scan inputs, with 3.2 ps of setup in the functional
+mode at SS and 10.1 ps of hold in shift mode at FF. Drive ``scan_in`` as the budgets state: from a
+BUFx2 at the mean arrival of the clock of the chain, with 0 ps of minimum delay.
+
 Hand-off views
 --------------
 
@@ -236,8 +287,10 @@ You build the views for the cluster top with ``make views``. It reads the
 frozen block's final DEF and GDS (``build/bvhb/final/``) and writes into
 ``build/views/frozen/``. ``make views-eco`` does the same for the ECO database
 (``build/eco/bvhb_eco.def`` and ``bvhb_eco.gds``) on the kit update's platform
-in ``build/eco/kit/``, and writes into ``build/views/eco/``. Neither target
-rebuilds the layout, so run ``make final`` or ``make eco`` first. A missing
+in ``build/eco/kit/``, and writes into ``build/views/eco/``. ``make views-grade``
+reads the grade's ECO database (``build/bvhb_1200/eco/``) on the same platform
+and writes into ``build/views/g1200/``. No views target rebuilds the layout, so
+run ``make final``, ``make eco`` or ``make grade-eco`` first. A missing
 input stops the target with a hint. The views are redone only when the
 content of the DEF, the GDS, the technology LEF or the extraction rules
 changes, or the script that writes them. The SDC files are also redone when
@@ -495,8 +548,8 @@ Committed views
 ---------------
 
 The LEF, the Liberty views and the pin order of each level are committed in
-``views/frozen/`` and ``views/eco/``. Sign-off holds each level's files equal
+``views/frozen/``, ``views/eco/`` and ``views/g1200/``. Sign-off holds each level's files equal
 to the ones in ``build/views/LEVEL/`` (Liberty figures within 1%). After a
-change to the layout, run ``make views`` or ``make views-eco`` and copy these
+change to the layout, run ``make views``, ``make views-eco`` or ``make views-grade`` and copy these
 five files into the level's folder. The GDS, netlist, SPEF and SDC are never
 committed.
