@@ -23,5 +23,5 @@ grade_1200_start,2026-12-21,53d17b6,start,-60.0,-59955,,,,,50594,released ECO da
 synth_1200,2026-12-21,41f0a6e,synth,-33,,,,,12506.8,45070,grade: SLVT logic cells (6.0%) at 833 ps; WNS by the synthesis layout estimate (reset synchronizer to ing_ready); internal +25.9; equivalent to the RTL
 route_1200_first,2026-12-21,41f0a6e,final,8.4,0,3.2,0,0,14397,,grade with the released clock plan and late leaves moved: skew 43.8 ps at the tree stage; sign-off setup -0.45 ps on scan_in[8] (timing group only)
 route_1200,2026-12-21,b9437b4,final,9.9,0,2.1,0,0,14420,52436,grade with macro clock gates buffered and budgets read after: skew 14.6 ps at the tree stage and 18.8 ps routed; flow's extracted slack
-eco_1200,2026-12-21,b9437b4,eco,5.0,0,10.5,0,0,,53498,grade's last-violation ECO: 1074 added (hold), 175 resized, 99.67% in place, 0 router markers; flow's extracted slack
+eco_1200,2026-12-21,b9437b4,eco,5.0,0,10.5,0,0,,53498,"grade's last-violation ECO: 1074 added (hold), 175 resized, 99.67% in place, 0 router markers; flow's extracted slack"
 signoff_1200,2026-12-21,54a8569,signoff,3.2,0,10.1,0,0,14384,53498,SIGNOFF FAIL on power (workload at 909 ps) and rebuilt (no views yet); 26 passed; skew 18.8 ps; power and ir then passed at 833 ps (89.9 mW; IR 1.43%)
