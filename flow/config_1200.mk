@@ -18,3 +18,5 @@ export BVHB_SDC = $(PROJECT_DIR)/constraints/bvhb_1200/bvhb_1200.sdc
 # port budgets are read after that, against the final tree.
 export POST_CTS_TCL = $(FLOW_DIR)cts_repair_1200.tcl
 export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+export FABRIC_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export FABRIC_CLOCK_TOLERANCE_PS = 8

@@ -86,6 +86,33 @@ if {$moved == 0} {
 # Buffer the macro clock gates on their taps
 source [file join [file dirname [info script]] macro_clock_buffers.tcl]
 
+# Delay the fabric tree to the core tree's insertion at FF
+# In shift mode both clocks share the tester's edge and every scan port is held
+# against both. With the short fabric tree (about 90 ps earlier at FF) each scan
+# input needed a chain of hold buffers, which left its functional-mode setup at
+# SS within a few ps of the 410 ps budget. Paths between the clocks are bounded
+# crossings without hold checks, and the AHB budgets count from the fabric mean.
+set fab_net [[$block findBTerm fab_clk] getNet]
+set fab_pin [lindex [[$block findBTerm fab_clk] getBPins] 0]
+set fab_box [$fab_pin getBBox]
+set fab_x [expr {([$fab_box xMin] + [$fab_box xMax]) / 2.0 / $dbu}]
+set fab_y [expr {([$fab_box yMin] + [$fab_box yMax]) / 2.0 / $dbu + 1.0}]
+set core_fast [mean_clock_arrival core_clk fast]
+set added 0
+while {[mean_clock_arrival fab_clk fast] < $core_fast - $::env(FABRIC_CLOCK_TOLERANCE_PS)} {
+  if {$added >= 20} {
+    utl::error FLW 34 "the fabric tree is still early after $added delay buffers"
+  }
+  insert_buffer -buffer_cell $::env(FABRIC_CLOCK_BUFFER) -net [get_nets [$fab_net getName]] \
+    -location [list $fab_x $fab_y] -buffer_name fab_clock_delay -net_name fab_clock_delay_net
+  incr added
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "cts: fab_clk delayed by %d buffers, registers at %.1f ps (fast) against core_clk at %.1f ps" \
+  $added [mean_clock_arrival fab_clk fast] $core_fast]
+
 # Read the constraints again against the final tree
 read_sdc $::env(BVHB_SDC)
 set_propagated_clock [all_clocks]
