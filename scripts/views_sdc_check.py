@@ -17,9 +17,10 @@ FIGURES = ("setup", "setup_from_inputs", "setup_to_outputs", "hold", "hold_from_
 # The written file names one reference register for all corners, while the
 # block's own constraints take the register nearest the mean at the corner
 # being timed, so a port figure can move by the gap between the two registers'
-# arrivals, a few tenths of a picosecond. Without its reference a port figure
-# moves by the whole insertion delay, 150 ps or more.
-TOLERANCE_PS = 1.0
+# arrivals: under 1 ps on the frozen and ECO levels, 3.8 ps on the grade, whose
+# registers spread differently at SS and FF. Without its reference a port
+# figure moves by the whole insertion delay, 150 ps or more.
+TOLERANCE_PS = 4.0
 
 SESSION_TIMEOUT_S = 1800
 
