@@ -2,8 +2,9 @@ Grade bvhb_1200: placement, clock tree, route and last-violation ECO
 ====================================================================
 
 ``make grade-eco`` ran the grade's flow (``flow/config_1200.mk``, variant ``g1200``, 8 threads) from
-the synthesized netlist of ``synth_1200.rst`` to GDS, then the ECO stage on its routed database, at
-commit b9437b4 with the tools of 5ce4003. The flow runs on the updated kit (RC settings and extraction
+the synthesized netlist of ``synth_1200.rst`` to GDS, then the ECO stage on its routed database. The
+layout that stands is that of commit aff89ad; two earlier runs (b9437b4 and the first, 41f0a6e) are
+described where they decided something. The flow runs on the updated kit (RC settings and extraction
 rules raised by 10% on M1 to M5) from the floorplan on. The outline, pins, macro columns, power grid and
 scan plan are those of release 1.0; only the settings below differ.
 
@@ -12,8 +13,9 @@ Setting                   Grade
 ========================  ======================================================================
 Cells                     LVT, RVT and SLVT logic; SLVT registers, latches and clock gates barred
 Constraints               ``constraints/bvhb_1200/``, core_clk at 833 ps
-Clock repair              ``flow/cts_repair_1200.tcl``: macro gates moved and buffered, then the port
-                          budgets read against the final tree
+Clock repair              ``flow/cts_repair_1200.tcl``: macro gates moved and buffered, the fabric
+                          tree delayed to the core tree's insertion at FF, then the port budgets read
+                          against the final tree
 Last violations           the routed-database ECO stage with a 15 ps setup margin
 ========================  ======================================================================
 
@@ -39,67 +41,88 @@ their reference registers lie near the mean of the final tree.
 ==================  ===============  ===============  ===============
 Stage               Release 1.0      Grade, first     Grade
 ==================  ===============  ===============  ===============
-Clock tree (SS)     45.1 ps          43.8 ps          14.6 ps
-Global route (SS)   51.0 ps          47.7 ps          25.6 ps
-Routed (SS)         41.7 ps                           18.8 ps
-Routed (FF)         21.1 ps                           14.0 ps
-Sign-off            42.3 ps                           18.8 ps
+Clock tree (SS)     45.1 ps          43.8 ps          14.8 ps
+Global route (SS)   51.0 ps          47.7 ps          27.6 ps
+Routed (SS)         41.7 ps                           19.3 ps
+Routed (FF)         21.1 ps                           14.5 ps
+Sign-off            42.3 ps                           19.2 ps
 ==================  ===============  ===============  ===============
 
 The skew figures are max minus min of the register clock pins by the flow's clock report, and the last
-row is sign-off's ``clock_skew_ns``. The macros are now 15 to 27 ps ahead of the registers at FF and 21
-to 41 ps at SS, against 23 to 50 and 32 to 79 in release 1.0. The SRAM paths keep over 300 ps of setup
+row is sign-off's ``clock_skew_ns``. The grade column is the run of aff89ad. The macros are now 16 to 28
+ps ahead of the registers at FF and 22 to 42 ps at SS, against 23 to 50 and 32 to 79 in release 1.0. The SRAM paths keep over 300 ps of setup
 slack, and hold into the macros is met with the smaller offset.
+
+Fabric clock
+------------
+
+The run at b9437b4 signed off with +3.2 ps of setup, on scan inputs (``grade_1200_route`` history in
+``signoff_1200.rst``). In shift mode both clocks share the tester's edge and every scan port is held
+against both, and the fabric tree was 88 ps shorter than the core tree at FF. Each scan input
+therefore carried eight or nine hold buffers, which left its functional-mode setup at SS, against the
+410 ps budget, a few ps from failing, and the views' own timing found it 0.2 ps short. Seven BUFx4
+placed at the ``fab_clk`` pin now bring the fabric registers to within 8 ps of the core registers at
+FF (145.1 against 144.2 ps at the tree stage). Paths between the clocks are bounded crossings with no
+hold check, and the AHB budgets count from the fabric mean, so nothing else moves.
 
 Timing by stage
 ---------------
 
-=================  =========  ===========  =========  ==========  ==========
-Stage              Setup SS   Hold FF      Overflow   Area (um2)  Skew SS
-=================  =========  ===========  =========  ==========  ==========
-Placement (ideal)  -2.7       -6.8         0          14,055
-Clock tree         +8.8       +3.7                    14,351      14.6
-Global route       +5.9       -8.2                    14,420      25.6
-Routed             +9.9       +2.1                    14,420      18.8
-ECO                +5.0       +10.5                               
-Sign-off (ECO)     +3.2       +10.1                               18.8
-=================  =========  ===========  =========  ==========  ==========
+=================  ===========  ===========  =========  ==========  ==========
+Stage              Setup SS     Hold FF      Overflow   Area (um2)  Skew SS
+=================  ===========  ===========  =========  ==========  ==========
+Placement (ideal)  -2.7         -6.8         0          14,055
+Clock tree         +21.9        +10.0                   14,359      14.8
+Global route       +14.0        +10.1        0          14,474      27.6
+Routed             +18.6        -3.2                    14,474      19.3
+ECO                +18.7        +13.3
+=================  ===========  ===========  =========  ==========  ==========
 
-Slacks are in ps, by the flow's own timing (extracted after routing) but for the last row. Detailed
-routing left 0 violations and 0 antenna faults.
+Slacks are in ps, by the flow's own timing (extracted after routing). Detailed routing left 0
+violations and 0 antenna faults. The starting utilization is 53.1% (7,948 um2 of cells and 5,698 um2
+of macros in the 25,719 um2 core, by ``make floorplan-check GRADE=1200``).
 
-The ECO stage found no banned cell, added 1,074 buffers, resized 175 cells and moved one, and kept
-52,261 of 52,436 instances in place. Most additions are hold buffers for the FF corner (flow hold margin
-10 ps). SLVT cells are 7.1% of 53,498 after the ECO, and no banned cell is in its netlist.
+The ECO stage found no banned cell, added 1,081 buffers, resized 259 cells, moved none, and kept
+52,386 of 52,645 instances in place. Most additions are hold buffers for the FF corner (flow hold
+margin 10 ps). SLVT cells are 3.4% of 53,714 after the ECO, and no banned cell is in its netlist.
+
+=====================  ==============  ==============  ==============
+Figure (flow)          41f0a6e         b9437b4         aff89ad
+=====================  ==============  ==============  ==============
+Skew SS, tree stage    43.8 ps         14.6 ps         14.8 ps
+Setup SS, tree stage   +7.7 ps         +8.8 ps         +21.9 ps
+Setup SS, after ECO    (no ECO)        +5.0 ps         +18.7 ps
+Hold FF, after ECO     (no ECO)        +10.5 ps        +13.3 ps
+Sign-off setup SS      -0.45 ps        +3.2 ps         +30.5 ps
+SLVT share             7.7%            7.1%            3.4%
+=====================  ==============  ==============  ==============
 
 Path classes
 ------------
 
-The classes of the start report, timed by ``make grade-classes`` on the grade's own databases with the
-port budgets read against the final tree:
+The classes of the start report, timed by ``make grade-classes GRADE=1200`` on the grade's own
+databases of aff89ad with the port budgets read against the final tree:
 
 =========================  ===========  ===========  ===========  ===========
 Class (worst, ps)          Start        Placed       Routed       ECO
 =========================  ===========  ===========  ===========  ===========
-Head selector              +109.1       +230.6       +172.0       +172.0
-Insertion stage loops      -9.5         +118.2       +96.4        +96.4
-Insertion stage outputs    -55.2        +45.5        +33.0        +33.0
-Bitonic run word           -60.0        +30.6        +24.8        +22.6
-SRAM read                  +348.3       +312.9       +309.8       +309.8
-SRAM write                 +333.4       +377.3       +357.7       +357.6
-Emitter push or pop        +238.7       +238.6       +192.0       +192.3
-Clock-gate enables         +319.0       +525.9       +295.3       +294.8
-Input ports                -49.1        -2.7         +0.8         -4.0
-Output ports               +13.9        +103.3       +96.0        +95.9
+Head selector              +109.1       +230.6       +200.7       +200.6
+Insertion stage loops      -9.5         +118.2       +86.0        +85.9
+Insertion stage outputs    -55.2        +45.5        +20.2        +20.2
+Bitonic run word           -60.0        +30.6        +19.5        +19.5
+SRAM read                  +348.3       +312.9       +308.1       +307.9
+SRAM write                 +333.4       +377.3       +352.2       +352.1
+Emitter push or pop        +238.7       +238.6       +225.7       +225.7
+Clock-gate enables         +319.0       +525.9       +294.2       +289.9
+Input ports                -49.1        -2.7         +31.5        +31.5
+Output ports               +13.9        +103.3       +101.0       +100.9
 =========================  ===========  ===========  ===========  ===========
 
 The placed column has ideal clocks. Every class that the start report named closed without an RTL
-change. The worst input-port paths are scan inputs, timed in the functional mode at the 410 ps budget
-and held in shift mode against the fabric clock, whose tree is 88 ps shorter at FF. Their hold buffers
-take most of the window, and the routed ECO database has 3 such endpoints at -4.0 ps by this report.
-Sign-off picks its own reference register nearest the mean and finds them met (+3.2 ps is the block's
-worst setup, on such a path), so this is the grade's least margin. A fabric tree built to the core
-tree's insertion delay would widen the window and was not tried.
+change, and no endpoint of the ECO database fails by this report. The input ports were the grade's
+least margin before the fabric tree was delayed (-4.0 ps by this report on the ECO database of
+b9437b4, +3.2 ps by sign-off); they now have +31.5 ps. The least margins are now the bitonic run word
+(+19.5 ps, ``stage_second`` to ``run_write_data``) and the stage 6 output (+20.2 ps).
 
 Picture
 -------
@@ -119,4 +142,5 @@ What failed or went unchecked
   ``u_merge.u_queue_b.entry[794]/SI``). The flow had read the port budgets against a reference register
   chosen before the macro gates moved, which lay about 18 ps from sign-off's. Reading the budgets after
   the move, and the ECO stage's 15 ps margin, closed it.
-- The fabric clock tree was not balanced against the core tree.
+- The run at b9437b4 had the fabric tree 88 ps shorter than the core tree at FF, which took the scan
+  inputs to +3.2 ps at sign-off and to -0.2 ps in the views' own timing; its views were not kept.

@@ -19,19 +19,20 @@ bvhb,wire_length_um,354759
 bvhb_1200,bench_chunk_cycles,3613
 bvhb_1200,bench_latency_cycles,3101
 bvhb_1200,bench_latency_spread_cycles,0
-bvhb_1200,cell_area_um2,8685.7
+bvhb_1200,cell_area_um2,8743.12
 bvhb_1200,core_area_um2,25719.1
 bvhb_1200,die_area_um2,26458.6
 bvhb_1200,excepted_endpoints,192
 bvhb_1200,exceptions,12
-bvhb_1200,hold_slack_ns,0.010071
+bvhb_1200,hold_slack_ns,0.013194
 bvhb_1200,latency_across_runs_cycles,0
 bvhb_1200,max_delays_ns,0.833
 bvhb_1200,period_ns,0.833
-bvhb_1200,setup_slack_ns,0.003247
+bvhb_1200,power_mw,89.8729
+bvhb_1200,setup_slack_ns,0.030513
 bvhb_1200,synth_cells,45058
 bvhb_1200,timed_endpoints,53490
-bvhb_1200,wire_length_um,349232
+bvhb_1200,wire_length_um,350939
 bvhb_eco,bench_chunk_cycles,3613
 bvhb_eco,bench_latency_cycles,3101
 bvhb_eco,bench_latency_spread_cycles,0
