@@ -16,13 +16,20 @@ to 1,000 pixels). From west to east: key (green) and bitonic network (yellow), b
 (cyan) with control and registers at its south edge, buffer B and box-store banks 0 and 1, the emitter
 (magenta), box-store banks 2 and 3. Clock tree and repair cells are grey.
 
-**Release 1.0** is commit 6f22ef4, and every figure below comes from it. `make signoff
-SIGNOFF_FLAGS=--release` on a clean clone of that commit, with an empty build folder, rebuilt both levels and
-ran both sign-off configurations as the release gate (runs/signoff_release.rst): **SIGNOFF PASS** for the
-frozen block (`signoff/bvhb.toml`) and **SIGNOFF PASS** for the kit-update ECO (`signoff/bvhb_eco.toml`), and
-every own check of each level passed. Both levels are signed off against the specification's targets. The
-SRAM macros have typical-only views, so paths through them, power and IR drop are estimates that the sign-off
-marks as such; you must not rely on them as silicon figures.
+**Release 1.0.1** is commit b900613. It corrects the hand-off of release 1.0: the views' SDC files of each
+mode stand alone, and the table gives sign-off's skew figures. The layouts of both levels and every figure
+of the frozen and ECO columns below are those of release 1.0, commit 6f22ef4, and the DEFs are byte for byte
+the same. `make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVELS="frozen eco"` on a clean clone of b900613 gave
+**SIGNOFF PASS** for the frozen block and for the ECO, with every own check passed
+(runs/signoff_release_101.rst).
+
+**Release 1.0** is commit 6f22ef4. `make signoff SIGNOFF_FLAGS=--release` on a clean clone of that commit, with
+an empty build folder, rebuilt both levels and ran both sign-off configurations as the release gate
+(runs/signoff_release.rst): **SIGNOFF PASS** for the frozen block (`signoff/bvhb.toml`) and **SIGNOFF PASS**
+for the kit-update ECO (`signoff/bvhb_eco.toml`), and every own check of each level passed. Both levels are
+signed off against the specification's targets. The SRAM macros have typical-only views, so paths through
+them, power and IR drop are estimates that the sign-off marks as such; you must not rely on them as silicon
+figures.
 
 **RTL freeze** is declared at commit 5108904 with `MERGE_WIDTH` = 8: 44,460 synthesized cells
 (runs/synth_w8.rst), 49,966 placed and routed cells besides macros, taps and fill, and an outline of
