@@ -250,16 +250,16 @@ committed in ``views/g1200/``).
      - 833 ps
    * - Cells
      - LVT and RVT
-     - LVT, RVT and 7.1% SLVT logic cells
+     - LVT, RVT and 3.4% SLVT logic cells
    * - ``core_clk`` mean register arrival, SS
      - 237.8 ps (frozen), 238.8 ps (ECO)
-     - 225.8 ps
+     - 226.9 ps
    * - ``core_clk`` skew over all registers
      - 42.3 ps
-     - 18.8 ps
+     - 19.2 ps
    * - Port registers, farthest from the mean
      - 7.9 ps (frozen), 8.0 ps (ECO)
-     - 7.2 ps
+     - 6.4 ps
    * - Power, workload at TT
      - 82.0 mW (frozen), 82.1 mW (ECO)
      - 89.9 mW at 833 ps (estimate)
@@ -267,7 +267,7 @@ committed in ``views/g1200/``).
      - 1.30%
      - 1.43% (estimate)
 
-The grade's figures come from its sign-off at 54a8569 (runs/signoff_1200.rst), the others from the release
+The grade's figures come from its sign-off at aff89ad (runs/signoff_1200.rst), the others from the release
 1.0 gate.
 
 The port budgets are the same numbers of picoseconds as for the other levels, so the front end and the
@@ -276,9 +276,11 @@ grade's own mean arrival, which is 12 ps earlier at SS than the frozen block's. 
 run 15 to 27 ps ahead of its registers at FF (23 to 50 ps in the other levels), which only the block's
 own timing sees.
 
-In the grade's shift mode the tightest paths are the scan inputs, with 3.2 ps of setup in the functional
-mode at SS and 10.1 ps of hold in shift mode at FF. Drive ``scan_in`` as the budgets state: from a
-BUFx2 at the mean arrival of the clock of the chain, with 0 ps of minimum delay.
+The grade's fabric tree is delayed to the core tree's insertion, so that in shift mode, where both
+clocks share the tester's edge, the scan inputs meet hold against either clock without long chains of
+hold buffers. Its ``fab_clk`` registers arrive at 242.0 ps at SS and 141.3 ps at FF (core_clk 226.9 and
+137.6 ps), against about 92 and 56 ps in the other levels. Balance the cluster's ``fab_clk`` to the
+grade's own fabric arrival: the AHB budgets count from it, as in the other levels.
 
 Hand-off views
 --------------

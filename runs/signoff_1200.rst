@@ -1,6 +1,42 @@
 Grade bvhb_1200: sign-off
 =========================
 
+Second run, at aff89ad
+----------------------
+
+After the fabric tree was delayed to the core tree's insertion (``grade_1200_route.rst``), the grade
+was built again and ``signoff run signoff/bvhb_1200.toml -j 5 --record`` judged its ECO database at
+commit aff89ad, with the power workload at 833 ps. It passed 28 checks. Only ``rebuilt`` failed,
+because the grade's views were committed (f694aa6) after the run had started; the views were built from
+the same DEF and equal the committed files.
+
+.. code-block:: text
+
+   SIGNOFF FAIL bvhb_1200 (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults, record
+
+==============================  =================  ===================  ===================
+Figure                          ECO level (909)    Grade, 54a8569       Grade, aff89ad
+==============================  =================  ===================  ===================
+Setup WNS, SS                   +20.5 ps           +3.2 ps              +30.5 ps
+Hold WNS, FF                    +12.8 ps           +10.1 ps             +13.2 ps
+Hold WNS, SS                    +37.2 ps           +38.9 ps             +35.8 ps
+core_clk skew                   42.3 ps            18.8 ps              19.2 ps
+Port register skew              8.0 ps             7.2 ps               6.4 ps
+Placed cells                    50,594             53,498               53,714
+Power, workload at TT           82.1 mW            89.9 mW (833 ps)     89.9 mW (833 ps)
+IR drop, worse rail             1.30%              1.43%                1.43%
+Mutants, all and control        30 of 30, 16/20    30 of 30, 17/20      30 of 30, 17/20
+==============================  =================  ===================  ===================
+
+The worst setup paths are now inside the block: the stage 4 and stage 6 outputs (+30.5 ps) and the
+bitonic run word (+31.6 ps, ``stage_second[76]`` to ``run_write_data[55]``). The worst hold path is a
+scan link inside insertion stage 7 (+13.2 ps at FF). Sign-off's mutant draw set control mutant 96
+aside by its own rule and drew another, so the control figure is 17 of 20 (97 and 106 survive, as in
+release 1.0's notes). The figures were written to ``runs/signoff.csv``.
+
+First run, at 54a8569
+---------------------
+
 ``signoff run signoff/bvhb_1200.toml -j 8 --record`` judged the grade's ECO database
 (``build/bvhb_1200/eco/bvhb_1200_eco.def``, route record ``grade_1200_route.rst``) at commit 54a8569
 with the configuration of 377cc47. It passed 26 checks and failed three:

@@ -43,25 +43,25 @@ are estimates, and you must not rely on them beyond that (see doc/integration.rs
 
 | Target | Limit | Frozen | ECO (kit update) | Run | Grade bvhb_1200 | Run |
 |---|---|---|---|---|---|---|
-| Core clock setup at SS, 0.63 V, 100 C | 909 ps, 27 ps uncertainty, 5% OCV | +24.0 ps | +20.5 ps (new capacitance) | signoff_release (6f22ef4) | +3.2 ps at 833 ps (internal paths +33.3 ps) | signoff_1200 (54a8569) |
-| Hold at FF and SS | 8 ps uncertainty | +9.1 ps (FF), +32.1 ps (SS) | +12.8 ps (FF), +37.2 ps (SS) | signoff_release (6f22ef4) | +10.1 ps (FF), +38.9 ps (SS) | signoff_1200 (54a8569) |
-| Fabric clock, scan shift | 2,000 ps, 10,000 ps | met in both modes | met in both modes | signoff_release (6f22ef4) | met in both modes | signoff_1200 (54a8569) |
-| Port budgets: ingest, node, AHB, scan | 410, 360, 900, 4,000 ps | met | met | signoff_release (6f22ef4) | met | signoff_1200 (54a8569) |
-| Port register skew, worst corner | 5% of the period | 7.9 ps (FF) | 8.0 ps (FF) | signoff_release (6f22ef4) | 7.2 ps (against 41.7 ps) | signoff_1200 (54a8569) |
-| core_clk skew, all registers | 5% of the period (45.5 ps) | 42.3 ps, the block's least margin against a bar | 42.3 ps | signoff_release (6f22ef4) | 18.8 ps (against 41.7 ps) | signoff_1200 (54a8569) |
-| Single-cycle loops after routing, SS | 20 ps for the kit update | loops +71.0 or more, stage outputs +26.6 or more | loops +66.5 or more, stage outputs +20.8 or more | `make loops`, `make loops-eco` in signoff_release (6f22ef4) | loops +96.4 or more, stage outputs +33.0 or more, at 833 ps | `make loops-eco` on the grade, grade_1200_route (b9437b4) |
-| Latency, last primitive in to last node out | 3,200 cycles, the same for every chunk | 3,101, spread 0 | 3,101, spread 0 | signoff_release (6f22ef4) | 3,101, spread 0 | signoff_1200 (54a8569) |
-| Chunk period, back to back | 3,700 cycles | 3,613 | 3,613 | signoff_release (6f22ef4) | 3,613 | signoff_1200 (54a8569) |
-| Outline, starting utilization | about 2:1, 53%; die 24,500 to 28,000 um2 | 228.96 x 115.56 um (1.98:1), 53.0%, 26,459 um2 | unchanged | runs/route_w8.rst, signoff_release (6f22ef4) | 228.96 x 115.56 um, the same pins in the same order | signoff_1200 (54a8569), `make pin-order` |
-| Signal layers | M1 to M7 | nothing above M7 | nothing above M7 | signoff_release (6f22ef4) | nothing above M7 | signoff_1200 (54a8569) |
-| SLVT share | at most 35% | 0% | 0% | `make vt-share`, `make eco-check` in signoff_release (6f22ef4) | 7.1% (3,803 of 53,498 cells) | `make vt-share`, grade_1200_route (b9437b4) |
-| Static IR drop | 3% a rail | VDD 1.13%, VSS 1.30% | VDD 1.13%, VSS 1.30% | signoff_release (6f22ef4) (estimates) | VDD 1.24%, VSS 1.43% (estimates) | signoff_1200 power and ir (377cc47) |
-| DRC, LVS, routing | no class beyond a stock block's | clean | clean | signoff_release (6f22ef4) | clean | signoff_1200 (54a8569) |
-| Scan | 15 chains on core_clk, 1 on fab_clk | 856 or 857 flops a core chain, 56 on fab_clk, shift simulation passes | the same chains | `make scan-sim` in signoff_release (6f22ef4) | the same chains, shift simulation passes | `make scan-sim` on the grade (b9437b4) |
-| Banned cells of the kit update | none after the ECO | none | none | `make banned-cells`, `make eco-check` in signoff_release (6f22ef4) | none from synthesis on | `make banned-cells`, grade_1200_route (b9437b4) |
+| Core clock setup at SS, 0.63 V, 100 C | 909 ps, 27 ps uncertainty, 5% OCV | +24.0 ps | +20.5 ps (new capacitance) | signoff_release (6f22ef4) | +30.5 ps at 833 ps | signoff_1200 (aff89ad) |
+| Hold at FF and SS | 8 ps uncertainty | +9.1 ps (FF), +32.1 ps (SS) | +12.8 ps (FF), +37.2 ps (SS) | signoff_release (6f22ef4) | +13.2 ps (FF), +35.8 ps (SS) | signoff_1200 (aff89ad) |
+| Fabric clock, scan shift | 2,000 ps, 10,000 ps | met in both modes | met in both modes | signoff_release (6f22ef4) | met in both modes | signoff_1200 (aff89ad) |
+| Port budgets: ingest, node, AHB, scan | 410, 360, 900, 4,000 ps | met | met | signoff_release (6f22ef4) | met | signoff_1200 (aff89ad) |
+| Port register skew, worst corner | 5% of the period | 7.9 ps (FF) | 8.0 ps (FF) | signoff_release (6f22ef4) | 6.4 ps (against 41.7 ps) | signoff_1200 (aff89ad) |
+| core_clk skew, all registers | 5% of the period (45.5 ps) | 42.3 ps, the block's least margin against a bar | 42.3 ps | signoff_release (6f22ef4) | 19.2 ps (against 41.7 ps) | signoff_1200 (aff89ad) |
+| Single-cycle loops after routing, SS | 20 ps for the kit update | loops +71.0 or more, stage outputs +26.6 or more | loops +66.5 or more, stage outputs +20.8 or more | `make loops`, `make loops-eco` in signoff_release (6f22ef4) | loops +85.9 or more, stage outputs +20.2 or more, at 833 ps | `make loops-eco` on the grade, grade_1200_route (aff89ad) |
+| Latency, last primitive in to last node out | 3,200 cycles, the same for every chunk | 3,101, spread 0 | 3,101, spread 0 | signoff_release (6f22ef4) | 3,101, spread 0 | signoff_1200 (aff89ad) |
+| Chunk period, back to back | 3,700 cycles | 3,613 | 3,613 | signoff_release (6f22ef4) | 3,613 | signoff_1200 (aff89ad) |
+| Outline, starting utilization | about 2:1, 53%; die 24,500 to 28,000 um2 | 228.96 x 115.56 um (1.98:1), 53.0%, 26,459 um2 | unchanged | runs/route_w8.rst, signoff_release (6f22ef4) | 228.96 x 115.56 um, the same pins in the same order | signoff_1200 (aff89ad), `make pin-order` |
+| Signal layers | M1 to M7 | nothing above M7 | nothing above M7 | signoff_release (6f22ef4) | nothing above M7 | signoff_1200 (aff89ad) |
+| SLVT share | at most 35% | 0% | 0% | `make vt-share`, `make eco-check` in signoff_release (6f22ef4) | 3.4% of 53,714 cells | `make vt-share`, grade_1200_route (aff89ad) |
+| Static IR drop | 3% a rail | VDD 1.13%, VSS 1.30% | VDD 1.13%, VSS 1.30% | signoff_release (6f22ef4) (estimates) | VDD 1.24%, VSS 1.43% (estimates) | signoff_1200 (aff89ad) |
+| DRC, LVS, routing | no class beyond a stock block's | clean | clean | signoff_release (6f22ef4) | clean | signoff_1200 (aff89ad) |
+| Scan | 15 chains on core_clk, 1 on fab_clk | 856 or 857 flops a core chain, 56 on fab_clk, shift simulation passes | the same chains | `make scan-sim` in signoff_release (6f22ef4) | the same chains, shift simulation passes | `make scan-sim` on the grade (aff89ad) |
+| Banned cells of the kit update | none after the ECO | none | none | `make banned-cells`, `make eco-check` in signoff_release (6f22ef4) | none from synthesis on | `make banned-cells`, grade_1200_route (aff89ad) |
 | Frozen instances at frozen locations | at least 90% | | 99.65% (49,804 of 49,978) | `make eco-check` in signoff_release (6f22ef4) |  |  |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 16 of 20 | the same | signoff_release (6f22ef4) | 100%, 100%; 30 of 30, 17 of 20 | signoff_1200 (54a8569) |
-| Power (workload at TT) | | 82.0 mW | 82.1 mW | signoff_release (6f22ef4) (estimates) | 89.9 mW at 833 ps (estimate) | signoff_1200 power and ir (377cc47) |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 16 of 20 | the same | signoff_release (6f22ef4) | 100%, 100%; 30 of 30, 17 of 20 | signoff_1200 (aff89ad) |
+| Power (workload at TT) | | 82.0 mW | 82.1 mW | signoff_release (6f22ef4) (estimates) | 89.9 mW at 833 ps (estimate) | signoff_1200 (aff89ad) |
 
 ## Using the repository
 
