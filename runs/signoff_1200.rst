@@ -31,8 +31,8 @@ Mutants, all and control        30 of 30, 16/20    30 of 30, 17/20      30 of 30
 The worst setup paths are now inside the block: the stage 4 and stage 6 outputs (+30.5 ps) and the
 bitonic run word (+31.6 ps, ``stage_second[76]`` to ``run_write_data[55]``). The worst hold path is a
 scan link inside insertion stage 7 (+13.2 ps at FF). Sign-off's mutant draw set control mutant 96
-aside by its own rule and drew another, so the control figure is 17 of 20 (97 and 106 survive, as in
-release 1.0's notes). The figures were written to ``runs/signoff.csv``.
+aside by its own rule and drew another, so the control figure is 17 of 20. Mutants 97, 106 and 109
+survive, as in release 1.0; the merge unit test catches 97 and 109. The figures were written to ``runs/signoff.csv``.
 
 First run, at 54a8569
 ---------------------

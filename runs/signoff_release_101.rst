@@ -54,5 +54,7 @@ Power, workload at TT       82.0 mW          82.1 mW
 IR drop, worse rail         1.30%            1.30%
 ==========================  ===============  ===============
 
-Every figure equals release 1.0's. Paths through the SRAMs, power and IR drop rest on typical-only SRAM
-views and are estimates.
+Every figure equals release 1.0's. The control mutants came to 17 of 20 at both levels, against 16 of
+20 in release 1.0, because the installed sign-off (1.6d) sets mutant 96 aside by its own rule and draws
+another; 97, 106 and 109 survive as before. Paths through the SRAMs, power and IR drop rest on
+typical-only SRAM views and are estimates.

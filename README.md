@@ -17,9 +17,9 @@ to 1,000 pixels). From west to east: key (green) and bitonic network (yellow), b
 (magenta), box-store banks 2 and 3. Clock tree and repair cells are grey.
 
 **Release 1.0.1** is commit b900613. It corrects the hand-off of release 1.0: the views' SDC files of each
-mode stand alone, and the table gives sign-off's skew figures. The layouts of both levels and every figure
-of the frozen and ECO columns below are those of release 1.0, commit 6f22ef4, and the DEFs are byte for byte
-the same. `make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVELS="frozen eco"` on a clean clone of b900613 gave
+mode stand alone, and the table gives sign-off's skew figures. The layouts of both levels and every layout
+figure of the frozen and ECO columns below are those of release 1.0, commit 6f22ef4, and the DEFs are byte
+for byte the same. `make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVELS="frozen eco"` on a clean clone of b900613 gave
 **SIGNOFF PASS** for the frozen block and for the ECO, with every own check passed
 (runs/signoff_release_101.rst).
 
