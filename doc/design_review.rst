@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work started,
 and again after the first fixes. The rows from 20 on come from a review of
-the width-8 plan and the changed merge RTL. Each row gives a failing case that the review
+the width-8 plan and the changed merge RTL, and the rows from 22 on from a
+review of the clock plan of the speed grade bvhb_1200 (specification, speed
+grade), which changes no RTL. Each row gives a failing case that the review
 worked through, its severity, the fix in the design, the test or run that
 covers it, and its state. A row is planned until its run exists, and open
 while its run misses a bound. Testbench runs are named by their ``+test``
@@ -245,3 +247,63 @@ feedback register.
      - The floorplan check's starting utilization in CI (``make
        floorplan-check``)
      - Passing, see runs/route_w8.rst
+   * - 22
+     - The grade review found that the macros' clock offset (15 to 45 ps
+       ahead at SS) would alone exceed the skew bar of 41.65 ps if the macro
+       clock pins were counted, and that at FF the offset shrinks to about
+       0.6 of its SS value, leaving each register-to-SRAM path about 49 ps
+       of its own delay to meet the SRAMs' 50 ps of hold.
+     - Major
+     - None needed for the skew: sign-off's skew and port figures count
+       register clock pins only, not macros. The SRAM input hold is timed at
+       every corner with the macros' own arrival, and hold repair pads what
+       the smaller offset leaves.
+     - Sign-off's hold check of the grade at FF and SS (every SRAM input pin
+       among its endpoints) and ``clock_skew_ns``; the flow's clock report
+       lists each macro's offset at SS and FF
+     - Passing, see runs/signoff_1200.rst and runs/grade_1200_route.rst
+   * - 23
+     - The grade review found that delaying the fabric tree by about 91 ps
+       at FF and 150 ps at SS moves the fabric insertion that the cluster top
+       balances to, so a top closed against release 1.0 would lose that much
+       on the AHB paths, and that the trees still differ by 15 ps at SS in
+       shift mode.
+     - Moderate
+     - The integration notes give the grade's fabric and core arrivals at SS
+       and FF and ask the top to balance ``fab_clk`` to the grade's own
+       arrival. The remaining 15 ps at SS is met by hold repair in shift
+       mode.
+     - doc/integration.rst (speed grade); sign-off's shift-mode hold of the
+       grade at SS and FF; the Liberty views carry the insertion in their
+       arcs
+     - Passing, see runs/signoff_1200.rst
+   * - 24
+     - The grade review found that the plan's hand-off list named no GDS or
+       pin order, and did not say whether the Liberty views carry the clock
+       insertion that the budgets count from.
+     - Minor
+     - None needed: ``make views-grade`` writes the GDS, netlist, SPEF at
+       each corner, SDC by mode, LEF, Liberty at SS, TT and FF and the pin
+       order, and the timing models' arcs include the insertion delay.
+     - ``make views-grade`` (views-check refuses a missing view and a view
+       whose clock-to-output differs from the block's) and sign-off's
+       ``rebuilt`` check of the committed LEF, Liberty and pin order
+     - Passing in the release 1.1 gate
+   * - 25
+     - The grade review found that the plan reported setup only at SS and
+       hold only at FF, leaving out shift mode and the other corners, where
+       the new SRAM and scan cases of rows 22 and 23 lie.
+     - Minor
+     - The sign-off record gives the worst setup and hold of both modes at
+       SS, TT and FF.
+     - runs/signoff_1200.rst
+     - Passing
+   * - 26
+     - The grade review found the macro masters named ``fakeram7_128x64`` and
+       ``fakeram_256x64`` and took the differing prefixes for a misspelling
+       that would make a query by master name match nothing.
+     - Minor
+     - None needed: both are the kit's own master names.
+     - The floorplan check's macro count and placement in CI
+       (``make floorplan-check``, 12 macros)
+     - Passing

@@ -735,6 +735,34 @@ copy. The hand-off holds the frozen database, the ECO database with its GDS
 and netlist, the pin order, an abstract for the cluster top, and a one-page
 list of what the ECO changed.
 
+Speed grade bvhb_1200
+---------------------
+
+The cluster's faster bin runs the builder at 1.2 GHz (833 ps at SS). The grade
+has the function, ports, pin order and outline of the frozen block and is
+built from the same RTL with every parameter at its default, so its latency
+(3,101 cycles) and chunk period (3,613 cycles) are the frozen block's. It is
+built on the updated kit from synthesis on: SLVT logic cells may be used, and
+no SLVT register, latch or clock gate and no fractional drive. The port
+budgets keep their values in picoseconds.
+
+Two changes to the clock plan serve the shorter period:
+
+- Each macro clock gate, moved onto an early tap of the core tree as in the
+  frozen block, is driven by a buffer beside that tap. The tap then carries
+  a short stub in place of the gate's wire, and the registers below it are
+  not delayed, which keeps the core_clk skew near 20 ps.
+- The fabric tree is delayed at its pin to the core tree's insertion at FF.
+  In shift mode both clocks share the tester's edge, and every scan port is
+  held against both, so an early fabric tree puts long hold chains on the
+  scan inputs, whose functional budget is 410 ps. The paths between the
+  clocks are bounded crossings without hold checks, and the AHB budgets
+  count from the fabric mean, so nothing else depends on the fabric
+  insertion.
+
+The port budgets are read after both changes, so each budget's reference
+register lies near the mean of the final tree.
+
 Reference model
 ---------------
 

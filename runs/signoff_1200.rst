@@ -28,6 +28,15 @@ IR drop, worse rail             1.30%              1.43%                1.43%
 Mutants, all and control        30 of 30, 16/20    30 of 30, 17/20      30 of 30, 17/20
 ==============================  =================  ===================  ===================
 
+Worst slack by mode and corner, in ps:
+
+======  ===========  ===========  ===========  ===========  ===========  ===========
+Mode    Setup SS     Setup TT     Setup FF     Hold SS      Hold TT      Hold FF
+======  ===========  ===========  ===========  ===========  ===========  ===========
+func    +30.5        +153.8       +213.4       +35.8        +19.7        +13.2
+shift   +508.3       +597.4       +649.9       +35.8        +19.7        +13.2
+======  ===========  ===========  ===========  ===========  ===========  ===========
+
 The worst setup paths are now inside the block: the stage 4 and stage 6 outputs (+30.5 ps) and the
 bitonic run word (+31.6 ps, ``stage_second[76]`` to ``run_write_data[55]``). The worst hold path is a
 scan link inside insertion stage 7 (+13.2 ps at FF). Sign-off's mutant draw set control mutant 96
