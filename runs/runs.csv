@@ -28,3 +28,4 @@ signoff_1200,2026-12-21,54a8569,signoff,3.2,0,10.1,0,0,14384,53498,SIGNOFF FAIL 
 signoff_release_101,2026-12-22,b900613,signoff,24.0,0,9.1,0,0,14203,49966,"release 1.0.1 gate: make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=""frozen eco"" on a clean clone; frozen SIGNOFF PASS (29) and ECO SIGNOFF PASS (30; setup +20.5, hold +12.8); DEFs equal release 1.0's; views with self-contained SDC; 78 minutes"
 route_1200_fab,2026-12-22,aff89ad,eco,18.7,0,13.3,0,0,14474,53714,"grade with the fabric tree delayed to the core tree's insertion: tree-stage setup +21.9 ps; ECO 1081 added, 259 resized, 99.51% in place; flow's extracted slack"
 signoff_1200_fab,2026-12-22,aff89ad,signoff,30.5,0,13.2,0,0,14441,53714,"grade sign-off: 28 passed, rebuilt failed (views committed after it started); skew 19.2 ps; 89.9 mW; IR 1.43%; figures recorded"
+signoff_release_11,2026-12-22,1e699a7,signoff,30.5,0,13.2,0,0,14441,53714,"release 1.1 gate: make signoff SIGNOFF_FLAGS=--release on a clean clone; frozen SIGNOFF PASS (29), ECO SIGNOFF PASS (30), grade SIGNOFF PASS (29, setup +30.5, hold +13.2, skew 19.2 ps); every own check passed; 79 minutes; figures of the grade"

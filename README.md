@@ -16,6 +16,12 @@ to 1,000 pixels). From west to east: key (green) and bitonic network (yellow), b
 (cyan) with control and registers at its south edge, buffer B and box-store banks 0 and 1, the emitter
 (magenta), box-store banks 2 and 3. Clock tree and repair cells are grey.
 
+**Release 1.1** is commit 1e699a7. It adds the 1,200 MHz speed grade bvhb_1200 in the outline and pin order of
+release 1.0, built from the same RTL on the updated kit. `make signoff SIGNOFF_FLAGS=--release` on a clean
+clone of 1e699a7 rebuilt all three levels and gave **SIGNOFF PASS** for the frozen block, the ECO and the
+grade (`signoff/bvhb_1200.toml`), with every own check of each level passed (runs/signoff_release_11.rst).
+The frozen and ECO levels are those of release 1.0.1.
+
 **Release 1.0.1** is commit b900613. It corrects the hand-off of release 1.0: the views' SDC files of each
 mode stand alone, and the table gives sign-off's skew figures. The layouts of both levels and every layout
 figure of the frozen and ECO columns below are those of release 1.0, commit 6f22ef4, and the DEFs are byte
@@ -43,25 +49,25 @@ are estimates, and you must not rely on them beyond that (see doc/integration.rs
 
 | Target | Limit | Frozen | ECO (kit update) | Run | Grade bvhb_1200 | Run |
 |---|---|---|---|---|---|---|
-| Core clock setup at SS, 0.63 V, 100 C | 909 ps, 27 ps uncertainty, 5% OCV | +24.0 ps | +20.5 ps (new capacitance) | signoff_release (6f22ef4) | +30.5 ps at 833 ps | signoff_1200 (aff89ad) |
-| Hold at FF and SS | 8 ps uncertainty | +9.1 ps (FF), +32.1 ps (SS) | +12.8 ps (FF), +37.2 ps (SS) | signoff_release (6f22ef4) | +13.2 ps (FF), +35.8 ps (SS) | signoff_1200 (aff89ad) |
-| Fabric clock, scan shift | 2,000 ps, 10,000 ps | met in both modes | met in both modes | signoff_release (6f22ef4) | met in both modes | signoff_1200 (aff89ad) |
-| Port budgets: ingest, node, AHB, scan | 410, 360, 900, 4,000 ps | met | met | signoff_release (6f22ef4) | met | signoff_1200 (aff89ad) |
-| Port register skew, worst corner | 5% of the period | 7.9 ps (FF) | 8.0 ps (FF) | signoff_release (6f22ef4) | 6.4 ps (against 41.7 ps) | signoff_1200 (aff89ad) |
-| core_clk skew, all registers | 5% of the period (45.5 ps) | 42.3 ps, the block's least margin against a bar | 42.3 ps | signoff_release (6f22ef4) | 19.2 ps (against 41.7 ps) | signoff_1200 (aff89ad) |
+| Core clock setup at SS, 0.63 V, 100 C | 909 ps, 27 ps uncertainty, 5% OCV | +24.0 ps | +20.5 ps (new capacitance) | signoff_release (6f22ef4) | +30.5 ps at 833 ps | signoff_release_11 (1e699a7) |
+| Hold at FF and SS | 8 ps uncertainty | +9.1 ps (FF), +32.1 ps (SS) | +12.8 ps (FF), +37.2 ps (SS) | signoff_release (6f22ef4) | +13.2 ps (FF), +35.8 ps (SS) | signoff_release_11 (1e699a7) |
+| Fabric clock, scan shift | 2,000 ps, 10,000 ps | met in both modes | met in both modes | signoff_release (6f22ef4) | met in both modes | signoff_release_11 (1e699a7) |
+| Port budgets: ingest, node, AHB, scan | 410, 360, 900, 4,000 ps | met | met | signoff_release (6f22ef4) | met | signoff_release_11 (1e699a7) |
+| Port register skew, worst corner | 5% of the period | 7.9 ps (FF) | 8.0 ps (FF) | signoff_release (6f22ef4) | 6.4 ps (against 41.7 ps) | signoff_release_11 (1e699a7) |
+| core_clk skew, all registers | 5% of the period (45.5 ps) | 42.3 ps, the block's least margin against a bar | 42.3 ps | signoff_release (6f22ef4) | 19.2 ps (against 41.7 ps) | signoff_release_11 (1e699a7) |
 | Single-cycle loops after routing, SS | 20 ps for the kit update | loops +71.0 or more, stage outputs +26.6 or more | loops +66.5 or more, stage outputs +20.8 or more | `make loops`, `make loops-eco` in signoff_release (6f22ef4) | loops +85.9 or more, stage outputs +20.2 or more, at 833 ps | `make loops-eco` on the grade, grade_1200_route (aff89ad) |
-| Latency, last primitive in to last node out | 3,200 cycles, the same for every chunk | 3,101, spread 0 | 3,101, spread 0 | signoff_release (6f22ef4) | 3,101, spread 0 | signoff_1200 (aff89ad) |
-| Chunk period, back to back | 3,700 cycles | 3,613 | 3,613 | signoff_release (6f22ef4) | 3,613 | signoff_1200 (aff89ad) |
-| Outline, starting utilization | about 2:1, 53%; die 24,500 to 28,000 um2 | 228.96 x 115.56 um (1.98:1), 53.0%, 26,459 um2 | unchanged | runs/route_w8.rst, signoff_release (6f22ef4) | 228.96 x 115.56 um, the same pins in the same order | signoff_1200 (aff89ad), `make pin-order` |
-| Signal layers | M1 to M7 | nothing above M7 | nothing above M7 | signoff_release (6f22ef4) | nothing above M7 | signoff_1200 (aff89ad) |
+| Latency, last primitive in to last node out | 3,200 cycles, the same for every chunk | 3,101, spread 0 | 3,101, spread 0 | signoff_release (6f22ef4) | 3,101, spread 0 | signoff_release_11 (1e699a7) |
+| Chunk period, back to back | 3,700 cycles | 3,613 | 3,613 | signoff_release (6f22ef4) | 3,613 | signoff_release_11 (1e699a7) |
+| Outline, starting utilization | about 2:1, 53%; die 24,500 to 28,000 um2 | 228.96 x 115.56 um (1.98:1), 53.0%, 26,459 um2 | unchanged | runs/route_w8.rst, signoff_release (6f22ef4) | 228.96 x 115.56 um, the same pins in the same order | signoff_release_11 (1e699a7), `make pin-order` |
+| Signal layers | M1 to M7 | nothing above M7 | nothing above M7 | signoff_release (6f22ef4) | nothing above M7 | signoff_release_11 (1e699a7) |
 | SLVT share | at most 35% | 0% | 0% | `make vt-share`, `make eco-check` in signoff_release (6f22ef4) | 3.4% of 53,714 cells | `make vt-share`, grade_1200_route (aff89ad) |
-| Static IR drop | 3% a rail | VDD 1.13%, VSS 1.30% | VDD 1.13%, VSS 1.30% | signoff_release (6f22ef4) (estimates) | VDD 1.24%, VSS 1.43% (estimates) | signoff_1200 (aff89ad) |
-| DRC, LVS, routing | no class beyond a stock block's | clean | clean | signoff_release (6f22ef4) | clean | signoff_1200 (aff89ad) |
+| Static IR drop | 3% a rail | VDD 1.13%, VSS 1.30% | VDD 1.13%, VSS 1.30% | signoff_release (6f22ef4) (estimates) | VDD 1.24%, VSS 1.43% (estimates) | signoff_release_11 (1e699a7) |
+| DRC, LVS, routing | no class beyond a stock block's | clean | clean | signoff_release (6f22ef4) | clean | signoff_release_11 (1e699a7) |
 | Scan | 15 chains on core_clk, 1 on fab_clk | 856 or 857 flops a core chain, 56 on fab_clk, shift simulation passes | the same chains | `make scan-sim` in signoff_release (6f22ef4) | the same chains, shift simulation passes | `make scan-sim` on the grade (aff89ad) |
 | Banned cells of the kit update | none after the ECO | none | none | `make banned-cells`, `make eco-check` in signoff_release (6f22ef4) | none from synthesis on | `make banned-cells`, grade_1200_route (aff89ad) |
 | Frozen instances at frozen locations | at least 90% | | 99.65% (49,804 of 49,978) | `make eco-check` in signoff_release (6f22ef4) |  |  |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 16 of 20 | the same | signoff_release (6f22ef4) | 100%, 100%; 30 of 30, 17 of 20 | signoff_1200 (aff89ad) |
-| Power (workload at TT) | | 82.0 mW | 82.1 mW | signoff_release (6f22ef4) (estimates) | 89.9 mW at 833 ps (estimate) | signoff_1200 (aff89ad) |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 16 of 20 | the same | signoff_release (6f22ef4) | 100%, 100%; 30 of 30, 17 of 20 | signoff_release_11 (1e699a7) |
+| Power (workload at TT) | | 82.0 mW | 82.1 mW | signoff_release (6f22ef4) (estimates) | 89.9 mW at 833 ps (estimate) | signoff_release_11 (1e699a7) |
 
 ## Using the repository
 
