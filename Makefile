@@ -7,12 +7,14 @@ SHELL := /bin/bash
 
 DESIGN := bvhb
 
-# Level of the build: the released block, or the 1,200 MHz grade (GRADE=1200) in folders of its own
+# Level of the build: the released block, the 1,200 MHz grade (VARIANT=1200, or
+# GRADE=1200) or the compact derivative (VARIANT=compact), each in folders of its own
 GRADE ?=
-ifneq ($(filter-out 1200,$(GRADE)),)
-$(error GRADE is empty or 1200, not '$(GRADE)')
+VARIANT ?= $(GRADE)
+ifneq ($(filter-out 1200 compact,$(VARIANT)),)
+$(error VARIANT is empty, 1200 or compact, not '$(VARIANT)')
 endif
-LEVEL := $(DESIGN)$(if $(GRADE),_$(GRADE))
+LEVEL := $(DESIGN)$(if $(VARIANT),_$(VARIANT))
 BUILD_DIR := build/$(LEVEL)
 THREADS ?= 4
 PYTHON ?= python3
@@ -44,10 +46,10 @@ include $(sort $(wildcard tools/*.mk))
 
 # Count banned cells in the synthesized netlist
 # The frozen design may hold SLVT sequential cells, which the kit update swaps.
-# The grade is built on the updated kit, so it may hold none.
+# The grade and the compact derivative are built on the updated kit, so they may hold none.
 .PHONY: banned-cells banned-cells-selftest
 BANNED_NETLIST ?= $(BUILD_DIR)/synth/bvhb.v
-BANNED_ALLOW ?= $(if $(GRADE),,--allow slvt_sequential)
+BANNED_ALLOW ?= $(if $(VARIANT),,--allow slvt_sequential)
 banned-cells: $(BANNED_NETLIST)
 	$(PYTHON) scripts/count_banned_cells.py $(BANNED_ALLOW) $<
 
@@ -73,9 +75,32 @@ floorplan-check-selftest: $(PLACE_DEF)
 	@mkdir -p $(BUILD_DIR)/selftest
 	sed -E -e '/^ *- u_buffer_a\.u_bank0\.u_macro fakeram7_128x64 /s/\) FN ;/) N ;/' $(PLACE_DEF) > $(BUILD_DIR)/selftest/turned_macro.def
 	@if cmp -s $(PLACE_DEF) $(BUILD_DIR)/selftest/turned_macro.def; then echo "floorplan-check-selftest: FAIL, no macro was turned"; exit 1; fi
-	@if $(PYTHON) scripts/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_DEF) $(BUILD_DIR)/selftest/turned_macro.def > $(BUILD_DIR)/selftest/turned_macro.log 2>&1; then \
+	@if $(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_CHECK_ARGS) --floorplan $(FLOORPLAN_DEF) $(BUILD_DIR)/selftest/turned_macro.def > $(BUILD_DIR)/selftest/turned_macro.log 2>&1; then \
 	  echo "floorplan-check-selftest: FAIL, a turned buffer A macro passed"; exit 1; \
 	else echo "floorplan-check-selftest: PASS, a turned buffer A macro was refused"; fi
+
+# Show that the compact derivative's floorplan check holds its own figures
+# The derivative's placement is refused against the released block's 53% start,
+# and with box-store banks 2 and 3 moved 1.728 um west into the emitter column.
+.PHONY: floorplan-check-compact-selftest
+floorplan-check-compact-selftest: $(PLACE_DEF)
+	@test "$(VARIANT)" = compact || { echo "floorplan-check-compact-selftest: give VARIANT=compact" >&2; exit 1; }
+	@mkdir -p $(BUILD_DIR)/selftest
+	@if $(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_CHECK_ARGS) --config tests/cases/floorplan_start_53.mk \
+	  --floorplan $(FLOORPLAN_DEF) $(PLACE_DEF) > $(BUILD_DIR)/selftest/start_53.log 2>&1; then \
+	  echo "floorplan-check-compact-selftest: FAIL, a 62.6% start passed against a 53% target"; exit 1; fi
+	@grep -q "^check: utilization at the start .*FAIL" $(BUILD_DIR)/selftest/start_53.log || \
+	  { echo "floorplan-check-compact-selftest: FAIL, the 53% target failed for another reason"; exit 1; }
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  moved = re.sub(r"(- u_box_store\.u_bank[23]\.u_macro fakeram_256x64 .*?\( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) - 1728), text); \
+	  open(sys.argv[2], "w").write(moved)' $(PLACE_DEF) $(BUILD_DIR)/selftest/narrow_emitter.def
+	@if cmp -s $(PLACE_DEF) $(BUILD_DIR)/selftest/narrow_emitter.def; then echo "floorplan-check-compact-selftest: FAIL, no macro was moved"; exit 1; fi
+	@if $(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_CHECK_ARGS) --floorplan $(FLOORPLAN_DEF) \
+	  $(BUILD_DIR)/selftest/narrow_emitter.def > $(BUILD_DIR)/selftest/narrow_emitter.log 2>&1; then \
+	  echo "floorplan-check-compact-selftest: FAIL, a 37.3 um emitter column passed"; exit 1; fi
+	@grep -q "^check: emitter column at least .*FAIL" $(BUILD_DIR)/selftest/narrow_emitter.log || \
+	  { echo "floorplan-check-compact-selftest: FAIL, the narrow emitter column failed for another reason"; exit 1; }
+	@echo "floorplan-check-compact-selftest: PASS, a 53% start target and a 37.3 um emitter column were refused"
 
 # Hold the pins of the routed layout to release 1.0's order
 PIN_ORDER_REFERENCE := views/frozen/bvhb_pins.csv
@@ -102,9 +127,35 @@ pin-order-selftest: $(PIN_ORDER_DEF)
 	  echo "pin-order-selftest: FAIL, a layout with ing_box[0] and ing_box[1] swapped passed"; exit 1; \
 	else echo "pin-order-selftest: PASS, a layout with ing_box[0] and ing_box[1] swapped was refused"; fi
 
-# Hold a released level's DEF to release 1.0's, byte for byte
-# The hashes were taken from the release 1.0 gate's build (runs/signoff_release.rst).
-RELEASE_DEFS := runs/release_1.0_defs.sha256
+# Hold the compact derivative's pins to release 1.0's order, with positions scaled by each edge
+COMPACT_PIN_DIE := $(shell awk '/^export DIE_AREA/ {print $$6 "x" $$7}' flow/config_compact.mk)
+
+.PHONY: pin-order-scaled pin-order-scaled-selftest
+pin-order-scaled: $(PIN_ORDER_DEF)
+	@mkdir -p $(PIN_ORDER_DIR)
+	$(PYTHON) scripts/pin_order.py $(PIN_ORDER_DEF) $(PIN_ORDER_DIR)/bvhb_pins.csv
+	$(PYTHON) scripts/compare_pin_order.py $(PIN_ORDER_REFERENCE) 228.96x115.56 $(PIN_ORDER_DIR)/bvhb_pins.csv $(COMPACT_PIN_DIE)
+
+# Show that the scaled comparison refuses two swapped pins and a pin off its scaled place
+pin-order-scaled-selftest: $(PIN_ORDER_DEF)
+	@mkdir -p $(PIN_ORDER_DIR)/selftest
+	$(PYTHON) scripts/pin_order.py $(PIN_ORDER_DEF) $(PIN_ORDER_DIR)/selftest/scaled.csv
+	sed -e 's/^ing_box\[0\],/SWAPPED,/' -e 's/^ing_box\[1\],/ing_box[0],/' -e 's/^SWAPPED,/ing_box[1],/' \
+	  $(PIN_ORDER_DIR)/selftest/scaled.csv > $(PIN_ORDER_DIR)/selftest/swapped.csv
+	@if $(PYTHON) scripts/compare_pin_order.py $(PIN_ORDER_REFERENCE) 228.96x115.56 $(PIN_ORDER_DIR)/selftest/swapped.csv $(COMPACT_PIN_DIE); then \
+	  echo "pin-order-scaled-selftest: FAIL, ing_box[0] and ing_box[1] swapped passed"; exit 1; fi
+	$(PYTHON) -c 'import sys; rows = open(sys.argv[1]).read().splitlines(); \
+	  rows = [row.rsplit(",", 1)[0] + ",%.3f" % (float(row.rsplit(",", 1)[1]) + 2.0) if row.startswith("node_valid,") else row for row in rows]; \
+	  open(sys.argv[2], "w").write("\n".join(rows) + "\n")' $(PIN_ORDER_DIR)/selftest/scaled.csv $(PIN_ORDER_DIR)/selftest/moved.csv
+	@if cmp -s $(PIN_ORDER_DIR)/selftest/scaled.csv $(PIN_ORDER_DIR)/selftest/moved.csv; then echo "pin-order-scaled-selftest: FAIL, node_valid was not moved"; exit 1; fi
+	@if $(PYTHON) scripts/compare_pin_order.py $(PIN_ORDER_REFERENCE) 228.96x115.56 $(PIN_ORDER_DIR)/selftest/moved.csv $(COMPACT_PIN_DIE); then \
+	  echo "pin-order-scaled-selftest: FAIL, node_valid 2 um off its scaled place passed"; exit 1; fi
+	@echo "pin-order-scaled-selftest: PASS, two swapped pins and a pin 2 um off its scaled place were refused"
+
+# Hold a released level's DEF to its release, byte for byte
+# The hashes were taken from the gates' builds: frozen and ECO from release 1.0
+# (runs/signoff_release.rst), the grade from release 1.1 (runs/signoff_release_11.rst).
+RELEASE_DEFS := runs/released_defs.sha256
 RELEASED_DEF ?= $(FINAL_DEF)
 RELEASED_DEF_NAME = $(patsubst $(CURDIR)/%,%,$(RELEASED_DEF))
 
@@ -112,8 +163,8 @@ RELEASED_DEF_NAME = $(patsubst $(CURDIR)/%,%,$(RELEASED_DEF))
 released-def: $(RELEASED_DEF)
 	@grep -q "  $(RELEASED_DEF_NAME)$$" $(RELEASE_DEFS) || { echo "released-def: FAIL, $(RELEASE_DEFS) has no hash of $(RELEASED_DEF_NAME)"; exit 1; }
 	@if grep "  $(RELEASED_DEF_NAME)$$" $(RELEASE_DEFS) | sha256sum --check --strict; then \
-	  echo "released-def: PASS, $(RELEASED_DEF_NAME) is release 1.0's"; \
-	else echo "released-def: FAIL, $(RELEASED_DEF_NAME) differs from release 1.0's"; exit 1; fi
+	  echo "released-def: PASS, $(RELEASED_DEF_NAME) is the released one"; \
+	else echo "released-def: FAIL, $(RELEASED_DEF_NAME) differs from the released one"; exit 1; fi
 
 # Show that the comparison refuses a DEF with one coordinate changed
 released-def-selftest: $(RELEASED_DEF)
@@ -124,11 +175,13 @@ released-def-selftest: $(RELEASED_DEF)
 	  echo "released-def-selftest: FAIL, a moved copy passed"; exit 1; \
 	else echo "released-def-selftest: PASS, a copy with one coordinate changed was refused"; fi
 
-# Checks of a landing, in four lanes side by side
+# Checks of a landing, in five lanes side by side
 CI_SIGNOFF_OUT := build/signoff/ci
 CI_FUNCTION := lock,design,bench,coverage,mutants
+# The grade and the derivative share the updated kit, which is generated first.
 .PHONY: ci
 ci:
+	$(MAKE) eco-kit
 	$(PYTHON) scripts/run_checks.py --logs build/ci \
 	  --lane "model=$(PYTHON) -m pytest -p no:cacheprovider -q tests/model ;; \
 	    elaboration=tests/elab/run.sh ;; \
@@ -149,19 +202,24 @@ ci:
 	  --lane "grade_synth=$(MAKE) synth GRADE=1200 ;; \
 	    grade_banned_cells=$(MAKE) banned-cells eco-check-banned-selftest GRADE=1200 ;; \
 	    grade_place=$(MAKE) place GRADE=1200 ;; \
-	    grade_early=signoff run signoff/$(DESIGN)_1200.toml --early build/bvhb_1200/place/bvhb.def -j 4 --out $(CI_SIGNOFF_OUT)/early_1200"
+	    grade_early=signoff run signoff/$(DESIGN)_1200.toml --early build/bvhb_1200/place/bvhb.def -j 4 --out $(CI_SIGNOFF_OUT)/early_1200" \
+	  --lane "compact_synth=$(MAKE) synth VARIANT=compact ;; \
+	    compact_banned_cells=$(MAKE) banned-cells VARIANT=compact ;; \
+	    compact_place=$(MAKE) place VARIANT=compact ;; \
+	    compact_floorplan=$(MAKE) floorplan-check floorplan-check-compact-selftest VARIANT=compact ;; \
+	    compact_early=signoff run signoff/$(DESIGN)_compact.toml --early build/bvhb_compact/place/bvhb.def -j 4 --out $(CI_SIGNOFF_OUT)/early_compact"
 
-# Rebuild every level, frozen, ECO and the 1,200 MHz grade, to GDS and the hand-off
-# views, then run each level's sign-off configuration and own checks
+# Rebuild every level, frozen, ECO, the 1,200 MHz grade and the compact derivative,
+# to GDS and the hand-off views, then run each level's sign-off configuration and own checks
 # SIGNOFF_FLAGS=--release makes every sign-off run the release gate, and
 # SIGNOFF_LEVELS names a part of the levels, which are built in this order.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS ?= frozen eco grade
+SIGNOFF_LEVELS ?= frozen eco grade compact
 FINAL_NETLIST := $(ORFS_RESULTS)/6_final.v
 GRADE_ECO := build/bvhb_1200/eco/bvhb_1200_eco
-ifneq ($(filter-out frozen eco grade,$(SIGNOFF_LEVELS)),)
-$(error SIGNOFF_LEVELS takes frozen, eco and grade, not '$(SIGNOFF_LEVELS)')
+ifneq ($(filter-out frozen eco grade compact,$(SIGNOFF_LEVELS)),)
+$(error SIGNOFF_LEVELS takes frozen, eco, grade and compact, not '$(SIGNOFF_LEVELS)')
 endif
 
 # Layout and views of each level
@@ -170,9 +228,11 @@ endif
 SIGNOFF_LAYOUT_frozen := final
 SIGNOFF_LAYOUT_eco := eco
 SIGNOFF_LAYOUT_grade := grade-eco
+SIGNOFF_LAYOUT_compact := compact-eco
 SIGNOFF_VIEWS_frozen := views
 SIGNOFF_VIEWS_eco := views-eco
 SIGNOFF_VIEWS_grade := views-grade
+SIGNOFF_VIEWS_compact := views-compact
 SIGNOFF_VIEWS_LOGS := build/signoff_views
 
 # Sign-off and own checks of each level, one lane each
@@ -196,7 +256,16 @@ SIGNOFF_LANE_grade := grade_signoff=signoff run signoff/$(DESIGN)_1200.toml $(SI
   grade_banned_cells=$(MAKE) banned-cells banned-cells-selftest eco-check-banned-selftest GRADE=1200 BANNED_NETLIST=$(GRADE_ECO).v ;; \
   grade_floorplan=$(MAKE) floorplan-check floorplan-check-selftest GRADE=1200 ;; \
   grade_loops=$(MAKE) loops-eco loops-selftest $(GRADE_ECO_ARGS) ;; \
-  grade_pin_order=$(MAKE) pin-order pin-order-selftest GRADE=1200 PIN_ORDER_DEF=$(GRADE_ECO).def
+  grade_pin_order=$(MAKE) pin-order pin-order-selftest GRADE=1200 PIN_ORDER_DEF=$(GRADE_ECO).def ;; \
+  grade_release_def=$(MAKE) released-def GRADE=1200 RELEASED_DEF=$(GRADE_ECO).def
+SIGNOFF_LANE_compact := compact_signoff=signoff run signoff/$(DESIGN)_compact.toml $(SIGNOFF_FLAGS) -j 5 --out $(SIGNOFF_OUT)_compact ;; \
+  compact_reset_xcheck=env XCHECK_BUILD=build/tb/xcheck_compact tests/xcheck/run.sh ;; \
+  compact_scan_shift=$(MAKE) scan-sim VARIANT=compact SCAN_DB=$(COMPACT_ECO).odb SCAN_DIR=build/scan_compact ;; \
+  compact_vt_share=$(MAKE) vt-share VARIANT=compact VT_SHARE_DESIGN=$(COMPACT_ECO).def ;; \
+  compact_banned_cells=$(MAKE) banned-cells banned-cells-selftest eco-check-banned-selftest VARIANT=compact BANNED_NETLIST=$(COMPACT_ECO).v ;; \
+  compact_floorplan=$(MAKE) floorplan-check floorplan-check-selftest floorplan-check-compact-selftest VARIANT=compact ;; \
+  compact_loops=$(MAKE) loops-eco loops-selftest $(COMPACT_ECO_ARGS) ;; \
+  compact_pin_order=$(MAKE) pin-order-scaled pin-order-scaled-selftest VARIANT=compact PIN_ORDER_DEF=$(COMPACT_ECO).def
 
 .PHONY: signoff
 signoff:

@@ -2,7 +2,7 @@
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach lef [glob $platform/lef/asap7sc7p5t_28_{L,R}_1x_220121a.lef] {
+foreach lef [glob $platform/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef] {
   read_lef $lef
 }
 read_lef $platform/lef/fakeram7_128x64.lef

@@ -18,6 +18,10 @@ COLUMNS = [
 ]
 COLUMN_TOLERANCE = 3.0
 
+# The compact derivative sizes its columns from the units' cell areas, so its
+# macros have no planned x. Its emitter column keeps a minimum width instead.
+COMPACT_COLUMNS = [(label, pattern, orient, None, count) for label, pattern, orient, _, count in COLUMNS]
+
 # Pin sides and layers by port
 PIN_FIELDS = [
     (r"ing_", "west", {"M4", "M6"}),
@@ -228,25 +232,26 @@ def check_utilization(checker, floorplan, design, sizes, core, target):
         utilization = 100.0 * (cells + macros) / core_area
         if label == "start":
             checker.report("utilization at the start", abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                           "%.1f%% (cells %.0f + macros %.0f um2 over %.0f um2), target %.0f%%" % (
+                           "%.1f%% (cells %.0f + macros %.0f um2 over %.0f um2), target %.1f%%" % (
                                utilization, cells, macros, core_area, target))
         else:
             print("info:  placed utilization %.1f%% (cells %.0f um2 with repair buffers)" % (utilization, cells))
 
 
-def check_macros(checker, design, sizes, core, halo):
+def check_macros(checker, design, sizes, core, halo, columns, emitter_min):
     boxes = macro_boxes(design, sizes)
     checker.report("twelve macros placed", len(boxes) == 12, "%d found" % len(boxes))
     column_boxes = []
-    for label, pattern, orient, target, count in COLUMNS:
+    for label, pattern, orient, target, count in columns:
         names = sorted(name for name in boxes if re.search(pattern, name))
         found = [boxes[name] for name in names]
         orients = {design["components"][name]["orient"] for name in names}
         xs = {round(box[0], 3) for box in found}
         ok = len(names) == count and orients == {orient} and len(xs) == 1 and all(
-            abs(box[0] - target) <= COLUMN_TOLERANCE for box in found)
-        checker.report("column %s" % label, ok, "%d macros, x %s (plan %.1f), %s" % (
-            len(names), ", ".join("%.3f" % x for x in sorted(xs)), target, "/".join(sorted(orients))))
+            target is None or abs(box[0] - target) <= COLUMN_TOLERANCE for box in found)
+        plan = "sized by the floorplan" if target is None else "plan %.1f" % target
+        checker.report("column %s" % label, ok, "%d macros, x %s (%s), %s" % (
+            len(names), ", ".join("%.3f" % x for x in sorted(xs)), plan, "/".join(sorted(orients))))
         stack = sorted(found, key=lambda box: box[1])
         flush = all(abs(upper[1] - lower[3] - STACK_GAP) < 1e-3 for lower, upper in zip(stack, stack[1:]))
         checker.report("column %s stacked %.3f um apart" % (label, STACK_GAP), bool(stack) and flush, "y %s" % ", ".join(
@@ -265,8 +270,20 @@ def check_macros(checker, design, sizes, core, halo):
             off_grid.append(name)
     checker.report("macros on sites and M4 tracks", not off_grid, "%d off the grid" % len(off_grid))
 
-    # Narrow gaps between columns must carry a hard blockage
+    # Keep the columns in the order of the data flow
     column_boxes.sort(key=lambda item: item[1][0])
+    order = [label for label, _ in column_boxes]
+    checker.report("columns west to east", order == [column[0] for column in columns], ", ".join(order))
+
+    # Keep the emitter column's width
+    if emitter_min is not None:
+        east_edges = {label: box for label, box in column_boxes}
+        west_box = east_edges.get("box store banks 0 and 1")
+        east_box = east_edges.get("box store banks 2 and 3")
+        width = east_box[0] - west_box[2] if west_box and east_box else float("nan")
+        checker.report("emitter column at least %.1f um" % emitter_min, width >= emitter_min - 1e-3, "%.2f um" % width)
+
+    # Narrow gaps between columns must carry a hard blockage
     missing = []
     for (_, west), (label, east) in zip(column_boxes, column_boxes[1:]):
         gap = east[0] - west[2]
@@ -427,14 +444,19 @@ def check_chains(checker, design):
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow settings to the floorplan targets.")
     parser.add_argument("placed_def")
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", required=True, action="append",
+                        help="flow settings, read in order, so that a later file overrides an earlier one")
+    parser.add_argument("--plan", choices=("block", "compact"), default="block",
+                        help="the released block's columns at planned x, or the compact derivative's sized columns")
     parser.add_argument("--floorplan", help="DEF written after the floorplan, for the starting utilization")
     parser.add_argument("--lef-dir", default=PLATFORM_LEF_DIR)
     args = parser.parse_args()
 
     checker = Checker()
     try:
-        config = read_config(args.config)
+        config = {}
+        for path in args.config:
+            config.update(read_config(path))
         sizes = read_lef_sizes(args.lef_dir)
         print("check: reading %s" % args.placed_def)
         design = read_def(args.placed_def)
@@ -448,7 +470,10 @@ def main():
             checker.report("utilization at the start", False, "no floorplan DEF given")
         check_utilization(checker, floorplan, design, sizes, core, float(config.get("UTILIZATION_TARGET", "nan")))
         halo = (float(config.get("MACRO_ROWS_HALO_X", "0")), float(config.get("MACRO_ROWS_HALO_Y", "0")))
-        check_macros(checker, design, sizes, core, halo)
+        if args.plan == "compact":
+            check_macros(checker, design, sizes, core, halo, COMPACT_COLUMNS, float(config["EMITTER_MIN_WIDTH"]))
+        else:
+            check_macros(checker, design, sizes, core, halo, COLUMNS, None)
         check_pins(checker, design)
         check_chains(checker, design)
     except (OSError, ValueError, KeyError, IndexError) as error:
