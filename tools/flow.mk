@@ -7,7 +7,7 @@ PYTHON ?= python3
 
 BVHB_BUILD := $(abspath $(BUILD_DIR))
 BVHB_NETLIST ?= $(BUILD_DIR)/synth/bvhb.v
-FLOW_VARIANT := $(if $(GRADE),g$(GRADE),base)
+FLOW_VARIANT := $(if $(filter 1200,$(VARIANT)),g1200,$(or $(VARIANT),base))
 ORFS_WORK := $(BVHB_BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/bvhb/$(FLOW_VARIANT)
 ORFS_LOGS := $(ORFS_WORK)/logs/asap7/bvhb/$(FLOW_VARIANT)
@@ -23,21 +23,29 @@ FLOW_CONSTRAINTS := constraints/bvhb.sdc
 FLOW_PLATFORM :=
 
 # The grade adds its settings and constraints, and runs on the updated kit from placement on
-ifeq ($(GRADE),1200)
+ifeq ($(VARIANT),1200)
 FLOW_SOURCES += flow/config_1200.mk $(wildcard constraints/bvhb_1200/*.sdc) $(ECO_KIT)
 FLOW_CONFIG := flow/config_1200.mk
 FLOW_CONSTRAINTS := constraints/bvhb_1200/bvhb_1200.sdc
 FLOW_PLATFORM := $(abspath build/eco/kit/platform)
 CLOCK_REPORT_ARGS := --period-ps 833
 endif
+
+# The compact derivative keeps the block's constraints, has its own outline and
+# floorplan, and runs on the updated kit from placement on
+ifeq ($(VARIANT),compact)
+FLOW_SOURCES += flow/config_compact.mk $(ECO_KIT)
+FLOW_CONFIG := flow/config_compact.mk
+FLOW_PLATFORM := $(abspath build/eco/kit/platform)
+endif
 CTS_SOURCES := flow/cts_setup.tcl flow/cts_repair.tcl flow/clock_arrival.tcl flow/stage_report.tcl
-ifeq ($(GRADE),1200)
+ifneq ($(VARIANT),)
 CTS_SOURCES += flow/cts_repair_1200.tcl flow/macro_clock_buffers.tcl
 endif
 GRT_SOURCES := flow/global_route_setup.tcl flow/grt_report.tcl
 FINAL_SOURCES := flow/final_report.tcl flow/final_report_rc.tcl
 PLACE_SOURCES := $(FLOW_SOURCES) flow/floorplan.tcl flow/floorplan_dont_use.tcl flow/pdn.tcl flow/pins.tcl \
-  flow/report_place.tcl flow/scan_stitch.tcl flow/scan_swap.tcl
+  flow/report_place.tcl flow/scan_stitch.tcl flow/scan_swap.tcl $(if $(filter compact,$(VARIANT)),flow/floorplan_compact.tcl)
 FLOW_SDC := $(BVHB_BUILD)/flow.sdc
 
 # The netlist comes from synthesis, so the flow's own synthesis only copies it.
@@ -53,7 +61,7 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 place: $(PLACE_DEF)
 
 # Hash the placement inputs
-$(BVHB_BUILD)/place_inputs.sha256: FORCE $(BVHB_NETLIST) $(if $(GRADE),$(ECO_KIT))
+$(BVHB_BUILD)/place_inputs.sha256: FORCE $(BVHB_NETLIST) $(if $(VARIANT),$(ECO_KIT))
 	$(call content_hash,$@,$(BVHB_NETLIST) $(PLACE_SOURCES) scripts/column_crossings.py,laypnr $(shell $(LAYPNR) -version 2>/dev/null) flow=$(FLOW_HOME))
 
 # Run floorplan, scan, power grid and placement from a clean work folder
@@ -73,8 +81,10 @@ $(PLACE_DEF): $(BVHB_BUILD)/place_inputs.sha256
 	sed -n '/Final congestion report/,/Total wirelength/p' $(ORFS_LOGS)/report_place.log > $(PLACE_DIR)/congestion.txt
 	$(PYTHON) scripts/column_crossings.py $(PLACE_DEF) $(PLACE_DIR)/bvhb.guide | tee $(PLACE_DIR)/crossings.txt
 
+FLOORPLAN_CHECK_ARGS := --config flow/config.mk $(if $(filter compact,$(VARIANT)),--config flow/config_compact.mk --plan compact)
+
 floorplan-check: $(PLACE_DEF)
-	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_DEF) $(PLACE_DEF)
+	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_CHECK_ARGS) --floorplan $(FLOORPLAN_DEF) $(PLACE_DEF)
 
 # Draw the placed layout and its congestion with OpenROAD's viewer
 place-image: $(PLACE_DEF)

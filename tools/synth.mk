@@ -8,7 +8,7 @@ SYNTH_THRESHOLDS := LVT RVT
 MERGE_WIDTH ?=
 
 # The grade's constraints, and SLVT logic cells beside LVT and RVT
-ifeq ($(GRADE),1200)
+ifeq ($(VARIANT),1200)
 SYNTH_SDC := constraints/bvhb_1200/bvhb_1200.sdc
 SYNTH_SDC_FILES := $(wildcard constraints/bvhb_1200/*.sdc)
 SYNTH_THRESHOLDS := LVT RVT SLVT
@@ -33,7 +33,7 @@ $(SYNTH_LIB_DIR)/%.lib: $(LIB_SOURCE_DIR)/%.lib
 SYNTH_INPUTS := tools/synth.tcl tools/check_synth_log.sh $(RTL_FILES) $(SYNTH_SDC_FILES) $(SYNTH_LIBS)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE | $(SYNTH_LIBS)
-	$(call content_hash,$@,$(SYNTH_INPUTS),gatesyn $(shell gatesyn --version 2>/dev/null) threads=$(THREADS) width=$(MERGE_WIDTH) rtl=$(RTL_FILES)$(if $(GRADE), thresholds=$(SYNTH_THRESHOLDS)))
+	$(call content_hash,$@,$(SYNTH_INPUTS),gatesyn $(shell gatesyn --version 2>/dev/null) threads=$(THREADS) width=$(MERGE_WIDTH) rtl=$(RTL_FILES)$(if $(VARIANT), thresholds=$(SYNTH_THRESHOLDS)))
 
 # Synthesize, then fail on any constraint that matched nothing or left an endpoint untimed
 $(SYNTH_DIR)/bvhb.v: $(SYNTH_DIR)/inputs.sha256
