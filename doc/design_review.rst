@@ -5,7 +5,11 @@ The plan was reviewed against the requirements before design work started,
 and again after the first fixes. The rows from 20 on come from a review of
 the width-8 plan and the changed merge RTL, and the rows from 22 on from a
 review of the clock plan of the speed grade bvhb_1200 (specification, speed
-grade), which changes no RTL. Each row gives a failing case that the review
+grade), which changes no RTL. Rows 27 to 30 are findings 16 to 19 of the
+review of the plan with the compact derivative bvhb_compact, and the rows from
+31 on come from a second review of the derivative's floorplan plan
+(specification, compact derivative) by a reviewer who read only the
+requirements and that plan. Each row gives a failing case that the review
 worked through, its severity, the fix in the design, the test or run that
 covers it, and its state. A row is planned until its run exists, and open
 while its run misses a bound. Testbench runs are named by their ``+test``
@@ -306,4 +310,114 @@ feedback register.
      - None needed: both are the kit's own master names.
      - The floorplan check's macro count and placement in CI
        (``make floorplan-check``, 12 macros)
+     - Passing
+   * - 27
+     - The derivative review found that the derivative cannot start at 53%:
+       cells and macros take 13,629 um2, which at 53% need the 25,715 um2
+       core of release 1.0, while a 212 x 106 um die has a core of about
+       21,780 um2, which gives 62.6%.
+     - Major
+     - The derivative's starting utilization is its own, 62.6%, held by its
+       floorplan check (``UTILIZATION_TARGET`` in
+       ``flow/config_compact.mk``). The frozen block and the grade keep 53%.
+     - ``make floorplan-check VARIANT=compact`` (62.6% measured) and
+       ``floorplan-check-compact-selftest``, which refuses the derivative's
+       placement against a 53% target
+     - Passing, see runs/compact_floorplan.rst
+   * - 28
+     - The derivative review found the emitter column, not the merge column,
+       to be the densest: with its 2,635 stack flops and scan it takes about
+       2,130 um2, 48% of its column in release 1.0, and a column scaled by
+       0.89 would start near 59% and pass 65% after repair.
+     - Major
+     - The floorplan script sizes the columns from each unit's cell area with
+       scan at the floorplan stage, keeps the emitter column at least 39 um
+       wide, counts the box-store stacks' end channels and the node field as
+       emitter area, and narrows the west column instead. It refuses a column
+       above 60% and an emitter column below 39 um.
+     - The floorplan report before placement (emitter 46.2%, west 44.7%,
+       merge 54.1%), ``floorplan-check-compact-selftest`` (a 37.3 um emitter
+       column is refused) and the placed congestion map
+     - Passing, see runs/compact_floorplan.rst and runs/compact_place.rst
+   * - 29
+     - The derivative review found the height beside a buffer stack
+       overstated: the stack is 87.7 um with its gaps, so 16.1 um remain in
+       the derivative (25.7 um in release 1.0), not 17.4 um.
+     - Minor
+     - The floorplan report reads each stack's height from the placed macros
+       and counts the M2 and M4 tracks of its end channels against the nets
+       that cross the column.
+     - The floorplan report (channels of 7.6 and 8.4 um at each buffer stack,
+       444 M2 and 333 M4 tracks) and the route guides' crossings at placement
+     - Passing, see runs/compact_floorplan.rst
+   * - 30
+     - The derivative review found that the bump pattern of the frozen block
+       on a 212 x 106 um die would give 17 VDD and 16 VSS bumps, and
+       questioned whether 3% is the block's share of the drop.
+     - Moderate
+     - The pattern (VDD and VSS alternating every 20 um, rows 35 um apart)
+       gives 3 rows of 10 bumps on the 212.112 x 105.84 um die, 15 of each
+       rail. The pads then cover 96 feed points on VDD and 84 on VSS, so VSS
+       is the worse rail. A 2% share was not taken: the block is flat, and
+       the specification's limit is 3% a rail from the bumps, as for bvhb.
+     - Sign-off's ``ir`` check of the derivative and its drop map
+     - Passing, see runs/signoff_compact.rst
+   * - 31
+     - The floorplan review found that the requirements set a 53% start and
+       relax no target, so any die 15% smaller misses it, and that the plan
+       named the next cluster, not the accelerator, as the holder of eight
+       builders.
+     - Major
+     - None needed for the target: the derivative has its own locked limits
+       (``signoff/bvhb_compact.limits.toml``) and its own starting
+       utilization, as row 27 states, and the frozen block and the grade keep
+       53%. The plan's wording was corrected to the accelerator.
+     - Row 27's checks; ``signoff run`` compares the derivative's limits
+       with the lock
+     - Passing
+   * - 32
+     - The floorplan review found that a 55 ps SRAM clock lead shrinks at FF
+       with the tree, so that with 5% OCV a register beside a macro would
+       miss the macro's 50 ps hold at FF by about 6 ps.
+     - Moderate
+     - The lead is aimed at FF, where the tree is shortest, and hold repair
+       pads what the lead leaves (18 to 37 ps ahead at FF on the routed
+       derivative). The plan states both.
+     - Sign-off's hold check at FF and SS, every SRAM input among its
+       endpoints
+     - Passing, see runs/signoff_compact.rst
+   * - 33
+     - The floorplan review found that moving a macro clock gate to an early
+       tap moves its own clock by the lead plus the gate and buffer delays,
+       about 120 ps at SS, which its enable path loses, and that the plan
+       checked only the SRAM data paths.
+     - Moderate
+     - The plan gives the enable paths' slack. Every clock-gate enable had
+       over 590 ps at placement.
+     - The path classes of the placed design (``clock-gate enable``) and
+       sign-off's setup check at SS
+     - Passing, see runs/compact_place.rst
+   * - 34
+     - The floorplan review found that the plan said each column is snapped
+       west, while buffer A at 22.464 um is the grid point east of the width
+       for 45% (22.297 um), so that the west column starts at 44.7%.
+     - Minor
+     - The plan now says that buffer A is placed at the nearest grid point.
+     - The floorplan report
+     - Passing
+   * - 35
+     - The floorplan review could not reproduce the first floorplan's
+       figures from "every logic column at 52%".
+     - Minor
+     - The plan now gives that floorplan as run: the west and merge columns
+       at 52%, the emitter column at its 39 um (46%).
+     - runs/compact_floorplan.rst, first floorplan
+     - Passing
+   * - 36
+     - The floorplan review found that the free area of 16,070 um2 counts the
+       blocked gap beside buffer B and the gaps inside the stacks, so the
+       placeable area is 15,821 um2 and the density at the start 50.1%.
+     - Minor
+     - The plan gives both figures.
+     - The floorplan report
      - Passing

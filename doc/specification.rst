@@ -763,6 +763,214 @@ Two changes to the clock plan serve the shorter period:
 The port budgets are read after both changes, so each budget's reference
 register lies near the mean of the final tree.
 
+Compact derivative bvhb_compact
+-------------------------------
+
+The accelerator carries eight builders, one in each ray-tracing cluster, so
+the area of one counts eight times. The derivative keeps the block's function
+in a die 15% smaller. It has the RTL with every parameter at its
+default, the ports, the order of pins along each edge, the clocks
+(``core_clk`` at 909 ps at SS), the port budgets, the latency and chunk bounds
+(3,101 and 3,613 cycles), the IR limit and the macro power of the frozen block.
+It is built from RTL on the updated kit, so no banned cell is used from
+synthesis on. Synthesis with the frozen block's settings already uses none,
+and gives the frozen block's netlist. SLVT logic cells may be used in repair,
+within 35% of cells.
+
+Outline
+~~~~~~~
+
+The macros keep their size, so the cut falls on the logic columns and on the
+channels at the ends of the stacks. The die is held to at most 22,500 um2,
+204 to 216 um wide and 100 to 110 um high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Release 1.0
+     - bvhb_compact
+   * - Die
+     - 228.96 x 115.56 um
+     - 212.112 x 105.84 um
+   * - Die area
+     - 26,458 um2
+     - 22,450 um2
+   * - Core, sites by rows
+     - 4,200 by 420
+     - 3,888 by 384
+   * - Core
+     - 226.8 x 113.4 um, 25,715 um2
+     - 209.952 x 103.68 um, 21,768 um2
+   * - Starting utilization, (7,931 + 5,698) / core
+     - 53.0%
+     - 62.6%
+   * - Free area for cells, core minus macros
+     - 20,017 um2
+     - 16,070 um2
+   * - Cell density in the free area at the start
+     - 40%
+     - 49%
+   * - The same, less blocked gaps and the gaps inside stacks
+     - 19,768 um2, 40.1%
+     - 15,821 um2, 50.1%
+   * - Height beside a buffer stack (87.7 um)
+     - 25.7 um
+     - 16.0 um
+   * - Height beside a box-store stack (84.4 um)
+     - 29.0 um
+     - 19.3 um
+
+The derivative's starting utilization is its own, 62.6%, and its floorplan
+check holds that figure. The frozen block and the grade keep 53%.
+
+Columns
+~~~~~~~
+
+The columns keep the frozen block's order, orientations and stacking, and
+``flow/floorplan_compact.tcl`` sizes them from each unit's cell area with scan
+flip-flops, read from the design at the floorplan stage. Cells outside the
+named units (the top level's glue) are counted with the merge column.
+
+- The box-store banks 2 and 3 are placed first, clear of the 4.6 um node output
+  field at the east edge. Banks 0 and 1 follow at least 39 um further west, so
+  the emitter column keeps its width, and buffer B stands back to back with
+  them, 1.8 um apart behind a hard blockage. Each of these columns is snapped
+  west onto the 0.432 um grid.
+- The west column is sized for 45% of its area, and buffer A is placed at the
+  grid point nearest that width (22.464 um, 44.7%). The key unit and the
+  bitonic network are kept in it by an inclusive region (other cells may join
+  them).
+- The merge column takes the remaining width.
+
+The end channels of the stacks count as area of a column: buffer A's half to
+the west column and half to the merge column, buffer B's to the merge column,
+and both box-store stacks' to the emitter column, as is the node output field.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 16 30
+
+   * - Column
+     - x (um)
+     - Cells (um2)
+     - Free (um2)
+     - Starting density
+   * - West: ingest, key, bitonic
+     - 1.1 to 22.5
+     - 1,050
+     - 2,351
+     - 44.7%
+   * - Buffer A (MY)
+     - 22.464
+     - 
+     - 
+     - 
+   * - Merge, AHB, control
+     - 39.2 to 115.3
+     - 4,490
+     - 8,297
+     - 54.1%
+   * - Buffer B (R0)
+     - 115.344
+     - 
+     - 
+     - 
+   * - Box store 0 and 1 (MY)
+     - 133.920
+     - 
+     - 
+     - 
+   * - Emitter, node field
+     - 150.6 to 189.6
+     - 2,391
+     - 5,172
+     - 46.2%
+   * - Box store 2 and 3 (R0)
+     - 189.648
+     - 
+     - 
+     - 
+
+The floorplan script refuses a column that starts above 60%, an emitter column
+narrower than 39 um, and a macro column that more nets cross than M6 has
+usable tracks over it. Its report of each run is in
+``runs/compact_floorplan.rst``.
+
+A first floorplan gave the west and merge columns one density (52%) and the
+emitter column its 39 um (46%). The west column was then 18.4 um wide, and the placer put 2,066 of the bitonic network's 6,501
+cells east of buffer A, so that its run words crossed the macros between the
+two compare levels of one cycle: the bitonic class missed setup by 53 ps at
+placement, against +38 ps in the frozen block. The west column is therefore
+sized on its own density, and the region keeps the network together.
+
+Routing across the columns
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+East-west nets cross a macro column on M6 over the stack, or on M2 and M4 in
+its end channels. The script counts, before placement, the nets whose
+terminals lie on both sides of each stack (a cell at its column's middle, a
+macro pin at its stack's pin edge, a port at its pin), against the M6 tracks
+over the stack less the power straps (two 0.288 um straps every 5.4 um) and
+the router's 15% reserve on M6.
+
+=====================  ==========  ==========  ============  ===================
+Stack                  Height      Nets        M6 usable     End channels
+=====================  ==========  ==========  ============  ===================
+Buffer A               87.7 um     389         1,026 (38%)   7.6 and 8.4 um
+Buffer B               87.7 um     393         1,026 (38%)   7.6 and 8.4 um
+Box store 0 and 1      84.4 um     392         988 (40%)     9.7 and 9.5 um
+Box store 2 and 3      84.4 um     98          988 (10%)     9.7 and 9.5 um
+=====================  ==========  ==========  ============  ===================
+
+Each channel pair holds 444 M2 and 333 M4 tracks at a buffer stack (534 and
+401 at a box-store stack). The placed design's global route confirms the
+count on the route guides (``runs/compact_place.rst``).
+
+Pins
+~~~~
+
+Every pin keeps its edge, layer and place in the order of release 1.0.
+``flow/pins.tcl`` lays out each field on the released 228.96 x 115.56 um die
+and scales its ends with the edge, so the positions scale by 0.9264 along the
+south edge and 0.9159 along the west and east edges, and ``core_clk`` stays at
+the middle of the south edge. The 196 ingest pins use 98 of 2,205 M4 and 98 of
+1,653 M6 tracks along the west edge, the 98 node pins half as many on the east
+edge, and the 123 south pins 62 of 4,419 M5 and 61 of 3,314 M7 tracks.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps its layers, widths and pitches, and its straps run over the
+whole core at their pitch, so the pattern fits the new outline without change.
+The bump pattern of the frozen block (VDD and VSS alternating every 20 um in
+rows 35 um apart, adjacent rows offset by one bump) gives 3 rows of 10 bumps
+on the 212.112 x 105.84 um die, 15 VDD and 15 VSS. The rails then have as many
+bumps but not as many feed points, because the 16 um pads cover one or two
+M9 straps of their rail: 96 points on VDD and 84 on VSS. VSS is the worse rail
+and is judged by sign-off's drop check with the same macro power (4 mW a
+128x64, 6 mW a 256x64).
+
+Clock
+~~~~~
+
+The tree is the grade's. ``core_clk`` enters at the middle of the south edge,
+and the tree builder balances it from there. Each macro clock gate is moved
+onto a tap of the core tree and driven by a BUFx8 beside that tap, and the
+fabric tree is delayed at its pin to the core tree's insertion at FF.
+
+Each macro input needs 50 ps of hold at every corner, so the SRAMs are clocked
+ahead of the registers that feed them. The tree repair aims each macro clock
+gate's tap 55 ps ahead of the register mean at FF, where the tree is shortest.
+The taps do not fall exactly there, and the routed derivative clocks the SRAMs
+18 to 37 ps ahead at FF and 27 to 55 ps ahead at SS (``runs/compact_route.rst``),
+so hold repair pads what the lead leaves. The lead costs the register-to-SRAM
+setup paths, which had over 330 ps of slack at placement, and the SRAM read
+paths (over 380 ps) gain it. The clock gates themselves move earlier by the
+lead plus their own delay and the buffer's, about 120 ps at SS, which their
+enable paths pay. Those had over 590 ps of slack at placement.
+
 Reference model
 ---------------
 
