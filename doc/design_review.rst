@@ -357,9 +357,10 @@ feedback register.
      - Moderate
      - The pattern (VDD and VSS alternating every 20 um, rows 35 um apart)
        gives 3 rows of 10 bumps on the 212.112 x 105.84 um die, 15 of each
-       rail. The pads then cover 96 feed points on VDD and 84 on VSS, so VSS
-       is the worse rail. A 2% share was not taken: the block is flat, and
-       the specification's limit is 3% a rail from the bumps, as for bvhb.
+       rail, whose pads cover 96 feed points on VDD and 84 on VSS. Both rails
+       are judged, and VDD came out the worse (1.35% against 1.20%). A 2%
+       share was not taken: the block is flat, and the specification's limit
+       is 3% a rail from the bumps, as for bvhb.
      - Sign-off's ``ir`` check of the derivative and its drop map
      - Passing, see runs/signoff_compact.rst
    * - 31
@@ -381,7 +382,7 @@ feedback register.
        miss the macro's 50 ps hold at FF by about 6 ps.
      - Moderate
      - The lead is aimed at FF, where the tree is shortest, and hold repair
-       pads what the lead leaves (18 to 37 ps ahead at FF on the routed
+       pads what the lead leaves (32 to 41 ps ahead at FF on the routed
        derivative). The plan states both.
      - Sign-off's hold check at FF and SS, every SRAM input among its
        endpoints

@@ -282,6 +282,78 @@ hold buffers. Its ``fab_clk`` registers arrive at 242.0 ps at SS and 141.3 ps at
 137.6 ps), against about 92 and 56 ps in the other levels. Balance the cluster's ``fab_clk`` to the
 grade's own fabric arrival: the AHB budgets count from it, as in the other levels.
 
+Compact derivative bvhb_compact
+-------------------------------
+
+The derivative is the block for the next cluster, where its area counts eight times. It has the function,
+ports, clocks, port budgets and pin order of the frozen block in a die of 212.112 x 105.84 um
+(22,450 um2, 15.2% less than 228.96 x 115.56 um). It is built anew from the same RTL on the updated kit,
+so nothing in its layout is shared with the other levels. Use its own views (``make views-compact``
+writes ``build/views/compact/``, and the LEF, Liberty and pin order are committed in
+``views/compact/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Frozen and ECO levels
+     - Compact derivative
+   * - Die
+     - 228.96 x 115.56 um
+     - 212.112 x 105.84 um
+   * - Pin positions along the west and east edges
+     - as placed
+     - the frozen block's times 0.9159
+   * - Pin positions along the south edge
+     - as placed, ``core_clk`` at 114.48 um
+     - the frozen block's times 0.9264, ``core_clk`` at 106.056 um
+   * - Cells
+     - LVT and RVT
+     - LVT, RVT and 5.0% SLVT logic cells
+   * - ``core_clk`` mean register arrival, SS and FF
+     - 237.8 and 145.2 ps (frozen)
+     - 253.7 and 152.5 ps
+   * - ``fab_clk`` mean register arrival, SS and FF
+     - 92.1 and 55.6 ps (frozen)
+     - 264.0 and 154.1 ps
+   * - ``core_clk`` skew over all registers
+     - 42.3 ps
+     - 21.6 ps
+   * - Port registers, farthest from the mean
+     - 7.9 ps (frozen), 8.0 ps (ECO)
+     - 6.3 ps
+   * - Bumps over the block
+     - 3 rows of 11, 17 VDD and 16 VSS
+     - 3 rows of 10, 15 VDD and 15 VSS
+   * - Power, workload at TT
+     - 82.0 mW (frozen), 82.1 mW (ECO)
+     - 82.6 mW (estimate)
+   * - Static IR drop
+     - VDD 1.13%, VSS 1.30%
+     - VDD 1.35%, VSS 1.20% (estimate)
+
+The derivative's figures come from its sign-off (runs/signoff_compact.rst), the others from the release
+1.0 gate.
+
+Every pin keeps its edge, layer and order. Each pin field is laid out on the frozen die and its ends are
+scaled with the edge, so a pin lies within 0.06 um of its frozen position times the edge's scale, and
+``core_clk`` stays at the middle of the south edge. Route the cluster's ingest, node and AHB wiring to
+these positions, not to the frozen block's.
+
+The derivative uses the grade's clock plan at 909 ps. Balance the cluster's ``core_clk`` to its mean
+arrival, 16 ps later at SS than the frozen block's. Its fabric tree is delayed to the core tree's
+insertion, as in the grade, so balance ``fab_clk`` to the derivative's own fabric arrival, which is about
+172 ps later at SS than the frozen block's. The AHB budgets count from it.
+
+The bump pattern is the frozen block's (VDD and VSS alternating every 20 um in rows 35 um apart, adjacent
+rows offset by one bump), which on the smaller die gives 3 rows of 10 bumps, as many on each rail. The
+macro power of the drop analysis is the frozen block's (4 mW a 128x64 macro, 6 mW a 256x64). VDD is the
+worse rail at 1.35% of the 3%, with its worst point over the south end of buffer B (123.7, 19.4 um), and
+VSS reaches 1.20% over buffer A (30.8, 63.1 um), from the drop maps of the derivative's sign-off. The
+derivative takes about the frozen block's power in 85% of its area,
+so the cluster's grid over it carries about 18% more power for each unit of area.
+
 Hand-off views
 --------------
 

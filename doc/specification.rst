@@ -948,9 +948,11 @@ The bump pattern of the frozen block (VDD and VSS alternating every 20 um in
 rows 35 um apart, adjacent rows offset by one bump) gives 3 rows of 10 bumps
 on the 212.112 x 105.84 um die, 15 VDD and 15 VSS. The rails then have as many
 bumps but not as many feed points, because the 16 um pads cover one or two
-M9 straps of their rail: 96 points on VDD and 84 on VSS. VSS is the worse rail
-and is judged by sign-off's drop check with the same macro power (4 mW a
-128x64, 6 mW a 256x64).
+M9 straps of their rail: 96 points on VDD and 84 on VSS. Both rails are judged
+by sign-off's drop check with the same macro power (4 mW a 128x64, 6 mW a
+256x64). The fewer feed points did not make VSS the worse rail. VDD drops
+1.35% at the south end of buffer B and VSS 1.20% over buffer A
+(``runs/signoff_compact.rst``).
 
 Clock
 ~~~~~
@@ -964,7 +966,7 @@ Each macro input needs 50 ps of hold at every corner, so the SRAMs are clocked
 ahead of the registers that feed them. The tree repair aims each macro clock
 gate's tap 55 ps ahead of the register mean at FF, where the tree is shortest.
 The taps do not fall exactly there, and the routed derivative clocks the SRAMs
-18 to 37 ps ahead at FF and 27 to 55 ps ahead at SS (``runs/compact_route.rst``),
+32 to 41 ps ahead at FF and 51 to 68 ps ahead at SS (``runs/compact_route.rst``),
 so hold repair pads what the lead leaves. The lead costs the register-to-SRAM
 setup paths, which had over 330 ps of slack at placement, and the SRAM read
 paths (over 380 ps) gain it. The clock gates themselves move earlier by the
