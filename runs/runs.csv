@@ -29,3 +29,9 @@ signoff_release_101,2026-12-22,b900613,signoff,24.0,0,9.1,0,0,14203,49966,"relea
 route_1200_fab,2026-12-22,aff89ad,eco,18.7,0,13.3,0,0,14474,53714,"grade with the fabric tree delayed to the core tree's insertion: tree-stage setup +21.9 ps; ECO 1081 added, 259 resized, 99.51% in place; flow's extracted slack"
 signoff_1200_fab,2026-12-22,aff89ad,signoff,30.5,0,13.2,0,0,14441,53714,"grade sign-off: 28 passed, rebuilt failed (views committed after it started); skew 19.2 ps; 89.9 mW; IR 1.43%; figures recorded"
 signoff_release_11,2026-12-22,1e699a7,signoff,30.5,0,13.2,0,0,14441,53714,"release 1.1 gate: make signoff SIGNOFF_FLAGS=--release on a clean clone; frozen SIGNOFF PASS (29), ECO SIGNOFF PASS (30), grade SIGNOFF PASS (29, setup +30.5, hold +13.2, skew 19.2 ps); every own check passed; 79 minutes; figures of the grade"
+synth_compact,2026-12-22,9dc8fdd,synth,,,,,,12490.4,44460,"compact derivative: the frozen block's synthesis settings at 909 ps; netlist byte for byte the frozen block's; no banned cell"
+place_compact_first,2026-12-22,d5b4e04,place,-53.1,-2431.7,-8.5,0,,13975,,"compact, first floorplan (west and merge at one density, script version not committed): 2066 bitonic cells east of buffer A; bitonic run word class failing; pins unscaled"
+place_compact_second,2026-12-22,d5b4e04,place,0.5,0,-10.7,0,,,,"compact, west column at 45% with a region for key and bitonic; every class met at placement; pins unscaled; routed: +32.4 setup, +4.9 hold (flow)"
+place_compact,2026-12-22,d5b4e04,place,-46.7,-309.5,-10.4,0,,,,"compact, as second with pin fields scaled with the edges; 11 endpoints of one control register to the emitter stack, repaired at the tree"
+route_compact,2026-12-22,9dc8fdd,eco,40.1,0,10.4,0,0,14370,51586,"compact routed and its last-violation ECO: 840 added, 271 resized, 99.47% in place; flow's extracted slack; loops +137.3, outputs +40.1 at SS"
+signoff_compact_first,2026-12-22,9dc8fdd,signoff,51.8,0,10.3,0,0,,51586,"compact sign-off: 28 passed; rebuilt (no views yet) and record (no row yet) failed; skew 21.6 ps, port skew 6.3 ps; 82.6 mW; IR VDD 1.35%, VSS 1.20%; mutant 96 survived (set aside at the other levels); bumps file generated, committed later"
