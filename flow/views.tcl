@@ -53,6 +53,17 @@ proc check_linked {corner} {
   puts "views: $corner libraries cover all $timed masters with signal pins"
 }
 
+# Return a register's rising clock arrival, midway between early and late, or nothing
+proc register_arrival {pin clock} {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
 # Abstract
 if {$step eq "lef"} {
   load_block
@@ -108,43 +119,25 @@ if {$step eq "liberty"} {
   exit
 }
 
-# Constraints of one mode, written by the timer
-# Every corner is loaded, so that the reference register of the port budgets is
-# the one nearest the mean arrival at all of them. The parasitics are read
-# before the constraints, because the reference is chosen as they are read, and
-# again after them, because a port load set after read_spef is timed wrongly.
+# Constraints of one mode at one corner, written by the timer
+# Only that corner is loaded, so that the reference register of the port
+# budgets is the one nearest the mean arrival at this corner, as the block's own
+# constraints choose it when they are timed there. A register chosen for all
+# corners at once lay 3.8 ps from the slow mean on the 1,200 MHz grade. The
+# parasitics are read before the constraints, because the reference is chosen
+# as they are read, and again after them, because a port load set after
+# read_spef is timed wrongly.
 if {$step eq "sdc"} {
-  set corners $::env(VIEWS_CORNERS)
-  define_corners {*}$corners
-  foreach corner $corners {
-    foreach variable $::env(VIEWS_LIBS_$corner) {
-      foreach library $::env($variable) {
-        read_liberty -corner $corner $library
-      }
-    }
-  }
+  set corner $::env(VIEWS_CORNER)
+  set mode $::env(VIEWS_MODE)
+  set corner_name [dict get {slow SS typical TT fast FF} $corner]
+  read_corner_libraries
   load_block
-  check_linked [join $corners ", "]
-  foreach corner $corners {
-    read_spef -corner $corner $::env(VIEWS_SPEF_$corner)
-  }
+  check_linked $corner
+  read_spef $::env(VIEWS_SPEF)
   set ::clock_tree_built 1
   read_sdc $::env(VIEWS_SDC)
-  foreach corner $corners {
-    read_spef -corner $corner $::env(VIEWS_SPEF_$corner)
-  }
-
-  # Note the mean register arrival of each clock
-  set corner_names {slow SS typical TT fast FF}
-  set means {}
-  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
-    set figures {}
-    foreach corner $corners {
-      lappend figures [format "%s %.1f" [dict get $corner_names $corner] [mean_clock_arrival $clock $corner]]
-    }
-    lappend means [format "#   %-9s %s" $clock [join $figures ", "]]
-    puts "views: $clock mean register arrival [join $figures {, }] ps"
-  }
+  read_spef $::env(VIEWS_SPEF)
 
   write_sdc $::env(VIEWS_OUTPUT).timer
   set timer_file [open $::env(VIEWS_OUTPUT).timer]
@@ -160,28 +153,8 @@ if {$step eq "sdc"} {
   }
   set lines [lrange $lines $first end]
 
-  # Leave the library of each port driver to the reader's corner
-  # The writer names the slow corner's library, which a session of another
-  # corner does not hold.
+  # Leave the library of each port driver to the reader
   set lines [lmap line $lines {regsub {^(set_driving_cell) -library \S+ } $line {\1 }}]
-
-  # Drop repeated one-line commands
-  # Each macro's derate is written once for every corner's copy of its library.
-  set seen {}
-  set kept {}
-  set continued 0
-  foreach line $lines {
-    set whole [expr {!$continued && ![string match {*\\} $line]}]
-    set continued [string match {*\\} $line]
-    if {$whole && [dict exists $seen $line]} {
-      continue
-    }
-    if {$whole} {
-      dict set seen $line 1
-    }
-    lappend kept $line
-  }
-  set lines $kept
 
   # List the reference register of each clock
   set references {}
@@ -195,23 +168,65 @@ if {$step eq "sdc"} {
     }
   }
   if {[dict size $references] == 0} {
-    puts "views: FAIL, no port delay with a reference pin in the written $::env(VIEWS_MODE) constraints"
+    puts "views: FAIL, no port delay with a reference pin in the written $mode constraints"
     exit 1
   }
 
+  # Measure each reference against the mean and the spread of its clock
+  set rows {}
+  set spreads {}
+  foreach clock [lsort [dict keys $references]] {
+    set reference [dict get $references $clock]
+    set mean [mean_clock_arrival $clock]
+    set arrival [register_arrival [get_pins $reference] $clock]
+    if {$arrival eq ""} {
+      puts "views: FAIL, no rising $clock arrival at the reference register $reference"
+      exit 1
+    }
+    set earliest {}
+    set latest {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_memory] || [get_property $cell is_macro]} {
+        continue
+      }
+      set time [register_arrival $pin $clock]
+      if {$time eq ""} {
+        continue
+      }
+      if {$earliest eq "" || $time < [lindex $earliest 0]} {
+        set earliest [list $time [get_full_name $pin]]
+      }
+      if {$latest eq "" || $time > [lindex $latest 0]} {
+        set latest [list $time [get_full_name $pin]]
+      }
+    }
+    lappend rows [format "#   %-9s %8.1f %8.1f %6.1f  %s" $clock $mean $arrival [expr {$arrival - $mean}] $reference]
+    lappend spreads [format "#   %-9s earliest %8.1f  %s" $clock {*}$earliest]
+    lappend spreads [format "#   %-9s latest   %8.1f  %s" $clock {*}$latest]
+    puts [format "views: %s %s %s mean register arrival %.1f ps, reference %s at %.1f ps (%+.1f ps), registers from %.1f to %.1f ps" \
+      $mode $corner_name $clock $mean $reference $arrival [expr {$arrival - $mean}] [lindex $earliest 0] [lindex $latest 0]]
+  }
+
   set output [open $::env(VIEWS_OUTPUT) w]
-  puts $output "# Amritsar-BVHB $::env(VIEWS_MODE) mode constraints, $::env(VIEWS_LEVEL) level"
+  puts $output "# Amritsar-BVHB $mode mode constraints, $::env(VIEWS_LEVEL) level, $corner corner ($corner_name)"
   puts $output "# Generated by make views (flow/views.tcl, write_sdc) from the routed block and its own constraints"
+  puts $output "#"
+  puts $output "# This file holds for the $corner corner ($corner_name) only. Time each corner"
+  puts $output "# with the file written for it (bvhb_${mode}_slow.sdc, bvhb_${mode}_typical.sdc,"
+  puts $output "# bvhb_${mode}_fast.sdc), because the reference registers differ between them."
   puts $output "#"
   puts $output "# Port budgets count from the clock arrival at the register given with"
   puts $output "# -reference_pin. Of the registers that the timer clocks in this mode, it"
-  puts $output "# is the one nearest their mean arrival at every corner of the views:"
-  foreach clock [lsort [dict keys $references]] {
-    puts $output [format "#   %-9s %s" $clock [dict get $references $clock]]
+  puts $output "# is the one nearest their mean arrival at this corner. Arrivals in ps on"
+  puts $output "# the block's extracted parasitics at $corner_name:"
+  puts $output [format "#   %-9s %8s %8s %6s  %s" clock mean register offset "reference register"]
+  foreach row $rows {
+    puts $output $row
   }
-  puts $output "# Mean arrival of those registers (ps) on the block's extracted parasitics:"
-  foreach line $means {
-    puts $output $line
+  puts $output "# Register arrivals of each clock at $corner_name span:"
+  foreach row $spreads {
+    puts $output $row
   }
   puts $output "#"
   puts $output "# The clock crossings end at the first stage of a two-flop synchronizer or"
@@ -222,13 +237,14 @@ if {$step eq "sdc"} {
   puts $output ""
   puts $output [join $lines "\n"]
   close $output
-  puts "views: wrote the $::env(VIEWS_MODE) constraints $::env(VIEWS_OUTPUT) with [dict size $references] reference registers"
+  puts "views: wrote the $mode constraints at $corner_name $::env(VIEWS_OUTPUT) with [dict size $references] reference registers"
   exit
 }
 
 # Read-back checks
-# check_abstract and check_block run in openroad, and check_model and
-# check_sdc in sta, because openroad links no cell without a LEF.
+# check_abstract and check_block run in openroad, and check_model in sta,
+# because openroad links no cell without a LEF. check_sdc runs in sta on the
+# written files and in openroad, with the LEFs, on the block's own constraints.
 set failures 0
 proc fail {message} {
   global failures
@@ -496,8 +512,16 @@ if {$step eq "check_model"} {
 
 # Worst slack of one mode at one corner, from the netlist and parasitics alone
 # Clocks are not propagated here, so the constraints under test must do it.
+# The block's own constraints are timed in openroad with the kit's LEFs, as
+# sign-off times them, because the helper that they source leaves the SRAM
+# macros out of the mean arrival only where a database names them as blocks.
 if {$step eq "check_sdc"} {
   set corner $::env(VIEWS_CORNER)
+  if {[info exists ::env(VIEWS_LEFS)]} {
+    foreach lef $::env(VIEWS_LEFS) {
+      read_lef $lef
+    }
+  }
   foreach library $::env(VIEWS_LIBRARIES) {
     read_liberty $library
   }

@@ -13,20 +13,27 @@ from pathlib import Path
 FIGURES = ("setup", "setup_from_inputs", "setup_to_outputs", "hold", "hold_from_inputs", "hold_to_outputs")
 
 # Agreement between the written constraints and the block's own
-# Both sessions time the same netlist and parasitics with the same libraries.
-# The written file names one reference register for all corners, while the
-# block's own constraints take the register nearest the mean at the corner
-# being timed, so a port figure can move by the gap between the two registers'
-# arrivals: under 1 ps on the frozen and ECO levels, 3.8 ps on the grade, whose
-# registers spread differently at SS and FF. Without its reference a port
-# figure moves by the whole insertion delay, 150 ps or more.
-TOLERANCE_PS = 4.0
+# Both sessions time the same netlist and parasitics with the same libraries at
+# the corner that the written file is for, and both take the register nearest
+# that corner's mean arrival as the reference. One register chosen for all
+# corners at once lay 3.8 ps from the slow mean on the 1,200 MHz grade. Without
+# its reference a port figure moves by the whole insertion delay, 150 ps or more.
+TOLERANCE_PS = 1.0
+
+# The block's own constraints are timed in openroad with the LEFs, as sign-off
+# times them, and the written files in sta. The helper that the block's
+# constraints source leaves the SRAM macros out of the mean only in a session
+# whose database names them as blocks. In sta it counted their clock pins in,
+# which moved the functional mean at TT on the ECO level (make views-eco) by
+# 0.04 ps. That chose another register, whose midpoint lay within 0.05 ps of the
+# written file's but whose late arrival was 1.3 ps earlier.
 
 SESSION_TIMEOUT_S = 1800
 
 # Ways for an SDC to reach another file
 FILE_COMMANDS = {"source", "read_sdc", "read_liberty", "read_verilog", "read_spef", "open", "exec", "load",
                  "package", "glob", "file", "cd"}
+HEADING_PATTERN = re.compile(r"^# Amritsar-BVHB (\w+) mode constraints, \w+ level, (\w+) corner ")
 PATH_PATTERN = re.compile(r"(?:^|[\s{\"])(/[\w.-]+)+")
 FILE_NAME_PATTERN = re.compile(r"[\w.-]+\.(?:sdc|tcl|spef|lib|gz)(?=$|[\s}\]\"])")
 
@@ -90,6 +97,13 @@ def file_references(path):
     return problems
 
 
+# Return the mode and corner that the first line of a written SDC names
+def heading_of(path):
+    with open(path) as handle:
+        match = HEADING_PATTERN.match(handle.readline())
+    return match.groups() if match else None
+
+
 def parse_pairs(values, option):
     pairs = {}
     for value in values:
@@ -100,16 +114,21 @@ def parse_pairs(values, option):
     return pairs
 
 
-# Time one mode at one corner in a session of its own
-def time_mode(arguments, libraries, name, sdc, corner, work):
+# Time one mode at one corner in a session of its own, in openroad when LEFs are given, else in sta
+def time_mode(arguments, libraries, name, sdc, corner, work, lefs=None):
     result = work / f"{name}_{corner}.tsv"
     log_path = work / f"{name}_{corner}.log"
     result.unlink(missing_ok=True)
     environment = dict(os.environ, VIEWS_STEP="check_sdc", VIEWS_CORNER=corner, VIEWS_LIBRARIES=" ".join(libraries[corner]),
                        VIEWS_NETLIST=arguments.netlist, VIEWS_SPEF=arguments.spef[corner], VIEWS_SDC=str(Path(sdc).resolve()),
                        VIEWS_RESULT=str(result))
-    command = [arguments.sta, "-no_init", "-no_splash", "-threads", "1", "-exit", arguments.script]
-    print(f"views-sdc: {name} at {corner} started, log {log_path}", flush=True)
+    environment.pop("VIEWS_LEFS", None)
+    timer = arguments.sta
+    if lefs:
+        environment["VIEWS_LEFS"] = " ".join(lefs)
+        timer = arguments.openroad
+    command = [timer, "-no_init", "-no_splash", "-threads", "1", "-exit", arguments.script]
+    print(f"views-sdc: {name} at {corner} started in {Path(timer).name}, log {log_path}", flush=True)
     messages = []
     try:
         finished = subprocess.run(command, env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
@@ -126,7 +145,7 @@ def time_mode(arguments, libraries, name, sdc, corner, work):
     for line in finished.stdout.splitlines():
         if line.startswith("views: FAIL, "):
             messages.append(f"{name} at {corner}: {line[len('views: FAIL, '):]}")
-        elif line.startswith("Error"):
+        elif line.startswith("Error") or line.startswith("[ERROR"):
             messages.append(f"{name} at {corner}: {line.strip()[:160]}")
     if finished.returncode != 0:
         messages.append(f"{name} at {corner} ended with {describe_exit(finished.returncode)}")
@@ -153,10 +172,10 @@ def time_mode(arguments, libraries, name, sdc, corner, work):
 
 
 # Run the sessions side by side, at most one a thread
-def time_all(check, arguments, libraries, jobs, work):
+def time_all(check, arguments, libraries, jobs, work, lefs=None):
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.threads) as pool:
-        futures = {pool.submit(time_mode, arguments, libraries, name, sdc, corner, work): (mode, corner)
+        futures = {pool.submit(time_mode, arguments, libraries, name, sdc, corner, work, lefs): (mode, corner)
                    for mode, name, sdc, corner in jobs}
         for future in concurrent.futures.as_completed(futures):
             figures, messages = future.result()
@@ -197,11 +216,13 @@ def main():
     parser.add_argument("--corners", default="slow fast")
     parser.add_argument("--block", action="append", default=[], help="MODE=SDC of the block's own constraints, to time")
     parser.add_argument("--block-figures", required=True, help="the block's figures, written with --block, read otherwise")
-    parser.add_argument("--sdc", action="append", default=[], help="MODE=SDC written for the hand-off")
+    parser.add_argument("--sdc", action="append", default=[], help="MODE:CORNER=SDC written for the hand-off, timed at CORNER")
     parser.add_argument("--folder", help="folder that must hold exactly the SDC files given with --sdc")
     parser.add_argument("--work", required=True)
     parser.add_argument("--script", default="flow/views.tcl")
     parser.add_argument("--sta", default="sta")
+    parser.add_argument("--openroad", default="openroad")
+    parser.add_argument("--lefs", help="FILE that lists the LEFs, which the block's own timing reads")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--expect", help="pass only if the check fails with this text in a message")
     parser.add_argument("--case", default="the written SDC", help="what the expected failure is about")
@@ -230,8 +251,16 @@ def main():
     # Time the block's own constraints and keep the figures
     if arguments.block:
         blocks = parse_pairs(arguments.block, "--block")
+        if not arguments.lefs:
+            sys.exit("views-sdc: give --lefs with --block")
+        try:
+            lefs = Path(arguments.lefs).read_text().split()
+        except OSError as error:
+            sys.exit(f"views-sdc: FAIL, the LEF list can't be read: {error}")
+        if not lefs:
+            sys.exit(f"views-sdc: FAIL, the LEF list {arguments.lefs} is empty")
         jobs = [(mode, f"block_{mode}", sdc, corner) for mode, sdc in blocks.items() for corner in corners]
-        results = time_all(check, arguments, libraries, jobs, work)
+        results = time_all(check, arguments, libraries, jobs, work, lefs)
         if check.failures or len(results) != len(jobs):
             print(f"views-sdc: FAIL, the block's own timing is incomplete ({len(results)} of {len(jobs)} sessions)")
             sys.exit(1)
@@ -244,12 +273,17 @@ def main():
         print(f"views-sdc: wrote the block's figures of {len(blocks)} modes at {len(corners)} corners to {arguments.block_figures}")
         return
 
-    written = parse_pairs(arguments.sdc, "--sdc")
+    written = {}
+    for key, sdc in parse_pairs(arguments.sdc, "--sdc").items():
+        mode, _, corner = key.partition(":")
+        if not mode or corner not in corners:
+            sys.exit(f"views-sdc: give --sdc as MODE:CORNER=SDC with a corner of {', '.join(corners)}, not {key}")
+        written[(mode, corner)] = sdc
     if not written:
-        sys.exit("views-sdc: give --sdc MODE=SDC, or --block MODE=SDC to time the block")
+        sys.exit("views-sdc: give --sdc MODE:CORNER=SDC, or --block MODE=SDC to time the block")
     block = read_block_figures(check, arguments.block_figures)
 
-    # Hold the folder to the modes
+    # Hold the folder to the modes and corners
     if arguments.folder:
         present = {path.name for path in Path(arguments.folder).glob("*") if path.is_file()}
         expected = {Path(path).name for path in written.values()}
@@ -257,24 +291,30 @@ def main():
             check.fail(f"{arguments.folder} holds {', '.join(sorted(present)) or 'nothing'}, "
                        f"not exactly {', '.join(sorted(expected))}")
 
-    # Refuse a file that reaches another file, before timing it
+    # Refuse a file that is written for another mode or corner, or reaches another file, before timing it
     jobs = []
-    for mode, sdc in written.items():
+    for (mode, corner), sdc in written.items():
         try:
+            heading = heading_of(sdc)
             problems = file_references(sdc)
         except OSError as error:
-            check.fail(f"the {mode} SDC can't be read: {error}")
+            check.fail(f"the {mode} SDC for {corner} can't be read: {error}")
             continue
+        if heading is None:
+            problems.insert(0, "has no first line that names its mode and corner")
+        elif heading != (mode, corner):
+            problems.insert(0, f"is written for the {heading[1]} corner of the {heading[0]} mode, "
+                               f"not for the {corner} corner of the {mode} mode")
         for problem in problems:
             check.fail(f"the {mode} SDC {sdc} {problem}")
         if problems:
-            print(f"views-sdc: the {mode} SDC is not timed, because it depends on other files")
+            print(f"views-sdc: the {mode} SDC for {corner} is not timed")
             continue
-        print(f"views-sdc: the {mode} SDC names no other file")
-        jobs += [(mode, f"written_{mode}", sdc, corner) for corner in corners]
+        print(f"views-sdc: the {mode} SDC for {corner} names its corner and no other file")
+        jobs.append((mode, f"written_{mode}", sdc, corner))
     results = time_all(check, arguments, libraries, jobs, work) if jobs else {}
 
-    # Compare each figure with the block's
+    # Compare each figure with the block's at the same corner
     rows = []
     for mode, _, _, corner in jobs:
         ours = block.get((mode, corner))
@@ -299,6 +339,12 @@ def main():
             else:
                 print(f"views-sdc: {text}")
 
+    # Report the worst difference of each mode and corner
+    for mode, corner in written:
+        differences = [abs(row[5]) for row in rows if row[:2] == (mode, corner)]
+        if differences:
+            print(f"views-sdc: {mode} at {corner} worst difference {max(differences):.2f} ps of {len(differences)} figures")
+
     with open(work / "agreement.tsv", "w") as handle:
         handle.write("mode\tcorner\tfigure\twritten_ps\tblock_ps\tdifference_ps\n")
         for mode, corner, figure, theirs, ours, difference in rows:
@@ -309,8 +355,9 @@ def main():
         if check.failures:
             print(f"views-sdc-check: FAIL, {len(check.failures)} problems")
             sys.exit(1)
-        print(f"views-sdc-check: PASS, {len(written)} SDC files stand alone and agree with the block "
-              f"within {TOLERANCE_PS:.1f} ps ({len(rows)} figures)")
+        worst = max((abs(row[5]) for row in rows), default=0.0)
+        print(f"views-sdc-check: PASS, {len(written)} SDC files stand alone and agree with the block at their own "
+              f"corners within {TOLERANCE_PS:.1f} ps ({len(rows)} figures, worst {worst:.2f} ps)")
         return
     if not check.failures:
         print(f"views-sdc-check-selftest: FAIL, {arguments.case} passed")
