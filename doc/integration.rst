@@ -363,8 +363,10 @@ frozen block's final DEF and GDS (``build/bvhb/final/``) and writes into
 (``build/eco/bvhb_eco.def`` and ``bvhb_eco.gds``) on the kit update's platform
 in ``build/eco/kit/``, and writes into ``build/views/eco/``. ``make views-grade``
 reads the grade's ECO database (``build/bvhb_1200/eco/``) on the same platform
-and writes into ``build/views/g1200/``. No views target rebuilds the layout, so
-run ``make final``, ``make eco`` or ``make grade-eco`` first. A missing
+and writes into ``build/views/g1200/``, and ``make views-compact`` reads the
+derivative's (``build/bvhb_compact/eco/``) and writes into
+``build/views/compact/``. No views target rebuilds the layout, so run
+``make final``, ``make eco``, ``make grade-eco`` or ``make compact-eco`` first. A missing
 input stops the target with a hint. The views are redone only when the
 content of the DEF, the GDS, the technology LEF or the extraction rules
 changes, or the script that writes them. The SDC files are also redone when
@@ -394,9 +396,11 @@ the block's constraints change.
      - ``bvhb_slow.spef``, ``bvhb_typical.spef``, ``bvhb_fast.spef``
      - Parasitics of each corner, extracted from the level's DEF
    * - SDC
-     - ``sdc/bvhb_func.sdc``, ``sdc/bvhb_shift.sdc``
-     - Constraints of the functional and the scan shift mode, written by the
-       timer from the routed block. Each file stands alone (see below).
+     - ``sdc/bvhb_func_slow.sdc``, ``_typical``, ``_fast``, and the same for
+       ``shift``
+     - Constraints of the functional and the scan shift mode at each corner,
+       written by the timer from the routed block. Each file stands alone
+       (see below).
    * - Pin order
      - ``bvhb_pins.csv``
      - Every signal pin with its direction, edge, layer and position, in um
@@ -423,24 +427,28 @@ Constraints of the views
 The block's own constraints (``constraints/bvhb_func.sdc`` and
 ``bvhb_shift.sdc``) count each port budget from the mean clock arrival at the
 registers, and find that arrival with a helper of the sign-off command, which
-is not part of the hand-off. The views therefore carry an SDC file of their own
-for each mode, which names no other file. ``make views`` writes each in an
-OpenROAD session that loads the level's DEF with the libraries and parasitics
-of SS, TT and FF, reads the mode's constraints with the clock tree built, and
-writes them back with ``write_sdc``. Every port delay then counts from a
-register clock pin given with ``-reference_pin``. For each clock this is one
-register, the one nearest the mean arrival at all three corners, and the timer
-counts each budget from that register's arrival at whatever corner it times.
-An insertion delay given as a number would hold at one corner only, since the
-mean ``core_clk`` arrival on the frozen level's SPEF is 242.7 ps at SS,
-183.1 ps at TT and 150.3 ps at FF (243.5, 183.7 and 150.8 ps after the ECO).
+is not part of the hand-off. The views therefore carry SDC files of their own,
+one for each mode and corner, which name no other file. ``make views`` writes
+each in an OpenROAD session that loads the level's DEF with the libraries and
+parasitics of that corner only, reads the mode's constraints with the clock
+tree built, and writes them back with ``write_sdc``. Every port delay then
+counts from a register clock pin given with ``-reference_pin``: for each
+clock, the register nearest the mean arrival at that corner, as the block's
+own constraints choose it when timed there. Time each corner with its own
+file. An insertion delay given as a number would hold at one corner only, and
+one register for all corners lay 3.8 ps from the SS mean on the grade, so
+that its output budgets were looser than the block's own. The mean
+``core_clk`` arrival on the frozen level's SPEF is 242.7 ps at SS, 183.1 ps
+at TT and 150.3 ps at FF (243.5, 183.7 and 150.8 ps after the ECO, 230.5,
+172.9 and 141.7 ps on the grade).
 
 The reference is a pin inside the block, so the files serve when you time the
 block flat from its netlist and SPEF. With the Liberty views, the cluster's
 own constraints apply.
 
-Each file begins with a heading that names the two reference registers and
-the mean arrivals, and gives the reason for the exceptions. The writer drops
+Each file begins with a heading that names its mode and corner, each clock's
+reference register with its arrival and the mean, the earliest and the latest
+register, and the reason for the exceptions. The writer drops
 the comments of the block's constraints and puts every port and pin on a line
 of its own. It names the macros' Liberty libraries in their derates
 (``fakeram7_128x64``, ``fakeram_256x64``), and gives the port driver by cell
@@ -505,28 +513,28 @@ fails the check:
   by 66 ps or more.
 - Every clock-to-output of the sample ports must fall from slow to typical to
   fast.
-- The ``sdc`` folder must hold exactly one file for each mode, and no file may
-  run ``source``, call a command that reads a file, or name a file or path. A
-  file that does is not timed.
-- Each SDC file is timed in ``sta`` at SS and at FF, with only the kit's
-  libraries of that corner, the level's netlist and that corner's SPEF. The
-  block's own constraints of the mode are timed in a session of the same kind.
-  The worst setup and the worst hold slack, over all paths, over the paths
-  from inputs and over the paths to outputs, must agree within 4 ps. The two
-  differ only in their reference register, because the written file names one
-  register for all corners, while the block's own constraints take the one
-  nearest the mean at the corner timed. The gap is under 1 ps on the frozen
-  and ECO levels. On the grade it is 3.8 ps at SS, where the written
-  functional file times the input budgets 3.8 ps tighter and the output
-  budgets 3.8 ps looser than the block's own constraints (32.6 against
-  36.4 ps from inputs, 125.7 against 122.0 ps to outputs).
+- The ``sdc`` folder must hold exactly one file for each mode and corner,
+  and no file may run ``source``, call a command that reads a file, or name a
+  file or path. A file that does is not timed. A file whose first line names
+  another mode or corner is refused.
+- Each SDC file is timed in ``sta`` at its own corner only (SS, TT or FF),
+  with only the kit's libraries of that corner, the level's netlist and that
+  corner's SPEF. The block's own constraints of the mode are timed at the same
+  corner in OpenROAD, with the kit's LEFs, as sign-off times them. The worst
+  setup and the worst hold slack, over all paths, over the paths from inputs
+  and over the paths to outputs, must agree within 1 ps. The block's own
+  constraints are not timed in ``sta``, because there the helper counts the
+  SRAM clock pins into the mean, which moved the ECO level's functional mean
+  at TT by 0.04 ps and chose a register 1.3 ps away.
 
 The self-test, which ``make views`` also runs, gives the check swapped slow and
 fast views, an abstract without ``node_valid``, and a slow view whose
 ``node_valid`` clock-to-output is 50 ps late. For the SDC it gives copies of
-the block's own constraints, which source the helper, and the written
-functional file without its reference registers, at SS. Each must fail with
-its own message, so a crash or another failure does not count.
+the block's own constraints, which source the helper, the functional SS file
+without its reference registers, the same file given as the FF file, and the
+same file with the latest ``core_clk`` register as its reference (11.6 to
+34.7 ps from the block). Each must fail with its own message, so a crash or
+another failure does not count.
 
 The views of both levels at ``MERGE_WIDTH`` = 8 (``make views`` and ``make
 views-eco`` at commit e69c051, on the layout of commit d244a9e and its ECO)
@@ -570,64 +578,52 @@ The ``ing_valid`` setup of the views is later than the block's, so it errs on
 the safe side. The figures of every sample are in
 ``build/views/LEVEL/check/agreement.tsv``.
 
-The SDC files of both levels (``make views`` and ``make views-eco`` on the
-layouts of release 1.0, commit 6f22ef4) agree with the block's own
-constraints as follows. The written file's figure comes first.
+The SDC files of every level (``make views``, ``views-eco``, ``views-grade``
+and ``views-compact`` at commit d2a8c3f, on the released layouts and the
+derivative's) agree with the block's own constraints to within 0.005 ps in
+all 36 figures of each level. Some of them, the written file's figure first:
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 24 24 28
+   :widths: 16 21 21 21 21
 
-   * - Level, mode, corner
-     - Worst setup slack (ps)
-     - Worst hold slack (ps)
-     - Largest difference of the six figures (ps)
-   * - Frozen, func, SS
+   * - Level
+     - func setup at SS (ps)
+     - func setup at TT (ps)
+     - func hold at FF (ps)
+     - shift hold at FF (ps)
+   * - Frozen
      - 21.99 and 21.99
-     - 31.95 and 31.65
-     - 0.41 (hold to outputs)
-   * - Frozen, func, FF
-     - 254.00 and 254.10
+     - 178.30 and 178.30
      - 8.10 and 8.10
-     - 0.13 (hold to outputs)
-   * - Frozen, shift, SS
-     - 584.09 and 583.53
-     - 31.95 and 31.65
-     - 0.76 (hold to outputs)
-   * - Frozen, shift, FF
-     - 713.54 and 714.27
      - 8.61 and 8.61
-     - 0.73 (setup)
-   * - ECO, func, SS
+   * - ECO
      - 16.96 and 16.96
-     - 36.95 and 36.95
-     - 0.31 (hold from inputs)
-   * - ECO, func, FF
-     - 252.89 and 253.12
+     - 178.04 and 178.04
      - 12.54 and 12.54
-     - 0.24 (setup)
-   * - ECO, shift, SS
-     - 583.33 and 582.60
-     - 40.98 and 40.67
-     - 0.73 (setup)
-   * - ECO, shift, FF
-     - 713.06 and 713.76
      - 15.12 and 15.12
-     - 0.70 (setup)
+   * - Grade (833 ps)
+     - 18.65 and 18.65
+     - 149.44 and 149.44
+     - 13.16 and 13.16
+     - 13.47 and 13.47
+   * - Compact
+     - 37.61 and 37.61
+     - 214.08 and 214.08
+     - 9.84 and 9.84
+     - 12.54 and 12.54
 
-The functional file without its reference registers missed the block by 134
-to 265 ps at SS. These sessions read the views' SPEF, so their slack differs
-by a few picoseconds from sign-off's, which extracts the layout itself. The
-figures are in ``build/views/LEVEL/sdc_check/written/agreement.tsv``. TT is
-not compared, and a path that the timer leaves without a clock in shift mode
-is in neither session.
+These sessions read the views' SPEF, so their slack differs by a few
+picoseconds from sign-off's, which extracts the layout itself. The figures
+are in ``build/views/LEVEL/sdc_check/written/agreement.tsv``. A path that
+the timer leaves without a clock in shift mode is in neither session.
 
 Committed views
 ---------------
 
 The LEF, the Liberty views and the pin order of each level are committed in
-``views/frozen/``, ``views/eco/`` and ``views/g1200/``. Sign-off holds each level's files equal
-to the ones in ``build/views/LEVEL/`` (Liberty figures within 1%). After a
-change to the layout, run ``make views``, ``make views-eco`` or ``make views-grade`` and copy these
+``views/frozen/``, ``views/eco/``, ``views/g1200/`` and ``views/compact/``. Sign-off holds each
+level's files equal to the ones in ``build/views/LEVEL/`` (Liberty figures within 1%). After a
+change to the layout, run ``make views``, ``views-eco``, ``views-grade`` or ``views-compact`` and copy these
 five files into the level's folder. The GDS, netlist, SPEF and SDC are never
 committed.
