@@ -215,6 +215,15 @@ module control_tb;
       end
       check(phase <= PHASE_EMIT, "phase code out of range");
       check(!(merge_start && emit_start), "merge_start and emit_start together");
+
+      // Check the chunk-closed flag while idle
+      // This reads the unit's internal chunk-closed flag because no port shows it. The flag lets
+      // the latency counter run from the closing beat to the end of the emit phase. The counter
+      // restarts at every closing beat, so a flag left set after a chunk changes no LATENCY value
+      // and only keeps the counter running between chunks.
+      if (phase == PHASE_IDLE) begin
+        check(!dut.closed, "chunk-closed flag set while idle");
+      end
     end
     reset_before = reset;
   end
