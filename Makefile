@@ -102,6 +102,28 @@ floorplan-check-compact-selftest: $(PLACE_DEF)
 	  { echo "floorplan-check-compact-selftest: FAIL, the narrow emitter column failed for another reason"; exit 1; }
 	@echo "floorplan-check-compact-selftest: PASS, a 53% start target and a 37.3 um emitter column were refused"
 
+# Hold the routed clock tree to 5% of the period and report its insertion delay
+# Port registers must lie within 5% of the period of the mean, and core_clk's
+# registers within 5% of the period of one another, at SS and at FF.
+CLOCK_ARRIVALS ?= $(FINAL_DIR)/final_clock_arrivals.tsv
+
+.PHONY: clock-check clock-check-selftest
+clock-check: $(FINAL_GDS)
+	$(PYTHON) scripts/clock_report.py $(CLOCK_REPORT_ARGS) $(CLOCK_ARRIVALS)
+
+# Show that the check refuses one core_clk register 60 ps late, and an unreadable arrival
+clock-check-selftest: $(FINAL_GDS)
+	@mkdir -p $(BUILD_DIR)/selftest
+	awk -F '\t' 'BEGIN {OFS = "\t"} !done && $$3 == "core_clk" && $$4 == "slow" && $$2 == "register" {$$5 += 60; done = 1} {print}' \
+	  $(CLOCK_ARRIVALS) > $(BUILD_DIR)/selftest/late_register.tsv
+	@if $(PYTHON) scripts/clock_report.py $(CLOCK_REPORT_ARGS) $(BUILD_DIR)/selftest/late_register.tsv > $(BUILD_DIR)/selftest/late_register.log 2>&1; then \
+	  echo "clock-check-selftest: FAIL, a register 60 ps late passed"; exit 1; fi
+	@grep -q "^clock report: core_clk at slow, .* beyond" $(BUILD_DIR)/selftest/late_register.log || \
+	  { echo "clock-check-selftest: FAIL, the late register failed for another reason"; exit 1; }
+	@if $(PYTHON) scripts/clock_report.py tests/cases/clock_arrivals_bad.tsv > $(BUILD_DIR)/selftest/bad_arrival.log 2>&1; then \
+	  echo "clock-check-selftest: FAIL, an unreadable arrival passed"; exit 1; fi
+	@echo "clock-check-selftest: PASS, a core_clk register 60 ps late and an unreadable arrival were refused"
+
 # Hold the pins of the routed layout to release 1.0's order
 PIN_ORDER_REFERENCE := views/frozen/bvhb_pins.csv
 PIN_ORDER_DIR := $(BUILD_DIR)/pins
@@ -243,6 +265,7 @@ SIGNOFF_LANE_frozen := frozen_signoff=signoff run signoff/$(DESIGN).toml $(SIGNO
   frozen_banned_cells=$(MAKE) banned-cells banned-cells-selftest BANNED_NETLIST=$(FINAL_NETLIST) ;; \
   frozen_floorplan=$(MAKE) floorplan-check floorplan-check-selftest ;; \
   frozen_loops=$(MAKE) loops loops-selftest ;; \
+  frozen_clock=$(MAKE) clock-check clock-check-selftest ;; \
   frozen_release_def=$(MAKE) released-def released-def-selftest
 SIGNOFF_LANE_eco := eco_signoff=signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) -j 5 --out $(SIGNOFF_OUT)_eco ;; \
   eco_checks=$(MAKE) eco-check eco-kit-selftest ;; \
@@ -257,6 +280,7 @@ SIGNOFF_LANE_grade := grade_signoff=signoff run signoff/$(DESIGN)_1200.toml $(SI
   grade_floorplan=$(MAKE) floorplan-check floorplan-check-selftest GRADE=1200 ;; \
   grade_loops=$(MAKE) loops-eco loops-selftest $(GRADE_ECO_ARGS) ;; \
   grade_pin_order=$(MAKE) pin-order pin-order-selftest GRADE=1200 PIN_ORDER_DEF=$(GRADE_ECO).def ;; \
+  grade_clock=$(MAKE) clock-check clock-check-selftest GRADE=1200 ;; \
   grade_release_def=$(MAKE) released-def GRADE=1200 RELEASED_DEF=$(GRADE_ECO).def
 SIGNOFF_LANE_compact := compact_signoff=signoff run signoff/$(DESIGN)_compact.toml $(SIGNOFF_FLAGS) -j 5 --out $(SIGNOFF_OUT)_compact ;; \
   compact_reset_xcheck=env XCHECK_BUILD=build/tb/xcheck_compact tests/xcheck/run.sh ;; \
@@ -265,6 +289,7 @@ SIGNOFF_LANE_compact := compact_signoff=signoff run signoff/$(DESIGN)_compact.to
   compact_banned_cells=$(MAKE) banned-cells banned-cells-selftest eco-check-banned-selftest VARIANT=compact BANNED_NETLIST=$(COMPACT_ECO).v ;; \
   compact_floorplan=$(MAKE) floorplan-check floorplan-check-selftest floorplan-check-compact-selftest VARIANT=compact ;; \
   compact_loops=$(MAKE) loops-eco loops-selftest $(COMPACT_ECO_ARGS) ;; \
+  compact_clock=$(MAKE) clock-check clock-check-selftest VARIANT=compact ;; \
   compact_pin_order=$(MAKE) pin-order-scaled pin-order-scaled-selftest VARIANT=compact PIN_ORDER_DEF=$(COMPACT_ECO).def
 
 .PHONY: signoff

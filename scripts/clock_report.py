@@ -38,7 +38,8 @@ def main():
     parser.add_argument("--period-ps", type=float, default=909.0, help="core_clk period")
     parser.add_argument("--port-skew-ps", type=float, default=30.0, help="allowed distance of a port register from the mean")
     parser.add_argument("--port-skew-share", type=float, default=0.05, help="allowed distance as a share of the period")
-    parser.add_argument("--report-only", action="store_true", help="exit 0 when port registers miss the limit")
+    parser.add_argument("--skew-share", type=float, default=0.05, help="allowed core_clk skew over all registers as a share of the period")
+    parser.add_argument("--report-only", action="store_true", help="exit 0 when port registers or the skew miss their limits")
     args = parser.parse_args()
 
     try:
@@ -84,6 +85,18 @@ def main():
                 failed = True
     print(f"clock report: port registers held to {port_limit:.1f} ps of the mean; "
           f"{'some beyond it' if failed else 'all within'}")
+
+    # Hold core_clk's skew over all registers, and report its insertion delay
+    skew_limit = args.skew_share * args.period_ps
+    for corner in CORNERS:
+        registers = arrivals[("core_clk", corner, "register")] + arrivals[("core_clk", corner, "port_register")]
+        times = [time for _, time in registers]
+        skew = max(times) - min(times)
+        verdict = "within" if skew <= skew_limit else "beyond"
+        print(f"clock report: core_clk at {corner}, insertion {statistics.fmean(times):.1f} ps (mean), "
+              f"skew {skew:.1f} ps, {verdict} {skew_limit:.1f} ps")
+        if skew > skew_limit:
+            failed = True
     return 1 if failed and not args.report_only else 0
 
 
