@@ -33,6 +33,23 @@ bvhb_1200,setup_slack_ns,0.030513
 bvhb_1200,synth_cells,45058
 bvhb_1200,timed_endpoints,53490
 bvhb_1200,wire_length_um,350939
+bvhb_compact,bench_chunk_cycles,3613
+bvhb_compact,bench_latency_cycles,3101
+bvhb_compact,bench_latency_spread_cycles,0
+bvhb_compact,cell_area_um2,8638.37
+bvhb_compact,core_area_um2,21767.8
+bvhb_compact,die_area_um2,22449.9
+bvhb_compact,excepted_endpoints,192
+bvhb_compact,exceptions,12
+bvhb_compact,hold_slack_ns,0.010255
+bvhb_compact,latency_across_runs_cycles,0
+bvhb_compact,max_delays_ns,0.909
+bvhb_compact,period_ns,0.909
+bvhb_compact,power_mw,82.6155
+bvhb_compact,setup_slack_ns,0.05183
+bvhb_compact,synth_cells,44448
+bvhb_compact,timed_endpoints,53490
+bvhb_compact,wire_length_um,379066
 bvhb_eco,bench_chunk_cycles,3613
 bvhb_eco,bench_latency_cycles,3101
 bvhb_eco,bench_latency_spread_cycles,0
