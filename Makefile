@@ -290,7 +290,8 @@ SIGNOFF_LANE_compact := compact_signoff=signoff run signoff/$(DESIGN)_compact.to
   compact_floorplan=$(MAKE) floorplan-check floorplan-check-selftest floorplan-check-compact-selftest VARIANT=compact ;; \
   compact_loops=$(MAKE) loops-eco loops-selftest $(COMPACT_ECO_ARGS) ;; \
   compact_clock=$(MAKE) clock-check clock-check-selftest VARIANT=compact ;; \
-  compact_pin_order=$(MAKE) pin-order-scaled pin-order-scaled-selftest VARIANT=compact PIN_ORDER_DEF=$(COMPACT_ECO).def
+  compact_pin_order=$(MAKE) pin-order-scaled pin-order-scaled-selftest VARIANT=compact PIN_ORDER_DEF=$(COMPACT_ECO).def ;; \
+  compact_release_def=$(MAKE) released-def VARIANT=compact RELEASED_DEF=$(COMPACT_ECO).def
 
 .PHONY: signoff
 signoff:
