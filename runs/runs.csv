@@ -35,3 +35,5 @@ place_compact_second,2026-12-22,d5b4e04,place,0.5,0,-10.7,0,,,,"compact, west co
 place_compact,2026-12-22,d5b4e04,place,-46.7,-309.5,-10.4,0,,,,"compact, as second with pin fields scaled with the edges; 11 endpoints of one control register to the emitter stack, repaired at the tree"
 route_compact,2026-12-22,9dc8fdd,eco,40.1,0,10.4,0,0,14370,51586,"compact routed and its last-violation ECO: 840 added, 271 resized, 99.47% in place; flow's extracted slack; loops +137.3, outputs +40.1 at SS"
 signoff_compact_first,2026-12-22,9dc8fdd,signoff,51.8,0,10.3,0,0,,51586,"compact sign-off: 28 passed; rebuilt (no views yet) and record (no row yet) failed; skew 21.6 ps, port skew 6.3 ps; 82.6 mW; IR VDD 1.35%, VSS 1.20%; mutant 96 survived (set aside at the other levels); bumps file generated, committed later"
+signoff_release_12_first,2026-12-22,5c4325e,signoff,51.8,0,10.3,0,0,14336.5,51586,"release 1.2 gate, first attempt: frozen, ECO and grade SIGNOFF PASS; compact failed only record (no row in signoff.csv); 41 minutes"
+signoff_release_12,2026-12-22,db98a5e,signoff,51.8,0,10.3,0,0,14336.5,51586,"release 1.2 gate: make signoff SIGNOFF_FLAGS=--release on a clean clone; frozen (30), ECO (31), grade (30) and compact (30, setup +51.8, hold +10.3, skew 21.6 ps) SIGNOFF PASS; 34 own checks passed; four DEFs equal the released hashes; 40 minutes; figures of the derivative"

@@ -11,6 +11,9 @@ four levels: the frozen block, the same block after the kit-update ECO, the spee
 pin order and clocks in a die of 212.112 x 105.84 um, 15% smaller. The grade and the derivative are built
 from the same RTL on the updated kit.
 
+**Release 1.2** is commit db98a5e: `make signoff SIGNOFF_FLAGS=--release` on a clean clone rebuilt all four
+levels and gave **SIGNOFF PASS** for each, with every own check passed (runs/signoff_release_12.rst).
+
 ![Routed block, cells coloured by unit](doc/layout.png)
 
 The routed frozen block, cells coloured by unit (`make unit-image` on the final DEF at commit d244a9e, reduced
@@ -46,21 +49,23 @@ rely on them beyond that (see doc/integration.rst).
 | Scan | 15 chains on core_clk, 1 on fab_clk | 856 or 857 flops a core chain, 56 on fab_clk, shift simulation passes | the same chains | the same chains, shift simulation passes | the same chains, shift simulation passes |
 | Banned cells of the kit update | none after the ECO | none | none | none from synthesis on | none from synthesis on |
 | Frozen instances at frozen locations | at least 90% | | 99.65% (49,804 of 49,978) | | |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 16 of 20 | the same | 100%, 100%; 30 of 30, 17 of 20 | 100%, 100%; 30 of 30, 16 of 20 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 17 of 20 | the same | 100%, 100%; 30 of 30, 17 of 20 | 100%, 100%; 30 of 30, 17 of 20 |
 | Power (workload at TT) | | 82.0 mW | 82.1 mW | 89.9 mW at 833 ps | 82.6 mW |
-| Run and commit | | signoff_release (6f22ef4) | signoff_release (6f22ef4) | signoff_release_11 (1e699a7) | signoff_compact, first run (9dc8fdd) |
+| Run and commit | | signoff_release_12 (db98a5e) | signoff_release_12 (db98a5e) | signoff_release_12 (db98a5e) | signoff_release_12 (db98a5e) |
 
 ## Releases
 
 | Release | Commit | Levels | Gate run |
 |---|---|---|---|
+| 1.2 | db98a5e | frozen, ECO, grade bvhb_1200, compact bvhb_compact | runs/signoff_release_12.rst, 40 minutes |
 | 1.1 | 1e699a7 | frozen, ECO, grade bvhb_1200 | runs/signoff_release_11.rst, 79 minutes |
 | 1.0.1 | b900613 | frozen, ECO (release 1.0's layouts, self-contained hand-off SDC) | runs/signoff_release_101.rst, 78 minutes |
 | 1.0 | 6f22ef4 | frozen, ECO | runs/signoff_release.rst |
 
 Each gate is `make signoff SIGNOFF_FLAGS=--release` on a clean clone of the commit, with an empty build
 folder, and gave SIGNOFF PASS at every level it built, with every own check passed. The frozen and ECO DEFs
-of every release are byte for byte those of release 1.0, and the grade's those of release 1.1
+of every release are byte for byte those of release 1.0, the grade's those of release 1.1 and the
+derivative's those of release 1.2
 (`make released-def`, runs/released_defs.sha256). RTL freeze is commit 5108904 with `MERGE_WIDTH` = 8: 44,460
 synthesized cells (runs/synth_w8.rst). Later changes to the frozen design go through an ECO, as the kit
 update did.
