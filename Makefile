@@ -8,11 +8,12 @@ SHELL := /bin/bash
 DESIGN := bvhb
 
 # Level of the build: the released block, the 1,200 MHz grade (VARIANT=1200, or
-# GRADE=1200) or the compact derivative (VARIANT=compact), each in folders of its own
+# GRADE=1200), the compact derivative (VARIANT=compact) or the synthesis of
+# revision B (VARIANT=revb), each in folders of its own
 GRADE ?=
 VARIANT ?= $(GRADE)
-ifneq ($(filter-out 1200 compact,$(VARIANT)),)
-$(error VARIANT is empty, 1200 or compact, not '$(VARIANT)')
+ifneq ($(filter-out 1200 compact revb,$(VARIANT)),)
+$(error VARIANT is empty, 1200, compact or revb, not '$(VARIANT)')
 endif
 LEVEL := $(DESIGN)$(if $(VARIANT),_$(VARIANT))
 BUILD_DIR := build/$(LEVEL)
@@ -20,7 +21,36 @@ THREADS ?= 4
 PYTHON ?= python3
 
 # RTL sources in compile order
-RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# Revision B reads the patched copy that eco/revb_design.json lists.
+DESIGN_FILE := $(if $(filter revb,$(VARIANT)),eco/revb_design.json,design.json)
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+
+# Revision B sources: copies of rtl/ and tb/ with the patches of eco/ applied
+REVB_SOURCE_DIR := build/revb_sources
+REVB_RTL_STAMP := $(REVB_SOURCE_DIR)/rtl.log
+REVB_TB_STAMP := $(REVB_SOURCE_DIR)/tb.log
+
+$(REVB_SOURCE_DIR)/rtl_inputs.sha256: FORCE
+	$(call content_hash,$@,$(sort $(wildcard rtl/*.sv)) eco/revb_rtl.patch,)
+
+$(REVB_RTL_STAMP): $(REVB_SOURCE_DIR)/rtl_inputs.sha256
+	rm -rf $(REVB_SOURCE_DIR)/rtl
+	cp -r rtl $(REVB_SOURCE_DIR)/rtl
+	patch -p1 --no-backup-if-mismatch -d $(REVB_SOURCE_DIR) < eco/revb_rtl.patch | tee $@.new
+	mv $@.new $@
+
+$(REVB_SOURCE_DIR)/tb_inputs.sha256: FORCE
+	$(call content_hash,$@,tb/bvhb_tb.sv eco/revb_tb.patch,)
+
+$(REVB_TB_STAMP): $(REVB_SOURCE_DIR)/tb_inputs.sha256
+	rm -rf $(REVB_SOURCE_DIR)/tb
+	mkdir -p $(REVB_SOURCE_DIR)/tb
+	cp tb/bvhb_tb.sv $(REVB_SOURCE_DIR)/tb/
+	patch -p1 --no-backup-if-mismatch -d $(REVB_SOURCE_DIR) < eco/revb_tb.patch | tee $@.new
+	mv $@.new $@
+
+.PHONY: revb-sources
+revb-sources: $(REVB_RTL_STAMP) $(REVB_TB_STAMP)
 
 # Liberty of the slow corner
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -196,6 +226,79 @@ released-def-selftest: $(RELEASED_DEF)
 	@if grep "  $(RELEASED_DEF_NAME)$$" $(RELEASE_DEFS) | sed 's|  .*|  $(BUILD_DIR)/selftest/moved.def|' | sha256sum --check --strict --quiet 2>/dev/null; then \
 	  echo "released-def-selftest: FAIL, a moved copy passed"; exit 1; \
 	else echo "released-def-selftest: PASS, a copy with one coordinate changed was refused"; fi
+
+# Hold the frozen-location check to revision B's bar of 99%
+# An unchanged copy must pass and the kit-update case with two of ten cells
+# moved must fail. A copy with a new cell and two spares added must pass,
+# because cells without a frozen place are counted apart from the share.
+FROZEN_SELFTEST_DIR := build/selftest_frozen
+.PHONY: frozen-locations-99-selftest
+frozen-locations-99-selftest:
+	@mkdir -p $(FROZEN_SELFTEST_DIR)
+	$(PYTHON) scripts/check_frozen_locations.py --min-kept 99 tests/cases/frozen_locations_start.def \
+	  tests/cases/frozen_locations_start.def > $(FROZEN_SELFTEST_DIR)/unchanged.log || \
+	  { cat $(FROZEN_SELFTEST_DIR)/unchanged.log; echo "frozen-locations-99-selftest: FAIL, an unchanged layout was refused"; exit 1; }
+	@tail -n 1 $(FROZEN_SELFTEST_DIR)/unchanged.log
+	@if $(PYTHON) scripts/check_frozen_locations.py --min-kept 99 tests/cases/frozen_locations_start.def \
+	  tests/cases/frozen_locations_moved.def > $(FROZEN_SELFTEST_DIR)/moved.log; then \
+	  echo "frozen-locations-99-selftest: FAIL, tests/cases/frozen_locations_moved.def passed at 99%"; exit 1; fi
+	@grep "^frozen-locations: FAIL, 80.00% of 10 frozen cells kept, below 99%" $(FROZEN_SELFTEST_DIR)/moved.log || \
+	  { cat $(FROZEN_SELFTEST_DIR)/moved.log; echo "frozen-locations-99-selftest: FAIL, the moved layout failed for another reason"; exit 1; }
+	sed -e 's/^COMPONENTS 12 ;/COMPONENTS 15 ;/' \
+	  -e '/^END COMPONENTS/i\    - u_revb_gate0 NAND2x1_ASAP7_75t_R + PLACED ( 8748 0 ) N ;' \
+	  -e '/^END COMPONENTS/i\    - spare_east_0_tie_low TIELOx1_ASAP7_75t_R + PLACED ( 9180 270 ) FS ;' \
+	  -e '/^END COMPONENTS/i\    - spare_east_0_nand2_0 NAND2x1_ASAP7_75t_R + PLACED ( 9504 270 ) FS ;' \
+	  tests/cases/frozen_locations_start.def > $(FROZEN_SELFTEST_DIR)/added.def
+	$(PYTHON) scripts/check_frozen_locations.py --min-kept 99 tests/cases/frozen_locations_start.def \
+	  $(FROZEN_SELFTEST_DIR)/added.def > $(FROZEN_SELFTEST_DIR)/added.log || \
+	  { cat $(FROZEN_SELFTEST_DIR)/added.log; echo "frozen-locations-99-selftest: FAIL, a layout with added cells was refused"; exit 1; }
+	@grep -q "^frozen-locations: moved  *0$$" $(FROZEN_SELFTEST_DIR)/added.log && \
+	  grep -q "^frozen-locations: added  *1  " $(FROZEN_SELFTEST_DIR)/added.log && \
+	  grep -q "^frozen-locations: spare  *2  " $(FROZEN_SELFTEST_DIR)/added.log || \
+	  { cat $(FROZEN_SELFTEST_DIR)/added.log; echo "frozen-locations-99-selftest: FAIL, the added cells were not counted apart"; exit 1; }
+	@tail -n 1 $(FROZEN_SELFTEST_DIR)/added.log
+	@echo "frozen-locations-99-selftest: PASS, 80% kept was refused at 99%, and an unchanged layout and one with a new cell and two spares added passed"
+
+# Spare cells of revision B: counts by kind and column, ties, open outputs and scan
+# SPARES_FLOP_CLOCK takes the ECO's own setting, which the trial decides: the
+# spare flops have their clock tied (tied) or hang on a core_clk leaf (leaf).
+SPARES_DEF ?= build/revb/bvhb_revb.def
+SPARES_FLOP_CLOCK ?= $(or $(REVB_SPARE_CLOCK),tied)
+SPARES_SELFTEST_DIR := build/spares_check/selftest
+
+.PHONY: spares-check spares-check-selftest
+spares-check:
+	$(PYTHON) scripts/check_spares.py --flop-clock $(SPARES_FLOP_CLOCK) $(SPARES_DEF)
+
+# Run the check on a case that must fail, and fail unless its log holds the expected line
+# Arguments: log name, DEF, clock policy, expected line, what the case holds (no commas)
+define spares_refused
+	@if $(PYTHON) scripts/check_spares.py --flop-clock $(3) $(2) > $(SPARES_SELFTEST_DIR)/$(1).log 2>&1; then \
+	  echo "spares-check-selftest: FAIL, $(5) passed"; exit 1; fi
+	@grep -q "$(4)" $(SPARES_SELFTEST_DIR)/$(1).log || { tail -n 4 $(SPARES_SELFTEST_DIR)/$(1).log; \
+	  echo "spares-check-selftest: FAIL, $(5) failed for another reason"; exit 1; }
+	@echo "spares-check-selftest: $(5) refused, $$(grep -m1 "$(4)" $(SPARES_SELFTEST_DIR)/$(1).log | tr -s ' ')"
+endef
+
+# Show that the check passes both clock policies and refuses each bad case for its own reason
+spares-check-selftest:
+	@mkdir -p $(SPARES_SELFTEST_DIR)
+	$(PYTHON) scripts/check_spares.py --flop-clock tied tests/cases/spares_good.def > $(SPARES_SELFTEST_DIR)/good.log 2>&1 || \
+	  { cat $(SPARES_SELFTEST_DIR)/good.log; echo "spares-check-selftest: FAIL, tests/cases/spares_good.def was refused"; exit 1; }
+	@tail -n 1 $(SPARES_SELFTEST_DIR)/good.log
+	$(PYTHON) scripts/check_spares.py --flop-clock leaf tests/cases/spares_leaf.def > $(SPARES_SELFTEST_DIR)/leaf.log 2>&1 || \
+	  { cat $(SPARES_SELFTEST_DIR)/leaf.log; echo "spares-check-selftest: FAIL, tests/cases/spares_leaf.def was refused"; exit 1; }
+	@tail -n 1 $(SPARES_SELFTEST_DIR)/leaf.log
+	$(call spares_refused,output_loaded,tests/cases/spares_output_loaded.def,tied,^check: spare and tie-high outputs open .*FAIL,a spare NAND2 driving a flop)
+	$(call spares_refused,input_open,tests/cases/spares_input_open.def,tied,^check: spare inputs connected .*FAIL,a spare NOR2 input left open)
+	$(call spares_refused,flop_in_chain,tests/cases/spares_flop_in_chain.def,tied,^check: spares out of the scan chains .*FAIL,a spare scan flop in chain 0)
+	$(call spares_refused,tied_as_leaf,tests/cases/spares_good.def,leaf,^check: spare flop clocks leaf .*FAIL,tied spare flop clocks under the leaf policy)
+	$(call spares_refused,leaf_as_tied,tests/cases/spares_leaf.def,tied,^check: spare flop clocks tied .*FAIL,spare flop clocks on core_clk under the tied policy)
+	sed 's/spare_/design_/g' tests/cases/spares_good.def > $(SPARES_SELFTEST_DIR)/no_spares.def
+	$(call spares_refused,no_spares,$(SPARES_SELFTEST_DIR)/no_spares.def,tied,^spares-check: FAIL. no cell named spare_,a layout without spares)
+	sed '/^END NETS/d' tests/cases/spares_good.def > $(SPARES_SELFTEST_DIR)/unended.def
+	$(call spares_refused,unended,$(SPARES_SELFTEST_DIR)/unended.def,tied,^spares-check: FAIL. the layout could not be read,a layout without END NETS)
+	@echo "spares-check-selftest: PASS, both clock policies passed and seven bad cases were refused for their own reasons"
 
 # Checks of a landing, in five lanes side by side
 CI_SIGNOFF_OUT := build/signoff/ci

@@ -34,6 +34,12 @@ CYCLES = {
 LATENCY_LIMIT = {8: 3200, 4: 4096}
 PERIOD_LIMIT = {8: 3700, 4: 4596}
 
+# Register map revisions: the width of CHUNKS and the number in STATUS[31:24]
+REVISIONS = ("released", "B")
+CHUNKS_BITS = {"released": 16, "B": 32}
+REVISION_NUMBER = {"released": 0, "B": 1}
+PHASE_EMIT = 9
+
 
 # Boxes and keys
 
@@ -468,6 +474,26 @@ def run_beats(beats, width=MERGE_WIDTH):
     return [run_chunk(chunk.boxes, width, chunk.errors) for chunk in ingested.chunks], ingested
 
 
+# Register reads
+
+def check_revision(revision):
+    if revision not in REVISIONS:
+        raise ValueError("unknown register map revision " + str(revision))
+
+
+def chunks_register(chunks_done, revision="released"):
+    check_revision(revision)
+    return chunks_done % (1 << CHUNKS_BITS[revision])
+
+
+def status_register(phase=0, core_in_reset=False, clear_pending=False, revision="released"):
+    check_revision(revision)
+    if not 0 <= phase <= PHASE_EMIT:
+        raise ValueError("phase codes run from 0 to 9")
+    return ((REVISION_NUMBER[revision] << 24) | (int(clear_pending) << 16)
+            | (int(core_in_reset) << 8) | phase)
+
+
 # Test chunks
 
 def random_box(generator):
@@ -527,6 +553,10 @@ def main(argv=None):
     parser.add_argument("--input", help="boxes, one 24-digit hex word a line")
     parser.add_argument("--boxes-out", help="write the chunk's boxes as hex words")
     parser.add_argument("--nodes-out", help="write {node_last, node_data} as 25-digit hex words")
+    parser.add_argument("--revision", default="released", choices=REVISIONS,
+                        help="register map for --chunks-done")
+    parser.add_argument("--chunks-done", type=int,
+                        help="also print STATUS and CHUNKS while idle after this many chunks")
     arguments = parser.parse_args(argv)
 
     # build the chunk
@@ -554,6 +584,10 @@ def main(argv=None):
     print("# n %d nodes %d max_depth %d latency %d period %d width %d"
           % (result.n, len(result.nodes), result.max_depth, result.latency,
              result.period, arguments.width))
+    if arguments.chunks_done is not None:
+        print("# registers revision %s STATUS %08x CHUNKS %08x"
+              % (arguments.revision, status_register(revision=arguments.revision),
+                 chunks_register(arguments.chunks_done, arguments.revision)))
     return 0
 
 

@@ -361,3 +361,69 @@ def test_command_line_files(tmp_path):
     assert boxes == model.pattern_boxes("random", 33, seed=5)
     assert [word & ((1 << 96) - 1) for word in words] == model.run_chunk(boxes).nodes
     assert [word >> 96 for word in words] == [0] * 31 + [1]
+
+
+# Register reads of the released levels and revision B
+
+CHUNKS_READS = {
+    "released": [(0, 0), (65535, 0xFFFF), (65536, 0), (65537, 1), (2 ** 32 + 3, 3)],
+    "B": [(0, 0), (65535, 0xFFFF), (65536, 0x1_0000), (65537, 0x1_0001), (2 ** 32 - 1, 0xFFFF_FFFF),
+          (2 ** 32, 0), (2 ** 32 + 3, 3)],
+}
+
+STATUS_READS = {
+    "released": [((0, False, False), 0x0000_0000), ((9, True, True), 0x0001_0109),
+                 ((3, False, True), 0x0001_0003)],
+    "B": [((0, False, False), 0x0100_0000), ((9, True, True), 0x0101_0109),
+          ((3, False, True), 0x0101_0003)],
+}
+
+
+def register_misses(revision, expected_revision):
+    misses = []
+    for count, value in CHUNKS_READS[expected_revision]:
+        if model.chunks_register(count, revision) != value:
+            misses.append(("CHUNKS", count))
+    for (phase, in_reset, pending), value in STATUS_READS[expected_revision]:
+        if model.status_register(phase, in_reset, pending, revision) != value:
+            misses.append(("STATUS", phase))
+    return misses
+
+
+@pytest.mark.parametrize("revision", model.REVISIONS)
+def test_register_reads(revision):
+    assert register_misses(revision, revision) == []
+
+
+@pytest.mark.parametrize("revision, other", [("released", "B"), ("B", "released")])
+def test_register_reads_tell_the_revisions_apart(revision, other):
+    misses = register_misses(revision, other)
+    assert ("CHUNKS", 65536) in misses
+    assert all(("STATUS", phase) in misses for (phase, _, _), _ in STATUS_READS[other])
+
+
+def test_released_map_is_the_default():
+    for count in (0, 65535, 65536, 2 ** 20 + 5):
+        assert model.chunks_register(count) == count % 65536
+    assert model.status_register(9, True, False) == 0x0000_0109
+
+
+def test_unknown_revision_and_phase_rejected():
+    with pytest.raises(ValueError):
+        model.chunks_register(1, "C")
+    with pytest.raises(ValueError):
+        model.status_register(10, revision="B")
+
+
+def test_command_line_registers(capsys):
+    model.main(["--n", "9", "--seed", "2"])
+    plain = capsys.readouterr().out
+    model.main(["--n", "9", "--seed", "2", "--revision", "B"])
+    assert capsys.readouterr().out == plain
+    model.main(["--n", "9", "--seed", "2", "--chunks-done", "65536"])
+    released = capsys.readouterr().out.splitlines()
+    model.main(["--n", "9", "--seed", "2", "--revision", "B", "--chunks-done", "65536"])
+    revision_b = capsys.readouterr().out.splitlines()
+    assert released[:-1] == revision_b[:-1] == plain.splitlines()
+    assert released[-1] == "# registers revision released STATUS 00000000 CHUNKS 00000000"
+    assert revision_b[-1] == "# registers revision B STATUS 01000000 CHUNKS 00010000"

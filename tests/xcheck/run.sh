@@ -2,20 +2,35 @@
 # Four-state reset check of the block
 # Passes when no control output is unknown after reset in the RTL, and the same bench fails on a
 # copy of the RTL with the reset of the core phase state removed.
+# For a patched copy, XCHECK_RTL_DIR names its folder (rtl), XCHECK_DESIGN the design file whose
+# order it follows by file name (design.json) and XCHECK_MODELS more cell models for the bench.
 set -eu
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 build=${XCHECK_BUILD:-build/tb/xcheck}
+rtl_dir=${XCHECK_RTL_DIR:-rtl}
+design=${XCHECK_DESIGN:-design.json}
 rm -rf "$build"
 mkdir -p "$build/bad"
 
-# List the sources of design.json
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-bench="tb/models/fakeram7_128x64.sv tb/models/fakeram_256x64.sv tests/xcheck/clock_gate_cell.sv tests/xcheck/bvhb_xcheck_tb.sv"
+# List the sources of the design file in the RTL folder
+rtl=$(python3 -c '
+import json, os, sys
+names = [os.path.basename(path) for path in json.load(open(sys.argv[1]))["files"]]
+print(" ".join(os.path.join(sys.argv[2], name) for name in names))
+' "$design" "$rtl_dir")
+for file in $rtl; do
+  if [ ! -f "$file" ]; then
+    echo "xcheck: FAIL, $design lists $(basename "$file"), which $rtl_dir does not hold"
+    exit 1
+  fi
+done
+bench="tb/models/fakeram7_128x64.sv tb/models/fakeram_256x64.sv tests/xcheck/clock_gate_cell.sv ${XCHECK_MODELS:-}"
+bench="$bench tests/xcheck/bvhb_xcheck_tb.sv"
 
 # Run the RTL as it is
-echo "xcheck: simulating the RTL in four states"
-if ! timeout 600 tools/simulate.sh bvhb_xcheck_tb rtl $rtl $bench > "$build/good.log" 2>&1; then
+echo "xcheck: simulating the RTL of $rtl_dir in four states"
+if ! timeout 600 tools/simulate.sh bvhb_xcheck_tb "$rtl_dir" $rtl $bench > "$build/good.log" 2>&1; then
   tail -n 20 "$build/good.log"
   echo "xcheck: FAIL, the RTL leaves a control output unknown (log $build/good.log)"
   exit 1
@@ -28,13 +43,13 @@ fi
 echo "xcheck: RTL passes"
 
 # Remove one reset in a copy and expect the check to fail
-cp rtl/*.sv "$build/bad/"
+cp "$rtl_dir"/*.sv "$build/bad/"
 bad_rtl=""
 for file in $rtl; do
   bad_rtl="$bad_rtl $build/bad/$(basename "$file")"
 done
 sed -i 's/^      state <= STATE_IDLE;$/      state <= state;/' "$build/bad/bvhb_control.sv"
-if cmp -s rtl/bvhb_control.sv "$build/bad/bvhb_control.sv"; then
+if cmp -s "$rtl_dir/bvhb_control.sv" "$build/bad/bvhb_control.sv"; then
   echo "xcheck: FAIL, the reset to remove was not found in bvhb_control.sv"
   exit 1
 fi
