@@ -384,11 +384,36 @@ module emitter_tb;
     active_size = 0;
   endtask
 
+  // Check the stack levels after a reset
+  // This reads the stack's internal levels because no port shows them. A wrong reset level is
+  // hidden at the ports, because every idle cycle shifts the stack up and feeds the empty level
+  // in at its bottom, and a tree start pushes an empty entry. So the check runs one cycle after
+  // the reset ends, before the empty level has risen through the stack.
+  task automatic check_reset_levels(input string name);
+    int wrong;
+    wrong = 0;
+    for (int entry = 0; entry < STACK_DEPTH; entry++) begin
+      if (dut.u_stack.stack_level[entry] !== 5'd31) begin
+        if (wrong == 0) begin
+          $display("ERROR %s: stack entry %0d holds level %0d after reset, expected 31", name, entry,
+                   dut.u_stack.stack_level[entry]);
+        end
+        wrong++;
+      end
+    end
+    if (wrong != 0) begin
+      $display("ERROR %s: %0d of %0d stack entries not empty after reset", name, wrong, STACK_DEPTH);
+      errors++;
+    end
+  endtask
+
   initial begin
     load_boxes();
     repeat (6) @(negedge clk);
     reset = 1'b0;
-    repeat (2) @(negedge clk);
+    @(negedge clk);
+    check_reset_levels("first reset");
+    @(negedge clk);
 
     // Sizes around word boundaries
     for (int size_index = 0; size_index < 9; size_index++) begin
@@ -421,6 +446,8 @@ module emitter_tb;
     reset = 1'b1;
     repeat (4) @(negedge clk);
     reset = 1'b0;
+    @(negedge clk);
+    check_reset_levels("reset during a chunk");
     $display("emitter: reset during a chunk of 700 after %0d nodes", nodes_seen);
     nodes_total += nodes_seen;
     active = 1'b0;
