@@ -5,6 +5,7 @@ import re
 import sys
 
 PHYSICAL_ONLY = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+SPARE_PREFIX = "spare_"
 PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|FIRM|LOCKED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
 
 
@@ -48,8 +49,11 @@ def main():
     parser = argparse.ArgumentParser(description="Count the frozen instances that keep their master and place in the ECO layout")
     parser.add_argument("frozen", help="frozen DEF")
     parser.add_argument("eco", help="ECO DEF")
-    parser.add_argument("--min-kept", type=float, default=90.0, help="least share kept, in percent")
+    parser.add_argument("--min-kept", type=float, default=90.0,
+                        help="least share of the frozen cells kept, in percent (90 for the kit update, 99 for revision B)")
     arguments = parser.parse_args()
+    if not 0.0 < arguments.min_kept <= 100.0:
+        parser.error(f"--min-kept is a percentage above 0 and at most 100, not {arguments.min_kept:g}")
 
     # Read both layouts
     try:
@@ -81,13 +85,19 @@ def main():
         counts[kind] += 1
         if len(examples[kind]) < 3:
             examples[kind].append(name)
-    added = sum(1 for name in eco if name not in frozen)
+
+    # Count cells of the new layout alone apart, since they have no frozen place
+    added = [name for name in eco if name not in frozen]
+    spares = sum(1 for name in added if name.startswith(SPARE_PREFIX))
 
     for kind, number in counts.items():
         listed = f"  ({', '.join(examples[kind])})" if kind != "kept" and number else ""
         print(f"frozen-locations: {kind:<8} {number:>7}{listed}")
-    print(f"frozen-locations: added    {added:>7}")
+    print(f"frozen-locations: added    {len(added) - spares:>7}  new cells, not counted in the share")
+    print(f"frozen-locations: spare    {spares:>7}  {SPARE_PREFIX}* cells, not counted in the share")
     share = 100.0 * counts["kept"] / len(frozen)
+    print(f"frozen-locations: share kept {share:.2f}% ({counts['kept']} of {len(frozen)} frozen cells), "
+          f"required {arguments.min_kept:g}%")
     if share < arguments.min_kept:
         print(f"frozen-locations: FAIL, {share:.2f}% of {len(frozen)} frozen cells kept, below {arguments.min_kept:g}%")
         return 1
