@@ -156,6 +156,9 @@ if {$step eq "sdc"} {
   # Leave the library of each port driver to the reader
   set lines [lmap line $lines {regsub {^(set_driving_cell) -library \S+ } $line {\1 }}]
 
+  # Write every negative zero as 0, since the timer prints a value just below zero as -0.0000
+  set lines [lmap line $lines {regsub -all {(^|[\s{"\[])-0(?:\.0*)?(?=$|[\s}"\]])} $line {\10}}]
+
   # List the reference register of each clock
   set references {}
   foreach line $lines {
@@ -201,11 +204,13 @@ if {$step eq "sdc"} {
         set latest [list $time [get_full_name $pin]]
       }
     }
-    lappend rows [format "#   %-9s %8.1f %8.1f %6.1f  %s" $clock $mean $arrival [expr {$arrival - $mean}] $reference]
+    # Round the offset before it is printed, so that it never reads -0.0
+    set offset [expr {round(($arrival - $mean) * 10) / 10.0}]
+    lappend rows [format "#   %-9s %8.1f %8.1f %6.1f  %s" $clock $mean $arrival $offset $reference]
     lappend spreads [format "#   %-9s earliest %8.1f  %s" $clock {*}$earliest]
     lappend spreads [format "#   %-9s latest   %8.1f  %s" $clock {*}$latest]
     puts [format "views: %s %s %s mean register arrival %.1f ps, reference %s at %.1f ps (%+.1f ps), registers from %.1f to %.1f ps" \
-      $mode $corner_name $clock $mean $reference $arrival [expr {$arrival - $mean}] [lindex $earliest 0] [lindex $latest 0]]
+      $mode $corner_name $clock $mean $reference $arrival $offset [lindex $earliest 0] [lindex $latest 0]]
   }
 
   set output [open $::env(VIEWS_OUTPUT) w]

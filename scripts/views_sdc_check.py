@@ -36,6 +36,7 @@ FILE_COMMANDS = {"source", "read_sdc", "read_liberty", "read_verilog", "read_spe
 HEADING_PATTERN = re.compile(r"^# Amritsar-BVHB (\w+) mode constraints, \w+ level, (\w+) corner ")
 PATH_PATTERN = re.compile(r"(?:^|[\s{\"])(/[\w.-]+)+")
 FILE_NAME_PATTERN = re.compile(r"[\w.-]+\.(?:sdc|tcl|spef|lib|gz)(?=$|[\s}\]\"])")
+NEGATIVE_ZERO = re.compile(r"(?:^|(?<=[\s{\"\[]))-0(?:\.0*)?(?=$|[\s}\"\]])")
 
 
 class Check:
@@ -94,6 +95,17 @@ def file_references(path):
             problems.append(f"line {number} asks for its own file name ({shown})")
         elif PATH_PATTERN.search(command) or FILE_NAME_PATTERN.search(command):
             problems.append(f"line {number} names a file ({shown})")
+    return problems
+
+
+# Find every value written as a negative zero, comments included
+def negative_zeros(path):
+    problems = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), start=1):
+        match = NEGATIVE_ZERO.search(line)
+        if match:
+            shown = line.strip() if len(line.strip()) <= 70 else line.strip()[:67] + "..."
+            problems.append(f"line {number} writes a negative zero, {match.group(0)} ({shown})")
     return problems
 
 
@@ -291,12 +303,12 @@ def main():
             check.fail(f"{arguments.folder} holds {', '.join(sorted(present)) or 'nothing'}, "
                        f"not exactly {', '.join(sorted(expected))}")
 
-    # Refuse a file that is written for another mode or corner, or reaches another file, before timing it
+    # Refuse a file that is written for another mode or corner, reaches another file or writes -0, before timing it
     jobs = []
     for (mode, corner), sdc in written.items():
         try:
             heading = heading_of(sdc)
-            problems = file_references(sdc)
+            problems = file_references(sdc) + negative_zeros(sdc)
         except OSError as error:
             check.fail(f"the {mode} SDC for {corner} can't be read: {error}")
             continue
@@ -310,7 +322,7 @@ def main():
         if problems:
             print(f"views-sdc: the {mode} SDC for {corner} is not timed")
             continue
-        print(f"views-sdc: the {mode} SDC for {corner} names its corner and no other file")
+        print(f"views-sdc: the {mode} SDC for {corner} names its corner and no other file, and writes no negative zero")
         jobs.append((mode, f"written_{mode}", sdc, corner))
     results = time_all(check, arguments, libraries, jobs, work) if jobs else {}
 
