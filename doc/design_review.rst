@@ -1,24 +1,27 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started,
-and again after the first fixes. The rows from 20 on come from a review of
-the width-8 plan and the changed merge RTL, and the rows from 22 on from a
-review of the clock plan of the speed grade bvhb_1200 (specification, speed
-grade), which changes no RTL. Rows 27 to 30 are findings 16 to 19 of the
-review of the plan with the compact derivative bvhb_compact, and the rows from
-31 on come from a second review of the derivative's floorplan plan
-(specification, compact derivative) by a reviewer who read only the
-requirements and that plan. Each row gives a failing case that the review
+The plan was reviewed against the requirements before design work started, and
+again after the first fixes. The rows from 20 on come from a review of the
+width-8 plan and the changed merge RTL, and the rows from 22 on from a review
+of the clock plan of the speed grade bvhb_1200 (specification, speed grade),
+which changes no RTL. Rows 27 to 30 are findings 16 to 19 of the review of the
+plan with the compact derivative bvhb_compact, and rows 31 to 36 come from a
+second review of the derivative's floorplan plan (specification, compact
+derivative) by a reviewer who read only the requirements and that plan. Rows
+37 to 41 are findings 20 to 24 of the review of the revision B plan
+(specification, revision B), which read the requirements, the whole plan and
+the released interface, specification and registers. Rows 42 and 43 come from
+the review of release 1.2. Each row gives a failing case that the review
 worked through, its severity, the fix in the design, the test or run that
 covers it, and its state. A row is planned until its run exists, and open
 while its run misses a bound. Testbench runs are named by their ``+test``
 argument. At ``MERGE_WIDTH`` = 8 every run of the testbench passes in the
-sign-off bench run at 5108904 (``workload``, ``sizes``, ``sorted``,
-``random`` with two seeds, ``core_reset``, ``fabric_reset``, ``ahb`` and
-``errors``). The model tests and every unit test in ``tests/unit/`` pass in
-``make ci`` at commit 2a20ab2, the merge unit test with the loop copy of the
-feedback register.
+sign-off bench run at 5108904 (``workload``, ``sizes``, ``sorted``, ``random``
+with two seeds, ``core_reset``, ``fabric_reset``, ``ahb`` and ``errors``). The
+model tests and every unit test in ``tests/unit/`` pass in ``make ci`` at
+commit 2a20ab2, the merge unit test with the loop copy of the feedback
+register.
 
 .. list-table::
    :header-rows: 1
@@ -422,3 +425,89 @@ feedback register.
      - The plan gives both figures.
      - The floorplan report
      - Passing
+   * - 37
+     - The first revision B plan put a REVISION register at 0x01C. The
+       locked testbench writes and reads 0x01C in ``+test=ahb`` and expects
+       the two-cycle ERROR, so revision B failed it.
+     - Major
+     - The revision number moved to STATUS[31:24] (row 40), and 0x01C stays
+       unmapped. The testbench change is a patch to a copy of ``tb/``
+       (``eco/revb_tb.patch``) that changes only the expected STATUS[31:24]
+       and CHUNKS modulo 2^32. A revision option in the locked testbench was
+       not taken, because ``tb/`` stays as the released levels are signed
+       off against it.
+     - Sign-off's bench run of revision B on the patched copies
+       (``signoff/bvhb_revb.toml``), and the locked testbench passing
+       unchanged on the released levels
+     - Planned
+   * - 38
+     - The 32 new ``core_clk`` flip-flops sit together at the control, inside
+       one or two location stripes, so stitching by location would grow one
+       chain from 856 to 888 (or two to about 872), against the rule of one
+       flip-flop between chains.
+     - Moderate
+     - The ECO moves stripe boundaries a few flip-flops, to 11 chains of 858
+       and 4 of 859 on ``core_clk``. The fabric chain takes its 16 new
+       flip-flops and grows from 56 to 72.
+     - The chain-length check and the scan shift simulation through every
+       chain of revision B
+     - Planned
+   * - 39
+     - No testbench run can see CHUNKS[31:16]. Bit 16 needs 65,536 chunks,
+       about 69 million cycles even with N = 1, so an RTL patch that never
+       carries into bit 16 passes every run.
+     - Major
+     - A unit test of the path from the counter through the snapshot to the
+       AHB read (control, handshake and registers, with chunks a few cycles
+       long) reads the carry into bit 16 and, from a count loaded near the
+       top, the wrap to 0.
+     - ``tests/unit/revb_status_tb.sv``, run by ``tests/unit/run_revb.sh``,
+       which also runs it on a copy whose upper half never counts and
+       requires it to fail
+     - Planned
+   * - 40
+     - Reading 0x01C on a released level gives ERROR, which a master turns
+       into a bus fault, and every level returns the same ID, so software
+       could tell the revisions apart only by a bus fault.
+     - Major
+     - The revision number is in STATUS[31:24], one tie cell a bit, and the
+       released levels read 0 there with OKAY. 0x01C stays unmapped on every
+       level.
+     - The STATUS checks of the patched testbench on revision B (1 in
+       bits 31:24), and the locked testbench on the released levels (0
+       there)
+     - Planned
+   * - 41
+     - The plan gave the wrap times of full chunks only, 215 ms for the
+       16-bit count and 3.9 hours for the 32-bit count. The shortest chunks
+       (N = 1, 1,048 cycles from one first beat to the next) wrap the counts
+       in 62 ms and 1.14 hours. The review took 1,057 cycles, the latency at
+       N = 2, and found 63 ms and 1.15 hours.
+     - Minor
+     - The interface gives both cases.
+     - doc/interface.rst (revision B, chunk count), with the N = 1 period
+       from the reference model
+     - Done
+   * - 42
+     - Control mutant 106, the reset value of the emitter stack's levels,
+       survived every draw of sign-off's mutants, and no test failed on it.
+       The ports cannot show it, because each idle cycle shifts the empty
+       level into the stack from its bottom and each tree start pushes an
+       empty entry.
+     - Minor
+     - None in the design. The emitter unit test reads every stack level in
+       the cycle after each reset (``tests/unit/emitter_tb.sv``), as the
+       control unit test reads the chunk-closed flag for mutant 96.
+     - ``tests/unit/run_emitter.sh``, which also runs the test on a copy
+       whose stack levels reset to 0 and requires it to fail at the level
+       check
+     - Planned
+   * - 43
+     - Some lines of the SDC files that the views write carried -0.0
+       offsets, a value just below zero as the timer prints it.
+     - Minor
+     - The views write such a value as 0.
+     - The SDC check of the views, which refuses a file that writes a
+       negative zero (its self-test case
+       ``tests/cases/views_sdc_negative_zero.sdc``)
+     - Planned

@@ -354,6 +354,37 @@ VSS reaches 1.20% over buffer A (30.8, 63.1 um), from the drop maps of the deriv
 derivative takes about the frozen block's power in 85% of its area,
 so the cluster's grid over it carries about 18% more power for each unit of area.
 
+Revision B
+----------
+
+Revision B is the ECO level with a 32-bit chunk count and a revision number
+in STATUS. Nothing changes at the pins. It has the ECO level's outline, ports,
+pin shapes, layers and pin order, its clocks, port budgets and bump pattern,
+so it takes the ECO level's place in the cluster without a change to the
+cluster's wiring. Time it with its own views. The Liberty views of the
+released levels have no arc on bits 19, 21, 23, 24, 26 to 29 and 31 of
+``ahb_hrdata``, which are constant 0 there, while revision B drives every bit
+from ``fab_clk``. Its scan chains are longer (the interface document gives the
+lengths), so scan patterns of the ECO level do not apply to it. The grade and
+the compact derivative stay at the released register map.
+
+What changes for software:
+
+- Read STATUS[31:24] to find out which level you run on. It reads 0 on every
+  released level and 1 on revision B, with OKAY on both. The ID is the same on
+  every level, and 0x01C is unmapped on every level, so a read there ends in
+  ERROR, which your master turns into a bus fault.
+- Mask STATUS[31:24] when you test the phase or the flags. A driver that
+  compares the whole STATUS word with 0 to find the block idle never sees 0
+  on revision B.
+- CHUNKS is 32 bits wide on revision B. Take the difference of two reads
+  modulo 2^32 there and modulo 65,536 on a released level, and read it at
+  least once in each wrap time that the interface document gives. One read
+  is consistent across a carry, so you need not read it twice.
+- CHUNKS[15:0] is the same count on every level. A driver that reads only
+  the lower half and counts modulo 65,536 runs unchanged on revision B, with
+  the released wrap time.
+
 Hand-off views
 --------------
 

@@ -402,6 +402,10 @@ listed read 0 and are ignored on writes.
        clear_pending.
      - 0
 
+This is the map of the released levels (the frozen block, its ECO, the grade
+and the compact derivative). Revision B differs in STATUS and CHUNKS only, as
+the section on revision B states.
+
 Phase codes are 0 idle, 1 ingest (from the first beat until the merge starts),
 2 to 8 merge passes 1 to 7, and 9 emit. Other codes never occur. The drop
 state is not shown in the phase. A chunk is completed when its emit phase ends,
@@ -584,3 +588,108 @@ The scan shift simulation of the placed netlist traces the same lengths.
 In shift mode (``scan_en`` = 1) both clocks run at 10 ns and every clock gate
 is open. Hold ``scan_en`` at 0 in functional mode. After shift mode, assert
 both resets before functional use.
+
+Revision B
+----------
+
+Revision B is the ECO level with a 32-bit chunk count and a revision number.
+Its ports, timing and every rule above are those of the released levels,
+except for the registers and scan chains below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 36 42
+
+   * - Offset
+     - Name
+     - Released levels
+     - Revision B
+   * - 0x000
+     - ID
+     - 4256_4842 (hex)
+     - 4256_4842 (hex)
+   * - 0x008
+     - STATUS
+     - [31:24] read 0. Reset value 0.
+     - [31:24] revision number, 1. Reset value 0100_0000 (hex).
+   * - 0x00C
+     - CHUNKS
+     - [15:0] chunks completed since the core reset, modulo 65,536. [31:16]
+       read 0.
+     - [31:0] chunks completed since the core reset, modulo 2^32
+   * - 0x01C
+     -
+     - Unmapped, two-cycle ERROR
+     - Unmapped, two-cycle ERROR
+
+STATUS[3:0], [8] and [16] keep their meaning. STATUS[31:24] is a constant and
+does not come from the snapshot, so it reads 1 in every legal read of STATUS
+on revision B, after either reset as well. Read it to tell the levels apart.
+The ID is the same on every level, and 0x01C gives ERROR on every level.
+
+Chunk count
+~~~~~~~~~~~
+
+CHUNKS counts every completed chunk, N = 1 included, and wraps to 0. Two reads
+less than one wrap time apart give the number of chunks between them as their
+difference modulo 2^32 (modulo 65,536 on a released level). The shortest wrap
+time comes with the shortest chunks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - Chunks, back to back
+     - Period at 909 ps
+     - 16-bit count
+     - 32-bit count
+   * - Full, N = 1,024
+     - 3,613 cycles, 3.28 us
+     - 215 ms
+     - 3.9 hours
+   * - Shortest, N = 1
+     - 1,048 cycles, 0.95 us
+     - 62 ms
+     - 1.14 hours
+
+The full-chunk period is the one that the testbench's workload run measures
+(see the specification, latency and throughput). The N = 1 period is the
+closing beat to the end of the emit phase (1,047 cycles) and one cycle of
+restart, as the reference model gives it (``model/bvhb_model.py --n 1``).
+
+CHUNKS is read from the status snapshot like the released count. All 32 bits
+of one read come from one snapshot, which the core's hold register takes on
+one ``core_clk`` edge and the fabric copies on one ``fab_clk`` edge. A read
+while the count carries from 0000_FFFF to 0001_0000 therefore returns one of
+these two values, never 0001_FFFF or 0000_0000, and the same holds for every
+other carry and for the wrap from FFFF_FFFF to 0. You need not read CHUNKS
+twice to check its halves.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 56
+
+   * - Reset
+     - Count in the core
+     - What a read returns
+   * - Core reset alone
+     - All 32 bits clear
+     - CHUNKS keeps the last snapshot taken before the reset while the core is
+       in reset, and reads 0 at most 16 ``fab_clk`` cycles after the core
+       leaves reset. STATUS[31:24] reads 1.
+   * - Fabric reset alone
+     - Kept, and counts the chunk in progress when it completes
+     - CHUNKS reads 0 in all 32 bits, and STATUS reads 0100_0000 (hex), until
+       the first snapshot after the reset, at most 16 ``fab_clk`` cycles after
+       it ends. CHUNKS then reads the kept count.
+
+Scan
+~~~~
+
+Revision B adds 32 flip-flops on ``core_clk`` (16 count bits and 16 hold bits
+of the snapshot) and 16 on ``fab_clk`` (the fabric's copy of the upper count).
+Chains 0 to 14 hold 858 or 859 flip-flops (11 of 858 and 4 of 859, 12,874 in
+all), and chain 15 holds 72. Shift mode is unchanged.

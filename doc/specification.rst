@@ -973,6 +973,136 @@ paths (over 380 ps) gain it. The clock gates themselves move earlier by the
 lead plus their own delay and the buffer's, about 120 ps at SS, which their
 enable paths pay. Those had over 590 ps of slack at placement.
 
+Revision B
+----------
+
+Revision B widens the chunk count to 32 bits and adds a revision number in
+STATUS[31:24]. The 16-bit count of the released levels wraps within a
+quarter of a second, so software that polls it once a second loses counts.
+The 32-bit count lasts more than an hour even with the shortest chunks. The
+interface document gives the registers, the wrap times and what each reset
+does to them. Revision B is built on the routed kit-update database, the
+block's tape-out candidate, by a functional ECO, so that its floorplan,
+closure and clock tree are kept. The grade and the compact derivative stay at
+the released register map.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 32 38
+
+   * - Item
+     - Released levels
+     - Revision B
+   * - ``chunks_done`` in ``bvhb_control``
+     - 16 bits
+     - 32 bits
+   * - Status snapshot (``u_status_handshake``, core to fabric)
+     - 38 bits: phase, count [15:0], latency, errors
+     - 54 bits, the released fields in bits 37:0 and count [31:16] in bits
+       53:38
+   * - CHUNKS at 0x00C
+     - [15:0]
+     - [31:0]
+   * - STATUS[31:24] at 0x008
+     - 0
+     - 1, from eight tie cells in ``bvhb_revision``
+   * - New flip-flops
+     -
+     - 16 count and 16 hold bits on ``core_clk``, 16 snapshot bits on
+       ``fab_clk`` (48)
+   * - Registers in all
+     - 12,898
+     - 12,946
+   * - Scan chains on ``core_clk``
+     - 13 of 856 and 2 of 857
+     - 11 of 858 and 4 of 859
+   * - Scan chain on ``fab_clk``
+     - 56
+     - 72
+   * - Bits of ``ahb_hrdata`` that are always 0
+     - 19, 21, 23, 24, 26 to 29 and 31
+     - None
+   * - Spare cells
+     - None
+     - Placed by the ECO (see the revision B ECO document)
+
+Ports, pins, pin order, outline, clocks and every other register are those of
+the released levels.
+
+Count and snapshot
+~~~~~~~~~~~~~~~~~~
+
+The control counts completed chunks in 32 bits. The upper half of the count is
+appended above the released fields of the snapshot, so the released bits keep
+their places and the registers read them from the same bits. The snapshot
+still crosses as one request and acknowledge transfer. The hold register takes
+all 54 bits on one ``core_clk`` edge while the core sees no request, and the
+fabric copies them on one ``fab_clk`` edge while the hold register is frozen,
+so a read never joins the halves of two counts. The reset scheme is unchanged.
+A core reset clears the whole count and freezes the hold register, so the
+fabric keeps the last snapshot until the core leaves reset. A fabric reset
+clears the fabric's copy, which reads 0 until the next snapshot arrives.
+
+In the released levels bits 19, 21, 23, 24, 26 to 29 and 31 of ``ahb_hrdata``
+are 0 in every register, and synthesis ties them off. In revision B
+CHUNKS[31:16] reaches each of them, so no bit of ``ahb_hrdata`` is constant.
+
+Revision number
+~~~~~~~~~~~~~~~
+
+``bvhb_revision`` places one tie cell for each bit of STATUS[31:24],
+``TIEHIx1_ASAP7_75t_R`` for a 1 and ``TIELOx1_ASAP7_75t_R`` for a 0, from the
+number ``REVISION`` in ``bvhb_pkg``. Revision 1 takes one high and seven low
+tie cells. Synthesis would otherwise fold the constant into the read
+multiplexer and leave nothing to rewire, so synthesis and layout keep these
+cells and their nets. A later revision can then be numbered by a metal-only
+change that connects a bit to a tie cell of the other value, one of the eight
+or a spare tie cell. The released levels have no such cells, and their
+STATUS[31:24] is the multiplexer's default of 0.
+
+Scan
+~~~~
+
+The 32 new ``core_clk`` flip-flops are placed beside their cones at the
+control, at the south edge of the merge column, inside one or two location
+stripes. Stitched into the nearest chain they would grow one chain from 856
+to 888 flip-flops. The ECO therefore moves the stripe boundaries a few
+flip-flops, so that the 15 core chains hold 858 or 859 (12,874 in all), within
+one flip-flop of each other as before. The fabric chain takes the 16 new
+``fab_clk`` flip-flops and grows to 72. A load then takes 8.6 us at 100 MHz,
+as in the released levels.
+
+ECO and verification
+~~~~~~~~~~~~~~~~~~~~
+
+The RTL change is ``eco/revb_rtl.patch``, which make applies to a copy of
+``rtl/``, and the testbench change is ``eco/revb_tb.patch`` on a copy of
+``tb/``. The testbench patch changes only what the register change changes,
+the expected STATUS[31:24] and CHUNKS modulo 2^32. ``rtl/`` and ``tb/`` stay
+as released, because the released levels are signed off against them.
+
+The ECO synthesizes the patched copy with the block's synthesis settings,
+copies the cones of the changed registers and outputs into the routed
+kit-update database, removes the gates that no longer drive anything, and
+places the new cells beside their cones with every unchanged cell held in
+place. It restitches the scan chains, places the spare cells, routes
+incrementally and repairs the last violations in the same stage. The outline,
+ports, pin shapes and order, and the clock tree apart from its new leaves
+stay as they are, and at least 99% of the kit-update database's instances
+must keep their place. Revision B is signed off against the block's limits
+(``signoff/bvhb_revb.toml``), with a frozen table whose start is the
+kit-update database. The revision B ECO document (``doc/eco_revb.rst``) lists
+what the ECO changed, the spare cells included.
+
+No testbench run reaches 65,536 chunks. Bit 16 needs about 69 million cycles
+even with N = 1. The unit test ``tests/unit/revb_status_tb.sv`` (run by
+``tests/unit/run_revb.sh``) therefore drives the control, the handshake and
+the registers with chunks a few cycles long. It reads CHUNKS across the carry
+into bit 16, across the wrap from a count loaded near the top, and back to
+back while the count crosses bit 16, and checks STATUS[31:24] and each reset
+alone. The script also runs it on a copy whose upper half never counts and on
+a copy numbered 0, and requires both to fail.
+
 Reference model
 ---------------
 
