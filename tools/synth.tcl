@@ -44,6 +44,16 @@ if {$merge_width ne ""} {
 }
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Keep the revision tie cells and their nets
+# Revision B reads its number from one tie cell a bit, so that a metal-only
+# change can renumber it. Released levels have none.
+set revision_cells [get_cells -quiet u_regs/u_revision/*]
+if {[llength $revision_cells]} {
+  puts "synth: keeping [llength $revision_cells] revision tie cells"
+  set_dont_touch $revision_cells
+  set_dont_touch [get_nets u_regs/revision*]
+}
+
 # Synthesize
 synthesize -effort medium -stages $out_dir/stages
 

@@ -274,8 +274,8 @@ views-sdc-check: $(VIEWS_SDC) $(VIEWS_SDC_CHECK_DIR)/block.tsv
 	  $(call views_sdc_pairs,$(VIEWS_DIR)/sdc) 2>&1 | tee $(VIEWS_SDC_CHECK_DIR)/check.log
 
 # Show that the check refuses copies of the block's constraints, a file without
-# its reference registers, a file given for another corner, and a file whose
-# core_clk reference is its latest register
+# its reference registers, a file given for another corner, a file that writes a
+# negative zero, and a file whose core_clk reference is its latest register
 # Each case must fail with its own message: a crash or another failure does not count.
 VIEWS_SDC_SELFTEST_DIR = $(VIEWS_SDC_CHECK_DIR)/selftest
 VIEWS_SDC_SELFTEST_MODE = $(firstword $(VIEWS_MODES))
@@ -301,6 +301,11 @@ views-sdc-check-selftest: $(VIEWS_SDC) $(VIEWS_SDC_CHECK_DIR)/block.tsv
 	  --case "the slow $(VIEWS_SDC_SELFTEST_MODE) file given as the fast one" --expect "is written for the slow corner" \
 	  > $(VIEWS_SDC_SELFTEST_DIR)/other_corner.log 2>&1 || { tail -3 $(VIEWS_SDC_SELFTEST_DIR)/other_corner.log; exit 1; }
 	tail -1 $(VIEWS_SDC_SELFTEST_DIR)/other_corner.log
+	$(VIEWS_SDC_CHECK) --work $(VIEWS_SDC_SELFTEST_DIR)/negative_zero \
+	  --sdc func:slow=tests/cases/views_sdc_negative_zero.sdc \
+	  --case "a written func file with a -0.0000 input delay" --expect "writes a negative zero" \
+	  > $(VIEWS_SDC_SELFTEST_DIR)/negative_zero.log 2>&1 || { tail -3 $(VIEWS_SDC_SELFTEST_DIR)/negative_zero.log; exit 1; }
+	tail -1 $(VIEWS_SDC_SELFTEST_DIR)/negative_zero.log
 	@echo "views-sdc-check-selftest: swapping the core_clk reference of $(VIEWS_SDC_SELFTEST_FILE) for the latest register in its heading"
 	awk '$$1 == "#" && $$2 == "core_clk" && NF == 6 {reference = $$6} \
 	  $$1 == "#" && $$2 == "core_clk" && $$3 == "latest" {latest = $$5} \
@@ -314,4 +319,4 @@ views-sdc-check-selftest: $(VIEWS_SDC) $(VIEWS_SDC_CHECK_DIR)/block.tsv
 	  --case "written $(VIEWS_SDC_SELFTEST_MODE) constraints with the latest core_clk register as reference" --expect "ps apart, more than 1.0 ps" \
 	  > $(VIEWS_SDC_SELFTEST_DIR)/latest_reference.log 2>&1 || { tail -3 $(VIEWS_SDC_SELFTEST_DIR)/latest_reference.log; exit 1; }
 	tail -1 $(VIEWS_SDC_SELFTEST_DIR)/latest_reference.log
-	@echo "views-sdc-check-selftest: PASS, copies of the block's constraints, a file without reference registers, a file given for another corner and a file with a late reference were refused"
+	@echo "views-sdc-check-selftest: PASS, copies of the block's constraints, a file without reference registers, a file given for another corner, a file with a negative zero and a file with a late reference were refused"
