@@ -135,22 +135,29 @@ floorplan-check-compact-selftest: $(PLACE_DEF)
 # Hold the routed clock tree to 5% of the period and report its insertion delay
 # Port registers must lie within 5% of the period of the mean, and core_clk's
 # registers within 5% of the period of one another, at SS and at FF.
+# CLOCK_LAYOUT is the file that brings the arrivals up to date, and CLOCK_SPARES a
+# regular expression on the names of spare flops, which are reported apart.
 CLOCK_ARRIVALS ?= $(FINAL_DIR)/final_clock_arrivals.tsv
+CLOCK_LAYOUT ?= $(FINAL_GDS)
+CLOCK_SPARES ?=
+CLOCK_SELFTEST_DIR ?= $(BUILD_DIR)/selftest
+CLOCK_CHECK_ARGS = $(CLOCK_REPORT_ARGS) $(if $(CLOCK_SPARES),--spares '$(CLOCK_SPARES)')
 
 .PHONY: clock-check clock-check-selftest
-clock-check: $(FINAL_GDS)
-	$(PYTHON) scripts/clock_report.py $(CLOCK_REPORT_ARGS) $(CLOCK_ARRIVALS)
+clock-check: $(CLOCK_LAYOUT)
+	$(PYTHON) scripts/clock_report.py $(CLOCK_CHECK_ARGS) $(CLOCK_ARRIVALS)
 
 # Show that the check refuses one core_clk register 60 ps late, and an unreadable arrival
-clock-check-selftest: $(FINAL_GDS)
-	@mkdir -p $(BUILD_DIR)/selftest
-	awk -F '\t' 'BEGIN {OFS = "\t"} !done && $$3 == "core_clk" && $$4 == "slow" && $$2 == "register" {$$5 += 60; done = 1} {print}' \
-	  $(CLOCK_ARRIVALS) > $(BUILD_DIR)/selftest/late_register.tsv
-	@if $(PYTHON) scripts/clock_report.py $(CLOCK_REPORT_ARGS) $(BUILD_DIR)/selftest/late_register.tsv > $(BUILD_DIR)/selftest/late_register.log 2>&1; then \
+clock-check-selftest: $(CLOCK_LAYOUT)
+	@mkdir -p $(CLOCK_SELFTEST_DIR)
+	awk -F '\t' -v spares='$(CLOCK_SPARES)' 'BEGIN {OFS = "\t"} \
+	  !done && $$3 == "core_clk" && $$4 == "slow" && $$2 == "register" && (spares == "" || $$1 !~ spares) {$$5 += 60; done = 1} {print}' \
+	  $(CLOCK_ARRIVALS) > $(CLOCK_SELFTEST_DIR)/late_register.tsv
+	@if $(PYTHON) scripts/clock_report.py $(CLOCK_CHECK_ARGS) $(CLOCK_SELFTEST_DIR)/late_register.tsv > $(CLOCK_SELFTEST_DIR)/late_register.log 2>&1; then \
 	  echo "clock-check-selftest: FAIL, a register 60 ps late passed"; exit 1; fi
-	@grep -q "^clock report: core_clk at slow, .* beyond" $(BUILD_DIR)/selftest/late_register.log || \
+	@grep -q "^clock report: core_clk at slow, .* beyond" $(CLOCK_SELFTEST_DIR)/late_register.log || \
 	  { echo "clock-check-selftest: FAIL, the late register failed for another reason"; exit 1; }
-	@if $(PYTHON) scripts/clock_report.py tests/cases/clock_arrivals_bad.tsv > $(BUILD_DIR)/selftest/bad_arrival.log 2>&1; then \
+	@if $(PYTHON) scripts/clock_report.py tests/cases/clock_arrivals_bad.tsv > $(CLOCK_SELFTEST_DIR)/bad_arrival.log 2>&1; then \
 	  echo "clock-check-selftest: FAIL, an unreadable arrival passed"; exit 1; fi
 	@echo "clock-check-selftest: PASS, a core_clk register 60 ps late and an unreadable arrival were refused"
 
@@ -158,9 +165,12 @@ clock-check-selftest: $(FINAL_GDS)
 PIN_ORDER_REFERENCE := views/frozen/bvhb_pins.csv
 PIN_ORDER_DIR := $(BUILD_DIR)/pins
 PIN_ORDER_DEF ?= $(FINAL_DEF)
+# The layout is brought up to date first, unless PIN_ORDER_LAYOUT is given empty.
+PIN_ORDER_LAYOUT ?= $(PIN_ORDER_DEF)
 
 .PHONY: pin-order pin-order-selftest
-pin-order: $(PIN_ORDER_DEF)
+pin-order: $(PIN_ORDER_LAYOUT)
+	@test -f $(PIN_ORDER_DEF) || { echo "pin-order: FAIL, no $(PIN_ORDER_DEF)"; exit 1; }
 	@mkdir -p $(PIN_ORDER_DIR)
 	$(PYTHON) scripts/pin_order.py $(PIN_ORDER_DEF) $(PIN_ORDER_DIR)/bvhb_pins.csv
 	@if diff <(tail -n +2 $(PIN_ORDER_REFERENCE)) <(tail -n +2 $(PIN_ORDER_DIR)/bvhb_pins.csv) > $(PIN_ORDER_DIR)/diff.txt; then \
@@ -168,7 +178,7 @@ pin-order: $(PIN_ORDER_DEF)
 	else head -n 20 $(PIN_ORDER_DIR)/diff.txt; echo "pin-order: FAIL, pins differ from $(PIN_ORDER_REFERENCE)"; exit 1; fi
 
 # Show that the comparison refuses a layout with two input pins swapped
-pin-order-selftest: $(PIN_ORDER_DEF)
+pin-order-selftest: $(PIN_ORDER_LAYOUT)
 	@mkdir -p $(PIN_ORDER_DIR)/selftest
 	sed -e 's/^    - ing_box\[0\] + NET ing_box\[0\] /    - SWAPPED + NET SWAPPED /' \
 	  -e 's/^    - ing_box\[1\] + NET ing_box\[1\] /    - ing_box[0] + NET ing_box[0] /' \
@@ -300,7 +310,7 @@ spares-check-selftest:
 	$(call spares_refused,unended,$(SPARES_SELFTEST_DIR)/unended.def,tied,^spares-check: FAIL. the layout could not be read,a layout without END NETS)
 	@echo "spares-check-selftest: PASS, both clock policies passed and seven bad cases were refused for their own reasons"
 
-# Checks of a landing, in five lanes side by side
+# Checks of a landing, in six lanes side by side
 CI_SIGNOFF_OUT := build/signoff/ci
 CI_FUNCTION := lock,design,bench,coverage,mutants
 # The grade and the derivative share the updated kit, which is generated first.
@@ -332,32 +342,41 @@ ci:
 	    compact_banned_cells=$(MAKE) banned-cells VARIANT=compact ;; \
 	    compact_place=$(MAKE) place VARIANT=compact ;; \
 	    compact_floorplan=$(MAKE) floorplan-check floorplan-check-compact-selftest VARIANT=compact ;; \
-	    compact_early=signoff run signoff/$(DESIGN)_compact.toml --early build/bvhb_compact/place/bvhb.def -j 4 --out $(CI_SIGNOFF_OUT)/early_compact"
+	    compact_early=signoff run signoff/$(DESIGN)_compact.toml --early build/bvhb_compact/place/bvhb.def -j 4 --out $(CI_SIGNOFF_OUT)/early_compact" \
+	  --lane "revb_sources=$(MAKE) revb-sources ;; \
+	    revb_bench=tests/revb/run.sh ;; \
+	    revb_unit=tests/unit/run_revb.sh"
 
-# Rebuild every level, frozen, ECO, the 1,200 MHz grade and the compact derivative,
-# to GDS and the hand-off views, then run each level's sign-off configuration and own checks
+# Rebuild every level, frozen, ECO, the 1,200 MHz grade, the compact derivative and
+# revision B, to GDS and the hand-off views, then run each level's sign-off configuration
+# and own checks
 # SIGNOFF_FLAGS=--release makes every sign-off run the release gate, and
-# SIGNOFF_LEVELS names a part of the levels, which are built in this order.
+# SIGNOFF_LEVELS names a part of the levels, which are built in this order whatever
+# the order in which they are named.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS ?= frozen eco grade compact
+SIGNOFF_ORDER := frozen eco grade compact revb
+SIGNOFF_LEVELS ?= $(SIGNOFF_ORDER)
 FINAL_NETLIST := $(ORFS_RESULTS)/6_final.v
 GRADE_ECO := build/bvhb_1200/eco/bvhb_1200_eco
-ifneq ($(filter-out frozen eco grade compact,$(SIGNOFF_LEVELS)),)
-$(error SIGNOFF_LEVELS takes frozen, eco, grade and compact, not '$(SIGNOFF_LEVELS)')
+ifneq ($(filter-out $(SIGNOFF_ORDER),$(SIGNOFF_LEVELS)),)
+$(error SIGNOFF_LEVELS takes frozen, eco, grade, compact and revb, not '$(SIGNOFF_LEVELS)')
 endif
 
 # Layout and views of each level
-# The layouts are built in turn, since the ECO starts from the frozen database.
+# The layouts are built in turn, since the ECO starts from the frozen database and
+# revision B from the ECO's.
 # The views of the levels are written side by side, each in its own folder.
 SIGNOFF_LAYOUT_frozen := final
 SIGNOFF_LAYOUT_eco := eco
 SIGNOFF_LAYOUT_grade := grade-eco
 SIGNOFF_LAYOUT_compact := compact-eco
+SIGNOFF_LAYOUT_revb := revb
 SIGNOFF_VIEWS_frozen := views
 SIGNOFF_VIEWS_eco := views-eco
 SIGNOFF_VIEWS_grade := views-grade
 SIGNOFF_VIEWS_compact := views-compact
+SIGNOFF_VIEWS_revb := views-revb
 SIGNOFF_VIEWS_LOGS := build/signoff_views
 
 # Sign-off and own checks of each level, one lane each
@@ -395,11 +414,25 @@ SIGNOFF_LANE_compact := compact_signoff=signoff run signoff/$(DESIGN)_compact.to
   compact_clock=$(MAKE) clock-check clock-check-selftest VARIANT=compact ;; \
   compact_pin_order=$(MAKE) pin-order-scaled pin-order-scaled-selftest VARIANT=compact PIN_ORDER_DEF=$(COMPACT_ECO).def ;; \
   compact_release_def=$(MAKE) released-def VARIANT=compact RELEASED_DEF=$(COMPACT_ECO).def
+# Revision B's checks read its results and never start the ECO, which the layout step has run.
+SIGNOFF_LANE_revb := revb_signoff=signoff run signoff/$(DESIGN)_revb.toml $(SIGNOFF_FLAGS) -j 5 --out $(SIGNOFF_OUT)_revb ;; \
+  revb_reset_xcheck=$(MAKE) revb-sources && env XCHECK_BUILD=build/tb/xcheck_revb XCHECK_RTL_DIR=$(REVB_SOURCE_DIR)/rtl \
+    XCHECK_DESIGN=eco/revb_design.json XCHECK_MODELS=tests/unit/tie_cell_model.sv tests/xcheck/run.sh ;; \
+  revb_unit=tests/unit/run_revb.sh ;; \
+  revb_bench=tests/revb/run.sh all ;; \
+  revb_scan_shift=$(MAKE) scan-sim-revb ;; \
+  revb_frozen_locations=$(MAKE) frozen-locations-revb frozen-locations-99-selftest ;; \
+  revb_spares=$(MAKE) spares-check spares-check-selftest ;; \
+  revb_banned_cells=$(MAKE) banned-cells-revb banned-cells-selftest ;; \
+  revb_vt_share=$(MAKE) vt-share-revb ;; \
+  revb_loops=$(MAKE) loops-revb loops-revb-selftest ;; \
+  revb_clock=$(MAKE) clock-check-revb ;; \
+  revb_pin_order=$(MAKE) pin-order-revb
 
 .PHONY: signoff
 signoff:
 	@echo "signoff: levels $(SIGNOFF_LEVELS)"
-	$(foreach level,$(SIGNOFF_LEVELS),$(MAKE) $(SIGNOFF_LAYOUT_$(level)) &&) true
+	$(foreach level,$(filter $(SIGNOFF_LEVELS),$(SIGNOFF_ORDER)),$(MAKE) $(SIGNOFF_LAYOUT_$(level)) &&) true
 	@mkdir -p $(SIGNOFF_VIEWS_LOGS)
 	@pids=""; for target in $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_VIEWS_$(level))); do \
 	  echo "signoff: $$target, log $(SIGNOFF_VIEWS_LOGS)/$$target.log"; \
@@ -428,3 +461,21 @@ unit-image:
 	  UNIT_IMAGE_DEF=$(abspath $(UNIT_IMAGE_DEF)) UNIT_IMAGE_OUT=$(abspath $(UNIT_IMAGE_OUT)) \
 	  timeout 600 $(OPENROAD) -exit -no_splash -threads $(IMAGE_THREADS) $(abspath flow/unit_image.tcl) < /dev/null
 	@test -s $(UNIT_IMAGE_OUT) || { echo "unit-image: no picture written" >&2; exit 1; }
+
+# Layout picture of the revision B changes, drawn with OpenROAD
+# Added, spare and resized cells are marked from the change list that the ECO writes.
+REVB_IMAGE_DEF ?= build/revb/bvhb_revb.def
+REVB_IMAGE_CHANGES ?= build/revb/bvhb_revb_changes.tsv
+REVB_IMAGE_OUT ?= build/revb/images/revb.png
+
+.PHONY: revb-image
+revb-image:
+	@for file in $(REVB_IMAGE_DEF) $(REVB_IMAGE_CHANGES); do \
+	  test -f $$file || { echo "revb-image: no $$file, run make revb first" >&2; exit 1; }; done
+	mkdir -p $(dir $(REVB_IMAGE_OUT))
+	rm -f $(REVB_IMAGE_OUT)
+	cd $(dir $(REVB_IMAGE_OUT)) && QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) \
+	  REVB_IMAGE_DEF=$(abspath $(REVB_IMAGE_DEF)) REVB_IMAGE_CHANGES=$(abspath $(REVB_IMAGE_CHANGES)) \
+	  REVB_IMAGE_OUT=$(abspath $(REVB_IMAGE_OUT)) \
+	  timeout 600 $(OPENROAD) -exit -no_splash -threads $(IMAGE_THREADS) $(abspath flow/revb_image.tcl) < /dev/null
+	@test -s $(REVB_IMAGE_OUT) || { echo "revb-image: no picture written" >&2; exit 1; }

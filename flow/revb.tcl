@@ -1094,6 +1094,33 @@ progress "wrote $out_dir/$name.odb, .def, .v and .sdc"
 # Count the cells against the start once more, after routing
 lassign [compare_cells] counts
 report_cells routed $counts
+
+# List the added and changed cells for the picture and the change list
+set changes [open $out_dir/${name}_changes.tsv w]
+puts $changes "cell\tchange\tmaster"
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  set inst_name [$inst getName]
+  if {[physical_only $master_name]} {
+    continue
+  }
+  if {![dict exists $start_places $inst_name]} {
+    puts $changes "$inst_name\t[expr {[is_spare $inst_name] ? "spare" : "added"}]\t$master_name"
+    continue
+  }
+  lassign [dict get $start_places $inst_name] start_master x y orient
+  if {$master_name ne $start_master} {
+    puts $changes "$inst_name\tresized\t$master_name"
+  } elseif {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+    puts $changes "$inst_name\tmoved\t$master_name"
+  }
+}
+foreach inst_name [dict keys $start_places] {
+  if {[$block findInst $inst_name] eq "NULL"} {
+    puts $changes "$inst_name\tremoved\t[lindex [dict get $start_places $inst_name] 0]"
+  }
+}
+close $changes
 dict for {key value} $counts {
   figure $key $value
 }

@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import re
 import statistics
 import sys
 
@@ -40,13 +41,33 @@ def main():
     parser.add_argument("--port-skew-share", type=float, default=0.05, help="allowed distance as a share of the period")
     parser.add_argument("--skew-share", type=float, default=0.05, help="allowed core_clk skew over all registers as a share of the period")
     parser.add_argument("--report-only", action="store_true", help="exit 0 when port registers or the skew miss their limits")
+    parser.add_argument("--spares", metavar="PATTERN",
+                        help="regular expression on instance names of spare flops, which are reported apart from the registers")
     args = parser.parse_args()
 
     try:
+        spares = re.compile(args.spares) if args.spares else None
         arrivals = read_arrivals(args.arrivals)
-    except (OSError, ValueError) as error:
+    except (OSError, ValueError, re.error) as error:
         print(f"clock report: {error}", file=sys.stderr)
         return 1
+
+    # Set the spare flops apart, since they start and end no path until a change puts one to use
+    if spares is not None:
+        spare_arrivals = collections.defaultdict(list)
+        for (clock, corner, kind), pins in arrivals.items():
+            if kind == "macro":
+                continue
+            spare_arrivals[(clock, corner)] += [item for item in pins if spares.search(item[0].rpartition("/")[0])]
+            pins[:] = [item for item in pins if not spares.search(item[0].rpartition("/")[0])]
+        spare_arrivals = {key: pins for key, pins in spare_arrivals.items() if pins}
+        if not spare_arrivals:
+            print(f"clock report: no clock pin matches the spare pattern '{spares.pattern}'", file=sys.stderr)
+            return 1
+        for (clock, corner), pins in sorted(spare_arrivals.items()):
+            times = [time for _, time in pins]
+            print(f"clock report: {len(pins)} spare flops on {clock} at {corner} set apart, "
+                  f"arrivals {min(times):.1f} to {max(times):.1f} ps")
 
     # Check that every clock and corner has registers, and core_clk its macros
     failed = False

@@ -29,12 +29,18 @@ def classify(cell):
     return found
 
 
-def count(text):
+def count(text, spares=None):
+    """Cells of the design and, where a pattern names them, of the spares."""
     cells = collections.Counter()
-    for cell, _ in INSTANCE.findall(text):
-        if cell not in KEYWORDS:
+    spare_cells = collections.Counter()
+    for cell, name in INSTANCE.findall(text):
+        if cell in KEYWORDS:
+            continue
+        if spares is not None and spares.search(name.lstrip("\\")):
+            spare_cells[cell] += 1
+        else:
             cells[cell] += 1
-    return cells
+    return cells, spare_cells
 
 
 def main():
@@ -42,37 +48,53 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--allow", action="append", default=[], choices=CLASSES,
                         help="a class that is counted but does not fail")
+    parser.add_argument("--spares", metavar="PATTERN",
+                        help="regular expression on instance names of spare cells, which are counted apart")
     arguments = parser.parse_args()
 
     print(f"count_banned_cells: reading {arguments.netlist}")
     try:
+        spares = re.compile(arguments.spares) if arguments.spares else None
         with open(arguments.netlist) as handle:
             text = handle.read()
-    except OSError as error:
+    except (OSError, re.error) as error:
         print(f"count_banned_cells: {error}", file=sys.stderr)
         return 2
 
-    cells = count(text)
+    cells, spare_cells = count(text, spares)
     kit_cells = sum(number for cell, number in cells.items() if KIT_CELL.match(cell))
+    spare_kit_cells = sum(number for cell, number in spare_cells.items() if KIT_CELL.match(cell))
     if kit_cells == 0:
         print("count_banned_cells: no ASAP7 cell found, so nothing was counted", file=sys.stderr)
         return 2
+    if spares is not None and not spare_cells:
+        print(f"count_banned_cells: FAIL, no instance matches the spare pattern '{spares.pattern}'")
+        return 1
 
-    # Count each banned class
+    # Count each banned class, a banned spare as much as a banned design cell
     totals = collections.Counter()
+    spare_totals = collections.Counter()
     examples = collections.defaultdict(collections.Counter)
-    for cell, number in cells.items():
-        for name in classify(cell):
-            totals[name] += number
-            examples[name][cell] += number
+    for found, kind in ((cells, totals), (spare_cells, spare_totals)):
+        for cell, number in found.items():
+            for name in classify(cell):
+                kind[name] += number
+                examples[name][cell] += number
 
-    print(f"{'class':<18} {'instances':>9}  cells")
-    for name in CLASSES:
-        listed = ", ".join(f"{cell} {number}" for cell, number in examples[name].most_common(5))
-        print(f"{name:<18} {totals[name]:>9}  {listed}")
-    print(f"{'kit cells':<18} {kit_cells:>9}")
+    if spares is None:
+        print(f"{'class':<18} {'instances':>9}  cells")
+        for name in CLASSES:
+            listed = ", ".join(f"{cell} {number}" for cell, number in examples[name].most_common(5))
+            print(f"{name:<18} {totals[name]:>9}  {listed}")
+        print(f"{'kit cells':<18} {kit_cells:>9}")
+    else:
+        print(f"{'class':<18} {'instances':>9} {'spares':>7}  cells")
+        for name in CLASSES:
+            listed = ", ".join(f"{cell} {number}" for cell, number in examples[name].most_common(5))
+            print(f"{name:<18} {totals[name]:>9} {spare_totals[name]:>7}  {listed}")
+        print(f"{'kit cells':<18} {kit_cells:>9} {spare_kit_cells:>7}")
 
-    failing = [name for name in CLASSES if totals[name] and name not in arguments.allow]
+    failing = [name for name in CLASSES if (totals[name] or spare_totals[name]) and name not in arguments.allow]
     if failing:
         print(f"count_banned_cells: FAIL, banned cells of class {', '.join(failing)}")
         return 1

@@ -44,10 +44,47 @@ if python3 tests/scan/scan_chains.py trace tests/cases/scan_crossed_chains.v --c
 fi
 grep "reaches scan_out" "$build/case.log" || fail "tests/cases/scan_crossed_chains.v was refused for another reason (log $build/case.log)"
 
+# Take the level's spare cells and balanced clocks
+# SCAN_SPARES is a regular expression on the names of spare cells, whose flops must stay out of
+# every chain, and SCAN_BALANCE lists the clocks whose chains must be within one flop of each other.
+spares=${SCAN_SPARES:-}
+balance=""
+for clock in ${SCAN_BALANCE:-}; do
+  balance="$balance --balance $clock"
+done
+
+# Refuse a spare flop in a chain
+if [ -n "$spares" ]; then
+  echo "scan-sim: tracing tests/cases/scan_spare_in_chain.v with spares '$spares', which must be refused"
+  if python3 tests/scan/scan_chains.py trace tests/cases/scan_spare_in_chain.v --clock core_clk=1 --clock fab_clk=1 \
+      --spares "$spares" > "$build/spare_case.log" 2>&1; then
+    cat "$build/spare_case.log"
+    fail "the spare flop in the chain of tests/cases/scan_spare_in_chain.v was accepted"
+  fi
+  grep "spare flops are in a chain" "$build/spare_case.log" ||
+    fail "tests/cases/scan_spare_in_chain.v was refused for another reason (log $build/spare_case.log)"
+fi
+
+# Refuse chains more than one flop apart
+if [ -n "$balance" ]; then
+  echo "scan-sim: tracing tests/cases/scan_unbalanced_chains.v with$balance, which must be refused"
+  if python3 tests/scan/scan_chains.py trace tests/cases/scan_unbalanced_chains.v --clock core_clk=2 --clock fab_clk=1 \
+      $balance > "$build/balance_case.log" 2>&1; then
+    cat "$build/balance_case.log"
+    fail "the unbalanced chains of tests/cases/scan_unbalanced_chains.v were accepted"
+  fi
+  grep "more than one flop apart" "$build/balance_case.log" ||
+    fail "tests/cases/scan_unbalanced_chains.v was refused for another reason (log $build/balance_case.log)"
+fi
+
 # Count the chains of the netlist
 echo "scan-sim: tracing $netlist"
-python3 tests/scan/scan_chains.py trace "$netlist" $clocks --stitch-report "$stitch_report" \
-  --table "$build/chains.txt" --plusargs "$build/chains.args" || fail "the chains of $netlist do not trace"
+if ! python3 tests/scan/scan_chains.py trace "$netlist" $clocks --stitch-report "$stitch_report" \
+    --table "$build/chains.txt" --plusargs "$build/chains.args" ${spares:+--spares "$spares"} $balance > "$build/trace.log" 2>&1; then
+  grep -v "^scan: chain" "$build/trace.log" | tail -n 20
+  fail "the chains of $netlist do not trace (log $build/trace.log)"
+fi
+grep -v "^scan: chain" "$build/trace.log"
 
 # Shift the patterns through the netlist
 echo "scan-sim: simulating $netlist in shift mode"
@@ -63,7 +100,8 @@ grep -q "^SCAN PASS" "$build/shift.log" || fail "no verdict from the shift simul
 bad=$build/bad/bvhb_swapped.v
 python3 tests/scan/scan_chains.py swap "$netlist" "$build/chains.txt" "$bad" 3 100 7 400
 echo "scan-sim: tracing the copy with swapped links, which must be refused"
-if python3 tests/scan/scan_chains.py trace "$bad" $clocks --stitch-report "$stitch_report" > "$build/bad/trace.log" 2>&1; then
+if python3 tests/scan/scan_chains.py trace "$bad" $clocks --stitch-report "$stitch_report" ${spares:+--spares "$spares"} $balance \
+    > "$build/bad/trace.log" 2>&1; then
   fail "the copy with swapped links traced clean (log $build/bad/trace.log)"
 fi
 grep "reaches scan_out" "$build/bad/trace.log" || true
@@ -77,4 +115,5 @@ grep "^scan: chain [37] on" "$build/bad/shift.log"
 echo "scan-sim: copy with swapped links fails as it must"
 
 lengths=$(awk 'NR > 1 {print $3}' "$build/chains.txt" | sort -n)
-echo "scan-sim: PASS, $(echo "$lengths" | wc -l) chains of $(echo "$lengths" | head -n 1) to $(echo "$lengths" | tail -n 1) flops"
+balanced=$(sed -n 's/^scan: \(.* chains .*, spread [0-9]*\)$/\1/p' "$build/trace.log" | paste -s -d ';' - | sed 's/;/; /g')
+echo "scan-sim: PASS, $(echo "$lengths" | wc -l) chains of $(echo "$lengths" | head -n 1) to $(echo "$lengths" | tail -n 1) flops${balanced:+ ($balanced)}"

@@ -239,7 +239,7 @@ def next_links(netlist, net):
     return found
 
 
-def trace(netlist, clocks, stitch_report):
+def trace(netlist, clocks, stitch_report, spares=None, balanced=()):
     faults = []
     chains = []
 
@@ -254,10 +254,23 @@ def trace(netlist, clocks, stitch_report):
     if len(expected_clocks) != len(scan_inputs):
         raise NetlistError(f"{len(scan_inputs)} chains in the netlist, {len(expected_clocks)} given by --clock")
 
+    # Set the spare cells apart
+    spare_cells = []
+    if spares is not None:
+        spare_cells = [instance for instance in netlist.instances.values() if spares.search(instance.name)]
+        if not spare_cells:
+            faults.append(f"no instance matches the spare pattern '{spares.pattern}'")
+    spare_names = {instance.name for instance in spare_cells}
+    spare_flops = [instance for instance in spare_cells
+                   if SCAN_FLOP.match(instance.cell) or PLAIN_SEQUENTIAL.match(instance.cell)]
+    if spares is not None:
+        print(f"scan: {len(spare_cells)} spare cells, {len(spare_flops)} of them flops, which must be in no chain")
+
     # Check the scan enables of flops and clock gates
-    scan_flops = [instance for instance in netlist.instances.values() if SCAN_FLOP.match(instance.cell)]
-    plain = [instance.name for instance in netlist.instances.values() if PLAIN_SEQUENTIAL.match(instance.cell)]
-    gates = [instance for instance in netlist.instances.values() if CLOCK_GATE.match(instance.cell)]
+    design = [instance for instance in netlist.instances.values() if instance.name not in spare_names]
+    scan_flops = [instance for instance in design if SCAN_FLOP.match(instance.cell)]
+    plain = [instance.name for instance in design if PLAIN_SEQUENTIAL.match(instance.cell)]
+    gates = [instance for instance in design if CLOCK_GATE.match(instance.cell)]
     print(f"scan: {len(scan_flops)} scan flops, {len(plain)} other registers, {len(gates)} clock gates")
     if not scan_flops:
         faults.append("no scan flops")
@@ -318,10 +331,26 @@ def trace(netlist, clocks, stitch_report):
         print(f"scan: chain {chain:2d} on {expected_clock}, {len(members)} flops, {link_inverters} inverters on links, "
               f"{'inverting' if parity else 'not inverting'}")
 
-    # Check that every scan flop is in a chain
+    # Check that every scan flop is in a chain, and no spare flop
     outside = [instance.name for instance in scan_flops if instance.name not in owner]
     if outside:
         faults.append(f"{len(outside)} scan flops are in no chain, first {outside[0]}")
+    chained_spares = [instance.name for instance in spare_flops if instance.name in owner]
+    if chained_spares:
+        faults.append(f"{len(chained_spares)} spare flops are in a chain, first {chained_spares[0]} "
+                      f"in chain {owner[chained_spares[0]]}")
+
+    # Hold the chains of each balanced clock within one flop of each other
+    for clock in balanced:
+        lengths = [entry["length"] for entry in chains if entry is not None and entry["clock"] == clock]
+        if not lengths:
+            faults.append(f"no traced chains on {clock} to balance")
+            continue
+        spread = max(lengths) - min(lengths)
+        counts = ", ".join(f"{count} of {length}" for length, count in sorted(collections.Counter(lengths).items()))
+        print(f"scan: {clock} chains {counts}, spread {spread}")
+        if spread > 1:
+            faults.append(f"{clock} chains of {min(lengths)} to {max(lengths)} flops, more than one flop apart")
 
     # Compare with the lengths that the stitching step reported
     if stitch_report:
@@ -351,10 +380,11 @@ def command_trace(arguments):
         clocks.append((name, int(count)))
     print(f"scan: reading {arguments.netlist}")
     try:
+        spares = re.compile(arguments.spares) if arguments.spares else None
         with open(arguments.netlist) as handle:
             netlist = Netlist(handle.read())
-        chains, faults = trace(netlist, clocks, arguments.stitch_report)
-    except (NetlistError, OSError, ValueError, IndexError) as error:
+        chains, faults = trace(netlist, clocks, arguments.stitch_report, spares, arguments.balance)
+    except (NetlistError, OSError, ValueError, IndexError, re.error) as error:
         print(f"scan: {error}")
         print("scan: FAIL, the netlist could not be traced")
         return 1
@@ -434,6 +464,10 @@ def main():
     tracer.add_argument("--stitch-report", help="log lines of the stitching step to compare with")
     tracer.add_argument("--table", help="chain table to write")
     tracer.add_argument("--plusargs", help="testbench arguments to write")
+    tracer.add_argument("--spares", metavar="PATTERN",
+                        help="regular expression on instance names of spare cells, whose flops must be in no chain")
+    tracer.add_argument("--balance", action="append", default=[], metavar="CLOCK",
+                        help="clock whose chains must be within one flop of each other")
     swapper = commands.add_parser("swap", help="write a copy with the scan inputs of two stages swapped")
     swapper.add_argument("netlist")
     swapper.add_argument("table")
