@@ -4,6 +4,8 @@ SCAN_DIR := build/scan
 SCAN_DB ?= $(ORFS_RESULTS)/3_place.odb
 SCAN_STITCH_REPORT ?= $(PLACE_DIR)/hooks.txt
 SCAN_NETLIST := $(SCAN_DIR)/bvhb_placed.v
+SCAN_SPARES ?=
+SCAN_BALANCE ?=
 
 # Write the stitched netlist from the placed database
 $(SCAN_NETLIST): $(PLACE_DEF) $(SCAN_DB) tests/scan/write_netlist.tcl
@@ -16,4 +18,4 @@ $(SCAN_NETLIST): $(PLACE_DEF) $(SCAN_DB) tests/scan/write_netlist.tcl
 # Shift patterns through every chain, on the netlist and on a copy with two links swapped
 .PHONY: scan-sim
 scan-sim: $(SCAN_NETLIST)
-	SIM_THREADS=$(THREADS) tests/scan/run.sh $(SCAN_NETLIST) $(SCAN_STITCH_REPORT) $(SCAN_DIR)
+	SIM_THREADS=$(THREADS) SCAN_SPARES='$(SCAN_SPARES)' SCAN_BALANCE='$(SCAN_BALANCE)' tests/scan/run.sh $(SCAN_NETLIST) $(SCAN_STITCH_REPORT) $(SCAN_DIR)

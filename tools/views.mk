@@ -6,8 +6,9 @@
 # platform (ECO_PLATFORM), all three named in eco.mk, so that its parasitics
 # come from the update's extraction rules. The grade (g1200) and the compact
 # derivative read their own ECO's DEF and GDS on the same updated platform, and
-# are made with GRADE=1200 and VARIANT=compact.
-VIEWS_LEVELS := frozen eco g1200 compact
+# are made with GRADE=1200 and VARIANT=compact. Revision B reads its ECO's DEF
+# and GDS (REVB_DEF, REVB_GDS, named in revb.mk) on the same updated platform.
+VIEWS_LEVELS := frozen eco g1200 compact revb
 VIEWS_LEVEL ?= frozen
 ifeq ($(filter $(VIEWS_LEVELS),$(VIEWS_LEVEL)),)
 $(error views: VIEWS_LEVEL is one of $(VIEWS_LEVELS), not '$(VIEWS_LEVEL)')
@@ -28,6 +29,10 @@ VIEWS_DEF_compact = build/bvhb_compact/eco/bvhb_compact_eco.def
 VIEWS_GDS_compact = build/bvhb_compact/eco/bvhb_compact_eco.gds
 VIEWS_PLATFORM_compact = $(abspath build/eco/kit/platform)
 VIEWS_HINT_compact := make compact-eco
+VIEWS_DEF_revb = $(REVB_DEF)
+VIEWS_GDS_revb = $(REVB_GDS)
+VIEWS_PLATFORM_revb = $(abspath build/eco/kit/platform)
+VIEWS_HINT_revb := make revb
 VIEWS_DEF ?= $(VIEWS_DEF_$(VIEWS_LEVEL))
 VIEWS_GDS ?= $(VIEWS_GDS_$(VIEWS_LEVEL))
 VIEWS_PLATFORM ?= $(VIEWS_PLATFORM_$(VIEWS_LEVEL))
@@ -42,6 +47,7 @@ VIEWS_MODE_SDC_frozen := func=constraints/bvhb_func.sdc shift=constraints/bvhb_s
 VIEWS_MODE_SDC_eco := $(VIEWS_MODE_SDC_frozen)
 VIEWS_MODE_SDC_g1200 := func=constraints/bvhb_1200/bvhb_1200_func.sdc shift=constraints/bvhb_1200/bvhb_1200_shift.sdc
 VIEWS_MODE_SDC_compact := $(VIEWS_MODE_SDC_frozen)
+VIEWS_MODE_SDC_revb := $(VIEWS_MODE_SDC_frozen)
 VIEWS_MODE_SDC ?= $(VIEWS_MODE_SDC_$(VIEWS_LEVEL))
 VIEWS_MODES := $(foreach pair,$(VIEWS_MODE_SDC),$(firstword $(subst =, ,$(pair))))
 views_mode_sdc = $(patsubst $(1)=%,%,$(filter $(1)=%,$(VIEWS_MODE_SDC)))
@@ -58,10 +64,12 @@ VIEWS_MODEL_DIR_frozen := constraints
 VIEWS_MODEL_DIR_eco := constraints
 VIEWS_MODEL_DIR_g1200 := constraints/bvhb_1200
 VIEWS_MODEL_DIR_compact := constraints
+VIEWS_MODEL_DIR_revb := constraints
 VIEWS_MODEL_TOP_frozen := bvhb
 VIEWS_MODEL_TOP_eco := bvhb
 VIEWS_MODEL_TOP_g1200 := bvhb_1200
 VIEWS_MODEL_TOP_compact := bvhb
+VIEWS_MODEL_TOP_revb := bvhb
 VIEWS_MODEL_DIR := $(VIEWS_MODEL_DIR_$(VIEWS_LEVEL))
 VIEWS_MODEL_TOP := $(VIEWS_MODEL_TOP_$(VIEWS_LEVEL))
 VIEWS_MODEL_SDC := $(addprefix $(VIEWS_DIR)/model_sdc/$(VIEWS_MODEL_TOP),.sdc _common.sdc _ports.sdc)
@@ -95,7 +103,7 @@ VIEWS_CHECK = $(PYTHON) scripts/views_check.py --def $(VIEWS_DEF) --tech-lef $(V
 VIEWS_CHECK_LIBS = $(foreach corner,$(VIEWS_CORNERS),--lib $(corner)=$(VIEWS_DIR)/bvhb_$(corner).lib)
 VIEWS_BLOCK_FIGURES := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/check/block_$(corner).tsv)
 
-.PHONY: views views-eco views-grade views-compact views-inputs views-check views-check-selftest views-sdc-check views-sdc-check-selftest
+.PHONY: views views-eco views-grade views-compact views-revb views-inputs views-check views-check-selftest views-sdc-check views-sdc-check-selftest
 
 views: views-check views-check-selftest views-sdc-check views-sdc-check-selftest
 
@@ -107,6 +115,9 @@ views-grade:
 
 views-compact:
 	$(MAKE) --no-print-directory views VIEWS_LEVEL=compact VARIANT=compact
+
+views-revb:
+	$(MAKE) --no-print-directory views VIEWS_LEVEL=revb
 
 # The views read the level's DEF and GDS and never rebuild them. Neither is a
 # prerequisite, because their own rules would start the layout or the ECO. A
