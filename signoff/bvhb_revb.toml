@@ -111,3 +111,16 @@ reason = "status snapshot acknowledge, a four-phase level, into u_acknowledge_sy
 scheme = "qualified"
 from = ["u_status_handshake.hold_data*"]
 reason = "the hold register is frozen while the request is seen, and the destination copies it only once the synchronized acknowledge has risen"
+
+# Hand-off views
+[[rebuilt]]
+committed = "views/revb/bvhb.lef"
+built = "build/views/revb/bvhb.lef"
+
+[[rebuilt]]
+committed = "views/revb/bvhb_*.lib"
+built = "build/views/revb/bvhb_*.lib"
+
+[[rebuilt]]
+committed = "views/revb/bvhb_pins.csv"
+built = "build/views/revb/bvhb_pins.csv"
