@@ -276,14 +276,17 @@ SPARES_DEF ?= build/revb/bvhb_revb.def
 SPARES_FLOP_CLOCK ?= $(or $(REVB_SPARE_CLOCK),tied)
 SPARES_SELFTEST_DIR := build/spares_check/selftest
 
+# The stated capacity: a group of ten gates, a buffer among them, and two flip-flops within 20 um of every register
+SPARES_REACH_UM ?= 20
+
 .PHONY: spares-check spares-check-selftest
 spares-check:
-	$(PYTHON) scripts/check_spares.py --flop-clock $(SPARES_FLOP_CLOCK) $(SPARES_DEF)
+	$(PYTHON) scripts/check_spares.py --flop-clock $(SPARES_FLOP_CLOCK) --reach-um $(SPARES_REACH_UM) $(SPARES_DEF)
 
 # Run the check on a case that must fail, and fail unless its log holds the expected line
-# Arguments: log name, DEF, clock policy, expected line, what the case holds (no commas)
+# Arguments: log name, DEF, clock policy, expected line, what the case holds (no commas), further options
 define spares_refused
-	@if $(PYTHON) scripts/check_spares.py --flop-clock $(3) $(2) > $(SPARES_SELFTEST_DIR)/$(1).log 2>&1; then \
+	@if $(PYTHON) scripts/check_spares.py --flop-clock $(3) $(6) $(2) > $(SPARES_SELFTEST_DIR)/$(1).log 2>&1; then \
 	  echo "spares-check-selftest: FAIL, $(5) passed"; exit 1; fi
 	@grep -q "$(4)" $(SPARES_SELFTEST_DIR)/$(1).log || { tail -n 4 $(SPARES_SELFTEST_DIR)/$(1).log; \
 	  echo "spares-check-selftest: FAIL, $(5) failed for another reason"; exit 1; }
@@ -308,7 +311,8 @@ spares-check-selftest:
 	$(call spares_refused,no_spares,$(SPARES_SELFTEST_DIR)/no_spares.def,tied,^spares-check: FAIL. no cell named spare_,a layout without spares)
 	sed '/^END NETS/d' tests/cases/spares_good.def > $(SPARES_SELFTEST_DIR)/unended.def
 	$(call spares_refused,unended,$(SPARES_SELFTEST_DIR)/unended.def,tied,^spares-check: FAIL. the layout could not be read,a layout without END NETS)
-	@echo "spares-check-selftest: PASS, both clock policies passed and seven bad cases were refused for their own reasons"
+	$(call spares_refused,far,tests/cases/spares_good.def,tied,^check: a spare group within 10 um of every register .*FAIL,a register 75 um from the nearest group,--reach-um 10)
+	@echo "spares-check-selftest: PASS, both clock policies passed and eight bad cases were refused for their own reasons"
 
 # Checks of a landing, in six lanes side by side
 CI_SIGNOFF_OUT := build/signoff/ci
@@ -479,3 +483,5 @@ revb-image:
 	  REVB_IMAGE_OUT=$(abspath $(REVB_IMAGE_OUT)) \
 	  timeout 600 $(OPENROAD) -exit -no_splash -threads $(IMAGE_THREADS) $(abspath flow/revb_image.tcl) < /dev/null
 	@test -s $(REVB_IMAGE_OUT) || { echo "revb-image: no picture written" >&2; exit 1; }
+	@# Reduce the picture to 32 colours, which keeps the marks and cuts the file to about a sixth
+	convert $(REVB_IMAGE_OUT) -colors 32 $(REVB_IMAGE_OUT)

@@ -69,13 +69,13 @@ proc draw_picture {} {
       continue
     }
     add_label -position [list $x $y] -anchor "left center" -color $colour -size 16 "\u25a0"
-    add_label -position [list [expr {$x + 3.5}] $y] -anchor "left center" -color #e0e0e0 -size 16 $label
-    set x [expr {$x + 8.5 + 1.6 * [string length $label]}]
+    add_label -position [list [expr {$x + 5.0}] $y] -anchor "left center" -color #e0e0e0 -size 16 $label
+    set x [expr {$x + 10.0 + 2.2 * [string length $label]}]
   }
 
   # Save the die and the legend strip
   set area [list [expr {$left - 2.0}] [expr {$bottom - 12.0}] [expr {$right + 2.0}] [expr {$top + 2.0}]]
-  save_image -area $area -width 1600 $::env(REVB_IMAGE_OUT)
+  save_image -area $area -width 1200 $::env(REVB_IMAGE_OUT)
   puts "revb_image: wrote $::env(REVB_IMAGE_OUT)"
 }
 

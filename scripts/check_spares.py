@@ -3,6 +3,7 @@
 import argparse
 import collections
 import glob
+import math
 import os
 import re
 import sys
@@ -34,6 +35,9 @@ FAMILIES = {
     "SDFL": ("flop", {"dff"}),
 }
 KIND_ORDER = ("nand2", "nor2", "inv", "aoi22", "oai22", "xor2", "buf", "dff", "sdff", "tie_low", "tie_high")
+
+
+SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL)\w*_ASAP7_75t_(SL|L|R)$")
 
 
 class ReadError(Exception):
@@ -238,6 +242,8 @@ def main():
     parser.add_argument("--clock", default="core_clk", help="clock port whose tree the spare flops may hang on")
     parser.add_argument("--lef-dir", default=PLATFORM_LEF_DIR)
     parser.add_argument("--lef", action="append", default=[], help="another LEF, read after the folder")
+    parser.add_argument("--reach-um", type=float,
+                        help="every register of the design must have a spare group's centre within this distance")
     arguments = parser.parse_args()
 
     # Read the cell library and the layout
@@ -433,6 +439,32 @@ def main():
                 if pin_net.get((name, pin)) != tie_net.get(entry["group"]) or pin_net.get((name, pin)) is None:
                     in_chain.append(f"{name} {pin} not on its tie")
     checker.report("spares out of the scan chains", not in_chain, listed(in_chain, "on scan nets"))
+
+    # Reach from every register of the design to the nearest group
+    # A group's centre is the mean of its cells' centres; the distance is straight-line.
+    if arguments.reach_um is not None:
+        centres = {}
+        for name in spares:
+            match = SPARE_NAME.match(name)
+            if not match:
+                continue
+            key = (match.group("column"), match.group("group"))
+            size = masters[components[name]["master"]]["size"]
+            centres.setdefault(key, []).append((components[name]["x"] + size[0] / 2, components[name]["y"] + size[1] / 2))
+        points = [(sum(x for x, _ in cells) / len(cells), sum(y for _, y in cells) / len(cells)) for cells in centres.values()]
+        registers = [name for name, entry in components.items()
+                     if name not in spares and SEQUENTIAL.match(entry["master"])]
+        farthest, farthest_name = 0.0, ""
+        for name in registers:
+            size = masters[components[name]["master"]]["size"]
+            x = components[name]["x"] + size[0] / 2
+            y = components[name]["y"] + size[1] / 2
+            reach = min(math.hypot(x - px, y - py) for px, py in points) if points else float("inf")
+            if reach > farthest:
+                farthest, farthest_name = reach, name
+        checker.report(f"a spare group within {arguments.reach_um:g} um of every register",
+                       bool(registers) and farthest <= arguments.reach_um,
+                       "%d registers, the farthest %.1f um from a group (%s)" % (len(registers), farthest, farthest_name))
 
     # Verdict
     detail = "%d spares in %d groups, flop clocks %s" % (len(spares), len(groups), arguments.flop_clock)
