@@ -431,7 +431,8 @@ SIGNOFF_LANE_revb := revb_signoff=signoff run signoff/$(DESIGN)_revb.toml $(SIGN
   revb_vt_share=$(MAKE) vt-share-revb ;; \
   revb_loops=$(MAKE) loops-revb loops-revb-selftest ;; \
   revb_clock=$(MAKE) clock-check-revb ;; \
-  revb_pin_order=$(MAKE) pin-order-revb
+  revb_pin_order=$(MAKE) pin-order-revb ;; \
+  revb_release_def=$(MAKE) released-def RELEASED_DEF=$(REVB_DEF)
 
 .PHONY: signoff
 signoff:

@@ -37,3 +37,9 @@ route_compact,2026-12-22,9dc8fdd,eco,40.1,0,10.4,0,0,14370,51586,"compact routed
 signoff_compact_first,2026-12-22,9dc8fdd,signoff,51.8,0,10.3,0,0,,51586,"compact sign-off: 28 passed; rebuilt (no views yet) and record (no row yet) failed; skew 21.6 ps, port skew 6.3 ps; 82.6 mW; IR VDD 1.35%, VSS 1.20%; mutant 96 survived (set aside at the other levels); bumps file generated, committed later"
 signoff_release_12_first,2026-12-22,5c4325e,signoff,51.8,0,10.3,0,0,14336.5,51586,"release 1.2 gate, first attempt: frozen, ECO and grade SIGNOFF PASS; compact failed only record (no row in signoff.csv); 41 minutes"
 signoff_release_12,2026-12-22,db98a5e,signoff,51.8,0,10.3,0,0,14336.5,51586,"release 1.2 gate: make signoff SIGNOFF_FLAGS=--release on a clean clone; frozen (30), ECO (31), grade (30) and compact (30, setup +51.8, hold +10.3, skew 21.6 ps) SIGNOFF PASS; 34 own checks passed; four DEFs equal the released hashes; 40 minutes; figures of the derivative"
+synth_revb,2026-12-22,b672e5e,synth,,,,,,,44967,"revision B: patched RTL with the block's synthesis settings; 48 more registers than the released netlist; the revision tie cells kept"
+revb_eco_4,2026-12-22,b672e5e,eco,-24.4,,12.9,0,0,,51675,"revision B ECO before the leaf fix: counter carry into bit 29 missed by 24.4 ps after routing (new bits on a leaf 38 ps early), +7.4 ps after the repair round; flow timing at the kit's RC"
+revb_eco,2026-12-22,d415abe,eco,5.5,0,12.9,0,0,8684.8,51675,"revision B ECO: 240 patch cells, 155 repair cells, 14 removed, 35 resized, 700 spares in 50 groups; 99.90% of start instances in place; chains 11 x 858, 4 x 859, 72; flow timing at the kit's RC (-28.4 ps before the repair round)"
+signoff_revb_trial,2026-12-22,b672e5e,signoff,,,,,,,,"spare flop clocks: leaf and tied both passed sign-off's clocks and constrained checks; leaf kept"
+signoff_revb_first,2026-12-22,d415abe,signoff,16.4,0,12.8,0,0,8684.8,51675,"revision B sign-off: 29 passed; record failed (no row yet), rebuilt N/A (views not committed yet); frozen, equiv and rtl passed"
+signoff_revb,2026-12-22,2a3140a,signoff,16.4,0,12.8,0,0,8684.8,51675,"revision B sign-off with --record: SIGNOFF PASS (30 passed); skew 42.4 ps, port skew 9.5 ps; 82.3 mW; IR 1.13%/1.30%; mutants 30 of 30, 16 of 20"

@@ -67,3 +67,20 @@ bvhb_eco,setup_slack_ns,0.020466
 bvhb_eco,synth_cells,44448
 bvhb_eco,timed_endpoints,53490
 bvhb_eco,wire_length_um,355122
+bvhb_revb,bench_chunk_cycles,3613
+bvhb_revb,bench_latency_cycles,3101
+bvhb_revb,bench_latency_spread_cycles,0
+bvhb_revb,cell_area_um2,8684.84
+bvhb_revb,core_area_um2,25719.1
+bvhb_revb,die_area_um2,26458.6
+bvhb_revb,excepted_endpoints,256
+bvhb_revb,exceptions,12
+bvhb_revb,hold_slack_ns,0.012806
+bvhb_revb,latency_across_runs_cycles,0
+bvhb_revb,max_delays_ns,0.909
+bvhb_revb,period_ns,0.909
+bvhb_revb,power_mw,82.2981
+bvhb_revb,setup_slack_ns,0.016365
+bvhb_revb,synth_cells,44967
+bvhb_revb,timed_endpoints,53700
+bvhb_revb,wire_length_um,359529

@@ -1,0 +1,84 @@
+Revision B: sign-off
+====================
+
+First run
+---------
+
+``signoff run signoff/bvhb_revb.toml -j 5 --out build/signoff/revb_1`` judged revision B's database
+(``build/revb/bvhb_revb.def``, ECO record ``revb_eco.rst``) at commit d415abe, with the patched RTL and
+bench of ``eco/`` and the resynthesized patched netlist as ``files.synth``. It passed 29 checks and failed
+only ``record``, since runs/signoff.csv held no row of bvhb_revb yet. ``rebuilt`` was N/A, because the
+views were written beside the run and committed with their entries after it (2a3140a).
+
+The checks that this level adds over the kit-update level passed:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 125 s
+           note: clock_tree: frozen.except allows 148 changes
+   PASS  equiv        6 of 6 items passed, 188 s
+   PASS  rtl          6 of 6 items passed, 436 s
+   PASS  bench        13 of 13 items passed, 914 s
+   PASS  mutants      2 of 2 items passed, 1381 s
+
+``frozen`` keeps ports, pins, pin order, outline and the clock tree against the kit-update DEF; the
+148 exceptions are the 48 new registers and the 100 spare flip-flops that joined leaves. ``equiv`` proves
+the layout's netlist equal to the resynthesized patched netlist, and ``rtl`` to the patched RTL, so the
+patch that ``scripts/revb_patch.py`` found by random patterns is complete.
+
+Recorded run
+------------
+
+``signoff run signoff/bvhb_revb.toml --record -j 5 --out build/signoff/revb_record`` at 2a3140a, on the
+same database with the views committed, gave **SIGNOFF PASS** (30 passed; N/A: antenna, levels, faults, and record, which
+wrote the 17 figures of bvhb_revb into runs/signoff.csv), in 22 minutes.
+
+==============================  ======================  ======================
+Figure                          Kit-update level        Revision B
+==============================  ======================  ======================
+Setup WNS, SS                   +20.5 ps                +16.4 ps
+Hold WNS, FF                    +12.8 ps                +12.8 ps
+Hold WNS, SS                    +37.2 ps                +37.2 ps
+core_clk skew                   42.3 ps                 42.4 ps
+Port register skew              8.0 ps                  9.5 ps (TT)
+Synthesis cells                 44,448                  44,967
+Registers                       12,898                  12,946
+Cell area                       8,555.5 um2             8,684.8 um2
+Wire length                     355,122 um              359,529 um
+Power, workload at TT           82.1 mW                 82.3 mW
+IR drop, VDD and VSS            1.13%, 1.30%            1.13%, 1.30%
+Mutants, all and control        30 of 30, 17 of 20      30 of 30, 16 of 20
+Coverage, lines and branches    100%, 100%              100%, 100%
+Latency, chunk period           3,101, 3,613 cycles     3,101, 3,613 cycles
+==============================  ======================  ======================
+
+The kit-update level's figures are release 1.2's gate. Cell area and wire length include the 700 spare
+cells, which the register count leaves out. Power and IR drop are estimates, since the SRAM macros have
+typical views only.
+
+Worst paths
+-----------
+
+.. code-block:: text
+
+   setup SS   +16.4 ps  u_bitonic.stage_second[79] -> u_bitonic.run_write_data[32]
+   setup SS   +41.2 ps  u_control.chunks_done[6] -> u_control.chunks_done[29]       (new counter bits)
+   setup SS  +458.6 ps  u_regs.transfer_index[0] -> ahb_hrdata[16]                  (new read bits)
+   setup SS  +523.0 ps  u_status_handshake.hold_data[43] -> destination_data[43]   (set_max_delay 909)
+   hold FF    +12.8 ps  u_merge.u_selector.group_data[218] -> group_data[187]
+   hold SS    +37.2 ps  u_merge.u_selector.group_data[218] -> group_data[187]
+
+The worst setup and hold paths are unchanged logic, as at the kit-update level. The bitonic path lost
+4.1 ps against it; three bitonic cells were resized by the ECO's repair round, which is the likely cause,
+and the path was not traced further. The port register skew rose by 1.5 ps because a new hold bit now
+starts a scan chain (``hold_data[44]`` follows ``scan_in[3]``), so it counts as a port register, and its
+leaf is 9.4 ps later than the mean at SS; that stays far under 5% of the period (45.5 ps).
+
+Mutants
+-------
+
+The control survivors are 96, 97, 106 and 109, the same four as at the released levels, where sign-off
+sets 96 aside. Each has a unit test that fails on it: 96 in ``tests/unit/control_tb.sv``, 97 and 109 in
+``tests/unit/merge_tb.sv``, and 106 (a stack level reset to 0) in ``tests/unit/emitter_tb.sv``, added
+for this release. Sign-off's draw runs only the top-level bench, so it still counts them. No mutant of the
+revision B change survived.

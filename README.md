@@ -9,7 +9,9 @@ SRAM macros and about 50,000 cells, and the accelerator places eight copies. The
 four levels: the frozen block, the same block after the kit-update ECO, the speed grade bvhb_1200 (1.2 GHz,
 833 ps at SS, in the same outline), and the compact derivative bvhb_compact, which keeps the function, ports,
 pin order and clocks in a die of 212.112 x 105.84 um, 15% smaller. The grade and the derivative are built
-from the same RTL on the updated kit.
+from the same RTL on the updated kit. Revision B, the block's tape-out candidate, is a functional ECO on the
+kit-update database: CHUNKS counts 32 bits, STATUS[31:24] reads the revision number 1, and 700 spare cells
+wait for later metal-only changes (doc/eco_revb.rst).
 
 **Release 1.2** is commit db98a5e: `make signoff SIGNOFF_FLAGS=--release` on a clean clone rebuilt all four
 levels and gave **SIGNOFF PASS** for each, with every own check passed (runs/signoff_release_12.rst).
@@ -28,30 +30,31 @@ Each level's figures come from the sign-off run named in the last row, unless a 
 SRAM views are typical only, so timing through the macros, power and IR drop are estimates, and you must not
 rely on them beyond that (see doc/integration.rst).
 
-| Target | Limit | Frozen | ECO (kit update) | Grade bvhb_1200 | Compact bvhb_compact |
-|---|---|---|---|---|---|
-| Core clock setup at SS, 0.63 V, 100 C | 909 ps (833 ps for the grade), 27 ps uncertainty, 5% OCV | +24.0 ps | +20.5 ps (new capacitance) | +30.5 ps at 833 ps | +51.8 ps (new capacitance) |
-| Hold at FF and SS | 8 ps uncertainty | +9.1 ps (FF), +32.1 ps (SS) | +12.8 ps (FF), +37.2 ps (SS) | +13.2 ps (FF), +35.8 ps (SS) | +10.3 ps (FF), +28.6 ps (SS) |
-| Fabric clock, scan shift | 2,000 ps, 10,000 ps | met in both modes | met in both modes | met in both modes | met in both modes |
-| Port budgets: ingest, node, AHB, scan | 410, 360, 900, 4,000 ps | met | met | met | met |
-| Port register skew, worst corner | 5% of the period | 7.9 ps (FF) | 8.0 ps (FF) | 6.4 ps (against 41.7 ps) | 6.3 ps (against 45.5 ps) |
-| core_clk skew, all registers | 5% of the period (45.5 ps) | 42.3 ps, the block's least margin against a bar | 42.3 ps | 19.2 ps (against 41.7 ps) | 21.6 ps |
-| Single-cycle loops after routing, SS | 20 ps for the kit update | loops +71.0 or more, stage outputs +26.6 or more | loops +66.5 or more, stage outputs +20.8 or more | loops +85.9 or more, stage outputs +20.2 or more, at 833 ps (grade_1200_route, aff89ad) | loops +137.3 or more, stage outputs +40.1 or more (`make loops-eco` on the derivative, compact_route, 9dc8fdd) |
-| Latency, last primitive in to last node out | 3,200 cycles, the same for every chunk | 3,101, spread 0 | 3,101, spread 0 | 3,101, spread 0 | 3,101, spread 0 |
-| Chunk period, back to back | 3,700 cycles | 3,613 | 3,613 | 3,613 | 3,613 |
-| Outline | about 2:1; 24,500 to 28,000 um2 (derivative: at most 22,500 um2, 204 to 216 by 100 to 110 um) | 228.96 x 115.56 um (1.98:1), 26,459 um2 (route_w8) | unchanged | unchanged | 212.112 x 105.84 um (2.00:1), 22,450 um2 |
-| Starting utilization | 53% (derivative: its own, 62.6%) | 53.0% | unchanged | 53.0% | 62.6% (`make floorplan-check`) |
-| Pin order | release 1.0's along each edge | release 1.0's | unchanged | the same, `make pin-order` | the same, positions scaled with each edge to within 0.06 um, `make pin-order-scaled` |
-| Signal layers | M1 to M7 | nothing above M7 | nothing above M7 | nothing above M7 | nothing above M7 |
-| SLVT share | at most 35% | 0% | 0% | 3.4% of 53,714 cells (grade_1200_route, aff89ad) | 5.0% of 51,586 cells |
-| Static IR drop | 3% a rail | VDD 1.13%, VSS 1.30% | VDD 1.13%, VSS 1.30% | VDD 1.24%, VSS 1.43% | VDD 1.35%, VSS 1.20% |
-| DRC, LVS, routing | no class beyond a stock block's | clean | clean | clean | clean |
-| Scan | 15 chains on core_clk, 1 on fab_clk | 856 or 857 flops a core chain, 56 on fab_clk, shift simulation passes | the same chains | the same chains, shift simulation passes | the same chains, shift simulation passes |
-| Banned cells of the kit update | none after the ECO | none | none | none from synthesis on | none from synthesis on |
-| Frozen instances at frozen locations | at least 90% | | 99.65% (49,804 of 49,978) | | |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 17 of 20 | the same | 100%, 100%; 30 of 30, 17 of 20 | 100%, 100%; 30 of 30, 17 of 20 |
-| Power (workload at TT) | | 82.0 mW | 82.1 mW | 89.9 mW at 833 ps | 82.6 mW |
-| Run and commit | | signoff_release_12 (db98a5e) | signoff_release_12 (db98a5e) | signoff_release_12 (db98a5e) | signoff_release_12 (db98a5e) |
+| Target | Limit | Frozen | ECO (kit update) | Grade bvhb_1200 | Compact bvhb_compact | Revision B |
+|---|---|---|---|---|---|---|
+| Core clock setup at SS, 0.63 V, 100 C | 909 ps (833 ps for the grade), 27 ps uncertainty, 5% OCV | +24.0 ps | +20.5 ps (new capacitance) | +30.5 ps at 833 ps | +51.8 ps (new capacitance) | +16.4 ps (new capacitance) |
+| Hold at FF and SS | 8 ps uncertainty | +9.1 ps (FF), +32.1 ps (SS) | +12.8 ps (FF), +37.2 ps (SS) | +13.2 ps (FF), +35.8 ps (SS) | +10.3 ps (FF), +28.6 ps (SS) | +12.8 ps (FF), +37.2 ps (SS) |
+| Fabric clock, scan shift | 2,000 ps, 10,000 ps | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes |
+| Port budgets: ingest, node, AHB, scan | 410, 360, 900, 4,000 ps | met | met | met | met | met |
+| Port register skew, worst corner | 5% of the period | 7.9 ps (FF) | 8.0 ps (FF) | 6.4 ps (against 41.7 ps) | 6.3 ps (against 45.5 ps) | 9.5 ps (TT) |
+| core_clk skew, all registers | 5% of the period (45.5 ps) | 42.3 ps, the block's least margin against a bar | 42.3 ps | 19.2 ps (against 41.7 ps) | 21.6 ps | 42.4 ps, spare flops left out |
+| Single-cycle loops after routing, SS | 20 ps for the kit update | loops +71.0 or more, stage outputs +26.6 or more | loops +66.5 or more, stage outputs +20.8 or more | loops +85.9 or more, stage outputs +20.2 or more, at 833 ps (grade_1200_route, aff89ad) | loops +137.3 or more, stage outputs +40.1 or more (`make loops-eco` on the derivative, compact_route, 9dc8fdd) | loops +66.5 or more, stage outputs +25.4 or more (`make loops-revb`) |
+| Latency, last primitive in to last node out | 3,200 cycles, the same for every chunk | 3,101, spread 0 | 3,101, spread 0 | 3,101, spread 0 | 3,101, spread 0 | 3,101, spread 0 |
+| Chunk period, back to back | 3,700 cycles | 3,613 | 3,613 | 3,613 | 3,613 | 3,613 |
+| Outline | about 2:1; 24,500 to 28,000 um2 (derivative: at most 22,500 um2, 204 to 216 by 100 to 110 um) | 228.96 x 115.56 um (1.98:1), 26,459 um2 (route_w8) | unchanged | unchanged | 212.112 x 105.84 um (2.00:1), 22,450 um2 | unchanged |
+| Starting utilization | 53% (derivative: its own, 62.6%) | 53.0% | unchanged | 53.0% | 62.6% (`make floorplan-check`) | unchanged |
+| Pin order | release 1.0's along each edge | release 1.0's | unchanged | the same, `make pin-order` | the same, positions scaled with each edge to within 0.06 um, `make pin-order-scaled` | the same, `make pin-order-revb` |
+| Signal layers | M1 to M7 | nothing above M7 | nothing above M7 | nothing above M7 | nothing above M7 | nothing above M7 |
+| SLVT share | at most 35% | 0% | 0% | 3.4% of 53,714 cells (grade_1200_route, aff89ad) | 5.0% of 51,586 cells | 0% of 50,975 cells, spares apart |
+| Static IR drop | 3% a rail | VDD 1.13%, VSS 1.30% | VDD 1.13%, VSS 1.30% | VDD 1.24%, VSS 1.43% | VDD 1.35%, VSS 1.20% | VDD 1.13%, VSS 1.30% |
+| DRC, LVS, routing | no class beyond a stock block's | clean | clean | clean | clean | clean |
+| Scan | 15 chains on core_clk, 1 on fab_clk | 856 or 857 flops a core chain, 56 on fab_clk, shift simulation passes | the same chains | the same chains, shift simulation passes | the same chains, shift simulation passes | 858 or 859 flops a core chain, 72 on fab_clk, shift simulation passes |
+| Banned cells of the kit update | none after the ECO | none | none | none from synthesis on | none from synthesis on | none |
+| Frozen instances at frozen locations | at least 90% (revision B: 99% of the kit-update database's) | | 99.65% (49,804 of 49,978) | | | 99.90% (50,557 of 50,606) |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 17 of 20 | the same | 100%, 100%; 30 of 30, 17 of 20 | 100%, 100%; 30 of 30, 17 of 20 | 100%, 100%; 30 of 30, 16 of 20 (96 counted here) |
+| Spare cells | counted apart from the design | | | | | 700 in 50 groups, a group within 20 um of every register |
+| Power (workload at TT) | | 82.0 mW | 82.1 mW | 89.9 mW at 833 ps | 82.6 mW | 82.3 mW |
+| Run and commit | | signoff_release_12 (db98a5e) | signoff_release_12 (db98a5e) | signoff_release_12 (db98a5e) | signoff_release_12 (db98a5e) | signoff_revb |
 
 ## Releases
 
