@@ -11,6 +11,7 @@ one block a cluster on ASAP7 at 1.1 GHz, built with a merge width of 8.
 - `Integration <integration.rst>`_ states what the cluster top provides and
   assumes.
 - `Kit-update ECO <eco.rst>`_ lists what the ECO changed.
+- `Revision B ECO <eco_revb.rst>`_ lists what revision B changed.
 - `Design review <design_review.rst>`_ lists the failing cases, their fixes,
   and the tests and runs that cover them.
 

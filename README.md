@@ -84,14 +84,17 @@ design, bench, coverage, mutants), the four-state reset check, synthesis, the ba
 placement, the floorplan check and its failing case, early sign-off on the placed DEF, the scan shift
 simulation and the equivalence proof of the placed netlist. A fourth lane synthesizes and places the grade and
 runs its banned-cell count and early sign-off, and a fifth does the same for the compact derivative with its
-floorplan check and that check's failing cases. It ends with a line that counts passed and failed checks.
+floorplan check and that check's failing cases. A sixth applies the revision B patches to copies of `rtl/` and
+`tb/` and runs the patched bench's short runs and the unit test of the 32-bit count. It ends with a line that
+counts passed and failed checks.
 
 `make signoff` rebuilds every level from a clean checkout: the frozen block to GDS, the kit-update ECO on its
-database, the grade and the compact derivative each from synthesis to GDS with its last-violation ECO, and
-the hand-off views of each. It then runs the four sign-off configurations (`signoff/bvhb.toml`,
-`signoff/bvhb_eco.toml`, `signoff/bvhb_1200.toml`, `signoff/bvhb_compact.toml`) and each level's own checks,
-and ends with one line per level. `SIGNOFF_LEVELS` names a part of the levels (`frozen eco grade compact`),
-and `SIGNOFF_FLAGS=--release` makes each run the release gate.
+database, the grade and the compact derivative each from synthesis to GDS with its last-violation ECO,
+revision B on the kit-update database, and the hand-off views of each. It then runs the five sign-off
+configurations (`signoff/bvhb.toml`, `signoff/bvhb_eco.toml`, `signoff/bvhb_1200.toml`,
+`signoff/bvhb_compact.toml`, `signoff/bvhb_revb.toml`) and each level's own checks, and ends with one line
+per level. `SIGNOFF_LEVELS` names a part of the levels (`frozen eco grade compact revb`), and
+`SIGNOFF_FLAGS=--release` makes each run the release gate.
 
 | Target | What it does |
 |---|---|
@@ -113,10 +116,16 @@ and `SIGNOFF_FLAGS=--release` makes each run the release gate.
 | `make floorplan-check-compact-selftest VARIANT=compact` | The derivative's floorplan check refusing a 53% start target and a narrowed emitter column |
 | `make pin-order-scaled VARIANT=compact PIN_ORDER_DEF=...` | The derivative's pins against release 1.0's order, positions scaled with each edge, with `pin-order-scaled-selftest` |
 | `make compact-classes VARIANT=compact` | The derivative's endpoints by path class, placed, routed and after its ECO |
+| `make revb-sources` | Copies of `rtl/` and `tb/` with the revision B patches of `eco/`, in `build/revb_sources/` |
+| `make synth VARIANT=revb`, `make revb-patch` | Synthesis of the patched RTL with the block's settings, and the cones whose function differs from the released netlist's |
+| `make revb` | Revision B: the patch, new flip-flops, scan rebalancing and spare cells on the kit-update database, routed incrementally, to `build/revb/` |
+| `make views-revb`, `make revb-image` | Revision B's hand-off views, and the picture of its added, spare and resized cells |
+| `make scan-sim-revb`, `make spares-check`, `make frozen-locations-revb`, `make loops-revb`, `make clock-check-revb`, `make pin-order-revb`, `make vt-share-revb`, `make banned-cells-revb` | Revision B's own checks, each with its failing case |
+| `tests/revb/run.sh`, `tests/unit/run_revb.sh` | The patched bench on the patched RTL, and the unit test of the count through the snapshot to the AHB read |
 | `make unit-image` | The picture above |
 
 The LEF, Liberty and pin order of every level are committed in `views/frozen/`, `views/eco/`,
-`views/g1200/` and `views/compact/`, and each sign-off configuration holds them to the rebuilt ones. `build/` may be a link to a cache folder.
+`views/g1200/`, `views/compact/` and `views/revb/`, and each sign-off configuration holds them to the rebuilt ones. `build/` may be a link to a cache folder.
 
 The project needs the installed `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
 OpenROAD-flow-scripts in `$FLOW_HOME` with its asap7 platform, OpenROAD for pictures and view checks,
@@ -130,6 +139,7 @@ step that each runs.
 - doc/interface.rst: ports, registers and the outcome wherever requests meet
 - doc/integration.rst: the hand-off views and what the cluster top provides and assumes
 - doc/eco.rst: what the kit-update ECO changed
+- doc/eco_revb.rst: what the revision B ECO changed; runs/revb_eco.rst and signoff_revb.rst: how it was made and signed off
 - runs/grade_1200_start.rst, synth_1200.rst, grade_1200_route.rst, signoff_1200.rst: how the grade was closed
 - runs/compact_floorplan.rst, compact_place.rst, compact_route.rst, signoff_compact.rst: how the derivative was closed
 - doc/design_review.rst: the design review table
