@@ -439,7 +439,7 @@ register.
      - Sign-off's bench run of revision B on the patched copies
        (``signoff/bvhb_revb.toml``), and the locked testbench passing
        unchanged on the released levels
-     - Planned
+     - Passing, see runs/signoff_revb.rst
    * - 38
      - The 32 new ``core_clk`` flip-flops sit together at the control, inside
        one or two location stripes, so stitching by location would grow one
@@ -451,7 +451,7 @@ register.
        flip-flops and grows from 56 to 72.
      - The chain-length check and the scan shift simulation through every
        chain of revision B
-     - Planned
+     - Passing, see runs/revb_eco.rst
    * - 39
      - No testbench run can see CHUNKS[31:16]. Bit 16 needs 65,536 chunks,
        about 69 million cycles even with N = 1, so an RTL patch that never
@@ -464,7 +464,7 @@ register.
      - ``tests/unit/revb_status_tb.sv``, run by ``tests/unit/run_revb.sh``,
        which also runs it on a copy whose upper half never counts and
        requires it to fail
-     - Planned
+     - Passing
    * - 40
      - Reading 0x01C on a released level gives ERROR, which a master turns
        into a bus fault, and every level returns the same ID, so software
@@ -476,7 +476,7 @@ register.
      - The STATUS checks of the patched testbench on revision B (1 in
        bits 31:24), and the locked testbench on the released levels (0
        there)
-     - Planned
+     - Passing, see runs/signoff_revb.rst
    * - 41
      - The plan gave the wrap times of full chunks only, 215 ms for the
        16-bit count and 3.9 hours for the 32-bit count. The shortest chunks
@@ -501,7 +501,7 @@ register.
      - ``tests/unit/run_emitter.sh``, which also runs the test on a copy
        whose stack levels reset to 0 and requires it to fail at the level
        check
-     - Planned
+     - Passing
    * - 43
      - Some lines of the SDC files that the views write carried -0.0
        offsets, a value just below zero as the timer prints it.
@@ -510,4 +510,4 @@ register.
      - The SDC check of the views, which refuses a file that writes a
        negative zero (its self-test case
        ``tests/cases/views_sdc_negative_zero.sdc``)
-     - Planned
+     - Passing
