@@ -359,6 +359,10 @@ ci:
 # the order in which they are named.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
+
+# Sign-off runs at once
+# Five at once ran out of the machine's 48 GB, and two were killed; three leave room.
+SIGNOFF_AT_ONCE ?= 3
 SIGNOFF_ORDER := frozen eco grade compact revb
 SIGNOFF_LEVELS ?= $(SIGNOFF_ORDER)
 FINAL_NETLIST := $(ORFS_RESULTS)/6_final.v
@@ -375,7 +379,7 @@ SIGNOFF_LAYOUT_frozen := final
 SIGNOFF_LAYOUT_eco := eco
 SIGNOFF_LAYOUT_grade := grade-eco
 SIGNOFF_LAYOUT_compact := compact-eco
-SIGNOFF_LAYOUT_revb := revb
+SIGNOFF_LAYOUT_revb := revb revb-sources
 SIGNOFF_VIEWS_frozen := views
 SIGNOFF_VIEWS_eco := views-eco
 SIGNOFF_VIEWS_grade := views-grade
@@ -446,7 +450,7 @@ signoff:
 	  if wait $${entry%%:*}; then echo "signoff: $${entry#*:} done"; \
 	  else tail -n 20 $(SIGNOFF_VIEWS_LOGS)/$${entry#*:}.log; echo "signoff: $${entry#*:} FAILED"; failed=1; fi; \
 	done; exit $$failed
-	$(PYTHON) scripts/run_checks.py --logs build/signoff_checks --keep-going \
+	$(PYTHON) scripts/run_checks.py --logs build/signoff_checks --keep-going --at-once _signoff=$(SIGNOFF_AT_ONCE) \
 	  $(foreach level,$(SIGNOFF_LEVELS),--lane "$(SIGNOFF_LANE_$(level))" --level $(level)=$(level)_)
 
 # Layout picture by unit, drawn with OpenROAD

@@ -20,7 +20,7 @@ def parse_lane(text):
     return steps
 
 
-def run_lane(steps, log_dir, results, lock, keep_going):
+def run_lane(steps, log_dir, results, lock, keep_going, limits):
     blocked_by = None
     for name, command in steps:
         if blocked_by is not None:
@@ -29,13 +29,20 @@ def run_lane(steps, log_dir, results, lock, keep_going):
                 print(f"check {name}: FAIL (not run, because {blocked_by} failed)", flush=True)
             continue
 
-        # Run one step and keep its log
+        # Wait for a place where a limit holds steps of this kind, then run the step and keep its log
         log_path = log_dir / f"{name}.log"
+        held = [semaphore for suffix, semaphore in limits if name.endswith(suffix)]
+        for semaphore in held:
+            semaphore.acquire()
         with lock:
             print(f"check {name}: start: {command}", flush=True)
         start = time.monotonic()
-        with open(log_path, "w") as log:
-            status = subprocess.call(command, shell=True, stdout=log, stderr=subprocess.STDOUT)
+        try:
+            with open(log_path, "w") as log:
+                status = subprocess.call(command, shell=True, stdout=log, stderr=subprocess.STDOUT)
+        finally:
+            for semaphore in held:
+                semaphore.release()
         seconds = time.monotonic() - start
         passed = status == 0
         with lock:
@@ -57,6 +64,8 @@ def main():
                         help="run the later steps of a lane after a step fails")
     parser.add_argument("--lane", action="append", default=[],
                         help="steps NAME=COMMAND separated by ';;', run in order; lanes run side by side")
+    parser.add_argument("--at-once", action="append", default=[],
+                        help="SUFFIX=N: at most N steps whose names end in SUFFIX run at the same time")
     parser.add_argument("--level", action="append", default=[],
                         help="LEVEL=PREFIX: end with one line for the checks named PREFIX..., with the sign-off verdict in their logs")
     args = parser.parse_args()
@@ -65,11 +74,17 @@ def main():
     log_dir.mkdir(parents=True, exist_ok=True)
     results = []
     lock = threading.Lock()
+    limits = []
+    for item in args.at_once:
+        suffix, _, count = item.partition("=")
+        if not suffix or not count.isdigit() or int(count) < 1:
+            parser.error(f"--at-once takes SUFFIX=N with N at least 1, not '{item}'")
+        limits.append((suffix, threading.Semaphore(int(count))))
 
     # Start every lane
     threads = []
     for lane in args.lane:
-        thread = threading.Thread(target=run_lane, args=(parse_lane(lane), log_dir, results, lock, args.keep_going))
+        thread = threading.Thread(target=run_lane, args=(parse_lane(lane), log_dir, results, lock, args.keep_going, limits))
         thread.start()
         threads.append(thread)
     for thread in threads:
