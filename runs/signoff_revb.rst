@@ -56,6 +56,41 @@ The kit-update level's figures are release 1.2's gate. Cell area and wire length
 cells, which the register count leaves out. Power and IR drop are estimates, since the SRAM macros have
 typical views only.
 
+Bench patch
+-----------
+
+Sign-off's bench, gate-level and mutant runs use ``tb/bvhb_tb.sv`` with ``eco/revb_tb.patch`` applied to a
+copy. Each hunk changes only what the register change changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Hunk
+     - Change
+     - Reason
+   * - @@ -29
+     - ``localparam logic [7:0] REVISION = 8'd1`` beside ``ID_VALUE``
+     - the number that revision B reads in STATUS[31:24]
+   * - @@ -676
+     - the bus monitor's STATUS check masks ``~32'hff01_010f`` and wants [31:24] equal to ``REVISION``
+     - STATUS[31:24] holds the revision number on every read
+   * - @@ -684
+     - ``CHUNKS_OFFSET, LATENCY_OFFSET:`` becomes ``LATENCY_OFFSET:``
+     - CHUNKS now uses all 32 bits; LATENCY keeps its check that [31:16] read 0
+   * - @@ -1015
+     - the status server expects ``{REVISION, 15'b0, core_in_reset_model, 8'b0}`` and CHUNKS
+       ``32'(model_chunks)`` in place of ``% 65536``
+     - STATUS[31:24] reads 1, and CHUNKS counts modulo 2^32
+   * - @@ -1591
+     - the reset value of STATUS in ``+test=ahb`` is ``{REVISION, 24'h0}``
+     - STATUS reads 0100_0000 (hex) after reset
+
+``tests/revb/run.sh all`` runs the nine runs of the patched bench on the patched RTL (all pass), the locked
+bench on the patched RTL with ``+test=ahb`` (fails, as it must, on STATUS reads only) and the patched bench
+on the released RTL with ``+test=ahb`` (fails on STATUS reads only). No bench run reaches 65,536 chunks, so
+the modulo 2^32 hunk is exercised by the unit test ``tests/unit/revb_status_tb.sv`` instead.
+
 Worst paths
 -----------
 
