@@ -43,3 +43,5 @@ revb_eco,2026-12-22,d415abe,eco,5.5,0,12.9,0,0,8684.8,51675,"revision B ECO: 240
 signoff_revb_trial,2026-12-22,b672e5e,signoff,,,,,,,,"spare flop clocks: leaf and tied both passed sign-off's clocks and constrained checks; leaf kept"
 signoff_revb_first,2026-12-22,d415abe,signoff,16.4,0,12.8,0,0,8684.8,51675,"revision B sign-off: 29 passed; record failed (no row yet), rebuilt N/A (views not committed yet); frozen, equiv and rtl passed"
 signoff_revb,2026-12-22,2a3140a,signoff,16.4,0,12.8,0,0,8684.8,51675,"revision B sign-off with --record: SIGNOFF PASS (30 passed); skew 42.4 ps, port skew 9.5 ps; 82.3 mW; IR 1.13%/1.30%; mutants 30 of 30, 16 of 20"
+signoff_release_13_first,2026-12-22,b801716,signoff,,,,,,,,"release 1.3 gate, first attempt: five sign-off runs at once ran out of memory; ECO and revision B runs killed (exit 137); revision B also found no patched bench in a clean clone; stopped"
+signoff_release_13,2026-12-22,a7bfe1c,signoff,16.4,0,12.8,0,0,8684.8,51675,"release 1.3 gate: make signoff SIGNOFF_FLAGS=--release on a clean clone; frozen (30), ECO (31), grade (30), compact (30) and revision B (31) SIGNOFF PASS; 47 own checks passed; five DEFs equal the released hashes; 78 minutes; figures of revision B"

@@ -6,15 +6,17 @@ an eight-input bitonic network and seven merge passes through two banks of SRAM 
 and sends every internal node of the binary radix tree, with its children and refitted box, out on a 96-bit
 port at a fixed latency. It is a flat block on ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V, 100 C) with twelve
 SRAM macros and about 50,000 cells, and the accelerator places eight copies. The block is handed over at
-four levels: the frozen block, the same block after the kit-update ECO, the speed grade bvhb_1200 (1.2 GHz,
-833 ps at SS, in the same outline), and the compact derivative bvhb_compact, which keeps the function, ports,
-pin order and clocks in a die of 212.112 x 105.84 um, 15% smaller. The grade and the derivative are built
-from the same RTL on the updated kit. Revision B, the block's tape-out candidate, is a functional ECO on the
-kit-update database: CHUNKS counts 32 bits, STATUS[31:24] reads the revision number 1, and 700 spare cells
-wait for later metal-only changes (doc/eco_revb.rst).
+five levels: the frozen block, the same block after the kit-update ECO, the speed grade bvhb_1200 (1.2 GHz,
+833 ps at SS, in the same outline), the compact derivative bvhb_compact, which keeps the function, ports,
+pin order and clocks in a die of 212.112 x 105.84 um, 15% smaller, and revision B. The grade and the
+derivative are built from the same RTL on the updated kit and keep the released register map. Revision B,
+the block's tape-out candidate, is a functional ECO on the kit-update database: CHUNKS counts 32 bits,
+STATUS[31:24] reads the revision number 1, and 700 spare cells wait for later metal-only changes
+(doc/eco_revb.rst).
 
-**Release 1.2** is commit db98a5e: `make signoff SIGNOFF_FLAGS=--release` on a clean clone rebuilt all four
-levels and gave **SIGNOFF PASS** for each, with every own check passed (runs/signoff_release_12.rst).
+**Release 1.3** is commit a7bfe1c: `make signoff SIGNOFF_FLAGS=--release` on a clean clone rebuilt all five
+levels, revision B included, and gave **SIGNOFF PASS** for each, with every own check passed
+(runs/signoff_release_13.rst).
 
 ![Routed block, cells coloured by unit](doc/layout.png)
 
@@ -54,12 +56,13 @@ rely on them beyond that (see doc/integration.rst).
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 17 of 20 | the same | 100%, 100%; 30 of 30, 17 of 20 | 100%, 100%; 30 of 30, 17 of 20 | 100%, 100%; 30 of 30, 16 of 20 (96 counted here) |
 | Spare cells | counted apart from the design | | | | | 700 in 50 groups, a group within 20 um of every register |
 | Power (workload at TT) | | 82.0 mW | 82.1 mW | 89.9 mW at 833 ps | 82.6 mW | 82.3 mW |
-| Run and commit | | signoff_release_12 (db98a5e) | signoff_release_12 (db98a5e) | signoff_release_12 (db98a5e) | signoff_release_12 (db98a5e) | signoff_revb |
+| Run and commit | | signoff_release_13 (a7bfe1c) | signoff_release_13 (a7bfe1c) | signoff_release_13 (a7bfe1c) | signoff_release_13 (a7bfe1c) | signoff_release_13 (a7bfe1c) |
 
 ## Releases
 
 | Release | Commit | Levels | Gate run |
 |---|---|---|---|
+| 1.3 | a7bfe1c | frozen, ECO, grade bvhb_1200, compact bvhb_compact, revision B | runs/signoff_release_13.rst, 78 minutes |
 | 1.2 | db98a5e | frozen, ECO, grade bvhb_1200, compact bvhb_compact | runs/signoff_release_12.rst, 40 minutes |
 | 1.1 | 1e699a7 | frozen, ECO, grade bvhb_1200 | runs/signoff_release_11.rst, 79 minutes |
 | 1.0.1 | b900613 | frozen, ECO (release 1.0's layouts, self-contained hand-off SDC) | runs/signoff_release_101.rst, 78 minutes |
@@ -68,7 +71,7 @@ rely on them beyond that (see doc/integration.rst).
 Each gate is `make signoff SIGNOFF_FLAGS=--release` on a clean clone of the commit, with an empty build
 folder, and gave SIGNOFF PASS at every level it built, with every own check passed. The frozen and ECO DEFs
 of every release are byte for byte those of release 1.0, the grade's those of release 1.1 and the
-derivative's those of release 1.2
+derivative's those of release 1.2 and revision B's those of release 1.3
 (`make released-def`, runs/released_defs.sha256). RTL freeze is commit 5108904 with `MERGE_WIDTH` = 8: 44,460
 synthesized cells (runs/synth_w8.rst). Later changes to the frozen design go through an ECO, as the kit
 update did.
