@@ -9,11 +9,11 @@ DESIGN := bvhb
 
 # Level of the build: the released block, the 1,200 MHz grade (VARIANT=1200, or
 # GRADE=1200), the compact derivative (VARIANT=compact) or the synthesis of
-# revision B (VARIANT=revb), each in folders of its own
+# revision B or C (VARIANT=revb, revc), each in folders of its own
 GRADE ?=
 VARIANT ?= $(GRADE)
-ifneq ($(filter-out 1200 compact revb,$(VARIANT)),)
-$(error VARIANT is empty, 1200, compact or revb, not '$(VARIANT)')
+ifneq ($(filter-out 1200 compact revb revc,$(VARIANT)),)
+$(error VARIANT is empty, 1200, compact, revb or revc, not '$(VARIANT)')
 endif
 LEVEL := $(DESIGN)$(if $(VARIANT),_$(VARIANT))
 BUILD_DIR := build/$(LEVEL)
@@ -21,8 +21,8 @@ THREADS ?= 4
 PYTHON ?= python3
 
 # RTL sources in compile order
-# Revision B reads the patched copy that eco/revb_design.json lists.
-DESIGN_FILE := $(if $(filter revb,$(VARIANT)),eco/revb_design.json,design.json)
+# Revisions B and C read the patched copies that eco/revb_design.json and eco/revc_design.json list.
+DESIGN_FILE := $(if $(filter revb revc,$(VARIANT)),eco/$(VARIANT)_design.json,design.json)
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 
 # Revision B sources: copies of rtl/ and tb/ with the patches of eco/ applied
@@ -51,6 +51,36 @@ $(REVB_TB_STAMP): $(REVB_SOURCE_DIR)/tb_inputs.sha256
 
 .PHONY: revb-sources
 revb-sources: $(REVB_RTL_STAMP) $(REVB_TB_STAMP)
+
+# Revision C sources: revision B's copies with the revision C patches applied after
+REVC_SOURCE_DIR := build/revc_sources
+REVC_RTL_STAMP := $(REVC_SOURCE_DIR)/rtl.log
+REVC_TB_STAMP := $(REVC_SOURCE_DIR)/tb.log
+
+$(REVC_SOURCE_DIR)/rtl_inputs.sha256: FORCE
+	$(call content_hash,$@,$(sort $(wildcard rtl/*.sv)) eco/revb_rtl.patch eco/revc_rtl.patch,)
+
+$(REVC_RTL_STAMP): $(REVC_SOURCE_DIR)/rtl_inputs.sha256
+	rm -rf $(REVC_SOURCE_DIR)/rtl
+	cp -r rtl $(REVC_SOURCE_DIR)/rtl
+	patch -p1 --no-backup-if-mismatch -d $(REVC_SOURCE_DIR) < eco/revb_rtl.patch | tee $@.new
+	patch -p1 --no-backup-if-mismatch -d $(REVC_SOURCE_DIR) < eco/revc_rtl.patch | tee -a $@.new
+	mv $@.new $@
+
+$(REVC_SOURCE_DIR)/tb_inputs.sha256: FORCE
+	$(call content_hash,$@,tb/bvhb_tb.sv eco/revb_tb.patch eco/revc_tb.patch,)
+
+$(REVC_TB_STAMP): $(REVC_SOURCE_DIR)/tb_inputs.sha256
+	rm -rf $(REVC_SOURCE_DIR)/tb
+	mkdir -p $(REVC_SOURCE_DIR)/tb
+	cp tb/bvhb_tb.sv $(REVC_SOURCE_DIR)/tb/
+	patch -p1 --no-backup-if-mismatch -d $(REVC_SOURCE_DIR) < eco/revb_tb.patch | tee $@.new
+	patch -p1 --no-backup-if-mismatch -d $(REVC_SOURCE_DIR) < eco/revc_tb.patch | tee -a $@.new
+	mv $@.new $@
+
+.PHONY: revc-sources revc-rtl
+revc-rtl: $(REVC_RTL_STAMP)
+revc-sources: $(REVC_RTL_STAMP) $(REVC_TB_STAMP)
 
 # Liberty of the slow corner
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
