@@ -28,15 +28,20 @@ What changed
        ``u_status_handshake.destination_data[53:38]`` on fab_clk
    * - Cells added for the function
      - 240: 192 gates of the changed cones (8 of them the revision tie
-       cells ``u_regs.u_revision.*``) and the 48 flip-flops
+       cells ``u_regs.u_revision.*``) and the 48 flip-flops. Repair sized
+       up 10 of the gates, all in the control unit
    * - Cells added by repair
-     - 155: 124 setup buffers, 22 hold buffers, 3 slew buffers and 6 tie
-       cells that repair gave single loads of the new cones
+     - 155: 124 setup buffers (after routing), 22 hold buffers (21 before
+       routing, 1 after), 3 slew buffers and 6 tie cells that repair gave
+       single loads of the new cones
    * - Cells removed
      - 14: 2 gates of the old read multiplexer, 9 tie cells of the bits that
        read 0 in the released levels, 3 hold buffers on moved scan links
    * - Cells resized
-     - 35, of which 20 moved to a legal place
+     - 35 released cells, 34 of them after routing: 3 gates of the bitonic
+       unit, 9 of the merge unit, 22 buffers and inverters of the frozen
+       layout's repair and 1 hold buffer of the kit-update ECO. Each took
+       another width, and 20 moved to a legal place
    * - Start instances at their place
      - 50,557 of 50,606 (99.90%)
    * - Nets rerouted
@@ -52,8 +57,16 @@ What changed
 The patch was found by comparing the released and the patched synthesis
 netlists endpoint by endpoint. Exactly 64 endpoints changed:
 ``ahb_hrdata[31:16]`` and the D inputs of the 48 new flip-flops. Their cones
-were copied into the database next to the cells that they connect to, with
-every other cell locked. The 16 new counter bits and the 16 new hold bits sit
+were copied into the database next to the cells that they connect to.
+A repair round then ran before routing and, because the new nets have no
+wires until they are routed, a second one after routing. Repair works on the
+whole design, not only on the new cones. It can resize any cell and add
+buffers on any net, and it never uses a banned cell. Placement is held only
+during legalization, which locks every released cell that still stands at its
+place with its starting width while the new and resized cells are legalized,
+so no other cell moves. The round after routing made 125 of the 155 repair
+cells and 34 of the 35 resizes, in the bitonic and merge units as well as in
+the control unit. The 16 new counter bits and the 16 new hold bits sit
 at the south edge of the merge column, and the 16 new copy bits beside the
 register slave. Each new flip-flop hangs on a leaf of the released bits of
 its own register, so the clock tree keeps its buffers, and its only new sinks
@@ -110,6 +123,9 @@ Power, workload at TT         82.1 mW             82.3 mW
 Cell area                     8,555.5 um2         8,684.8 um2
 ============================  ==================  ==================
 
-The worst setup path is unchanged logic in the bitonic unit; the new counter's
-carry into bit 29 has +41.2 ps. The revision B cell area includes the spare
-cells. Power and IR drop rest on typical-only SRAM views and are estimates.
+The worst setup path is unchanged logic in the bitonic unit, and it ends at
+the same register as the kit-update level's worst bitonic path. It has 8.7 ps
+less than there, because the repair round after routing sized up an inverter
+that loads it (revision B ECO run record, section Bitonic run word). The new
+counter's carry into bit 29 has +41.2 ps. The revision B cell area includes
+the spare cells. Power and IR drop rest on typical-only SRAM views and are estimates.

@@ -78,9 +78,11 @@ Synthesis built the carry as a chain of ten OR gates, because its timing estimat
 hung the new bits on the leaf of the nearest register, 38 ps earlier than the released bits' leaf. Run 5
 puts each new register on a leaf of its own register's released bits, with at most six new sinks a leaf,
 which suits the carry; the leaves of the released bits still differ by up to 38 ps. The script's repair
-round after routing then sized and buffered the path (35 cells resized, 124 setup buffers), and sign-off
-reads +41.2 ps on it. The first repair, before routing, sees no wire on the new nets, so it cannot find
-this miss.
+round after routing then fixed the carry, and sign-off reads +41.2 ps on it. Ten of the new gates in the
+control unit ended larger than synthesis made them. The same round also added 124 setup buffers, 21 of
+them among the control unit's cells, and resized 34 released cells, none of them in the control unit
+(see Bitonic run word below). The first repair, before routing, sees no wire on the new nets, so it
+cannot find this miss.
 
 Spare flip-flop clocks
 ----------------------
@@ -124,6 +126,94 @@ SLVT share                      0%                      0%
 
 The flow's worst setup at SS, from the script's own extraction, is 11 ps below sign-off's.
 The loops figure is ``make loops-revb``; the start's is the same report on the kit-update database.
+
+Bitonic run word
+----------------
+
+Revision B's worst setup path, ``u_bitonic.stage_second[79]`` to ``u_bitonic.run_write_data[32]``,
+ends at the same register as the kit-update level's worst bitonic path, which starts at
+``stage_second[1]``. Sign-off's slack check reads +25.1 ps at the kit-update level and +16.4 ps at
+revision B, so this endpoint lost 8.7 ps. The 4.1 ps between the two setup figures of the table above
+compares different paths, because the kit-update level's worst is the scan input path from ``scan_in[3]``
+to ``u_merge.u_reader.address_a[3]`` (+20.5 ps). Revision B's stitching changed that path, and
+``scan_in[3]`` now feeds ``u_status_handshake.hold_data[44]``.
+
+The loss comes from one resize in the repair round after routing. After routing, the endpoint still had
++16.1 ps by the flow's timing (``build/revb/routed_setup.rpt``), and the round left it at +5.4 ps, just
+above the setup margin of 5 ps. In the bitonic unit the round added 24 buffers and resized three gates
+and three inverters of the frozen layout's repair. Two of these changes set this endpoint's slack, and
+each of the other resizes moves it by less than 2 ps when put back alone:
+
+- ``u_bitonic._08132_`` went from INVx2 to INVx11. It is a side load of the OR4x1 ``u_bitonic._08125_``
+  on the path from ``stage_second[79]``. Its input adds 4.8 fF to that net, which slows the OR4x1 by
+  24 ps and the next gate by 7 ps.
+- 32 of the 40 loads of ``u_bitonic._08171_`` were moved behind four new BUFx3 cells. This makes the
+  path from ``stage_second[1]`` 16 ps faster and leaves the path from ``stage_second[79]`` about as it
+  was.
+
+With ``_08132_`` put back to INVx2 in revision B, the endpoint has +38.3 ps. With INVx11 given to it at
+the kit-update level, the endpoint drops to +7.6 ps. Every other net of the path kept its load within
+0.1 fF, and the launch and capture clocks both arrive 0.5 ps later at revision B, so no rerouted net or
+new neighbour adds to the loss. The flow's own timing shows the same cause, with +16.0 ps before the ECO,
++5.5 ps after it and +29.1 ps with the inverter put back.
+
+====================================  ===========  ===========
+Slack at SS, ``run_write_data[32]``   Kit update   Revision B
+====================================  ===========  ===========
+Sign-off, worst path                  +25.1 ps     +16.4 ps
+From ``stage_second[1]``              +23.4 ps     +39.2 ps
+From ``stage_second[79]``             +38.4 ps     +14.4 ps
+``_08132_`` swapped                   +7.6 ps      +38.3 ps
+====================================  ===========  ===========
+
+The last three rows come from one timing session on each database with sign-off's own SS parasitics. That
+session reads 1.7 to 2.0 ps less than sign-off on these paths. The swap gives the kit-update level INVx11
+and revision B INVx2, with the wires left as they are. The path from ``stage_second[79]`` in that
+session:
+
+.. code-block:: text
+
+   kit update
+        2    1.75   27.17   45.44  520.05 v u_bitonic._08125_/Y (OR4x1_ASAP7_75t_L)
+        2    2.09   18.00   36.03  556.16 v u_bitonic._08169_/Y (AO21x2_ASAP7_75t_L)
+       40   27.20   47.76   48.08  637.44 v u_bitonic._08171_/Y (AND2x6_ASAP7_75t_L)
+       40   19.40   36.09   25.32  664.37 ^ rebuffer3782/Y (INVx11_ASAP7_75t_L)
+                                    38.39   slack (MET)
+   revision B
+        2    6.54   67.20   69.17  544.21 v u_bitonic._08125_/Y (OR4x1_ASAP7_75t_L)
+        2    2.11   19.47   42.80  587.33 v u_bitonic._08169_/Y (AO21x2_ASAP7_75t_L)
+       12   12.24   26.35   37.33  658.41 v u_bitonic._08171_/Y (AND2x6_ASAP7_75t_L)
+        8    4.47   23.16   40.66  699.98 v rebuffer7321/Y (BUFx3_ASAP7_75t_R)
+                                    14.38   slack (MET)
+
+   report_net u_bitonic._02604_, load pins
+   kit update   u_bitonic._08132_/A input (INVx2_ASAP7_75t_R) 0.798-1.109
+   revision B   u_bitonic._08132_/A input (INVx11_ASAP7_75t_R) 4.053-5.865
+
+They were made with these commands, shown for revision B. The kit-update level used
+``signoff/bvhb_eco.toml``, ``signoff_eco``, ``build/eco/bvhb_eco.odb`` and INVx11 in the swap, and each
+session reported the path from both registers.
+
+.. code-block:: text
+
+   signoff run signoff/bvhb_revb.toml --only slack -j 2 --out build/revb_trace/signoff_revb
+
+   define_corners slow fast
+   read_liberty -corner slow ...    (and fast: the kit update's files, as flow/revb.tcl reads them)
+   read_db build/revb/bvhb_revb.odb
+   set ::clock_tree_built 1
+   read_sdc constraints/bvhb_func.sdc
+   set_propagated_clock [all_clocks]
+   read_spef build/revb_trace/signoff_revb/parasitics/SS.spef
+   report_checks -path_delay max -corner slow -fields {fanout cap slew} \
+     -from {u_bitonic.stage_second\[79\]$_DFFE_PP_/CLK} -to {u_bitonic.run_write_data\[32\]$_DFFE_PP_/D}
+   report_net -corner slow -digits 3 u_bitonic._02604_
+   replace_cell u_bitonic._08132_ INVx2_ASAP7_75t_R
+
+Both slack checks passed. Revision B keeps its layout as signed off. A later change that puts
+``u_bitonic._08132_`` back to INVx2 would leave the bitonic unit's worst path at +32.2 ps in that session
+(``stage_first[158]`` to ``stage_second[160]``). That swap was timed only, and was neither legalized,
+routed nor signed off.
 
 Revision tie cells
 ------------------

@@ -103,9 +103,11 @@ Worst paths
    hold FF    +12.8 ps  u_merge.u_selector.group_data[218] -> group_data[187]
    hold SS    +37.2 ps  u_merge.u_selector.group_data[218] -> group_data[187]
 
-The worst setup and hold paths are unchanged logic, as at the kit-update level. The bitonic path lost
-4.1 ps against it; three bitonic cells were resized by the ECO's repair round, which is the likely cause,
-and the path was not traced further. The port register skew rose by 1.5 ps because a new hold bit now
+The worst setup and hold paths are unchanged logic, as at the kit-update level. The bitonic endpoint
+``run_write_data[32]`` lost 8.7 ps against that level (+25.1 to +16.4 ps), not the 4.1 ps between the two
+worst figures, which belong to different paths. The loss comes from the repair round after routing, which
+resized ``u_bitonic._08132_``, a side load on the path, from INVx2 to INVx11 (traced in runs/revb_eco.rst,
+section Bitonic run word). The port register skew rose by 1.5 ps because a new hold bit now
 starts a scan chain (``hold_data[44]`` follows ``scan_in[3]``), so it counts as a port register, and its
 leaf is 9.4 ps later than the mean at SS; that stays far under 5% of the period (45.5 ps).
 
