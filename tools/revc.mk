@@ -97,3 +97,42 @@ $(REVC_GDS): $(REVC_REPORT) $(REVC_LAYERS)
 
 .PHONY: revc
 revc: $(REVC_GDS)
+
+# Picture of the used spares and changed nets, drawn with OpenROAD from the DEF
+REVC_IMAGE_OUT ?= build/revc/images/revc.png
+REVC_IMAGE_MARGIN_UM ?= 20
+
+.PHONY: revc-image
+revc-image:
+	@for file in $(REVC_DEF) $(REVC_DIR)/$(REVC_NAME)_spares.tsv $(REVC_NETS); do \
+	  test -f $$file || { echo "revc-image: no $$file, run make revc first" >&2; exit 1; }; done
+	mkdir -p $(dir $(REVC_IMAGE_OUT))
+	rm -f $(REVC_IMAGE_OUT)
+	cd $(dir $(REVC_IMAGE_OUT)) && QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) \
+	  REVC_IMAGE_DEF=$(abspath $(REVC_DEF)) REVC_IMAGE_SPARES=$(abspath $(REVC_DIR)/$(REVC_NAME)_spares.tsv) \
+	  REVC_IMAGE_NETS=$(abspath $(REVC_NETS)) REVC_IMAGE_OUT=$(abspath $(REVC_IMAGE_OUT)) \
+	  REVC_IMAGE_MARGIN_UM=$(REVC_IMAGE_MARGIN_UM) \
+	  timeout 600 $(OPENROAD) -exit -no_splash -threads $(IMAGE_THREADS) $(abspath flow/revc_image.tcl) < /dev/null
+	@test -s $(REVC_IMAGE_OUT) || { echo "revc-image: no picture written" >&2; exit 1; }
+	convert $(REVC_IMAGE_OUT) -colors 32 $(REVC_IMAGE_OUT)
+
+# Slack of the new paths with sign-off's parasitics, one corner a session
+# Each corner's SPEF comes from the sign-off run named by REVC_SIGNOFF_OUT.
+REVC_SIGNOFF_OUT ?= build/signoff/bvhb_revc
+REVC_NEW_PATHS_DIR := build/revc_new_paths
+
+.PHONY: revc-new-paths
+revc-new-paths:
+	@for corner in SS FF; do test -f $(REVC_SIGNOFF_OUT)/parasitics/$$corner.spef || \
+	  { echo "revc-new-paths: FAIL, no $(REVC_SIGNOFF_OUT)/parasitics/$$corner.spef; run revision C's sign-off" >&2; exit 1; }; done
+	mkdir -p $(REVC_NEW_PATHS_DIR)
+	@for pair in slow:SS fast:FF; do corner=$${pair%%:*}; spef=$${pair##*:}; \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	    WORK_HOME=$(abspath $(REVC_NEW_PATHS_DIR))/orfs_$$corner FLOW_VARIANT=revc OPENROAD_EXE=$(LAYPNR) \
+	    PLATFORM_DIR=$(abspath $(ECO_PLATFORM)) NUM_CORES=2 \
+	    run RUN_SCRIPT=$(abspath flow/report_new_paths.tcl) RUN_LOG_NAME_STEM=new_paths_$$corner \
+	    NEW_PATHS_CORNER=$$corner NEW_PATHS_ODB=$(abspath $(REVC_ODB)) NEW_PATHS_SDC=$(abspath constraints/bvhb_func.sdc) \
+	    NEW_PATHS_SPEF=$(abspath $(REVC_SIGNOFF_OUT))/parasitics/$$spef.spef NEW_PATHS_PATTERN='revc_*' \
+	    NEW_PATHS_TABLE=$(abspath $(REVC_NEW_PATHS_DIR))/$$spef.tsv NEW_PATHS_REPORT=$(abspath $(REVC_NEW_PATHS_DIR))/$$spef.rpt \
+	    > $(REVC_NEW_PATHS_DIR)/$$spef.log 2>&1 || { tail -n 20 $(REVC_NEW_PATHS_DIR)/$$spef.log; exit 1; }; \
+	  grep "^new-paths:" $(REVC_NEW_PATHS_DIR)/$$spef.log; done
