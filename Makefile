@@ -382,8 +382,8 @@ ci:
 	    revb_unit=tests/unit/run_revb.sh"
 
 # Rebuild every level, frozen, ECO, the 1,200 MHz grade, the compact derivative and
-# revision B, to GDS and the hand-off views, then run each level's sign-off configuration
-# and own checks
+# revisions B and C, to GDS and the hand-off views, then run each level's sign-off
+# configuration and own checks
 # SIGNOFF_FLAGS=--release makes every sign-off run the release gate, and
 # SIGNOFF_LEVELS names a part of the levels, which are built in this order whatever
 # the order in which they are named.
@@ -393,28 +393,30 @@ SIGNOFF_FLAGS ?=
 # Sign-off runs at once
 # Five at once ran out of the machine's 48 GB, and two were killed; three leave room.
 SIGNOFF_AT_ONCE ?= 3
-SIGNOFF_ORDER := frozen eco grade compact revb
+SIGNOFF_ORDER := frozen eco grade compact revb revc
 SIGNOFF_LEVELS ?= $(SIGNOFF_ORDER)
 FINAL_NETLIST := $(ORFS_RESULTS)/6_final.v
 GRADE_ECO := build/bvhb_1200/eco/bvhb_1200_eco
 ifneq ($(filter-out $(SIGNOFF_ORDER),$(SIGNOFF_LEVELS)),)
-$(error SIGNOFF_LEVELS takes frozen, eco, grade, compact and revb, not '$(SIGNOFF_LEVELS)')
+$(error SIGNOFF_LEVELS takes frozen, eco, grade, compact, revb and revc, not '$(SIGNOFF_LEVELS)')
 endif
 
 # Layout and views of each level
-# The layouts are built in turn, since the ECO starts from the frozen database and
-# revision B from the ECO's.
+# The layouts are built in turn, since the ECO starts from the frozen database,
+# revision B from the ECO's and revision C from revision B's.
 # The views of the levels are written side by side, each in its own folder.
 SIGNOFF_LAYOUT_frozen := final
 SIGNOFF_LAYOUT_eco := eco
 SIGNOFF_LAYOUT_grade := grade-eco
 SIGNOFF_LAYOUT_compact := compact-eco
 SIGNOFF_LAYOUT_revb := revb revb-sources
+SIGNOFF_LAYOUT_revc := revc revc-sources
 SIGNOFF_VIEWS_frozen := views
 SIGNOFF_VIEWS_eco := views-eco
 SIGNOFF_VIEWS_grade := views-grade
 SIGNOFF_VIEWS_compact := views-compact
 SIGNOFF_VIEWS_revb := views-revb
+SIGNOFF_VIEWS_revc := views-revc
 SIGNOFF_VIEWS_LOGS := build/signoff_views
 
 # Sign-off and own checks of each level, one lane each
@@ -467,6 +469,21 @@ SIGNOFF_LANE_revb := revb_signoff=signoff run signoff/$(DESIGN)_revb.toml $(SIGN
   revb_clock=$(MAKE) clock-check-revb ;; \
   revb_pin_order=$(MAKE) pin-order-revb ;; \
   revb_release_def=$(MAKE) released-def RELEASED_DEF=$(REVB_DEF)
+# Revision C's checks read its results likewise. Sign-off's [frozen] base_layers holds every
+# instance of revision B in place, and revision C's DEF joins the released ones at its release.
+SIGNOFF_LANE_revc := revc_signoff=signoff run signoff/$(DESIGN)_revc.toml $(SIGNOFF_FLAGS) -j 5 --out $(SIGNOFF_OUT)_revc ;; \
+  revc_reset_xcheck=$(MAKE) revc-sources && env XCHECK_BUILD=build/tb/xcheck_revc XCHECK_RTL_DIR=$(REVC_SOURCE_DIR)/rtl \
+    XCHECK_DESIGN=eco/revc_design.json XCHECK_MODELS=tests/unit/tie_cell_model.sv tests/xcheck/run.sh ;; \
+  revc_unit=tests/unit/run_revc.sh ;; \
+  revc_bench=tests/revc/run.sh all ;; \
+  revc_scan_shift=$(MAKE) scan-sim-revc ;; \
+  revc_spares=$(MAKE) spares-check-revc spares-check-revc-selftest ;; \
+  revc_banned_cells=$(MAKE) banned-cells-revc banned-cells-selftest ;; \
+  revc_vt_share=$(MAKE) vt-share-revc ;; \
+  revc_loops=$(MAKE) loops-revc loops-revc-selftest ;; \
+  revc_clock=$(MAKE) clock-check-revc ;; \
+  revc_pin_order=$(MAKE) pin-order-revc ;; \
+  revc_start_def=$(MAKE) start-def-revc
 
 .PHONY: signoff
 signoff:

@@ -16,6 +16,7 @@ KIT_CELL = re.compile(r"^(?P<base>[A-Z][A-Z0-9]*)x(?P<drive>[0-9p]+f?)_ASAP7_75t
 WHOLE_DRIVE = re.compile(r"^\d+f?$")
 PHYSICAL_ONLY = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+TIE_CELL = re.compile(r"^TIE(HI|LO)")
 PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
 SCAN_PORT = re.compile(r"^scan_")
 
@@ -38,6 +39,8 @@ KIND_ORDER = ("nand2", "nor2", "inv", "aoi22", "oai22", "xor2", "buf", "dff", "s
 
 
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL)\w*_ASAP7_75t_(SL|L|R)$")
+USED_WORDS = {"yes": True, "used": True, "true": True, "1": True,
+              "no": False, "unused": False, "false": False, "0": False}
 
 
 class ReadError(Exception):
@@ -89,6 +92,47 @@ def section(text, name, path):
         if words[0] != "-" or len(words) < 2:
             raise ReadError(f"{path}: unparsed {name} statement: {' '.join(words)[:80]}")
     return statements
+
+
+def read_used(path):
+    """Each spare of a metal-only change's spare list: master, whether it is used, the net
+    that a used spare drives where the list names it, and the nets on its pins."""
+    try:
+        with open(path) as handle:
+            rows = [(number, line.rstrip("\n").split("\t")) for number, line in enumerate(handle, 1)
+                    if line.strip() and not line.startswith("#")]
+    except OSError as error:
+        raise ReadError(str(error))
+    if not rows:
+        raise ReadError(f"{path}: no header")
+    header = [word.strip().lower() for word in rows[0][1]]
+    name_column = next((column for column in ("instance", "spare") if column in header), None)
+    if name_column is None or "used" not in header:
+        raise ReadError(f"{path}: the header ({', '.join(header)}) names no spare or no used column")
+    name_at, used_at = header.index(name_column), header.index("used")
+    master_at = header.index("master") if "master" in header else None
+    pins_at = header.index("pins") if "pins" in header else None
+    entries, repeated = {}, []
+    for number, row in rows[1:]:
+        if len(row) <= max(name_at, used_at, master_at or 0, pins_at or 0):
+            raise ReadError(f"{path}:{number}: {len(row)} columns, too few")
+        name, word = row[name_at].strip(), row[used_at].strip()
+        if not name or not word:
+            raise ReadError(f"{path}:{number}: no spare or no used value")
+        pins = None
+        if pins_at is not None:
+            pins = {}
+            for pair in row[pins_at].split():
+                pin, equals, net = pair.partition("=")
+                if not equals or not pin or not net:
+                    raise ReadError(f"{path}:{number}: unparsed pin '{pair}', not PIN=NET")
+                pins[pin] = None if net == "open" else net
+        if name in entries:
+            repeated.append(name)
+        used = USED_WORDS.get(word.lower(), True)
+        entries[name] = {"used": used, "net": word if used and word.lower() not in USED_WORDS else None,
+                         "master": row[master_at].strip() if master_at is not None else None, "pins": pins}
+    return entries, repeated
 
 
 def read_def(path, masters):
@@ -222,7 +266,7 @@ class Checker:
         self.failed = 0
 
     def report(self, name, ok, detail):
-        print("check: %-34s %s  %s" % (name, "ok  " if ok else "FAIL", detail))
+        print("check: %-40s %s  %s" % (name, "ok  " if ok else "FAIL", detail))
         if ok:
             self.passed += 1
         else:
@@ -244,6 +288,10 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="another LEF, read after the folder")
     parser.add_argument("--reach-um", type=float,
                         help="every register of the design must have a spare group's centre within this distance")
+    parser.add_argument("--used", metavar="TSV",
+                        help="spare list of a metal-only change, with a spare (or instance) column and a used column "
+                             "that holds no, yes or the net that the spare drives: a used spare has inputs off the "
+                             "ties and a loaded output, every other spare stays tied and open")
     arguments = parser.parse_args()
 
     # Read the cell library and the layout
@@ -260,6 +308,14 @@ def main():
         print(f"spares: {error}")
         print("spares-check: FAIL, the layout could not be read")
         return 1
+    if arguments.used:
+        try:
+            print(f"spares: reading the spare list {arguments.used}")
+            spare_list, repeated = read_used(arguments.used)
+        except ReadError as error:
+            print(f"spares: {error}")
+            print("spares-check: FAIL, the spare list could not be read")
+            return 1
     components = design["components"]
     nets = design["nets"]
     pin_net = design["pin_net"]
@@ -310,6 +366,29 @@ def main():
     checker.report("spare masters from the kit", not masters_wrong,
                    listed(masters_wrong, "off the spare families, fractional or banned"))
     checker.report("spare names by column, group, kind", not naming, listed(naming, "misnamed"))
+
+    # Hold the change's spare list to the layout
+    used = set()
+    if arguments.used:
+        faults = [f"{name} listed twice" for name in repeated]
+        faults += [f"{name} is not listed" for name in sorted(spares - set(spare_list))]
+        faults += [f"{name} is listed but is no spare of the layout" for name in sorted(set(spare_list) - spares)]
+        for name, entry in sorted(spare_list.items()):
+            if name not in spares:
+                continue
+            if entry["master"] and entry["master"] != components[name]["master"]:
+                faults.append(f"{name} is listed as {entry['master']}, placed as {components[name]['master']}")
+            for pin, net in sorted((entry["pins"] or {}).items()):
+                placed = pin_net.get((name, pin))
+                if (net or "").replace("\\", "") != (placed or "").replace("\\", ""):
+                    faults.append(f"{name} {pin} is listed on {net or 'nothing'}, placed on {placed or 'nothing'}")
+        used = {name for name, entry in spare_list.items() if entry["used"] and name in spares}
+        detail = "%d listed, %d used, %s" % (len(spare_list), len(used), listed(faults, "wrong"))
+        if not used:
+            detail += ", and a change must use at least one"
+        checker.report("spare list matches the layout", not faults and bool(used), detail)
+        for name in sorted(used):
+            print(f"spares: used {name} ({components[name]['master']})")
 
     # Count by kind and column
     counts = collections.Counter((entry["kind"], entry["column"]) for entry in info.values())
@@ -365,68 +444,98 @@ def main():
             tie = members["tie_low"][0]
             outputs = signal_pins(masters, info[tie]["master"], "OUTPUT")
             tie_net[group] = pin_net.get((tie, outputs[0])) if outputs else None
+    unused_prefix = "unused " if arguments.used else ""
 
     # Hold every input to the group's tie, or a flop clock to the clock tree
+    # A used spare may keep inputs that its function does not need on a tie cell, and must
+    # take at least one input from a net that a logic cell or a port drives.
     tree = clock_tree(design, masters, arguments.clock, spares)
-    open_inputs, untied, clocks_wrong = [], [], []
+    open_inputs, untied, clocks_wrong, still_tied, undriven = [], [], [], [], []
     leaf_nets = set()
     for name, entry in sorted(info.items()):
         if entry["role"] not in ("logic", "flop"):
             continue
+        is_used = name in used
+        wired = 0
         for pin in signal_pins(masters, entry["master"], "INPUT"):
             net = pin_net.get((name, pin))
             if net is None:
                 open_inputs.append(f"{name} {pin}")
                 continue
             is_clock = entry["role"] == "flop" and masters[entry["master"]]["pins"][pin]["use"] == "CLOCK"
-            if is_clock and arguments.flop_clock == "leaf":
+            if is_clock and (arguments.flop_clock == "leaf" or is_used):
                 if net not in tree:
                     clocks_wrong.append(f"{name} {pin} on {net}, not on the {arguments.clock} tree")
                 else:
                     leaf_nets.add(net)
                 continue
+            drivers = [(inst, driver) for inst, driver in nets[net]
+                       if direction(design, masters, (inst, driver)) == "OUTPUT"]
+            if is_used:
+                if not drivers:
+                    undriven.append(f"{name} {pin} on {net}")
+                elif all(inst != "PIN" and TIE_CELL.match(components[inst]["master"]) for inst, _ in drivers):
+                    continue
+                wired += 1
+                continue
             if net != tie_net.get(entry["group"]):
-                drivers = [f"{inst} {driver}" for inst, driver in nets[net]
-                           if direction(design, masters, (inst, driver)) == "OUTPUT"]
-                message = f"{name} {pin} on {net} driven by {', '.join(drivers) or 'nothing'}"
+                message = f"{name} {pin} on {net} driven by {', '.join(' '.join(driver) for driver in drivers) or 'nothing'}"
                 (clocks_wrong if is_clock else untied).append(message)
+        if is_used and not wired:
+            still_tied.append(name)
     checker.report("spare inputs connected", not open_inputs, listed(open_inputs, "open"))
-    checker.report("spare inputs on the group tie-low", not untied, listed(untied, "elsewhere"))
+    checker.report(unused_prefix + "spare inputs on the group tie-low", not untied, listed(untied, "elsewhere"))
     clock_detail = listed(clocks_wrong, "wrong")
     if arguments.flop_clock == "leaf":
         clock_detail += f", {len(leaf_nets)} {arguments.clock} nets reach spare flops"
     checker.report(f"spare flop clocks {arguments.flop_clock}", not clocks_wrong, clock_detail)
+    if arguments.used:
+        checker.report("used spares with inputs off the ties", not still_tied, listed(still_tied, "still tied"))
+        checker.report("used spare inputs driven", not undriven, listed(undriven, "undriven"))
 
-    # Keep the tie-low nets to their own group's spares
+    # Keep the tie-low nets to their own group's spares, unless the change uses the tie-low
     strays = []
     for group, net in sorted(tie_net.items()):
-        if net is None:
+        if net is None or any(inst in used for inst, pin in nets[net] if info.get(inst, {}).get("role") == "tie_low"):
             continue
         for inst, pin in nets[net]:
             if inst == "PIN" or inst not in info or info[inst]["group"] != group:
                 strays.append(f"{net} reaches {inst} {pin}")
-    checker.report("tie-low nets within their group", not strays, listed(strays, "strays"))
+    checker.report(unused_prefix + "tie-low nets within their group", not strays, listed(strays, "strays"))
 
-    # Leave every spare output open, the tie-high too
-    loaded = []
+    # Leave every unused spare output open, the tie-high too, and load every used one
+    loaded, unloaded = [], []
     for name, entry in sorted(info.items()):
-        if entry["role"] == "tie_low":
+        if entry["role"] == "tie_low" and name not in used:
             continue
         for pin in signal_pins(masters, entry["master"], "OUTPUT"):
             net = pin_net.get((name, pin))
             others = [f"{inst} {other}" for inst, other in nets.get(net, []) if (inst, other) != (name, pin)]
-            if others:
+            listed_net = spare_list[name]["net"] if name in used else None
+            if name in used and not others:
+                unloaded.append(f"{name} {pin}")
+            elif listed_net and (net or "").replace("\\", "") != listed_net.replace("\\", ""):
+                unloaded.append(f"{name} {pin} drives {net}, listed as driving {listed_net}")
+            elif name not in used and others:
                 loaded.append(f"{name} {pin} drives {', '.join(others[:2])}")
-    checker.report("spare and tie-high outputs open", not loaded, listed(loaded, "loaded"))
+    checker.report(unused_prefix + "spare and tie-high outputs open", not loaded, listed(loaded, "loaded"))
+    if arguments.used:
+        checker.report("used spare outputs loaded", not unloaded, listed(unloaded, "open or elsewhere"))
 
     # Keep every spare out of the scan chains
+    # A used spare may read a net that also feeds a scan input, such as a register's output,
+    # so only the nets that it drives are held away from the chains.
     in_chain = []
     spare_pins = collections.defaultdict(list)
     for inst, pin in pin_net:
         if inst in info:
             spare_pins[inst].append(pin)
     for name, entry in sorted(info.items()):
-        for pin in sorted(spare_pins[name]):
+        pins = spare_pins[name]
+        if name in used:
+            outputs = set(signal_pins(masters, entry["master"], "OUTPUT"))
+            pins = [pin for pin in pins if pin in outputs]
+        for pin in sorted(pins):
             net = pin_net[(name, pin)]
             for inst, other in nets[net]:
                 if inst == "PIN" and SCAN_PORT.match(other):
@@ -468,6 +577,8 @@ def main():
 
     # Verdict
     detail = "%d spares in %d groups, flop clocks %s" % (len(spares), len(groups), arguments.flop_clock)
+    if arguments.used:
+        detail += ", %d used" % len(used)
     if checker.failed:
         print(f"spares-check: FAIL, {checker.failed} of {checker.passed + checker.failed} checks failed, {detail}")
         return 1
