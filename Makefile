@@ -344,7 +344,7 @@ spares-check-selftest:
 	$(call spares_refused,far,tests/cases/spares_good.def,tied,^check: a spare group within 10 um of every register .*FAIL,a register 75 um from the nearest group,--reach-um 10)
 	@echo "spares-check-selftest: PASS, both clock policies passed and eight bad cases were refused for their own reasons"
 
-# Checks of a landing, in six lanes side by side
+# Checks of a landing, in seven lanes side by side
 CI_SIGNOFF_OUT := build/signoff/ci
 CI_FUNCTION := lock,design,bench,coverage,mutants
 # The grade and the derivative share the updated kit, which is generated first.
@@ -379,7 +379,10 @@ ci:
 	    compact_early=signoff run signoff/$(DESIGN)_compact.toml --early build/bvhb_compact/place/bvhb.def -j 4 --out $(CI_SIGNOFF_OUT)/early_compact" \
 	  --lane "revb_sources=$(MAKE) revb-sources ;; \
 	    revb_bench=tests/revb/run.sh ;; \
-	    revb_unit=tests/unit/run_revb.sh"
+	    revb_unit=tests/unit/run_revb.sh" \
+	  --lane "revc_sources=$(MAKE) revc-sources ;; \
+	    revc_bench=tests/revc/run.sh ;; \
+	    revc_unit=tests/unit/run_revc.sh"
 
 # Rebuild every level, frozen, ECO, the 1,200 MHz grade, the compact derivative and
 # revisions B and C, to GDS and the hand-off views, then run each level's sign-off
