@@ -12,16 +12,28 @@ derivative) by a reviewer who read only the requirements and that plan. Rows
 37 to 41 are findings 20 to 24 of the review of the revision B plan
 (specification, revision B), which read the requirements, the whole plan and
 the released interface, specification and registers. Rows 42 and 43 come from
-the review of release 1.2. Each row gives a failing case that the review
-worked through, its severity, the fix in the design, the test or run that
-covers it, and its state. A row is planned until its run exists, and open
-while its run misses a bound. Testbench runs are named by their ``+test``
-argument. At ``MERGE_WIDTH`` = 8 every run of the testbench passes in the
-sign-off bench run at 5108904 (``workload``, ``sizes``, ``sorted``, ``random``
-with two seeds, ``core_reset``, ``fabric_reset``, ``ahb`` and ``errors``). The
-model tests and every unit test in ``tests/unit/`` pass in ``make ci`` at
-commit 2a20ab2, the merge unit test with the loop copy of the feedback
-register.
+the review of release 1.2. Row 44 is finding 25 of the review of the
+revision C plan (specification, revision C), which read the requirements, the
+whole plan, the released interface, control and register RTL, revision B's
+patches and record, and revision B's routed netlist and DEF, and evaluated
+the counter's cones from the cells' functions.
+
+The revision C review also worked through the swap of the revision tie cells,
+the reset's priority over the clear, a clear pending across a core reset, the
+16-cycle read bound and the load of the new enable net (about 31 pins, an
+estimate), and found them sound. It did not check the timing of the new
+paths, the routability at the south edge of the merge column, or which layers
+sign-off's frozen table compares by default.
+
+Each row gives a failing case that the review worked through, its severity,
+the fix in the design, the test or run that covers it, and its state. A row
+is planned until its run exists, and open while its run misses a bound.
+Testbench runs are named by their ``+test`` argument. At ``MERGE_WIDTH`` = 8
+every run of the testbench passes in the sign-off bench run at 5108904
+(``workload``, ``sizes``, ``sorted``, ``random`` with two seeds,
+``core_reset``, ``fabric_reset``, ``ahb`` and ``errors``). The model tests and
+every unit test in ``tests/unit/`` pass in ``make ci`` at commit 2a20ab2, the
+merge unit test with the loop copy of the feedback register.
 
 .. list-table::
    :header-rows: 1
@@ -510,4 +522,37 @@ register.
      - The SDC check of the views, which refuses a file that writes a
        negative zero (its self-test case
        ``tests/cases/views_sdc_negative_zero.sdc``)
+     - Passing
+   * - 44
+     - The first revision C plan let one spare gate, "neither reset nor
+       clear", take over the inverted reset on the last gate of each counter
+       bit. In revision B's netlist the reset reaches the counter on 35 pins
+       of five nets, two of them active high, and only 27 last-gate pins on
+       22 bits carry the inverted reset. Bits 3, 9, 10, 11, 13, 14, 19, 24,
+       28 and 31 see it only through inner terms or another net, so a clear
+       from CHUNKS = 8 left 8, from 0x2000 left 0x2000, and a completion on
+       the clear edge from 7 gave 8 instead of 1. Taking over the shared
+       enable net instead would also load LATENCY with 0 on a completion at
+       the clear edge.
+     - Major
+     - The clear enters from a trace of each bit's whole cone, in both
+       polarities, with an enable net of the counter's own apart from
+       LATENCY's, and bit 0 takes the completion on the clear edge. The
+       trace finds the reset entering the counter's own logic on 22 pins of
+       five nets. The "neither reset nor clear" gates read the reset
+       synchronizer's output, since the review's NAND2 on a leaf of the reset
+       tree missed setup by 167 ps. Seven gates come from the nearest spare
+       group and one from the group to its west (`Revision C ECO
+       <eco_revc.rst>`_).
+     - ``make revc-plan`` (``scripts/revc_plan.py``) evaluates the gate
+       list from the cells' functions on 9,216 random and carry-heavy counts
+       against revision C's count, with LATENCY unchanged, and on all 13,977
+       endpoints of revision C's synthesis, before any wire is drawn: no
+       mismatch. ``make revc-plan-selftest`` shows it refusing the last-gate
+       plan (a clear from 8 leaves 8), the shared enable (LATENCY changes)
+       and bit 0 without the completion. The equivalence check of revision
+       C's layout against the netlist synthesized from revision C's RTL
+       passes in revision C's sign-off. ``tests/unit/run_revc.sh`` clears
+       from counts with bits 3, 13 and 31 set and on a completion edge, and
+       fails on a copy that keeps bits 31:4.
      - Passing

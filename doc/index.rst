@@ -12,6 +12,8 @@ one block a cluster on ASAP7 at 1.1 GHz, built with a merge width of 8.
   assumes.
 - `Kit-update ECO <eco.rst>`_ lists what the ECO changed.
 - `Revision B ECO <eco_revb.rst>`_ lists what revision B changed.
+- `Revision C ECO <eco_revc.rst>`_ lists what revision C's metal-only change
+  used and remade.
 - `Design review <design_review.rst>`_ lists the failing cases, their fixes,
   and the tests and runs that cover them.
 

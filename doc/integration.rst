@@ -385,6 +385,41 @@ What changes for software:
   the lower half and counts modulo 65,536 runs unchanged on revision B, with
   the released wrap time.
 
+Revision C
+----------
+
+Revision C is revision B with a clear that also restarts the chunk count. It
+is a metal-only change of revision B, so every cell keeps its place and the
+pins, outline, layers, clocks, port budgets, bump pattern and scan chains are
+revision B's. It takes revision B's place in the cluster without a change to
+the cluster's wiring. Time it with its own views. The change reaches the
+logic in front of the count's flip-flops, so scan patterns must be generated
+for revision C's netlist.
+
+What changes for software:
+
+- Read STATUS[31:24] to find out which level you run on: 0 on every released
+  level, 1 on revision B and 2 on revision C.
+- On revision C a write of ERROR_CLEAR with bit 0 set clears ERRORS and also
+  restarts CHUNKS at 0, while LATENCY keeps its value. A driver that clears
+  errors on revision C therefore restarts its chunk count as well. After the
+  clear, CHUNKS holds the chunks completed since the clear, so count from 0
+  and not from your last read. A driver written for revision B that clears
+  errors in mid-frame loses the frame's count so far on revision C. On
+  revision B and the released levels the clear leaves CHUNKS alone.
+- Wait until clear_pending (ERROR_CLEAR[0]) reads 0 and then 16 ``fab_clk``
+  cycles more before you read the cleared count.
+- A chunk that completes while the clear is pending can fall on either side
+  of it. For an exact count of a frame, clear while no chunk can complete,
+  for example between frames with CONTROL.enable clear and the phase at 0.
+
+Revision B's spare cells make revision C possible in metal only, but they
+limit what a later metal-only change can do. All spare flip-flops hang on
+``core_clk`` leaves, and none is on ``fab_clk``. A change that needs a fabric
+flip-flop or a new synchronizer between the clocks, such as a request bit of
+its own for restarting the count, cannot be made in metal only. It needs a
+functional ECO that places new cells, as revision B did.
+
 Hand-off views
 --------------
 

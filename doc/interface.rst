@@ -403,8 +403,8 @@ listed read 0 and are ignored on writes.
      - 0
 
 This is the map of the released levels (the frozen block, its ECO, the grade
-and the compact derivative). Revision B differs in STATUS and CHUNKS only, as
-the section on revision B states.
+and the compact derivative). Revision B differs in STATUS and CHUNKS, and
+revision C also in what a clear does, as their own sections state.
 
 Phase codes are 0 idle, 1 ingest (from the first beat until the merge starts),
 2 to 8 merge passes 1 to 7, and 9 emit. Other codes never occur. The drop
@@ -568,6 +568,23 @@ Where requests meet
      - No node, no ``node_last``. CHUNKS counts the chunk.
    * - N = 2
      - One node, the root, with two leaf children, count 2 and ``node_last``
+   * - Revision C: a chunk completes in the core cycle in which a clear is
+       applied
+     - The chunk is counted, so CHUNKS reads 1 after the clear. LATENCY takes
+       the chunk's latency as usual.
+   * - Revision C: a chunk completes after the write of ERROR_CLEAR and
+       before clear_pending reads 0
+     - The order is free. A chunk that completes before the clear is applied
+       is lost with the count, and one that completes on or after it is
+       counted, so CHUNKS may read either count after the clear.
+   * - Revision C: a fabric reset while a clear is pending
+     - The clear is cancelled. The core may or may not have cleared CHUNKS
+       already, as for ERRORS. After the first snapshot CHUNKS reads the kept
+       or the cleared count, with the chunks completed since.
+   * - Revision C: a core reset while a clear is pending
+     - The core reset clears CHUNKS. The clear stays pending and is applied
+       after the core reset ends, before any chunk can complete, so CHUNKS
+       counts from the end of the reset as after any core reset.
 
 Scan
 ----
@@ -693,3 +710,59 @@ Revision B adds 32 flip-flops on ``core_clk`` (16 count bits and 16 hold bits
 of the snapshot) and 16 on ``fab_clk`` (the fabric's copy of the upper count).
 Chains 0 to 14 hold 858 or 859 flip-flops (11 of 858 and 4 of 859, 12,874 in
 all), and chain 15 holds 72. Shift mode is unchanged.
+
+Revision C
+----------
+
+Revision C is revision B with a clear that also restarts the chunk count, and
+with the revision number 2. Its ports, timing, scan chains and every rule of
+revision B are kept, except for the registers below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 13 25 25 27
+
+   * - Offset
+     - Name
+     - Released levels
+     - Revision B
+     - Revision C
+   * - 0x008
+     - STATUS
+     - [31:24] read 0. Reset value 0.
+     - [31:24] revision number, 1. Reset value 0100_0000 (hex).
+     - [31:24] revision number, 2. Reset value 0200_0000 (hex).
+   * - 0x00C
+     - CHUNKS
+     - [15:0] chunks completed since the core reset, modulo 65,536
+     - [31:0] chunks completed since the core reset, modulo 2^32
+     - [31:0] chunks completed since the later of the core reset and the
+       last clear, modulo 2^32
+   * - 0x018
+     - ERROR_CLEAR
+     - Writing [0] = 1 starts a clear of ERRORS if none is pending
+     - As on the released levels
+     - Writing [0] = 1 starts a clear of ERRORS and CHUNKS if none is pending
+
+STATUS[31:24] is a constant, as on revision B, and reads 2 in every legal
+read of STATUS on revision C, after either reset as well. After a fabric
+reset STATUS reads 0200_0000 (hex) until the first snapshot. LATENCY, the ID
+and every other register keep their revision B meaning, and 0x01C gives ERROR.
+
+Clearing errors and the count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clear uses the request and acknowledge of the released levels (see
+Clearing errors above), and the core applies it on one ``core_clk`` edge. On
+that edge the core clears ERRORS and sets the count to 0, or to 1 when a chunk
+completes on the same edge. LATENCY is not cleared. CHUNKS reads the cleared
+count, which holds the chunks completed from the clear on, at the latest 16
+``fab_clk`` cycles after clear_pending reads 0. A read before then can return
+the count from before the clear.
+
+Two reads of CHUNKS give the chunks between them as their difference modulo
+2^32 only when no clear was applied between them. The rows for revision C in
+the table of where requests meet give the outcome when a clear meets a
+completion or a reset.
+
+Revision C adds no flip-flop, and its scan chains are those of revision B.

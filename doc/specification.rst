@@ -1103,6 +1103,110 @@ back while the count crosses bit 16, and checks STATUS[31:24] and each reset
 alone. The script also runs it on a copy whose upper half never counts and on
 a copy numbered 0, and requires both to fail.
 
+Revision C
+----------
+
+Revision C lets software restart the chunk count without a core reset,
+because the driver counts chunks per frame. The clear that zeroes ERRORS also
+zeroes CHUNKS, LATENCY keeps its value, and STATUS[31:24] reads 2. The
+interface document gives the registers and the outcome wherever a clear meets
+a completion or a reset. Revision B is the tape-out candidate, so revision C
+is made on its routed database in metal only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 32 38
+
+   * - Item
+     - Revision B
+     - Revision C
+   * - The clear (``clear_now`` in ``bvhb_control``)
+     - Clears ``errors``
+     - Clears ``errors`` and ``chunks_done``
+   * - ``chunks_done`` after the clear edge
+     -
+     - 0, or 1 when a chunk completes on that edge
+   * - STATUS[31:24]
+     - 1 (bit 0 on a high tie cell)
+     - 2 (bit 1 on a high tie cell)
+   * - Instances, flip-flops, scan chains, clock tree
+     - 50,975 cells and 700 spare cells
+     - The same instances, with the used spare cells counted apart
+
+A request bit of its own would have needed a ``fab_clk`` flip-flop and a second
+synchronizer pair, and revision B's spare flip-flops all hang on ``core_clk``.
+Revision C therefore reuses the clear handshake that exists, which needs only
+gates.
+
+Count
+~~~~~
+
+The clear is ``clear_now = clear_request & ~clear_acknowledge`` and is applied
+on the edge at which the acknowledge rises. With
+``chunk_done = (state == STATE_EMIT) & emit_done``, the count takes on each
+``core_clk`` edge the first of these that applies:
+
+- 0 in reset,
+- ``{31'd0, chunk_done}`` on a clear,
+- ``chunks_done + 1`` on ``chunk_done``,
+
+and otherwise keeps its value. The reset dominates the clear, and
+``last_latency`` loads on ``chunk_done`` as in revision B.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+Every instance of revision B, filler included, keeps its master, place and
+orientation, and no cell is added or removed. The change uses only revision
+B's spare cells, its revision tie cells, and new wires and vias. The revision
+number moves by rewiring two bits of ``bvhb_revision``: bit 0 from its high tie
+cell to a low one, and bit 1 from its low tie cell to a high one.
+
+The change is planned gate by gate on revision B's netlist, from a trace of
+each counter bit's whole cone, not from its last gate. In that netlist the
+reset enters the counter's own logic on 22 pins of five nets, in both
+polarities, and bits 3, 10, 11, 13 and 16 to 31 see it only through an inner
+term or another net. One of those nets also enables the LATENCY loads. The
+clear therefore enters in both polarities (a NOR2 of the reset and the clear,
+read at the reset synchronizer's output ahead of the reset buffer tree, and
+its inverse), the counter gets an enable net of its own apart from LATENCY's,
+and bit 0 takes the completion on the clear edge. ``make revc-plan``
+(``scripts/revc_plan.py``) evaluates the planned gate list from the cells'
+functions on random and carry-heavy counts against the count above, with
+LATENCY unchanged, and stops on a mismatch before any wire is drawn. The list
+takes seven gates from the nearest spare group, under the counter, and one
+inverter from the group to its west. The gate list names the groups that it
+uses.
+
+``make revc`` runs the ECO (``flow/revc.tcl``) on revision B's database. It
+finds every net and pin by register and instance name, picks the nearest
+spare groups by query, lifts the used spare inputs off their tie net, and
+routes only the changed nets. No repair may add or resize a cell, so a timing
+miss is fixed by the choice of spares, by a spare buffer, or by the layers of
+the new wires. The new wires stay on M5 and below. The metal and via layers
+whose shapes change are the masks that revision C remakes: M1 to M6 and V1 to
+V5, while V6, M7 and the power layers above stay as they were. The
+`Revision C ECO <eco_revc.rst>`_ page gives the spare cells used, the nets
+rerouted and those layers.
+
+Verification
+~~~~~~~~~~~~
+
+The RTL change is ``eco/revc_rtl.patch`` and the testbench change
+``eco/revc_tb.patch``, each applied after revision B's patch to a copy, so
+``rtl/``, ``tb/`` and revision B's patches stay as released. The testbench
+patch expects STATUS[31:24] = 2 and clears its model's count at the clear.
+It accepts either count only for a completion between the write and
+clear_pending reading 0, where the order is free. The unit test
+``tests/unit/run_revc.sh`` pins each edge exactly, and clears from counts
+with bits 3, 13 and 31 set and with a completion on the clear edge.
+
+Revision C's sign-off configuration (``signoff/bvhb_revc.toml``) holds it to
+the block's limits. Its frozen table starts from revision B's DEF and keeps
+the base layers, the ports, pins, pin order, outline and clock tree. The
+equivalence check proves the layout against the netlist synthesized from
+revision C's RTL (``make synth VARIANT=revc``).
+
 Reference model
 ---------------
 
