@@ -84,3 +84,20 @@ bvhb_revb,setup_slack_ns,0.016365
 bvhb_revb,synth_cells,44967
 bvhb_revb,timed_endpoints,53700
 bvhb_revb,wire_length_um,359529
+bvhb_revc,bench_chunk_cycles,3613
+bvhb_revc,bench_latency_cycles,3101
+bvhb_revc,bench_latency_spread_cycles,0
+bvhb_revc,cell_area_um2,8684.84
+bvhb_revc,core_area_um2,25719.1
+bvhb_revc,die_area_um2,26458.6
+bvhb_revc,excepted_endpoints,256
+bvhb_revc,exceptions,12
+bvhb_revc,hold_slack_ns,0.012806
+bvhb_revc,latency_across_runs_cycles,0
+bvhb_revc,max_delays_ns,0.909
+bvhb_revc,period_ns,0.909
+bvhb_revc,power_mw,82.2984
+bvhb_revc,setup_slack_ns,0.016365
+bvhb_revc,synth_cells,44689
+bvhb_revc,timed_endpoints,53700
+bvhb_revc,wire_length_um,359733
