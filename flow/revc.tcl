@@ -222,7 +222,7 @@ set touched_names {}
 foreach net $touched {
   lappend touched_names [$net getName]
 }
-figure nets_rerouted [llength $touched]
+figure nets_touched [llength $touched]
 
 # Count the violations that the router left
 set drc_file [open $out_dir/${name}_route_drc.rpt]
