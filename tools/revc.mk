@@ -136,3 +136,26 @@ revc-new-paths:
 	    NEW_PATHS_TABLE=$(abspath $(REVC_NEW_PATHS_DIR))/$$spef.tsv NEW_PATHS_REPORT=$(abspath $(REVC_NEW_PATHS_DIR))/$$spef.rpt \
 	    > $(REVC_NEW_PATHS_DIR)/$$spef.log 2>&1 || { tail -n 20 $(REVC_NEW_PATHS_DIR)/$$spef.log; exit 1; }; \
 	  grep "^new-paths:" $(REVC_NEW_PATHS_DIR)/$$spef.log; done
+
+# Show that the layer comparison refuses a moved cell and changed power wiring
+# It reads the results and never starts the ECO, like the other checks of a sign-off lane.
+REVC_LAYERS_SELFTEST_DIR := $(REVC_DIR)/layers_selftest
+
+.PHONY: revc-layers-selftest
+revc-layers-selftest:
+	@for file in $(REVB_DEF) $(REVC_DEF); do test -f $$file || { echo "revc-layers-selftest: FAIL, no $$file"; exit 1; }; done
+	mkdir -p $(REVC_LAYERS_SELFTEST_DIR)
+	sed '0,/^    - spare_merge_0_xor2_0 \(.*\) + PLACED ( \([0-9]*\) /s//    - spare_merge_0_xor2_0 \1 + PLACED ( 1\2 /' $(REVC_DEF) \
+	  > $(REVC_LAYERS_SELFTEST_DIR)/moved_cell.def
+	sed '0,/^      NEW M9 \([0-9]*\) /s//      NEW M8 \1 /' $(REVC_DEF) > $(REVC_LAYERS_SELFTEST_DIR)/power_changed.def
+	@for case in moved_cell:cells power_changed:power; do name=$${case%%:*}; reason=$${case##*:}; \
+	  if cmp -s $(REVC_DEF) $(REVC_LAYERS_SELFTEST_DIR)/$$name.def; then \
+	    echo "revc-layers-selftest: FAIL, the $$name case is not changed"; exit 1; fi; \
+	  if $(PYTHON) scripts/revc_layers.py $(REVB_DEF) $(REVC_LAYERS_SELFTEST_DIR)/$$name.def \
+	      --tech-lef $(ECO_PLATFORM)/lef/asap7_tech_1x_201209.lef --layers $(REVC_LAYERS_SELFTEST_DIR)/$$name.tsv \
+	      --nets $(REVC_LAYERS_SELFTEST_DIR)/$$name.nets.tsv > $(REVC_LAYERS_SELFTEST_DIR)/$$name.log 2>&1; then \
+	    echo "revc-layers-selftest: FAIL, the $$name case passed"; exit 1; fi; \
+	  grep -q "^revc-layers: FAIL, .*$$reason" $(REVC_LAYERS_SELFTEST_DIR)/$$name.log || \
+	    { tail -n 3 $(REVC_LAYERS_SELFTEST_DIR)/$$name.log; echo "revc-layers-selftest: FAIL, $$name failed for another reason"; exit 1; }; \
+	  echo "revc-layers-selftest: $$name refused, $$(tail -n 1 $(REVC_LAYERS_SELFTEST_DIR)/$$name.log)"; done
+	@echo "revc-layers-selftest: PASS, a moved spare and changed power wiring were refused"
