@@ -486,6 +486,7 @@ SIGNOFF_LANE_revc := revc_signoff=signoff run signoff/$(DESIGN)_revc.toml $(SIGN
   revc_loops=$(MAKE) loops-revc loops-revc-selftest ;; \
   revc_clock=$(MAKE) clock-check-revc ;; \
   revc_pin_order=$(MAKE) pin-order-revc ;; \
+  revc_layers=$(MAKE) revc-layers-selftest ;; \
   revc_start_def=$(MAKE) start-def-revc
 
 .PHONY: signoff
