@@ -45,3 +45,8 @@ signoff_revb_first,2026-12-22,d415abe,signoff,16.4,0,12.8,0,0,8684.8,51675,"revi
 signoff_revb,2026-12-22,2a3140a,signoff,16.4,0,12.8,0,0,8684.8,51675,"revision B sign-off with --record: SIGNOFF PASS (30 passed); skew 42.4 ps, port skew 9.5 ps; 82.3 mW; IR 1.13%/1.30%; mutants 30 of 30, 16 of 20"
 signoff_release_13_first,2026-12-22,b801716,signoff,,,,,,,,"release 1.3 gate, first attempt: five sign-off runs at once ran out of memory; ECO and revision B runs killed (exit 137); revision B also found no patched bench in a clean clone; stopped"
 signoff_release_13,2026-12-22,a7bfe1c,signoff,16.4,0,12.8,0,0,8684.8,51675,"release 1.3 gate: make signoff SIGNOFF_FLAGS=--release on a clean clone; frozen (30), ECO (31), grade (30), compact (30) and revision B (31) SIGNOFF PASS; 47 own checks passed; five DEFs equal the released hashes; 78 minutes; figures of revision B"
+revc_eco_2,2026-12-22,2f1bc2a,eco,-166.9,,12.9,0,0,8684.8,51675,"revision C ECO, first gate list (the review's NAND2 of not reset and not clear on a reset tree leaf, INVx1 on 15 pins): upper count bits missed setup at SS; working copy before the commit; flow timing at the kit's RC"
+revc_eco_3,2026-12-22,2f1bc2a,eco,5.5,0,12.9,0,0,8684.8,51675,"revision C ECO, NOR2 gates on the reset synchronizer's output: every new path met, the counter's enable at +18.9 ps through the shared enable; working copy before the commit; flow timing"
+revc_eco,2026-12-22,2f1bc2a,eco,5.5,0,12.9,0,0,8684.8,51675,"revision C metal-only ECO: 8 spares used (7 of group merge_0, 1 of west_1), 25 pins moved, 22 nets rerouted, 0 cells changed, 0 router violations; new wires on M5 and below, masks M1-M6 and V1-V5; new paths +130 ps or more in flow timing; worst slack is revision B's bitonic path"
+signoff_revc_first,2026-12-22,0f07df2,signoff,16.4,0,12.8,0,0,8684.8,51675,"revision C sign-off: 29 passed; rebuilt failed (views not yet written), record failed (no row yet); frozen (base_layers, V7-M9), equiv and rtl passed; mutants 30 of 30, 17 of 20; new paths +152.1 ps at SS and +89.4 ps hold at FF (make revc-new-paths)"
+signoff_revc_record,2026-12-22,68779cb,signoff,16.4,0,12.8,0,0,8684.8,51675,"revision C sign-off with --record: 29 passed, 17 figures written; rebuilt failed because the run started before views/revc was committed"
