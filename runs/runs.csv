@@ -50,3 +50,4 @@ revc_eco_3,2026-12-22,2f1bc2a,eco,5.5,0,12.9,0,0,8684.8,51675,"revision C ECO, N
 revc_eco,2026-12-22,2f1bc2a,eco,5.5,0,12.9,0,0,8684.8,51675,"revision C metal-only ECO: 8 spares used (7 of group merge_0, 1 of west_1), 25 pins moved, 22 nets rerouted, 0 cells changed, 0 router violations; new wires on M5 and below, masks M1-M6 and V1-V5; new paths +130 ps or more in flow timing; worst slack is revision B's bitonic path"
 signoff_revc_first,2026-12-22,0f07df2,signoff,16.4,0,12.8,0,0,8684.8,51675,"revision C sign-off: 29 passed; rebuilt failed (views not yet written), record failed (no row yet); frozen (base_layers, V7-M9), equiv and rtl passed; mutants 30 of 30, 17 of 20; new paths +152.1 ps at SS and +89.4 ps hold at FF (make revc-new-paths)"
 signoff_revc_record,2026-12-22,68779cb,signoff,16.4,0,12.8,0,0,8684.8,51675,"revision C sign-off with --record: 29 passed, 17 figures written; rebuilt failed because the run started before views/revc was committed"
+signoff_release_14,2026-12-22,3046d34,signoff,16.4,0,12.8,0,0,8684.8,51675,"release 1.4 gate: make signoff SIGNOFF_FLAGS=--release on a clean clone; frozen (30), ECO (31), grade (30), compact (30), revision B (31) and revision C (31) SIGNOFF PASS; 54 own checks passed; five released DEFs equal, revision C's DEF equal to the working build; 67 minutes; figures of revision C"

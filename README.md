@@ -6,17 +6,18 @@ an eight-input bitonic network and seven merge passes through two banks of SRAM 
 and sends every internal node of the binary radix tree, with its children and refitted box, out on a 96-bit
 port at a fixed latency. It is a flat block on ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V, 100 C) with twelve
 SRAM macros and about 50,000 cells, and the accelerator places eight copies. The block is handed over at
-five levels: the frozen block, the same block after the kit-update ECO, the speed grade bvhb_1200 (1.2 GHz,
+six levels: the frozen block, the same block after the kit-update ECO, the speed grade bvhb_1200 (1.2 GHz,
 833 ps at SS, in the same outline), the compact derivative bvhb_compact, which keeps the function, ports,
-pin order and clocks in a die of 212.112 x 105.84 um, 15% smaller, and revision B. The grade and the
-derivative are built from the same RTL on the updated kit and keep the released register map. Revision B,
-the block's tape-out candidate, is a functional ECO on the kit-update database: CHUNKS counts 32 bits,
-STATUS[31:24] reads the revision number 1, and 700 spare cells wait for later metal-only changes
-(doc/eco_revb.rst).
+pin order and clocks in a die of 212.112 x 105.84 um, 15% smaller, and revisions B and C. The grade and the
+derivative are built from the same RTL on the updated kit and keep the released register map. Revision B is
+a functional ECO on the kit-update database: CHUNKS counts 32 bits, STATUS[31:24] reads the revision number,
+and 700 spare cells wait for later metal-only changes (doc/eco_revb.rst). **Revision C, the block's tape-out
+candidate**, is a metal-only change of revision B made with eight of those spares: the error clear also
+restarts CHUNKS, and STATUS[31:24] reads 2 (doc/eco_revc.rst).
 
-**Release 1.3** is commit a7bfe1c: `make signoff SIGNOFF_FLAGS=--release` on a clean clone rebuilt all five
-levels, revision B included, and gave **SIGNOFF PASS** for each, with every own check passed
-(runs/signoff_release_13.rst).
+**Release 1.4** is commit 3046d34: `make signoff SIGNOFF_FLAGS=--release` on a clean clone rebuilt all six
+levels, revision C included, and gave **SIGNOFF PASS** for each, with every own check passed
+(runs/signoff_release_14.rst).
 
 ![Routed block, cells coloured by unit](doc/layout.png)
 
@@ -32,36 +33,37 @@ Each level's figures come from the sign-off run named in the last row, unless a 
 SRAM views are typical only, so timing through the macros, power and IR drop are estimates, and you must not
 rely on them beyond that (see doc/integration.rst).
 
-| Target | Limit | Frozen | ECO (kit update) | Grade bvhb_1200 | Compact bvhb_compact | Revision B |
-|---|---|---|---|---|---|---|
-| Core clock setup at SS, 0.63 V, 100 C | 909 ps (833 ps for the grade), 27 ps uncertainty, 5% OCV | +24.0 ps | +20.5 ps (new capacitance) | +30.5 ps at 833 ps | +51.8 ps (new capacitance) | +16.4 ps (new capacitance) |
-| Hold at FF and SS | 8 ps uncertainty | +9.1 ps (FF), +32.1 ps (SS) | +12.8 ps (FF), +37.2 ps (SS) | +13.2 ps (FF), +35.8 ps (SS) | +10.3 ps (FF), +28.6 ps (SS) | +12.8 ps (FF), +37.2 ps (SS) |
-| Fabric clock, scan shift | 2,000 ps, 10,000 ps | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes |
-| Port budgets: ingest, node, AHB, scan | 410, 360, 900, 4,000 ps | met | met | met | met | met |
-| Port register skew, worst corner | 5% of the period | 7.9 ps (FF) | 8.0 ps (FF) | 6.4 ps (against 41.7 ps) | 6.3 ps (against 45.5 ps) | 9.5 ps (TT) |
-| core_clk skew, all registers | 5% of the period (45.5 ps) | 42.3 ps, the block's least margin against a bar | 42.3 ps | 19.2 ps (against 41.7 ps) | 21.6 ps | 42.4 ps, spare flops left out |
-| Single-cycle loops after routing, SS | 20 ps for the kit update | loops +71.0 or more, stage outputs +26.6 or more | loops +66.5 or more, stage outputs +20.8 or more | loops +85.9 or more, stage outputs +20.2 or more, at 833 ps (grade_1200_route, aff89ad) | loops +137.3 or more, stage outputs +40.1 or more (`make loops-eco` on the derivative, compact_route, 9dc8fdd) | loops +66.5 or more, stage outputs +25.4 or more (`make loops-revb`) |
-| Latency, last primitive in to last node out | 3,200 cycles, the same for every chunk | 3,101, spread 0 | 3,101, spread 0 | 3,101, spread 0 | 3,101, spread 0 | 3,101, spread 0 |
-| Chunk period, back to back | 3,700 cycles | 3,613 | 3,613 | 3,613 | 3,613 | 3,613 |
-| Outline | about 2:1; 24,500 to 28,000 um2 (derivative: at most 22,500 um2, 204 to 216 by 100 to 110 um) | 228.96 x 115.56 um (1.98:1), 26,459 um2 (route_w8) | unchanged | unchanged | 212.112 x 105.84 um (2.00:1), 22,450 um2 | unchanged |
-| Starting utilization | 53% (derivative: its own, 62.6%) | 53.0% | unchanged | 53.0% | 62.6% (`make floorplan-check`) | unchanged |
-| Pin order | release 1.0's along each edge | release 1.0's | unchanged | the same, `make pin-order` | the same, positions scaled with each edge to within 0.06 um, `make pin-order-scaled` | the same, `make pin-order-revb` |
-| Signal layers | M1 to M7 | nothing above M7 | nothing above M7 | nothing above M7 | nothing above M7 | nothing above M7 |
-| SLVT share | at most 35% | 0% | 0% | 3.4% of 53,714 cells (grade_1200_route, aff89ad) | 5.0% of 51,586 cells | 0% of 50,975 cells, spares apart |
-| Static IR drop | 3% a rail | VDD 1.13%, VSS 1.30% | VDD 1.13%, VSS 1.30% | VDD 1.24%, VSS 1.43% | VDD 1.35%, VSS 1.20% | VDD 1.13%, VSS 1.30% |
-| DRC, LVS, routing | no class beyond a stock block's | clean | clean | clean | clean | clean |
-| Scan | 15 chains on core_clk, 1 on fab_clk | 856 or 857 flops a core chain, 56 on fab_clk, shift simulation passes | the same chains | the same chains, shift simulation passes | the same chains, shift simulation passes | 858 or 859 flops a core chain, 72 on fab_clk, shift simulation passes |
-| Banned cells of the kit update | none after the ECO | none | none | none from synthesis on | none from synthesis on | none |
-| Frozen instances at frozen locations | at least 90% (revision B: 99% of the kit-update database's) | | 99.65% (49,804 of 49,978) | | | 99.90% (50,557 of 50,606) |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 17 of 20 | the same | 100%, 100%; 30 of 30, 17 of 20 | 100%, 100%; 30 of 30, 17 of 20 | 100%, 100%; 30 of 30, 16 of 20 (96 counted here) |
-| Spare cells | counted apart from the design | | | | | 700 in 50 groups, a group within 20 um of every register |
-| Power (workload at TT) | | 82.0 mW | 82.1 mW | 89.9 mW at 833 ps | 82.6 mW | 82.3 mW |
-| Run and commit | | signoff_release_13 (a7bfe1c) | signoff_release_13 (a7bfe1c) | signoff_release_13 (a7bfe1c) | signoff_release_13 (a7bfe1c) | signoff_release_13 (a7bfe1c) |
+| Target | Limit | Frozen | ECO (kit update) | Grade bvhb_1200 | Compact bvhb_compact | Revision B | Revision C |
+|---|---|---|---|---|---|---|---|
+| Core clock setup at SS, 0.63 V, 100 C | 909 ps (833 ps for the grade), 27 ps uncertainty, 5% OCV | +24.0 ps | +20.5 ps (new capacitance) | +30.5 ps at 833 ps | +51.8 ps (new capacitance) | +16.4 ps (new capacitance) | +16.4 ps (new capacitance); new paths +152.1 ps or more (`make revc-new-paths`) |
+| Hold at FF and SS | 8 ps uncertainty | +9.1 ps (FF), +32.1 ps (SS) | +12.8 ps (FF), +37.2 ps (SS) | +13.2 ps (FF), +35.8 ps (SS) | +10.3 ps (FF), +28.6 ps (SS) | +12.8 ps (FF), +37.2 ps (SS) | +12.8 ps (FF), +37.2 ps (SS); new paths +89.4 ps or more at FF |
+| Fabric clock, scan shift | 2,000 ps, 10,000 ps | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes |
+| Port budgets: ingest, node, AHB, scan | 410, 360, 900, 4,000 ps | met | met | met | met | met | met |
+| Port register skew, worst corner | 5% of the period | 7.9 ps (FF) | 8.0 ps (FF) | 6.4 ps (against 41.7 ps) | 6.3 ps (against 45.5 ps) | 9.5 ps (TT) | 9.6 ps (TT) |
+| core_clk skew, all registers | 5% of the period (45.5 ps) | 42.3 ps, the block's least margin against a bar | 42.3 ps | 19.2 ps (against 41.7 ps) | 21.6 ps | 42.4 ps, spare flops left out | 42.4 ps |
+| Single-cycle loops after routing, SS | 20 ps for the kit update | loops +71.0 or more, stage outputs +26.6 or more | loops +66.5 or more, stage outputs +20.8 or more | loops +85.9 or more, stage outputs +20.2 or more, at 833 ps (grade_1200_route, aff89ad) | loops +137.3 or more, stage outputs +40.1 or more (`make loops-eco` on the derivative, compact_route, 9dc8fdd) | loops +66.5 or more, stage outputs +25.4 or more (`make loops-revb`) | loops +66.5 or more, stage outputs +25.4 or more (`make loops-revc`) |
+| Latency, last primitive in to last node out | 3,200 cycles, the same for every chunk | 3,101, spread 0 | 3,101, spread 0 | 3,101, spread 0 | 3,101, spread 0 | 3,101, spread 0 | 3,101, spread 0 |
+| Chunk period, back to back | 3,700 cycles | 3,613 | 3,613 | 3,613 | 3,613 | 3,613 | 3,613 |
+| Outline | about 2:1; 24,500 to 28,000 um2 (derivative: at most 22,500 um2, 204 to 216 by 100 to 110 um) | 228.96 x 115.56 um (1.98:1), 26,459 um2 (route_w8) | unchanged | unchanged | 212.112 x 105.84 um (2.00:1), 22,450 um2 | unchanged | unchanged |
+| Starting utilization | 53% (derivative: its own, 62.6%) | 53.0% | unchanged | 53.0% | 62.6% (`make floorplan-check`) | unchanged | unchanged |
+| Pin order | release 1.0's along each edge | release 1.0's | unchanged | the same, `make pin-order` | the same, positions scaled with each edge to within 0.06 um, `make pin-order-scaled` | the same, `make pin-order-revb` | the same, `make pin-order-revc` |
+| Signal layers | M1 to M7 | nothing above M7 | nothing above M7 | nothing above M7 | nothing above M7 | nothing above M7 | nothing above M7; new wires on M5 and below |
+| SLVT share | at most 35% | 0% | 0% | 3.4% of 53,714 cells (grade_1200_route, aff89ad) | 5.0% of 51,586 cells | 0% of 50,975 cells, spares apart | 0% of 50,975 cells, spares apart |
+| Static IR drop | 3% a rail | VDD 1.13%, VSS 1.30% | VDD 1.13%, VSS 1.30% | VDD 1.24%, VSS 1.43% | VDD 1.35%, VSS 1.20% | VDD 1.13%, VSS 1.30% | VDD 1.13%, VSS 1.30% |
+| DRC, LVS, routing | no class beyond a stock block's | clean | clean | clean | clean | clean | clean |
+| Scan | 15 chains on core_clk, 1 on fab_clk | 856 or 857 flops a core chain, 56 on fab_clk, shift simulation passes | the same chains | the same chains, shift simulation passes | the same chains, shift simulation passes | 858 or 859 flops a core chain, 72 on fab_clk, shift simulation passes | revision B's chains, shift simulation passes |
+| Banned cells of the kit update | none after the ECO | none | none | none from synthesis on | none from synthesis on | none | none |
+| Frozen instances at frozen locations | at least 90% (revision B: 99% of the kit-update database's) | | 99.65% (49,804 of 49,978) | | | 99.90% (50,557 of 50,606) | all 126,006 instances of revision B, fill included, in place (sign-off's base_layers) |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 17 of 20 | the same | 100%, 100%; 30 of 30, 17 of 20 | 100%, 100%; 30 of 30, 17 of 20 | 100%, 100%; 30 of 30, 16 of 20 (96 counted here) | 100%, 100%; 30 of 30, 17 of 20 |
+| Spare cells | counted apart from the design | | | | | 700 in 50 groups, a group within 20 um of every register | 8 used (7 of group merge 0, 1 of west 1), 692 left; masks M1 to M6 and V1 to V5 remade |
+| Power (workload at TT) | | 82.0 mW | 82.1 mW | 89.9 mW at 833 ps | 82.6 mW | 82.3 mW | 82.3 mW |
+| Run and commit | | signoff_release_14 (3046d34) | signoff_release_14 (3046d34) | signoff_release_14 (3046d34) | signoff_release_14 (3046d34) | signoff_release_14 (3046d34) | signoff_release_14 (3046d34) |
 
 ## Releases
 
 | Release | Commit | Levels | Gate run |
-|---|---|---|---|
+|---|---|---|---|---|
+| 1.4 | 3046d34 | frozen, ECO, grade bvhb_1200, compact bvhb_compact, revision B, revision C | runs/signoff_release_14.rst, 67 minutes |
 | 1.3 | a7bfe1c | frozen, ECO, grade bvhb_1200, compact bvhb_compact, revision B | runs/signoff_release_13.rst, 78 minutes |
 | 1.2 | db98a5e | frozen, ECO, grade bvhb_1200, compact bvhb_compact | runs/signoff_release_12.rst, 40 minutes |
 | 1.1 | 1e699a7 | frozen, ECO, grade bvhb_1200 | runs/signoff_release_11.rst, 79 minutes |
@@ -71,7 +73,7 @@ rely on them beyond that (see doc/integration.rst).
 Each gate is `make signoff SIGNOFF_FLAGS=--release` on a clean clone of the commit, with an empty build
 folder, and gave SIGNOFF PASS at every level it built, with every own check passed. The frozen and ECO DEFs
 of every release are byte for byte those of release 1.0, the grade's those of release 1.1 and the
-derivative's those of release 1.2 and revision B's those of release 1.3
+derivative's those of release 1.2, revision B's those of release 1.3 and revision C's those of release 1.4
 (`make released-def`, runs/released_defs.sha256). RTL freeze is commit 5108904 with `MERGE_WIDTH` = 8: 44,460
 synthesized cells (runs/synth_w8.rst). Later changes to the frozen design go through an ECO, as the kit
 update did.
@@ -88,16 +90,17 @@ placement, the floorplan check and its failing case, early sign-off on the place
 simulation and the equivalence proof of the placed netlist. A fourth lane synthesizes and places the grade and
 runs its banned-cell count and early sign-off, and a fifth does the same for the compact derivative with its
 floorplan check and that check's failing cases. A sixth applies the revision B patches to copies of `rtl/` and
-`tb/` and runs the patched bench's short runs and the unit test of the 32-bit count. It ends with a line that
-counts passed and failed checks.
+`tb/` and runs the patched bench's short runs and the unit test of the 32-bit count, and a seventh does the same
+with both revisions' patches for revision C, with the unit test of the clear. It ends with a line that counts
+passed and failed checks.
 
 `make signoff` rebuilds every level from a clean checkout: the frozen block to GDS, the kit-update ECO on its
 database, the grade and the compact derivative each from synthesis to GDS with its last-violation ECO,
-revision B on the kit-update database, and the hand-off views of each. It then runs the five sign-off
-configurations (`signoff/bvhb.toml`, `signoff/bvhb_eco.toml`, `signoff/bvhb_1200.toml`,
-`signoff/bvhb_compact.toml`, `signoff/bvhb_revb.toml`) and each level's own checks, and ends with one line
-per level. `SIGNOFF_LEVELS` names a part of the levels (`frozen eco grade compact revb`), and
-`SIGNOFF_FLAGS=--release` makes each run the release gate.
+revision B on the kit-update database, revision C on revision B's, and the hand-off views of each. It then
+runs the six sign-off configurations (`signoff/bvhb.toml`, `signoff/bvhb_eco.toml`, `signoff/bvhb_1200.toml`,
+`signoff/bvhb_compact.toml`, `signoff/bvhb_revb.toml`, `signoff/bvhb_revc.toml`) and each level's own checks,
+three sign-off runs at a time, and ends with one line per level. `SIGNOFF_LEVELS` names a part of the levels
+(`frozen eco grade compact revb revc`), and `SIGNOFF_FLAGS=--release` makes each run the release gate.
 
 | Target | What it does |
 |---|---|
@@ -125,10 +128,16 @@ per level. `SIGNOFF_LEVELS` names a part of the levels (`frozen eco grade compac
 | `make views-revb`, `make revb-image` | Revision B's hand-off views, and the picture of its added, spare and resized cells |
 | `make scan-sim-revb`, `make spares-check`, `make frozen-locations-revb`, `make loops-revb`, `make clock-check-revb`, `make pin-order-revb`, `make vt-share-revb`, `make banned-cells-revb` | Revision B's own checks, each with its failing case |
 | `tests/revb/run.sh`, `tests/unit/run_revb.sh` | The patched bench on the patched RTL, and the unit test of the count through the snapshot to the AHB read |
+| `make revc-sources`, `make synth VARIANT=revc` | Copies of `rtl/` and `tb/` with both revisions' patches, in `build/revc_sources/`, and their synthesis with the block's settings |
+| `make revc-plan`, `make revc-plan-selftest` | Revision C's gate list from a trace of each counter bit's cone in revision B's routed netlist, evaluated against revision C's function before any wire; three wrong plans refused |
+| `make revc` | Revision C: the metal-only change on revision B's database (spares rewired, pins moved, changed nets routed, no cell changed), to `build/revc/`, with the table of changed layers |
+| `make views-revc`, `make revc-image`, `make revc-new-paths` | Revision C's hand-off views, the picture of its used spares and changed nets, and the slack of its new paths with sign-off's parasitics |
+| `make scan-sim-revc`, `make spares-check-revc`, `make loops-revc`, `make clock-check-revc`, `make pin-order-revc`, `make vt-share-revc`, `make banned-cells-revc`, `make revc-layers-selftest`, `make start-def-revc` | Revision C's own checks, each with its failing case where it is new |
+| `tests/revc/run.sh`, `tests/unit/run_revc.sh` | The revision C bench on revision C's RTL with its failing cases, and the unit test of the clear |
 | `make unit-image` | The picture above |
 
 The LEF, Liberty and pin order of every level are committed in `views/frozen/`, `views/eco/`,
-`views/g1200/`, `views/compact/` and `views/revb/`, and each sign-off configuration holds them to the rebuilt ones. `build/` may be a link to a cache folder.
+`views/g1200/`, `views/compact/`, `views/revb/` and `views/revc/`, and each sign-off configuration holds them to the rebuilt ones. `build/` may be a link to a cache folder.
 
 The project needs the installed `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
 OpenROAD-flow-scripts in `$FLOW_HOME` with its asap7 platform, OpenROAD for pictures and view checks,
