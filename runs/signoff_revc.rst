@@ -72,7 +72,7 @@ The worst paths are revision B's, unchanged logic:
    hold SS    +37.2 ps  u_merge.u_selector.group_data[218] -> group_data[187]
    out setup  +88.4 ps  u_core_reset_sync.q -> ing_ready (SS)
 
-The paths through the eight new nets, timed by ``make revc-new-paths`` with this run's SS and FF
+The paths through the eight new nets, timed by ``make revc-new-paths`` with the first run's SS and FF
 parasitics, one corner a session:
 
 =========================================  ===========  ===========  ===========  ===========
