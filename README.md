@@ -62,7 +62,7 @@ rely on them beyond that (see doc/integration.rst).
 ## Releases
 
 | Release | Commit | Levels | Gate run |
-|---|---|---|---|---|
+|---|---|---|---|
 | 1.4 | 3046d34 | frozen, ECO, grade bvhb_1200, compact bvhb_compact, revision B, revision C | runs/signoff_release_14.rst, 67 minutes |
 | 1.3 | a7bfe1c | frozen, ECO, grade bvhb_1200, compact bvhb_compact, revision B | runs/signoff_release_13.rst, 78 minutes |
 | 1.2 | db98a5e | frozen, ECO, grade bvhb_1200, compact bvhb_compact | runs/signoff_release_12.rst, 40 minutes |
@@ -152,6 +152,7 @@ step that each runs.
 - doc/integration.rst: the hand-off views and what the cluster top provides and assumes
 - doc/eco.rst: what the kit-update ECO changed
 - doc/eco_revb.rst: what the revision B ECO changed; runs/revb_eco.rst and signoff_revb.rst: how it was made and signed off
+- doc/eco_revc.rst: what the revision C metal-only ECO changed; runs/revc_eco.rst and signoff_revc.rst: how it was made and signed off
 - runs/grade_1200_start.rst, synth_1200.rst, grade_1200_route.rst, signoff_1200.rst: how the grade was closed
 - runs/compact_floorplan.rst, compact_place.rst, compact_route.rst, signoff_compact.rst: how the derivative was closed
 - doc/design_review.rst: the design review table
