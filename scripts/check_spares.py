@@ -284,6 +284,8 @@ def main():
     parser.add_argument("--flop-clock", choices=("tied", "leaf"), required=True,
                         help="spare flops have the clock pin on their tie, or on a net of the core clock tree")
     parser.add_argument("--clock", default="core_clk", help="clock port whose tree the spare flops may hang on")
+    parser.add_argument("--clock-of", metavar="PATTERN=PORT", action="append", default=[],
+                        help="spare flops whose names match the regular expression PATTERN hang on the tree of PORT instead")
     parser.add_argument("--lef-dir", default=PLATFORM_LEF_DIR)
     parser.add_argument("--lef", action="append", default=[], help="another LEF, read after the folder")
     parser.add_argument("--reach-um", type=float,
@@ -450,6 +452,13 @@ def main():
     # A used spare may keep inputs that its function does not need on a tie cell, and must
     # take at least one input from a net that a logic cell or a port drives.
     tree = clock_tree(design, masters, arguments.clock, spares)
+    other_trees = []
+    for entry in arguments.clock_of:
+        pattern, _, port = entry.rpartition("=")
+        if not pattern or not port:
+            print(f"spares-check: FAIL, --clock-of '{entry}' is not PATTERN=PORT")
+            return 1
+        other_trees.append((re.compile(pattern), port, clock_tree(design, masters, port, spares)))
     open_inputs, untied, clocks_wrong, still_tied, undriven = [], [], [], [], []
     leaf_nets = set()
     for name, entry in sorted(info.items()):
@@ -464,8 +473,12 @@ def main():
                 continue
             is_clock = entry["role"] == "flop" and masters[entry["master"]]["pins"][pin]["use"] == "CLOCK"
             if is_clock and (arguments.flop_clock == "leaf" or is_used):
-                if net not in tree:
-                    clocks_wrong.append(f"{name} {pin} on {net}, not on the {arguments.clock} tree")
+                own_port, own_tree = arguments.clock, tree
+                for pattern, port, other in other_trees:
+                    if pattern.search(name):
+                        own_port, own_tree = port, other
+                if net not in own_tree:
+                    clocks_wrong.append(f"{name} {pin} on {net}, not on the {own_port} tree")
                 else:
                     leaf_nets.add(net)
                 continue
