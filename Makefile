@@ -8,12 +8,13 @@ SHELL := /bin/bash
 DESIGN := bvhb
 
 # Level of the build: the released block, the 1,200 MHz grade (VARIANT=1200, or
-# GRADE=1200), the compact derivative (VARIANT=compact) or the synthesis of
-# revision B or C (VARIANT=revb, revc), each in folders of its own
+# GRADE=1200), the compact derivative (VARIANT=compact), the synthesis of
+# revision B or C (VARIANT=revb, revc) or the full-mask revision D (VARIANT=revd),
+# each in folders of its own
 GRADE ?=
 VARIANT ?= $(GRADE)
-ifneq ($(filter-out 1200 compact revb revc,$(VARIANT)),)
-$(error VARIANT is empty, 1200, compact, revb or revc, not '$(VARIANT)')
+ifneq ($(filter-out 1200 compact revb revc revd,$(VARIANT)),)
+$(error VARIANT is empty, 1200, compact, revb, revc or revd, not '$(VARIANT)')
 endif
 LEVEL := $(DESIGN)$(if $(VARIANT),_$(VARIANT))
 BUILD_DIR := build/$(LEVEL)
@@ -21,8 +22,8 @@ THREADS ?= 4
 PYTHON ?= python3
 
 # RTL sources in compile order
-# Revisions B and C read the patched copies that eco/revb_design.json and eco/revc_design.json list.
-DESIGN_FILE := $(if $(filter revb revc,$(VARIANT)),eco/$(VARIANT)_design.json,design.json)
+# Revisions B, C and D read the patched copies that their design files in eco/ list.
+DESIGN_FILE := $(if $(filter revb revc revd,$(VARIANT)),eco/$(VARIANT)_design.json,design.json)
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 
 # Revision B sources: copies of rtl/ and tb/ with the patches of eco/ applied
@@ -81,6 +82,38 @@ $(REVC_TB_STAMP): $(REVC_SOURCE_DIR)/tb_inputs.sha256
 .PHONY: revc-sources revc-rtl
 revc-rtl: $(REVC_RTL_STAMP)
 revc-sources: $(REVC_RTL_STAMP) $(REVC_TB_STAMP)
+
+# Revision D sources: revision C's copies with the revision D patches applied after
+REVD_SOURCE_DIR := build/revd_sources
+REVD_RTL_STAMP := $(REVD_SOURCE_DIR)/rtl.log
+REVD_TB_STAMP := $(REVD_SOURCE_DIR)/tb.log
+
+$(REVD_SOURCE_DIR)/rtl_inputs.sha256: FORCE
+	$(call content_hash,$@,$(sort $(wildcard rtl/*.sv)) eco/revb_rtl.patch eco/revc_rtl.patch eco/revd_rtl.patch,)
+
+$(REVD_RTL_STAMP): $(REVD_SOURCE_DIR)/rtl_inputs.sha256
+	rm -rf $(REVD_SOURCE_DIR)/rtl
+	cp -r rtl $(REVD_SOURCE_DIR)/rtl
+	patch -p1 --no-backup-if-mismatch -d $(REVD_SOURCE_DIR) < eco/revb_rtl.patch | tee $@.new
+	patch -p1 --no-backup-if-mismatch -d $(REVD_SOURCE_DIR) < eco/revc_rtl.patch | tee -a $@.new
+	patch -p1 --no-backup-if-mismatch -d $(REVD_SOURCE_DIR) < eco/revd_rtl.patch | tee -a $@.new
+	mv $@.new $@
+
+$(REVD_SOURCE_DIR)/tb_inputs.sha256: FORCE
+	$(call content_hash,$@,tb/bvhb_tb.sv eco/revb_tb.patch eco/revc_tb.patch eco/revd_tb.patch,)
+
+$(REVD_TB_STAMP): $(REVD_SOURCE_DIR)/tb_inputs.sha256
+	rm -rf $(REVD_SOURCE_DIR)/tb
+	mkdir -p $(REVD_SOURCE_DIR)/tb
+	cp tb/bvhb_tb.sv $(REVD_SOURCE_DIR)/tb/
+	patch -p1 --no-backup-if-mismatch -d $(REVD_SOURCE_DIR) < eco/revb_tb.patch | tee $@.new
+	patch -p1 --no-backup-if-mismatch -d $(REVD_SOURCE_DIR) < eco/revc_tb.patch | tee -a $@.new
+	patch -p1 --no-backup-if-mismatch -d $(REVD_SOURCE_DIR) < eco/revd_tb.patch | tee -a $@.new
+	mv $@.new $@
+
+.PHONY: revd-sources revd-rtl
+revd-rtl: $(REVD_RTL_STAMP)
+revd-sources: $(REVD_RTL_STAMP) $(REVD_TB_STAMP)
 
 # Liberty of the slow corner
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -385,7 +418,7 @@ ci:
 	    revc_unit=tests/unit/run_revc.sh"
 
 # Rebuild every level, frozen, ECO, the 1,200 MHz grade, the compact derivative and
-# revisions B and C, to GDS and the hand-off views, then run each level's sign-off
+# revisions B, C and D, to GDS and the hand-off views, then run each level's sign-off
 # configuration and own checks
 # SIGNOFF_FLAGS=--release makes every sign-off run the release gate, and
 # SIGNOFF_LEVELS names a part of the levels, which are built in this order whatever
@@ -396,12 +429,12 @@ SIGNOFF_FLAGS ?=
 # Sign-off runs at once
 # Five at once ran out of the machine's 48 GB, and two were killed; three leave room.
 SIGNOFF_AT_ONCE ?= 3
-SIGNOFF_ORDER := frozen eco grade compact revb revc
+SIGNOFF_ORDER := frozen eco grade compact revb revc revd
 SIGNOFF_LEVELS ?= $(SIGNOFF_ORDER)
 FINAL_NETLIST := $(ORFS_RESULTS)/6_final.v
 GRADE_ECO := build/bvhb_1200/eco/bvhb_1200_eco
 ifneq ($(filter-out $(SIGNOFF_ORDER),$(SIGNOFF_LEVELS)),)
-$(error SIGNOFF_LEVELS takes frozen, eco, grade, compact, revb and revc, not '$(SIGNOFF_LEVELS)')
+$(error SIGNOFF_LEVELS takes frozen, eco, grade, compact, revb, revc and revd, not '$(SIGNOFF_LEVELS)')
 endif
 
 # Layout and views of each level
@@ -414,12 +447,14 @@ SIGNOFF_LAYOUT_grade := grade-eco
 SIGNOFF_LAYOUT_compact := compact-eco
 SIGNOFF_LAYOUT_revb := revb revb-sources
 SIGNOFF_LAYOUT_revc := revc revc-sources
+SIGNOFF_LAYOUT_revd := revd-eco revd-sources
 SIGNOFF_VIEWS_frozen := views
 SIGNOFF_VIEWS_eco := views-eco
 SIGNOFF_VIEWS_grade := views-grade
 SIGNOFF_VIEWS_compact := views-compact
 SIGNOFF_VIEWS_revb := views-revb
 SIGNOFF_VIEWS_revc := views-revc
+SIGNOFF_VIEWS_revd := views-revd
 SIGNOFF_VIEWS_LOGS := build/signoff_views
 
 # Sign-off and own checks of each level, one lane each
@@ -489,6 +524,25 @@ SIGNOFF_LANE_revc := revc_signoff=signoff run signoff/$(DESIGN)_revc.toml $(SIGN
   revc_layers=$(MAKE) revc-layers-selftest ;; \
   revc_start_def=$(MAKE) start-def-revc
 
+# Revision D's checks read its results likewise; the power report reads its sign-off run's.
+SIGNOFF_LANE_revd := revd_signoff=signoff run signoff/$(DESIGN)_revd.toml $(SIGNOFF_FLAGS) -j 5 --out $(SIGNOFF_OUT)_revd ;; \
+  revd_power=$(MAKE) power-report-revd power-report-selftest ;; \
+  revd_reset_xcheck=$(MAKE) revd-sources && env XCHECK_BUILD=build/tb/xcheck_revd XCHECK_RTL_DIR=$(REVD_SOURCE_DIR)/rtl \
+    XCHECK_DESIGN=eco/revd_design.json XCHECK_MODELS=tests/unit/tie_cell_model.sv tests/xcheck/run.sh ;; \
+  revd_unit=tests/unit/run_revd.sh ;; \
+  revd_bench=tests/revd/run.sh all ;; \
+  revd_compare=tests/revd/compare.sh all ;; \
+  revd_compare_selftest=tests/revd/compare.sh selftest ;; \
+  revd_scan_shift=$(MAKE) scan-sim-revd ;; \
+  revd_test_enables=$(MAKE) test-enables-revd ;; \
+  revd_spares=$(MAKE) spares-check-revd spares-check-selftest ;; \
+  revd_banned_cells=$(MAKE) banned-cells-revd banned-cells-selftest ;; \
+  revd_vt_share=$(MAKE) vt-share-revd ;; \
+  revd_floorplan=$(MAKE) floorplan-check-revd ;; \
+  revd_loops=$(MAKE) loops-revd loops-revd-selftest ;; \
+  revd_enables=$(MAKE) enables-revd enables-revd-selftest ;; \
+  revd_clock=$(MAKE) clock-check-revd ;; \
+  revd_pin_order=$(MAKE) pin-order-revd
 .PHONY: signoff
 signoff:
 	@echo "signoff: levels $(SIGNOFF_LEVELS)"
