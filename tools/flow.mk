@@ -38,6 +38,13 @@ FLOW_SOURCES += flow/config_compact.mk $(ECO_KIT)
 FLOW_CONFIG := flow/config_compact.mk
 FLOW_PLATFORM := $(abspath build/eco/kit/platform)
 endif
+# Revision D keeps the block's floorplan and constraints, adds spare cells after
+# global placement, and runs on the updated kit from placement on
+ifeq ($(VARIANT),revd)
+FLOW_SOURCES += flow/config_revd.mk $(ECO_KIT)
+FLOW_CONFIG := flow/config_revd.mk
+FLOW_PLATFORM := $(abspath build/eco/kit/platform)
+endif
 CTS_SOURCES := flow/cts_setup.tcl flow/cts_repair.tcl flow/clock_arrival.tcl flow/stage_report.tcl
 ifneq ($(VARIANT),)
 CTS_SOURCES += flow/cts_repair_1200.tcl flow/macro_clock_buffers.tcl
@@ -45,7 +52,8 @@ endif
 GRT_SOURCES := flow/global_route_setup.tcl flow/grt_report.tcl
 FINAL_SOURCES := flow/final_report.tcl flow/final_report_rc.tcl
 PLACE_SOURCES := $(FLOW_SOURCES) flow/floorplan.tcl flow/floorplan_dont_use.tcl flow/pdn.tcl flow/pins.tcl \
-  flow/report_place.tcl flow/scan_stitch.tcl flow/scan_swap.tcl $(if $(filter compact,$(VARIANT)),flow/floorplan_compact.tcl)
+  flow/report_place.tcl flow/scan_stitch.tcl flow/scan_swap.tcl $(if $(filter compact,$(VARIANT)),flow/floorplan_compact.tcl) \
+  $(if $(filter revd,$(VARIANT)),flow/revd_global_place.tcl flow/gate_places.tcl flow/spares.tcl)
 FLOW_SDC := $(BVHB_BUILD)/flow.sdc
 
 # The netlist comes from synthesis, so the flow's own synthesis only copies it.

@@ -32,7 +32,7 @@ $(SYNTH_LIB_DIR)/%.lib: $(LIB_SOURCE_DIR)/%.lib
 # Hash the synthesis inputs
 SYNTH_INPUTS := tools/synth.tcl tools/check_synth_log.sh $(RTL_FILES) $(SYNTH_SDC_FILES) $(SYNTH_LIBS)
 
-$(SYNTH_DIR)/inputs.sha256: FORCE $(if $(filter revb,$(VARIANT)),$(REVB_RTL_STAMP))$(if $(filter revc,$(VARIANT)),$(REVC_RTL_STAMP)) | $(SYNTH_LIBS)
+$(SYNTH_DIR)/inputs.sha256: FORCE $(if $(filter revb,$(VARIANT)),$(REVB_RTL_STAMP))$(if $(filter revc,$(VARIANT)),$(REVC_RTL_STAMP))$(if $(filter revd,$(VARIANT)),$(REVD_RTL_STAMP)) | $(SYNTH_LIBS)
 	$(call content_hash,$@,$(SYNTH_INPUTS),gatesyn $(shell gatesyn --version 2>/dev/null) threads=$(THREADS) width=$(MERGE_WIDTH) rtl=$(RTL_FILES)$(if $(VARIANT), thresholds=$(SYNTH_THRESHOLDS)))
 
 # Synthesize, then fail on any constraint that matched nothing or left an endpoint untimed
