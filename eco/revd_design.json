@@ -69,7 +69,9 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=ahb",
-      "+test=errors"
+      "+test=errors",
+      "+test=long_run",
+      "+test=clear_completion"
     ]
   },
   "spec": "doc/specification.rst",
