@@ -1,0 +1,160 @@
+#!/bin/sh
+# Revision D bench runs on the patched RTL
+# Usage: tests/revd/run.sh [all]
+set -eu
+if [ $# -gt 1 ] || { [ $# -eq 1 ] && [ "$1" != "all" ]; }; then
+  echo "usage: tests/revd/run.sh [all]"
+  exit 2
+fi
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+build=build/revd_tests
+rm -rf "$build"
+mkdir -p "$build"
+
+# Patch copies of both revisions and of the bench
+tests/revd/sources.sh "$build"
+revc_files=$(cat "$build/revc/files.txt")
+revd_files=$(cat "$build/revd/files.txt")
+models="tb/models/fakeram7_128x64.sv tb/models/fakeram_256x64.sv tests/unit/clock_gate_model.sv tests/unit/tie_cell_model.sv"
+bench="$build/bench/tb/bvhb_tb.sv"
+
+# Choose the runs
+if [ "${1:-}" = "all" ]; then
+  python3 -c '
+import json, sys
+runs = json.load(open("eco/revd_design.json"))["bench"]["plusargs"]
+for run in ("+test=long_run", "+test=clear_completion"):
+    if run not in runs:
+        print(f"revd: {run} is not listed in eco/revd_design.json, so it is added here", flush=True)
+        runs.append(run)
+open(sys.argv[1], "w").write("\n".join(runs) + "\n")
+' "$build/runs.txt"
+else
+  printf '%s\n' "+test=ahb" "+test=core_reset" "+test=fabric_reset" "+test=random +seed=1" "+test=long_run" \
+    "+test=clear_completion" > "$build/runs.txt"
+fi
+
+# Run the patched bench on the patched RTL
+failed=0
+count=0
+while IFS= read -r plusargs; do
+  count=$((count + 1))
+  log="$build/run_$count.log"
+  echo "revd: patched bench $plusargs"
+  start=$(date +%s)
+  if SIM_THREADS=2 timeout 1200 tools/simulate.sh bvhb_tb "$build/revd/rtl" $revd_files $models "$bench" \
+      $plusargs > "$log" 2>&1 \
+      && grep -q "^BENCH PASS" "$log" && ! grep -q "^ERROR" "$log"; then
+    echo "revd: $plusargs passed in $(($(date +%s) - start)) s ($(grep -c ' done, latency' "$log") chunks," \
+      "$(grep -c '^fabric: status checked' "$log") status checks, $(grep -c '^core: chunk stack reaches 31' "$log")" \
+      "full stacks$(grep '^FIGURE latency_cycles' "$log" | sed 's/^FIGURE latency_cycles /, full-chunk latency /'))"
+    grep "^fabric: completions inside the clear window" "$log" || true
+  else
+    tail -n 10 "$log"
+    echo "revd: $plusargs FAILED (log $log)"
+    failed=$((failed + 1))
+  fi
+done < "$build/runs.txt"
+
+# Run a bench that must fail with every listed kind of error and no other
+# Each kind is an extended regular expression on the text after "ERROR at ... ns: ".
+expect_failure() {
+  name=$1
+  library=$2
+  files=$3
+  bench_file=$4
+  plusargs=$5
+  shift 5
+  log="$build/$name.log"
+  echo "revd: $name $plusargs, which must fail"
+  if SIM_THREADS=2 timeout 1200 tools/simulate.sh bvhb_tb "$library" $files $models "$bench_file" $plusargs \
+      > "$log" 2>&1; then
+    echo "revd: $name passed (log $log)"
+    return 1
+  fi
+  if ! grep -q "^BENCH FAIL" "$log"; then
+    tail -n 10 "$log"
+    echo "revd: $name failed without the bench's verdict (log $log)"
+    return 1
+  fi
+  grep "^ERROR at " "$log" | sed 's/^ERROR at [0-9.]* ns: //' > "$build/$name.errors" || true
+  cp "$build/$name.errors" "$build/$name.other"
+  for kind in "$@"; do
+    if ! grep -E -m 1 "^($kind)" "$build/$name.errors"; then
+      tail -n 10 "$log"
+      echo "revd: $name failed without an error of the kind '$kind' (log $log)"
+      return 1
+    fi
+    grep -E -v "^($kind)" "$build/$name.other" > "$build/$name.other.new" || true
+    mv "$build/$name.other.new" "$build/$name.other"
+  done
+  if [ -s "$build/$name.other" ]; then
+    head -n 5 "$build/$name.other"
+    echo "revd: $name also failed other checks (log $log)"
+    return 1
+  fi
+  echo "revd: $name fails as it must ($(wc -l < "$build/$name.errors") errors)"
+}
+
+# Run the locked bench on revision D, and revision D's bench on revision C
+# Both runs stop at their twentieth error, before the first clear of +test=ahb, so every error
+# must be a STATUS read with the other revision's number.
+if ! expect_failure locked_bench_on_revd "$build/revd/rtl" "$revd_files" tb/bvhb_tb.sv +test=ahb \
+    "STATUS read 03"; then
+  failed=$((failed + 1))
+fi
+if ! expect_failure revd_bench_on_revc "$build/revc/rtl" "$revc_files" "$bench" +test=ahb "STATUS read 02"; then
+  failed=$((failed + 1))
+fi
+
+# Run revision D's bench on a copy of its RTL with MERGE_WIDTH 4, whose full chunks take longer
+mkdir -p "$build/width_four"
+cp -r "$build/revd/rtl" "$build/width_four/rtl"
+sed -i 's/^  parameter int MERGE_WIDTH = 8$/  parameter int MERGE_WIDTH = 4/' "$build/width_four/rtl/bvhb.sv"
+width_files=$(echo "$revd_files" | sed "s#$build/revd/rtl#$build/width_four/rtl#g")
+if ! grep -q "^  parameter int MERGE_WIDTH = 4$" "$build/width_four/rtl/bvhb.sv"; then
+  echo "revd: the copy with MERGE_WIDTH 4 was not made"
+  failed=$((failed + 1))
+elif ! expect_failure width_four "$build/width_four/rtl" "$width_files" "$bench" +test=sorted \
+    "full-chunk latency [0-9]+, expected 3101" "full-chunk latency [0-9]+ above 3200"; then
+  failed=$((failed + 1))
+fi
+
+# Start the clear sweep after the completion's window
+# Writes from 4 cycles ahead land after the completion, so no completion meets a clear.
+if ! expect_failure clear_after_window "$build/revd/rtl" "$revd_files" "$bench" \
+    "+test=clear_completion +clear_lead=4" "clears met 0 counted and 0 lost completions"; then
+  failed=$((failed + 1))
+fi
+checks=$((count + 4))
+
+# Run the checks of revisions B and C from a view of the checkout whose build folder is ours
+# Their scripts empty build/revb_tests and build/revc_tests, which their own lanes may be using.
+# rtl/ and tb/ are copied, not linked, because those scripts copy them and patch the copies.
+view="$build/checkout"
+mkdir -p "$view/tests" "$view/build"
+cp -r rtl tb "$view/"
+for entry in eco tools design.json; do
+  ln -s "$root/$entry" "$view/$entry"
+done
+for folder in revb revc unit; do
+  ln -s "$root/tests/$folder" "$view/tests/$folder"
+done
+for revision in revb revc; do
+  echo "revd: tests/$revision/run.sh ${1:-}"
+  if "$view/tests/$revision/run.sh" ${1:-} > "$build/$revision.log" 2>&1; then
+    tail -n 1 "$build/$revision.log"
+  else
+    tail -n 10 "$build/$revision.log"
+    echo "revd: tests/$revision/run.sh FAILED (log $build/$revision.log)"
+    failed=$((failed + 1))
+  fi
+  checks=$((checks + 1))
+done
+
+if [ "$failed" -ne 0 ]; then
+  echo "revd: FAIL, $failed of $checks checks"
+  exit 1
+fi
+echo "revd: PASS, $count patched runs, four failing cases and the checks of revisions B and C"
