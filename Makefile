@@ -377,7 +377,137 @@ spares-check-selftest:
 	$(call spares_refused,far,tests/cases/spares_good.def,tied,^check: a spare group within 10 um of every register .*FAIL,a register 75 um from the nearest group,--reach-um 10)
 	@echo "spares-check-selftest: PASS, both clock policies passed and eight bad cases were refused for their own reasons"
 
-# Checks of a landing, in seven lanes side by side
+# Own checks of revision D that read its results
+# None starts the layout; revd_need and the result names come from tools/revd_checks.mk.
+# Every clock gate's test enable on scan_en
+.PHONY: test-enables-revd test-enables-selftest
+test-enables-revd: test-enables-selftest
+	$(call revd_need,test-enables-revd,$(REVD_DEF))
+	$(PYTHON) scripts/check_test_enables.py --min-gates $(REVD_MIN_GATES) $(REVD_DEF)
+
+# Show that the check refuses a gate tied off and a gate on the inverted scan enable
+test-enables-selftest:
+	@mkdir -p $(REVD_CHECKS_DIR)
+	$(PYTHON) scripts/check_test_enables.py tests/cases/test_enables_good.def > $(REVD_CHECKS_DIR)/test_enables_good.log || \
+	  { cat $(REVD_CHECKS_DIR)/test_enables_good.log; echo "test-enables-selftest: FAIL, tests/cases/test_enables_good.def was refused"; exit 1; }
+	@for case in tied inverted; do \
+	  if $(PYTHON) scripts/check_test_enables.py tests/cases/test_enables_$$case.def > $(REVD_CHECKS_DIR)/test_enables_$$case.log; then \
+	    echo "test-enables-selftest: FAIL, tests/cases/test_enables_$$case.def passed"; exit 1; fi; \
+	  grep -q "^test-enables: u_queue_gate SE from" $(REVD_CHECKS_DIR)/test_enables_$$case.log || \
+	    { cat $(REVD_CHECKS_DIR)/test_enables_$$case.log; echo "test-enables-selftest: FAIL, the $$case case failed for another reason"; exit 1; }; \
+	done
+	@echo "test-enables-selftest: PASS, a gate on a tie cell and a gate on the inverted scan enable were refused"
+
+# The clock gates that revision D holds: the block's nine and its own 59
+REVD_MIN_GATES ?= 68
+
+# Banned cells of the netlist and SLVT share, the spares counted apart
+.PHONY: banned-cells-revd vt-share-revd
+banned-cells-revd:
+	$(call revd_need,banned-cells-revd,$(REVD_NETLIST))
+	$(PYTHON) scripts/count_banned_cells.py --spares '$(REVD_SPARES)' $(REVD_NETLIST)
+
+vt-share-revd:
+	$(call revd_need,vt-share-revd,$(REVD_DEF))
+	@mkdir -p $(REVD_CHECKS_DIR)
+	@if $(PYTHON) scripts/check_vt_share.py tests/cases/vt_share_over.v > $(REVD_CHECKS_DIR)/vt_share_over.log; then \
+	  echo "vt-share-revd: FAIL, tests/cases/vt_share_over.v was not refused"; exit 1; fi
+	@echo "vt-share-revd: tests/cases/vt_share_over.v refused, $$(tail -n 1 $(REVD_CHECKS_DIR)/vt_share_over.log)"
+	$(PYTHON) scripts/check_vt_share.py --spares '$(REVD_SPARES)' $(REVD_DEF)
+
+# Pins at release 1.0's positions, and the frozen block's floorplan
+.PHONY: pin-order-revd floorplan-check-revd
+pin-order-revd:
+	$(call revd_need,pin-order-revd,$(REVD_DEF))
+	$(MAKE) --no-print-directory pin-order pin-order-selftest PIN_ORDER_DEF=$(REVD_DEF) PIN_ORDER_LAYOUT= \
+	  PIN_ORDER_DIR=$(REVD_CHECKS_DIR)/pins
+
+# The outline is the frozen block's. Revision D's clock gates replace the enable multiplexers
+# of the gated banks, so its netlist starts at 50.5% of the core, not at the 53% that sized
+# the outline, and its spare flip-flops stay out of scan.
+REVD_START_UTILIZATION := 50.5
+floorplan-check-revd:
+	$(call revd_need,floorplan-check-revd,build/bvhb_revd/place/bvhb.def build/bvhb_revd/place/bvhb_floorplan.def)
+	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --utilization-target $(REVD_START_UTILIZATION) --spares '$(REVD_SPARES)' \
+	  --floorplan build/bvhb_revd/place/bvhb_floorplan.def \
+	  build/bvhb_revd/place/bvhb.def
+
+# Show that the check refuses revision D's start against the frozen block's 53%, and its spare flip-flops counted as registers
+.PHONY: floorplan-check-revd-selftest
+floorplan-check-revd-selftest:
+	$(call revd_need,floorplan-check-revd-selftest,build/bvhb_revd/place/bvhb.def build/bvhb_revd/place/bvhb_floorplan.def)
+	@mkdir -p $(REVD_CHECKS_DIR)
+	@if $(PYTHON) scripts/check_floorplan.py --config flow/config.mk --spares '$(REVD_SPARES)' --floorplan build/bvhb_revd/place/bvhb_floorplan.def \
+	  build/bvhb_revd/place/bvhb.def > $(REVD_CHECKS_DIR)/floorplan_53.log 2>&1; then \
+	  echo "floorplan-check-revd-selftest: FAIL, a 53% target passed"; exit 1; fi
+	@grep -q "^check: utilization at the start .*FAIL" $(REVD_CHECKS_DIR)/floorplan_53.log || \
+	  { echo "floorplan-check-revd-selftest: FAIL, the 53% target failed for another reason"; exit 1; }
+	@if $(PYTHON) scripts/check_floorplan.py --config flow/config.mk --utilization-target $(REVD_START_UTILIZATION) \
+	  --floorplan build/bvhb_revd/place/bvhb_floorplan.def build/bvhb_revd/place/bvhb.def > $(REVD_CHECKS_DIR)/floorplan_spares.log 2>&1; then \
+	  echo "floorplan-check-revd-selftest: FAIL, spare flip-flops passed as registers without scan"; exit 1; fi
+	@grep -q "^check: every register a scan flop .*FAIL .*spare_" $(REVD_CHECKS_DIR)/floorplan_spares.log || \
+	  { echo "floorplan-check-revd-selftest: FAIL, the spares case failed for another reason"; exit 1; }
+	@echo "floorplan-check-revd-selftest: PASS, the frozen block's 53% start and spare flip-flops without scan were refused"
+
+# Spare cells at revision B's capacity, the fab_clk group on its own clock
+.PHONY: spares-check-revd spares-check-revd-selftest
+spares-check-revd:
+	$(call revd_need,spares-check-revd,$(REVD_DEF))
+	$(PYTHON) scripts/check_spares.py --flop-clock leaf --clock-of '^spare_[a-z]+_90_=fab_clk' --reach-um $(SPARES_REACH_UM) $(REVD_DEF)
+
+# Show that the check refuses a spare flop of the fab_clk group that hangs on core_clk
+spares-check-revd-selftest:
+	@mkdir -p $(REVD_CHECKS_DIR)
+	@if $(PYTHON) scripts/check_spares.py --flop-clock leaf --clock-of '^spare_west_0_=fab_clk' tests/cases/spares_leaf.def \
+	  > $(REVD_CHECKS_DIR)/spares_fabric_on_core.log 2>&1; then \
+	  echo "spares-check-revd-selftest: FAIL, a fab_clk spare flop on core_clk passed"; exit 1; fi
+	@grep -q "^check: spare flop clocks leaf .*FAIL .*not on the fab_clk tree" $(REVD_CHECKS_DIR)/spares_fabric_on_core.log || \
+	  { tail -n 4 $(REVD_CHECKS_DIR)/spares_fabric_on_core.log; echo "spares-check-revd-selftest: FAIL, the case failed for another reason"; exit 1; }
+	@echo "spares-check-revd-selftest: PASS, a fab_clk spare flop on core_clk was refused"
+
+# Power of revision D's sign-off run by kind and by unit, and of revision C's where it is built
+POWER_REPORT_DIR := build/power
+.PHONY: power-report-revd power-report-selftest
+power-report-revd:
+	$(call revd_need,power-report-revd,$(SIGNOFF_OUT)_revd/power/instances.tsv $(SIGNOFF_OUT)_revd/report.json $(REVD_DEF))
+	@mkdir -p $(POWER_REPORT_DIR)
+	$(PYTHON) scripts/power_report.py --report $(SIGNOFF_OUT)_revd/report.json --def $(REVD_DEF) \
+	  --json $(POWER_REPORT_DIR)/power_revd.json --tsv $(POWER_REPORT_DIR)/power_revd.tsv $(SIGNOFF_OUT)_revd/power/instances.tsv
+
+# Show that the report refuses each damaged table and sums a known one
+power-report-selftest:
+	$(PYTHON) scripts/power_report.py --selftest
+
+# Revision D's clock gates: the flip-flops behind each, its duty on the workload and the power it saves
+# The measured table needs revision D's sign-off run and revision C's, whose power tables it compares.
+BANKS_DIR := build/banks
+.PHONY: gated-banks gated-banks-selftest revd-image
+gated-banks:
+	$(call revd_need,gated-banks,$(REVD_DEF) $(SIGNOFF_OUT)_revd/activity/activity.tcl $(SIGNOFF_OUT)_revd/power/instances.tsv \
+	  $(SIGNOFF_OUT)_revc/power/instances.tsv build/revc/bvhb_revc.def)
+	@mkdir -p $(BANKS_DIR)
+	$(PYTHON) scripts/gated_banks.py build/bvhb_revd/synth/bvhb.v --registers build/bvhb_revd/synth/registers.tsv \
+	  --tsv $(BANKS_DIR)/synth_banks.tsv > $(BANKS_DIR)/synth_banks.txt
+	$(PYTHON) scripts/gated_banks.py $(REVD_DEF) --registers build/bvhb_revd/synth/registers.tsv \
+	  --activity $(SIGNOFF_OUT)_revd/activity/activity.tcl --power-d $(SIGNOFF_OUT)_revd/power/instances.tsv \
+	  --power-c $(SIGNOFF_OUT)_revc/power/instances.tsv --def-c build/revc/bvhb_revc.def \
+	  --tsv $(BANKS_DIR)/revd_banks.tsv | tee $(BANKS_DIR)/revd_banks.txt
+
+gated-banks-selftest:
+	$(PYTHON) scripts/gated_banks.py --selftest
+
+# Draw revision D's flip-flops coloured by the clock gate that clocks them
+revd-image:
+	$(call revd_need,revd-image,$(REVD_DEF))
+	@mkdir -p $(BANKS_DIR)
+	rm -f $(BANKS_DIR)/gated_sinks.png
+	cd $(BANKS_DIR) && QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) REVD_IMAGE_DEF=$(abspath $(REVD_DEF)) \
+	  REVD_IMAGE_OUT=$(abspath $(BANKS_DIR))/gated_sinks.png \
+	  timeout 600 $(OPENROAD) -exit -no_splash -threads $(IMAGE_THREADS) $(abspath flow/gated_sinks_image.tcl) < /dev/null
+	@test -s $(BANKS_DIR)/gated_sinks.png || { echo "revd-image: no picture written" >&2; exit 1; }
+	convert $(BANKS_DIR)/gated_sinks.png -resize 1000x -colors 32 $(BANKS_DIR)/gated_sinks.png
+
+# Checks of a landing, in nine lanes side by side
 CI_SIGNOFF_OUT := build/signoff/ci
 CI_FUNCTION := lock,design,bench,coverage,mutants
 # The grade and the derivative share the updated kit, which is generated first.
@@ -415,7 +545,15 @@ ci:
 	    revb_unit=tests/unit/run_revb.sh" \
 	  --lane "revc_sources=$(MAKE) revc-sources ;; \
 	    revc_bench=tests/revc/run.sh ;; \
-	    revc_unit=tests/unit/run_revc.sh"
+	    revc_unit=tests/unit/run_revc.sh" \
+	  --lane "revd_sources=$(MAKE) revd-sources ;; \
+	    revd_synth=$(MAKE) synth VARIANT=revd ;; \
+	    revd_banned_cells=$(MAKE) banned-cells VARIANT=revd ;; \
+	    revd_place=$(MAKE) place VARIANT=revd ;; \
+	    revd_early=signoff run signoff/$(DESIGN)_revd.toml --early build/bvhb_revd/place/bvhb.def -j 4 --out $(CI_SIGNOFF_OUT)/early_revd" \
+	  --lane "revd_compare=tests/revd/compare.sh ;; \
+	    revd_compare_selftest=tests/revd/compare.sh selftest ;; \
+	    revd_unit=tests/unit/run_revd.sh"
 
 # Rebuild every level, frozen, ECO, the 1,200 MHz grade, the compact derivative and
 # revisions B, C and D, to GDS and the hand-off views, then run each level's sign-off
@@ -535,10 +673,10 @@ SIGNOFF_LANE_revd := revd_signoff=signoff run signoff/$(DESIGN)_revd.toml $(SIGN
   revd_compare_selftest=tests/revd/compare.sh selftest ;; \
   revd_scan_shift=$(MAKE) scan-sim-revd ;; \
   revd_test_enables=$(MAKE) test-enables-revd ;; \
-  revd_spares=$(MAKE) spares-check-revd spares-check-selftest ;; \
+  revd_spares=$(MAKE) spares-check-revd spares-check-revd-selftest spares-check-selftest ;; \
   revd_banned_cells=$(MAKE) banned-cells-revd banned-cells-selftest ;; \
   revd_vt_share=$(MAKE) vt-share-revd ;; \
-  revd_floorplan=$(MAKE) floorplan-check-revd ;; \
+  revd_floorplan=$(MAKE) floorplan-check-revd floorplan-check-revd-selftest ;; \
   revd_loops=$(MAKE) loops-revd loops-revd-selftest ;; \
   revd_enables=$(MAKE) enables-revd enables-revd-selftest ;; \
   revd_clock=$(MAKE) clock-check-revd ;; \

@@ -19,3 +19,6 @@ export POST_CTS_TCL = $(FLOW_DIR)cts_repair_1200.tcl
 export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export FABRIC_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export FABRIC_CLOCK_TOLERANCE_PS = 8
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)revd_global_route_setup.tcl

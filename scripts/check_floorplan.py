@@ -35,6 +35,7 @@ MIN_CHANNEL = 5.0
 STACK_GAP = 0.432
 NARROW_GAP = 10.0
 UTILIZATION_TOLERANCE = 1.5
+SPARES = None
 CHAINS = {"core_clk": 15, "fab_clk": 1}
 SKIPPED_MASTERS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
@@ -392,7 +393,8 @@ def check_chains(checker, design):
         len(fractional), (": " + " ".join(fractional[:4])) if fractional else ""))
 
     flops = {name for name, entry in components.items() if entry["master"].startswith("SDF")}
-    plain = [name for name, entry in components.items() if re.match(r"^(DFF|DHL|DLL)", entry["master"])]
+    plain = [name for name, entry in components.items() if re.match(r"^(DFF|DHL|DLL)", entry["master"])
+             and not (SPARES and SPARES.search(name))]
     checker.report("every register a scan flop", bool(flops) and not plain, "%d scan flops, %d without scan%s" % (
         len(flops), len(plain), (": " + " ".join(plain[:3])) if plain else ""))
 
@@ -450,7 +452,13 @@ def main():
                         help="the released block's columns at planned x, or the compact derivative's sized columns")
     parser.add_argument("--floorplan", help="DEF written after the floorplan, for the starting utilization")
     parser.add_argument("--lef-dir", default=PLATFORM_LEF_DIR)
+    parser.add_argument("--utilization-target", type=float,
+                        help="starting utilization in percent, in place of the settings' UTILIZATION_TARGET")
+    parser.add_argument("--spares", metavar="PATTERN",
+                        help="regular expression on the names of spare cells, whose plain flip-flops stay out of scan")
     args = parser.parse_args()
+    global SPARES
+    SPARES = re.compile(args.spares) if args.spares else None
 
     checker = Checker()
     try:
@@ -468,7 +476,8 @@ def main():
         check_outline(checker, design, die, core)
         if floorplan is None:
             checker.report("utilization at the start", False, "no floorplan DEF given")
-        check_utilization(checker, floorplan, design, sizes, core, float(config.get("UTILIZATION_TARGET", "nan")))
+        check_utilization(checker, floorplan, design, sizes, core, args.utilization_target
+                          if args.utilization_target is not None else float(config.get("UTILIZATION_TARGET", "nan")))
         halo = (float(config.get("MACRO_ROWS_HALO_X", "0")), float(config.get("MACRO_ROWS_HALO_Y", "0")))
         if args.plan == "compact":
             check_macros(checker, design, sizes, core, halo, COMPACT_COLUMNS, float(config["EMITTER_MIN_WIDTH"]))
