@@ -50,6 +50,9 @@ ifneq ($(VARIANT),)
 CTS_SOURCES += flow/cts_repair_1200.tcl flow/macro_clock_buffers.tcl
 endif
 GRT_SOURCES := flow/global_route_setup.tcl flow/grt_report.tcl
+ifeq ($(VARIANT),revd)
+GRT_SOURCES += flow/revd_global_route_setup.tcl
+endif
 FINAL_SOURCES := flow/final_report.tcl flow/final_report_rc.tcl
 PLACE_SOURCES := $(FLOW_SOURCES) flow/floorplan.tcl flow/floorplan_dont_use.tcl flow/pdn.tcl flow/pins.tcl \
   flow/report_place.tcl flow/scan_stitch.tcl flow/scan_swap.tcl $(if $(filter compact,$(VARIANT)),flow/floorplan_compact.tcl) \
