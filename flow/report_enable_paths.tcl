@@ -16,7 +16,7 @@ if {[llength $gates] == 0} {
 }
 set short 0
 set report [open $::env(ENABLES_REPORT) w]
-puts $report "gate\tslack_ps\tstartpoint\tsinks"
+puts $report "gate\tslack_ps\tstartpoint"
 foreach gate $gates {
   set gate_name [get_full_name $gate]
   set enable [get_pins $gate_name/ENA]
@@ -30,10 +30,9 @@ foreach gate $gates {
   set slack [format "%.1f" [get_property $path slack]]
   set start [get_property $path startpoint]
   set startpoint [get_full_name $start]
-  set sinks [llength [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $gate_name/GCLK]] -filter "direction == input"]]
-  puts $report "$gate_name\t$slack\t$startpoint\t$sinks"
-  puts "enables: $gate_name slack $slack ps from $startpoint, $sinks sinks"
-  if {[get_property $start object_type] eq "Port"} {
+  puts $report "$gate_name\t$slack\t$startpoint"
+  puts "enables: $gate_name slack $slack ps from $startpoint"
+  if {[llength [get_ports -quiet $startpoint]]} {
     puts "enables: FAIL, $gate_name's enable starts at the input port $startpoint"
     incr short
   }
