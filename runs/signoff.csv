@@ -101,3 +101,22 @@ bvhb_revc,setup_slack_ns,0.016365
 bvhb_revc,synth_cells,44689
 bvhb_revc,timed_endpoints,53700
 bvhb_revc,wire_length_um,359733
+bvhb_revd,bench_chunk_cycles,3613
+bvhb_revd,bench_latency_cycles,3101
+bvhb_revd,bench_latency_spread_cycles,0
+bvhb_revd,cell_area_um2,8249.42
+bvhb_revd,core_area_um2,25719.1
+bvhb_revd,die_area_um2,26458.6
+bvhb_revd,excepted_endpoints,256
+bvhb_revd,exceptions,12
+bvhb_revd,hold_slack_ns,0.011567
+bvhb_revd,latency_across_runs_cycles,0
+bvhb_revd,latency_as_revision_c_cycles,3101
+bvhb_revd,logic_power_mw,9.83772
+bvhb_revd,max_delays_ns,0.909
+bvhb_revd,period_ns,0.909
+bvhb_revd,power_mw,75.7887
+bvhb_revd,setup_slack_ns,0.025197
+bvhb_revd,synth_cells,39312
+bvhb_revd,timed_endpoints,53808
+bvhb_revd,wire_length_um,326280
