@@ -12,6 +12,7 @@ read_def $::env(REVD_IMAGE_DEF)
 # Kinds of gate with their name pattern, highlight group and legend colour
 # The viewer gives each of its eight highlight groups a fixed colour. The legend
 # repeats it, a little lighter for the dark groups so that it reads on black.
+# Flip-flops behind a phase gate alone, or behind no gate, are left grey.
 # Flip-flops take the kind of the nearest gate above them, so a flip-flop behind
 # a stack group gate is a stack flip-flop even though the emit phase gate is above it.
 set kinds {
@@ -20,9 +21,9 @@ set kinds {
   queues   {^u_merge\.u_queue_[ab]\.}                       2 #00ffff {merge queues}
   fetch    {^u_emitter\.u_fetch\.}                          3 #ff00ff {emitter fetch}
   store    {^u_(box_store|bitonic)\.}                       4 #ff0000 {box store and bitonic}
-  phase    {^u_(bitonic|merge|emit)_clock_gate\.}           5 #00c000 {phase gates only}
+  phase    {^u_(bitonic|merge|emit)_clock_gate\.}          -1 #808080 {phase gates only (grey)}
   other    {}                                               7 #5070ff {other gates}
-  ungated  {}                                               6 #b040b0 {ungated core_clk and fab_clk}
+  ungated  {}                                              -1 #808080 {no gate (grey)}
 }
 set flop_masters {^(DFF|SDF|DHL|DLL|ASYNC_DFF)}
 set buffer_masters {^(BUF|INV|CKINV|HB)}
@@ -105,7 +106,9 @@ proc draw_picture {} {
     set centre_y 0.0
     foreach sink $sinks {
       if {![[$sink getMaster] isBlock]} {
-        gui::highlight_inst [$sink getName] $group
+        if {$group >= 0} {
+          gui::highlight_inst [$sink getName] $group
+        }
         dict set gated [$sink getName] 1
         incr count($kind)
       }
@@ -132,13 +135,12 @@ proc draw_picture {} {
     lappend marks $gate_x $gate_y $colour
   }
 
-  # Colour the flip-flops that no gate clocks
-  # Spare flip-flops hang on the clock tree but are no part of the design, so they stay grey.
+  # Count the flip-flops that no gate clocks
+  # They stay grey with the other cells, and so do the spare flip-flops.
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[regexp $flop_masters [[$inst getMaster] getName]] && ![dict exists $gated $name]
         && ![string match spare_* $name]} {
-      gui::highlight_inst $name 6
       incr count(ungated)
     }
   }

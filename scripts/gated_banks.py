@@ -79,6 +79,24 @@ def register_name(instance):
     return instance[:cut] if cut > 0 else instance
 
 
+# Registers that revision D moved into blocks of their own, with their names in revision C
+RENAMED = (
+    (re.compile(r"^(u_emitter\.u_stack\.)g_group(\\?\[\d+\\?\])\.g_entry(\\?\[\d+\\?\])\.(level|position|child|box|count)"),
+     lambda match: f"{match.group(1)}stack_{match.group(4)}{match.group(3)}"),
+    (re.compile(r"^(u_emitter\.u_fetch\.)g_queue_entry(\\?\[\d+\\?\])\.(index|level|box)"),
+     lambda match: f"{match.group(1)}queue_{match.group(3)}{match.group(2)}"),
+)
+
+
+def revision_c_name(register):
+    """The name that a register of revision D had in revision C."""
+    for pattern, replace in RENAMED:
+        match = pattern.match(register)
+        if match:
+            return replace(match) + register[match.end():]
+    return register
+
+
 class Design:
     """Cells, nets and their connections, and the nets of the input ports."""
 
@@ -598,7 +616,7 @@ def measure_power(design, banks, power_d, design_c, power_c):
 
     unmatched = 0
     for name, bank in banks.items():
-        found = [flops_c.get(register_name(flop)) for flop in bank["flops"]]
+        found = [flops_c.get(revision_c_name(register_name(flop))) for flop in bank["flops"]]
         macros = [macro for macro in bank["macros"] if macro in shares_c]
         bank["unmatched"] = sum(1 for instance in found if instance is None) + len(bank["macros"]) - len(macros)
         unmatched += bank["unmatched"]
