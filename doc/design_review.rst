@@ -16,7 +16,12 @@ the review of release 1.2. Row 44 is finding 25 of the review of the
 revision C plan (specification, revision C), which read the requirements, the
 whole plan, the released interface, control and register RTL, revision B's
 patches and record, and revision B's routed netlist and DEF, and evaluated
-the counter's cones from the cells' functions.
+the counter's cones from the cells' functions. Rows 45 to 48 are findings 26
+to 29 of the review of the revision D plan (specification, revision D),
+which read the requirements, the whole plan, the released stack, clock gate
+wrapper and synthesis settings, revision C's patches, and the power reports
+of the frozen block and revision C from the release 1.4 rebuild, and
+modelled the stack's depth on random and clustered chunks.
 
 The revision C review also worked through the swap of the revision tie cells,
 the reset's priority over the clear, a clear pending across a core reset, the
@@ -556,3 +561,87 @@ merge unit test with the loop copy of the feedback register.
        from counts with bits 3, 13 and 31 set and on a completion edge, and
        fails on a copy that keeps bits 31:4.
      - Passing
+   * - 45
+     - The first revision D plan took each stack group's enable from a
+       registered depth. The stack keeps no depth, and the first push of a
+       chunk writes a placeholder of level 31, so a full chunk makes 1,024
+       pushes and 1,023 pops, and a counter of pushes less pops ends every
+       chunk one higher. A 5-bit counter wraps after 28 chunks without a
+       core reset, and in the 29th group 1 stays closed on a push at live
+       depth 4, so entry 4 keeps level 31, the bottom node is lost and the
+       node output differs. A saturating counter leaves every group open
+       after about 27 chunks, about 90 us after a reset, while the
+       testbench's runs of at most 12 chunks between resets would show the
+       saving intact.
+     - Major
+     - Group g (1 to 7) is enabled while ``stack_level[4g-1]`` is not 31,
+       and in reset. Group 0 is enabled while the walk runs, and in reset.
+       Entry 4g - 1 is live exactly when the live depth reaches 4g, and the
+       placeholder counts as empty. No counter is kept.
+     - ``tests/revd/compare.sh``, which compares revision D's ports with
+       revision C's cycle for cycle on every run of revision D's testbench,
+       ``+test=long_run`` (64 full chunks back to back without a reset)
+       included, and its self-test, which requires a node difference on a
+       copy with one group enabled an entry too late.
+       ``tests/unit/run_revd.sh``, the gated stack against the ungated one.
+     - Passing. ``tests/revd/compare.sh all`` gives equal ports on all 11
+       runs, ``long_run`` of 64 chunks included, its self-test sees the late
+       group differ, and ``tests/unit/run_revd.sh`` passes and fails on both
+       broken copies
+   * - 46
+     - The first plan enabled every new gate while its domain is in reset.
+       The merge queue entries (1,245 flip-flops in each queue) load under
+       an enable and have no reset. With an enable of load or pop or reset
+       they shift on every reset cycle in which the RTL holds them, so the
+       register-paired equivalence fails on about 2,490 queue and 1,000
+       fetch flip-flops, though the ports do not show it.
+     - Major
+     - Each gate's enable is its bank's own load condition, with the
+       synchronous reset in it only where the bank has one (stack levels,
+       node register, chunk count, last latency, fabric copy of the status).
+       The queue entries are enabled by load or pop alone. The phase gates
+       keep their rule.
+     - Sign-off's equivalence check of revision D's netlist against its RTL
+       and its gate-level run of the testbench (``signoff/bvhb_revd.toml``)
+     - Passing. Sign-off of revision D (signoff_revd_record) passes equiv and
+       gatesim, and the equivalence check of the synthesized netlist against
+       the RTL (``make equivalence VARIANT=revd``) finds no difference
+   * - 47
+     - The plan's list of banks to gate named the wrong ones. 496 of the
+       realign's 507 flip-flops and the 192-bit ingest beat register load on
+       every edge and have no enable to gate, while the largest enabled
+       banks, the key buffers' request and read data (992 flip-flops,
+       1.33 mW, clocked on every edge), were not named. The named banks gave
+       about 3.4 mW of flip-flop power against 3.3 mW to be cut before the
+       gates' own power.
+     - Moderate
+     - The banks are chosen from the netlist's enabled flip-flops and their
+       duty on the workload, with the key buffers added, and the
+       specification states the expected saving of each (specification,
+       revision D). The beat register and the realign's drained records get
+       an enable in the RTL only where the held value is never read. The
+       tree is built through the gates, so the leaf buffers under a closed
+       gate stop too. The goal stays at 13.0 mW.
+     - The table of banks with their expected and measured saving in
+       ``runs/signoff_revd.rst`` (``make power-report-revd``), and
+       sign-off's logic power goal
+     - Passing. Revision D takes 9.84 mW of logic on the workload at TT
+       against 16.34 mW for revision C (signoff_revd_record), and the table of
+       banks with measured savings is in ``runs/signoff_revd.rst``
+   * - 48
+     - Every testbench run reads STATUS, whose bits 31:24 read 2 on
+       revision C and 3 on revision D, so a plain comparison of the port
+       traces differs on every run. Gates inferred in synthesis would not be
+       in the RTL that the comparison runs.
+     - Moderate
+     - The comparison masks ``ahb_hrdata[31:24]`` in the data phase of
+       STATUS reads and checks there that each revision reads its own
+       number. Every new gate is instantiated in the RTL through
+       ``bvhb_clock_gate`` and none is inferred, so the comparison runs
+       through all of them, and sign-off's equivalence check and gate-level
+       run go through them in the netlist.
+     - ``tests/revd/compare.sh`` and its self-test on a copy with one stack
+       group enabled an entry too late, and sign-off's equivalence check and
+       gate-level run
+     - Passing. The comparison and its self-test pass, and sign-off of
+       revision D passes equiv and gatesim (signoff_revd_record)

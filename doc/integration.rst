@@ -420,6 +420,49 @@ flip-flop or a new synchronizer between the clocks, such as a request bit of
 its own for restarting the count, cannot be made in metal only. It needs a
 functional ECO that places new cells, as revision B did.
 
+Revision D
+----------
+
+Revision D is revision C rebuilt from synthesis with its clocks gated for
+lower power. It has the frozen block's outline, pins (shapes, layers,
+positions and order), macro places, power grid and bump pattern, so its
+abstract has the frozen block's outline and pins, and it takes revision C's
+place in the cluster without a change to the cluster's wiring. Every cell is
+placed and routed anew on the updated kit, so it is a full-mask revision in
+which every mask changes, and nothing in its layout is shared with revision
+C's. ``make views-revd`` writes its views into ``build/views/revd/`` from the
+database that ``make revd-eco`` builds.
+
+What changes for the cluster:
+
+- Time it with its own Liberty views, which are new because every path and
+  the clock tree are rebuilt. Balance ``core_clk`` and ``fab_clk`` to
+  revision D's own mean register arrivals, which its views and its sign-off
+  record give. The port budgets are those of every level.
+- Its logic is planned to draw at most 13.0 mW on the workload at TT, against
+  16.34 mW on revision C, and the macros draw as before. The Liberty views
+  hold timing only, as at every level, so take revision D's power for the
+  cluster's budget from its sign-off record (``runs/signoff_revd.rst``). The
+  drop limit of 3% per rail and the macro power of the drop analysis are the
+  frozen block's.
+- Revision D has 68 clock gates against revision C's nine, and ``scan_en`` is
+  the test enable of every one. Hold ``scan_en`` at 1 for the whole shift, so
+  that every gate passes the clock, and at 0 in functional mode. The chains
+  are restitched by location, so generate scan patterns for revision D's
+  netlist.
+- Its spare cells keep revision B's capacity, and four spare flip-flops on
+  ``fab_clk`` stand beside the AHB slave. A later metal-only change of
+  revision D can therefore add a fabric register bit, which revision C
+  cannot.
+
+What changes for software:
+
+- STATUS[31:24] reads 3 on revision D (0 on every released level, 1 on
+  revision B and 2 on revision C). A driver that refuses every revision
+  number but 2 must also accept 3.
+- Everything else is revision C's, the clear that also restarts CHUNKS
+  included, and every register access takes the same cycles.
+
 Hand-off views
 --------------
 

@@ -403,8 +403,9 @@ listed read 0 and are ignored on writes.
      - 0
 
 This is the map of the released levels (the frozen block, its ECO, the grade
-and the compact derivative). Revision B differs in STATUS and CHUNKS, and
-revision C also in what a clear does, as their own sections state.
+and the compact derivative). Revision B differs in STATUS and CHUNKS,
+revision C also in what a clear does, and revision D from revision C only in
+its revision number, as their own sections state.
 
 Phase codes are 0 idle, 1 ingest (from the first beat until the merge starts),
 2 to 8 merge passes 1 to 7, and 9 emit. Other codes never occur. The drop
@@ -766,3 +767,44 @@ the table of where requests meet give the outcome when a clear meets a
 completion or a reset.
 
 Revision C adds no flip-flop, and its scan chains are those of revision B.
+
+Revision D
+----------
+
+Revision D is revision C rebuilt with its clocks gated for lower power, and
+with the revision number 3. Its ports, port timing, registers and every rule
+of revision C are kept cycle for cycle, the outcome wherever requests meet
+included, and a full chunk still takes exactly 3,101 ``core_clk`` cycles from
+the closing beat to ``node_last``. Only the revision number differs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 48
+
+   * - Level
+     - STATUS[31:24]
+     - STATUS after a fabric reset alone, until the first snapshot
+   * - Released levels
+     - 0
+     - 0000_0000 (hex)
+   * - Revision B
+     - 1
+     - 0100_0000 (hex)
+   * - Revision C
+     - 2
+     - 0200_0000 (hex)
+   * - Revision D
+     - 3
+     - 0300_0000 (hex)
+
+STATUS[31:24] is a constant, as on revisions B and C, and reads 3 in every
+legal read of STATUS on revision D, after either reset as well. CHUNKS,
+LATENCY, ERRORS, the clear of ERRORS and CHUNKS, the ID and every other
+register keep their revision C meaning, and 0x01C gives ERROR. The rows for
+revision C in the table of where requests meet hold for revision D.
+
+Revision D has revision C's flip-flops, stitched anew by location in its own
+placement. Chains 0 to 14 hold 858 or 859 flip-flops and chain 15 holds 72,
+as on revision C, but the order along each chain is new. Every clock gate,
+the 59 that revision D adds included, takes ``scan_en`` as its test enable,
+so every gate is open in shift mode. Shift mode is unchanged.

@@ -1207,6 +1207,282 @@ the base layers, the ports, pins, pin order, outline and clock tree. The
 equivalence check proves the layout against the netlist synthesized from
 revision C's RTL (``make synth VARIANT=revc``).
 
+Revision D
+----------
+
+Revision D is revision C with its clocks gated for power. The accelerator
+carries eight copies of the block, so the power of one counts eight times, and
+the next tape-out is a full-mask one. Revision D is therefore built anew from
+synthesis on the updated kit, not changed on a routed database. Its logic must
+take at most 13.0 mW on the workload at TT, 20% below revision C's 16.34 mW,
+where the logic power is sign-off's total less the macros
+(``power_mw - macro_power_mw``). A full chunk must still take exactly 3,101
+cycles from the closing beat to ``node_last``, so the node writer's schedule
+is unchanged. STATUS[31:24] reads 3, and everything else that you see at the
+ports and registers is revision C's, cycle for cycle (interface document,
+revision D).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 32 38
+
+   * - Item
+     - Revision C
+     - Revision D
+   * - Function, registers and port timing
+     - Revision C's
+     - The same, with STATUS[31:24] reading 3
+   * - Latency of a full chunk
+     - 3,101 cycles
+     - Exactly 3,101 cycles
+   * - Logic power, workload at TT
+     - 16.34 mW (signoff_release_14)
+     - At most 13.0 mW
+   * - Clock gates
+     - 9 (three by phase, six on the macros)
+     - 68 (the nine, and 59 on register banks through ``bvhb_clock_gate``)
+   * - Floorplan, pins, macro places, power grid and bumps
+     - The frozen block's
+     - The frozen block's
+   * - Cells
+     - Revision B's layout with its ECO cells
+     - Synthesized on the updated kit, LVT and RVT
+   * - Spare cells
+     - 50 groups of 14, flip-flops on ``core_clk`` only
+     - The same capacity, and a group of four ``fab_clk`` spare flip-flops
+       beside the AHB slave
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The plan starts from revision C's release sign-off run, signoff_release_14,
+whose power comes from the testbench's ``+test=workload`` at TT.
+``scripts/power_report.py`` sums that run's instance table
+(``power/instances.tsv``) by kind of cell and by unit, and finds the
+clock-tree cells as the drivers of clock nets in the routed DEF. Sign-off
+gives 82.298 mW in all and 65.959 mW for the macros (their Liberty power of
+9.959 mW and the fixed 56.000 mW of the IR model), so the logic takes
+16.339 mW and 3.339 mW must be cut. The report's kinds add up to sign-off's
+own clock, sequential and combinational figures. Like every power figure of
+sign-off, these rest on typical-only SRAM views and are estimates.
+
+================================  ======  ======  ==============
+Kind, signoff_release_14           Cells      mW  Share of logic
+================================  ======  ======  ==============
+Flip-flops                        12,946   9.184           56.2%
+Clock-tree buffers and inverters     463   3.810           23.3%
+Other logic                       37,557   3.273           20.0%
+Spare cells                          700   0.059            0.4%
+Clock gates                            9   0.012            0.1%
+Logic, all but the macros                 16.339            100%
+================================  ======  ======  ==============
+
+=================================================  ========  ==========  ==========
+Unit, signoff_release_14, mW                       Logic     Flip-flops  Clock tree
+=================================================  ========  ==========  ==========
+``u_emitter.u_stack``                              3.738     2.412       0.608
+``u_merge.g_stage`` (seven insertion stages)       2.590     1.686       0.142
+Clock-tree cells whose loads lie in several units  1.549                 1.539
+``u_emitter.u_fetch``                              1.111     0.827       0.150
+``u_buffer_a`` and ``u_buffer_b``, no macros       1.880     1.358       0.273
+``u_merge.u_queue_a`` and ``u_merge.u_queue_b``    1.678     1.141
+``u_merge``, own logic and shared leaf buffers     0.747     0.007       0.590
+``u_box_store``, no macros                         0.705     0.383       0.147
+``u_key``                                          0.702     0.428       0.064
+All other units                                    1.639
+=================================================  ========  ==========  ==========
+
+A flip-flop in a unit whose phase clock runs is clocked on every edge,
+whether it loads or not. Synthesis gives 6,609 of the 12,946 flip-flops a
+load enable, which selects the value that they take but does not stop their
+clock. The stack's 2,635 entry flip-flops take 2.18 mW, because they shift on
+every push and pop, and the emit clock runs for 56.5% of the workload run,
+whatever the depth of the stack.
+
+Levers
+~~~~~~
+
+The banks to gate are chosen from the netlist's list of enabled flip-flops and
+the duty of each enable on the workload, not from unit names. The duty comes
+from an RTL run of revision C with the testbench's ``+test=workload`` under a
+monitor (``tests/revd_duty/run.sh``), which counts on every edge whether the
+bank's present clock runs and whether its enable is high. That run saw
+14,579 ``core_clk`` edges, with a latency of 3,101 cycles and a chunk period
+of 3,613. ``scripts/enable_duty.py`` takes a bank's saving as its flip-flop
+power and its share of the leaf clock buffers that drive it, times the share
+of its clocked edges at which the enable is low. The leaf buffers count
+because the tree is built through the gates, so a buffer under a closed gate
+stops with it.
+
+==============================================  =====  ==========  ============  =======  =========
+Banks, with the saving of each                  Gates  Flip-flops  Flip-flop mW  Leaf mW  Saving mW
+==============================================  =====  ==========  ============  =======  =========
+Stack groups 1 to 7                                 7       2,295          1.52     0.56       2.08
+Key buffers, request data and read data             4         992          1.14     0.48       1.62
+Fetch word slots, queue entries, pair register     19       1,041          0.70     0.28       0.98
+Merge queue entries                                10       2,490          0.59     0.18       0.77
+Box store write stage, bank data, read data         3         251          0.29     0.11       0.40
+Status snapshot hold register and fabric copy       2         108          0.06     0.04       0.10
+Other banks (group 0, node, bitonic, key)          10       1,491          0.28     0.10       0.38
+All of the above                                   55       8,668          4.58     1.75       6.33
+==============================================  =====  ==========  ============  =======  =========
+
+The other banks are stack group 0, the stack's node register, the four
+bitonic gather beats and three bitonic stages, and the key register. The leaf
+buffers under closed gates give 1.75 mW of the estimate, which is why the
+tree is built through the gates. Four more gates have no estimate from the
+duty run. The control's chunk count and last latency load under an enable
+that the run did not measure. The key unit's beat register and the
+realign's drained records had no enable in revision C and loaded on every
+edge. Each now loads only where its value can be read in the next cycle (a
+beat while the chunk is open or being accepted, the drained records with the
+last group of a merge), because the value that it holds at other times is
+never used. The beat register's enable
+leaves out ``ing_valid``, which arrives late in the cycle.
+
+The 6.33 mW exceeds the 3.34 mW to be cut, and the flip-flops alone give
+4.58 mW. The 59 gates cost about 0.08 mW (1.4 uW each, the mean of revision
+C's nine). The estimate leaves out the enable logic and the wiring of the
+gated nets, and it assumes that a leaf buffer keeps its power for each sink
+when the tree is rebuilt. Group 0 is open on 99.6% of emit edges and saves
+almost nothing, and group 1 saves 0.09 mW, since the live depth reaches 4 on
+79.5% of emit edges. The live depth averages 4.92 while the walk runs and
+peaks at 12. Groups of two would save 2.18 mW with 16 gates and groups of
+eight 1.98 mW with 4, so groups of four give nearly all of the saving with
+8 gates.
+
+Three things are not levers. The logic's leakage is 0.012 mW in
+signoff_release_14, so a change of the Vt mix saves nothing, and revision D
+keeps LVT and RVT cells. The macros are already gated by their chip enable,
+and a chunk makes only the reads that the emitter section lists. The period
+is fixed by the cluster's clock, and the latency in cycles is fixed by the
+node writer.
+
+Stack groups
+~~~~~~~~~~~~
+
+The 31 entries form eight groups, each behind a gate of its own. Group g
+holds entries 4g to 4g + 3, and group 7 holds entries 28 to 30. Group 0 is
+enabled in reset and while the walk runs. Group g (1 to 7) is enabled in
+reset and while ``stack_level[4g-1]`` is not 31. Live entries lie above every
+empty one, and an empty entry has level 31. When entry 4g - 1 is empty, the
+whole group is empty, and a push or a pop would only move empty levels
+through it, so holding the group gives the levels that shifting would have
+given. The other fields of an empty entry are never read. Entry 4g - 1 is
+live exactly when the live depth reaches 4g, so the group is open on every
+edge that can change it.
+
+The enable is read from the levels themselves and never from a depth
+counter. The stack keeps no depth, and the first push of a chunk writes a
+placeholder of level 31, so a full chunk makes 1,024 pushes and 1,023 pops.
+A counter of pushes less pops would end every chunk one higher. A 5-bit
+counter wraps after 28 chunks without a core reset, and in the 29th chunk
+group 1 would stay closed on a push at live depth 4 and lose the bottom node.
+A saturating counter would leave every group open after about 27 chunks.
+
+The enable is never taken from the push-or-pop decision of the same cycle
+either. That decision is a one-cycle loop, computed a cycle ahead from
+registered levels, which the kit update already slowed, and a gate's enable
+has its own setup before the clock edge.
+
+Enables and reset
+~~~~~~~~~~~~~~~~~
+
+Each new gate's enable is its bank's own load condition. It includes the
+synchronous reset only where the bank has one: the stack levels, the node
+register, the chunk count, the last latency and the fabric copy of the
+status. The status hold register keeps its freeze in a core reset. A bank
+without a reset gets no reset in its enable. The merge queue entries, for
+example, load a run or shift on a pop and have no reset, so their gates open
+on load or pop alone. Opened in reset, they would shift the entries on every
+reset cycle in which the registers hold, and the equivalence of each
+register with the RTL would fail on about 2,490 queue and 1,000 fetch
+flip-flops, though nothing shows at the ports. The phase gates keep their
+rule and stay open throughout a core reset (resets and modes above).
+
+Every new gate is ``ICGx2_ASAP7_75t_L`` behind ``bvhb_clock_gate``,
+instantiated in the RTL, and none is inferred in synthesis. Its test enable
+is ``scan_en``, so every gate passes the clock in shift. Every enable starts
+at registers, and none is taken from the decision of a single-cycle loop,
+because a slow enable path adds the gate's setup to it.
+
+Clock tree and layout
+~~~~~~~~~~~~~~~~~~~~~
+
+The layout keeps the frozen block's floorplan, pins, macro places, power grid
+and bumps, on the updated kit from synthesis on. After global placement each
+new gate is moved to the centre of its sinks, the scan chains are stitched
+by location over the same flip-flops and balanced as before, and the spare
+cells are placed. The tree is built through the gates and balanced over gated
+and ungated sinks, with the grade's buffer beside each macro clock gate's
+tap. That buffer brought the ``core_clk`` skew from 42.3 ps on the frozen
+block to 19.2 ps on the grade (``runs/signoff_1200.rst``). A gated branch
+carries one more cell, and the frozen block meets the skew bar of 45.5 ps
+(5% of the period) by only 3.2 ps, so the tree must balance the insertion
+delay across gated and ungated branches. The ``core_clk`` skew and the port
+register skew must stay within 45.5 ps, with hold met at FF.
+
+The spare cells keep revision B's capacity and kinds, 50 groups of 14 cells
+with a group within 20 um of every register, and their flip-flops hang on
+``core_clk``. Four ``fab_clk`` spare flip-flops stand beside the AHB slave,
+so that a later metal-only change can add a fabric register.
+
+Verification
+~~~~~~~~~~~~
+
+The RTL change is ``eco/revd_rtl.patch``, applied after revision C's patches
+to a copy (``make revd-sources``). It adds the gates, their enables and the
+revision number and nothing else, so ``rtl/``, ``tb/`` and the earlier
+patches stay as released. The testbench change ``eco/revd_tb.patch`` expects
+STATUS[31:24] = 3, requires a full-chunk latency of exactly 3,101 cycles, and
+adds two runs. ``+test=long_run`` sends 64 full chunks back to back without a
+reset, with register reads beside them. ``+test=clear_completion`` writes
+ERROR_CLEAR ever closer to a chunk completion and requires clears that fall
+on both sides of it.
+
+Gating must not move a single cycle. ``tests/revd/compare.sh`` therefore
+runs every run of revision D's testbench on revision C's RTL and on revision
+D's side by side and compares their port traces cycle for cycle, the deepest
+chunk, each reset in mid-traffic, ``long_run`` and ``clear_completion``
+included. It masks ``ahb_hrdata[31:24]`` in the data phase of STATUS reads,
+where revision C reads 2 and revision D 3. Its self-test
+(``compare.sh selftest``) requires a difference at the node port on a copy
+whose group enable is read one entry too late. ``tests/unit/run_revd.sh`` runs
+the gated stack against revision C's ungated one. ``tests/revd/run.sh`` runs
+revision D's testbench on revision D, and the locked testbench and the
+testbenches of revisions B and C on their own RTL. It also requires four
+cases to fail, each with its own message:
+
+- the locked testbench on revision D, at STATUS reads alone,
+- revision D's testbench on revision C, at STATUS reads alone,
+- revision D's testbench on a copy with a merge width of 4, at the fixed
+  latency,
+- a clear sweep that starts after the completion's window, which meets no
+  completion.
+
+Revision D's sign-off configuration (``signoff/bvhb_revd.toml``) holds it to
+the block's limits, the logic power goal and the fixed latency. It has no
+frozen table, since every mask changes, and the project's pin check compares
+the pin positions with release 1.0's exactly. Sign-off's equivalence check
+and its gate-level run of the testbench go through all 68 gates. The
+project's own checks of revision D are ``make test-enables-revd`` (every
+gate's test enable on ``scan_en``), ``enables-revd`` (every enable path from a
+register, with 20 ps of setup slack at SS), ``loops-revd``, ``scan-sim-revd``,
+``spares-check-revd``, ``clock-check-revd``, ``pin-order-revd`` and
+``power-report-revd``, which sums revision D's sign-off power by kind and
+unit as above.
+
+Results
+~~~~~~~
+
+Revision D's sign-off run (signoff_revd_record) gives 9.84 mW of logic
+power on the workload at TT, 6.50 mW below revision C and 3.16 mW inside the
+goal. The flip-flops take 4.63 mW (9.18 in revision C), the clock tree and
+gates 2.36 mW (3.82) and the other logic 2.72 mW (3.27). The latency is
+3,101 cycles in every run. The measured saving of each bank, and the timing
+and clock figures, are in ``runs/signoff_revd.rst``, and the targets against
+them in the README.
+
 Reference model
 ---------------
 
