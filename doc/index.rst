@@ -14,6 +14,8 @@ one block a cluster on ASAP7 at 1.1 GHz, built with a merge width of 8.
 - `Revision B ECO <eco_revb.rst>`_ lists what revision B changed.
 - `Revision C ECO <eco_revc.rst>`_ lists what revision C's metal-only change
   used and remade.
+- `Revision D <revd.rst>`_ lists what revision D's clock gating changed and
+  its power before and after.
 - `Design review <design_review.rst>`_ lists the failing cases, their fixes,
   and the tests and runs that cover them.
 

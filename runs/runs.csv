@@ -51,3 +51,10 @@ revc_eco,2026-12-22,2f1bc2a,eco,5.5,0,12.9,0,0,8684.8,51675,"revision C metal-on
 signoff_revc_first,2026-12-22,0f07df2,signoff,16.4,0,12.8,0,0,8684.8,51675,"revision C sign-off: 29 passed; rebuilt failed (views not yet written), record failed (no row yet); frozen (base_layers, V7-M9), equiv and rtl passed; mutants 30 of 30, 17 of 20; new paths +152.1 ps at SS and +89.4 ps hold at FF (make revc-new-paths)"
 signoff_revc_record,2026-12-22,68779cb,signoff,16.4,0,12.8,0,0,8684.8,51675,"revision C sign-off with --record: 29 passed, 17 figures written; rebuilt failed because the run started before views/revc was committed"
 signoff_release_14,2026-12-22,3046d34,signoff,16.4,0,12.8,0,0,8684.8,51675,"release 1.4 gate: make signoff SIGNOFF_FLAGS=--release on a clean clone; frozen (30), ECO (31), grade (30), compact (30), revision B (31) and revision C (31) SIGNOFF PASS; 54 own checks passed; five released DEFs equal, revision C's DEF equal to the working build; 67 minutes; figures of revision C"
+revd_standin,2026-12-23,546628d,eco,28.6,0,13.5,0,0,8720.2,52251,"revision D flow on revision C's netlist as a stand-in: frozen floorplan on the updated kit, spares and fab_clk spare group, ECO stage; sign-off --only placement, structure, electrical, slack, power, clocks passed; logic 16.78 mW, setup +41.6 ps, hold +13.3 ps, skew 31.3 ps; a register in the channel between buffer B and box store 0/1 27.8 um from a spare group"
+synth_revd,2026-12-23,f5e1d99,synth,,,,,,11834.5,39324,"revision D synthesis: 68 clock gates instantiated (59 new), 12,812 flip-flops behind a gate; 5,377 cells fewer than revision C; equivalent to the RTL with scan_en at 0"
+revd_layout_first,2026-12-23,f485d43,eco,19.6,0,12.5,0,0,8202.8,,"revision D's first layout (arrays written from several gated blocks): overflow 0, skew 27.4 ps at SS, ECO added 1,121 cells; sign-off signoff_revd_first"
+signoff_revd_first,2026-12-23,f485d43,signoff,27.1,0,12.0,0,0,8202.8,,"revision D sign-off: 27 passed; rtl in error (the RTL reader took the stack and fetch arrays for memories with write ports on several clocks), rebuilt (no views yet), record (no row); logic 9.94 mW"
+revd_grt_overflow,2026-12-23,f5e1d99,grt,15.8,,,3,,,,"revision D after the array change: 3 M6 tracks of overflow at buffer A's pin edge (36.5, 37.6) um, 106%; grt-check stopped it; M6 reserve cut to 10% for revision D"
+revd_layout,2026-12-23,25ac4c1,eco,17.7,0,12.2,0,0,8249.4,49327,"revision D layout with M6 at 10%: overflow 0, 0 router violations, skew 18.6 ps at SS, ECO added 1,180 hold buffers and resized 79; own checks passed (test enables, enables +93.3 ps, loops +21.2 ps, scan shift, spares, pins)"
+signoff_revd_record,2026-12-23,cd4c544,signoff,25.2,0,11.6,0,0,8249.4,49327,"revision D sign-off with --record: SIGNOFF PASS, 29 passed; logic power 9.84 mW (goal at most 13.0), latency 3,101; skew 17.9 ps, port skew 6.6 ps; mutants 29 of 30, 18 of 20; 19 figures written"
