@@ -40,6 +40,9 @@ module merge_tb;
   ) dut (
     .clk(clk),
     .reset(reset),
+`ifdef REVISION_D
+    .scan_en(1'b0),
+`endif
     .start(start),
     .chunk_size(chunk_size),
     .a_read_enable(a_read_enable),

@@ -10,8 +10,16 @@ module revc_clear_tb;
   localparam int CLEAR_TIMEOUT_READS = 40;
   localparam logic [1:0] TRANS_IDLE = 2'b00;
   localparam logic [1:0] TRANS_NONSEQ = 2'b10;
-  localparam logic [31:0] STATUS_IDLE = {8'd2, 24'h0};
-  localparam logic [31:0] STATUS_RESET_PENDING = {8'd2, 24'h01_0100};
+
+  // Revision D reads 3 in STATUS[31:24], and its control and handshake take scan_en for their
+  // clock gates. Define REVISION_D to run the bench on it.
+`ifdef REVISION_D
+  localparam logic [7:0] REVISION_NUMBER = 8'd3;
+`else
+  localparam logic [7:0] REVISION_NUMBER = 8'd2;
+`endif
+  localparam logic [31:0] STATUS_IDLE = {REVISION_NUMBER, 24'h0};
+  localparam logic [31:0] STATUS_RESET_PENDING = {REVISION_NUMBER, 24'h01_0100};
 
   logic                   core_clk = 1'b0;
   logic                   fab_clk = 1'b0;
@@ -80,6 +88,9 @@ module revc_clear_tb;
   bvhb_control u_control (
     .clk(core_clk),
     .reset(core_reset),
+`ifdef REVISION_D
+    .scan_en(1'b0),
+`endif
     .enable(enable_core),
     .clear_request(clear_request_core),
     .clear_acknowledge(clear_acknowledge_core),
@@ -131,6 +142,9 @@ module revc_clear_tb;
   bvhb_handshake #(
     .WIDTH(STATUS_BITS)
   ) u_status_handshake (
+`ifdef REVISION_D
+    .scan_en(1'b0),
+`endif
     .source_clk(core_clk),
     .source_reset(core_reset),
     .source_data(status_core),
@@ -392,6 +406,18 @@ module revc_clear_tb;
     clear_from(32'h7fff_ffff, 6);
     clear_from(32'hffff_ffff, 7);
     clear_from(32'h5a3c_96e1, 8);
+
+    // Carry into bit 31 and clear from there
+    // Every other count with bit 31 set is loaded by the bench, so only this step needs the
+    // counter to set the bit itself.
+    $display("revc_clear_tb: carry into bit 31");
+    load_count(32'h7fff_ffff);
+    count_chunk(3, 32'h8000_0000, "carry into bit 31");
+    write_register(REG_ERROR_CLEAR, 32'h1);
+    wait_clear("clear after the carry", pending_cycle);
+    expect_cleared_count(pending_cycle, 32'd0, "clear after the carry");
+    count_chunk(0, 32'd1, "chunk after the carry and clear");
+    $display("revc_clear_tb: CHUNKS 80000000 after the carry, 0 after the clear");
 
     $display("revc_clear_tb: completions around the clear edge");
     complete_near_clear(-1, 32'h0000_ffff, 32'd0, "completion a cycle before the clear edge");
