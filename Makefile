@@ -553,7 +553,8 @@ ci:
 	    revd_early=signoff run signoff/$(DESIGN)_revd.toml --early build/bvhb_revd/place/bvhb.def -j 4 --out $(CI_SIGNOFF_OUT)/early_revd" \
 	  --lane "revd_compare=tests/revd/compare.sh ;; \
 	    revd_compare_selftest=tests/revd/compare.sh selftest ;; \
-	    revd_unit=tests/unit/run_revd.sh"
+	    revd_unit=tests/unit/run_revd.sh ;; \
+	    revd_mutants=tests/unit/run_revd_mutants.sh"
 
 # Rebuild every level, frozen, ECO, the 1,200 MHz grade, the compact derivative and
 # revisions B, C and D, to GDS and the hand-off views, then run each level's sign-off
@@ -668,6 +669,7 @@ SIGNOFF_LANE_revd := revd_signoff=signoff run signoff/$(DESIGN)_revd.toml $(SIGN
   revd_reset_xcheck=$(MAKE) revd-sources && env XCHECK_BUILD=build/tb/xcheck_revd XCHECK_RTL_DIR=$(REVD_SOURCE_DIR)/rtl \
     XCHECK_DESIGN=eco/revd_design.json XCHECK_MODELS=tests/unit/tie_cell_model.sv tests/xcheck/run.sh ;; \
   revd_unit=tests/unit/run_revd.sh ;; \
+  revd_mutants=tests/unit/run_revd_mutants.sh ;; \
   revd_bench=tests/revd/run.sh all ;; \
   revd_compare=tests/revd/compare.sh all ;; \
   revd_compare_selftest=tests/revd/compare.sh selftest ;; \

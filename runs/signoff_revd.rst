@@ -135,6 +135,10 @@ Not checked
 -----------
 
 Glitch power is left out, since the activity comes from a run without cell delays. The power figures come
-from the one workload run. The mutant that survives among all 30 and the two among the control mutants
-were not examined one by one in this run. The spare flip-flops' own leaves cost 0.26 mW that a later
+from the one workload run. Three mutants survive the bench in this draw: 11 (``chunks_done[31]`` stuck at 0,
+since no bench run counts 2^31 chunks), 96 (buffer A's read enable stuck at 1) and 106 (buffer B's read
+enable set in the first pass). ``tests/unit/run_revd_mutants.sh`` runs a copy of revision D's RTL with each
+and fails every one: the clear unit test now loads 7fff_ffff and counts a chunk into bit 31 (``CHUNKS read
+00000000, expected 80000000``), and the merge unit test sees buffer A read while the unit is idle and
+buffer B read in pass 1. Sign-off's draw runs only the top-level bench, so it will still list them. The spare flip-flops' own leaves cost 0.26 mW that a later
 change could save by hanging them on existing leaves.

@@ -97,7 +97,7 @@ floorplan check and that check's failing cases. A sixth applies the revision B p
 with both revisions' patches for revision C, with the unit test of the clear. An eighth applies all three
 revisions' patches for revision D, synthesizes it with its clock gates, places it and runs its banned-cell
 count and early sign-off, and a ninth runs the port comparison of revisions C and D on short runs with its
-failing case and the unit test of the gated stack. It ends with a line that counts passed and failed checks.
+failing case, the unit test of the gated stack and the unit tests of the surviving mutants. It ends with a line that counts passed and failed checks.
 
 `make signoff` rebuilds every level from a clean checkout: the frozen block to GDS, the kit-update ECO on its
 database, the grade and the compact derivative each from synthesis to GDS with its last-violation ECO,
@@ -144,7 +144,7 @@ three sign-off runs at a time, and ends with one line per level. `SIGNOFF_LEVELS
 | `make synth VARIANT=revd` ... `make final VARIANT=revd`, `make revd-eco` | Revision D's layout stages in `build/bvhb_revd/` on the updated kit with the frozen floorplan, spares after global placement, then the ECO stage for the last violations, to `build/bvhb_revd/eco/` |
 | `make views-revd`, `make revd-image`, `make gated-banks`, `make power-report-revd` | Revision D's hand-off views, the picture of flip-flops by clock gate, each gate's flip-flops, duty and saving against revision C, and sign-off's power by kind and by unit |
 | `make test-enables-revd`, `make enables-revd`, `make loops-revd`, `make scan-sim-revd`, `make spares-check-revd`, `make clock-check-revd`, `make pin-order-revd`, `make floorplan-check-revd`, `make vt-share-revd`, `make banned-cells-revd` | Revision D's own checks, each with its failing case where it is new |
-| `tests/revd/run.sh`, `tests/revd/compare.sh`, `tests/unit/run_revd.sh` | The revision D bench with its failing cases and the revision B and C benches, the port comparison of revisions C and D cycle for cycle with its self-test, and the unit test of the gated stack |
+| `tests/revd/run.sh`, `tests/revd/compare.sh`, `tests/unit/run_revd.sh`, `tests/unit/run_revd_mutants.sh` | The revision D bench with its failing cases and the revision B and C benches, the port comparison of revisions C and D cycle for cycle with its self-test, the unit test of the gated stack, and the unit tests that catch the three mutants surviving sign-off's bench |
 | `make unit-image` | The picture above |
 
 The LEF, Liberty and pin order of every level are committed in `views/frozen/`, `views/eco/`,
