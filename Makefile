@@ -663,7 +663,8 @@ SIGNOFF_LANE_revc := revc_signoff=signoff run signoff/$(DESIGN)_revc.toml $(SIGN
   revc_layers=$(MAKE) revc-layers-selftest ;; \
   revc_start_def=$(MAKE) start-def-revc
 
-# Revision D's checks read its results likewise; the power report reads its sign-off run's.
+# Revision D's checks read its results likewise; the power report reads its sign-off run's, and
+# revision D's DEF is a released one from release 1.5 on.
 SIGNOFF_LANE_revd := revd_signoff=signoff run signoff/$(DESIGN)_revd.toml $(SIGNOFF_FLAGS) -j 5 --out $(SIGNOFF_OUT)_revd ;; \
   revd_power=$(MAKE) power-report-revd power-report-selftest ;; \
   revd_reset_xcheck=$(MAKE) revd-sources && env XCHECK_BUILD=build/tb/xcheck_revd XCHECK_RTL_DIR=$(REVD_SOURCE_DIR)/rtl \
@@ -682,7 +683,8 @@ SIGNOFF_LANE_revd := revd_signoff=signoff run signoff/$(DESIGN)_revd.toml $(SIGN
   revd_loops=$(MAKE) loops-revd loops-revd-selftest ;; \
   revd_enables=$(MAKE) enables-revd enables-revd-selftest ;; \
   revd_clock=$(MAKE) clock-check-revd ;; \
-  revd_pin_order=$(MAKE) pin-order-revd
+  revd_pin_order=$(MAKE) pin-order-revd ;; \
+  revd_release_def=$(MAKE) released-def RELEASED_DEF=$(REVD_DEF)
 .PHONY: signoff
 signoff:
 	@echo "signoff: levels $(SIGNOFF_LEVELS)"

@@ -58,3 +58,5 @@ signoff_revd_first,2026-12-23,f485d43,signoff,27.1,0,12.0,0,0,8202.8,,"revision 
 revd_grt_overflow,2026-12-23,f5e1d99,grt,15.8,,,3,,,,"revision D after the array change: 3 M6 tracks of overflow at buffer A's pin edge (36.5, 37.6) um, 106%; grt-check stopped it; M6 reserve cut to 10% for revision D"
 revd_layout,2026-12-23,25ac4c1,eco,17.7,0,12.2,0,0,8249.4,49327,"revision D layout with M6 at 10%: overflow 0, 0 router violations, skew 18.6 ps at SS, ECO added 1,180 hold buffers and resized 79; own checks passed (test enables, enables +93.3 ps, loops +21.2 ps, scan shift, spares, pins)"
 signoff_revd_record,2026-12-23,cd4c544,signoff,25.2,0,11.6,0,0,8249.4,49327,"revision D sign-off with --record: SIGNOFF PASS, 29 passed; logic power 9.84 mW (goal at most 13.0), latency 3,101; skew 17.9 ps, port skew 6.6 ps; mutants 29 of 30, 18 of 20; 19 figures written"
+signoff_release_15,2026-12-23,3f3957e,signoff,25.2,0,11.6,0,0,8249.4,49327,"release 1.5 gate: make signoff SIGNOFF_FLAGS=--release on a clean clone; frozen (30), ECO (31), grade (30), compact (30), revision B (31), revision C (31) and revision D (30) SIGNOFF PASS; 70 own checks passed; six released DEFs equal, revision D's DEF equal to the working build; 102 minutes; figures of revision D (logic 9.84 mW)"
+ci_15,2026-12-23,a4a6c3c,ci,,,,,,,,"make ci through .ci/run on a clean clone with an empty HOME: 40 passed, 0 failed, about 8 minutes, with the two revision D lanes"

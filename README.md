@@ -18,9 +18,9 @@ C's function built anew from synthesis with 59 more clock gates, in the released
 pins: its logic takes 9.84 mW on the workload at TT against revision C's 16.34 mW, at the same latency, and
 STATUS[31:24] reads 3 (doc/revd.rst).
 
-**Release 1.4** is commit 3046d34: `make signoff SIGNOFF_FLAGS=--release` on a clean clone rebuilt all six
-levels, revision C included, and gave **SIGNOFF PASS** for each, with every own check passed
-(runs/signoff_release_14.rst).
+**Release 1.5** is commit 3f3957e: `make signoff SIGNOFF_FLAGS=--release` on a clean clone rebuilt all seven
+levels, revision D included, and gave **SIGNOFF PASS** for each, with every own check passed
+(runs/signoff_release_15.rst).
 
 ![Routed block, cells coloured by unit](doc/layout.png)
 
@@ -57,15 +57,16 @@ rely on them beyond that (see doc/integration.rst).
 | Scan | 15 chains on core_clk, 1 on fab_clk | 856 or 857 flops a core chain, 56 on fab_clk, shift simulation passes | the same chains | the same chains, shift simulation passes | the same chains, shift simulation passes | 858 or 859 flops a core chain, 72 on fab_clk, shift simulation passes | revision B's chains, shift simulation passes | 858 or 859 flops a core chain, 72 on fab_clk, shift simulation passes; every clock gate's test enable on scan_en (`make test-enables-revd`) |
 | Banned cells of the kit update | none after the ECO | none | none | none from synthesis on | none from synthesis on | none | none | none from synthesis on |
 | Frozen instances at frozen locations | at least 90% (revision B: 99% of the kit-update database's) | | 99.65% (49,804 of 49,978) | | | 99.90% (50,557 of 50,606) | all 126,006 instances of revision B, fill included, in place (sign-off's base_layers) | full mask, none held |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 17 of 20 | the same | 100%, 100%; 30 of 30, 17 of 20 | 100%, 100%; 30 of 30, 17 of 20 | 100%, 100%; 30 of 30, 16 of 20 (96 counted here) | 100%, 100%; 30 of 30, 17 of 20 | 100%, 100%; 29 of 30, 18 of 20 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 17 of 20 | the same | 100%, 100%; 30 of 30, 17 of 20 | 100%, 100%; 30 of 30, 17 of 20 | 100%, 100%; 30 of 30, 16 of 20 (96 counted here) | 100%, 100%; 30 of 30, 17 of 20 | 100%, 100%; 29 of 30, 18 of 20 (the three survivors fail `tests/unit/run_revd_mutants.sh`) |
 | Spare cells | counted apart from the design | | | | | 700 in 50 groups, a group within 20 um of every register | 8 used (7 of group merge 0, 1 of west 1), 692 left; masks M1 to M6 and V1 to V5 remade | 700 in 50 groups, a group within 16.7 um of every register, and 4 fab_clk flip-flops beside the AHB slave |
 | Power (workload at TT) | revision D: logic (total less macros) at most 13.0 mW | 82.0 mW | 82.1 mW | 89.9 mW at 833 ps | 82.6 mW | 82.3 mW | 82.3 mW | 75.8 mW, logic 9.84 mW against at most 13.0 (revision C: logic 16.34 mW) |
-| Run and commit | | signoff_release_14 (3046d34) | signoff_release_14 (3046d34) | signoff_release_14 (3046d34) | signoff_release_14 (3046d34) | signoff_release_14 (3046d34) | signoff_release_14 (3046d34) | signoff_revd_record (cd4c544) |
+| Run and commit | | signoff_release_15 (3f3957e) | signoff_release_15 (3f3957e) | signoff_release_15 (3f3957e) | signoff_release_15 (3f3957e) | signoff_release_15 (3f3957e) | signoff_release_15 (3f3957e) | signoff_release_15 (3f3957e) |
 
 ## Releases
 
 | Release | Commit | Levels | Gate run |
 |---|---|---|---|
+| 1.5 | 3f3957e | frozen, ECO, grade bvhb_1200, compact bvhb_compact, revision B, revision C, revision D | runs/signoff_release_15.rst, 102 minutes |
 | 1.4 | 3046d34 | frozen, ECO, grade bvhb_1200, compact bvhb_compact, revision B, revision C | runs/signoff_release_14.rst, 67 minutes |
 | 1.3 | a7bfe1c | frozen, ECO, grade bvhb_1200, compact bvhb_compact, revision B | runs/signoff_release_13.rst, 78 minutes |
 | 1.2 | db98a5e | frozen, ECO, grade bvhb_1200, compact bvhb_compact | runs/signoff_release_12.rst, 40 minutes |
@@ -76,8 +77,8 @@ rely on them beyond that (see doc/integration.rst).
 Each gate is `make signoff SIGNOFF_FLAGS=--release` on a clean clone of the commit, with an empty build
 folder, and gave SIGNOFF PASS at every level it built, with every own check passed. The frozen and ECO DEFs
 of every release are byte for byte those of release 1.0, the grade's those of release 1.1 and the
-derivative's those of release 1.2, revision B's those of release 1.3 and revision C's those of release 1.4
-(`make released-def`, runs/released_defs.sha256). RTL freeze is commit 5108904 with `MERGE_WIDTH` = 8: 44,460
+derivative's those of release 1.2, revision B's those of release 1.3, revision C's those of release 1.4 and
+revision D's those of release 1.5 (`make released-def`, runs/released_defs.sha256). RTL freeze is commit 5108904 with `MERGE_WIDTH` = 8: 44,460
 synthesized cells (runs/synth_w8.rst). Later changes to the frozen design go through an ECO, as the kit
 update did.
 
