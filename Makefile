@@ -9,12 +9,12 @@ DESIGN := bvhb
 
 # Level of the build: the released block, the 1,200 MHz grade (VARIANT=1200, or
 # GRADE=1200), the compact derivative (VARIANT=compact), the synthesis of
-# revision B or C (VARIANT=revb, revc) or the full-mask revision D (VARIANT=revd),
-# each in folders of its own
+# revision B or C (VARIANT=revb, revc), the full-mask revision D (VARIANT=revd) or
+# the derivative bvhb_512 (VARIANT=512), each in folders of its own
 GRADE ?=
 VARIANT ?= $(GRADE)
-ifneq ($(filter-out 1200 compact revb revc revd,$(VARIANT)),)
-$(error VARIANT is empty, 1200, compact, revb, revc or revd, not '$(VARIANT)')
+ifneq ($(filter-out 1200 compact revb revc revd 512,$(VARIANT)),)
+$(error VARIANT is empty, 1200, compact, revb, revc, revd or 512, not '$(VARIANT)')
 endif
 LEVEL := $(DESIGN)$(if $(VARIANT),_$(VARIANT))
 BUILD_DIR := build/$(LEVEL)
@@ -22,8 +22,9 @@ THREADS ?= 4
 PYTHON ?= python3
 
 # RTL sources in compile order
-# Revisions B, C and D read the patched copies that their design files in eco/ list.
-DESIGN_FILE := $(if $(filter revb revc revd,$(VARIANT)),eco/$(VARIANT)_design.json,design.json)
+# Revisions B, C and D read the patched copies that their design files in eco/ list,
+# and the derivative bvhb_512 those of d512/design.json.
+DESIGN_FILE := $(if $(filter revb revc revd,$(VARIANT)),eco/$(VARIANT)_design.json,$(if $(filter 512,$(VARIANT)),d512/design.json,design.json))
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 
 # Revision B sources: copies of rtl/ and tb/ with the patches of eco/ applied
@@ -115,10 +116,46 @@ $(REVD_TB_STAMP): $(REVD_SOURCE_DIR)/tb_inputs.sha256
 revd-rtl: $(REVD_RTL_STAMP)
 revd-sources: $(REVD_RTL_STAMP) $(REVD_TB_STAMP)
 
+# Derivative bvhb_512 sources: revision D's copies with the derivative's patches applied after
+# The derivative is not an ECO, so its patches stand in d512/; the bench patch also
+# adds the behavioural models of the derivative's two macros.
+D512_SOURCE_DIR := build/d512_sources
+D512_RTL_STAMP := $(D512_SOURCE_DIR)/rtl.log
+D512_TB_STAMP := $(D512_SOURCE_DIR)/tb.log
+
+$(D512_SOURCE_DIR)/rtl_inputs.sha256: FORCE
+	$(call content_hash,$@,$(sort $(wildcard rtl/*.sv)) eco/revb_rtl.patch eco/revc_rtl.patch eco/revd_rtl.patch d512/rtl.patch,)
+
+$(D512_RTL_STAMP): $(D512_SOURCE_DIR)/rtl_inputs.sha256
+	rm -rf $(D512_SOURCE_DIR)/rtl
+	cp -r rtl $(D512_SOURCE_DIR)/rtl
+	patch -p1 --no-backup-if-mismatch -d $(D512_SOURCE_DIR) < eco/revb_rtl.patch | tee $@.new
+	patch -p1 --no-backup-if-mismatch -d $(D512_SOURCE_DIR) < eco/revc_rtl.patch | tee -a $@.new
+	patch -p1 --no-backup-if-mismatch -d $(D512_SOURCE_DIR) < eco/revd_rtl.patch | tee -a $@.new
+	patch -p1 --no-backup-if-mismatch -d $(D512_SOURCE_DIR) < d512/rtl.patch | tee -a $@.new
+	mv $@.new $@
+
+$(D512_SOURCE_DIR)/tb_inputs.sha256: FORCE
+	$(call content_hash,$@,tb/bvhb_tb.sv eco/revb_tb.patch eco/revc_tb.patch eco/revd_tb.patch d512/tb.patch,)
+
+$(D512_TB_STAMP): $(D512_SOURCE_DIR)/tb_inputs.sha256
+	rm -rf $(D512_SOURCE_DIR)/tb
+	mkdir -p $(D512_SOURCE_DIR)/tb
+	cp tb/bvhb_tb.sv $(D512_SOURCE_DIR)/tb/
+	patch -p1 --no-backup-if-mismatch -d $(D512_SOURCE_DIR) < eco/revb_tb.patch | tee $@.new
+	patch -p1 --no-backup-if-mismatch -d $(D512_SOURCE_DIR) < eco/revc_tb.patch | tee -a $@.new
+	patch -p1 --no-backup-if-mismatch -d $(D512_SOURCE_DIR) < eco/revd_tb.patch | tee -a $@.new
+	patch -p1 --no-backup-if-mismatch -d $(D512_SOURCE_DIR) < d512/tb.patch | tee -a $@.new
+	mv $@.new $@
+
+.PHONY: d512-sources d512-rtl
+d512-rtl: $(D512_RTL_STAMP)
+d512-sources: $(D512_RTL_STAMP) $(D512_TB_STAMP)
+
 # Liberty of the slow corner
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_SOURCE_DIR := $(PLATFORM_DIR)/lib/NLDM
-MACROS := fakeram7_128x64 fakeram_256x64
+MACROS := $(if $(filter 512,$(VARIANT)),fakeram7_64x256 fakeram_256x128,fakeram7_128x64 fakeram_256x64)
 
 # Write a hash of the content of $(2), and of the words in $(3), to $(1)
 # The file keeps its date while the hash stays the same, so a result that
