@@ -7,7 +7,7 @@ PYTHON ?= python3
 
 BVHB_BUILD := $(abspath $(BUILD_DIR))
 BVHB_NETLIST ?= $(BUILD_DIR)/synth/bvhb.v
-FLOW_VARIANT := $(if $(filter 1200,$(VARIANT)),g1200,$(or $(VARIANT),base))
+FLOW_VARIANT := $(if $(filter 1200,$(VARIANT)),g1200,$(if $(filter 512,$(VARIANT)),d512,$(or $(VARIANT),base)))
 ORFS_WORK := $(BVHB_BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/bvhb/$(FLOW_VARIANT)
 ORFS_LOGS := $(ORFS_WORK)/logs/asap7/bvhb/$(FLOW_VARIANT)
@@ -45,18 +45,26 @@ FLOW_SOURCES += flow/config_revd.mk $(ECO_KIT)
 FLOW_CONFIG := flow/config_revd.mk
 FLOW_PLATFORM := $(abspath build/eco/kit/platform)
 endif
+# The derivative bvhb_512 has its own outline, macros and floorplan, revision D's
+# spares and gates, and runs on the updated kit from placement on
+ifeq ($(VARIANT),512)
+FLOW_SOURCES += flow/config_512.mk flow/config_revd.mk $(ECO_KIT)
+FLOW_CONFIG := flow/config_512.mk
+FLOW_PLATFORM := $(abspath build/eco/kit/platform)
+endif
 CTS_SOURCES := flow/cts_setup.tcl flow/cts_repair.tcl flow/clock_arrival.tcl flow/stage_report.tcl
 ifneq ($(VARIANT),)
 CTS_SOURCES += flow/cts_repair_1200.tcl flow/macro_clock_buffers.tcl
 endif
 GRT_SOURCES := flow/global_route_setup.tcl flow/grt_report.tcl
-ifeq ($(VARIANT),revd)
+ifneq ($(filter revd 512,$(VARIANT)),)
 GRT_SOURCES += flow/revd_global_route_setup.tcl
 endif
 FINAL_SOURCES := flow/final_report.tcl flow/final_report_rc.tcl
 PLACE_SOURCES := $(FLOW_SOURCES) flow/floorplan.tcl flow/floorplan_dont_use.tcl flow/pdn.tcl flow/pins.tcl \
   flow/report_place.tcl flow/scan_stitch.tcl flow/scan_swap.tcl $(if $(filter compact,$(VARIANT)),flow/floorplan_compact.tcl) \
-  $(if $(filter revd,$(VARIANT)),flow/revd_global_place.tcl flow/gate_places.tcl flow/spares.tcl)
+  $(if $(filter revd 512,$(VARIANT)),flow/revd_global_place.tcl flow/gate_places.tcl flow/spares.tcl) \
+  $(if $(filter 512,$(VARIANT)),$(wildcard flow/*_512.tcl))
 FLOW_SDC := $(BVHB_BUILD)/flow.sdc
 
 # The netlist comes from synthesis, so the flow's own synthesis only copies it.

@@ -32,14 +32,14 @@ $(SYNTH_LIB_DIR)/%.lib: $(LIB_SOURCE_DIR)/%.lib
 # Hash the synthesis inputs
 SYNTH_INPUTS := tools/synth.tcl tools/check_synth_log.sh $(RTL_FILES) $(SYNTH_SDC_FILES) $(SYNTH_LIBS)
 
-$(SYNTH_DIR)/inputs.sha256: FORCE $(if $(filter revb,$(VARIANT)),$(REVB_RTL_STAMP))$(if $(filter revc,$(VARIANT)),$(REVC_RTL_STAMP))$(if $(filter revd,$(VARIANT)),$(REVD_RTL_STAMP)) | $(SYNTH_LIBS)
-	$(call content_hash,$@,$(SYNTH_INPUTS),gatesyn $(shell gatesyn --version 2>/dev/null) threads=$(THREADS) width=$(MERGE_WIDTH) rtl=$(RTL_FILES)$(if $(VARIANT), thresholds=$(SYNTH_THRESHOLDS)))
+$(SYNTH_DIR)/inputs.sha256: FORCE $(if $(filter revb,$(VARIANT)),$(REVB_RTL_STAMP))$(if $(filter revc,$(VARIANT)),$(REVC_RTL_STAMP))$(if $(filter revd,$(VARIANT)),$(REVD_RTL_STAMP))$(if $(filter 512,$(VARIANT)),$(D512_RTL_STAMP)) | $(SYNTH_LIBS)
+	$(call content_hash,$@,$(SYNTH_INPUTS),gatesyn $(shell gatesyn --version 2>/dev/null) threads=$(THREADS) width=$(MERGE_WIDTH) rtl=$(RTL_FILES)$(if $(VARIANT), thresholds=$(SYNTH_THRESHOLDS))$(if $(filter 512,$(VARIANT)), macros=$(MACROS)))
 
 # Synthesize, then fail on any constraint that matched nothing or left an endpoint untimed
 $(SYNTH_DIR)/bvhb.v: $(SYNTH_DIR)/inputs.sha256
 	@echo "synth: gatesyn on $(words $(RTL_FILES)) RTL files, $(THREADS) threads"
 	rm -rf $(SYNTH_DIR)/stages
-	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_LIB_DIR) $(SYNTH_SDC) $(THREADS) '$(MERGE_WIDTH)' '$(SYNTH_THRESHOLDS)' $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	SYNTH_MACROS='$(MACROS)' gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_LIB_DIR) $(SYNTH_SDC) $(THREADS) '$(MERGE_WIDTH)' '$(SYNTH_THRESHOLDS)' $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	tools/check_synth_log.sh $(SYNTH_DIR)/synth.log $(SYNTH_DIR)/untimed.txt
 	cp $(SYNTH_SDC_FILES) $(SYNTH_DIR)/
 

@@ -8,7 +8,16 @@ set_thread_count $threads
 foreach threshold $thresholds {
   read_liberty [lsort [glob $lib_dir/asap7sc7p5t_*_${threshold}_SS_*.lib]]
 }
-read_liberty [list $lib_dir/fakeram7_128x64.lib $lib_dir/fakeram_256x64.lib]
+# The derivative bvhb_512 names its own macros in SYNTH_MACROS.
+set macros {fakeram7_128x64 fakeram_256x64}
+if {[info exists ::env(SYNTH_MACROS)]} {
+  set macros $::env(SYNTH_MACROS)
+}
+set macro_libs {}
+foreach macro $macros {
+  lappend macro_libs $lib_dir/$macro.lib
+}
+read_liberty $macro_libs
 
 # Bar fractional drives, flops without a scan twin, scan flops and latches
 # Every cell whose drive is not a whole number is barred, the half adder HAxp5
