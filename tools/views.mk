@@ -9,8 +9,9 @@
 # are made with GRADE=1200 and VARIANT=compact. Revision B reads its ECO's DEF
 # and GDS (REVB_DEF, REVB_GDS, named in revb.mk) on the same updated platform,
 # and revision C its metal-only ECO's DEF and GDS in build/revc. Revision D
-# reads its own ECO's DEF and GDS on the updated platform, made with VARIANT=revd.
-VIEWS_LEVELS := frozen eco g1200 compact revb revc revd
+# reads its own ECO's DEF and GDS on the updated platform, made with VARIANT=revd,
+# and the derivative bvhb_512 (d512) likewise, made with VARIANT=512.
+VIEWS_LEVELS := frozen eco g1200 compact revb revc revd d512
 VIEWS_LEVEL ?= frozen
 ifeq ($(filter $(VIEWS_LEVELS),$(VIEWS_LEVEL)),)
 $(error views: VIEWS_LEVEL is one of $(VIEWS_LEVELS), not '$(VIEWS_LEVEL)')
@@ -43,6 +44,10 @@ VIEWS_DEF_revd = build/bvhb_revd/eco/bvhb_revd_eco.def
 VIEWS_GDS_revd = build/bvhb_revd/eco/bvhb_revd_eco.gds
 VIEWS_PLATFORM_revd = $(abspath build/eco/kit/platform)
 VIEWS_HINT_revd := make revd-eco
+VIEWS_DEF_d512 = build/bvhb_512/eco/bvhb_512_eco.def
+VIEWS_GDS_d512 = build/bvhb_512/eco/bvhb_512_eco.gds
+VIEWS_PLATFORM_d512 = $(abspath build/eco/kit/platform)
+VIEWS_HINT_d512 := make d512-eco
 VIEWS_DEF ?= $(VIEWS_DEF_$(VIEWS_LEVEL))
 VIEWS_GDS ?= $(VIEWS_GDS_$(VIEWS_LEVEL))
 VIEWS_PLATFORM ?= $(VIEWS_PLATFORM_$(VIEWS_LEVEL))
@@ -60,6 +65,7 @@ VIEWS_MODE_SDC_compact := $(VIEWS_MODE_SDC_frozen)
 VIEWS_MODE_SDC_revb := $(VIEWS_MODE_SDC_frozen)
 VIEWS_MODE_SDC_revc := $(VIEWS_MODE_SDC_frozen)
 VIEWS_MODE_SDC_revd := $(VIEWS_MODE_SDC_frozen)
+VIEWS_MODE_SDC_d512 := $(VIEWS_MODE_SDC_frozen)
 VIEWS_MODE_SDC ?= $(VIEWS_MODE_SDC_$(VIEWS_LEVEL))
 VIEWS_MODES := $(foreach pair,$(VIEWS_MODE_SDC),$(firstword $(subst =, ,$(pair))))
 views_mode_sdc = $(patsubst $(1)=%,%,$(filter $(1)=%,$(VIEWS_MODE_SDC)))
@@ -79,6 +85,7 @@ VIEWS_MODEL_DIR_compact := constraints
 VIEWS_MODEL_DIR_revb := constraints
 VIEWS_MODEL_DIR_revc := constraints
 VIEWS_MODEL_DIR_revd := constraints
+VIEWS_MODEL_DIR_d512 := constraints
 VIEWS_MODEL_TOP_frozen := bvhb
 VIEWS_MODEL_TOP_eco := bvhb
 VIEWS_MODEL_TOP_g1200 := bvhb_1200
@@ -86,6 +93,7 @@ VIEWS_MODEL_TOP_compact := bvhb
 VIEWS_MODEL_TOP_revb := bvhb
 VIEWS_MODEL_TOP_revc := bvhb
 VIEWS_MODEL_TOP_revd := bvhb
+VIEWS_MODEL_TOP_d512 := bvhb
 VIEWS_MODEL_DIR := $(VIEWS_MODEL_DIR_$(VIEWS_LEVEL))
 VIEWS_MODEL_TOP := $(VIEWS_MODEL_TOP_$(VIEWS_LEVEL))
 VIEWS_MODEL_SDC := $(addprefix $(VIEWS_DIR)/model_sdc/$(VIEWS_MODEL_TOP),.sdc _common.sdc _ports.sdc)
@@ -119,7 +127,7 @@ VIEWS_CHECK = $(PYTHON) scripts/views_check.py --def $(VIEWS_DEF) --tech-lef $(V
 VIEWS_CHECK_LIBS = $(foreach corner,$(VIEWS_CORNERS),--lib $(corner)=$(VIEWS_DIR)/bvhb_$(corner).lib)
 VIEWS_BLOCK_FIGURES := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/check/block_$(corner).tsv)
 
-.PHONY: views views-eco views-grade views-compact views-revb views-revc views-revd views-inputs views-check views-check-selftest views-sdc-check views-sdc-check-selftest
+.PHONY: views views-eco views-grade views-compact views-revb views-revc views-revd views-d512 views-inputs views-check views-check-selftest views-sdc-check views-sdc-check-selftest
 
 views: views-check views-check-selftest views-sdc-check views-sdc-check-selftest
 
@@ -140,6 +148,9 @@ views-revc:
 
 views-revd:
 	$(MAKE) --no-print-directory views VIEWS_LEVEL=revd VARIANT=revd
+
+views-d512:
+	$(MAKE) --no-print-directory views VIEWS_LEVEL=d512 VARIANT=512
 
 # The views read the level's DEF and GDS and never rebuild them. Neither is a
 # prerequisite, because their own rules would start the layout or the ECO. A
