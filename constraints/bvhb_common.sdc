@@ -11,11 +11,15 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # The SRAM macros have one timing view for every corner, so their own delays
-# get twice the derate of the cells.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+# get twice the derate of the cells. The block and its revisions use the first
+# two macros, and the derivative bvhb_512 the last two.
+foreach macro {fakeram7_128x64 fakeram_256x64 fakeram7_64x256 fakeram_256x128} {
+  set macro_cells [get_lib_cells -quiet */$macro]
+  if {[llength $macro_cells] > 0} {
+    set_timing_derate -early 0.90 -cell_delay $macro_cells
+    set_timing_derate -late 1.10 -cell_delay $macro_cells
+  }
+}
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
