@@ -21,7 +21,13 @@ to 29 of the review of the revision D plan (specification, revision D),
 which read the requirements, the whole plan, the released stack, clock gate
 wrapper and synthesis settings, revision C's patches, and the power reports
 of the frozen block and revision C from the release 1.4 rebuild, and
-modelled the stack's depth on random and clustered chunks.
+modelled the stack's depth on random and clustered chunks. Rows 49 to 52 are
+findings 30 to 33 of the review of the plan for the derivative bvhb_512
+(specification, derivative bvhb_512), which read the requirements, the whole
+plan, the released stack, box store, key buffer and merge RTL, revision D's
+patch, the specification's latency table, and the LEF and Liberty views of the
+four kinds of macro, and recomputed the latency, chunk period, area, crossing
+and IR-model figures. It found no serious fault.
 
 The revision C review also worked through the swap of the revision tie cells,
 the reset's priority over the clear, a clear pending across a core reset, the
@@ -29,6 +35,19 @@ the reset's priority over the clear, a clear pending across a core reset, the
 estimate), and found them sound. It did not check the timing of the new
 paths, the routability at the south edge of the merge column, or which layers
 sign-off's frozen table compares by default.
+
+The review of the derivative also worked through the latency of 1,545 cycles,
+partial chunks at 523 + 2(N - 1), the chunk period of 1,801, the new macros'
+Liberty timing (equal to the 128x64's), the passes ending in buffer A, the pad
+words of pass 1, back-to-back chunks on buffer A, the emitter's fetch at
+buffer A's pin edge, the box store without a write mask, the drop after the
+512th primitive, the pad key 3FFFFFFF, the 30 stack entries with the
+placeholder, the level mapping of the node-stream comparison, the macro area
+of 4,517 um2 and the die range, the IR-model fit, the nets that cross the
+stacked buffers, and resets, scan and the first access after a reset, and
+found them sound. It did not check the routability of the pin bands in a
+placed design, the clock tree over three macros, hold at FF, or the size of
+the logic after synthesis.
 
 Each row gives a failing case that the review worked through, its severity,
 the fix in the design, the test or run that covers it, and its state. A row
@@ -645,3 +664,62 @@ merge unit test with the loop copy of the feedback register.
        gate-level run
      - Passing. The comparison and its self-test pass, and sign-off of
        revision D passes equiv and gatesim (signoff_revd_record)
+   * - 49
+     - An added stage raises the latency and the chunk period alike, because
+       the period is the latency plus 256 cycles. The first plan of the
+       derivative left 55 cycles for added stages under the latency bound of
+       1,600. Spending 54 of them (9 a pass) gives a latency of 1,599 and a
+       chunk period of 1,855, over the bound of 1,850.
+     - Moderate
+     - The chunk bound sets the room for added stages, 49 cycles in all,
+       about 8 a pass (specification, derivative bvhb_512)
+     - Sign-off's latency and chunk goals on the derivative's testbench
+       (``signoff/bvhb_512.toml``, run signoff_512_record): the largest
+       full-chunk latency at most 1,600 with a spread of 0, and the chunk
+       period at most 1,850
+     - Planned
+   * - 50
+     - A patch that changed only the sizes would move every field of the
+       node word. The stack builds the word as a concatenation whose widths
+       follow the index and count sizes, so with 9-bit indices and 10-bit
+       counts it is 92 bits, zero-extended. For N = 2 the left leaf lands in
+       bits 18:9, and a node writer that reads the block's layout sees node
+       number 512, a left child that is a node and a shifted box. The box
+       store's selection of four banks and the key buffer's packing into
+       64-bit banks also need more than new wrappers.
+     - Moderate
+     - The node word is built from fields zero-extended to the block's
+       widths (10, 11, 11, 48, 5 and 11 bits). The box store gets a body for
+       one word a beat with the half selected on read, and the key buffer one
+       for eight 32-bit lanes.
+     - ``tests/d512/compare.sh``, which compares revision D's node stream
+       with the derivative's on the same chunks, node for node and field for
+       field, and the derivative's testbench (``tests/d512/run.sh``)
+     - Planned
+   * - 51
+     - The pins of the 64x256 macro fill every M4 track in two bands, which
+       an average over its edge hides. ``rd_out[255:0]`` and ``wd_in[255:0]``
+       each lie on 256 consecutive M4 tracks at 0.048 um pitch, three times
+       the density at a 128x64, and M6 has about 191 tracks over a 12.24 um
+       band for 256 escapes. Averaged over the 46.8 um edge the use is 53%
+       and would pass, while the first candidate floorplan puts four such
+       bands on one line of about 94 um where the key stream also comes down.
+     - Moderate
+     - The floorplan report gives, for each band, its M4 use, the M5 width
+       of its escape and the M6 tracks over it, for the first candidate and
+       one other. Each band keeps an escape channel free of cells, and the
+       buses that cross the column come down away from the bands.
+     - The floorplan report of both candidates (``runs/d512_floorplan.rst``)
+       and the global route's overflow at the buffer column
+     - Planned
+   * - 52
+     - The plan counted only the key stream and the box-store write bus as
+       crossing a macro column. With the box store at the east edge and its
+       pins facing west, the 98 node output nets (or the word ahead of its
+       register) cross the box-store column to the east pins. The capacity is
+       ample, about 1,300 M6 tracks over 84 um.
+     - Moderate
+     - The crossing report counts the node bus
+     - The floorplan report's crossing of the node bus at the box-store
+       column (``runs/d512_floorplan.rst``)
+     - Planned

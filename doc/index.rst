@@ -16,6 +16,10 @@ one block a cluster on ASAP7 at 1.1 GHz, built with a merge width of 8.
   used and remade.
 - `Revision D <revd.rst>`_ lists what revision D's clock gating changed and
   its power before and after.
+- `Derivative bvhb_512 <d512.rst>`_ lists what the derivative changes from
+  the block, with its planned latency, power and area.
+- `Make targets by level <targets.rst>`_ lists the layout stages, views,
+  checks and test scripts of each level.
 - `Design review <design_review.rst>`_ lists the failing cases, their fixes,
   and the tests and runs that cover them.
 

@@ -463,6 +463,102 @@ What changes for software:
 - Everything else is revision C's, the clear that also restarts CHUNKS
   included, and every register access takes the same cycles.
 
+Derivative bvhb_512
+-------------------
+
+The derivative bvhb_512 is the block for clusters that rebuild their dynamic
+geometry every frame. It builds chunks of up to 512 primitives with revision
+D's function and register map, in about half the latency, with three SRAM
+macros instead of twelve. Its ports, their widths, the order of the pins along
+each edge, the clocks, the port budgets and the bit positions of the node word
+are the block's, so the cluster wires it like the block. It is built from
+synthesis on the updated kit in an outline of its own, so nothing in its
+layout is shared with the other levels, and you must use its own views.
+``make views-d512`` writes them into ``build/views/d512/`` from the database
+that ``make d512-eco`` builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 32 38
+
+   * - Item
+     - Revision D
+     - bvhb_512
+   * - Die
+     - 228.96 x 115.56 um
+     - About 210 x 106 um, planned
+   * - Pins
+     - The frozen block's
+     - The same ports and the same order along each edge, placed along the
+       new edges
+   * - LEF abstract, Liberty views, pin order
+     - Revision D's
+     - New, written from the derivative's layout
+   * - SRAM macros
+     - 8 ``fakeram7_128x64`` and 4 ``fakeram_256x64``
+     - 2 ``fakeram7_64x256`` and 1 ``fakeram_256x128``
+   * - Macro power in the drop analysis
+     - 56 mW
+     - 36 mW, 12 mW for each macro
+   * - Bumps over the block
+     - 3 rows of 11, 17 VDD and 16 VSS
+     - 3 rows of 10, 15 VDD and 15 VSS, planned
+   * - Power, workload at TT
+     - 75.8 mW (signoff_revd_record)
+     - About 48 mW, planned
+   * - Latency of a full chunk
+     - 3,101 cycles
+     - 1,545 cycles planned, at most 1,600
+   * - ID at 0x000
+     - 4256_4842 (hex)
+     - 4256_4835 (hex)
+
+The planned figures come from the specification's derivation (specification,
+derivative bvhb_512). The derivative's sign-off will replace them.
+
+What changes for the cluster:
+
+- Place the block to its own abstract. Every pin keeps its edge, layer and
+  order, and its position follows the new edge, so route the cluster's
+  ingest, node and AHB wiring to the derivative's pin order file and not to
+  the block's.
+- Time it with its own Liberty views, and balance ``core_clk`` and
+  ``fab_clk`` to its own mean register arrivals, which its sign-off record
+  will give. The port budgets are those of every level.
+- The bump pattern is the block's (VDD and VSS alternating every 20 um in
+  rows 35 um apart, adjacent rows offset by one bump), laid over the new
+  outline. The drop limit is 3% per rail, counted from the bump pads, with
+  12 mW for each macro in the drop analysis. Take the derivative's power for
+  the cluster's budget from its sign-off record.
+- Generate scan patterns for the derivative's netlist. It has 16 chains as
+  the block does, and ``scan_en`` is the test enable of every clock gate.
+
+What changes for the front end:
+
+- Send at most 512 primitives a chunk, and raise ``ing_last`` on the final
+  beat of every chunk, a full chunk of 512 included. The derivative keeps
+  the first 512 primitives, sets ERRORS bit 0 and drops the beats after the
+  512th primitive up to ``ing_last``.
+
+What changes for the node writer:
+
+- Only the latency. A chunk of N primitives takes 523 + 2(N - 1) cycles from
+  the closing beat to ``node_last``, and a full chunk 1,545 cycles (planned,
+  at most 1,600), the same for every full chunk. Set the fixed schedule to
+  these figures.
+- The node word keeps the block's layout, with node numbers and indices below
+  512 and the unused high bits 0. A chunk gives at most 511 nodes, so a
+  reservation made for the block's 1,023 nodes is large enough.
+
+What changes for software:
+
+- Read the ID to tell the derivative and its chunk size from the block.
+  STATUS[31:24] reads 3 on both the derivative and revision D, so the
+  revision number alone does not tell them apart.
+- Everything else is revision D's, the clear that also restarts CHUNKS
+  included. CHUNKS wraps sooner, because the chunks are shorter (the
+  interface document gives the wrap times).
+
 Hand-off views
 --------------
 

@@ -808,3 +808,163 @@ placement. Chains 0 to 14 hold 858 or 859 flip-flops and chain 15 holds 72,
 as on revision C, but the order along each chain is new. Every clock gate,
 the 59 that revision D adds included, takes ``scan_en`` as its test enable,
 so every gate is open in shift mode. Shift mode is unchanged.
+
+Derivative bvhb_512
+-------------------
+
+bvhb_512 is revision D's function on chunks of up to 512 primitives. Its
+ports, their widths, the port timing, the registers and every rule of
+revision D are kept, the outcome wherever requests meet included, except for
+the sizes and figures below. Each rule above that names 1,024 primitives, a
+31-bit key or seven passes holds for the derivative with the value of this
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 32 38
+
+   * - Item
+     - Revision D
+     - bvhb_512
+   * - Primitives a chunk, N
+     - 1 to 1,024
+     - 1 to 512
+   * - Closing beat without ``ing_last`` by count
+     - The beat that carries the 1,024th primitive (beat 511, box 1)
+     - The beat that carries the 512th primitive (beat 255, box 1)
+   * - Primitive index and node number
+     - Below 1,024
+     - Below 512
+   * - Key
+     - {m[20:0], index[9:0]}, 31 bits
+     - {m[20:0], index[8:0]}, 30 bits
+   * - Pad key
+     - 7FFFFFFF (hex)
+     - 3FFFFFFF (hex)
+   * - Split level d(i)
+     - 0 to 30
+     - 0 to 29
+   * - Leaf count of a node
+     - 2 to 1,024
+     - 2 to 512
+   * - ID at 0x000
+     - 4256_4842 (hex), "BVHB"
+     - 4256_4835 (hex), "BVH5"
+   * - STATUS[31:24]
+     - 3
+     - 3
+   * - STATUS phase of merge pass p
+     - 1 + p, codes 2 to 8
+     - 1 + p, codes 2 to 7. Code 8 never occurs.
+   * - Latency of a chunk of N, N of 2 or more
+     - 1,055 + 2(N - 1)
+     - 523 + 2(N - 1)
+   * - Latency of a full chunk
+     - Exactly 3,101, at most 3,200
+     - 1,545 planned, at most 1,600, the same for every full chunk
+   * - Chunk period, full chunks back to back
+     - 3,613, at most 3,700
+     - 1,801 planned, at most 1,850
+
+The bounds of 1,600 and 1,850 cycles and the spread of 0 are the
+derivative's sign-off limits. The latency and the chunk period are defined as
+for the block (latency and throughput above). The figures marked planned come
+from the specification's derivation and have not been measured on the
+derivative yet.
+
+Chunk rules
+~~~~~~~~~~~
+
+A chunk closes at the first of these beats: the beat with ``ing_last``, the
+beat that carries the 512th primitive, or a beat with ``ing_single``. A chunk
+that closes at the 512th primitive without ``ing_last`` has N = 512, sets
+ERRORS bit 0 (too_many_primitives) and enters the drop state. A source that
+sends 513 primitives or more in one chunk therefore gets a chunk of the first
+512, and every later beat up to and including the one with ``ing_last`` is
+dropped. With 520 primitives, beats 256 to 259 are dropped. A chunk of exactly
+512 primitives whose last beat carries ``ing_last`` closes normally, with no
+error.
+
+Keys and nodes
+~~~~~~~~~~~~~~
+
+The key is the 30-bit value {m[20:0], index[8:0]}, with the Morton code of the
+block. Bits 29:9 of the key are the Morton code and bits 8:0 the index, so
+d(i) is 9 to 29 where two keys differ in their Morton codes and 0 to 8 where
+they share it. Partial chunks are padded to 512 records with 3FFFFFFF (hex),
+and a real key can equal it only in a full chunk.
+
+The node word keeps the block's bit positions, and the unused high bit of each
+field is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Bits
+     - Field
+     - On the derivative
+   * - [9:0]
+     - Node number i
+     - 0 to 510. Bit 9 is 0.
+   * - [20:10]
+     - Left child
+     - Bit 10 is the leaf flag, bits [19:11] hold the index or node number,
+       and bit 20 is 0.
+   * - [31:21]
+     - Right child
+     - Bit 21 is the leaf flag, bits [30:22] hold the index or node number,
+       and bit 31 is 0.
+   * - [79:32]
+     - Box
+     - As on the block
+   * - [84:80]
+     - Split level d(i)
+     - 0 to 29
+   * - [95:85]
+     - Leaf count
+     - 2 to 512. Bit 95 is 0.
+
+The tree is the binary radix tree of the keys, so a chunk of at most 512
+primitives gives the same tree and the same node order on the derivative as
+on revision D. Each node word is equal, except that a split level of 10 or
+more on revision D is one lower on the derivative. Revision D's level 9
+cannot occur in such a chunk, because every index is below 512.
+
+Registers
+~~~~~~~~~
+
+The registers are revision D's. The ID reads 4256_4835 (hex), the ASCII
+characters "BVH5", so software can tell the derivative and its chunk size
+from the block, which reads 4256_4842 ("BVHB"). STATUS[31:24] reads 3, the
+revision of the register map, as on revision D, and after a fabric reset alone
+STATUS reads 0300_0000 (hex) until the first snapshot. LATENCY holds the
+derivative's latency, which fits its 16 bits. CHUNKS counts 32 bits and is
+restarted by the clear, as on revisions C and D. Its chunks are shorter, so
+it wraps sooner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 36 28
+
+   * - Chunks, back to back
+     - Period at 909 ps
+     - 32-bit count wraps after
+   * - Full, N = 512
+     - 1,801 cycles planned, 1.64 us
+     - 1.95 hours
+   * - Shortest, N = 1
+     - 516 cycles planned, 0.47 us
+     - 34 minutes
+
+The N = 1 period is the closing beat to the end of the emit phase (515
+cycles) and one cycle of restart.
+
+Scan
+~~~~
+
+The derivative has 16 chains, 15 on ``core_clk`` and chain 15 on ``fab_clk``,
+stitched by location in its own placement and balanced within each domain.
+Every clock gate takes ``scan_en`` as its test enable, and shift mode is
+unchanged. The chain lengths are planned, and the derivative's placed netlist
+will give them.

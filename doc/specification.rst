@@ -1483,6 +1483,389 @@ gates 2.36 mW (3.82) and the other logic 2.72 mW (3.27). The latency is
 and clock figures, are in ``runs/signoff_revd.rst``, and the targets against
 them in the README.
 
+Derivative bvhb_512
+-------------------
+
+Clusters that rebuild their dynamic geometry every frame need the hierarchy of
+a chunk sooner, and for them power counts more than the size of a chunk. The
+derivative bvhb_512 serves them. It builds chunks of up to 512 primitives with
+revision D's function, clock gates and register map, in three SRAM macros
+instead of twelve. Each key buffer is one ``fakeram7_64x256`` (64 words of
+eight records), and the box store is one ``fakeram_256x128`` (256 words of two
+boxes). The ports, their widths, the bit positions of the node word, the
+clocks and the period, the port budgets and the order of the pins along each
+edge are the block's, so the cluster top wires the derivative like the block.
+It is built from synthesis on the updated kit. What you see at its ports and
+registers is in the interface document (interface, derivative bvhb_512).
+
+The derivative has not been synthesized or laid out yet. A figure marked
+planned comes from the plan and from the block's measured unit figures, and no
+run of the derivative has measured it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Item
+     - Revision D
+     - bvhb_512
+   * - Chunk
+     - Up to 1,024 primitives in 512 beats
+     - Up to 512 primitives in 256 beats. Beats after the 512th primitive are
+       dropped and set the sticky error.
+   * - Key
+     - 31 bits, {Morton[20:0], index[9:0]}
+     - 30 bits, {Morton[20:0], index[8:0]}, in a 32-bit lane with bits 31:30
+       written 0
+   * - Pad key
+     - 7FFFFFFF (hex)
+     - 3FFFFFFF (hex)
+   * - Key buffers
+     - Four ``fakeram7_128x64`` each
+     - One ``fakeram7_64x256`` each
+   * - Box store
+     - Four ``fakeram_256x64``
+     - One ``fakeram_256x128``
+   * - Merge passes
+     - Seven, and the sorted chunk ends in buffer B
+     - Six, and the sorted chunk ends in buffer A
+   * - Emitter stack
+     - 31 entries
+     - 30 entries, and level 31 still marks an empty entry
+   * - Node word
+     - The block's fields
+     - The block's bit positions. Node numbers and indices are below 512,
+       leaf counts are 2 to 512, and the unused high bits are 0.
+   * - ID at 0x000
+     - 4256_4842 ("BVHB")
+     - 4256_4835 ("BVH5")
+   * - STATUS[31:24]
+     - 3
+     - 3, the revision of the register map
+   * - Latency of a full chunk
+     - 3,101 cycles
+     - 1,545 cycles planned, at most 1,600
+   * - Chunk period, back to back
+     - 3,613 cycles
+     - 1,801 cycles planned, at most 1,850
+   * - Macro power in the IR model
+     - 56 mW (4 mW a 128x64, 6 mW a 256x64)
+     - 36 mW (12 mW a 64x256, 12 mW a 256x128)
+
+Sizes
+~~~~~
+
+The key keeps the 21-bit Morton code and appends a 9-bit index, so it is the
+30-bit value {Morton code[20:0], primitive index[8:0]}, and every key of a
+chunk is still unique. A partial chunk is padded to 512 records with the key
+3FFFFFFF (hex), in the same way as the block pads to 1,024. A real key can
+equal the pad only in a full chunk (index 511 with every Morton bit set), where
+there are no pads. The head selector compares {finish, key} in 31 bits, so an
+exhausted run still sorts above the pad key.
+
+Pass p merges runs of 8 x 2^(p - 1) records pairwise, so six passes turn 64
+runs of 8 into one run of 512. Odd passes read buffer A and write B, and even
+passes read B and write A, so pass 6 leaves the sorted chunk in buffer A, the
+buffer that received the runs. Every pass handles all 512 records (64 groups)
+whatever N is, so its cycle count is fixed. The emitter's fetch reads the
+sorted keys from buffer A. Buffer A is therefore read or written in every
+phase of a chunk, and buffer B serves the merge unit alone.
+
+A 30-bit key has split levels 0 to 29. The levels in the stack fall strictly
+from bottom to top, so 30 entries always suffice. Level 31 still marks an
+empty entry, which revision D's occupancy gating of the stack groups reads.
+
+The stack forms the node word as a concatenation whose widths follow the index
+and count sizes. With 9-bit indices and 10-bit counts, a word changed in its
+sizes alone would be 92 bits wide and every field above the node number would
+move. The derivative therefore builds the node word from fields zero-extended
+to the block's widths (10, 11, 11, 48, 5 and 11 bits), so each field keeps the
+block's bit position.
+
+Memories
+~~~~~~~~
+
+Both new macros are single port and have the Liberty timing of the 128x64
+(218 ps from clock to output, 50 ps of setup and hold), so the read latency of
+three cycles and the pass overhead of the block carry over.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Memory
+     - Macro
+     - Layout
+   * - Buffer A, buffer B
+     - ``fakeram7_64x256``
+     - Record r is in word r / 8, lane r mod 8. One read returns the eight
+       records of a word, one run group, as in the block.
+   * - Box store
+     - ``fakeram_256x128``
+     - The stored box of index i is in word i[8:1], half i[0]. Bits 127:96
+       are written 0.
+
+A key buffer word holds eight lanes of 32 bits. Word w holds records 8w to
+8w + 7.
+
+=======  =====================  =====================  ============
+Lane     Record bits            Written 0              Record
+=======  =====================  =====================  ============
+0        29:0                   31:30                  8w
+1        61:32                  63:62                  8w + 1
+l        32l + 29 to 32l        32l + 31 to 32l + 30   8w + l
+7        253:224                255:254                8w + 7
+=======  =====================  =====================  ============
+
+Beat k of a chunk carries primitives 2k and 2k + 1, whose indices share bits
+8:1, so one beat writes one whole box-store word and no write mask is needed.
+The emitter reads the word of a leaf and selects its half by index bit 0.
+
+=======  ==========================================
+Bits     Contents of box-store word i[8:1]
+=======  ==========================================
+47:0     Stored box of the even index (i[0] = 0)
+95:48    Stored box of the odd index (i[0] = 1)
+127:96   Written 0
+=======  ==========================================
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+The latency counts as for the block, from the edge that accepts the closing
+beat to the edge of ``node_last``. The table takes each step from the block's
+measured unit figures at W = 8. The block's merge unit takes 1,037 cycles for
+seven passes of 128 groups, which is 20 cycles a pass besides the groups and
+one for the done pulse, so a pass of 64 groups takes 84 cycles. The emitter
+takes 2N + 7 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 14 30
+
+   * - Step (full chunk of 512)
+     - Cycles
+     - Source
+   * - Closing beat to key
+     - 2
+     - Key unit test
+   * - Key to last run word
+     - 4
+     - Bitonic unit test
+   * - Bitonic done, merge start, emitter start
+     - 3
+     - Block's workload run less its unit figures
+   * - Merge, six passes of 64 groups, 6 x 84 + 1
+     - 505
+     - Merge unit test, 84 cycles a pass
+   * - Emitter, 2 x 512 + 7
+     - 1,031
+     - Emitter unit test
+   * - Latency, planned
+     - 1,545
+     -
+   * - Bound
+     - 1,600
+     -
+   * - Margin
+     - 55
+     -
+   * - Ingest, first beat to closing beat (256 beats)
+     - 255
+     -
+   * - Restart, ``node_last`` to the next first beat
+     - 1
+     -
+   * - Chunk period, planned
+     - 1,801
+     -
+   * - Bound
+     - 1,850
+     -
+   * - Margin
+     - 49
+     -
+
+Every pass handles all 512 records and the walk takes 2(N - 1) cycles, so the
+latency depends on N alone and is the same for every full chunk. A partial
+chunk of N primitives (N of 2 or more) takes 523 + 2(N - 1) cycles, planned.
+The bounds of 1,600 cycles of latency and 1,850 of chunk period are the
+derivative's sign-off limits (``signoff/bvhb_512.limits.toml``).
+
+A stage added on the path raises the latency and the chunk period by the same
+amount, because the period is the latency plus 256 cycles. The chunk bound
+therefore binds first. 49 cycles are left for added stages, about 8 a pass,
+and not the 55 that the latency bound alone would leave.
+
+Power
+~~~~~
+
+The requirements give the IR model's power for the block's two macros only.
+The derivative's macros get theirs from a fit of those two figures as a cost a
+for each bit of the word (the macro's inputs and outputs) and a cost b for
+each stored bit. The 128x64 gives 64a + 8,192b = 4 mW and the 256x64
+64a + 16,384b = 6 mW, so b = 1/4,096 mW and a = 1/32 mW.
+
+====================  ==========  ===========  ==========================
+Macro                 Word bits   Stored bits  IR-model power
+====================  ==========  ===========  ==========================
+``fakeram7_128x64``   64          8,192        4 mW, the requirements'
+``fakeram_256x64``    64          16,384       6 mW, the requirements'
+``fakeram7_64x256``   256         16,384       8 + 4 = 12 mW
+``fakeram_256x128``   128         32,768       4 + 8 = 12 mW
+====================  ==========  ===========  ==========================
+
+The three macros count 36 mW in the drop analysis, against 56 mW for the
+twelve of revision D. A fit on the stored bits alone would give 6 mW for a
+64x256 and 10 mW for a 256x128. The derivative's limits take the fit with a
+cost for the word, which counts the wider word as the larger cost and gives
+the higher total. Sign-off adds these figures on top of each macro's own
+Liberty power, which in this kit is the same for every macro. The derivative is estimated at
+about 48 mW on the workload at TT, against 75.8 mW for revision D
+(signoff_revd_record). That figure is planned and rests on typical-only SRAM
+views.
+
+Floorplan
+~~~~~~~~~
+
+The outline follows from 53% starting utilization, (cell area of the scan
+netlist + macro area) / core area, as for the block. Revision D starts at
+50.5% in the released core, so its cells take about 7,290 um2, and the
+derivative's shorter keys and stack take a little less.
+
+====================================================  ============================
+Item                                                  Value
+====================================================  ============================
+``fakeram7_64x256``, buffers A and B                  33.25 x 46.8 um, 1,556.1 um2
+``fakeram_256x128``, box store                        16.72 x 84.0 um, 1,404.5 um2
+Macro area, 2 x 1,556.1 + 1,404.5                     4,517 um2
+Revision D's cells with scan, 0.505 x 25,715 - 5,698  about 7,290 um2
+Derivative's cells with scan, planned                 about 7,000 um2
+Core, (7,000 + 4,517) / 0.53, planned                 about 21,700 um2
+Die at about 2:1, planned                             about 210 x 106 um
+Die area allowed                                      20,000 to 24,500 um2
+Aspect allowed, width / height                        1.8 to 2.2
+====================================================  ============================
+
+At 53% and about 2:1 the die stays within its limits while the cells take
+between about 5,740 and 8,090 um2. The derivative comes out about the size of
+bvhb_compact, because the merge unit at W = 8 and the stack dominate the area.
+Its gains are the latency, which is halved, and the macro power.
+
+Six passes end in buffer A, so buffer A must face the run writer, the merge
+unit and the emitter's fetch at once. In the block's order from west to east
+(buffer A, merge, buffer B, emitter) the fetch's 256-bit read data would cross
+the merge column and buffer B. The first candidate therefore stacks both
+buffers in one column west of the centre, with their pins facing east:
+
+- the ingest pins, the key unit and the box-store write pipeline lie west of
+  the buffer column,
+- buffer A sits beside the bitonic unit and the emitter's fetch, and buffer B
+  beside the south half of the merge unit, so the bitonic unit, the merge unit
+  and the fetch share the pin edge,
+- the emitter and the box store, its pins facing west, lie at the east edge
+  with the node output pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Macro column
+     - Nets that cross it
+     - M6 tracks over it
+   * - Buffers A and B, stacked, about 94 um
+     - Key stream (about 65) and box-store write bus (about 110, pipelined),
+       about 175 in all
+     - about 1,460
+   * - Box store, 84 um
+     - Node output (98, or the word ahead of its register)
+     - about 1,300
+
+Pin bands
+~~~~~~~~~
+
+The ``fakeram7_64x256`` has 521 signal pins on its 46.8 um pin edge, all on M4,
+and they are not spread along it. ``rd_out[255:0]`` lie on 256 consecutive M4
+tracks at 0.048 um pitch (y 0.06 to 12.30 um in the macro), and ``wd_in[255:0]``
+likewise (y 19.55 to 31.79 um). Each of these bands fills every M4 track over
+its 12.24 um, where a 128x64 uses about one track in three. Averaged over the
+whole edge the pins take 53% of the M4 tracks, which hides the bands. With a
+third of this pin density, the global route of revision D's layout already
+filled 106% of M6 at buffer A's pin edge, where the run words and the write
+bus meet (``runs/revd_layout.rst``).
+
+=========================================  =======================
+Figure, one 256-pin band                   Value
+=========================================  =======================
+M4 tracks in the band, 0.048 um pitch      256, every one a pin
+M6 tracks over the band, 0.064 um pitch    about 191
+M5 width for 256 escapes, 0.048 um pitch   about 12.3 um
+Bands on the stacked buffer edge           4 along about 94 um
+=========================================  =======================
+
+M6 alone cannot take a band's 256 escapes, so each band fans out on M5 in
+front of it. Every band gets an escape channel free of cells, and the buses
+that cross the buffer column come down away from the bands.
+
+Before the first placement the floorplan script reports, for the first
+candidate and for one other, each column's cell area against its free area,
+the nets that cross each macro column against the tracks over it, and for each
+256-pin band its M4 use, the M5 width of its escape and the M6 tracks over it.
+The candidate is chosen from those figures, and the floorplan report
+(``runs/d512_floorplan.rst``) gives them for both.
+
+Planned: the second candidate, the chosen one and the report's figures.
+
+The bump pattern is the block's, fitted to the new outline. On a die of about
+210 x 106 um it gives 3 rows of 10 bumps, 15 on VDD and 15 on VSS (planned).
+
+What is unchanged
+~~~~~~~~~~~~~~~~~
+
+The RTL is revision D's with the package's chunk, key, index, count,
+buffer-word and pass sizes changed, two new wrappers (``bvhb_sram_64x256``
+and ``bvhb_sram_256x128``), new bodies for the key buffer (lane packing) and
+the box store (one word a beat, the half selected on read), the emitter's
+fetch on buffer A, and the node word built from zero-extended fields. The
+change is the patch ``d512/rtl.patch``, applied after revision D's patches to
+a copy, so ``rtl/``, ``tb/`` and the earlier patches stay as released. The
+testbench is revision D's patched testbench with ``d512/tb.patch``, which
+brings the derivative's sizes, chunk lengths up to 512 and the drop at the
+513th primitive, the new ID, behavioural models of the two macros and the
+bounds above.
+
+A chunk of at most 512 primitives gives the same tree in both parts.
+``tests/d512/compare.sh`` runs revision D's RTL and the derivative's on the
+same chunks and requires the same node stream, node for node and field for
+field, timing aside. Only the split levels differ. The derivative's key is one
+bit shorter above the index, so revision D's Morton levels 10 to 30 become 9 to
+29, and the index levels 0 to 8 are equal. Revision D's level 9 (index bit 9)
+never occurs for N of 512 or less. ``tests/d512/run.sh`` runs the derivative's
+testbench.
+
+These carry over from revision D, fitted to the new outline where they are
+placed:
+
+- the clock gates, the stack's gating by occupancy and the banks gated on
+  their loads, each gate with ``scan_en`` as its test enable,
+- the spare cells, with the ``fab_clk`` spare flip-flops beside the AHB
+  slave,
+- scan, with 15 chains on ``core_clk`` and one on ``fab_clk``, stitched by
+  location and balanced within each domain,
+- the clock tree built through the gates, with the grade's buffer beside each
+  macro clock gate's tap,
+- the grid's layers and the bump pattern,
+- the resets, the modes, the crossings and the first access after each reset.
+
+Sign-off uses ``signoff/bvhb_512.toml``, which includes the locked
+``signoff/bvhb_512.limits.toml``: the block's clocks, port budgets, IR limit
+and layers, the new macro powers, the latency and chunk bounds, the outline
+range and revision D's logic power goal of at most 13.0 mW. It has no frozen
+table.
+
+Planned: the derivative's synthesis, layout and sign-off figures (cells, area,
+timing, power, IR drop and scan chains) and the runs that give them.
+
 Reference model
 ---------------
 

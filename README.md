@@ -16,7 +16,8 @@ candidate**, is a change of revision B made with eight of those spares: the erro
 CHUNKS, and STATUS[31:24] reads 2 (doc/eco_revc.rst). **Revision D, the full-mask candidate**, is revision
 C's function built anew from synthesis with 59 more clock gates, in the released outline with the released
 pins: its logic takes 9.84 mW on the workload at TT against revision C's 16.34 mW, at the same latency, and
-STATUS[31:24] reads 3 (doc/revd.rst).
+STATUS[31:24] reads 3 (doc/revd.rst). The derivative bvhb_512, which builds chunks of up to 512 primitives
+with revision D's function on three SRAM macros, is planned (doc/d512.rst) and not yet built or signed off.
 
 **Release 1.5** is commit 3f3957e: `make signoff SIGNOFF_FLAGS=--release` on a clean clone rebuilt all seven
 levels, revision D included, and gave **SIGNOFF PASS** for each, with every own check passed
@@ -88,65 +89,20 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the model tests, the unit tests, the merge-width elaboration check, sign-off's function group (lock,
-design, bench, coverage, mutants), the four-state reset check, synthesis, the banned-cell and Vt counts,
-placement, the floorplan check and its failing case, early sign-off on the placed DEF, the scan shift
-simulation and the equivalence proof of the placed netlist. A fourth lane synthesizes and places the grade and
-runs its banned-cell count and early sign-off, and a fifth does the same for the compact derivative with its
-floorplan check and that check's failing cases. A sixth applies the revision B patches to copies of `rtl/` and
-`tb/` and runs the patched bench's short runs and the unit test of the 32-bit count, and a seventh does the same
-with both revisions' patches for revision C, with the unit test of the clear. An eighth applies all three
-revisions' patches for revision D, synthesizes it with its clock gates, places it and runs its banned-cell
-count and early sign-off, and a ninth runs the port comparison of revisions C and D on short runs with its
-failing case, the unit test of the gated stack and the unit tests of the surviving mutants. It ends with a line that counts passed and failed checks.
+It runs the model and unit tests, sign-off's function group (lock, design, bench, coverage, mutants), the
+four-state reset check, and the frozen block's synthesis, placement, early sign-off, scan shift simulation and
+equivalence proof, then further lanes for the grade, the compact derivative and revisions B, C and D, and ends
+with a line that counts passed and failed checks.
 
-`make signoff` rebuilds every level from a clean checkout: the frozen block to GDS, the kit-update ECO on its
-database, the grade and the compact derivative each from synthesis to GDS with its last-violation ECO,
-revision B on the kit-update database, revision C on revision B's, revision D from synthesis to GDS with its
-last-violation ECO, and the hand-off views of each. It then runs the seven sign-off configurations
-(`signoff/bvhb.toml`, `signoff/bvhb_eco.toml`, `signoff/bvhb_1200.toml`, `signoff/bvhb_compact.toml`,
-`signoff/bvhb_revb.toml`, `signoff/bvhb_revc.toml`, `signoff/bvhb_revd.toml`) and each level's own checks,
-three sign-off runs at a time, and ends with one line per level. `SIGNOFF_LEVELS` names a part of the levels
-(`frozen eco grade compact revb revc revd`), and `SIGNOFF_FLAGS=--release` makes each run the release gate.
+`make signoff` rebuilds every level from a clean checkout, ECOs and revisions included, to GDS and the
+hand-off views, then runs the seven sign-off configurations (`signoff/bvhb.toml`, `signoff/bvhb_eco.toml`,
+`signoff/bvhb_1200.toml`, `signoff/bvhb_compact.toml`, `signoff/bvhb_revb.toml`, `signoff/bvhb_revc.toml`,
+`signoff/bvhb_revd.toml`) and each level's own checks, three sign-off runs at a time, and ends with one line
+per level. `SIGNOFF_LEVELS` names a part of the levels (`frozen eco grade compact revb revc revd`), and
+`SIGNOFF_FLAGS=--release` makes each run the release gate.
 
-| Target | What it does |
-|---|---|
-| `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make final` | Layout stages of the frozen block; a stage is redone when the content of its inputs changes |
-| `make eco-kit` | The updated kit from the installed platform: +10% capacitance on M1 to M5 and the banned list, in `build/eco/kit/` |
-| `make eco` | The kit-update ECO on the frozen routed database, to `build/eco/` (DEF, GDS, netlist, report) |
-| `make views`, `make views-eco`, `make views-grade`, `make views-compact` | Hand-off views of each level in `build/views/frozen/`, `eco/`, `g1200/` and `compact/`: GDS, netlist, SPEF, Liberty and self-contained SDC of each mode at SS, TT and FF, LEF abstract, pin order |
-| `make loops`, `make loops-eco` | Slack of every single-cycle loop and insertion-stage output, at the frozen and at the new capacitance |
-| `make paths` | The ten worst setup and hold endpoints of the routed block |
-| `make eco-check` | No banned cell, at least 90% of frozen instances in place, SLVT share, each with its failing case |
-| `make floorplan-check`, `make scan-sim`, `make vt-share`, `make banned-cells`, `make equivalence` | The project's own checks of the frozen block, and of the grade with `GRADE=1200` or the derivative with `VARIANT=compact` |
-| `make released-def` | A released DEF against its release's hash (runs/released_defs.sha256) |
-| `make synth GRADE=1200` ... `make final GRADE=1200` | Layout stages of the grade, in `build/bvhb_1200/`, on the updated kit with SLVT logic cells |
-| `make grade-eco` | The grade to GDS, then the ECO stage on its routed database for the last violations, to `build/bvhb_1200/eco/` |
-| `make grade-start`, `make grade-classes GRADE=1200` | Failing endpoints by path class at 833 ps: on the released ECO database, and on the grade's placed, routed and ECO databases |
-| `make pin-order GRADE=1200 PIN_ORDER_DEF=...` | A level's pins against release 1.0's order (views/frozen/bvhb_pins.csv) |
-| `make synth VARIANT=compact` ... `make final VARIANT=compact` | Layout stages of the compact derivative, in `build/bvhb_compact/`, on the updated kit |
-| `make compact-eco` | The derivative to GDS, then the ECO stage on its routed database for the last violations, to `build/bvhb_compact/eco/` |
-| `make floorplan-check-compact-selftest VARIANT=compact` | The derivative's floorplan check refusing a 53% start target and a narrowed emitter column |
-| `make pin-order-scaled VARIANT=compact PIN_ORDER_DEF=...` | The derivative's pins against release 1.0's order, positions scaled with each edge, with `pin-order-scaled-selftest` |
-| `make compact-classes VARIANT=compact` | The derivative's endpoints by path class, placed, routed and after its ECO |
-| `make revb-sources` | Copies of `rtl/` and `tb/` with the revision B patches of `eco/`, in `build/revb_sources/` |
-| `make synth VARIANT=revb`, `make revb-patch` | Synthesis of the patched RTL with the block's settings, and the cones whose function differs from the released netlist's |
-| `make revb` | Revision B: the patch, new flip-flops, scan rebalancing and spare cells on the kit-update database, routed incrementally, to `build/revb/` |
-| `make views-revb`, `make revb-image` | Revision B's hand-off views, and the picture of its added, spare and resized cells |
-| `make scan-sim-revb`, `make spares-check`, `make frozen-locations-revb`, `make loops-revb`, `make clock-check-revb`, `make pin-order-revb`, `make vt-share-revb`, `make banned-cells-revb` | Revision B's own checks, each with its failing case |
-| `tests/revb/run.sh`, `tests/unit/run_revb.sh` | The patched bench on the patched RTL, and the unit test of the count through the snapshot to the AHB read |
-| `make revc-sources`, `make synth VARIANT=revc` | Copies of `rtl/` and `tb/` with both revisions' patches, in `build/revc_sources/`, and their synthesis with the block's settings |
-| `make revc-plan`, `make revc-plan-selftest` | Revision C's gate list from a trace of each counter bit's cone in revision B's routed netlist, evaluated against revision C's function before any wire; three wrong plans refused |
-| `make revc` | Revision C: the metal-only change on revision B's database (spares rewired, pins moved, changed nets routed, no cell changed), to `build/revc/`, with the table of changed layers |
-| `make views-revc`, `make revc-image`, `make revc-new-paths` | Revision C's hand-off views, the picture of its used spares and changed nets, and the slack of its new paths with sign-off's parasitics |
-| `make scan-sim-revc`, `make spares-check-revc`, `make loops-revc`, `make clock-check-revc`, `make pin-order-revc`, `make vt-share-revc`, `make banned-cells-revc`, `make revc-layers-selftest`, `make start-def-revc` | Revision C's own checks, each with its failing case where it is new |
-| `tests/revc/run.sh`, `tests/unit/run_revc.sh` | The revision C bench on revision C's RTL with its failing cases, and the unit test of the clear |
-| `make revd-sources`, `make synth VARIANT=revd` | Copies of `rtl/` and `tb/` with all three revisions' patches, in `build/revd_sources/`, and their synthesis with the block's settings and the instantiated clock gates |
-| `make synth VARIANT=revd` ... `make final VARIANT=revd`, `make revd-eco` | Revision D's layout stages in `build/bvhb_revd/` on the updated kit with the frozen floorplan, spares after global placement, then the ECO stage for the last violations, to `build/bvhb_revd/eco/` |
-| `make views-revd`, `make revd-image`, `make gated-banks`, `make power-report-revd` | Revision D's hand-off views, the picture of flip-flops by clock gate, each gate's flip-flops, duty and saving against revision C, and sign-off's power by kind and by unit |
-| `make test-enables-revd`, `make enables-revd`, `make loops-revd`, `make scan-sim-revd`, `make spares-check-revd`, `make clock-check-revd`, `make pin-order-revd`, `make floorplan-check-revd`, `make vt-share-revd`, `make banned-cells-revd` | Revision D's own checks, each with its failing case where it is new |
-| `tests/revd/run.sh`, `tests/revd/compare.sh`, `tests/unit/run_revd.sh`, `tests/unit/run_revd_mutants.sh` | The revision D bench with its failing cases and the revision B and C benches, the port comparison of revisions C and D cycle for cycle with its self-test, the unit test of the gated stack, and the unit tests that catch the three mutants surviving sign-off's bench |
-| `make unit-image` | The picture above |
+The layout stages, hand-off views, own checks and test scripts of each level are listed in doc/targets.rst,
+with what each lane of `make ci` runs.
 
 The LEF, Liberty and pin order of every level are committed in `views/frozen/`, `views/eco/`,
 `views/g1200/`, `views/compact/`, `views/revb/`, `views/revc/` and `views/revd/`, and each sign-off configuration holds them to the rebuilt ones. `build/` may be a link to a cache folder.
@@ -168,5 +124,7 @@ step that each runs.
 - doc/revd.rst: what revision D's clock gating changed and its power before and after; runs/synth_revd.rst, revd_layout.rst and signoff_revd.rst: how it was built and signed off
 - runs/grade_1200_start.rst, synth_1200.rst, grade_1200_route.rst, signoff_1200.rst: how the grade was closed
 - runs/compact_floorplan.rst, compact_place.rst, compact_route.rst, signoff_compact.rst: how the derivative was closed
+- doc/d512.rst: the derivative bvhb_512, its differences from the block and its planned figures
+- doc/targets.rst: the make targets of each level
 - doc/design_review.rst: the design review table
 - runs/: the run table (runs.csv), sign-off figures (signoff.csv) and a record of each run that decided something
