@@ -17,9 +17,9 @@ STACK_ENTRIES = 31
 MERGE_WIDTH = 8
 WIDTHS = (4, 8)
 
-# Per-unit cycle counts, as measured in the RTL. A merge pass takes 1,024 / W groups
-# plus its overhead, and the emitter takes 2(N - 1) + 9 cycles from start to done,
-# or one cycle for N = 1.
+# Per-unit cycle counts, as measured in the RTL. A merge pass takes one group for
+# every W record slots of the chunk plus its overhead, and the emitter takes
+# 2(N - 1) + 9 cycles from start to done, or one cycle for N = 1.
 CYCLES = {
     "key_to_buffer": 6,
     "handoffs": 3,
@@ -33,6 +33,43 @@ CYCLES = {
 
 LATENCY_LIMIT = {8: 3200, 4: 4096}
 PERIOD_LIMIT = {8: 3700, 4: 4596}
+
+# Chunk capacities of the block and of the derivative bvhb_512
+CHUNK_SIZES = (1024, 512)
+
+
+# Sizes that follow the chunk capacity
+# The node word keeps the block's field positions and widths at every capacity.
+@dataclass(frozen=True)
+class Sizes:
+    chunk_primitives: int
+    index_bits: int
+    key_bits: int
+    pad_key: int
+    stack_entries: int
+    passes: int
+
+    @classmethod
+    def for_chunk(cls, chunk_primitives):
+        if chunk_primitives not in CHUNK_SIZES:
+            raise ValueError("a chunk holds 1,024 or 512 primitives, not %d" % chunk_primitives)
+        index_bits = chunk_primitives.bit_length() - 1
+        key_bits = MORTON_BITS + index_bits
+        passes = (chunk_primitives // RUN_RECORDS).bit_length() - 1
+        return cls(chunk_primitives, index_bits, key_bits, (1 << key_bits) - 1, key_bits, passes)
+
+
+SIZES_512 = Sizes.for_chunk(512)
+
+
+def block_sizes():
+    # Read the globals on each call, so that a test can patch one of them
+    return Sizes(CHUNK_PRIMITIVES, INDEX_BITS, KEY_BITS, PAD_KEY, STACK_ENTRIES, PASSES)
+
+
+def chosen_sizes(sizes):
+    return block_sizes() if sizes is None else sizes
+
 
 # Register map revisions: the width of CHUNKS and the number in STATUS[31:24]
 REVISIONS = ("released", "B")
@@ -59,12 +96,15 @@ def morton(box):
     return code
 
 
-def make_key(box, index):
-    return (morton(box) << INDEX_BITS) | index
+def make_key(box, index, sizes=None):
+    sizes = chosen_sizes(sizes)
+    if not 0 <= index < sizes.chunk_primitives:
+        raise ValueError("primitive index %d outside a chunk of %d" % (index, sizes.chunk_primitives))
+    return (morton(box) << sizes.index_bits) | index
 
 
-def key_index(key):
-    return key & ((1 << INDEX_BITS) - 1)
+def key_index(key, sizes=None):
+    return key & ((1 << chosen_sizes(sizes).index_bits) - 1)
 
 
 def stored_box(box):
@@ -140,7 +180,8 @@ def beats_from_boxes(boxes, last=True):
     return beats
 
 
-def ingest(beats):
+def ingest(beats, sizes=None):
+    chunk_primitives = chosen_sizes(sizes).chunk_primitives
     result = IngestResult()
     state = "idle"
     boxes = []
@@ -172,7 +213,7 @@ def ingest(beats):
             boxes.append(beat.box1)
             if beat.last:
                 close = True
-            elif len(boxes) == CHUNK_PRIMITIVES:
+            elif len(boxes) == chunk_primitives:
                 close = True
                 error = 1
 
@@ -189,10 +230,11 @@ def ingest(beats):
 
 # Bitonic runs and merge passes
 
-def bitonic_runs(keys):
-    padded = list(keys) + [PAD_KEY] * (CHUNK_PRIMITIVES - len(keys))
+def bitonic_runs(keys, sizes=None):
+    sizes = chosen_sizes(sizes)
+    padded = list(keys) + [sizes.pad_key] * (sizes.chunk_primitives - len(keys))
     runs = []
-    for base in range(0, CHUNK_PRIMITIVES, RUN_RECORDS):
+    for base in range(0, sizes.chunk_primitives, RUN_RECORDS):
         runs.extend(sorted(padded[base:base + RUN_RECORDS]))
     return runs
 
@@ -307,10 +349,10 @@ def merge_pass(records, pass_number, width=MERGE_WIDTH, drain="delay"):
     return insertion_network(groups, width, drain)
 
 
-def merge_passes(buffer_a, width=MERGE_WIDTH, drain="delay"):
+def merge_passes(buffer_a, width=MERGE_WIDTH, drain="delay", sizes=None):
     results = []
     records = list(buffer_a)
-    for pass_number in range(1, PASSES + 1):
+    for pass_number in range(1, chosen_sizes(sizes).passes + 1):
         records = merge_pass(records, pass_number, width, drain)
         results.append(records)
     return results
@@ -365,7 +407,8 @@ class EmitResult:
     depths: list = field(default_factory=list)
 
 
-def emit(sorted_keys, leaf_boxes):
+def emit(sorted_keys, leaf_boxes, sizes=None):
+    sizes = chosen_sizes(sizes)
     n = len(sorted_keys)
     nodes = []
     steps = []
@@ -377,7 +420,7 @@ def emit(sorted_keys, leaf_boxes):
         return EmitResult(nodes, steps, node_steps, 0, depths)
 
     def leaf(position):
-        index = key_index(sorted_keys[position])
+        index = key_index(sorted_keys[position], sizes)
         return Subtree((index << 1) | 1, leaf_boxes[index], 1)
 
     def pop(current):
@@ -401,7 +444,7 @@ def emit(sorted_keys, leaf_boxes):
         steps.append("push")
         depths.append(len(stack))
         max_depth = max(max_depth, len(stack))
-        if len(stack) > STACK_ENTRIES:
+        if len(stack) > sizes.stack_entries:
             raise AssertionError("stack overflow")
         current = leaf(position + 1)
 
@@ -413,10 +456,11 @@ def emit(sorted_keys, leaf_boxes):
 
 # Cycle counts
 
-def chunk_timing(n, width=MERGE_WIDTH, cycles=None):
+def chunk_timing(n, width=MERGE_WIDTH, cycles=None, sizes=None):
+    sizes = chosen_sizes(sizes)
     cycles = cycles or CYCLES
-    groups = CHUNK_PRIMITIVES // width
-    merge = PASSES * (groups + cycles["pass_overhead"][width]) + cycles["merge_finish"]
+    groups = sizes.chunk_primitives // width
+    merge = sizes.passes * (groups + cycles["pass_overhead"][width]) + cycles["merge_finish"]
     merge_end = cycles["key_to_buffer"] + cycles["handoffs"] + merge
     emit_base = merge_end + cycles["emit_start"]
     latency = emit_base + 2 * (n - 1) + cycles["emit_output"]
@@ -452,26 +496,28 @@ class ChunkResult:
         return [(word, number == len(self.nodes) - 1) for number, word in enumerate(self.nodes)]
 
 
-def run_chunk(boxes, width=MERGE_WIDTH, errors=0, cycles=None):
+def run_chunk(boxes, width=MERGE_WIDTH, errors=0, cycles=None, sizes=None):
+    sizes = chosen_sizes(sizes)
     n = len(boxes)
-    if not 1 <= n <= CHUNK_PRIMITIVES:
-        raise ValueError("a chunk holds 1 to 1,024 primitives")
-    keys = [make_key(box, index) for index, box in enumerate(boxes)]
+    if not 1 <= n <= sizes.chunk_primitives:
+        raise ValueError("a chunk holds 1 to %d primitives, not %d" % (sizes.chunk_primitives, n))
+    keys = [make_key(box, index, sizes) for index, box in enumerate(boxes)]
     stored = [stored_box(box) for box in boxes]
-    buffer_a = bitonic_runs(keys)
-    passes = merge_passes(buffer_a, width)
+    buffer_a = bitonic_runs(keys, sizes)
+    passes = merge_passes(buffer_a, width, sizes=sizes)
     sorted_keys = passes[-1][:n]
-    emitted = emit(sorted_keys, stored)
-    timing = chunk_timing(n, width, cycles)
+    emitted = emit(sorted_keys, stored, sizes)
+    timing = chunk_timing(n, width, cycles, sizes)
     output_delay = (cycles or CYCLES)["emit_output"]
     node_cycles = [timing["emit_base"] + step + 1 + output_delay for step in emitted.node_steps]
     return ChunkResult(n, keys, stored, buffer_a, passes, sorted_keys, emitted.nodes,
                        node_cycles, emitted.max_depth, timing["latency"], timing["period"], errors)
 
 
-def run_beats(beats, width=MERGE_WIDTH):
-    ingested = ingest(beats)
-    return [run_chunk(chunk.boxes, width, chunk.errors) for chunk in ingested.chunks], ingested
+def run_beats(beats, width=MERGE_WIDTH, sizes=None):
+    ingested = ingest(beats, sizes)
+    return ([run_chunk(chunk.boxes, width, chunk.errors, sizes=sizes) for chunk in ingested.chunks],
+            ingested)
 
 
 # Register reads
@@ -502,7 +548,7 @@ def random_box(generator):
     return tuple(low + high)
 
 
-def pattern_boxes(pattern, n, seed=1):
+def pattern_boxes(pattern, n, seed=1, sizes=None):
     generator = random.Random(seed)
     top = (1 << MORTON_BITS) - 1
     if pattern == "random":
@@ -514,17 +560,32 @@ def pattern_boxes(pattern, n, seed=1):
     if pattern == "equal":
         box = random_box(generator)
         return [box] * n
+    if pattern == "clustered":
+        return clustered_boxes(generator, n)
     if pattern == "deep":
-        return deep_stack_boxes()
+        return deep_stack_boxes(sizes)
     raise ValueError("unknown pattern " + pattern)
 
 
-def deep_stack_boxes():
-    # Indices 1 to 21 take Morton codes whose splits fall from level 30 to 11,
-    # and every other index shares the all-ones code, whose index splits give
-    # levels 10 to 0, so the last push leaves 31 entries on the stack.
+def clustered_boxes(generator, n, clusters=4, spread=0x600):
+    # Small boxes around a few centres, so most keys share their upper Morton bits
+    centres = [[generator.randrange(spread, (1 << 16) - spread) for _ in range(3)] for _ in range(clusters)]
+    boxes = []
+    for _ in range(n):
+        centre = generator.choice(centres)
+        low = [value + generator.randrange(-spread, spread) for value in centre]
+        high = [min(value + generator.randrange(0, 0x100), 0xFFFF) for value in low]
+        boxes.append(tuple(low + high))
+    return boxes
+
+
+def deep_stack_boxes(sizes=None):
+    # Indices 1 to 21 take Morton codes whose splits fall through the 21
+    # Morton levels, and every other index shares the all-ones code, whose
+    # index splits give the index levels, so the last push fills the stack
+    # (31 entries at 1,024 primitives, 30 at 512).
     top = (1 << MORTON_BITS) - 1
-    boxes = [box_for_morton(top)] * CHUNK_PRIMITIVES
+    boxes = [box_for_morton(top)] * chosen_sizes(sizes).chunk_primitives
     for step in range(MORTON_BITS):
         code = (1 << MORTON_BITS) - (1 << (MORTON_BITS - step))
         boxes[step + 1] = box_for_morton(code)
@@ -546,10 +607,12 @@ def read_boxes(path):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Print the node words of one chunk.")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--n", type=int, default=CHUNK_PRIMITIVES)
+    parser.add_argument("--n", type=int, help="primitives in the chunk, a full chunk by default")
+    parser.add_argument("--chunk", type=int, default=CHUNK_PRIMITIVES, choices=CHUNK_SIZES,
+                        help="chunk capacity: 1,024 for the block, 512 for bvhb_512")
     parser.add_argument("--width", type=int, default=MERGE_WIDTH, choices=WIDTHS)
     parser.add_argument("--pattern", default="random",
-                        choices=["random", "sorted", "reverse", "equal", "deep"])
+                        choices=["random", "sorted", "reverse", "equal", "clustered", "deep"])
     parser.add_argument("--input", help="boxes, one 24-digit hex word a line")
     parser.add_argument("--boxes-out", help="write the chunk's boxes as hex words")
     parser.add_argument("--nodes-out", help="write {node_last, node_data} as 25-digit hex words")
@@ -560,11 +623,13 @@ def main(argv=None):
     arguments = parser.parse_args(argv)
 
     # build the chunk
+    sizes = None if arguments.chunk == CHUNK_PRIMITIVES else Sizes.for_chunk(arguments.chunk)
+    n = arguments.chunk if arguments.n is None else arguments.n
     if arguments.input:
         boxes = read_boxes(arguments.input)
     else:
-        boxes = pattern_boxes(arguments.pattern, arguments.n, arguments.seed)
-    result = run_chunk(boxes, arguments.width)
+        boxes = pattern_boxes(arguments.pattern, n, arguments.seed, sizes)
+    result = run_chunk(boxes, arguments.width, sizes=sizes)
 
     # write the optional files
     if arguments.boxes_out:
