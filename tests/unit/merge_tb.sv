@@ -8,13 +8,15 @@ module merge_tb;
   typedef logic [RUN_RECORDS-1:0][KEY_BITS-1:0] word_t;
   typedef logic [KEY_BITS-1:0] record_t;
 
-  localparam int PASSES = 7;
+  // Passes and sizes follow the package, seven passes over 128 words or six over 64
+  localparam int PASSES = $clog2(CHUNK_PRIMITIVES / RUN_RECORDS);
+  localparam bit SORTED_IN_B = PASSES % 2 == 1;
   localparam int WATCHDOG = (MERGE_WIDTH == 8) ? 2000 : 3000;
 
-  logic        clk = 1'b0;
-  logic        reset = 1'b1;
-  logic        start = 1'b0;
-  logic [10:0] chunk_size = 11'd1024;
+  logic                  clk = 1'b0;
+  logic                  reset = 1'b1;
+  logic                  start = 1'b0;
+  logic [COUNT_BITS-1:0] chunk_size = COUNT_BITS'(CHUNK_PRIMITIVES);
 
   logic                           a_read_enable;
   logic [BUFFER_ADDRESS_BITS-1:0] a_read_address;
@@ -94,6 +96,29 @@ module merge_tb;
       .read_data(b_read_data)
     );
 
+`ifdef BVHB_512
+    // Copy words into and out of the macro, one record a 32-bit lane
+    always @(preload) begin
+      for (int w = 0; w < BUFFER_WORDS; w++) begin
+        for (int r = 0; r < RUN_RECORDS; r++) begin
+          u_buffer_a.u_sram.u_macro.memory[w][32 * r +: 32] = 32'(memory_a[w][r]);
+          u_buffer_b.u_sram.u_macro.memory[w][32 * r +: 32] = 32'(memory_b[w][r]);
+        end
+      end
+    end
+
+    // Take the sorted chunk from buffer A, and refuse a lane whose spare bits are set
+    always @(unload) begin
+      for (int w = 0; w < BUFFER_WORDS; w++) begin
+        for (int r = 0; r < RUN_RECORDS; r++) begin
+          memory_a[w][r] = u_buffer_a.u_sram.u_macro.memory[w][32 * r +: KEY_BITS];
+          if (u_buffer_a.u_sram.u_macro.memory[w][32 * r + KEY_BITS +: 32 - KEY_BITS] !== '0) begin
+            fail($sformatf("buffer A word %0d lane %0d has spare bits set", w, r));
+          end
+        end
+      end
+    end
+`else
     // Copy words into and out of the banks
     always @(preload) begin
       for (int w = 0; w < BUFFER_WORDS; w++) begin
@@ -116,6 +141,7 @@ module merge_tb;
                        u_buffer_b.u_bank0.u_macro.memory[w][62:32], u_buffer_b.u_bank0.u_macro.memory[w][30:0]};
       end
     end
+`endif
   end else begin : g_buffers
     logic                           a_request;
     logic [BUFFER_ADDRESS_BITS-1:0] a_request_address;
@@ -473,7 +499,7 @@ module merge_tb;
     checking = 1'b1;
 
     @(negedge clk);
-    chunk_size = 11'(count);
+    chunk_size = COUNT_BITS'(count);
     start = 1'b1;
     start_cycle = cycle;
     @(negedge clk);
@@ -503,14 +529,16 @@ module merge_tb;
     end
     check_reads();
 
-    // Compare the sorted chunk in buffer B
+    // Compare the sorted chunk in the last pass's destination
     -> unload;
     #0;
     for (int w = 0; w < BUFFER_WORDS; w++) begin
       for (int r = 0; r < RUN_RECORDS; r++) begin
-        if (memory_b[w][r] !== expected[PASSES][w * RUN_RECORDS + r]) begin
-          fail($sformatf("buffer B word %0d record %0d is %h, expected %h", w, r,
-                         memory_b[w][r], expected[PASSES][w * RUN_RECORDS + r]));
+        record_t record;
+        record = SORTED_IN_B ? memory_b[w][r] : memory_a[w][r];
+        if (record !== expected[PASSES][w * RUN_RECORDS + r]) begin
+          fail($sformatf("buffer %s word %0d record %0d is %h, expected %h", SORTED_IN_B ? "B" : "A", w, r,
+                         record, expected[PASSES][w * RUN_RECORDS + r]));
         end
       end
     end
@@ -545,10 +573,10 @@ module merge_tb;
 
   // Abandon a chunk by reset in the middle of pass 3
   task automatic run_reset_case();
-    load_chunk("random", 1024);
+    load_chunk("random", CHUNK_PRIMITIVES);
     clear_reads();
     @(negedge clk);
-    chunk_size = 11'd1024;
+    chunk_size = COUNT_BITS'(CHUNK_PRIMITIVES);
     start = 1'b1;
     @(negedge clk);
     start = 1'b0;
@@ -570,14 +598,15 @@ module merge_tb;
   endtask
 
   // Cases: key order and chunk size
+  localparam int FULL = CHUNK_PRIMITIVES;
   localparam int CASES = 19;
   string case_kind [CASES] = '{
     "random", "sorted", "reverse", "equal", "extreme", "clustered", "random", "random", "random",
     "random", "reverse", "random", "random", "random", "reverse", "random", "reset", "random", "random"
   };
   int case_count [CASES] = '{
-    1024, 1024, 1024, 1024, 1024, 1024, 1, 2, 8,
-    9, 9, 600, 1000, 1001, 1023, 1023, 1024, 777, 1024
+    FULL, FULL, FULL, FULL, FULL, FULL, 1, 2, 8,
+    9, 9, FULL - 424, FULL - 24, FULL - 23, FULL - 1, FULL - 1, FULL, FULL - 247, FULL
   };
 
   initial begin
@@ -585,7 +614,8 @@ module merge_tb;
       $display("merge_tb: seed %0d", seed);
     end
     random_state = 32'h1234_5678 ^ seed;
-    $display("merge_tb: MERGE_WIDTH = %0d, %s", MERGE_WIDTH, REAL_BUFFERS ? "key buffer RTL" : "key buffer models");
+    $display("merge_tb: MERGE_WIDTH = %0d, %s, %0d passes over %0d words of %0d-bit keys", MERGE_WIDTH,
+             REAL_BUFFERS ? "key buffer RTL" : "key buffer models", PASSES, BUFFER_WORDS, KEY_BITS);
     repeat (4) @(negedge clk);
     reset = 1'b0;
     repeat (2) @(negedge clk);
@@ -597,12 +627,16 @@ module merge_tb;
         run_case(case_kind[c], case_count[c]);
       end
       if (c == 0) begin
-        $display("merge_tb: cycles per pass %0d %0d %0d %0d %0d %0d %0d (last to done), start to done %0d",
-                 cycles_per_pass[1], cycles_per_pass[2], cycles_per_pass[3], cycles_per_pass[4],
-                 cycles_per_pass[5], cycles_per_pass[6], cycles_per_pass[7], start_to_done);
-        $display("merge_tb: reads per pass, buffer A %0d %0d %0d %0d %0d %0d %0d, buffer B %0d %0d %0d %0d %0d %0d %0d",
-                 a_reads[1], a_reads[2], a_reads[3], a_reads[4], a_reads[5], a_reads[6], a_reads[7],
-                 b_reads[1], b_reads[2], b_reads[3], b_reads[4], b_reads[5], b_reads[6], b_reads[7]);
+        string pass_cycles = "";
+        string a_pass_reads = "";
+        string b_pass_reads = "";
+        for (int p = 1; p <= PASSES; p++) begin
+          pass_cycles = {pass_cycles, $sformatf(" %0d", cycles_per_pass[p])};
+          a_pass_reads = {a_pass_reads, $sformatf(" %0d", a_reads[p])};
+          b_pass_reads = {b_pass_reads, $sformatf(" %0d", b_reads[p])};
+        end
+        $display("merge_tb: cycles per pass%s (last to done), start to done %0d", pass_cycles, start_to_done);
+        $display("merge_tb: reads per pass, buffer A%s, buffer B%s", a_pass_reads, b_pass_reads);
       end
     end
 

@@ -3,7 +3,8 @@
 module revd_stack_tb;
   import bvhb_pkg::*;
 
-  localparam int STACK_DEPTH = 31;
+  // One entry for each split level of the key, 31 in the block and 30 in bvhb_512
+  localparam int STACK_DEPTH = KEY_BITS;
   localparam int LEVEL_BITS = 5;
   localparam logic [LEVEL_BITS-1:0] LEVEL_EMPTY = 5'd31;
   localparam int CHUNKS = 400;
@@ -55,6 +56,9 @@ module revd_stack_tb;
   bvhb_emitter_stack_ungated ungated (
     .clk(clk),
     .reset(reset),
+`ifdef BVHB_512
+    .scan_en(scan_en),
+`endif
     .start(start),
     .skip(skip),
     .first_box_next(first_box_next),
@@ -85,7 +89,7 @@ module revd_stack_tb;
       head_box = element_box[head_pointer];
       head_level = element_level[head_pointer];
     end else begin
-      head_index = 10'h3a5;
+      head_index = INDEX_BITS'(10'h3a5);
       head_box = 48'hdead_beef_cafe;
       head_level = 5'(head_pointer);
     end
@@ -102,8 +106,8 @@ module revd_stack_tb;
   end
 
   // Highest differing bit of two keys
-  function automatic int split_level(input logic [30:0] left, input logic [30:0] right);
-    for (int bit_index = 30; bit_index >= 0; bit_index--) begin
+  function automatic int split_level(input logic [KEY_BITS-1:0] left, input logic [KEY_BITS-1:0] right);
+    for (int bit_index = KEY_BITS - 1; bit_index >= 0; bit_index--) begin
       if (left[bit_index] != right[bit_index]) begin
         return bit_index;
       end
@@ -111,14 +115,14 @@ module revd_stack_tb;
     return LEVEL_EMPTY;
   endfunction
 
-  // Split levels of sorted unique random keys, below 2^30 where the top level is kept free
+  // Split levels of sorted unique random keys, with the top bit clear where the top level is kept free
   function automatic void key_levels(input int n, input logic below_top, ref int levels [$]);
-    logic [30:0] keys [$];
+    logic [KEY_BITS-1:0] keys [$];
     while (keys.size() < n) begin
-      logic [30:0] key;
-      key = 31'($urandom());
+      logic [KEY_BITS-1:0] key;
+      key = KEY_BITS'($urandom());
       if (below_top) begin
-        key[30] = 1'b0;
+        key[KEY_BITS-1] = 1'b0;
       end
       if (!(key inside {keys})) begin
         keys.push_back(key);
@@ -160,16 +164,16 @@ module revd_stack_tb;
     if (walk == WALK_KEYS) begin
       key_levels(n, 1'b0, prefix);
     end else if (walk == WALK_FULL) begin
-      key_levels(n - 31, 1'b1, prefix);
-      for (int i = 0; i < 31; i++) begin
-        prefix.push_back(30 - i);
+      key_levels(n - STACK_DEPTH, 1'b1, prefix);
+      for (int i = 0; i < STACK_DEPTH; i++) begin
+        prefix.push_back(STACK_DEPTH - 1 - i);
       end
     end
 
     element_count = n;
     for (int i = 0; i < element_count; i++) begin
       choices.delete();
-      for (int candidate = 0; candidate < 31; candidate++) begin
+      for (int candidate = 0; candidate < STACK_DEPTH; candidate++) begin
         if (!(candidate inside {stack_levels})) begin
           choices.push_back(candidate);
         end
@@ -183,7 +187,7 @@ module revd_stack_tb;
         level = prefix[i];
       end else if (walk == WALK_BALANCED) begin
         level = $clog2((i + 1) & ~i);
-      end else if (stack_levels.size() > 0 && stack_levels.size() < 30 && stack_levels[$] > 0
+      end else if (stack_levels.size() > 0 && stack_levels.size() < STACK_DEPTH - 1 && stack_levels[$] > 0
                    && $urandom_range(0, 99) < 65) begin
         level = stack_levels[$] - 1;
       end else begin
@@ -426,6 +430,11 @@ module revd_stack_tb;
   endtask
 
   initial begin
+    int seed;
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    $display("revd_stack: %0d entries, chunks of up to %0d", STACK_DEPTH, CHUNK_PRIMITIVES);
     repeat (4) @(negedge clk);
     reset = 1'b0;
     repeat (2) @(negedge clk);
@@ -441,9 +450,9 @@ module revd_stack_tb;
     end
 
     // Resets in mid-walk, deep and shallow
-    reset_in_walk(CHUNK_PRIMITIVES, WALK_FULL, 31);
+    reset_in_walk(CHUNK_PRIMITIVES, WALK_FULL, STACK_DEPTH);
     run_chunk(40, WALK_DEEP, "after reset");
-    reset_in_walk(600, WALK_DEEP, 13);
+    reset_in_walk(CHUNK_PRIMITIVES * 600 / 1024, WALK_DEEP, 13);
     run_chunk(CHUNK_PRIMITIVES, WALK_DEEP, "after reset");
     reset_in_walk(300, WALK_DEEP, 6);
     run_chunk(1, WALK_KEYS, "after reset");
