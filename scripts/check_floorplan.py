@@ -22,6 +22,22 @@ COLUMN_TOLERANCE = 3.0
 # macros have no planned x. Its emitter column keeps a minimum width instead.
 COMPACT_COLUMNS = [(label, pattern, orient, None, count) for label, pattern, orient, _, count in COLUMNS]
 
+# The derivative bvhb_512 stacks both key buffers in one column west of the
+# die's centre, pins facing east, buffer B below buffer A, and puts the box
+# store at the east edge, pins facing west. Each 256-pin band of a buffer keeps
+# a channel free of cells in front of it, as wide as its escape on M5.
+D512_MACROS = [
+    ("buffer B", r"u_buffer_b\W.*u_macro", "fakeram7_64x256", "S"),
+    ("buffer A", r"u_buffer_a\W.*u_macro", "fakeram7_64x256", "FN"),
+    ("box store", r"u_box_store\W.*u_macro", "fakeram_256x128", "N"),
+]
+D512_UTILIZATION = 53.0
+D512_DIE_AREA = (20000.0, 24500.0)
+D512_ASPECT = (1.8, 2.2)
+D512_MIN_CHANNEL = 4.0
+D512_DENSE_BAND = 64
+M5_PITCH = 0.048
+
 # Pin sides and layers by port
 PIN_FIELDS = [
     (r"ing_", "west", {"M4", "M6"}),
@@ -311,6 +327,107 @@ def check_macros(checker, design, sizes, core, halo, columns, emitter_min):
         len(intruders), halo[0], halo[1], (": " + ", ".join(intruders[:3])) if intruders else ""))
 
 
+def read_lef_bands(directory, master):
+    """Pin buses of a macro with at least D512_DENSE_BAND pins: name, count, lowest and highest y in um."""
+    spans = {}
+    for path in glob.glob(os.path.join(directory, "*.lef")):
+        inside = pin = None
+        for line in open(path, errors="replace"):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                inside = words[1] == master
+            elif inside and len(words) >= 2 and words[0] == "PIN":
+                pin = re.sub(r"\[\d+\]$", "", words[1])
+            elif inside and pin and len(words) >= 5 and words[0] == "RECT":
+                low, high = float(words[2]), float(words[4])
+                count, bus_low, bus_high = spans.get(pin, (0, low, high))
+                spans[pin] = (count + 1, min(low, bus_low), max(high, bus_high))
+                pin = None
+    return [(bus, count, low, high) for bus, (count, low, high) in sorted(spans.items())
+            if count >= D512_DENSE_BAND and bus not in ("VDD", "VSS")]
+
+
+def check_d512(checker, design, sizes, core, halo, config, lef_dir):
+    """Hold the derivative's macros, escape channels and outline to its plan."""
+    x0, y0, x1, y1 = design["die"]
+    area = (x1 - x0) * (y1 - y0)
+    aspect = (x1 - x0) / (y1 - y0)
+    checker.report("die within the locked limits", D512_DIE_AREA[0] <= area <= D512_DIE_AREA[1] and
+                   D512_ASPECT[0] <= aspect <= D512_ASPECT[1], "%.0f um2, %.2f:1" % (area, aspect))
+    target = float(config.get("UTILIZATION_TARGET", "nan"))
+    checker.report("settings start at %.0f%%" % D512_UTILIZATION, abs(target - D512_UTILIZATION) < 1e-6,
+                   "UTILIZATION_TARGET %s" % config.get("UTILIZATION_TARGET"))
+
+    boxes = macro_boxes(design, sizes)
+    checker.report("three macros placed", len(boxes) == 3, "%d found" % len(boxes))
+    found = {}
+    for label, pattern, master, orient in D512_MACROS:
+        names = [name for name in boxes if re.search(pattern, name)]
+        entry = design["components"][names[0]] if len(names) == 1 else None
+        ok = entry is not None and entry["master"] == master and entry["orient"] == orient
+        checker.report("macro %s" % label, ok, "%s, %s" % (
+            ", ".join(names) or "none", "%s %s" % (entry["master"], entry["orient"]) if entry else "not placed"))
+        if ok:
+            found[label] = (names[0], boxes[names[0]])
+    if len(found) != len(D512_MACROS):
+        return
+
+    # Stack the buffers in one column west of the centre, B below A
+    lower, upper = found["buffer B"][1], found["buffer A"][1]
+    stacked = abs(lower[0] - upper[0]) < 1e-3 and abs(upper[1] - lower[3] - STACK_GAP) < 1e-3
+    checker.report("buffers stacked %.3f um apart" % STACK_GAP, stacked, "x %.3f and %.3f, y %.3f and %.3f" % (
+        lower[0], upper[0], lower[1], upper[1]))
+    middle = (x0 + x1) / 2
+    checker.report("buffer column west of the centre", lower[2] < middle, "east edge %.2f um, centre %.2f um" % (
+        lower[2], middle))
+    bottom, top = lower[1] - core[1], core[3] - upper[3]
+    checker.report("buffer column end channels", bottom >= D512_MIN_CHANNEL and top >= D512_MIN_CHANNEL,
+                   "%.2f um south, %.2f um north, at least %.1f" % (bottom, top, D512_MIN_CHANNEL))
+
+    # Keep the box store at the east edge, clear of the node output field
+    box = found["box store"][1]
+    field = float(config.get("NODE_FIELD_WIDTH", "nan"))
+    gap = core[2] - box[2]
+    checker.report("box store at the east edge", field <= gap <= field + 0.5, "%.2f um from the core's east edge, field %.1f um" % (
+        gap, field))
+    off_grid = [name for name, box in boxes.items() if abs((box[0] - core[0]) / SITE_WIDTH - round((box[0] - core[0]) / SITE_WIDTH)) > 1e-3
+                or abs(box[1] / M4_PITCH - round(box[1] / M4_PITCH)) > 1e-3]
+    checker.report("macros on sites and M4 tracks", not off_grid, "%d off the grid" % len(off_grid))
+
+    # Keep cells out of the halos and out of each band's escape channel
+    cells = []
+    for name, entry in design["components"].items():
+        if entry["master"].startswith("fakeram") or not entry["placed"] or SKIPPED_MASTERS.match(entry["master"]):
+            continue
+        width, height = sizes[entry["master"]]
+        cells.append((name, (entry["x"], entry["y"], entry["x"] + width, entry["y"] + height)))
+
+    def inside(cell, area):
+        return cell[0] < area[2] - 1e-3 and cell[2] > area[0] + 1e-3 and cell[1] < area[3] - 1e-3 and cell[3] > area[1] + 1e-3
+
+    intruders = [name for name, cell in cells if any(inside(cell, (b[0] - halo[0], b[1] - halo[1], b[2] + halo[0], b[3] + halo[1]))
+                                                     for b in boxes.values())]
+    checker.report("macro keep-outs clear", not intruders, "%d cells inside a %.2f x %.2f um halo%s" % (
+        len(intruders), halo[0], halo[1], (": " + ", ".join(intruders[:3])) if intruders else ""))
+    bands = read_lef_bands(lef_dir, "fakeram7_64x256")
+    checker.report("buffer pin bands read", len(bands) == 2, ", ".join("%s %d pins" % (bus, count) for bus, count, _, _ in bands))
+    for label in ("buffer B", "buffer A"):
+        name, box = found[label]
+        height = box[3] - box[1]
+        flipped = design["components"][name]["orient"] in ("S", "FS")
+        for bus, count, low, high in bands:
+            if flipped:
+                low, high = height - high, height - low
+            channel = (box[2], box[1] + low, box[2] + count * M5_PITCH, box[1] + high)
+            present = [cell_name for cell_name, cell in cells if inside(cell, channel)]
+            blocked = any(b[0] <= channel[0] + 1e-3 and b[2] >= channel[2] - 1e-3 and b[1] <= channel[1] + 1e-3
+                          and b[3] >= channel[3] - 1e-3 for b in design["blockages"])
+            checker.report("escape channel %s %s" % (label, bus), blocked and not present,
+                           "x %.2f to %.2f, y %.2f to %.2f, %s, %d cells%s" % (
+                               channel[0], channel[2], channel[1], channel[3], "blocked" if blocked else "no blockage",
+                               len(present), (": " + ", ".join(present[:3])) if present else ""))
+
+
 def check_pins(checker, design):
     x0, y0, x1, y1 = design["die"]
     pins = {name: entry for name, entry in design["pins"].items() if entry["use"] not in ("POWER", "GROUND")}
@@ -448,8 +565,9 @@ def main():
     parser.add_argument("placed_def")
     parser.add_argument("--config", required=True, action="append",
                         help="flow settings, read in order, so that a later file overrides an earlier one")
-    parser.add_argument("--plan", choices=("block", "compact"), default="block",
-                        help="the released block's columns at planned x, or the compact derivative's sized columns")
+    parser.add_argument("--plan", choices=("block", "compact", "d512"), default="block",
+                        help="the released block's columns at planned x, the compact derivative's sized columns, "
+                             "or the derivative bvhb_512's three macros and escape channels")
     parser.add_argument("--floorplan", help="DEF written after the floorplan, for the starting utilization")
     parser.add_argument("--lef-dir", default=PLATFORM_LEF_DIR)
     parser.add_argument("--utilization-target", type=float,
@@ -479,7 +597,9 @@ def main():
         check_utilization(checker, floorplan, design, sizes, core, args.utilization_target
                           if args.utilization_target is not None else float(config.get("UTILIZATION_TARGET", "nan")))
         halo = (float(config.get("MACRO_ROWS_HALO_X", "0")), float(config.get("MACRO_ROWS_HALO_Y", "0")))
-        if args.plan == "compact":
+        if args.plan == "d512":
+            check_d512(checker, design, sizes, core, halo, config, args.lef_dir)
+        elif args.plan == "compact":
             check_macros(checker, design, sizes, core, halo, COMPACT_COLUMNS, float(config["EMITTER_MIN_WIDTH"]))
         else:
             check_macros(checker, design, sizes, core, halo, COLUMNS, None)
