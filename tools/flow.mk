@@ -64,7 +64,7 @@ FINAL_SOURCES := flow/final_report.tcl flow/final_report_rc.tcl
 PLACE_SOURCES := $(FLOW_SOURCES) flow/floorplan.tcl flow/floorplan_dont_use.tcl flow/pdn.tcl flow/pins.tcl \
   flow/report_place.tcl flow/scan_stitch.tcl flow/scan_swap.tcl $(if $(filter compact,$(VARIANT)),flow/floorplan_compact.tcl) \
   $(if $(filter revd 512,$(VARIANT)),flow/revd_global_place.tcl flow/gate_places.tcl flow/spares.tcl) \
-  $(if $(filter 512,$(VARIANT)),$(wildcard flow/*_512.tcl))
+  $(if $(filter 512,$(VARIANT)),$(wildcard flow/*_512.tcl flow/d512_*.tcl))
 FLOW_SDC := $(BVHB_BUILD)/flow.sdc
 
 # The netlist comes from synthesis, so the flow's own synthesis only copies it.
@@ -100,7 +100,8 @@ $(PLACE_DEF): $(BVHB_BUILD)/place_inputs.sha256
 	sed -n '/Final congestion report/,/Total wirelength/p' $(ORFS_LOGS)/report_place.log > $(PLACE_DIR)/congestion.txt
 	$(PYTHON) scripts/column_crossings.py $(PLACE_DEF) $(PLACE_DIR)/bvhb.guide | tee $(PLACE_DIR)/crossings.txt
 
-FLOORPLAN_CHECK_ARGS := --config flow/config.mk $(if $(filter compact,$(VARIANT)),--config flow/config_compact.mk --plan compact)
+FLOORPLAN_CHECK_ARGS := --config flow/config.mk $(if $(filter compact,$(VARIANT)),--config flow/config_compact.mk --plan compact) \
+  $(if $(filter 512,$(VARIANT)),--config flow/config_revd.mk --config flow/config_512.mk --plan d512 --spares '^spare_')
 
 floorplan-check: $(PLACE_DEF)
 	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_CHECK_ARGS) --floorplan $(FLOORPLAN_DEF) $(PLACE_DEF)
