@@ -484,6 +484,35 @@ foreach extent [macro_extents $plan] {
   puts [format "floorplan: placed %s %s at %.3f %.3f, %s" $label [$inst getName] $x0 $y0 $orientation]
 }
 
+# Put every macro pin on an M4 track
+# A 64x256 is 975 M4 pitches tall with its pins 0.06 um above its foot, so
+# turned by 180 degrees its pins fall half a pitch off the tracks, and the
+# router finds no access to them. Such a macro moves up to the next track.
+set m4_grid [$block findTrackGrid [$tech findLayer M4]]
+set m4_tracks [$m4_grid getGridY]
+set m4_first [lindex $m4_tracks 0]
+set m4_pitch [expr {[lindex $m4_tracks 1] - $m4_first}]
+foreach extent [macro_extents $plan] {
+  lassign $extent label inst x0 x1 y0 y1 pin_x flipped orientation
+  set pin_box ""
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      set pin_box [$iterm getBBox]
+      break
+    }
+  }
+  set centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set offset [expr {($centre - $m4_first) % $m4_pitch}]
+  if {$offset != 0} {
+    set shift [expr {$m4_pitch - $offset}]
+    set location [$inst getLocation]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [lindex $location 0] [expr {[lindex $location 1] + $shift}]
+    $inst setPlacementStatus FIRM
+    puts [format "floorplan: %s moved up %.3f um to put its pins on M4 tracks" $label [microns $shift]]
+  }
+}
+
 # Keep every dense band's escape channel free of cells
 # The blockage reaches from the macro edge over the halo and the M5 escape.
 set channels {}
