@@ -544,6 +544,23 @@ revd-image:
 	@test -s $(BANKS_DIR)/gated_sinks.png || { echo "revd-image: no picture written" >&2; exit 1; }
 	convert $(BANKS_DIR)/gated_sinks.png -resize 1000x -colors 32 $(BANKS_DIR)/gated_sinks.png
 
+# Pictures of the derivative bvhb_512 by unit and of the congestion at its buffer column, drawn with OpenROAD
+D512_IMAGE_DEF ?= build/bvhb_512/eco/bvhb_512_eco.def
+D512_IMAGE_DIR ?= build/bvhb_512/images
+
+.PHONY: d512-image
+d512-image:
+	@test -f $(D512_IMAGE_DEF) || { echo "d512-image: no $(D512_IMAGE_DEF), run make d512-eco or give D512_IMAGE_DEF" >&2; exit 1; }
+	mkdir -p $(D512_IMAGE_DIR)
+	rm -f $(D512_IMAGE_DIR)/*.png
+	awk '/^SPECIALNETS/ {skip = 1} !skip {print} /^END SPECIALNETS/ {skip = 0}' $(D512_IMAGE_DEF) > $(D512_IMAGE_DIR)/picture.def
+	cd $(D512_IMAGE_DIR) && QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) D512_IMAGE_DEF=$(abspath $(D512_IMAGE_DIR))/picture.def \
+	  D512_IMAGE_DIR=$(abspath $(D512_IMAGE_DIR)) \
+	  timeout 600 $(OPENROAD) -exit -no_splash -threads $(IMAGE_THREADS) $(abspath flow/d512_image.tcl) < /dev/null
+	@for picture in units congestion_m4 congestion_m5 congestion_m6; do \
+	  test -s $(D512_IMAGE_DIR)/$$picture.png || { echo "d512-image: no $$picture.png written" >&2; exit 1; }; done
+	for picture in $(D512_IMAGE_DIR)/*.png; do convert $$picture -resize 1000x -colors 64 $$picture; done
+
 # Checks of a landing, in nine lanes side by side
 CI_SIGNOFF_OUT := build/signoff/ci
 CI_FUNCTION := lock,design,bench,coverage,mutants
