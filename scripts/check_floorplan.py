@@ -47,6 +47,7 @@ PIN_FIELDS = [
 
 SITE_WIDTH = 0.054
 M4_PITCH = 0.048
+M4_OFFSET = 0.012
 MIN_CHANNEL = 5.0
 STACK_GAP = 0.432
 NARROW_GAP = 10.0
@@ -347,6 +348,26 @@ def read_lef_bands(directory, master):
             if count >= D512_DENSE_BAND and bus not in ("VDD", "VSS")]
 
 
+def read_lef_pin_centre(directory, master):
+    """Height above the foot of the middle of a macro's lowest signal pin, in um."""
+    lowest = None
+    for path in glob.glob(os.path.join(directory, "*.lef")):
+        inside = pin = None
+        for line in open(path, errors="replace"):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                inside = words[1] == master
+            elif inside and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif inside and pin and pin not in ("VDD", "VSS") and len(words) >= 5 and words[0] == "RECT":
+                centre = (float(words[2]) + float(words[4])) / 2
+                lowest = centre if lowest is None else min(lowest, centre)
+                pin = None
+    if lowest is None:
+        raise SystemExit("floorplan-check: FAIL, no signal pin of %s in %s" % (master, directory))
+    return lowest
+
+
 def check_d512(checker, design, sizes, core, halo, config, lef_dir):
     """Hold the derivative's macros, escape channels and outline to its plan."""
     x0, y0, x1, y1 = design["die"]
@@ -374,9 +395,11 @@ def check_d512(checker, design, sizes, core, halo, config, lef_dir):
 
     # Stack the buffers in one column west of the centre, B below A
     lower, upper = found["buffer B"][1], found["buffer A"][1]
-    stacked = abs(lower[0] - upper[0]) < 1e-3 and abs(upper[1] - lower[3] - STACK_GAP) < 1e-3
-    checker.report("buffers stacked %.3f um apart" % STACK_GAP, stacked, "x %.3f and %.3f, y %.3f and %.3f" % (
-        lower[0], upper[0], lower[1], upper[1]))
+    # The lower buffer may stand up to one M4 pitch higher, to put its turned pins on tracks.
+    gap = upper[1] - lower[3]
+    stacked = abs(lower[0] - upper[0]) < 1e-3 and STACK_GAP - M4_PITCH - 1e-3 <= gap <= STACK_GAP + 1e-3
+    checker.report("buffers stacked %.3f um apart" % STACK_GAP, stacked, "x %.3f and %.3f, y %.3f and %.3f, gap %.3f um" % (
+        lower[0], upper[0], lower[1], upper[1], gap))
     middle = (x0 + x1) / 2
     checker.report("buffer column west of the centre", lower[2] < middle, "east edge %.2f um, centre %.2f um" % (
         lower[2], middle))
@@ -390,9 +413,18 @@ def check_d512(checker, design, sizes, core, halo, config, lef_dir):
     gap = core[2] - box[2]
     checker.report("box store at the east edge", field <= gap <= field + 0.5, "%.2f um from the core's east edge, field %.1f um" % (
         gap, field))
-    off_grid = [name for name, box in boxes.items() if abs((box[0] - core[0]) / SITE_WIDTH - round((box[0] - core[0]) / SITE_WIDTH)) > 1e-3
-                or abs(box[1] / M4_PITCH - round(box[1] / M4_PITCH)) > 1e-3]
-    checker.report("macros on sites and M4 tracks", not off_grid, "%d off the grid" % len(off_grid))
+    # A macro turned upside down has its pins at its height less their height above the foot.
+    off_grid = []
+    for name, box in boxes.items():
+        entry = design["components"][name]
+        centre = read_lef_pin_centre(lef_dir, entry["master"])
+        pin = box[1] + (box[3] - box[1] - centre if entry["orient"] in ("S", "FS") else centre)
+        tracks = (pin - M4_OFFSET) / M4_PITCH
+        sites = (box[0] - core[0]) / SITE_WIDTH
+        if abs(sites - round(sites)) > 1e-3 or abs(tracks - round(tracks)) > 1e-3:
+            off_grid.append(name)
+    checker.report("macros on sites and pins on M4 tracks", not off_grid, "%d off the grid%s" % (
+        len(off_grid), ": " + ", ".join(off_grid) if off_grid else ""))
 
     # Keep cells out of the halos and out of each band's escape channel
     cells = []

@@ -11,6 +11,13 @@ import sys
 from check_floorplan import COLUMNS, PLATFORM_LEF_DIR
 
 LOGIC_COLUMNS = ("west", "merge", "centre", "emitter", "east")
+
+# The derivative bvhb_512 has one column of both key buffers and the box store at the east edge
+D512_COLUMNS = [
+    ("key buffers", r"^u_buffer_[ab]\W", None, None, None),
+    ("box store", r"^u_box_store\W", None, None, None),
+]
+D512_LOGIC_COLUMNS = ("west", "centre", "east")
 SPARE_NAME = re.compile(r"^spare_(?P<column>[a-z]+)_(?P<group>\d+)_(?P<kind>[a-z0-9_]+)$")
 KIT_CELL = re.compile(r"^(?P<base>[A-Z][A-Z0-9]*)x(?P<drive>[0-9p]+f?)_ASAP7_75t_(?P<vt>SL|L|R)$")
 WHOLE_DRIVE = re.compile(r"^\d+f?$")
@@ -286,6 +293,8 @@ def main():
     parser.add_argument("--clock", default="core_clk", help="clock port whose tree the spare flops may hang on")
     parser.add_argument("--clock-of", metavar="PATTERN=PORT", action="append", default=[],
                         help="spare flops whose names match the regular expression PATTERN hang on the tree of PORT instead")
+    parser.add_argument("--plan", choices=("block", "d512"), default="block",
+                        help="the block's four macro columns, or the derivative bvhb_512's buffer column and box store")
     parser.add_argument("--lef-dir", default=PLATFORM_LEF_DIR)
     parser.add_argument("--lef", action="append", default=[], help="another LEF, read after the folder")
     parser.add_argument("--reach-um", type=float,
@@ -295,6 +304,10 @@ def main():
                              "that holds no, yes or the net that the spare drives: a used spare has inputs off the "
                              "ties and a loaded output, every other spare stays tied and open")
     arguments = parser.parse_args()
+    if arguments.plan == "d512":
+        global COLUMNS, LOGIC_COLUMNS
+        COLUMNS = D512_COLUMNS
+        LOGIC_COLUMNS = D512_LOGIC_COLUMNS
 
     # Read the cell library and the layout
     try:
