@@ -47,6 +47,16 @@ export M6_RESERVE = 0.15
 # total is scaled to the core, 40 x 21,723 / 25,715 = 34.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)d512_global_place.tcl
 export SPARE_GROUPS = 34
+# Legalization moves a group by a few um, so groups are added until every
+# register has one within 16 um, below the check's 20 um.
+export SPARE_REACH_UM = 16
+# Groups stand clear of the macros by their row halo.
+export SPARE_MACRO_CLEARANCE_UM = 2.16
+
+# Clock tree
+# The spare flip-flops join existing leaves of their clocks once the tree is built.
+export PRE_CTS_TCL = $(FLOW_DIR)d512_cts_setup.tcl
+export POST_CTS_TCL = $(FLOW_DIR)d512_cts_repair.tcl
 
 # Placement
 # The cells fill about 44% of what the macros, their halos and the escape

@@ -127,6 +127,58 @@ proc spare_group {group_name x y kinds} {
 # its share of the groups.
 set spares {}
 set core_height [expr {[$core yMax] - [$core yMin]}]
+set group_points {}
+set next_group [dict create]
+
+# Find what a group may not stand on: the macros with their halos, and the escape channels
+set obstacles {}
+set halo [ord::microns_to_dbu $::env(SPARE_MACRO_CLEARANCE_UM)]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$inst getBBox]
+    lappend obstacles [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc spare_blocked {x y obstacles} {
+  foreach obstacle $obstacles {
+    lassign $obstacle x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Move a point off any macro or channel, to the nearer side of the first one met
+# The global-placement hook runs before legalization, so a register may still
+# stand on a macro, and it will be legalized beside it. The first obstacle sets
+# the side, so that abutting ones are passed the same way.
+proc spare_clear_point {x y obstacles halo} {
+  set side 0
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set moved 0
+    foreach obstacle $obstacles {
+      lassign $obstacle x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        if {$side == 0} {
+          set side [expr {$x - $x0 < $x1 - $x ? -1 : 1}]
+        }
+        set x [expr {$side < 0 ? $x0 - $halo : $x1 + $halo}]
+        set moved 1
+      }
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  return [list $x $y]
+}
+
 foreach {column_name low high} $logic_columns {
   set width [expr {$high - $low}]
   set cells [expr {[dict exists $column_cells $column_name] ? [dict get $column_cells $column_name] : 0}]
@@ -138,16 +190,78 @@ foreach {column_name low high} $logic_columns {
   set share [expr {int(ceil(double($spare_groups_total) * $cells / $total_cells))}]
   set across [expr {max(int(ceil(double($width) / $spare_pitch)), int(ceil(double($share) / $rows)))}]
   set group 0
+  set skipped 0
   for {set row 0} {$row < $rows} {incr row} {
     for {set step 0} {$step < $across} {incr step} {
       set x [expr {round($low + ($step + 0.5) * $width / $across)}]
       set y [expr {round([$core yMin] + ($row + 0.5) * $core_height / $rows)}]
+      if {[spare_blocked $x $y $obstacles]} {
+        incr skipped
+        continue
+      }
       lappend spares {*}[spare_group "spare_${column_name}_$group" $x $y $spare_kinds]
+      lappend group_points [list $x $y]
       incr group
     }
   }
-  spare_progress "column $column_name, $cells cells, $group groups ($rows rows of $across)"
+  dict set next_group $column_name $group
+  spare_progress "column $column_name, $cells cells, $group groups ($rows rows of $across, $skipped points on a macro or channel left out)"
 }
+
+# Add a group at the register farthest from every group, until each has one within SPARE_REACH_UM
+# Legalization moves a group by a few um, so the reach is set below the check's 20 um.
+set registers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(DFF|SDF|ASYNC)} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    lassign [spare_centre $inst] x y
+    lappend registers [spare_clear_point $x $y $obstacles $halo]
+  }
+}
+set reach [ord::microns_to_dbu $::env(SPARE_REACH_UM)]
+set added 0
+while {1} {
+  set farthest_distance -1
+  foreach register $registers {
+    lassign $register x y
+    set nearest -1
+    foreach point $group_points {
+      set distance [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
+      if {$nearest < 0 || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > $farthest_distance} {
+      set farthest_distance $nearest
+      set farthest $register
+    }
+  }
+  if {$farthest_distance <= $reach} {
+    break
+  }
+  if {$added >= 40} {
+    utl::error FLW 98 "40 spare groups added and a register is still [format %.1f [expr {$farthest_distance / double([$block getDbUnitsPerMicron])}]] um from every group"
+  }
+  lassign $farthest x y
+  # Name the group by the logic column that holds it, or the nearest one beside a macro column
+  set column_name ""
+  set column_distance -1
+  foreach {name low high} $logic_columns {
+    set distance [expr {$x < $low ? $low - $x : ($x >= $high ? $x - $high : 0)}]
+    if {$column_distance < 0 || $distance < $column_distance} {
+      set column_name $name
+      set column_distance $distance
+    }
+  }
+  set group [expr {[dict exists $next_group $column_name] ? [dict get $next_group $column_name] : 0}]
+  lappend spares {*}[spare_group "spare_${column_name}_$group" $x $y $spare_kinds]
+  lappend group_points [list $x $y]
+  dict set next_group $column_name [expr {$group + 1}]
+  spare_progress [format "group spare_%s_%d added at %.1f %.1f um, for a register %.1f um from every group" \
+    $column_name $group [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}] \
+    [expr {$farthest_distance / double([$block getDbUnitsPerMicron])}]]
+  incr added
+}
+spare_progress "[llength $registers] registers, each within [format %.1f [expr {$reach / double([$block getDbUnitsPerMicron])}]] um of a group's place, $added groups added"
 
 # Clock the core spare flip-flops from core_clk itself
 # They hang on the root net ahead of every clock gate, so that the tree builder
