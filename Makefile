@@ -291,12 +291,13 @@ pin-order-selftest: $(PIN_ORDER_LAYOUT)
 
 # Hold the compact derivative's pins to release 1.0's order, with positions scaled by each edge
 COMPACT_PIN_DIE := $(shell awk '/^export DIE_AREA/ {print $$6 "x" $$7}' flow/config_compact.mk)
+PIN_ORDER_DIE ?= $(COMPACT_PIN_DIE)
 
 .PHONY: pin-order-scaled pin-order-scaled-selftest
 pin-order-scaled: $(PIN_ORDER_DEF)
 	@mkdir -p $(PIN_ORDER_DIR)
 	$(PYTHON) scripts/pin_order.py $(PIN_ORDER_DEF) $(PIN_ORDER_DIR)/bvhb_pins.csv
-	$(PYTHON) scripts/compare_pin_order.py $(PIN_ORDER_REFERENCE) 228.96x115.56 $(PIN_ORDER_DIR)/bvhb_pins.csv $(COMPACT_PIN_DIE)
+	$(PYTHON) scripts/compare_pin_order.py $(PIN_ORDER_REFERENCE) 228.96x115.56 $(PIN_ORDER_DIR)/bvhb_pins.csv $(PIN_ORDER_DIE)
 
 # Show that the scaled comparison refuses two swapped pins and a pin off its scaled place
 pin-order-scaled-selftest: $(PIN_ORDER_DEF)
@@ -304,13 +305,13 @@ pin-order-scaled-selftest: $(PIN_ORDER_DEF)
 	$(PYTHON) scripts/pin_order.py $(PIN_ORDER_DEF) $(PIN_ORDER_DIR)/selftest/scaled.csv
 	sed -e 's/^ing_box\[0\],/SWAPPED,/' -e 's/^ing_box\[1\],/ing_box[0],/' -e 's/^SWAPPED,/ing_box[1],/' \
 	  $(PIN_ORDER_DIR)/selftest/scaled.csv > $(PIN_ORDER_DIR)/selftest/swapped.csv
-	@if $(PYTHON) scripts/compare_pin_order.py $(PIN_ORDER_REFERENCE) 228.96x115.56 $(PIN_ORDER_DIR)/selftest/swapped.csv $(COMPACT_PIN_DIE); then \
+	@if $(PYTHON) scripts/compare_pin_order.py $(PIN_ORDER_REFERENCE) 228.96x115.56 $(PIN_ORDER_DIR)/selftest/swapped.csv $(PIN_ORDER_DIE); then \
 	  echo "pin-order-scaled-selftest: FAIL, ing_box[0] and ing_box[1] swapped passed"; exit 1; fi
 	$(PYTHON) -c 'import sys; rows = open(sys.argv[1]).read().splitlines(); \
 	  rows = [row.rsplit(",", 1)[0] + ",%.3f" % (float(row.rsplit(",", 1)[1]) + 2.0) if row.startswith("node_valid,") else row for row in rows]; \
 	  open(sys.argv[2], "w").write("\n".join(rows) + "\n")' $(PIN_ORDER_DIR)/selftest/scaled.csv $(PIN_ORDER_DIR)/selftest/moved.csv
 	@if cmp -s $(PIN_ORDER_DIR)/selftest/scaled.csv $(PIN_ORDER_DIR)/selftest/moved.csv; then echo "pin-order-scaled-selftest: FAIL, node_valid was not moved"; exit 1; fi
-	@if $(PYTHON) scripts/compare_pin_order.py $(PIN_ORDER_REFERENCE) 228.96x115.56 $(PIN_ORDER_DIR)/selftest/moved.csv $(COMPACT_PIN_DIE); then \
+	@if $(PYTHON) scripts/compare_pin_order.py $(PIN_ORDER_REFERENCE) 228.96x115.56 $(PIN_ORDER_DIR)/selftest/moved.csv $(PIN_ORDER_DIE); then \
 	  echo "pin-order-scaled-selftest: FAIL, node_valid 2 um off its scaled place passed"; exit 1; fi
 	@echo "pin-order-scaled-selftest: PASS, two swapped pins and a pin 2 um off its scaled place were refused"
 
@@ -544,6 +545,81 @@ revd-image:
 	@test -s $(BANKS_DIR)/gated_sinks.png || { echo "revd-image: no picture written" >&2; exit 1; }
 	convert $(BANKS_DIR)/gated_sinks.png -resize 1000x -colors 32 $(BANKS_DIR)/gated_sinks.png
 
+# Own checks of the derivative bvhb_512 that read its results
+# None starts the layout; d512_need and the result names come from tools/d512_checks.mk.
+# The derivative holds revision D's gates but for the box store's four bank gates, now one.
+D512_MIN_GATES ?= 65
+D512_PIN_DIE := $(shell awk '/^export DIE_AREA/ {print $$6 "x" $$7}' flow/config_512.mk)
+
+.PHONY: test-enables-d512 banned-cells-d512 vt-share-d512 pin-order-d512 floorplan-check-d512 floorplan-check-d512-selftest \
+  spares-check-d512 power-report-d512
+test-enables-d512: test-enables-selftest
+	$(call d512_need,test-enables-d512,$(D512_DEF))
+	$(PYTHON) scripts/check_test_enables.py --min-gates $(D512_MIN_GATES) $(D512_DEF)
+
+banned-cells-d512:
+	$(call d512_need,banned-cells-d512,$(D512_NETLIST))
+	$(PYTHON) scripts/count_banned_cells.py --spares '$(D512_SPARES)' $(D512_NETLIST)
+
+vt-share-d512:
+	$(call d512_need,vt-share-d512,$(D512_DEF))
+	@mkdir -p $(D512_CHECKS_DIR)
+	@if $(PYTHON) scripts/check_vt_share.py tests/cases/vt_share_over.v > $(D512_CHECKS_DIR)/vt_share_over.log; then \
+	  echo "vt-share-d512: FAIL, tests/cases/vt_share_over.v was not refused"; exit 1; fi
+	@echo "vt-share-d512: tests/cases/vt_share_over.v refused, $$(tail -n 1 $(D512_CHECKS_DIR)/vt_share_over.log)"
+	$(PYTHON) scripts/check_vt_share.py --spares '$(D512_SPARES)' $(D512_DEF)
+
+# Pins in release 1.0's order, with positions scaled by each edge of the derivative's die
+pin-order-d512:
+	$(call d512_need,pin-order-d512,$(D512_DEF))
+	$(MAKE) --no-print-directory pin-order-scaled pin-order-scaled-selftest PIN_ORDER_DEF=$(D512_DEF) \
+	  PIN_ORDER_DIE=$(D512_PIN_DIE) PIN_ORDER_DIR=$(D512_CHECKS_DIR)/pins
+
+# The derivative's floorplan: outline, 53% start, stacked buffers, escape channels, scan and pins
+floorplan-check-d512:
+	$(call d512_need,floorplan-check-d512,build/bvhb_512/place/bvhb.def build/bvhb_512/place/bvhb_floorplan.def)
+	$(PYTHON) scripts/check_floorplan.py $(D512_FLOORPLAN_ARGS) --floorplan build/bvhb_512/place/bvhb_floorplan.def \
+	  build/bvhb_512/place/bvhb.def
+
+# Show that the check refuses settings at 55%, a cell in an escape channel and a turned buffer off the M4 tracks
+D512_FLOORPLAN_ARGS := --config flow/config.mk --config flow/config_revd.mk --config flow/config_512.mk --plan d512 --spares '$(D512_SPARES)'
+floorplan-check-d512-selftest:
+	$(call d512_need,floorplan-check-d512-selftest,build/bvhb_512/place/bvhb.def build/bvhb_512/place/bvhb_floorplan.def)
+	@mkdir -p $(D512_CHECKS_DIR)/floorplan
+	$(call floorplan_d512_refused,start_55,$(D512_FLOORPLAN_ARGS) --config tests/cases/floorplan_d512_start_55.mk \
+	  --floorplan build/bvhb_512/place/bvhb_floorplan.def build/bvhb_512/place/bvhb.def,^check: settings start at 53% .*FAIL,settings at 55%)
+	$(call floorplan_d512_refused,channel_cell,$(D512_FLOORPLAN_ARGS) tests/cases/floorplan_d512_channel_cell.def,\
+	  ^check: escape channel buffer B rd_out .*FAIL .*u_merge.stray_inverter,a cell in buffer B's read escape channel)
+	awk '/ u_buffer_b\.u_sram\.u_macro fakeram7_64x256 / {sub(/\( [0-9]+ [0-9]+ \)/, "( 12096 6480 )")} {print}' \
+	  build/bvhb_512/place/bvhb.def > $(D512_CHECKS_DIR)/floorplan/off_track.def
+	@if cmp -s build/bvhb_512/place/bvhb.def $(D512_CHECKS_DIR)/floorplan/off_track.def; then \
+	  echo "floorplan-check-d512-selftest: FAIL, buffer B was not moved"; exit 1; fi
+	$(call floorplan_d512_refused,off_track,$(D512_FLOORPLAN_ARGS) $(D512_CHECKS_DIR)/floorplan/off_track.def,\
+	  ^check: macros on sites and pins on M4 tracks .*FAIL .*u_buffer_b,buffer B half a pitch off the M4 tracks)
+	@echo "floorplan-check-d512-selftest: PASS, settings at 55%, a cell in an escape channel and buffer B off the M4 tracks were refused"
+
+# Run the floorplan check on a bad case, which must fail with its own line
+# Arguments: case name, check arguments, expected line, description
+define floorplan_d512_refused
+	@if $(PYTHON) scripts/check_floorplan.py $(2) > $(D512_CHECKS_DIR)/floorplan/$(1).log 2>&1; then \
+	  echo "floorplan-check-d512-selftest: FAIL, $(4) passed"; exit 1; fi
+	@grep -q "$(strip $(3))" $(D512_CHECKS_DIR)/floorplan/$(1).log || \
+	  { tail -n 5 $(D512_CHECKS_DIR)/floorplan/$(1).log; echo "floorplan-check-d512-selftest: FAIL, $(4) failed for another reason"; exit 1; }
+	@echo "floorplan-check-d512-selftest: $(4) refused"
+endef
+
+# Spare cells at revision D's capacity on the derivative's outline, the fab_clk group on its own clock
+spares-check-d512:
+	$(call d512_need,spares-check-d512,$(D512_DEF))
+	$(PYTHON) scripts/check_spares.py --plan d512 --flop-clock leaf --clock-of '^spare_[a-z]+_90_=fab_clk' --reach-um $(SPARES_REACH_UM) $(D512_DEF)
+
+# Power of the derivative's sign-off run by kind and by unit
+power-report-d512:
+	$(call d512_need,power-report-d512,$(SIGNOFF_OUT)_512/power/instances.tsv $(SIGNOFF_OUT)_512/report.json $(D512_DEF))
+	@mkdir -p $(POWER_REPORT_DIR)
+	$(PYTHON) scripts/power_report.py --report $(SIGNOFF_OUT)_512/report.json --def $(D512_DEF) \
+	  --json $(POWER_REPORT_DIR)/power_d512.json --tsv $(POWER_REPORT_DIR)/power_d512.tsv $(SIGNOFF_OUT)_512/power/instances.tsv
+
 # Pictures of the derivative bvhb_512 by unit and of the congestion at its buffer column, drawn with OpenROAD
 D512_IMAGE_DEF ?= build/bvhb_512/eco/bvhb_512_eco.def
 D512_IMAGE_DIR ?= build/bvhb_512/images
@@ -608,11 +684,19 @@ ci:
 	  --lane "revd_compare=tests/revd/compare.sh ;; \
 	    revd_compare_selftest=tests/revd/compare.sh selftest ;; \
 	    revd_unit=tests/unit/run_revd.sh ;; \
-	    revd_mutants=tests/unit/run_revd_mutants.sh"
+	    revd_mutants=tests/unit/run_revd_mutants.sh" \
+	  --lane "d512_sources=$(MAKE) d512-sources ;; \
+	    d512_bench=tests/d512/run.sh ;; \
+	    d512_compare=tests/d512/compare.sh ;; \
+	    d512_compare_selftest=tests/d512/compare.sh selftest ;; \
+	    d512_synth=$(MAKE) synth VARIANT=512 ;; \
+	    d512_place=$(MAKE) place VARIANT=512 ;; \
+	    d512_floorplan=$(MAKE) floorplan-check-d512 floorplan-check-d512-selftest ;; \
+	    d512_early=signoff run signoff/$(DESIGN)_512.toml --early build/bvhb_512/place/bvhb.def -j 4 --out $(CI_SIGNOFF_OUT)/early_512"
 
-# Rebuild every level, frozen, ECO, the 1,200 MHz grade, the compact derivative and
-# revisions B, C and D, to GDS and the hand-off views, then run each level's sign-off
-# configuration and own checks
+# Rebuild every level, frozen, ECO, the 1,200 MHz grade, the compact derivative,
+# revisions B, C and D and the derivative bvhb_512, to GDS and the hand-off views, then
+# run each level's sign-off configuration and own checks
 # SIGNOFF_FLAGS=--release makes every sign-off run the release gate, and
 # SIGNOFF_LEVELS names a part of the levels, which are built in this order whatever
 # the order in which they are named.
@@ -622,12 +706,12 @@ SIGNOFF_FLAGS ?=
 # Sign-off runs at once
 # Five at once ran out of the machine's 48 GB, and two were killed; three leave room.
 SIGNOFF_AT_ONCE ?= 3
-SIGNOFF_ORDER := frozen eco grade compact revb revc revd
+SIGNOFF_ORDER := frozen eco grade compact revb revc revd d512
 SIGNOFF_LEVELS ?= $(SIGNOFF_ORDER)
 FINAL_NETLIST := $(ORFS_RESULTS)/6_final.v
 GRADE_ECO := build/bvhb_1200/eco/bvhb_1200_eco
 ifneq ($(filter-out $(SIGNOFF_ORDER),$(SIGNOFF_LEVELS)),)
-$(error SIGNOFF_LEVELS takes frozen, eco, grade, compact, revb, revc and revd, not '$(SIGNOFF_LEVELS)')
+$(error SIGNOFF_LEVELS takes frozen, eco, grade, compact, revb, revc, revd and d512, not '$(SIGNOFF_LEVELS)')
 endif
 
 # Layout and views of each level
@@ -641,6 +725,7 @@ SIGNOFF_LAYOUT_compact := compact-eco
 SIGNOFF_LAYOUT_revb := revb revb-sources
 SIGNOFF_LAYOUT_revc := revc revc-sources
 SIGNOFF_LAYOUT_revd := revd-eco revd-sources
+SIGNOFF_LAYOUT_d512 := d512-eco d512-sources
 SIGNOFF_VIEWS_frozen := views
 SIGNOFF_VIEWS_eco := views-eco
 SIGNOFF_VIEWS_grade := views-grade
@@ -648,6 +733,7 @@ SIGNOFF_VIEWS_compact := views-compact
 SIGNOFF_VIEWS_revb := views-revb
 SIGNOFF_VIEWS_revc := views-revc
 SIGNOFF_VIEWS_revd := views-revd
+SIGNOFF_VIEWS_d512 := views-d512
 SIGNOFF_VIEWS_LOGS := build/signoff_views
 
 # Sign-off and own checks of each level, one lane each
@@ -739,6 +825,27 @@ SIGNOFF_LANE_revd := revd_signoff=signoff run signoff/$(DESIGN)_revd.toml $(SIGN
   revd_clock=$(MAKE) clock-check-revd ;; \
   revd_pin_order=$(MAKE) pin-order-revd ;; \
   revd_release_def=$(MAKE) released-def RELEASED_DEF=$(REVD_DEF)
+
+# The derivative bvhb_512's checks read its results likewise.
+SIGNOFF_LANE_d512 := d512_signoff=signoff run signoff/$(DESIGN)_512.toml $(SIGNOFF_FLAGS) -j 5 --out $(SIGNOFF_OUT)_512 ;; \
+  d512_power=$(MAKE) power-report-d512 power-report-selftest ;; \
+  d512_reset_xcheck=$(MAKE) d512-sources && env XCHECK_BUILD=build/tb/xcheck_d512 XCHECK_RTL_DIR=$(D512_SOURCE_DIR)/rtl \
+    XCHECK_DESIGN=d512/design.json XCHECK_MODELS='tests/unit/tie_cell_model.sv $(D512_SOURCE_DIR)/tb/models/fakeram7_64x256.sv $(D512_SOURCE_DIR)/tb/models/fakeram_256x128.sv' \
+    tests/xcheck/run.sh ;; \
+  d512_unit=tests/unit/run_d512.sh ;; \
+  d512_bench=tests/d512/run.sh all ;; \
+  d512_compare=tests/d512/compare.sh all ;; \
+  d512_compare_selftest=tests/d512/compare.sh selftest ;; \
+  d512_scan_shift=$(MAKE) scan-sim-d512 ;; \
+  d512_test_enables=$(MAKE) test-enables-d512 ;; \
+  d512_spares=$(MAKE) spares-check-d512 spares-check-revd-selftest spares-check-selftest ;; \
+  d512_banned_cells=$(MAKE) banned-cells-d512 banned-cells-selftest ;; \
+  d512_vt_share=$(MAKE) vt-share-d512 ;; \
+  d512_floorplan=$(MAKE) floorplan-check-d512 floorplan-check-d512-selftest ;; \
+  d512_loops=$(MAKE) loops-d512 loops-d512-selftest ;; \
+  d512_enables=$(MAKE) enables-d512 enables-d512-selftest ;; \
+  d512_clock=$(MAKE) clock-check-d512 ;; \
+  d512_pin_order=$(MAKE) pin-order-d512
 .PHONY: signoff
 signoff:
 	@echo "signoff: levels $(SIGNOFF_LEVELS)"
