@@ -33,7 +33,8 @@ for vt in R L SL; do
         -e 's/^\(\s*\)buf (\(QN\?\), \(int_fwire_IQN\?\));/\1buf #0.02 (\2, \3);/' > "$build/cells/asap7_$vt.v"
 done
 grep -q "buf #0.02 (QN, int_fwire_IQN)" "$build/cells/asap7_R.v" || fail "flop outputs not found in the cell models"
-cells="$build/cells/asap7_R.v $build/cells/asap7_L.v $build/cells/asap7_SL.v tb/models/fakeram7_128x64.sv tb/models/fakeram_256x64.sv"
+# SCAN_MACRO_MODELS names other macro models, for the derivative's memories.
+cells="$build/cells/asap7_R.v $build/cells/asap7_L.v $build/cells/asap7_SL.v ${SCAN_MACRO_MODELS:-tb/models/fakeram7_128x64.sv tb/models/fakeram_256x64.sv}"
 
 # Refuse the crossed chains of the test case
 echo "scan-sim: tracing tests/cases/scan_crossed_chains.v, which must be refused"
