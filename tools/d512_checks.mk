@@ -49,7 +49,9 @@ $(D512_SCAN_NETLIST): $(D512_SCAN_DIR)/inputs.sha256
 
 .PHONY: scan-sim-d512
 scan-sim-d512: $(D512_SCAN_NETLIST)
+	$(MAKE) --no-print-directory d512-sources
 	SIM_THREADS=$(D512_CHECK_THREADS) SCAN_SPARES='$(D512_SPARES)' SCAN_BALANCE=core_clk \
+	  SCAN_MACRO_MODELS='$(D512_SOURCE_DIR)/tb/models/fakeram7_64x256.sv $(D512_SOURCE_DIR)/tb/models/fakeram_256x128.sv' \
 	  tests/scan/run.sh $(D512_SCAN_NETLIST) $(D512_STITCH_REPORT) $(D512_SCAN_DIR)
 
 # Single-cycle loops and clock gate enables at the slow corner
