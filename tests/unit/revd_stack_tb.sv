@@ -345,6 +345,25 @@ module revd_stack_tb;
     end
   end
 
+  // Check the subtree that the root leaves behind, which is the whole chunk
+  // No port shows this count, and only a chunk of CHUNK_PRIMITIVES leaves sets its top bit, so a
+  // count register whose top bit is lost is seen here alone, once per full chunk.
+  int roots_checked = 0;
+  int full_roots_checked = 0;
+
+  always @(negedge clk) begin
+    if (!reset && checking && gated_node_last === 1'b1) begin
+      roots_checked++;
+      if (element_count == CHUNK_PRIMITIVES) begin
+        full_roots_checked++;
+      end
+      if (gated.current_count !== COUNT_BITS'(element_count)) begin
+        report($sformatf("current subtree after the root counts %0d leaves, expected %0d", gated.current_count,
+                         element_count));
+      end
+    end
+  end
+
   // Start a chunk of about n leaves, with the first box a few cycles after the start
   task automatic start_chunk(input int n, input int walk);
     make_elements(n, walk);
@@ -468,6 +487,14 @@ module revd_stack_tb;
       end else begin
         run_chunk(n, walk, "random");
       end
+    end
+
+    // Require a full chunk, whose root alone sets the top bit of the count
+    // The message is printed past the limit of ten, so a broken copy with many errors shows it too.
+    $display("revd_stack: %0d roots checked, %0d of them of full chunks", roots_checked, full_roots_checked);
+    if (full_roots_checked == 0) begin
+      errors++;
+      $display("ERROR: no chunk of %0d leaves reached its root", CHUNK_PRIMITIVES);
     end
 
     if (errors == 0 && nodes_total > 0) begin
