@@ -833,6 +833,7 @@ SIGNOFF_LANE_d512 := d512_signoff=signoff run signoff/$(DESIGN)_512.toml $(SIGNO
     XCHECK_DESIGN=d512/design.json XCHECK_MODELS='tests/unit/tie_cell_model.sv $(D512_SOURCE_DIR)/tb/models/fakeram7_64x256.sv $(D512_SOURCE_DIR)/tb/models/fakeram_256x128.sv' \
     tests/xcheck/run.sh ;; \
   d512_unit=tests/unit/run_d512.sh ;; \
+  d512_mutants=tests/unit/run_d512_mutants.sh ;; \
   d512_bench=tests/d512/run.sh all ;; \
   d512_compare=tests/d512/compare.sh all ;; \
   d512_compare_selftest=tests/d512/compare.sh selftest ;; \
