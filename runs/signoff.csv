@@ -33,6 +33,25 @@ bvhb_1200,setup_slack_ns,0.030513
 bvhb_1200,synth_cells,45058
 bvhb_1200,timed_endpoints,53490
 bvhb_1200,wire_length_um,350939
+bvhb_512,bench_chunk_cycles,1801
+bvhb_512,bench_latency_cycles,1545
+bvhb_512,bench_latency_spread_cycles,0
+bvhb_512,cell_area_um2,7900.28
+bvhb_512,core_area_um2,21723
+bvhb_512,die_area_um2,22404.2
+bvhb_512,die_aspect,2
+bvhb_512,excepted_endpoints,256
+bvhb_512,exceptions,12
+bvhb_512,hold_slack_ns,0.012037
+bvhb_512,latency_across_runs_cycles,0
+bvhb_512,logic_power_mw,9.08287
+bvhb_512,max_delays_ns,0.909
+bvhb_512,period_ns,0.909
+bvhb_512,power_mw,48.2577
+bvhb_512,setup_slack_ns,0.031117
+bvhb_512,synth_cells,38496
+bvhb_512,timed_endpoints,51444
+bvhb_512,wire_length_um,320998
 bvhb_compact,bench_chunk_cycles,3613
 bvhb_compact,bench_latency_cycles,3101
 bvhb_compact,bench_latency_spread_cycles,0
