@@ -60,3 +60,9 @@ revd_layout,2026-12-23,25ac4c1,eco,17.7,0,12.2,0,0,8249.4,49327,"revision D layo
 signoff_revd_record,2026-12-23,cd4c544,signoff,25.2,0,11.6,0,0,8249.4,49327,"revision D sign-off with --record: SIGNOFF PASS, 29 passed; logic power 9.84 mW (goal at most 13.0), latency 3,101; skew 17.9 ps, port skew 6.6 ps; mutants 29 of 30, 18 of 20; 19 figures written"
 signoff_release_15,2026-12-23,3f3957e,signoff,25.2,0,11.6,0,0,8249.4,49327,"release 1.5 gate: make signoff SIGNOFF_FLAGS=--release on a clean clone; frozen (30), ECO (31), grade (30), compact (30), revision B (31), revision C (31) and revision D (30) SIGNOFF PASS; 70 own checks passed; six released DEFs equal, revision D's DEF equal to the working build; 102 minutes; figures of revision D (logic 9.84 mW)"
 ci_15,2026-12-23,a4a6c3c,ci,,,,,,,,"make ci through .ci/run on a clean clone with an empty HOME: 40 passed, 0 failed, about 8 minutes, with the two revision D lanes"
+synth_d512,2026-12-23,9f67222,synth,-35,,,,,10532.9,38496,"derivative bvhb_512: WNS by the synthesis layout estimate (reset synchronizer to ing_ready, as revision D); area includes 4410.8 um2 of macros (Liberty); 12457 registers, 65 clock gates; equivalent to the RTL"
+d512_floorplan,2026-12-23,e7c80d3,floorplan,,,,,,,,"floorplan report of two candidates before placement: stacked (merge column 51.2%, 180 nets across the buffer column, M6 16%) chosen over split (72.3%, 384 and 419 nets, M6 70% and 77%); start 53.2%"
+d512_layout_first,2026-12-23,9d25507,eco,35.4,0,12.8,0,0,7863.9,,"first derivative layout: buffer B moved 0.024 um so its pins meet the M4 tracks; overflow 0, 0 router violations; skew 19.9 ps at SS; a register 26.3 um from a spare group"
+signoff_d512_first,2026-12-23,7184a98,signoff,46.3,0,12.0,0,0,7863.9,,"first derivative sign-off on the first layout: every check passed but record, which had no row; logic power 9.20 mW; mutants 28 of 30, 19 of 20"
+d512_layout,2026-12-23,6d8abae,eco,23.5,0,13.2,0,0,7900.3,47216,"derivative layout with spare groups added to a 16 um reach and spare flip-flops on existing ungated leaves: overflow 0, 0 router violations, clock power 2.155 mW (2.236 first), register skew 38.6 ps at SS (19.9 first)"
+signoff_d512_record,2026-12-23,e5a6673,signoff,31.1,0,12.0,0,0,7900.3,47216,"derivative sign-off with --record on the tree of 7184a98: SIGNOFF PASS, 29 passed; logic power 9.08 mW (at most 13.0), latency 1,545, chunk period 1,801; IR 1.20%; mutants 28 of 30, 19 of 20; 19 figures written"
