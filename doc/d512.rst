@@ -13,10 +13,11 @@ in an outline of its own. The RTL and testbench changes are the patches
 ``d512/rtl.patch`` and ``d512/tb.patch``, which make applies after revision
 D's to copies of ``rtl/`` and ``tb/``.
 
-The derivative has not been synthesized or laid out yet. Every figure below
-marked planned comes from the specification's derivation (`Specification
-<specification.rst>`_, section derivative bvhb_512), and no run of the
-derivative has measured it.
+The derivative is built and signed off. Its recorded sign-off run
+(signoff_d512_record, ``runs/signoff_d512.rst``) gave SIGNOFF PASS on its
+second layout, and every measured figure below names the run that gave it.
+The derivation behind the planned figures is in the specification (`Specification
+<specification.rst>`_, section derivative bvhb_512).
 
 What differs from the block
 ---------------------------
@@ -39,35 +40,74 @@ What differs from the block
 Figures beside revision D
 -------------------------
 
-================================  =====================  ========================
-Figure                            Revision D             bvhb_512
-================================  =====================  ========================
-SRAM macros                       12                     3
-Macro area                        5,698 um2              4,517 um2
-Die                               228.96 x 115.56 um     about 210 x 106 um,
-                                                         planned
-Starting utilization              50.5%                  53%, planned
-Latency of a full chunk           3,101 cycles           1,545 cycles planned,
-                                                         at most 1,600
-Latency of a chunk of N           1,055 + 2(N - 1)       523 + 2(N - 1)
-Chunk period, back to back        3,613 cycles           1,801 cycles planned,
-                                                         at most 1,850
-Macro power in the IR model       56 mW                  36 mW
-Power, workload at TT             75.8 mW                about 48 mW, planned
-Logic power, workload at TT       9.84 mW                at most 13.0 mW
-================================  =====================  ========================
+.. list-table::
+   :header-rows: 1
+   :widths: 32 26 42
 
-Revision D's figures are from its recorded sign-off run
-(signoff_revd_record). Power rests on typical-only SRAM views and is an
-estimate at every level.
+   * - Figure
+     - Revision D
+     - bvhb_512
+   * - SRAM macros
+     - 12, 5,698 um2
+     - 3, 4,516.7 um2
+   * - Die
+     - 228.96 x 115.56 um
+     - 211.68 x 105.84 um, 22,404 um2
+   * - Starting utilization
+     - 50.5%
+     - 53.2% (d512_floorplan)
+   * - Latency of a full chunk
+     - 3,101 cycles
+     - 1,545 cycles, spread 0, at most 1,600
+   * - Latency of a chunk of N
+     - 1,055 + 2(N - 1)
+     - 523 + 2(N - 1) (``tests/d512/run.sh``)
+   * - Chunk period, back to back
+     - 3,613 cycles
+     - 1,801 cycles, at most 1,850
+   * - Macro power in the IR model
+     - 56 mW
+     - 36 mW, a fixed model figure
+   * - Power, workload at TT
+     - 75.8 mW
+     - 48.3 mW (about 48 mW planned)
+   * - Logic power, workload at TT
+     - 9.84 mW
+     - 9.08 mW, at most 13.0 mW
+   * - Setup at SS, hold at FF
+     - +25.2 ps, +11.6 ps
+     - +31.1 ps, +12.0 ps
+   * - Static IR drop, worst rail
+     - 1.28%
+     - 1.20%
+   * - Placed cells
+     - 49,327
+     - 47,216
+
+Revision D's figures are from its recorded sign-off run (signoff_revd_record),
+and the derivative's from signoff_d512_record unless a row names another run.
+Power and IR drop rest on typical-only SRAM views and are estimates at every
+level.
 
 What the node writer must change
 --------------------------------
 
 Only the latency. A chunk of N primitives takes 523 + 2(N - 1) cycles from
-the closing beat to ``node_last``, and a full chunk 1,545 cycles (planned, at
-most 1,600), the same for every full chunk. The node word's layout is the
-block's, and a chunk gives at most 511 nodes.
+the closing beat to ``node_last``, and a full chunk 1,545 cycles
+(signoff_d512_record, at most 1,600), the same for every full chunk. The node
+word's layout is the block's, and a chunk gives at most 511 nodes.
 
-Planned: the derivative's synthesis, layout and sign-off figures (cells,
-die, timing, power, IR drop and scan chains) and the runs that give them.
+Results
+-------
+
+Synthesis gives 38,496 cells with 12,457 registers and 65 clock gates
+(synth_d512, ``runs/synth_d512.rst``). Of the two floorplan candidates, the
+stacked buffer column was chosen over the split one (``runs/d512_floorplan.rst``),
+and the second layout (d512_layout, ``runs/d512_layout.rst``) routes with no
+overflow and no router violation. Its 47,216 placed cells take 7,900.3 um2,
+with 321 mm of wire. Sign-off (signoff_d512_record) passes 29 checks with
+setup at +31.1 ps at SS, hold at +12.0 ps at FF, a core_clk skew of 41.7 ps,
+an IR drop of 1.20% and 9.08 mW of logic. The 15 ``core_clk`` chains hold 825
+or 826 flip-flops and the ``fab_clk`` chain 72 (``make scan-sim-d512``). On
+612 chunks, 130,918 nodes are equal to revision D's field for field, with each
+split level of 10 and up one lower (``tests/d512/compare.sh all``).

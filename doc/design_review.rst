@@ -674,10 +674,12 @@ merge unit test with the loop copy of the feedback register.
      - The chunk bound sets the room for added stages, 49 cycles in all,
        about 8 a pass (specification, derivative bvhb_512)
      - Sign-off's latency and chunk goals on the derivative's testbench
-       (``signoff/bvhb_512.toml``, run signoff_512_record): the largest
+       (``signoff/bvhb_512.toml``, run signoff_d512_record): the largest
        full-chunk latency at most 1,600 with a spread of 0, and the chunk
        period at most 1,850
-     - Planned
+     - Passing. Sign-off of the derivative (signoff_d512_record) measures a
+       latency of 1,545 cycles with a spread of 0 and a chunk period of
+       1,801 cycles, 55 and 49 cycles under the bounds
    * - 50
      - A patch that changed only the sizes would move every field of the
        node word. The stack builds the word as a concatenation whose widths
@@ -695,7 +697,11 @@ merge unit test with the loop copy of the feedback register.
      - ``tests/d512/compare.sh``, which compares revision D's node stream
        with the derivative's on the same chunks, node for node and field for
        field, and the derivative's testbench (``tests/d512/run.sh``)
-     - Planned
+     - Passing. ``tests/d512/compare.sh all`` finds 130,918 nodes of 612
+       chunks equal field for field, with each split level of 10 and up one
+       lower. ``tests/d512/run.sh all`` passes every run of the derivative's
+       testbench, and its failing case with the node word concatenated at
+       the derivative's sizes fails as it must
    * - 51
      - The pins of the 64x256 macro fill every M4 track in two bands, which
        an average over its edge hides. ``rd_out[255:0]`` and ``wd_in[255:0]``
@@ -711,7 +717,11 @@ merge unit test with the loop copy of the feedback register.
        buses that cross the column come down away from the bands.
      - The floorplan report of both candidates (``runs/d512_floorplan.rst``)
        and the global route's overflow at the buffer column
-     - Planned
+     - Passing. The report gives every band 256 pins on 256 M4 tracks, a
+       13.0 um M5 escape and 143 usable M6 tracks of 191, and the stacked
+       candidate is chosen (``runs/d512_floorplan.rst``). The global route of
+       d512_layout has no overflow, and no gcell at the buffer column is over
+       capacity (``runs/d512_layout.rst``)
    * - 52
      - The plan counted only the key stream and the box-store write bus as
        crossing a macro column. With the box store at the east edge and its
@@ -722,4 +732,5 @@ merge unit test with the loop copy of the feedback register.
      - The crossing report counts the node bus
      - The floorplan report's crossing of the node bus at the box-store
        column (``runs/d512_floorplan.rst``)
-     - Planned
+     - Passing. The report counts 98 nets across the box store, 96 of them
+       the node output, on 10% of the M6 over it (``runs/d512_floorplan.rst``)

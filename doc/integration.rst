@@ -475,7 +475,8 @@ are the block's, so the cluster wires it like the block. It is built from
 synthesis on the updated kit in an outline of its own, so nothing in its
 layout is shared with the other levels, and you must use its own views.
 ``make views-d512`` writes them into ``build/views/d512/`` from the database
-that ``make d512-eco`` builds.
+that ``make d512-eco`` builds, and the LEF, Liberty and pin order are
+committed in ``views/d512/``.
 
 .. list-table::
    :header-rows: 1
@@ -486,7 +487,7 @@ that ``make d512-eco`` builds.
      - bvhb_512
    * - Die
      - 228.96 x 115.56 um
-     - About 210 x 106 um, planned
+     - 211.68 x 105.84 um
    * - Pins
      - The frozen block's
      - The same ports and the same order along each edge, placed along the
@@ -502,19 +503,23 @@ that ``make d512-eco`` builds.
      - 36 mW, 12 mW for each macro
    * - Bumps over the block
      - 3 rows of 11, 17 VDD and 16 VSS
-     - 3 rows of 10, 15 VDD and 15 VSS, planned
+     - 3 rows of 10, 15 VDD and 15 VSS (``signoff/bvhb_512_bumps.toml``)
    * - Power, workload at TT
-     - 75.8 mW (signoff_revd_record)
-     - About 48 mW, planned
+     - 75.8 mW, logic 9.84 mW
+     - 48.3 mW, logic 9.08 mW
+   * - Clock arrival at SS, sign-off's figure
+     - Revision D's own
+     - ``core_clk`` 267.9 ps, ``fab_clk`` 279.8 ps
    * - Latency of a full chunk
      - 3,101 cycles
-     - 1,545 cycles planned, at most 1,600
+     - 1,545 cycles, at most 1,600
    * - ID at 0x000
      - 4256_4842 (hex)
      - 4256_4835 (hex)
 
-The planned figures come from the specification's derivation (specification,
-derivative bvhb_512). The derivative's sign-off will replace them.
+Revision D's figures are from signoff_revd_record and the derivative's from
+its recorded sign-off run, signoff_d512_record (``runs/signoff_d512.rst``).
+Power rests on typical-only SRAM views and is an estimate.
 
 What changes for the cluster:
 
@@ -523,8 +528,8 @@ What changes for the cluster:
   ingest, node and AHB wiring to the derivative's pin order file and not to
   the block's.
 - Time it with its own Liberty views, and balance ``core_clk`` and
-  ``fab_clk`` to its own mean register arrivals, which its sign-off record
-  will give. The port budgets are those of every level.
+  ``fab_clk`` to its own clock arrivals (table above). The port
+  budgets are those of every level.
 - The bump pattern is the block's (VDD and VSS alternating every 20 um in
   rows 35 um apart, adjacent rows offset by one bump), laid over the new
   outline. The drop limit is 3% per rail, counted from the bump pads, with
@@ -543,9 +548,9 @@ What changes for the front end:
 What changes for the node writer:
 
 - Only the latency. A chunk of N primitives takes 523 + 2(N - 1) cycles from
-  the closing beat to ``node_last``, and a full chunk 1,545 cycles (planned,
-  at most 1,600), the same for every full chunk. Set the fixed schedule to
-  these figures.
+  the closing beat to ``node_last``, and a full chunk 1,545 cycles
+  (signoff_d512_record, at most 1,600), the same for every full chunk. Set
+  the fixed schedule to these figures.
 - The node word keeps the block's layout, with node numbers and indices below
   512 and the unused high bits 0. A chunk gives at most 511 nodes, so a
   reservation made for the block's 1,023 nodes is large enough.

@@ -853,24 +853,25 @@ table.
    * - STATUS[31:24]
      - 3
      - 3
-   * - STATUS phase of merge pass p
-     - 1 + p, codes 2 to 8
-     - 1 + p, codes 2 to 7. Code 8 never occurs.
+   * - STATUS phase codes
+     - 2 to 8 for merge passes 1 to 7, 9 for emit
+     - 2 to 7 for merge passes 1 to 6, 9 for emit. Code 8 never occurs.
    * - Latency of a chunk of N, N of 2 or more
      - 1,055 + 2(N - 1)
      - 523 + 2(N - 1)
    * - Latency of a full chunk
      - Exactly 3,101, at most 3,200
-     - 1,545 planned, at most 1,600, the same for every full chunk
+     - Exactly 1,545, at most 1,600, the same for every full chunk
    * - Chunk period, full chunks back to back
      - 3,613, at most 3,700
-     - 1,801 planned, at most 1,850
+     - 1,801, at most 1,850
 
 The bounds of 1,600 and 1,850 cycles and the spread of 0 are the
 derivative's sign-off limits. The latency and the chunk period are defined as
-for the block (latency and throughput above). The figures marked planned come
-from the specification's derivation and have not been measured on the
-derivative yet.
+for the block (latency and throughput above). Sign-off measured 1,545 and
+1,801 cycles with a spread of 0 (signoff_d512_record), and the derivative's
+testbench (``tests/d512/run.sh``) checks 523 + 2(N - 1) exactly for N = 2, 3,
+7, 8, 9, 300, 500, 501, 511 and 512.
 
 Chunk rules
 ~~~~~~~~~~~
@@ -951,10 +952,10 @@ it wraps sooner.
      - Period at 909 ps
      - 32-bit count wraps after
    * - Full, N = 512
-     - 1,801 cycles planned, 1.64 us
+     - 1,801 cycles (signoff_d512_record), 1.64 us
      - 1.95 hours
    * - Shortest, N = 1
-     - 516 cycles planned, 0.47 us
+     - 516 cycles, derived, 0.47 us
      - 34 minutes
 
 The N = 1 period is the closing beat to the end of the emit phase (515
@@ -966,5 +967,6 @@ Scan
 The derivative has 16 chains, 15 on ``core_clk`` and chain 15 on ``fab_clk``,
 stitched by location in its own placement and balanced within each domain.
 Every clock gate takes ``scan_en`` as its test enable, and shift mode is
-unchanged. The chain lengths are planned, and the derivative's placed netlist
-will give them.
+unchanged. Chains 0 to 14 hold 825 or 826 flip-flops and chain 15 holds 72
+(``make scan-sim-d512`` on the second layout, d512_layout, which shifts
+through every chain).

@@ -1498,9 +1498,10 @@ edge are the block's, so the cluster top wires the derivative like the block.
 It is built from synthesis on the updated kit. What you see at its ports and
 registers is in the interface document (interface, derivative bvhb_512).
 
-The derivative has not been synthesized or laid out yet. A figure marked
-planned comes from the plan and from the block's measured unit figures, and no
-run of the derivative has measured it.
+The derivative is built and signed off (signoff_d512_record,
+``runs/signoff_d512.rst``). The derivations below are the plan's, from the
+block's measured unit figures, and each measured figure beside them names its
+run.
 
 .. list-table::
    :header-rows: 1
@@ -1544,10 +1545,10 @@ run of the derivative has measured it.
      - 3, the revision of the register map
    * - Latency of a full chunk
      - 3,101 cycles
-     - 1,545 cycles planned, at most 1,600
+     - 1,545 cycles (signoff_d512_record), at most 1,600
    * - Chunk period, back to back
      - 3,613 cycles
-     - 1,801 cycles planned, at most 1,850
+     - 1,801 cycles (signoff_d512_record), at most 1,850
    * - Macro power in the IR model
      - 56 mW (4 mW a 128x64, 6 mW a 256x64)
      - 36 mW (12 mW a 64x256, 12 mW a 256x128)
@@ -1664,6 +1665,9 @@ takes 2N + 7 cycles.
    * - Latency, planned
      - 1,545
      -
+   * - Latency, measured
+     - 1,545
+     - signoff_d512_record
    * - Bound
      - 1,600
      -
@@ -1679,6 +1683,9 @@ takes 2N + 7 cycles.
    * - Chunk period, planned
      - 1,801
      -
+   * - Chunk period, measured
+     - 1,801
+     - signoff_d512_record
    * - Bound
      - 1,850
      -
@@ -1688,7 +1695,11 @@ takes 2N + 7 cycles.
 
 Every pass handles all 512 records and the walk takes 2(N - 1) cycles, so the
 latency depends on N alone and is the same for every full chunk. A partial
-chunk of N primitives (N of 2 or more) takes 523 + 2(N - 1) cycles, planned.
+chunk of N primitives (N of 2 or more) takes 523 + 2(N - 1) cycles. The
+derivative's testbench (``tests/d512/run.sh``) checks this exactly for N = 2,
+3, 7, 8, 9, 300, 500, 501, 511 and 512 and holds every full chunk to exactly
+1,545 cycles. Sign-off measured 1,545 cycles with a spread of 0 within a run
+and across runs, and a chunk period of 1,801 cycles (signoff_d512_record).
 The bounds of 1,600 cycles of latency and 1,850 of chunk period are the
 derivative's sign-off limits (``signoff/bvhb_512.limits.toml``).
 
@@ -1720,10 +1731,15 @@ twelve of revision D. A fit on the stored bits alone would give 6 mW for a
 64x256 and 10 mW for a 256x128. The derivative's limits take the fit with a
 cost for the word, which counts the wider word as the larger cost and gives
 the higher total. Sign-off adds these figures on top of each macro's own
-Liberty power, which in this kit is the same for every macro. The derivative is estimated at
-about 48 mW on the workload at TT, against 75.8 mW for revision D
-(signoff_revd_record). That figure is planned and rests on typical-only SRAM
-views.
+Liberty power, which in this kit is the same for every macro. The plan
+estimated the derivative at about 48 mW on the workload at TT, against
+75.8 mW for revision D (signoff_revd_record).
+
+Sign-off measured 48.26 mW (signoff_d512_record). The macros take 39.17 mW,
+the 36 mW of the IR model and 3.17 mW of their own Liberty power, and the
+logic 9.08 mW against the goal of at most 13.0 mW. The figure rests on
+typical-only SRAM views and is an estimate. Its split by kind and by unit is
+in ``runs/signoff_d512.rst``.
 
 Floorplan
 ~~~~~~~~~
@@ -1733,19 +1749,43 @@ netlist + macro area) / core area, as for the block. Revision D starts at
 50.5% in the released core, so its cells take about 7,290 um2, and the
 derivative's shorter keys and stack take a little less.
 
-====================================================  ============================
-Item                                                  Value
-====================================================  ============================
-``fakeram7_64x256``, buffers A and B                  33.25 x 46.8 um, 1,556.1 um2
-``fakeram_256x128``, box store                        16.72 x 84.0 um, 1,404.5 um2
-Macro area, 2 x 1,556.1 + 1,404.5                     4,517 um2
-Revision D's cells with scan, 0.505 x 25,715 - 5,698  about 7,290 um2
-Derivative's cells with scan, planned                 about 7,000 um2
-Core, (7,000 + 4,517) / 0.53, planned                 about 21,700 um2
-Die at about 2:1, planned                             about 210 x 106 um
-Die area allowed                                      20,000 to 24,500 um2
-Aspect allowed, width / height                        1.8 to 2.2
-====================================================  ============================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 28 32
+
+   * - Item
+     - Planned
+     - Measured
+   * - ``fakeram7_64x256``, buffers A and B
+     - 33.25 x 46.8 um, 1,556.1 um2
+     -
+   * - ``fakeram_256x128``, box store
+     - 16.72 x 84.0 um, 1,404.5 um2
+     -
+   * - Macro area, 2 x 1,556.1 + 1,404.5
+     - 4,517 um2
+     - 4,516.7 um2 (signoff_d512_record)
+   * - Revision D's cells with scan, 0.505 x 25,715 - 5,698
+     - about 7,290 um2
+     -
+   * - Derivative's cells with scan
+     - about 7,000 um2
+     - 7,045 um2 (d512_floorplan)
+   * - Core, (7,000 + 4,517) / 0.53
+     - about 21,700 um2
+     - 209.52 x 103.68 um, 21,723 um2 (signoff_d512_record)
+   * - Starting utilization
+     - 53%
+     - 53.2% (d512_floorplan, ``make floorplan-check-d512``)
+   * - Die at about 2:1
+     - about 210 x 106 um
+     - 211.68 x 105.84 um, 22,404 um2, 2.00:1 (signoff_d512_record)
+   * - Die area allowed
+     - 20,000 to 24,500 um2
+     -
+   * - Aspect allowed, width / height
+     - 1.8 to 2.2
+     -
 
 At 53% and about 2:1 the die stays within its limits while the cells take
 between about 5,740 and 8,090 um2. The derivative comes out about the size of
@@ -1775,11 +1815,14 @@ buffers in one column west of the centre, with their pins facing east:
      - M6 tracks over it
    * - Buffers A and B, stacked, about 94 um
      - Key stream (about 65) and box-store write bus (about 110, pipelined),
-       about 175 in all
-     - about 1,460
+       about 175 in all. The floorplan report counts 180.
+     - about 1,460. The report counts 1,469, of which 1,100 are usable, and
+       the crossing takes 16%.
    * - Box store, 84 um
-     - Node output (98, or the word ahead of its register)
-     - about 1,300
+     - Node output (98, or the word ahead of its register). The report
+       counts 98, of which 96 are the node output.
+     - about 1,300. The report counts 1,312, of which 983 are usable, and
+       the crossing takes 10%.
 
 Pin bands
 ~~~~~~~~~
@@ -1814,10 +1857,24 @@ the nets that cross each macro column against the tracks over it, and for each
 The candidate is chosen from those figures, and the floorplan report
 (``runs/d512_floorplan.rst``) gives them for both.
 
-Planned: the second candidate, the chosen one and the report's figures.
+The second candidate, split, keeps the block's order from west to east:
+buffer A west of the merge unit with its pins facing east, and buffer B east
+of it with its pins facing west. Its merge column starts at 72.3% of its free
+area, over the 60% that the report allows, the nets that cross the two buffers
+(384 and 419) take 70% and 77% of the M6 over them, and the fetch's 240
+read-data nets cross buffer B. The stacked candidate misses none of its
+figures and is chosen (``runs/d512_floorplan.rst``, commit e7c80d3). Its
+merge column starts at 51.2%, and each 256-pin band needs an M5 escape of
+13.0 um, with 143 usable M6 tracks of 191 over it. Buffer B is turned by 180
+degrees and buffer A mirrored, so the four bands meet in the middle of the
+column and both ends stay free for the buses that cross it. The global route
+of the second layout (d512_layout, ``runs/d512_layout.rst``) has no overflow,
+and no gcell at the buffer column is over capacity.
 
-The bump pattern is the block's, fitted to the new outline. On a die of about
-210 x 106 um it gives 3 rows of 10 bumps, 15 on VDD and 15 on VSS (planned).
+The bump pattern is the block's, fitted to the new outline. On the die of
+211.68 x 105.84 um it gives 3 rows of 10 bumps, 15 on VDD and 15 on VSS
+(``signoff/bvhb_512_bumps.toml``, generated by ``scripts/bump_sources.py``
+from the derivative's DEF).
 
 What is unchanged
 ~~~~~~~~~~~~~~~~~
@@ -1863,8 +1920,67 @@ and layers, the new macro powers, the latency and chunk bounds, the outline
 range and revision D's logic power goal of at most 13.0 mW. It has no frozen
 table.
 
-Planned: the derivative's synthesis, layout and sign-off figures (cells, area,
-timing, power, IR drop and scan chains) and the runs that give them.
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Figure
+     - bvhb_512
+     - Run
+   * - Synthesized cells, registers, clock gates
+     - 38,496, 12,457, 65
+     - synth_d512 (9f67222)
+   * - Placed cells, cell area after routing
+     - 47,216, 7,900.3 um2
+     - signoff_d512_record
+   * - Wire, router and DRC violations
+     - 321 mm, 0 and 0
+     - signoff_d512_record
+   * - Setup at SS, TT, FF
+     - +31.1, +188.2, +256.3 ps
+     - signoff_d512_record
+   * - Hold at FF, TT, SS
+     - +12.0, +23.2, +37.2 ps
+     - signoff_d512_record
+   * - core_clk skew, port register skew
+     - 41.7 ps, 20.1 ps (limit 45.5 ps)
+     - signoff_d512_record
+   * - Clock slew, clock latency
+     - 57.3 ps (limit 60 ps), 280 ps
+     - signoff_d512_record
+   * - Static IR drop
+     - 1.20% (8.4 mV), limit 3%
+     - signoff_d512_record
+   * - Power, logic power (workload, TT)
+     - 48.26 mW, 9.08 mW (goal at most 13.0)
+     - signoff_d512_record
+   * - Scan chains
+     - 15 on ``core_clk`` of 825 or 826 flip-flops, 1 on ``fab_clk`` of 72
+     - ``make scan-sim-d512``
+   * - Spare cells
+     - 636 in 46 groups, every register within 15.3 um of a group
+     - ``make spares-check-d512``
+   * - Node stream against revision D
+     - 130,918 nodes of 612 chunks equal field for field
+     - ``tests/d512/compare.sh all``
+   * - Mutants, all and control
+     - 28 of 30, 19 of 20, the three survivors caught by
+       ``tests/unit/run_d512_mutants.sh``
+     - signoff_d512_record
+
+The layout is the second one (d512_layout, commit 6d8abae), and the sign-off
+run is on the tree of commit 7184a98. Sign-off's skew counts the spare
+flip-flops, which hang on existing ungated leaves. Without them the project's
+clock check gives 38.6 ps (``make clock-check-d512``). The own checks of the
+derivative pass on the second layout: test enables on all 65 gates, banned
+cells, SLVT share (0.0%), loops and clock gate enables, clock check, scaled
+pin order (every pin within 0.059 um of its scaled place), floorplan (37
+checks and 3 failing cases), spares and the power report. The sign-off record
+gives the worst paths, the power by unit and what was not checked
+(``runs/signoff_d512.rst``).
 
 Reference model
 ---------------

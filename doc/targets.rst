@@ -29,18 +29,23 @@ An eighth applies all three revisions' patches for revision D, synthesizes it
 with its clock gates, places it and runs its banned-cell count and early
 sign-off, and a ninth runs the port comparison of revisions C and D on short
 runs with its failing case, the unit test of the gated stack and the unit
-tests of the surviving mutants. It ends with a line that counts passed and
-failed checks.
+tests of the surviving mutants. A tenth lane applies revision D's patches and
+the derivative's, runs the derivative's testbench and its node comparison with
+revision D on short runs, with the comparison's failing cases, synthesizes and
+places the derivative, and runs its floorplan check with the failing cases and
+early sign-off. It ends with a line that counts passed and failed checks.
 
 ``make signoff`` rebuilds every level from a clean checkout: the frozen block
 to GDS, the kit-update ECO on its database, the grade and the compact
 derivative each from synthesis to GDS with its last-violation ECO, revision B
-on the kit-update database, revision C on revision B's, revision D from
-synthesis to GDS with its last-violation ECO, and the hand-off views of each.
-It then runs the seven sign-off configurations and each level's own checks,
-three sign-off runs at a time, and ends with one line per level.
-``SIGNOFF_LEVELS`` names a part of the levels (``frozen eco grade compact revb
-revc revd``), and ``SIGNOFF_FLAGS=--release`` makes each run the release gate.
+on the kit-update database, revision C on revision B's, revision D and the
+derivative bvhb_512 each from synthesis to GDS with its last-violation ECO,
+and the hand-off views of each. It then runs the eight sign-off
+configurations and each level's own checks, three sign-off runs at a time,
+and ends with one line per level. ``SIGNOFF_LEVELS`` names a part of the
+levels (``frozen eco grade compact revb revc revd d512``, in that order, so
+d512 is the eighth), and ``SIGNOFF_FLAGS=--release`` makes each run the
+release gate.
 
 ``make released-def`` compares a level's released DEF with the hash of its
 release (``runs/released_defs.sha256``).
@@ -262,22 +267,64 @@ Derivative bvhb_512
    * - Target
      - What it does
    * - ``make d512-rtl``, ``make d512-sources``
-     - Copies of ``rtl/`` and ``tb/`` with revision D's patches and then
-       those of ``d512/``, in ``build/d512_sources/``
-   * - ``make synth VARIANT=512`` ... ``make final VARIANT=512``
+     - Copies of ``rtl/`` (and, for ``d512-sources``, of ``tb/``) with
+       revision D's patches and then those of ``d512/``, in
+       ``build/d512_sources/``
+   * - ``make synth VARIANT=512``, ``make place VARIANT=512``,
+       ``make grt VARIANT=512``, ``make final VARIANT=512``
      - Layout stages of the derivative in ``build/bvhb_512/``, on the updated
-       kit with its own outline and macros
+       kit with its own outline, macros and stacked buffer column
    * - ``make d512-eco``
      - The derivative to GDS, then the ECO stage on its routed database for
        the last violations, to ``build/bvhb_512/eco/``
-   * - ``make views-d512``
-     - Hand-off views of the derivative in ``build/views/d512/``
+   * - ``make views-d512``, ``make d512-image``
+     - Hand-off views of the derivative in ``build/views/d512/``, and the
+       pictures by unit and of the M4, M5 and M6 congestion at the buffer
+       column
+   * - ``make equivalence VARIANT=512``
+     - The synthesized netlist proved equal to the derivative's RTL
+   * - ``make floorplan-check-d512``,
+       ``make floorplan-check-d512-selftest``
+     - The placed floorplan against its outline, 53% start, stacked buffers,
+       escape channels, M4 tracks, scan and pins, and three failing cases
+       (settings at 55%, a cell in an escape channel, buffer B off the M4
+       tracks)
+   * - ``make test-enables-d512``, ``make banned-cells-d512``,
+       ``make vt-share-d512``, ``make pin-order-d512``,
+       ``make spares-check-d512``, ``make scan-sim-d512``,
+       ``make clock-check-d512``
+     - The derivative's own checks on its routed database: the test enable
+       of every clock gate, banned cells, SLVT share, pin order with
+       positions scaled to the new edges, spare groups and their clocks,
+       scan shift through every chain, and skew without the spare flip-flops
+   * - ``make loops-d512``, ``make loops-d512-selftest``,
+       ``make enables-d512``, ``make enables-d512-selftest``
+     - Slack of every single-cycle loop and insertion-stage output, and of
+       every clock gate enable, at SS, each with its failing case
+   * - ``make power-report-d512``
+     - Sign-off's power of the derivative by kind and by unit
+   * - ``tests/d512/run.sh [all]``
+     - The derivative's testbench on its patched RTL, short runs or every
+       run of the sign-off bench, with its failing cases
+   * - ``tests/d512/compare.sh [all|selftest]``
+     - The derivative's node stream against revision D's on the same chunks,
+       field for field, on short runs, on every run, or on its failing cases
+   * - ``tests/unit/run_d512.sh``, ``tests/unit/run_d512_mutants.sh``
+     - The merge and gated stack unit tests on the derivative's sizes, and
+       the unit tests that catch the three mutants surviving sign-off's
+       testbench
+
+The level ``d512`` of ``make signoff`` builds the derivative with ``make
+d512-eco`` and its views, then runs ``signoff/bvhb_512.toml``, the four-state
+reset check on the derivative's RTL and every check and script above but the
+equivalence target and the pictures.
 
 Committed views
 ---------------
 
 The LEF, Liberty and pin order of every level are committed in
 ``views/frozen/``, ``views/eco/``, ``views/g1200/``, ``views/compact/``,
-``views/revb/``, ``views/revc/`` and ``views/revd/``, and each sign-off
+``views/revb/``, ``views/revc/``, ``views/revd/`` and ``views/d512/``, and
+each sign-off
 configuration holds them to the rebuilt ones. After a change to a level's
 layout, run its views target and copy the files into its folder.
