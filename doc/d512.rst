@@ -83,6 +83,9 @@ Figures beside revision D
    * - Placed cells
      - 49,327
      - 47,216
+   * - Cell area after routing
+     - 8,249.4 um2
+     - 7,900.3 um2
 
 Revision D's figures are from its recorded sign-off run (signoff_revd_record),
 and the derivative's from signoff_d512_record unless a row names another run.
