@@ -846,7 +846,8 @@ SIGNOFF_LANE_d512 := d512_signoff=signoff run signoff/$(DESIGN)_512.toml $(SIGNO
   d512_loops=$(MAKE) loops-d512 loops-d512-selftest ;; \
   d512_enables=$(MAKE) enables-d512 enables-d512-selftest ;; \
   d512_clock=$(MAKE) clock-check-d512 ;; \
-  d512_pin_order=$(MAKE) pin-order-d512
+  d512_pin_order=$(MAKE) pin-order-d512 ;; \
+  d512_release_def=$(MAKE) released-def RELEASED_DEF=$(D512_DEF)
 .PHONY: signoff
 signoff:
 	@echo "signoff: levels $(SIGNOFF_LEVELS)"

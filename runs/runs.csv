@@ -66,3 +66,4 @@ d512_layout_first,2026-12-23,9d25507,eco,35.4,0,12.8,0,0,7863.9,,"first derivati
 signoff_d512_first,2026-12-23,7184a98,signoff,46.3,0,12.0,0,0,7863.9,,"first derivative sign-off on the first layout: every check passed but record, which had no row; logic power 9.20 mW; mutants 28 of 30, 19 of 20"
 d512_layout,2026-12-23,6d8abae,eco,23.5,0,13.2,0,0,7900.3,47216,"derivative layout with spare groups added to a 16 um reach and spare flip-flops on existing ungated leaves: overflow 0, 0 router violations, clock power 2.155 mW (2.236 first), register skew 38.6 ps at SS (19.9 first)"
 signoff_d512_record,2026-12-23,e5a6673,signoff,31.1,0,12.0,0,0,7900.3,47216,"derivative sign-off with --record on the tree of 7184a98: SIGNOFF PASS, 29 passed; logic power 9.08 mW (at most 13.0), latency 1,545, chunk period 1,801; IR 1.20%; mutants 28 of 30, 19 of 20; 19 figures written"
+signoff_release_16,2026-12-23,e5a6673,signoff,31.1,0,12.0,0,0,7900.3,47216,"release 1.6 gate: make signoff SIGNOFF_FLAGS=--release on clean clones, seven levels (7184a98, 90 minutes) and d512 (e5a6673, 39 minutes); all eight SIGNOFF PASS, 97 own checks passed; seven released DEFs equal, the derivative's equal to the working build; figures of bvhb_512"

@@ -23,9 +23,9 @@ function built anew from synthesis with 59 more clock gates, in the released out
 its logic takes 9.84 mW on the workload at TT against revision C's 16.34 mW, at the same latency, and
 STATUS[31:24] reads 3 (doc/revd.rst).
 
-**Release 1.5** is commit 3f3957e: `make signoff SIGNOFF_FLAGS=--release` on a clean clone rebuilt all seven
-levels, revision D included, and gave **SIGNOFF PASS** for each, with every own check passed
-(runs/signoff_release_15.rst).
+**Release 1.6** is commit e5a6673: `make signoff SIGNOFF_FLAGS=--release` on clean clones rebuilt all eight
+levels, bvhb_512 included, and gave **SIGNOFF PASS** for each, with every own check passed
+(runs/signoff_release_16.rst).
 
 ![Routed block, cells coloured by unit](doc/layout.png)
 
@@ -72,6 +72,7 @@ rely on them beyond that (see doc/integration.rst).
 
 | Release | Commit | Levels | Gate run |
 |---|---|---|---|
+| 1.6 | e5a6673 | frozen, ECO, grade bvhb_1200, compact bvhb_compact, revision B, revision C, revision D, derivative bvhb_512 | runs/signoff_release_16.rst, 90 and 39 minutes side by side |
 | 1.5 | 3f3957e | frozen, ECO, grade bvhb_1200, compact bvhb_compact, revision B, revision C, revision D | runs/signoff_release_15.rst, 102 minutes |
 | 1.4 | 3046d34 | frozen, ECO, grade bvhb_1200, compact bvhb_compact, revision B, revision C | runs/signoff_release_14.rst, 67 minutes |
 | 1.3 | a7bfe1c | frozen, ECO, grade bvhb_1200, compact bvhb_compact, revision B | runs/signoff_release_13.rst, 78 minutes |
