@@ -153,6 +153,7 @@ d512-rtl: $(D512_RTL_STAMP)
 d512-sources: $(D512_RTL_STAMP) $(D512_TB_STAMP)
 
 # Liberty of the slow corner
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_SOURCE_DIR := $(PLATFORM_DIR)/lib/NLDM
 MACROS := $(if $(filter 512,$(VARIANT)),fakeram7_64x256 fakeram_256x128,fakeram7_128x64 fakeram_256x64)
