@@ -67,3 +67,4 @@ signoff_d512_first,2026-12-23,7184a98,signoff,46.3,0,12.0,0,0,7863.9,,"first der
 d512_layout,2026-12-23,6d8abae,eco,23.5,0,13.2,0,0,7900.3,47216,"derivative layout with spare groups added to a 16 um reach and spare flip-flops on existing ungated leaves: overflow 0, 0 router violations, clock power 2.155 mW (2.236 first), register skew 38.6 ps at SS (19.9 first)"
 signoff_d512_record,2026-12-23,e5a6673,signoff,31.1,0,12.0,0,0,7900.3,47216,"derivative sign-off with --record on the tree of 7184a98: SIGNOFF PASS, 29 passed; logic power 9.08 mW (at most 13.0), latency 1,545, chunk period 1,801; IR 1.20%; mutants 28 of 30, 19 of 20; 19 figures written"
 signoff_release_16,2026-12-23,e5a6673,signoff,31.1,0,12.0,0,0,7900.3,47216,"release 1.6 gate: make signoff SIGNOFF_FLAGS=--release on clean clones, seven levels (7184a98, 90 minutes) and d512 (e5a6673, 39 minutes); all eight SIGNOFF PASS, 97 own checks passed; seven released DEFs equal, the derivative's equal to the working build; figures of bvhb_512"
+ci_16,2026-12-23,6752a3f,ci,,,,,,,,"make ci through .ci/run on a clean clone with an empty environment and home: 48 passed, 0 failed, about 3 minutes, with the derivative lane; the run before it failed synthesis in every lane because the Makefile took the flow home from the environment"
