@@ -641,11 +641,14 @@ d512-image:
 # Checks of a landing, in nine lanes side by side
 CI_SIGNOFF_OUT := build/signoff/ci
 CI_FUNCTION := lock,design,bench,coverage,mutants
+# Free space that a run needs: a clean-clone run of 2026-12-23 filled 7.1 GB of build/;
+# one on a disk with 5.1 GB free failed in several lanes with 'No space left on device'.
+CI_MIN_FREE_GB ?= 15
 # The grade and the derivative share the updated kit, which is generated first.
 .PHONY: ci
 ci:
 	$(MAKE) eco-kit
-	$(PYTHON) scripts/run_checks.py --logs build/ci \
+	$(PYTHON) scripts/run_checks.py --logs build/ci --min-free-gb $(CI_MIN_FREE_GB) \
 	  --lane "model=$(PYTHON) -m pytest -p no:cacheprovider -q tests/model ;; \
 	    elaboration=tests/elab/run.sh ;; \
 	    function=signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION) -j 4 --out $(CI_SIGNOFF_OUT)/function ;; \

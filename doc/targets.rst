@@ -34,6 +34,12 @@ the derivative's, runs the derivative's testbench and its node comparison with
 revision D on short runs, with the comparison's failing cases, synthesizes and
 places the derivative, and runs its floorplan check with the failing cases and
 early sign-off. It ends with a line that counts passed and failed checks.
+Before any lane starts it checks the free space beside ``build/``: with less
+than ``CI_MIN_FREE_GB`` (15 GB) it runs nothing and fails with one line
+(``make ci CI_MIN_FREE_GB=100000`` shows that case). A clean-clone run fills
+about 7 GB; a run on a disk with 5.1 GB free failed in several lanes at once
+with 'No space left on device'. The summary gives the lowest free space seen
+while the lanes ran.
 
 ``make signoff`` rebuilds every level from a clean checkout: the frozen block
 to GDS, the kit-update ECO on its database, the grade and the compact

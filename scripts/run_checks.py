@@ -2,6 +2,7 @@
 """Check runner for CI."""
 
 import argparse
+import shutil
 import subprocess
 import sys
 import threading
@@ -68,11 +69,30 @@ def main():
                         help="SUFFIX=N: at most N steps whose names end in SUFFIX run at the same time")
     parser.add_argument("--level", action="append", default=[],
                         help="LEVEL=PREFIX: end with one line for the checks named PREFIX..., with the sign-off verdict in their logs")
+    parser.add_argument("--min-free-gb", type=float, default=0.0,
+                        help="refuse to start unless the log folder's file system has this many GB free")
     args = parser.parse_args()
 
     log_dir = Path(args.logs)
     log_dir.mkdir(parents=True, exist_ok=True)
     results = []
+
+    # A run that fills the disk fails in many places at once: refuse to start without the room
+    # that a run needs, and tell the lowest free space seen while the lanes ran
+    free_gb = shutil.disk_usage(log_dir).free / 1e9
+    if free_gb < args.min_free_gb:
+        print(f"check disk_space: FAIL, {free_gb:.1f} GB free on the file system of {log_dir}, "
+              f"a run needs {args.min_free_gb:.1f} GB; no check was run", flush=True)
+        print("0 passed, 1 failed")
+        return 1
+    print(f"check disk_space: PASS, {free_gb:.1f} GB free on the file system of {log_dir}, "
+          f"a run needs {args.min_free_gb:.1f} GB", flush=True)
+    lowest = [free_gb]
+    done = threading.Event()
+
+    def watch_disk():
+        while not done.wait(5.0):
+            lowest[0] = min(lowest[0], shutil.disk_usage(log_dir).free / 1e9)
     lock = threading.Lock()
     limits = []
     for item in args.at_once:
@@ -82,6 +102,8 @@ def main():
         limits.append((suffix, threading.Semaphore(int(count))))
 
     # Start every lane
+    watcher = threading.Thread(target=watch_disk, daemon=True)
+    watcher.start()
     threads = []
     for lane in args.lane:
         thread = threading.Thread(target=run_lane, args=(parse_lane(lane), log_dir, results, lock, args.keep_going, limits))
@@ -89,6 +111,8 @@ def main():
         threads.append(thread)
     for thread in threads:
         thread.join()
+    done.set()
+    watcher.join()
 
     # Summarize
     passed = sum(1 for result in results if result[1])
@@ -99,6 +123,7 @@ def main():
     if not results:
         print("no checks were run")
         return 1
+    print(f"disk: {free_gb:.1f} GB free at the start, {lowest[0]:.1f} GB at the lowest while the checks ran")
     print(f"{passed} passed, {failed} failed")
 
     # Give one line for each level, with its sign-off verdict and own checks

@@ -98,7 +98,9 @@ The test command, which CI runs on every landing:
 It runs the model and unit tests, sign-off's function group (lock, design, bench, coverage, mutants), the
 four-state reset check, and the frozen block's synthesis, placement, early sign-off, scan shift simulation and
 equivalence proof, then further lanes for the grade, the compact derivative, revisions B, C and D and the
-derivative bvhb_512, and ends with a line that counts passed and failed checks.
+derivative bvhb_512, and ends with a line that counts passed and failed checks. It refuses to start with
+less than `CI_MIN_FREE_GB` (15) GB free beside build/, and its summary gives the lowest free space seen while
+it ran: a run on a clean clone fills about 7 GB.
 
 `make signoff` rebuilds every level from a clean checkout, ECOs and revisions included, to GDS and the
 hand-off views, then runs the eight sign-off configurations (`signoff/bvhb.toml`, `signoff/bvhb_eco.toml`,
