@@ -68,3 +68,4 @@ d512_layout,2026-12-23,6d8abae,eco,23.5,0,13.2,0,0,7900.3,47216,"derivative layo
 signoff_d512_record,2026-12-23,e5a6673,signoff,31.1,0,12.0,0,0,7900.3,47216,"derivative sign-off with --record on the tree of 7184a98: SIGNOFF PASS, 29 passed; logic power 9.08 mW (at most 13.0), latency 1,545, chunk period 1,801; IR 1.20%; mutants 28 of 30, 19 of 20; 19 figures written"
 signoff_release_16,2026-12-23,e5a6673,signoff,31.1,0,12.0,0,0,7900.3,47216,"release 1.6 gate: make signoff SIGNOFF_FLAGS=--release on clean clones, seven levels (7184a98, 90 minutes) and d512 (e5a6673, 39 minutes); all eight SIGNOFF PASS, 97 own checks passed; seven released DEFs equal, the derivative's equal to the working build; figures of bvhb_512"
 ci_16,2026-12-23,6752a3f,ci,,,,,,,,"make ci through .ci/run on a clean clone with an empty environment and home: 48 passed, 0 failed, about 3 minutes, with the derivative lane; the run before it failed synthesis in every lane because the Makefile took the flow home from the environment"
+ci_17,2026-12-23,d82ef06,ci,,,,,,,,"make ci through .ci/run on a clean clone with an empty environment and home, after the landing CI of 509eda2 failed in several lanes with No space left on device (5.1 GB free): 48 passed, 0 failed, about 5 minutes; 102.3 GB free at the start and 94.7 GB at the lowest, 7.1 GB in build/; the new disk check refused a run asking for 100000 GB"
