@@ -58,5 +58,6 @@ Gated banks. Each gate stands at its sinks' centre, but a bank's flip-flops spre
 Measured on the second layout's DEF as the farthest flip-flop from the centre of its gate's flip-flops,
 the stack's groups 3 to 7 reach 40.6 to 42.7 um (mean 21 um), the merge queue entries 42 to 46 um, as in
 revision D (35 to 50 um). The box-store write stage and the key beat register span the die by design,
-from the ingest at the west edge to the box store at the east. No placement constraint was tried to pull
-the banks together, so this item stays open.
+from the ingest at the west edge to the box store at the east. No placement constraint was used in this
+layout. Three later fence trials on the stack's groups (runs/d512_bank_fences.rst) brought them to 9.1 to
+20.6 um but broke core_clk skew at SS or cost 7 to 14% more wire, and were not adopted: the item stays open.

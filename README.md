@@ -50,6 +50,7 @@ rely on them beyond that (see doc/integration.rst).
 | Port budgets: ingest, node, AHB, scan | 410, 360, 900, 4,000 ps | met | met | met | met | met | met | met | met |
 | Port register skew, worst corner | 5% of the period | 7.9 ps (FF) | 8.0 ps (FF) | 6.4 ps (against 41.7 ps) | 6.3 ps (against 45.5 ps) | 9.5 ps (TT) | 9.6 ps (TT) | 6.6 ps (SS) | 20.1 ps (SS) |
 | core_clk skew, all registers | 5% of the period (45.5 ps) | 42.3 ps, the block's least margin against a bar | 42.3 ps | 19.2 ps (against 41.7 ps) | 21.6 ps | 42.4 ps, spare flops left out | 42.4 ps | 17.9 ps, spare flops left out (`make clock-check-revd`) | 41.7 ps with the spare flops on their leaves, 38.6 ps without (`make clock-check-d512`) |
+| Gated banks near their gates | revision D and bvhb_512: each bank's flip-flops near its gate | | | | | | | gates at their banks' centres; the stack's groups 3 to 7 spread 35 to 50 um | gates within 0.8 to 2.9 um of their banks' centres; the stack's groups 3 to 7 spread 40.6 to 42.7 um, **open** (signoff/pending): three fence trials reached 9.1 to 20.6 um but broke core_clk skew at SS or cost 7 to 14% more wire (runs/d512_bank_fences.rst) |
 | Single-cycle loops after routing, SS | 20 ps for the kit update | loops +71.0 or more, stage outputs +26.6 or more | loops +66.5 or more, stage outputs +20.8 or more | loops +85.9 or more, stage outputs +20.2 or more, at 833 ps (grade_1200_route, aff89ad) | loops +137.3 or more, stage outputs +40.1 or more (`make loops-eco` on the derivative, compact_route, 9dc8fdd) | loops +66.5 or more, stage outputs +25.4 or more (`make loops-revb`) | loops +66.5 or more, stage outputs +25.4 or more (`make loops-revc`) | loops +52.6 or more, stage outputs +21.2 or more (`make loops-revd`); clock gate enables +93.3 ps or more (`make enables-revd`) | loops +113.7 or more, stage outputs +23.5 or more (`make loops-d512`); clock gate enables +137.6 ps or more (`make enables-d512`) |
 | Latency, last primitive in to last node out | 3,200 cycles, the same for every chunk (bvhb_512: 1,600) | 3,101, spread 0 | 3,101, spread 0 | 3,101, spread 0 | 3,101, spread 0 | 3,101, spread 0 | 3,101, spread 0 | 3,101, spread 0, equal to revision C in every run | 1,545, spread 0 in a run and across runs |
 | Chunk period, back to back | 3,700 cycles (bvhb_512: 1,850) | 3,613 | 3,613 | 3,613 | 3,613 | 3,613 | 3,613 | 3,613 | 1,801 |
