@@ -23,8 +23,8 @@ function built anew from synthesis with 59 more clock gates, in the released out
 its logic takes 9.84 mW on the workload at TT against revision C's 16.34 mW, at the same latency, and
 STATUS[31:24] reads 3 (doc/revd.rst).
 
-**Release 1.6** is commit e5a6673: `make signoff SIGNOFF_FLAGS=--release` on clean clones rebuilt all eight
-levels, bvhb_512 included, and gave **SIGNOFF PASS** for each, with every own check passed
+**Release 1.6** is commit 53245df: one `make signoff SIGNOFF_FLAGS=--release` on a clean clone rebuilt all
+eight levels, bvhb_512 included, and gave **SIGNOFF PASS** for each, with all 98 own checks passed
 (runs/signoff_release_16.rst).
 
 ![Routed block, cells coloured by unit](doc/layout.png)
@@ -73,7 +73,7 @@ rely on them beyond that (see doc/integration.rst).
 
 | Release | Commit | Levels | Gate run |
 |---|---|---|---|
-| 1.6 | e5a6673 | frozen, ECO, grade bvhb_1200, compact bvhb_compact, revision B, revision C, revision D, derivative bvhb_512 | runs/signoff_release_16.rst, 90 and 39 minutes side by side |
+| 1.6 | 53245df | frozen, ECO, grade bvhb_1200, compact bvhb_compact, revision B, revision C, revision D, derivative bvhb_512 | runs/signoff_release_16.rst, 111 minutes in one call (an earlier gate on e5a6673 ran as two calls) |
 | 1.5 | 3f3957e | frozen, ECO, grade bvhb_1200, compact bvhb_compact, revision B, revision C, revision D | runs/signoff_release_15.rst, 102 minutes |
 | 1.4 | 3046d34 | frozen, ECO, grade bvhb_1200, compact bvhb_compact, revision B, revision C | runs/signoff_release_14.rst, 67 minutes |
 | 1.3 | a7bfe1c | frozen, ECO, grade bvhb_1200, compact bvhb_compact, revision B | runs/signoff_release_13.rst, 78 minutes |
@@ -86,7 +86,8 @@ Each gate is `make signoff SIGNOFF_FLAGS=--release` on a clean clone of the comm
 folder, and gave SIGNOFF PASS at every level it built, with every own check passed. The frozen and ECO DEFs
 of every release are byte for byte those of release 1.0, the grade's those of release 1.1 and the
 derivative's those of release 1.2, revision B's those of release 1.3, revision C's those of release 1.4 and
-revision D's those of release 1.5 (`make released-def`, runs/released_defs.sha256). RTL freeze is commit 5108904 with `MERGE_WIDTH` = 8: 44,460
+revision D's those of release 1.5, and bvhb_512's those of release 1.6 (`make released-def`,
+runs/released_defs.sha256). RTL freeze is commit 5108904 with `MERGE_WIDTH` = 8: 44,460
 synthesized cells (runs/synth_w8.rst). Later changes to the frozen design go through an ECO, as the kit
 update did.
 
