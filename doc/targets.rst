@@ -319,6 +319,14 @@ Derivative bvhb_512
      - The merge and gated stack unit tests on the derivative's sizes, and
        the unit tests that catch the three mutants surviving sign-off's
        testbench
+   * - ``python3 scripts/bank_spread.py DEF``
+     - Report of each clock gate's flip-flops: farthest and mean distance
+       from their centre, the gate's distance from it, and in a routed DEF
+       the routed wire of the clock nets and below the stack's group gates
+   * - ``flow/trial_bank_fences.tcl``
+     - Trial hook, sourced by no level, that fences the stack's gated groups
+       before global placement; runs/d512_bank_fences.rst gives the three
+       trials, their command lines and why none was adopted
 
 The level ``d512`` of ``make signoff`` builds the derivative with ``make
 d512-eco`` and its views, then runs ``signoff/bvhb_512.toml``, the four-state
