@@ -73,3 +73,4 @@ d512_fence_trial1,2026-12-23,53245df,place,,,,,,,,"derivative placement with exc
 d512_fence_trial2,2026-12-23,53245df,eco,22.1,0,12.5,0,0,,,"derivative with strip fences for the eight groups in the placer's order: spread 20.2 to 20.6 um; global-route wire +7.4%, core_clk skew 67.3 ps at SS at global route against 45.5; routed wire +6.8%, clock wire -1,040 um; rejected (runs/d512_bank_fences.rst)"
 d512_fence_trial3,2026-12-23,53245df,grt,32.1,,32.9,1,,,,"derivative with strip fences for groups 0 and 1 only: those at 20.3 um, groups 2 to 7 wider (28.9 to 44.5 um); global-route overflow 1 on M4, core_clk skew 56.1 ps at SS; stopped before detailed route (runs/d512_bank_fences.rst)"
 signoff_release_16b,2026-12-23,53245df,signoff,31.1,0,12.0,0,0,7900.3,47216,"release 1.6 gate in one call: make signoff SIGNOFF_FLAGS=--release on a clean clone of 53245df, 111 minutes; all eight levels SIGNOFF PASS, 98 own checks passed, the eight released DEFs equal to runs/released_defs.sha256; 77.0 GB free at the start of the checks, 59.4 GB at the lowest; figures of bvhb_512"
+ci_18,2026-12-23,e9b9c07,ci,,,,,,,,"make ci through .ci/run on a clean clone with an empty environment and home after the release record and the fence trials: 48 passed, 0 failed, about 5 minutes; 102.3 GB free at the start and 94.7 GB at the lowest"
