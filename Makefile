@@ -90,7 +90,7 @@ REVD_RTL_STAMP := $(REVD_SOURCE_DIR)/rtl.log
 REVD_TB_STAMP := $(REVD_SOURCE_DIR)/tb.log
 
 $(REVD_SOURCE_DIR)/rtl_inputs.sha256: FORCE
-	$(call content_hash,$@,$(sort $(wildcard rtl/*.sv)) eco/revb_rtl.patch eco/revc_rtl.patch eco/revd_rtl.patch,)
+	$(call content_hash,$@,$(sort $(wildcard rtl/*.sv)) eco/revb_rtl.patch eco/revc_rtl.patch eco/revd_rtl.patch eco/revd_fix_rtl.patch,)
 
 $(REVD_RTL_STAMP): $(REVD_SOURCE_DIR)/rtl_inputs.sha256
 	rm -rf $(REVD_SOURCE_DIR)/rtl
@@ -98,6 +98,7 @@ $(REVD_RTL_STAMP): $(REVD_SOURCE_DIR)/rtl_inputs.sha256
 	patch -p1 --no-backup-if-mismatch -d $(REVD_SOURCE_DIR) < eco/revb_rtl.patch | tee $@.new
 	patch -p1 --no-backup-if-mismatch -d $(REVD_SOURCE_DIR) < eco/revc_rtl.patch | tee -a $@.new
 	patch -p1 --no-backup-if-mismatch -d $(REVD_SOURCE_DIR) < eco/revd_rtl.patch | tee -a $@.new
+	patch -p1 --no-backup-if-mismatch -d $(REVD_SOURCE_DIR) < eco/revd_fix_rtl.patch | tee -a $@.new
 	mv $@.new $@
 
 $(REVD_SOURCE_DIR)/tb_inputs.sha256: FORCE
@@ -124,7 +125,7 @@ D512_RTL_STAMP := $(D512_SOURCE_DIR)/rtl.log
 D512_TB_STAMP := $(D512_SOURCE_DIR)/tb.log
 
 $(D512_SOURCE_DIR)/rtl_inputs.sha256: FORCE
-	$(call content_hash,$@,$(sort $(wildcard rtl/*.sv)) eco/revb_rtl.patch eco/revc_rtl.patch eco/revd_rtl.patch d512/rtl.patch,)
+	$(call content_hash,$@,$(sort $(wildcard rtl/*.sv)) eco/revb_rtl.patch eco/revc_rtl.patch eco/revd_rtl.patch eco/revd_fix_rtl.patch d512/rtl.patch,)
 
 $(D512_RTL_STAMP): $(D512_SOURCE_DIR)/rtl_inputs.sha256
 	rm -rf $(D512_SOURCE_DIR)/rtl
@@ -132,6 +133,7 @@ $(D512_RTL_STAMP): $(D512_SOURCE_DIR)/rtl_inputs.sha256
 	patch -p1 --no-backup-if-mismatch -d $(D512_SOURCE_DIR) < eco/revb_rtl.patch | tee $@.new
 	patch -p1 --no-backup-if-mismatch -d $(D512_SOURCE_DIR) < eco/revc_rtl.patch | tee -a $@.new
 	patch -p1 --no-backup-if-mismatch -d $(D512_SOURCE_DIR) < eco/revd_rtl.patch | tee -a $@.new
+	patch -p1 --no-backup-if-mismatch -d $(D512_SOURCE_DIR) < eco/revd_fix_rtl.patch | tee -a $@.new
 	patch -p1 --no-backup-if-mismatch -d $(D512_SOURCE_DIR) < d512/rtl.patch | tee -a $@.new
 	mv $@.new $@
 

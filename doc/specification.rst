@@ -1406,6 +1406,45 @@ is ``scan_en``, so every gate passes the clock in shift. Every enable starts
 at registers, and none is taken from the decision of a single-cycle loop,
 because a slow enable path adds the gate's setup to it.
 
+Status snapshot, clear and checks across resets and shift
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three faults of the earlier levels are mended in revision D, and so in
+bvhb_512, by ``eco/revd_fix_rtl.patch``, which make applies after
+``eco/revd_rtl.patch``. The interface gives the outcomes at the ports
+(`Interface <interface.rst>`_, section Revision D).
+
+The status hold register has no reset, and its gate is closed while the core
+is in reset, but the acknowledge keeps answering the fabric's requests then.
+A fabric that leaves reset first would copy a register that holds nothing
+since power-up, shift mode or the core reset. A load flag beside the hold
+register marks it as loaded since the core reset. The flag changes only on
+the edges on which the hold register may load, while the request is seen low,
+so it is frozen with the data for the whole handshake and crosses as part of
+it. It is cleared on such an edge in a core reset and set on the first load
+after it. The fabric skips every copy made while the flag is low and keeps
+its last snapshot, or 0 after its own reset. A request still in flight when
+the core reset ends therefore copies nothing, and the next handshake brings
+the first snapshot after the reset. The flag is one more ``core_clk``
+flip-flop, without a gate.
+
+The clear acknowledge was forced to 0 in a core reset while the request could
+still be high. The fabric then saw the clear end, and the core, out of reset,
+applied the same request again and raised the acknowledge once more, which
+took the request of the next write. In a core reset the acknowledge now
+falls only with the request, as outside it, so the four-phase loop sees no
+extra transition. A request that the core has not yet acknowledged stays
+pending through the reset and is applied after it. At power-up or after
+shift mode, both resets are asserted, the fabric holds its request at 0, and
+the acknowledge falls within the core reset, so no clear is pending.
+
+In shift mode every clock gate is open, so registers behind closed gates
+load out of any functional state and the RTL's assertions, qualified by reset
+alone, fired in a simulation of shift mode. Every check block is now also
+qualified by ``scan_en`` = 0. ``bvhb_merge_selector`` and
+``bvhb_merge_reader`` take ``scan_en`` for this alone, which adds nothing to
+the netlist.
+
 Clock tree and layout
 ~~~~~~~~~~~~~~~~~~~~~
 

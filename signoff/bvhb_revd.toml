@@ -101,8 +101,8 @@ reason = "status snapshot acknowledge, a four-phase level, into u_acknowledge_sy
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_status_handshake.hold_data*"]
-reason = "the hold register is frozen while the request is seen, and the destination copies it only once the synchronized acknowledge has risen"
+from = ["u_status_handshake.hold_data*", "u_status_handshake.hold_valid*"]
+reason = "the hold register and its load flag are frozen while the request is seen, and the destination copies the register, where the flag is set, only once the synchronized acknowledge has risen"
 
 
 # Hand-off views

@@ -19,7 +19,7 @@ mkdir -p "$build/revd"
 # Patch a copy of rtl/ to revision D
 echo "compare: patching a copy of rtl/ to revision D"
 cp -r rtl "$build/revd/rtl"
-for patch_file in eco/revb_rtl.patch eco/revc_rtl.patch eco/revd_rtl.patch; do
+for patch_file in eco/revb_rtl.patch eco/revc_rtl.patch eco/revd_rtl.patch eco/revd_fix_rtl.patch; do
   if ! patch -p1 --no-backup-if-mismatch -d "$build/revd" < "$patch_file" >> "$build/revd/patch.log" 2>&1; then
     cat "$build/revd/patch.log"
     echo "compare: FAIL, $patch_file does not apply"

@@ -191,7 +191,7 @@ mutant_case node_field_moved bvhb_emitter_stack.sv 1 \
 checks=$((checks + 1))
 mkdir -p "$build/revd"
 cp -r rtl "$build/revd/rtl"
-for patch_file in eco/revb_rtl.patch eco/revc_rtl.patch eco/revd_rtl.patch; do
+for patch_file in eco/revb_rtl.patch eco/revc_rtl.patch eco/revd_rtl.patch eco/revd_fix_rtl.patch; do
   patch -p1 --no-backup-if-mismatch -d "$build/revd" < "$patch_file" >> "$build/revd/patch.log"
 done
 python3 -c '

@@ -12,7 +12,7 @@ mkdir -p "$build"
 # Patch a copy of the RTL with revisions B, C and D
 echo "run_revd_mutants: patching a copy of rtl/"
 cp -r rtl "$build/rtl"
-for patch_file in eco/revb_rtl.patch eco/revc_rtl.patch eco/revd_rtl.patch; do
+for patch_file in eco/revb_rtl.patch eco/revc_rtl.patch eco/revd_rtl.patch eco/revd_fix_rtl.patch; do
   if ! patch -p1 --no-backup-if-mismatch -d "$build" < "$patch_file" >> "$build/patch.log" 2>&1; then
     cat "$build/patch.log"
     echo "run_revd_mutants: FAIL, $patch_file does not apply"
