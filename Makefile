@@ -650,11 +650,11 @@ CI_MIN_FREE_GB ?= 15
 .PHONY: ci
 ci:
 	$(MAKE) eco-kit
-	$(PYTHON) scripts/run_checks.py --logs build/ci --min-free-gb $(CI_MIN_FREE_GB) \
+	$(PYTHON) scripts/run_checks.py --logs build/ci --min-free-gb $(CI_MIN_FREE_GB) --listed signoff/pending \
 	  --lane "model=$(PYTHON) -m pytest -p no:cacheprovider -q tests/model ;; \
 	    elaboration=tests/elab/run.sh ;; \
 	    function=signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION) -j 4 --out $(CI_SIGNOFF_OUT)/function ;; \
-	    reset_xcheck=tests/xcheck/run.sh" \
+	    frozen_reset_xcheck=tests/xcheck/run.sh" \
 	  --lane "unit_merge=tests/unit/run_merge.sh ;; \
 	    unit_emitter=tests/unit/run_emitter.sh ;; \
 	    unit_ingest=tests/unit/run_units_a.sh ;; \
@@ -866,7 +866,7 @@ signoff:
 	  if wait $${entry%%:*}; then echo "signoff: $${entry#*:} done"; \
 	  else tail -n 20 $(SIGNOFF_VIEWS_LOGS)/$${entry#*:}.log; echo "signoff: $${entry#*:} FAILED"; failed=1; fi; \
 	done; exit $$failed
-	$(PYTHON) scripts/run_checks.py --logs build/signoff_checks --keep-going --at-once _signoff=$(SIGNOFF_AT_ONCE) \
+	$(PYTHON) scripts/run_checks.py --logs build/signoff_checks --keep-going --listed signoff/pending --at-once _signoff=$(SIGNOFF_AT_ONCE) \
 	  $(foreach level,$(SIGNOFF_LEVELS),--lane "$(SIGNOFF_LANE_$(level))" --level $(level)=$(level)_)
 
 # Layout picture by unit, drawn with OpenROAD

@@ -16,7 +16,8 @@ CI and sign-off
 ``make ci`` is the test command that CI runs on every landing. It runs the
 model tests, the unit tests, the merge-width elaboration check, sign-off's
 function group (lock, design, bench, coverage, mutants), the four-state reset
-check, synthesis, the banned-cell and Vt counts, placement, the floorplan
+check (with either reset released first and the four snapshot registers read
+after it), synthesis, the banned-cell and Vt counts, placement, the floorplan
 check and its failing case, early sign-off on the placed DEF, the scan shift
 simulation and the equivalence proof of the placed netlist. A fourth lane
 synthesizes and places the grade and runs its banned-cell count and early
@@ -33,7 +34,13 @@ tests of the surviving mutants. A tenth lane applies revision D's patches and
 the derivative's, runs the derivative's testbench and its node comparison with
 revision D on short runs, with the comparison's failing cases, synthesizes and
 places the derivative, and runs its floorplan check with the failing cases and
-early sign-off. It ends with a line that counts passed and failed checks.
+early sign-off. It ends with a line that counts passed and failed checks, and
+listed misses. A check named by a key without a colon in ``signoff/pending``
+is a listed miss: it is run and printed with its row's reason, and does not
+fail the run while it fails, but fails the run once it passes, so that its row
+is removed. The four-state reset check of the frozen block, the grade, the
+compact derivative and revisions B and C is listed there, since those levels
+keep the status snapshot fault that revision D mends.
 Before any lane starts it checks the free space beside ``build/``: with less
 than ``CI_MIN_FREE_GB`` (15 GB) it runs nothing and fails with one line
 (``make ci CI_MIN_FREE_GB=100000`` shows that case). A clean-clone run fills

@@ -21,7 +21,19 @@ def parse_lane(text):
     return steps
 
 
-def run_lane(steps, log_dir, results, lock, keep_going, limits):
+def read_listed(path):
+    listed = {}
+    for line in Path(path).read_text().splitlines():
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        key, _, reason = line.partition(" ")
+        if ":" not in key:
+            listed[key] = reason.strip()
+    return listed
+
+
+def run_lane(steps, log_dir, results, lock, keep_going, limits, listed):
     blocked_by = None
     for name, command in steps:
         if blocked_by is not None:
@@ -46,15 +58,25 @@ def run_lane(steps, log_dir, results, lock, keep_going, limits):
                 semaphore.release()
         seconds = time.monotonic() - start
         passed = status == 0
+        note = f"exit {status}"
+
+        # A listed miss must still fail; once it passes, its row is out of date
+        if name in listed:
+            if passed:
+                passed = False
+                note = "exit 0, but listed as a miss: remove its row"
+            else:
+                passed = None
+                note = f"exit {status}, listed miss: {listed[name]}"
         with lock:
-            results.append((name, passed, seconds, f"exit {status}"))
-            verdict = "PASS" if passed else "FAIL"
-            print(f"check {name}: {verdict} in {seconds:.0f} s (exit {status}, log {log_path})", flush=True)
-            if not passed:
+            results.append((name, passed, seconds, note))
+            verdict = {True: "PASS", False: "FAIL", None: "MISS (listed)"}[passed]
+            print(f"check {name}: {verdict} in {seconds:.0f} s ({note}, log {log_path})", flush=True)
+            if passed is not True:
                 lines = log_path.read_text(errors="replace").splitlines()
                 for line in lines[-30:]:
                     print(f"  {name}| {line}", flush=True)
-        if not passed and not keep_going:
+        if passed is False and not keep_going:
             blocked_by = name
 
 
@@ -69,6 +91,9 @@ def main():
                         help="SUFFIX=N: at most N steps whose names end in SUFFIX run at the same time")
     parser.add_argument("--level", action="append", default=[],
                         help="LEVEL=PREFIX: end with one line for the checks named PREFIX..., with the sign-off verdict in their logs")
+    parser.add_argument("--listed", default=None,
+                        help="file of open items: a check named by a key without a colon is a listed miss, "
+                             "which must fail and does not count as failed")
     parser.add_argument("--min-free-gb", type=float, default=0.0,
                         help="refuse to start unless the log folder's file system has this many GB free")
     args = parser.parse_args()
@@ -76,6 +101,7 @@ def main():
     log_dir = Path(args.logs)
     log_dir.mkdir(parents=True, exist_ok=True)
     results = []
+    listed = read_listed(args.listed) if args.listed else {}
 
     # A run that fills the disk fails in many places at once: refuse to start without the room
     # that a run needs, and tell the lowest free space seen while the lanes ran
@@ -106,7 +132,8 @@ def main():
     watcher.start()
     threads = []
     for lane in args.lane:
-        thread = threading.Thread(target=run_lane, args=(parse_lane(lane), log_dir, results, lock, args.keep_going, limits))
+        thread = threading.Thread(target=run_lane, args=(parse_lane(lane), log_dir, results, lock, args.keep_going, limits,
+                                                             listed))
         thread.start()
         threads.append(thread)
     for thread in threads:
@@ -115,16 +142,17 @@ def main():
     watcher.join()
 
     # Summarize
-    passed = sum(1 for result in results if result[1])
-    failed = len(results) - passed
+    passed = sum(1 for result in results if result[1] is True)
+    missed = sum(1 for result in results if result[1] is None)
+    failed = len(results) - passed - missed
     print("", flush=True)
     for name, ok, seconds, note in results:
-        print(f"  {'PASS' if ok else 'FAIL'}  {name:24s} {seconds:6.0f} s  {note}")
+        print(f"  {({True: 'PASS', False: 'FAIL', None: 'MISS'})[ok]}  {name:24s} {seconds:6.0f} s  {note}")
     if not results:
         print("no checks were run")
         return 1
     print(f"disk: {free_gb:.1f} GB free at the start, {lowest[0]:.1f} GB at the lowest while the checks ran")
-    print(f"{passed} passed, {failed} failed")
+    print(f"{passed} passed, {failed} failed" + (f", {missed} listed misses" if missed else ""))
 
     # Give one line for each level, with its sign-off verdict and own checks
     levels_ok = True
@@ -138,10 +166,12 @@ def main():
                 verdicts += [line.strip() for line in log_path.read_text(errors="replace").splitlines()
                              if line.startswith("SIGNOFF ")]
         verdict = verdicts[-1] if verdicts else "no sign-off verdict found"
-        level_passed = sum(1 for result in mine if result[1])
+        level_passed = sum(1 for result in mine if result[1] is True)
+        level_missed = sum(1 for result in mine if result[1] is None)
         if not mine or not verdict.startswith("SIGNOFF PASS") or level_passed != len(mine):
             levels_ok = False
-        print(f"level {level}: {verdict}; {level_passed} of {len(mine)} checks passed")
+        print(f"level {level}: {verdict}; {level_passed} of {len(mine)} checks passed"
+              + (f", {level_missed} listed misses" if level_missed else ""))
     return 0 if failed == 0 and levels_ok else 1
 
 

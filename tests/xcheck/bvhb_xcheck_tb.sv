@@ -107,6 +107,36 @@ module bvhb_xcheck_tb;
     $finish;
   end
 
+  // Read one register on the falling edge, through any wait states
+  // The monitor above counts the read data if it is unknown in the data phase.
+  task automatic read_register(input logic [11:0] address, input string name);
+    @(negedge fab_clk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b0;
+    ahb_haddr = address;
+    @(posedge fab_clk);
+    while (ahb_hready !== 1'b1) begin
+      @(posedge fab_clk);
+    end
+    @(negedge fab_clk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    @(posedge fab_clk);
+    while (ahb_hready !== 1'b1) begin
+      @(posedge fab_clk);
+    end
+    $display("xcheck: %0.3f ns %s reads %h", $realtime, name, ahb_hrdata);
+  endtask
+
+  // Read the four snapshot registers
+  task automatic read_snapshot();
+    read_register(12'h008, "STATUS");
+    read_register(12'h00C, "CHUNKS");
+    read_register(12'h010, "LATENCY");
+    read_register(12'h014, "ERRORS");
+  endtask
+
   // Write one register on the falling edge
   task automatic write_register(input logic [11:0] address, input logic [31:0] data);
     @(negedge fab_clk);
@@ -123,15 +153,32 @@ module bvhb_xcheck_tb;
 
   initial begin
     int cycles;
+    string first;
 
     // Hold both resets with the clocks running
+    // +first=fabric releases the fabric first and reads the snapshot registers while the core is
+    // still in reset; the default releases the core first.
+    first = "core";
+    void'($value$plusargs("first=%s", first));
     $display("xcheck: both resets asserted");
     repeat (8) @(posedge fab_clk);
-    @(negedge core_clk);
-    core_rst_n = 1'b1;
-    @(negedge fab_clk);
-    fab_rst_n = 1'b1;
-    $display("xcheck: resets released");
+    if (first == "fabric") begin
+      @(negedge fab_clk);
+      fab_rst_n = 1'b1;
+      $display("xcheck: fabric reset released, core reset held");
+      repeat (3) @(posedge fab_clk);
+      read_snapshot();
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      $display("xcheck: core reset released");
+    end else begin
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      @(negedge fab_clk);
+      fab_rst_n = 1'b1;
+      $display("xcheck: resets released");
+    end
+    read_snapshot();
 
     // Enable the core right after the fabric reset
     write_register(12'h004, 32'h1);

@@ -1,7 +1,8 @@
 #!/bin/sh
 # Four-state reset check of the block
-# Passes when no control output is unknown after reset in the RTL, and the same bench fails on a
-# copy of the RTL with the reset of the core phase state removed.
+# Passes when no control output is unknown after reset in the RTL, with either reset released
+# first and the snapshot registers read, and the same bench fails on a copy of the RTL with the
+# reset of the core phase state removed.
 # For a patched copy, XCHECK_RTL_DIR names its folder (rtl), XCHECK_DESIGN the design file whose
 # order it follows by file name (design.json) and XCHECK_MODELS more cell models for the bench.
 set -eu
@@ -28,19 +29,24 @@ done
 bench="tb/models/fakeram7_128x64.sv tb/models/fakeram_256x64.sv tests/xcheck/clock_gate_cell.sv ${XCHECK_MODELS:-}"
 bench="$bench tests/xcheck/bvhb_xcheck_tb.sv"
 
-# Run the RTL as it is
-echo "xcheck: simulating the RTL of $rtl_dir in four states"
-if ! timeout 600 tools/simulate.sh bvhb_xcheck_tb "$rtl_dir" $rtl $bench > "$build/good.log" 2>&1; then
-  tail -n 20 "$build/good.log"
-  echo "xcheck: FAIL, the RTL leaves a control output unknown (log $build/good.log)"
-  exit 1
-fi
-if ! grep -q "XCHECK PASS" "$build/good.log"; then
-  tail -n 20 "$build/good.log"
-  echo "xcheck: FAIL, no verdict from the RTL run (log $build/good.log)"
-  exit 1
-fi
-echo "xcheck: RTL passes"
+# Run the RTL as it is, with either reset released first
+for first in core fabric; do
+  log="$build/good_$first.log"
+  echo "xcheck: simulating the RTL of $rtl_dir in four states, $first reset released first"
+  if ! timeout 600 tools/simulate.sh bvhb_xcheck_tb "$rtl_dir" $rtl $bench +first=$first > "$log" 2>&1; then
+    grep "reads" "$log" || true
+    tail -n 20 "$log"
+    echo "xcheck: FAIL, the RTL leaves a control output unknown, $first reset released first (log $log)"
+    exit 1
+  fi
+  if ! grep -q "XCHECK PASS" "$log"; then
+    tail -n 20 "$log"
+    echo "xcheck: FAIL, no verdict from the RTL run, $first reset released first (log $log)"
+    exit 1
+  fi
+  grep "reads" "$log"
+  echo "xcheck: RTL passes with the $first reset released first"
+done
 
 # Remove one reset in a copy and expect the check to fail
 cp "$rtl_dir"/*.sv "$build/bad/"

@@ -100,7 +100,8 @@ The test command, which CI runs on every landing:
 It runs the model and unit tests, sign-off's function group (lock, design, bench, coverage, mutants), the
 four-state reset check, and the frozen block's synthesis, placement, early sign-off, scan shift simulation and
 equivalence proof, then further lanes for the grade, the compact derivative, revisions B, C and D and the
-derivative bvhb_512, and ends with a line that counts passed and failed checks. It refuses to start with
+derivative bvhb_512, and ends with a line that counts passed and failed checks and listed misses (checks named
+in `signoff/pending`, which must still fail). It refuses to start with
 less than `CI_MIN_FREE_GB` (15) GB free beside build/, and its summary gives the lowest free space seen while
 it ran: a run on a clean clone fills about 7 GB.
 
