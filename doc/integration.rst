@@ -460,6 +460,14 @@ What changes for software:
 - STATUS[31:24] reads 3 on revision D (0 on every released level, 1 on
   revision B and 2 on revision C). A driver that refuses every revision
   number but 2 must also accept 3.
+- STATUS, CHUNKS, LATENCY and ERRORS read 0 after a fabric reset until the
+  first snapshot after the core leaves reset, even when the fabric leaves
+  reset first. On revision C and earlier levels, wait until core_in_reset has
+  read 0 and 16 more ``fab_clk`` cycles before you trust them.
+- A clear that meets a core reset completes once, and a write of
+  ERROR_CLEAR made after clear_pending has read 0 always starts a clear. On
+  revision C and earlier levels, check ERRORS after such a clear and write
+  ERROR_CLEAR again if needed.
 - Everything else is revision C's, the clear that also restarts CHUNKS
   included, and every register access takes the same cycles.
 

@@ -149,7 +149,10 @@ synchronizer in their own domain.
      - shift
      - Scan chain outputs
 
-Both clocks must run whenever either reset is asserted or released.
+Both clocks must run whenever either reset is asserted or released. Outside
+reset either clock may stop. While ``core_clk`` is stopped, reads return the
+last snapshot taken before it stopped, and a clear stays pending until it runs
+again.
 
 Ingest
 ------
@@ -220,6 +223,9 @@ those of a chunk of its N primitives.
    * - ``ing_single`` without ``ing_last``
      - Box 0 kept, N = 2k + 1, ERRORS bit 1 set, drop state
 
+The ERRORS bit is set on the ``core_clk`` edge after the one that accepts the
+closing beat.
+
 A source that sends 1,030 primitives in one chunk gets a chunk of the first
 1,024, and beats 512 to 514 are dropped. A source that leaves out
 ``ing_last`` on a full chunk loses the next chunk as well, because its beats
@@ -242,6 +248,11 @@ It is low from the cycle after the closing beat through the cycle in which
 the block is in the drop state. It rises again within 4 cycles after that when
 enable is set. A chunk in ingest is completed even if enable is cleared during
 it.
+
+``ing_ready`` follows every change of enable within 8 ``core_clk`` cycles,
+counted from the data phase of the write, or from the edge at which the
+synchronized fabric reset asserts. It rises 3 cycles after a write that sets
+enable while the block is idle.
 
 Keys and stored boxes
 ---------------------
@@ -346,8 +357,11 @@ Chunk period                      at most 3,700
 ================================  ==============
 
 These are the sign-off limits. A build with ``MERGE_WIDTH`` = 4 is also legal,
-and its bounds are 4,096 cycles of latency and 4,596 of chunk period. The
-measured figures are in the specification.
+and its bounds are 4,096 cycles of latency and 4,596 of chunk period. At
+``MERGE_WIDTH`` = 4 a chunk of N primitives (N of 2 or more) takes
+1,895 + 2(N - 1) cycles, a full chunk 3,941 with a spread of 0, and the chunk
+period is 4,453. For N = 1 the emit phase ends 1,887 cycles after the closing
+beat. The measured figures at ``MERGE_WIDTH`` = 8 are in the specification.
 
 Registers
 ---------
@@ -409,7 +423,12 @@ its revision number, as their own sections state.
 
 Phase codes are 0 idle, 1 ingest (from the first beat until the merge starts),
 2 to 8 merge passes 1 to 7, and 9 emit. Other codes never occur. The drop
-state is not shown in the phase. A chunk is completed when its emit phase ends,
+state is not shown in the phase. Phase 2 starts 7 cycles after the closing
+beat. The first pass takes 150 cycles and each later pass 148 (270 and 268 at
+``MERGE_WIDTH`` = 4, 86 and 84 on bvhb_512). Phase 9 starts 1,045 cycles after
+the closing beat (1,885 at ``MERGE_WIDTH`` = 4, 513 on bvhb_512), and phase 0
+follows on the edge of ``node_last``, or at the end of the emit phase for
+N = 1. A chunk is completed when its emit phase ends,
 which for N of 2 or more is the cycle of ``node_last``. LATENCY holds the
 latency defined above. For N = 1 it counts to the end of the emit phase,
 which has no port event.
@@ -418,7 +437,8 @@ STATUS[3:0], CHUNKS, LATENCY and ERRORS are read from a snapshot that is taken
 from the core continuously by a request and acknowledge handshake. A read
 returns values that the core held together at one time within the 16
 ``fab_clk`` cycles before the read's data phase. While the core is in reset the
-last snapshot stays. core_in_reset comes from
+last snapshot stays, and Fabric reset alone gives the outcome when the fabric
+leaves reset first. core_in_reset comes from
 the synchronized core reset through a synchronizer and follows it within
 4 ``fab_clk`` cycles. clear_pending reads the same bit as ERROR_CLEAR[0].
 
@@ -448,9 +468,12 @@ A write of ERROR_CLEAR with bit 0 set, while no clear is pending, raises a
 request to the core. The core clears both sticky bits and acknowledges, the
 request falls, and then the acknowledge falls. clear_pending reads 1 from the
 cycle after the write's data phase until the acknowledge has fallen and been
-seen in the fabric domain. A write with bit 0 clear does nothing. ERRORS
-reads the cleared value at the latest 16 ``fab_clk`` cycles after
-clear_pending reads 0.
+seen in the fabric domain. With the core out of reset and both clocks
+running, clear_pending reads 0 again at most 11 ``fab_clk`` cycles after the
+write's data phase. The bound allows each of the four synchronizer crossings
+to resolve one edge late. A write with bit 0 clear does
+nothing. ERRORS reads the cleared value at the latest 16 ``fab_clk`` cycles
+after clear_pending reads 0.
 
 Resets
 ------
@@ -487,6 +510,14 @@ Core reset alone
   set, ``ing_ready`` rises within 6 cycles after the edge at which the core
   leaves reset.
 - A pending clear stays pending and completes after the core reset ends.
+  Revision D and bvhb_512 keep clear_pending at 1 across the reset until the
+  clear has completed once. On the released levels and revisions B and C, a
+  core reset that starts within a few cycles after the core has applied the
+  clear can end the handshake twice: clear_pending reads 0, then 1 for a few
+  cycles with no new write, and a write of ERROR_CLEAR made in between is
+  taken by the old acknowledge and clears nothing. On those levels, read
+  ERRORS after a clear that may have met a core reset and write ERROR_CLEAR
+  again if it is not cleared.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
@@ -499,7 +530,15 @@ that edge, after which ``ahb_hreadyout`` is high.
 
 - Every register returns to its reset value, so enable becomes 0. STATUS,
   CHUNKS, LATENCY and ERRORS read 0 until the first snapshot after the reset,
-  at most 16 ``fab_clk`` cycles after it ends.
+  at most 16 ``fab_clk`` cycles after it ends. If the core is still in reset
+  when the fabric reset ends, they read 0 until the first snapshot after the
+  core leaves reset, with core_in_reset read as 1. This holds on revision D
+  and bvhb_512. The released levels and revisions B and C copy the core's
+  hold register in that time even though it holds no snapshot since the core
+  reset, so they return values left from before the core reset, from shift
+  mode or from power-up (unknown in a four-state simulation). On those levels,
+  read the four registers only after core_in_reset has read 0 and 16 more
+  ``fab_clk`` cycles have passed.
 - The core finishes its current chunk unchanged, with every node, and then
   starts no new chunk until enable is written to 1 again.
 - A pending clear is cancelled. The core may or may not have cleared the
@@ -554,13 +593,16 @@ Where requests meet
    * - Both resets together
      - The outcomes of both. The core comes out idle with enable 0.
    * - Enable cleared while a chunk is in ingest, merge or emit
-     - The chunk completes. No new chunk starts.
+     - The chunk completes. No new chunk starts, except that a chunk waiting
+       at the port can still start if the current one completes within 8
+       ``core_clk`` cycles after the data phase of the write.
    * - Enable cleared while idle, with beats offered
      - A beat accepted before ``ing_ready`` falls starts a chunk, which
        completes. ``ing_ready`` falls within 8 ``core_clk`` cycles after the
        data phase of the write.
    * - A read of STATUS, CHUNKS, LATENCY or ERRORS while the core is in reset
-     - The last snapshot, with core_in_reset read as 1
+     - The last snapshot, with core_in_reset read as 1. After a fabric reset
+       that ends while the core is in reset, see Fabric reset alone.
    * - Two primitives with equal Morton codes
      - Ordered by index. Their split level is below 10.
    * - Equal boxes
@@ -605,7 +647,10 @@ The scan shift simulation of the placed netlist traces the same lengths.
 
 In shift mode (``scan_en`` = 1) both clocks run at 10 ns and every clock gate
 is open. Hold ``scan_en`` at 0 in functional mode. After shift mode, assert
-both resets before functional use.
+both resets before functional use. The assertions in the RTL of revision D and
+bvhb_512 are off while ``scan_en`` is 1. Those of the earlier levels can stop
+an RTL simulation of shift mode, since registers behind open clock gates leave
+their functional states. They say nothing about the logic.
 
 Revision B
 ----------
@@ -775,7 +820,34 @@ Revision D is revision C rebuilt with its clocks gated for lower power, and
 with the revision number 3. Its ports, port timing, registers and every rule
 of revision C are kept cycle for cycle, the outcome wherever requests meet
 included, and a full chunk still takes exactly 3,101 ``core_clk`` cycles from
-the closing beat to ``node_last``. Only the revision number differs.
+the closing beat to ``node_last``. Beside the revision number, it differs from
+revision C only where a reset or shift mode meets the status snapshot or the
+clear, as the table below gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Case
+     - Revision C and earlier
+     - Revision D and bvhb_512
+   * - Fabric reset that ends while the core is in reset, then reads of
+       STATUS, CHUNKS, LATENCY or ERRORS
+     - Values left from before the core reset, from shift mode or from
+       power-up, until about 16 ``fab_clk`` cycles after the core leaves reset
+     - Phase 0 with core_in_reset 1, and 0 in CHUNKS, LATENCY and ERRORS,
+       until the first snapshot after the core leaves reset
+   * - Core reset in the cycles after the core has applied a clear
+     - clear_pending can read 0, then 1 again with no new write, and a write
+       of ERROR_CLEAR in between clears nothing
+     - clear_pending reads 1 until the clear has completed once, and every
+       write made while it reads 0 starts a clear
+   * - Core reset while a clear is pending, before the core has applied it
+     - Applied after the core reset ends
+     - Applied after the core reset ends
+   * - Shift mode, in an RTL simulation
+     - The RTL's assertions can fire
+     - The RTL's assertions are off while ``scan_en`` is 1
 
 .. list-table::
    :header-rows: 1
@@ -801,10 +873,13 @@ STATUS[31:24] is a constant, as on revisions B and C, and reads 3 in every
 legal read of STATUS on revision D, after either reset as well. CHUNKS,
 LATENCY, ERRORS, the clear of ERRORS and CHUNKS, the ID and every other
 register keep their revision C meaning, and 0x01C gives ERROR. The rows for
-revision C in the table of where requests meet hold for revision D.
+revision C in the table of where requests meet hold for revision D, except
+that a clear that the core applied before a core reset is not applied again
+after it. The core reset clears CHUNKS either way.
 
-Revision D has revision C's flip-flops, stitched anew by location in its own
-placement. Chains 0 to 14 hold 858 or 859 flip-flops and chain 15 holds 72,
+Revision D has revision C's flip-flops and one more, which marks the core's
+hold register as loaded since the core reset, stitched anew by location in its
+own placement. Chains 0 to 14 hold 858 or 859 flip-flops and chain 15 holds 72,
 as on revision C, but the order along each chain is new. Every clock gate,
 the 59 that revision D adds included, takes ``scan_en`` as its test enable,
 so every gate is open in shift mode. Shift mode is unchanged.

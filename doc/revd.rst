@@ -3,12 +3,15 @@ Revision D
 
 Revision D is revision C with its clock gated for power, built anew from
 synthesis on the updated kit for a full-mask tape-out. Its function, registers
-and port timing are revision C's cycle for cycle, and STATUS[31:24] reads 3
-(`Interface <interface.rst>`_, section Revision D). The outline, pins, macro
+and port timing are revision C's cycle for cycle, apart from three mends where
+a reset or shift mode meets the status snapshot or the clear, and
+STATUS[31:24] reads 3 (`Interface <interface.rst>`_, section Revision D). The outline, pins, macro
 places, power grid and bumps are the frozen block's, and the LEF abstract is
 revision C's, so the cluster top does not change. The RTL and bench changes
-are the patches ``eco/revd_rtl.patch`` and ``eco/revd_tb.patch``, which make
-applies after revision C's to copies of ``rtl/`` and ``tb/``. Use revision D's
+are the patches ``eco/revd_rtl.patch`` and ``eco/revd_tb.patch``, with the
+mends and their tests in ``eco/revd_fix_rtl.patch`` and
+``eco/revd_fix_tb.patch``, which make applies after revision C's to copies of
+``rtl/`` and ``tb/``. Use revision D's
 views (``views/revd/``, and the GDS, netlist, SPEF and SDC from ``make
 views-revd``) in place of revision C's.
 
@@ -31,6 +34,10 @@ What changed
 - The spare cells keep revision B's capacity (50 groups of 14), and a group
   of four ``fab_clk`` spare flip-flops stands beside the AHB slave.
 - STATUS[31:24] reads 3.
+- Three faults of the earlier levels are mended (``eco/revd_fix_rtl.patch``):
+  reads of the status snapshot when the fabric leaves reset before the core,
+  a clear that meets a core reset, and the RTL's assertions in shift mode
+  (`Interface <interface.rst>`_, section Revision D).
 
 Power
 -----
