@@ -102,7 +102,7 @@ $(REVD_RTL_STAMP): $(REVD_SOURCE_DIR)/rtl_inputs.sha256
 	mv $@.new $@
 
 $(REVD_SOURCE_DIR)/tb_inputs.sha256: FORCE
-	$(call content_hash,$@,tb/bvhb_tb.sv eco/revb_tb.patch eco/revc_tb.patch eco/revd_tb.patch,)
+	$(call content_hash,$@,tb/bvhb_tb.sv eco/revb_tb.patch eco/revc_tb.patch eco/revd_tb.patch eco/revd_fix_tb.patch,)
 
 $(REVD_TB_STAMP): $(REVD_SOURCE_DIR)/tb_inputs.sha256
 	rm -rf $(REVD_SOURCE_DIR)/tb
@@ -111,6 +111,7 @@ $(REVD_TB_STAMP): $(REVD_SOURCE_DIR)/tb_inputs.sha256
 	patch -p1 --no-backup-if-mismatch -d $(REVD_SOURCE_DIR) < eco/revb_tb.patch | tee $@.new
 	patch -p1 --no-backup-if-mismatch -d $(REVD_SOURCE_DIR) < eco/revc_tb.patch | tee -a $@.new
 	patch -p1 --no-backup-if-mismatch -d $(REVD_SOURCE_DIR) < eco/revd_tb.patch | tee -a $@.new
+	patch -p1 --no-backup-if-mismatch -d $(REVD_SOURCE_DIR) < eco/revd_fix_tb.patch | tee -a $@.new
 	mv $@.new $@
 
 .PHONY: revd-sources revd-rtl
@@ -138,7 +139,7 @@ $(D512_RTL_STAMP): $(D512_SOURCE_DIR)/rtl_inputs.sha256
 	mv $@.new $@
 
 $(D512_SOURCE_DIR)/tb_inputs.sha256: FORCE
-	$(call content_hash,$@,tb/bvhb_tb.sv eco/revb_tb.patch eco/revc_tb.patch eco/revd_tb.patch d512/tb.patch,)
+	$(call content_hash,$@,tb/bvhb_tb.sv eco/revb_tb.patch eco/revc_tb.patch eco/revd_tb.patch eco/revd_fix_tb.patch d512/tb.patch,)
 
 $(D512_TB_STAMP): $(D512_SOURCE_DIR)/tb_inputs.sha256
 	rm -rf $(D512_SOURCE_DIR)/tb
@@ -147,6 +148,7 @@ $(D512_TB_STAMP): $(D512_SOURCE_DIR)/tb_inputs.sha256
 	patch -p1 --no-backup-if-mismatch -d $(D512_SOURCE_DIR) < eco/revb_tb.patch | tee $@.new
 	patch -p1 --no-backup-if-mismatch -d $(D512_SOURCE_DIR) < eco/revc_tb.patch | tee -a $@.new
 	patch -p1 --no-backup-if-mismatch -d $(D512_SOURCE_DIR) < eco/revd_tb.patch | tee -a $@.new
+	patch -p1 --no-backup-if-mismatch -d $(D512_SOURCE_DIR) < eco/revd_fix_tb.patch | tee -a $@.new
 	patch -p1 --no-backup-if-mismatch -d $(D512_SOURCE_DIR) < d512/tb.patch | tee -a $@.new
 	mv $@.new $@
 

@@ -71,7 +71,8 @@
       "+test=ahb",
       "+test=errors",
       "+test=long_run",
-      "+test=clear_completion"
+      "+test=clear_completion",
+      "+test=reset_edges"
     ]
   },
   "spec": "doc/specification.rst",

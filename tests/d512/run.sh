@@ -29,7 +29,7 @@ runs = json.load(open("d512/design.json"))["bench"]["plusargs"]
 missing = 0
 for run in ("+test=workload", "+test=sizes", "+test=sorted", "+test=random +seed=1", "+test=random +seed=2",
             "+test=core_reset", "+test=fabric_reset", "+test=ahb", "+test=errors", "+test=long_run",
-            "+test=clear_completion"):
+            "+test=clear_completion", "+test=reset_edges"):
     if run not in runs:
         print(f"d512: FAIL, {run} is missing from d512/design.json, so sign-off skips it", flush=True)
         runs.append(run)
@@ -42,7 +42,7 @@ sys.exit(1 if missing else 0)
   checks=$((checks + 1))
 else
   printf '%s\n' "+test=ahb" "+test=core_reset" "+test=fabric_reset" "+test=sorted" "+test=random +seed=1" \
-    "+test=long_run" "+test=clear_completion" > "$build/runs.txt"
+    "+test=long_run" "+test=clear_completion" "+test=reset_edges" > "$build/runs.txt"
 fi
 
 # Run the patched bench once and summarize its log
@@ -220,6 +220,28 @@ if ! expect_failure clear_after_window "$build/d512/rtl" "$files" "+test=clear_c
     "clears met 0 counted and 0 lost completions"; then
   failed=$((failed + 1))
 fi
+
+# Run each part of the mends' test on the derivative without eco/revd_fix_rtl.patch, where it must fail
+mkdir -p "$build/unmended"
+cp -r rtl "$build/unmended/rtl"
+for patch_file in eco/revb_rtl.patch eco/revc_rtl.patch eco/revd_rtl.patch d512/rtl.patch; do
+  patch -p1 --no-backup-if-mismatch -d "$build/unmended" < "$patch_file" >> "$build/unmended/patch.log"
+done
+unmended_files=$(echo "$files" | sed "s#$build/d512/rtl#$build/unmended/rtl#g")
+unmended_case() {
+  name=$1
+  part=$2
+  shift 2
+  checks=$((checks + 1))
+  if ! expect_failure "$name" "$build/unmended/rtl" "$unmended_files" "+test=reset_edges +part=$part" "$@"; then
+    failed=$((failed + 1))
+  fi
+}
+unmended_case unmended_power_up power_up "power-up, core in reset: " "unknown AHB output"
+unmended_case unmended_overlap overlap "fabric reset inside a core reset, core in reset: "
+unmended_case unmended_clear clear "clear_pending read 1 after it had read 0" \
+  "clear_pending read 0 in the cycle after the write|clear_pending reads 1 with no clear started|ERRORS read 00000002, expected 00000000"
+unmended_case unmended_shift shift "after shift mode, core (in|leaving) reset: "
 
 if [ "$failed" -ne 0 ]; then
   echo "d512: FAIL, $failed of $checks checks"

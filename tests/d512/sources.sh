@@ -34,7 +34,7 @@ echo "sources: patching copies of rtl/ and tb/ in $folder"
 cp -r rtl "$folder/d512/rtl"
 apply_patches "$folder/d512" eco/revb_rtl.patch eco/revc_rtl.patch eco/revd_rtl.patch eco/revd_fix_rtl.patch d512/rtl.patch
 cp tb/bvhb_tb.sv "$folder/bench/tb/"
-apply_patches "$folder/bench" eco/revb_tb.patch eco/revc_tb.patch eco/revd_tb.patch d512/tb.patch
+apply_patches "$folder/bench" eco/revb_tb.patch eco/revc_tb.patch eco/revd_tb.patch eco/revd_fix_tb.patch d512/tb.patch
 
 # List the sources in the compile order of the design file
 if [ ! -f d512/design.json ]; then

@@ -82,6 +82,9 @@ if [ "$mode" != selftest ]; then
     python3 -c '
 import json, sys
 runs = json.load(open("eco/revd_design.json"))["bench"]["plusargs"]
+if "+test=reset_edges" in runs:
+    print("compare: +test=reset_edges is left out, because it tests the mends in which revision D differs", flush=True)
+    runs.remove("+test=reset_edges")
 for run in ("+test=long_run", "+test=clear_completion"):
     if run not in runs:
         print(f"compare: {run} is not listed in eco/revd_design.json, so it is added here", flush=True)

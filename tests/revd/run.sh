@@ -32,7 +32,7 @@ open(sys.argv[1], "w").write("\n".join(runs) + "\n")
 ' "$build/runs.txt"
 else
   printf '%s\n' "+test=ahb" "+test=core_reset" "+test=fabric_reset" "+test=random +seed=1" "+test=long_run" \
-    "+test=clear_completion" > "$build/runs.txt"
+    "+test=clear_completion" "+test=reset_edges" > "$build/runs.txt"
 fi
 
 # Run the patched bench on the patched RTL
@@ -127,7 +127,49 @@ if ! expect_failure clear_after_window "$build/revd/rtl" "$revd_files" "$bench" 
     "+test=clear_completion +clear_lead=4" "clears met 0 counted and 0 lost completions"; then
   failed=$((failed + 1))
 fi
+
+# Run the mends' test on the width-four copy, where shift mode also met the selector's check
 checks=$((count + 4))
+log="$build/width_four_reset_edges.log"
+echo "revd: +test=reset_edges on the copy with MERGE_WIDTH 4"
+if SIM_THREADS=2 timeout 1200 tools/simulate.sh bvhb_tb "$build/width_four/rtl" $width_files $models "$bench" \
+    +test=reset_edges > "$log" 2>&1 && grep -q "^BENCH PASS" "$log" && ! grep -q "^ERROR" "$log"; then
+  echo "revd: +test=reset_edges passed with MERGE_WIDTH 4"
+else
+  tail -n 10 "$log"
+  echo "revd: +test=reset_edges FAILED with MERGE_WIDTH 4 (log $log)"
+  failed=$((failed + 1))
+fi
+checks=$((checks + 1))
+
+# Run each part of the mends' test on revision D without eco/revd_fix_rtl.patch, where it must fail
+mkdir -p "$build/unmended"
+cp -r rtl "$build/unmended/rtl"
+for patch_file in eco/revb_rtl.patch eco/revc_rtl.patch eco/revd_rtl.patch; do
+  patch -p1 --no-backup-if-mismatch -d "$build/unmended" < "$patch_file" >> "$build/unmended/patch.log"
+done
+unmended_files=$(echo "$revd_files" | sed "s#$build/revd/rtl#$build/unmended/rtl#g")
+if ! expect_failure unmended_power_up "$build/unmended/rtl" "$unmended_files" "$bench" \
+    "+test=reset_edges +part=power_up" "power-up, core in reset: " "unknown AHB output"; then
+  failed=$((failed + 1))
+fi
+if ! expect_failure unmended_overlap "$build/unmended/rtl" "$unmended_files" "$bench" \
+    "+test=reset_edges +part=overlap" "fabric reset inside a core reset, core in reset: "; then
+  failed=$((failed + 1))
+fi
+if ! expect_failure unmended_clear "$build/unmended/rtl" "$unmended_files" "$bench" \
+    "+test=reset_edges +part=clear" "clear_pending read 1 after it had read 0" \
+    "clear_pending read 0 in the cycle after the write|clear_pending reads 1 with no clear started|ERRORS read 00000002, expected 00000000"; then
+  failed=$((failed + 1))
+fi
+if ! expect_failure unmended_shift "$build/unmended/rtl" "$unmended_files" "$bench" \
+    "+test=reset_edges +part=shift" "after shift mode, core (in|leaving) reset: "; then
+  failed=$((failed + 1))
+elif ! grep -q "merge selector compared an empty queue entry" "$build/unmended_shift.log"; then
+  echo "revd: unmended_shift failed without the selector's check in shift mode (log $build/unmended_shift.log)"
+  failed=$((failed + 1))
+fi
+checks=$((checks + 4))
 
 # Run the checks of revisions B and C from a view of the checkout whose build folder is ours
 # Their scripts empty build/revb_tests and build/revc_tests, which their own lanes may be using.
@@ -157,4 +199,4 @@ if [ "$failed" -ne 0 ]; then
   echo "revd: FAIL, $failed of $checks checks"
   exit 1
 fi
-echo "revd: PASS, $count patched runs, four failing cases and the checks of revisions B and C"
+echo "revd: PASS, $count patched runs, the mends' run at MERGE_WIDTH 4, eight failing cases and the checks of revisions B and C"

@@ -36,7 +36,7 @@ apply_patches "$folder/revc" eco/revb_rtl.patch eco/revc_rtl.patch
 cp -r rtl "$folder/revd/rtl"
 apply_patches "$folder/revd" eco/revb_rtl.patch eco/revc_rtl.patch eco/revd_rtl.patch eco/revd_fix_rtl.patch
 cp tb/bvhb_tb.sv "$folder/bench/tb/"
-apply_patches "$folder/bench" eco/revb_tb.patch eco/revc_tb.patch eco/revd_tb.patch
+apply_patches "$folder/bench" eco/revb_tb.patch eco/revc_tb.patch eco/revd_tb.patch eco/revd_fix_tb.patch
 
 # List each revision's sources in the compile order of its design file
 for revision in revc revd; do
