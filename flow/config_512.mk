@@ -53,11 +53,6 @@ export SPARE_REACH_UM = 16
 # Groups stand clear of the macros by their row halo.
 export SPARE_MACRO_CLEARANCE_UM = 2.16
 
-# Clock tree
-# The spare flip-flops join existing leaves of their clocks once the tree is built.
-export PRE_CTS_TCL = $(FLOW_DIR)d512_cts_setup.tcl
-export POST_CTS_TCL = $(FLOW_DIR)d512_cts_repair.tcl
-
 # Placement
 # The cells fill about 44% of what the macros, their halos and the escape
 # channels leave free.
