@@ -734,6 +734,9 @@ SIGNOFF_LAYOUT_revb := revb revb-sources
 SIGNOFF_LAYOUT_revc := revc revc-sources
 SIGNOFF_LAYOUT_revd := revd-eco revd-sources
 SIGNOFF_LAYOUT_d512 := d512-eco d512-sources
+# Each level's views are written before its sign-off run, which holds them to the committed
+# ones. Their own checks are repeated at the end of the level's lane, so that a failing view check
+# is a check of that level, which signoff/pending can list, and stops no other level.
 SIGNOFF_VIEWS_frozen := views
 SIGNOFF_VIEWS_eco := views-eco
 SIGNOFF_VIEWS_grade := views-grade
@@ -866,10 +869,10 @@ signoff:
 	  $(MAKE) --no-print-directory $$target > $(SIGNOFF_VIEWS_LOGS)/$$target.log 2>&1 & pids="$$pids $$!:$$target"; \
 	done; failed=0; for entry in $$pids; do \
 	  if wait $${entry%%:*}; then echo "signoff: $${entry#*:} done"; \
-	  else tail -n 20 $(SIGNOFF_VIEWS_LOGS)/$${entry#*:}.log; echo "signoff: $${entry#*:} FAILED"; failed=1; fi; \
-	done; exit $$failed
+	  else tail -n 20 $(SIGNOFF_VIEWS_LOGS)/$${entry#*:}.log; echo "signoff: $${entry#*:} FAILED, repeated as a check of its level"; fi; \
+	done
 	$(PYTHON) scripts/run_checks.py --logs build/signoff_checks --keep-going --listed signoff/pending --at-once _signoff=$(SIGNOFF_AT_ONCE) \
-	  $(foreach level,$(SIGNOFF_LEVELS),--lane "$(SIGNOFF_LANE_$(level))" --level $(level)=$(level)_)
+	  $(foreach level,$(SIGNOFF_LEVELS),--lane "$(SIGNOFF_LANE_$(level)) ;; $(level)_views=$(MAKE) --no-print-directory $(SIGNOFF_VIEWS_$(level))" --level $(level)=$(level)_)
 
 # Layout picture by unit, drawn with OpenROAD
 UNIT_IMAGE_DEF ?= build/bvhb/final/bvhb.def

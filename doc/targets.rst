@@ -55,7 +55,9 @@ on the kit-update database, revision C on revision B's, revision D and the
 derivative bvhb_512 each from synthesis to GDS with its last-violation ECO,
 and the hand-off views of each. It then runs the eight sign-off
 configurations and each level's own checks, three sign-off runs at a time,
-and ends with one line per level. ``SIGNOFF_LEVELS`` names a part of the
+and ends with one line per level. The checks of the views are repeated as the
+last check of each level (``LEVEL_views``), so a failing view check stands as
+a check of its level and the other levels go on. ``SIGNOFF_LEVELS`` names a part of the
 levels (``frozen eco grade compact revb revc revd d512``, in that order, so
 d512 is the eighth), and ``SIGNOFF_FLAGS=--release`` makes each run the
 release gate.
