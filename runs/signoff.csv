@@ -36,22 +36,22 @@ bvhb_1200,wire_length_um,350939
 bvhb_512,bench_chunk_cycles,1801
 bvhb_512,bench_latency_cycles,1545
 bvhb_512,bench_latency_spread_cycles,0
-bvhb_512,cell_area_um2,7900.28
+bvhb_512,cell_area_um2,7935.18
 bvhb_512,core_area_um2,21723
 bvhb_512,die_area_um2,22404.2
 bvhb_512,die_aspect,2
 bvhb_512,excepted_endpoints,256
 bvhb_512,exceptions,12
-bvhb_512,hold_slack_ns,0.012037
+bvhb_512,hold_slack_ns,0.010509
 bvhb_512,latency_across_runs_cycles,0
-bvhb_512,logic_power_mw,9.08287
+bvhb_512,logic_power_mw,9.25926
 bvhb_512,max_delays_ns,0.909
 bvhb_512,period_ns,0.909
-bvhb_512,power_mw,48.2577
-bvhb_512,setup_slack_ns,0.031117
-bvhb_512,synth_cells,38496
-bvhb_512,timed_endpoints,51444
-bvhb_512,wire_length_um,320998
+bvhb_512,power_mw,48.4192
+bvhb_512,setup_slack_ns,0.043399
+bvhb_512,synth_cells,38711
+bvhb_512,timed_endpoints,51448
+bvhb_512,wire_length_um,320051
 bvhb_compact,bench_chunk_cycles,3613
 bvhb_compact,bench_latency_cycles,3101
 bvhb_compact,bench_latency_spread_cycles,0
@@ -123,19 +123,19 @@ bvhb_revc,wire_length_um,359733
 bvhb_revd,bench_chunk_cycles,3613
 bvhb_revd,bench_latency_cycles,3101
 bvhb_revd,bench_latency_spread_cycles,0
-bvhb_revd,cell_area_um2,8249.42
+bvhb_revd,cell_area_um2,8279.66
 bvhb_revd,core_area_um2,25719.1
 bvhb_revd,die_area_um2,26458.6
 bvhb_revd,excepted_endpoints,256
 bvhb_revd,exceptions,12
-bvhb_revd,hold_slack_ns,0.011567
+bvhb_revd,hold_slack_ns,0.011119
 bvhb_revd,latency_across_runs_cycles,0
 bvhb_revd,latency_as_revision_c_cycles,3101
-bvhb_revd,logic_power_mw,9.83772
+bvhb_revd,logic_power_mw,9.78761
 bvhb_revd,max_delays_ns,0.909
 bvhb_revd,period_ns,0.909
-bvhb_revd,power_mw,75.7887
-bvhb_revd,setup_slack_ns,0.025197
-bvhb_revd,synth_cells,39312
-bvhb_revd,timed_endpoints,53808
-bvhb_revd,wire_length_um,326280
+bvhb_revd,power_mw,75.7315
+bvhb_revd,setup_slack_ns,0.021917
+bvhb_revd,synth_cells,39392
+bvhb_revd,timed_endpoints,53812
+bvhb_revd,wire_length_um,328115
