@@ -13,9 +13,11 @@ in an outline of its own. The RTL and testbench changes are the patches
 ``d512/rtl.patch`` and ``d512/tb.patch``, which make applies after revision
 D's to copies of ``rtl/`` and ``tb/``.
 
-The derivative is built and signed off. Its recorded sign-off run
-(signoff_d512_record, ``runs/signoff_d512.rst``) gave SIGNOFF PASS on its
-second layout, and every measured figure below names the run that gave it.
+The derivative is built and signed off. Its sign-off run on the layout with
+the reset mends (signoff_d512_mends, ``runs/reset_mends.rst``) gave SIGNOFF
+PASS, as the recorded run on release 1.6's layout had (signoff_d512_record,
+``runs/signoff_d512.rst``), and every measured figure below names the run that
+gave it.
 The derivation behind the planned figures is in the specification (`Specification
 <specification.rst>`_, section derivative bvhb_512).
 
@@ -69,26 +71,27 @@ Figures beside revision D
      - 56 mW
      - 36 mW, a fixed model figure
    * - Power, workload at TT
-     - 75.8 mW
-     - 48.3 mW (about 48 mW planned)
+     - 75.7 mW
+     - 48.4 mW (about 48 mW planned)
    * - Logic power, workload at TT
-     - 9.84 mW
-     - 9.08 mW, at most 13.0 mW
+     - 9.79 mW
+     - 9.26 mW, at most 13.0 mW
    * - Setup at SS, hold at FF
-     - +25.2 ps, +11.6 ps
-     - +31.1 ps, +12.0 ps
+     - +21.9 ps, +11.1 ps
+     - +43.4 ps, +10.5 ps
    * - Static IR drop, worst rail
      - 1.28%
      - 1.20%
    * - Placed cells
-     - 49,327
-     - 47,216
+     - 49,444
+     - 48,175
    * - Cell area after routing
-     - 8,249.4 um2
-     - 7,900.3 um2
+     - 8,279.7 um2
+     - 7,935.2 um2
 
-Revision D's figures are from its recorded sign-off run (signoff_revd_record),
-and the derivative's from signoff_d512_record unless a row names another run.
+The figures are from the sign-off runs of the layouts with the reset mends,
+signoff_revd_mends and signoff_d512_mends (``runs/reset_mends.rst``), unless a
+row names another run.
 Power and IR drop rest on typical-only SRAM views and are estimates at every
 level.
 
@@ -97,20 +100,23 @@ What the node writer must change
 
 Only the latency. A chunk of N primitives takes 523 + 2(N - 1) cycles from
 the closing beat to ``node_last``, and a full chunk 1,545 cycles
-(signoff_d512_record, at most 1,600), the same for every full chunk. The node
+(signoff_d512_mends, at most 1,600), the same for every full chunk. The node
 word's layout is the block's, and a chunk gives at most 511 nodes.
 
 Results
 -------
 
-Synthesis gives 38,496 cells with 12,457 registers and 65 clock gates
-(synth_d512, ``runs/synth_d512.rst``). Of the two floorplan candidates, the
-stacked buffer column was chosen over the split one (``runs/d512_floorplan.rst``),
-and the second layout (d512_layout, ``runs/d512_layout.rst``) routes with no
-overflow and no router violation. Its 47,216 placed cells take 7,900.3 um2,
-with 321 mm of wire. Sign-off (signoff_d512_record) passes 29 checks with
-setup at +31.1 ps at SS, hold at +12.0 ps at FF, a core_clk skew of 41.7 ps,
-an IR drop of 1.20% and 9.08 mW of logic. The 15 ``core_clk`` chains hold 825
-or 826 flip-flops and the ``fab_clk`` chain 72 (``make scan-sim-d512``). On
+Synthesis of the mended RTL gives 38,714 cells with 12,458 registers and 65
+clock gates. Of the two floorplan candidates, the stacked buffer column was
+chosen over the split one (``runs/d512_floorplan.rst``). The layout with the
+reset mends (d512_mends_layout2, ``runs/reset_mends.rst``) routes with no
+overflow and no router violation, and gives its spare flip-flops to the tree
+builder as revision D does. Its 48,175 placed cells take 7,935.2 um2, with
+320 mm of wire. Sign-off (signoff_d512_mends) passes 29 checks with setup at
++43.4 ps at SS, hold at +10.5 ps at FF, a core_clk skew of 18.9 ps, an IR drop
+of 1.20% and 9.26 mW of logic. The 15 ``core_clk`` chains hold 825 or 826
+flip-flops and the ``fab_clk`` chain 72 (``make scan-sim-d512``). The timing
+view misses its own check at one arc, the setup of ``ing_valid`` at SS, where
+it is 14.3 ps pessimistic (``d512_views`` in signoff/pending). On
 612 chunks, 130,918 nodes are equal to revision D's field for field, with each
 split level of 10 and up one lower (``tests/d512/compare.sh all``).

@@ -513,11 +513,11 @@ committed in ``views/d512/``.
      - 3 rows of 11, 17 VDD and 16 VSS
      - 3 rows of 10, 15 VDD and 15 VSS (``signoff/bvhb_512_bumps.toml``)
    * - Power, workload at TT
-     - 75.8 mW, logic 9.84 mW
-     - 48.3 mW, logic 9.08 mW
+     - 75.7 mW, logic 9.79 mW
+     - 48.4 mW, logic 9.26 mW
    * - Clock arrival at SS, sign-off's figure
-     - Revision D's own
-     - ``core_clk`` 267.9 ps, ``fab_clk`` 279.8 ps
+     - ``core_clk`` 282.0 ps, ``fab_clk`` 301.4 ps
+     - ``core_clk`` 287.7 ps, ``fab_clk`` 290.3 ps
    * - Latency of a full chunk
      - 3,101 cycles
      - 1,545 cycles, at most 1,600
@@ -525,9 +525,13 @@ committed in ``views/d512/``.
      - 4256_4842 (hex)
      - 4256_4835 (hex)
 
-Revision D's figures are from signoff_revd_record and the derivative's from
-its recorded sign-off run, signoff_d512_record (``runs/signoff_d512.rst``).
-Power rests on typical-only SRAM views and is an estimate.
+The figures are from the sign-off runs of the layouts with the reset mends,
+signoff_revd_mends and signoff_d512_mends (``runs/reset_mends.rst``). Power
+rests on typical-only SRAM views and is an estimate. bvhb_512's Liberty view
+gives the setup of ``ing_valid`` at SS 14.3 ps above the block's own timing
+(57.9 against 43.6 ps), so a top that times it there sees that input
+pessimistically. Every other arc of both levels' views lies within 10 ps of
+the block.
 
 What changes for the cluster:
 

@@ -44,19 +44,24 @@ Power
 
 Logic power is sign-off's total less the macros, on the workload at TT.
 Revision C's figures are from its release gate (signoff_release_14), revision
-D's from its recorded sign-off run (signoff_revd_record), both summed by
-``make power-report-revd`` (``scripts/power_report.py``).
+D's from the sign-off run of its layout with the reset mends
+(signoff_revd_mends, ``runs/reset_mends.rst``), both summed by ``make
+power-report-revd`` (``scripts/power_report.py``).
 
 ================================  ===========  ===========
 Kind                              Revision C   Revision D
 ================================  ===========  ===========
-Flip-flops                        9.18 mW      4.63 mW
-Clock-tree buffers and inverters  3.81 mW      2.31 mW
+Flip-flops                        9.18 mW      4.64 mW
+Clock-tree buffers and inverters  3.81 mW      2.23 mW
 Clock gates                       0.01 mW      0.05 mW
-Other logic                       3.27 mW      2.72 mW
+Other logic                       3.27 mW      2.74 mW
 Spare cells                       0.06 mW      0.13 mW
-Logic                             16.34 mW     9.84 mW
+Logic                             16.34 mW     9.79 mW
 ================================  ===========  ===========
+
+The saving of each bank was measured on revision D's first recorded run
+(signoff_revd_record, on release 1.5's layout, ``make gated-banks``), which
+needs revision C's sign-off run beside it.
 
 ===============================================  ===========  ===========
 Bank, flip-flops with their share of the tree    Revision C   Revision D
@@ -72,6 +77,6 @@ Behind a phase gate alone                        2.88 mW      2.94 mW
 All flip-flops, gates and clock tree             13.01 mW     6.99 mW
 ===============================================  ===========  ===========
 
-The goal is at most 13.0 mW, so revision D is 3.16 mW inside it. The latency
+The goal is at most 13.0 mW, so revision D is 3.21 mW inside it. The latency
 of a full chunk is 3,101 cycles in every run, as in revision C. The power
 figures rest on typical-only SRAM views and are estimates.

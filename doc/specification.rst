@@ -1530,13 +1530,14 @@ unit as above.
 Results
 ~~~~~~~
 
-Revision D's sign-off run (signoff_revd_record) gives 9.84 mW of logic
-power on the workload at TT, 6.50 mW below revision C and 3.16 mW inside the
-goal. The flip-flops take 4.63 mW (9.18 in revision C), the clock tree and
-gates 2.36 mW (3.82) and the other logic 2.72 mW (3.27). The latency is
-3,101 cycles in every run. The measured saving of each bank, and the timing
-and clock figures, are in ``runs/signoff_revd.rst``, and the targets against
-them in the README.
+Revision D's sign-off run on its layout with the reset mends
+(signoff_revd_mends) gives 9.79 mW of logic power on the workload at TT,
+6.55 mW below revision C and 3.21 mW inside the goal. The flip-flops take
+4.64 mW (9.18 in revision C), the clock tree and gates 2.28 mW (3.82) and the
+other logic 2.74 mW (3.27). The latency is 3,101 cycles in every run. The
+measured saving of each bank is in ``runs/signoff_revd.rst`` (on release
+1.5's layout), the figures of the layout with the mends in
+``runs/reset_mends.rst``, and the targets against them in the README.
 
 Derivative bvhb_512
 -------------------
@@ -1790,9 +1791,10 @@ Liberty power, which in this kit is the same for every macro. The plan
 estimated the derivative at about 48 mW on the workload at TT, against
 75.8 mW for revision D (signoff_revd_record).
 
-Sign-off measured 48.26 mW (signoff_d512_record). The macros take 39.17 mW,
-the 36 mW of the IR model and 3.17 mW of their own Liberty power, and the
-logic 9.08 mW against the goal of at most 13.0 mW. The figure rests on
+Sign-off measured 48.42 mW on the layout with the reset mends
+(signoff_d512_mends, 48.26 mW on release 1.6's). The macros take 39.16 mW, the
+36 mW of the IR model and 3.16 mW of their own Liberty power, and the logic
+9.26 mW against the goal of at most 13.0 mW. The figure rests on
 typical-only SRAM views and is an estimate. Its split by kind and by unit is
 in ``runs/signoff_d512.rst``.
 
@@ -1986,32 +1988,32 @@ Results
      - bvhb_512
      - Run
    * - Synthesized cells, registers, clock gates
-     - 38,496, 12,457, 65
-     - synth_d512 (9f67222)
+     - 38,714, 12,458, 65
+     - d512_mends_layout2 (166f237)
    * - Placed cells, cell area after routing
-     - 47,216, 7,900.3 um2
-     - signoff_d512_record
+     - 48,175, 7,935.2 um2
+     - signoff_d512_mends
    * - Wire, router and DRC violations
-     - 321 mm, 0 and 0
-     - signoff_d512_record
+     - 320 mm, 0 and 0
+     - signoff_d512_mends
    * - Setup at SS, TT, FF
-     - +31.1, +188.2, +256.3 ps
-     - signoff_d512_record
+     - +43.4, +222.1, +277.5 ps
+     - signoff_d512_mends
    * - Hold at FF, TT, SS
-     - +12.0, +23.2, +37.2 ps
-     - signoff_d512_record
+     - +10.5, +17.7, +30.4 ps
+     - signoff_d512_mends
    * - core_clk skew, port register skew
-     - 41.7 ps, 20.1 ps (limit 45.5 ps)
-     - signoff_d512_record
+     - 18.9 ps, 8.4 ps (limit 45.5 ps)
+     - signoff_d512_mends
    * - Clock slew, clock latency
-     - 57.3 ps (limit 60 ps), 280 ps
-     - signoff_d512_record
+     - 26.0 ps (limit 60 ps), 290 ps
+     - signoff_d512_mends
    * - Static IR drop
      - 1.20% (8.4 mV), limit 3%
-     - signoff_d512_record
+     - signoff_d512_mends
    * - Power, logic power (workload, TT)
-     - 48.26 mW, 9.08 mW (goal at most 13.0)
-     - signoff_d512_record
+     - 48.42 mW, 9.26 mW (goal at most 13.0)
+     - signoff_d512_mends
    * - Scan chains
      - 15 on ``core_clk`` of 825 or 826 flip-flops, 1 on ``fab_clk`` of 72
      - ``make scan-sim-d512``
@@ -2022,20 +2024,21 @@ Results
      - 130,918 nodes of 612 chunks equal field for field
      - ``tests/d512/compare.sh all``
    * - Mutants, all and control
-     - 28 of 30, 19 of 20, the three survivors caught by
+     - 29 of 30, 19 of 20, the two survivors caught by
        ``tests/unit/run_d512_mutants.sh``
-     - signoff_d512_record
+     - signoff_d512_mends
 
-The layout is the second one (d512_layout, commit 6d8abae), and the sign-off
-run is on the tree of commit 7184a98. Sign-off's skew counts the spare
-flip-flops, which hang on existing ungated leaves. Without them the project's
-clock check gives 38.6 ps (``make clock-check-d512``). The own checks of the
-derivative pass on the second layout: test enables on all 65 gates, banned
-cells, SLVT share (0.0%), loops and clock gate enables, clock check, scaled
-pin order (every pin within 0.059 um of its scaled place), floorplan (37
-checks and 3 failing cases), spares and the power report. The sign-off record
-gives the worst paths, the power by unit and what was not checked
-(``runs/signoff_d512.rst``).
+The layout is the one with the reset mends (d512_mends_layout2, commit
+166f237), and the sign-off run is on the tree of commit 41a566f. Sign-off's
+skew counts the spare flip-flops, which the tree builder clocks with their
+neighbours. Without them the project's clock check gives 17.8 ps (``make
+clock-check-d512``). The own checks of the derivative pass on this layout:
+test enables on all 65 gates, banned cells, SLVT share (0.0%), loops and clock
+gate enables, clock check, scaled pin order (every pin within 0.059 um of its
+scaled place), floorplan, spares and the power report. The view check misses
+one arc (``d512_views`` in signoff/pending). ``runs/reset_mends.rst`` gives
+the worst paths and what was not run, and ``runs/signoff_d512.rst`` the
+records of release 1.6's layout.
 
 Reference model
 ---------------

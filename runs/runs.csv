@@ -74,3 +74,10 @@ d512_fence_trial2,2026-12-23,53245df,eco,22.1,0,12.5,0,0,,,"derivative with stri
 d512_fence_trial3,2026-12-23,53245df,grt,32.1,,32.9,1,,,,"derivative with strip fences for groups 0 and 1 only: those at 20.3 um, groups 2 to 7 wider (28.9 to 44.5 um); global-route overflow 1 on M4, core_clk skew 56.1 ps at SS; stopped before detailed route (runs/d512_bank_fences.rst)"
 signoff_release_16b,2026-12-23,53245df,signoff,31.1,0,12.0,0,0,7900.3,47216,"release 1.6 gate in one call: make signoff SIGNOFF_FLAGS=--release on a clean clone of 53245df, 111 minutes; all eight levels SIGNOFF PASS, 98 own checks passed, the eight released DEFs equal to runs/released_defs.sha256; 77.0 GB free at the start of the checks, 59.4 GB at the lowest; figures of bvhb_512"
 ci_18,2026-12-23,e9b9c07,ci,,,,,,,,"make ci through .ci/run on a clean clone with an empty environment and home after the release record and the fence trials: 48 passed, 0 failed, about 5 minutes; 102.3 GB free at the start and 94.7 GB at the lowest"
+xcheck_fabric_first,2026-12-24,83559f7,rtl,,,,,,,,"four-state reset check with the fabric released first and the snapshot registers read while the core is held in reset: rtl/ reads CHUNKS 0000_xxxx, revisions B and C xxxx_xxxx, unmended revision D STATUS 0300_0109 after release with CHUNKS xxxxxxxx, all FAIL; mended revision D and bvhb_512 read 0 and PASS (runs/reset_mends.rst)"
+reset_edges_unmended,2026-12-24,74b024e,rtl,,,,,,,,"+test=reset_edges on revision D and bvhb_512 without eco/revd_fix_rtl.patch: every part fails (X at power-up in four states, STATUS 0300_0103 and CHUNKS 2 after overlapping resets, clear_pending 1111 00 1 000 and a lost clear, the selector's assertion in shift mode at revision D); all twelve runs pass on the mended RTL in both simulators"
+revd_mends_layout,2026-12-24,17e822c,eco,15.5,0,12.7,0,0,,,"revision D of the mended RTL, settings unchanged: 12,947 registers (+1, the hold register's load flag), no overflow, 0 router violations, spares within 14.6 um of every register"
+d512_mends_layout1,2026-12-24,17e822c,eco,35.3,0,12.6,0,0,,,"bvhb_512 of the mended RTL with release 1.6's spare clocks on existing leaves: sign-off clocks FAIL, slew 64.2 ps at TT at spare_east_0_dff_1/CLK (at most 60), 12 pins over; 12 leaves carry 2 to 22 spares on wires up to 94.6 um; rejected"
+d512_mends_layout2,2026-12-24,166f237,eco,32.0,0,10.5,0,0,7935.2,48175,"bvhb_512 with its spare flip-flops given to the tree builder as in revision D: clock slew 26.0 ps, core_clk skew 17.8 ps at SS (38.6 before); view check misses ing_valid setup at SS by 14.3 ps (d512_views in signoff/pending)"
+signoff_revd_mends,2026-12-24,41a566f,signoff,21.9,0,11.1,0,0,8279.7,49444,"signoff/bvhb_revd.toml --record: SIGNOFF PASS, 29 passed; logic power 9.79 mW, power 75.73 mW, mutants 30/30 and 18/20, latency 3,101, IR VDD 1.12% VSS 1.28%"
+signoff_d512_mends,2026-12-24,41a566f,signoff,43.4,0,10.5,0,0,7935.2,48175,"signoff/bvhb_512.toml --record: SIGNOFF PASS, 29 passed; logic power 9.26 mW, power 48.42 mW, mutants 29/30 and 19/20, latency 1,545, period 1,801, skew 18.9 ps, IR VDD 1.08% VSS 1.20%"

@@ -1,9 +1,9 @@
 # Amritsar-BVHB
 
 Amritsar-BVHB is the bitonic-merge BVH builder of a ray-tracing accelerator. Its newest part, **the
-derivative bvhb_512**, is built and signed off: it takes chunks of up to 512 primitives with revision D's
-function and ports on three SRAM macros, at a latency of 1,545 cycles against 3,101, and draws 48.3 mW
-against 75.8 mW on the workload (doc/d512.rst, runs/signoff_d512.rst).
+derivative bvhb_512**, is built and gives SIGNOFF PASS: it takes chunks of up to 512 primitives with revision D's
+function and ports on three SRAM macros, at a latency of 1,545 cycles against 3,101, and draws 48.4 mW
+against 75.7 mW on the workload (doc/d512.rst, runs/reset_mends.rst).
 
 The block takes a chunk of up to 1,024
 primitive boxes on a 192-bit valid/ready port, forms a 31-bit Morton key for each, sorts the keys with an
@@ -20,12 +20,20 @@ functional ECO on the kit-update database: CHUNKS counts 32 bits, STATUS[31:24] 
 candidate**, is a change of revision B made with eight of those spares: the error clear also restarts CHUNKS,
 and STATUS[31:24] reads 2 (doc/eco_revc.rst). **Revision D, the full-mask candidate**, is revision C's
 function built anew from synthesis with 59 more clock gates, in the released outline with the released pins:
-its logic takes 9.84 mW on the workload at TT against revision C's 16.34 mW, at the same latency, and
+its logic takes 9.79 mW on the workload at TT against revision C's 16.34 mW, at the same latency, and
 STATUS[31:24] reads 3 (doc/revd.rst).
 
 **Release 1.6** is commit 53245df: one `make signoff SIGNOFF_FLAGS=--release` on a clean clone rebuilt all
 eight levels, bvhb_512 included, and gave **SIGNOFF PASS** for each, with all 98 own checks passed
 (runs/signoff_release_16.rst).
+
+**Since release 1.6, revision D and bvhb_512 are mended** where a reset or shift mode meets the status
+snapshot or the error clear, and their RTL's assertions are off in shift mode (doc/interface.rst, section
+Revision D). Both were laid out anew and gave SIGNOFF PASS (runs/reset_mends.rst). **The frozen block, the
+kit-update ECO, the grade, the compact derivative and revisions B and C keep these faults**: with the fabric
+released before the core, their status reads return values left from before the core reset, from shift
+mode or from power-up, and their four-state reset check fails. That check, and bvhb_512's timing view
+check at one arc, are open in signoff/pending, so the design as a whole is not signed off.
 
 ![Routed block, cells coloured by unit](doc/layout.png)
 
@@ -44,30 +52,31 @@ rely on them beyond that (see doc/integration.rst).
 
 | Target | Limit | Frozen | ECO (kit update) | Grade bvhb_1200 | Compact bvhb_compact | Revision B | Revision C | Revision D | Derivative bvhb_512 |
 |---|---|---|---|---|---|---|---|---|---|
-| Core clock setup at SS, 0.63 V, 100 C | 909 ps (833 ps for the grade), 27 ps uncertainty, 5% OCV | +24.0 ps | +20.5 ps (new capacitance) | +30.5 ps at 833 ps | +51.8 ps (new capacitance) | +16.4 ps (new capacitance) | +16.4 ps (new capacitance); new paths +152.1 ps or more (`make revc-new-paths`) | +25.2 ps (new capacitance) | +31.1 ps (new capacitance) |
-| Hold at FF and SS | 8 ps uncertainty | +9.1 ps (FF), +32.1 ps (SS) | +12.8 ps (FF), +37.2 ps (SS) | +13.2 ps (FF), +35.8 ps (SS) | +10.3 ps (FF), +28.6 ps (SS) | +12.8 ps (FF), +37.2 ps (SS) | +12.8 ps (FF), +37.2 ps (SS); new paths +89.4 ps or more at FF | +11.6 ps (FF), +31.2 ps (SS) | +12.0 ps (FF), +37.2 ps (SS) |
+| Core clock setup at SS, 0.63 V, 100 C | 909 ps (833 ps for the grade), 27 ps uncertainty, 5% OCV | +24.0 ps | +20.5 ps (new capacitance) | +30.5 ps at 833 ps | +51.8 ps (new capacitance) | +16.4 ps (new capacitance) | +16.4 ps (new capacitance); new paths +152.1 ps or more (`make revc-new-paths`) | +21.9 ps (new capacitance) | +43.4 ps (new capacitance) |
+| Hold at FF and SS | 8 ps uncertainty | +9.1 ps (FF), +32.1 ps (SS) | +12.8 ps (FF), +37.2 ps (SS) | +13.2 ps (FF), +35.8 ps (SS) | +10.3 ps (FF), +28.6 ps (SS) | +12.8 ps (FF), +37.2 ps (SS) | +12.8 ps (FF), +37.2 ps (SS); new paths +89.4 ps or more at FF | +11.1 ps (FF), +29.5 ps (SS) | +10.5 ps (FF), +30.4 ps (SS) |
 | Fabric clock, scan shift | 2,000 ps, 10,000 ps | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes |
 | Port budgets: ingest, node, AHB, scan | 410, 360, 900, 4,000 ps | met | met | met | met | met | met | met | met |
-| Port register skew, worst corner | 5% of the period | 7.9 ps (FF) | 8.0 ps (FF) | 6.4 ps (against 41.7 ps) | 6.3 ps (against 45.5 ps) | 9.5 ps (TT) | 9.6 ps (TT) | 6.6 ps (SS) | 20.1 ps (SS) |
-| core_clk skew, all registers | 5% of the period (45.5 ps) | 42.3 ps, the block's least margin against a bar | 42.3 ps | 19.2 ps (against 41.7 ps) | 21.6 ps | 42.4 ps, spare flops left out | 42.4 ps | 17.9 ps, spare flops left out (`make clock-check-revd`) | 41.7 ps with the spare flops on their leaves, 38.6 ps without (`make clock-check-d512`) |
-| Gated banks near their gates | revision D and bvhb_512: each bank's flip-flops near its gate | | | | | | | gates at their banks' centres; the stack's groups 3 to 7 spread 35 to 50 um | gates within 0.8 to 2.9 um of their banks' centres; the stack's groups 3 to 7 spread 40.6 to 42.7 um, **open** (signoff/pending): three fence trials reached 9.1 to 20.6 um but broke core_clk skew at SS or cost 7 to 14% more wire (runs/d512_bank_fences.rst) |
-| Single-cycle loops after routing, SS | 20 ps for the kit update | loops +71.0 or more, stage outputs +26.6 or more | loops +66.5 or more, stage outputs +20.8 or more | loops +85.9 or more, stage outputs +20.2 or more, at 833 ps (grade_1200_route, aff89ad) | loops +137.3 or more, stage outputs +40.1 or more (`make loops-eco` on the derivative, compact_route, 9dc8fdd) | loops +66.5 or more, stage outputs +25.4 or more (`make loops-revb`) | loops +66.5 or more, stage outputs +25.4 or more (`make loops-revc`) | loops +52.6 or more, stage outputs +21.2 or more (`make loops-revd`); clock gate enables +93.3 ps or more (`make enables-revd`) | loops +113.7 or more, stage outputs +23.5 or more (`make loops-d512`); clock gate enables +137.6 ps or more (`make enables-d512`) |
+| Port register skew, worst corner | 5% of the period | 7.9 ps (FF) | 8.0 ps (FF) | 6.4 ps (against 41.7 ps) | 6.3 ps (against 45.5 ps) | 9.5 ps (TT) | 9.6 ps (TT) | 5.7 ps (SS) | 8.4 ps (FF) |
+| core_clk skew, all registers | 5% of the period (45.5 ps) | 42.3 ps, the block's least margin against a bar | 42.3 ps | 19.2 ps (against 41.7 ps) | 21.6 ps | 42.4 ps, spare flops left out | 42.4 ps | 17.7 ps with the spare flops, 15.3 ps without (`make clock-check-revd`) | 18.9 ps with the spare flops, 17.8 ps without (`make clock-check-d512`) |
+| Gated banks near their gates | revision D and bvhb_512: each bank's flip-flops near its gate | | | | | | | gates at their banks' centres; the stack's groups 3 to 7 spread 50.0 to 53.0 um | the stack's group gates within 0.8 to 3.4 um of their groups' centres; the stack's groups 3 to 7 spread 42.1 to 43.1 um, **open** (signoff/pending): three fence trials on release 1.6's layout reached 9.1 to 20.6 um but broke core_clk skew at SS or cost 7 to 14% more wire (runs/d512_bank_fences.rst) |
+| Single-cycle loops after routing, SS | 20 ps for the kit update | loops +71.0 or more, stage outputs +26.6 or more | loops +66.5 or more, stage outputs +20.8 or more | loops +85.9 or more, stage outputs +20.2 or more, at 833 ps (grade_1200_route, aff89ad) | loops +137.3 or more, stage outputs +40.1 or more (`make loops-eco` on the derivative, compact_route, 9dc8fdd) | loops +66.5 or more, stage outputs +25.4 or more (`make loops-revb`) | loops +66.5 or more, stage outputs +25.4 or more (`make loops-revc`) | loops +75.1 or more, stage outputs +16.5 or more (`make loops-revd`); clock gate enables +221.3 ps or more (`make enables-revd`) | loops +76.6 or more, stage outputs +52.0 or more (`make loops-d512`); clock gate enables +132.8 ps or more (`make enables-d512`) |
 | Latency, last primitive in to last node out | 3,200 cycles, the same for every chunk (bvhb_512: 1,600) | 3,101, spread 0 | 3,101, spread 0 | 3,101, spread 0 | 3,101, spread 0 | 3,101, spread 0 | 3,101, spread 0 | 3,101, spread 0, equal to revision C in every run | 1,545, spread 0 in a run and across runs |
 | Chunk period, back to back | 3,700 cycles (bvhb_512: 1,850) | 3,613 | 3,613 | 3,613 | 3,613 | 3,613 | 3,613 | 3,613 | 1,801 |
 | Outline | about 2:1; 24,500 to 28,000 um2 (compact: at most 22,500 um2, 204 to 216 by 100 to 110 um; bvhb_512: 20,000 to 24,500 um2, 1.8 to 2.2) | 228.96 x 115.56 um (1.98:1), 26,459 um2 (route_w8) | unchanged | unchanged | 212.112 x 105.84 um (2.00:1), 22,450 um2 | unchanged | unchanged | unchanged | 211.68 x 105.84 um (2.00:1), 22,404 um2 |
 | Starting utilization | 53% (compact: its own, 62.6%) | 53.0% | unchanged | 53.0% | 62.6% (`make floorplan-check`) | unchanged | unchanged | 50.5% in the same outline, the gates replacing enable multiplexers (`make floorplan-check-revd`) | 53.2% (`make floorplan-check-d512`) |
 | Pin order | release 1.0's along each edge | release 1.0's | unchanged | the same, `make pin-order` | the same, positions scaled with each edge to within 0.06 um, `make pin-order-scaled` | the same, `make pin-order-revb` | the same, `make pin-order-revc` | the same positions, `make pin-order-revd`; LEF pins equal revision C's | the same order, positions scaled with each edge to within 0.059 um, `make pin-order-d512` |
 | Signal layers | M1 to M7 | nothing above M7 | nothing above M7 | nothing above M7 | nothing above M7 | nothing above M7 | nothing above M7; new wires on M5 and below | nothing above M7 | nothing above M7 |
-| SLVT share | at most 35% | 0% | 0% | 3.4% of 53,714 cells (grade_1200_route, aff89ad) | 5.0% of 51,586 cells | 0% of 50,975 cells, spares apart | 0% of 50,975 cells, spares apart | 0% of 48,621 cells, spares apart | 0% of 46,580 cells, spares apart |
+| SLVT share | at most 35% | 0% | 0% | 3.4% of 53,714 cells (grade_1200_route, aff89ad) | 5.0% of 51,586 cells | 0% of 50,975 cells, spares apart | 0% of 50,975 cells, spares apart | 0% of 48,738 cells, spares apart | 0% of 47,539 cells, spares apart |
 | Static IR drop | 3% a rail | VDD 1.13%, VSS 1.30% | VDD 1.13%, VSS 1.30% | VDD 1.24%, VSS 1.43% | VDD 1.35%, VSS 1.20% | VDD 1.13%, VSS 1.30% | VDD 1.13%, VSS 1.30% | VDD 1.12%, VSS 1.28% | VDD 1.08%, VSS 1.20% |
 | DRC, LVS, routing | no class beyond a stock block's | clean | clean | clean | clean | clean | clean | clean | clean |
 | Scan | 15 chains on core_clk, 1 on fab_clk | 856 or 857 flops a core chain, 56 on fab_clk, shift simulation passes | the same chains | the same chains, shift simulation passes | the same chains, shift simulation passes | 858 or 859 flops a core chain, 72 on fab_clk, shift simulation passes | revision B's chains, shift simulation passes | 858 or 859 flops a core chain, 72 on fab_clk, shift simulation passes; every clock gate's test enable on scan_en (`make test-enables-revd`) | 825 or 826 flops a core chain, 72 on fab_clk, shift simulation passes; every clock gate's test enable on scan_en (`make test-enables-d512`) |
+| Resets and shift mode | reads 0 before the first snapshot after a reset, a clear completes once, no assertion in shift mode (doc/interface.rst) | **faults kept**: the four-state reset check fails with the fabric released first (signoff/pending) | **faults kept** (RTL of the frozen block) | **faults kept**, reset check fails (signoff/pending) | **faults kept**, reset check fails (signoff/pending) | **faults kept**, reset check fails (signoff/pending) | **faults kept**, reset check fails (signoff/pending) | mended; `+test=reset_edges` and the reset check in both orders pass | mended; `+test=reset_edges` and the reset check in both orders pass |
 | Banned cells of the kit update | none after the ECO | none | none | none from synthesis on | none from synthesis on | none | none | none from synthesis on | none from synthesis on |
 | Frozen instances at frozen locations | at least 90% (revision B: 99% of the kit-update database's) | | 99.65% (49,804 of 49,978) | | | 99.90% (50,557 of 50,606) | all 126,006 instances of revision B, fill included, in place (sign-off's base_layers) | full mask, none held | built anew, none held |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 17 of 20 | the same | 100%, 100%; 30 of 30, 17 of 20 | 100%, 100%; 30 of 30, 17 of 20 | 100%, 100%; 30 of 30, 16 of 20 (96 counted here) | 100%, 100%; 30 of 30, 17 of 20 | 100%, 100%; 29 of 30, 18 of 20 (the three survivors fail `tests/unit/run_revd_mutants.sh`) | 100%, 100%; 28 of 30, 19 of 20 (the three survivors fail `tests/unit/run_d512_mutants.sh`) |
-| Spare cells | counted apart from the design | | | | | 700 in 50 groups, a group within 20 um of every register | 8 used (7 of group merge 0, 1 of west 1), 692 left; masks M1 to M6 and V1 to V5 remade | 700 in 50 groups, a group within 16.7 um of every register, and 4 fab_clk flip-flops beside the AHB slave | 636 in 46 groups, a group within 15.3 um of every register, and 4 fab_clk flip-flops beside the AHB slave |
-| Power (workload at TT) | revision D and bvhb_512: logic (total less macros) at most 13.0 mW | 82.0 mW | 82.1 mW | 89.9 mW at 833 ps | 82.6 mW | 82.3 mW | 82.3 mW | 75.8 mW, logic 9.84 mW against at most 13.0 (revision C: logic 16.34 mW) | 48.3 mW, logic 9.08 mW against at most 13.0 |
-| Run and commit | | signoff_release_15 (3f3957e) | signoff_release_15 (3f3957e) | signoff_release_15 (3f3957e) | signoff_release_15 (3f3957e) | signoff_release_15 (3f3957e) | signoff_release_15 (3f3957e) | signoff_release_15 (3f3957e) | signoff_d512_record (e5a6673); own checks on d512_layout (6d8abae) |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 17 of 20 | the same | 100%, 100%; 30 of 30, 17 of 20 | 100%, 100%; 30 of 30, 17 of 20 | 100%, 100%; 30 of 30, 16 of 20 (96 counted here) | 100%, 100%; 30 of 30, 17 of 20 | 100%, 100%; 30 of 30, 18 of 20 (the two survivors fail `tests/unit/run_revd_mutants.sh`) | 100%, 100%; 29 of 30, 19 of 20 (the two survivors fail `tests/unit/run_d512_mutants.sh`) |
+| Spare cells | counted apart from the design | | | | | 700 in 50 groups, a group within 20 um of every register | 8 used (7 of group merge 0, 1 of west 1), 692 left; masks M1 to M6 and V1 to V5 remade | 700 in 50 groups, a group within 14.6 um of every register, and 4 fab_clk flip-flops beside the AHB slave | 636 in 46 groups, a group within 15.3 um of every register, and 4 fab_clk flip-flops beside the AHB slave |
+| Power (workload at TT) | revision D and bvhb_512: logic (total less macros) at most 13.0 mW | 82.0 mW | 82.1 mW | 89.9 mW at 833 ps | 82.6 mW | 82.3 mW | 82.3 mW | 75.7 mW, logic 9.79 mW against at most 13.0 (revision C: logic 16.34 mW) | 48.4 mW, logic 9.26 mW against at most 13.0 |
+| Run and commit | | signoff_release_15 (3f3957e) | signoff_release_15 (3f3957e) | signoff_release_15 (3f3957e) | signoff_release_15 (3f3957e) | signoff_release_15 (3f3957e) | signoff_release_15 (3f3957e) | signoff_revd_mends (41a566f); own checks on revd_mends_layout | signoff_d512_mends (41a566f); own checks on d512_mends_layout2 |
 
 ## Releases
 
@@ -86,8 +95,8 @@ Each gate is `make signoff SIGNOFF_FLAGS=--release` on a clean clone of the comm
 folder, and gave SIGNOFF PASS at every level it built, with every own check passed. The frozen and ECO DEFs
 of every release are byte for byte those of release 1.0, the grade's those of release 1.1 and the
 derivative's those of release 1.2, revision B's those of release 1.3, revision C's those of release 1.4 and
-revision D's those of release 1.5, and bvhb_512's those of release 1.6 (`make released-def`,
-runs/released_defs.sha256). RTL freeze is commit 5108904 with `MERGE_WIDTH` = 8: 44,460
+and revision D's and bvhb_512's those of their layouts with the reset mends, which replaced release
+1.5's and 1.6's (`make released-def`, runs/released_defs.sha256). RTL freeze is commit 5108904 with `MERGE_WIDTH` = 8: 44,460
 synthesized cells (runs/synth_w8.rst). Later changes to the frozen design go through an ECO, as the kit
 update did.
 
