@@ -532,7 +532,8 @@ that edge, after which ``ahb_hreadyout`` is high.
   CHUNKS, LATENCY and ERRORS read 0 until the first snapshot after the reset,
   at most 16 ``fab_clk`` cycles after it ends. If the core is still in reset
   when the fabric reset ends, they read 0 until the first snapshot after the
-  core leaves reset, with core_in_reset read as 1. This holds on revision D
+  core leaves reset, and core_in_reset reads 1 once the core has been in
+  reset for 4 ``fab_clk`` cycles. This holds on revision D
   and bvhb_512. The released levels and revisions B and C copy the core's
   hold register in that time even though it holds no snapshot since the core
   reset, so they return values left from before the core reset, from shift
