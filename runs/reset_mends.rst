@@ -143,5 +143,29 @@ miss stands as ``d512_views`` in signoff/pending, and ``make signoff`` now repea
 checks as the last check of its lane, so that it stops no other level. Revision D's views pass.
 
 The stack's gated groups 3 to 7 of bvhb_512 spread 42.1 to 43.1 um from their centre, and stay open
-(signoff/pending). No release gate of all eight levels was run for these layouts. The levels that keep
-the faults were not rebuilt, since none of their inputs changed.
+(signoff/pending).
+
+Eight-level gate
+----------------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit 763482a, with an empty build folder,
+environment and home, rebuilt all eight levels in 94 minutes and gave SIGNOFF PASS at each. The own
+checks end as listed, with the five reset checks of the levels that keep the faults and bvhb_512's view
+check as listed misses, and every rebuilt DEF equal to runs/released_defs.sha256 (seven DEF checks;
+revision C's base layers are held by sign-off's [frozen] table):
+
+.. code-block:: text
+
+   100 passed, 0 failed, 6 listed misses
+   level frozen: SIGNOFF PASS bvhb: 30 passed; ...; 9 of 10 checks passed, 1 listed misses
+   level eco: SIGNOFF PASS bvhb_eco: 31 passed; ...; 6 of 6 checks passed
+   level grade: SIGNOFF PASS bvhb_1200: 30 passed; ...; 10 of 11 checks passed, 1 listed misses
+   level compact: SIGNOFF PASS bvhb_compact: 30 passed; ...; 10 of 11 checks passed, 1 listed misses
+   level revb: SIGNOFF PASS bvhb_revb: 31 passed; ...; 13 of 14 checks passed, 1 listed misses
+   level revc: SIGNOFF PASS bvhb_revc: 31 passed; ...; 13 of 14 checks passed, 1 listed misses
+   level revd: SIGNOFF PASS bvhb_revd: 30 passed; ...; 20 of 20 checks passed
+   level d512: SIGNOFF PASS bvhb_512: 30 passed; ...; 19 of 20 checks passed, 1 listed misses
+
+The call exits with status 2, because six levels have a listed miss, so the gate is not a sign-off of
+the design and no release was cut from it. The free space beside the build folder fell from 97.3 GB to
+79.6 GB while the checks ran.

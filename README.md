@@ -33,7 +33,9 @@ Revision D). Both were laid out anew and gave SIGNOFF PASS (runs/reset_mends.rst
 kit-update ECO, the grade, the compact derivative and revisions B and C keep these faults**: with the fabric
 released before the core, their status reads return values left from before the core reset, from shift
 mode or from power-up, and their four-state reset check fails. That check, and bvhb_512's timing view
-check at one arc, are open in signoff/pending, so the design as a whole is not signed off.
+check at one arc, are open in signoff/pending, so the design as a whole is not signed off. An eight-level
+`make signoff SIGNOFF_FLAGS=--release` on a clean clone of 763482a gave SIGNOFF PASS at every level, 100 own
+checks passed and those 6 listed misses, with every DEF as in runs/released_defs.sha256 (runs/reset_mends.rst).
 
 ![Routed block, cells coloured by unit](doc/layout.png)
 
