@@ -83,3 +83,4 @@ signoff_revd_mends,2026-12-24,41a566f,signoff,21.9,0,11.1,0,0,8279.7,49444,"sign
 signoff_d512_mends,2026-12-24,41a566f,signoff,43.4,0,10.5,0,0,7935.2,48175,"signoff/bvhb_512.toml --record: SIGNOFF PASS, 29 passed; logic power 9.26 mW, power 48.42 mW, mutants 29/30 and 19/20, latency 1,545, period 1,801, skew 18.9 ps, IR VDD 1.08% VSS 1.20%"
 ci_19,2026-12-24,763482a,ci,,,,,,,,"make ci through .ci/run on a clean clone with an empty environment and home: 47 passed, 0 failed, 1 listed miss (frozen_reset_xcheck); 113.0 GB free at the start and 105.4 GB at the lowest"
 gate_reset_mends,2026-12-24,763482a,signoff,43.4,0,10.5,0,0,7935.2,48175,"make signoff SIGNOFF_FLAGS=--release on a clean clone, 94 minutes: SIGNOFF PASS at all eight levels, 100 own checks passed, 6 listed misses (five reset checks, d512_views), seven DEFs equal to runs/released_defs.sha256; exit 2, no release cut; figures of bvhb_512"
+ci_20,2026-12-24,fe223b1,ci,,,,,,,,"make ci through .ci/run on a clean clone of the landing with an empty environment and home: 47 passed, 0 failed, 1 listed miss (frozen_reset_xcheck); 113.0 GB free at the start and 105.4 GB at the lowest"
