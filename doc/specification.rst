@@ -1439,10 +1439,13 @@ shift mode, both resets are asserted, the fabric holds its request at 0, and
 the acknowledge falls within the core reset, so no clear is pending.
 
 In shift mode every clock gate is open, so registers behind closed gates
-load out of any functional state and the RTL's assertions, qualified by reset
-alone, fired in a simulation of shift mode. Every check block is now also
-qualified by ``scan_en`` = 0. ``bvhb_merge_selector`` and
-``bvhb_merge_reader`` take ``scan_en`` for this alone, which adds nothing to
+load out of any functional state, and they keep it after ``scan_en`` falls
+until the synchronized core reset clears them. Each check block therefore
+has a flag that is cleared while ``scan_en`` is 1 and set while its reset is
+asserted, and it checks only while the flag is set, its reset is released and
+``scan_en`` is 0. ``bvhb_merge_selector`` and ``bvhb_merge_reader`` take
+``scan_en``, and ``bvhb_box_store`` and ``bvhb_key_buffer`` the core reset,
+for this alone. Synthesis keeps nothing of the flags, so they add nothing to
 the netlist.
 
 Clock tree and layout
