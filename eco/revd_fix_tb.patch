@@ -1,7 +1,7 @@
 diff -ruN a/tb/bvhb_tb.sv b/tb/bvhb_tb.sv
 --- a/tb/bvhb_tb.sv
 +++ b/tb/bvhb_tb.sv
-@@ -29,6 +29,14 @@
+@@ -29,6 +29,20 @@
    localparam int CLEAR_LEAD_CYCLES = 40;
    localparam realtime FAB_PERIOD_NS = 2.0;
    localparam realtime WATCHDOG_NS = 300000.0;
@@ -13,10 +13,24 @@ diff -ruN a/tb/bvhb_tb.sv b/tb/bvhb_tb.sv
 +  localparam real CLEAR_SPACING_STEP = 0.15;
 +  localparam int CLEAR_READS_AFTER = 16;
 +  localparam int CLEAR_STREAM_LIMIT = 80;
++  localparam int SHIFT_EXIT_DELAYS = 20;
++  localparam int SHIFT_EXIT_SIZE_MIN = 400;
++  localparam int SHIFT_EXIT_SIZE_MAX = 470;
++  localparam int SHIFT_EXIT_WAIT_MIN = 127;
++  localparam int SHIFT_EXIT_WAIT_MAX = 271;
++  localparam realtime SHIFT_EXIT_CASE_NS = 12000.0;
  
    // Register offsets
    localparam logic [11:0] ID_OFFSET = 12'h000;
-@@ -161,13 +169,20 @@
+@@ -60,6 +74,7 @@
+   real core_period_ns = 0.909;
+   string test_name = "workload";
+   int unsigned seed = 1;
++  realtime watchdog_ns = WATCHDOG_NS;
+ 
+   // Ports
+   logic         core_clk = 1'b0;
+@@ -161,13 +176,20 @@
    endfunction
  
    // Clocks
@@ -39,7 +53,7 @@ diff -ruN a/tb/bvhb_tb.sv b/tb/bvhb_tb.sv
        #(high_time) core_clk = 1'b0;
      end
    endtask
-@@ -175,7 +190,7 @@
+@@ -175,7 +197,7 @@
    task automatic run_fab_clock();
      #(0.313);
      forever begin
@@ -48,7 +62,7 @@ diff -ruN a/tb/bvhb_tb.sv b/tb/bvhb_tb.sv
      end
    endtask
  
-@@ -605,6 +620,9 @@
+@@ -605,6 +627,9 @@
      end
    endtask
  
@@ -58,7 +72,7 @@ diff -ruN a/tb/bvhb_tb.sv b/tb/bvhb_tb.sv
    // Core clock monitor and ingest driver
    always @(posedge core_clk) begin : core_monitor
      logic in_reset;
-@@ -612,7 +630,7 @@
+@@ -612,7 +637,7 @@
      core_cycle++;
      in_reset = !core_sync_second;
      accepted = 1'b0;
@@ -67,7 +81,7 @@ diff -ruN a/tb/bvhb_tb.sv b/tb/bvhb_tb.sv
        if ($isunknown({ing_ready, node_valid, node_last, node_data})) begin
          fail($sformatf("unknown core output: ing_ready %b node_valid %b node_last %b", ing_ready, node_valid,
                         node_last));
-@@ -816,7 +834,7 @@
+@@ -816,7 +841,7 @@
      logic in_reset;
      fab_cycle++;
      in_reset = !fab_sync_second;
@@ -76,7 +90,7 @@ diff -ruN a/tb/bvhb_tb.sv b/tb/bvhb_tb.sv
        if ($isunknown({ahb_hreadyout, ahb_hresp, ahb_hrdata})) begin
          fail($sformatf("unknown AHB output: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
        end
-@@ -1996,6 +2014,435 @@
+@@ -1996,6 +2021,525 @@
      end
    endtask
  
@@ -482,16 +496,103 @@ diff -ruN a/tb/bvhb_tb.sv b/tb/bvhb_tb.sv
 +    check_status();
 +  endtask
 +
++  // Draw the chunk sizes and waits of the shift exit cases
++  // They come from a state of their own, seeded from +seed, so that the case list is the same
++  // with +part and at every merge width.
++  logic [31:0] case_random_state = 32'h1;
++
++  function automatic int case_random_below(input int limit);
++    case_random_state = case_random_state ^ (case_random_state << 13);
++    case_random_state = case_random_state ^ (case_random_state >> 17);
++    case_random_state = case_random_state ^ (case_random_state << 5);
++    return int'(case_random_state % limit);
++  endfunction
++
++  // Leave shift mode during a merge with both resets high, and assert them together delay cycles later
++  // The logic runs from the state that shift mode left until both resets act, so the ports are
++  // checked again only from the resets on.
++  task automatic shift_exit_case(input int number, input int delay, input logic shift_period,
++                                 input logic fabric_first);
++    int size;
++    int wait_cycles;
++    size = SHIFT_EXIT_SIZE_MIN + case_random_below(SHIFT_EXIT_SIZE_MAX - SHIFT_EXIT_SIZE_MIN + 1);
++    wait_cycles = SHIFT_EXIT_WAIT_MIN + case_random_below(SHIFT_EXIT_WAIT_MAX - SHIFT_EXIT_WAIT_MIN + 1);
++    $display("scan: shift exit case %0d of %0d, chunk of %0d primitives, shift mode %0d cycles after its close,",
++             number, 2 * SHIFT_EXIT_DELAYS, size, wait_cycles);
++    $display("scan: both resets %0d core cycles after scan_en falls, at %s, %s released first", delay,
++             shift_period ? "the shift period" : "the rated clocks", fabric_first ? "fabric" : "core");
++
++    // Enter shift mode during the chunk's merge
++    queue_chunk(BOXES_RANDOM, size);
++    wait_closed(closed_chunks + 1);
++    core_cycles(wait_cycles);
++    ports_unchecked = 1'b1;
++    scan_en = 1'b1;
++    shift_clocks = 1'b1;
++    fork
++      shift_core_chains();
++      shift_fabric_chain();
++    join
++
++    // Leave shift mode with both resets high
++    @(negedge core_clk);
++    scan_en = 1'b0;
++    scan_in = '0;
++    if (!shift_period) begin
++      shift_clocks = 1'b0;
++    end
++    core_cycles(delay);
++
++    // Assert both resets together at the rated clocks
++    core_rst_n = 1'b0;
++    fab_rst_n = 1'b0;
++    abandon_request = 1'b1;
++    shift_clocks = 1'b0;
++    fork
++      core_cycles(8);
++      fab_cycles(6);
++    join
++    ports_unchecked = 1'b0;
++
++    // Release both resets
++    if (fabric_first) begin
++      release_fabric_first("after shift exit");
++    end else begin
++      release_core_reset();
++      @(negedge fab_clk);
++      fab_rst_n = 1'b1;
++      fab_cycles(4);
++    end
++    set_enable(1'b1);
++    core_cycles(ENABLE_SETTLE_CYCLES + 2);
++    run_chunk(BOXES_RANDOM, 50);
++    check_status();
++  endtask
++
++  // Shift mode left with both resets high, for 1 to 20 cycles at each clock setting
++  // The core is released first when the delay is odd, the fabric when it is even.
++  task automatic reset_edges_shift_exit();
++    case_random_state = (32'h6a09_e667 ^ (seed * 32'h9e37_79b9)) | 32'h1;
++    for (int index = 0; index < 2 * SHIFT_EXIT_DELAYS; index++) begin
++      shift_exit_case(index + 1, index / 2 + 1, index % 2 == 1, (index / 2) % 2 == 1);
++    end
++    $display("scan: %0d shift exit cases done", 2 * SHIFT_EXIT_DELAYS);
++  endtask
++
 +  // Fabric released first at power-up, overlapping resets, core resets against the clear's
-+  // acknowledge, and both resets after shift mode
-+  // +part=power_up, overlap, clear or shift runs that part alone, after the usual start.
++  // acknowledge, both resets after shift mode, and shift mode left before both resets
++  // +part=power_up, overlap, clear, shift or shift_exit runs that part alone, after the usual start.
 +  task automatic test_reset_edges();
 +    string part;
 +    part = "all";
 +    void'($value$plusargs("part=%s", part));
-+    if (part != "all" && part != "power_up" && part != "overlap" && part != "clear" && part != "shift") begin
++    if (part != "all" && part != "power_up" && part != "overlap" && part != "clear" && part != "shift"
++        && part != "shift_exit") begin
 +      fail($sformatf("unknown part %s", part));
 +      finish_run();
++    end
++    if (part == "all" || part == "shift_exit") begin
++      watchdog_ns = WATCHDOG_NS + 2 * SHIFT_EXIT_DELAYS * SHIFT_EXIT_CASE_NS;
 +    end
 +    if (part == "all" || part == "power_up") begin
 +      reset_edges_power_up();
@@ -507,12 +608,15 @@ diff -ruN a/tb/bvhb_tb.sv b/tb/bvhb_tb.sv
 +    if (part == "all" || part == "shift") begin
 +      reset_edges_shift();
 +    end
++    if (part == "all" || part == "shift_exit") begin
++      reset_edges_shift_exit();
++    end
 +  endtask
 +
    // Run the selected test
    initial begin
      for (int size = 0; size <= CHUNK_PRIMITIVES; size++) begin
-@@ -2024,6 +2471,7 @@
+@@ -2024,6 +2568,7 @@
        "errors": test_errors();
        "long_run": test_long_run();
        "clear_completion": test_clear_completion();
@@ -520,3 +624,18 @@ diff -ruN a/tb/bvhb_tb.sv b/tb/bvhb_tb.sv
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      wait_idle();
+@@ -2033,9 +2578,13 @@
+   end
+ 
+   // Stop a run that hangs
++  // A test that needs longer moves watchdog_ns out before WATCHDOG_NS has passed.
+   initial begin
+     #(WATCHDOG_NS);
+-    fail($sformatf("watchdog: run still going at %0.0f ns", WATCHDOG_NS));
++    while ($realtime < watchdog_ns) begin
++      #(watchdog_ns - $realtime);
++    end
++    fail($sformatf("watchdog: run still going at %0.0f ns", $realtime));
+     finish_run();
+   end
+ 

@@ -97,6 +97,68 @@ expect_failure() {
   echo "revd: $name fails as it must ($(wc -l < "$build/$name.errors") errors)"
 }
 
+# Run a bench that must pass its own checks and fail only on the design's own checks
+# Each kind is an extended regular expression on the message of an $error in the RTL, and every
+# such message that the log shows must be of a listed kind.
+expect_check_failure() {
+  name=$1
+  library=$2
+  files=$3
+  plusargs=$4
+  shift 4
+  log="$build/$name.log"
+  echo "revd: $name $plusargs, which must fail on the design's own checks"
+  if SIM_THREADS=2 timeout 1200 tools/simulate.sh bvhb_tb "$library" $files $models "$bench" $plusargs \
+      > "$log" 2>&1; then
+    echo "revd: $name passed (log $log)"
+    return 1
+  fi
+  if grep -q "^ERROR at " "$log" || [ "$(grep "^BENCH " "$log" | tail -n 1)" != "BENCH PASS" ]; then
+    tail -n 10 "$log"
+    echo "revd: $name failed the bench's own checks or gave no verdict (log $log)"
+    return 1
+  fi
+
+  # List the messages of the RTL's checks that the log shows
+  grep -h -o '\$error("[^"]*")' $files | sed 's/^\$error("//; s/")$//' | sort -u > "$build/$name.checks"
+  if [ ! -s "$build/$name.checks" ]; then
+    echo "revd: $name found no checks in the RTL"
+    return 1
+  fi
+  : > "$build/$name.errors"
+  messages=0
+  while IFS= read -r message; do
+    seen=$(grep -c -F -- "$message" "$log" || true)
+    if [ "$seen" -gt 0 ]; then
+      echo "$message" >> "$build/$name.errors"
+      messages=$((messages + seen))
+    fi
+  done < "$build/$name.checks"
+  if [ ! -s "$build/$name.errors" ]; then
+    tail -n 10 "$log"
+    echo "revd: $name failed without a message of the design's checks (log $log)"
+    return 1
+  fi
+
+  # Match every kind, and no message outside them
+  cp "$build/$name.errors" "$build/$name.other"
+  for kind in "$@"; do
+    if ! grep -E -m 1 "^($kind)$" "$build/$name.errors"; then
+      tail -n 10 "$log"
+      echo "revd: $name failed without a check of the kind '$kind' (log $log)"
+      return 1
+    fi
+    grep -E -v "^($kind)$" "$build/$name.other" > "$build/$name.other.new" || true
+    mv "$build/$name.other.new" "$build/$name.other"
+  done
+  if [ -s "$build/$name.other" ]; then
+    head -n 5 "$build/$name.other"
+    echo "revd: $name also failed other checks (log $log)"
+    return 1
+  fi
+  echo "revd: $name fails as it must ($messages messages of $(wc -l < "$build/$name.errors") checks)"
+}
+
 # Run the locked bench on revision D, and revision D's bench on revision C
 # Both runs stop at their twentieth error, before the first clear of +test=ahb, so every error
 # must be a STATUS read with the other revision's number.
@@ -171,6 +233,44 @@ elif ! grep -q "merge selector compared an empty queue entry" "$build/unmended_s
 fi
 checks=$((checks + 4))
 
+# Undo the mend of the checks after shift mode in a copy of the mended RTL
+# Shift mode then sets checks_armed instead of clearing it, so the copy's checks act from the fall
+# of scan_en, as in the RTL before the mend.
+mkdir -p "$build/mend_undone"
+cp -r "$build/revd/rtl" "$build/mend_undone/rtl"
+sed -i "s/checks_armed <= 1'b0;/checks_armed <= 1'b1;/" "$build/mend_undone/rtl"/*.sv
+undone_files=$(echo "$revd_files" | sed "s#$build/revd/rtl#$build/mend_undone/rtl#g")
+changed=$(diff -rq "$build/revd/rtl" "$build/mend_undone/rtl" | grep -c "differ$" || true)
+mkdir -p "$build/mend_undone_width_four"
+cp -r "$build/mend_undone/rtl" "$build/mend_undone_width_four/rtl"
+sed -i 's/^  parameter int MERGE_WIDTH = 8$/  parameter int MERGE_WIDTH = 4/' "$build/mend_undone_width_four/rtl/bvhb.sv"
+undone_width_files=$(echo "$revd_files" | sed "s#$build/revd/rtl#$build/mend_undone_width_four/rtl#g")
+
+# Leave shift mode before both resets on that copy, where the merge checks must fire
+# They fire at core clock edges between the fall of scan_en and the synchronized reset. The last
+# kind holds the checks that only some of the states left by shift mode reach.
+undone_kinds_other="merge read returned out of step with its request|merge pass ended inside a merge"
+undone_kinds_other="$undone_kinds_other|merge realign found a (gap inside a merge|merge without its first group)"
+if [ "$changed" -ne 8 ]; then
+  echo "revd: undoing the mend changed $changed files of the RTL, expected 8"
+  failed=$((failed + 2))
+else
+  if ! expect_check_failure mend_undone "$build/mend_undone/rtl" "$undone_files" \
+      "+test=reset_edges +part=shift_exit" "merge selector compared an empty queue entry" \
+      "merge queue popped while empty" "merge selector took an empty queue [AB]" "$undone_kinds_other"; then
+    failed=$((failed + 1))
+  fi
+  if ! grep -q "^  parameter int MERGE_WIDTH = 4$" "$build/mend_undone_width_four/rtl/bvhb.sv"; then
+    echo "revd: the copy with the mend undone and MERGE_WIDTH 4 was not made"
+    failed=$((failed + 1))
+  elif ! expect_check_failure mend_undone_width_four "$build/mend_undone_width_four/rtl" "$undone_width_files" \
+      "+test=reset_edges +part=shift_exit" "merge selector compared an empty queue entry" \
+      "merge queue popped while empty" "merge selector took an empty queue [AB]" "$undone_kinds_other"; then
+    failed=$((failed + 1))
+  fi
+fi
+checks=$((checks + 2))
+
 # Run the checks of revisions B and C from a view of the checkout whose build folder is ours
 # Their scripts empty build/revb_tests and build/revc_tests, which their own lanes may be using.
 # rtl/ and tb/ are copied, not linked, because those scripts copy them and patch the copies.
@@ -199,4 +299,4 @@ if [ "$failed" -ne 0 ]; then
   echo "revd: FAIL, $failed of $checks checks"
   exit 1
 fi
-echo "revd: PASS, $count patched runs, the mends' run at MERGE_WIDTH 4, eight failing cases and the checks of revisions B and C"
+echo "revd: PASS, $count patched runs, the mends' run at MERGE_WIDTH 4, ten failing cases and the checks of revisions B and C"
