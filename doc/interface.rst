@@ -648,10 +648,16 @@ The scan shift simulation of the placed netlist traces the same lengths.
 
 In shift mode (``scan_en`` = 1) both clocks run at 10 ns and every clock gate
 is open. Hold ``scan_en`` at 0 in functional mode. After shift mode, assert
-both resets before functional use. The assertions in the RTL of revision D and
-bvhb_512 are off while ``scan_en`` is 1. Those of the earlier levels can stop
-an RTL simulation of shift mode, since registers behind open clock gates leave
-their functional states. They say nothing about the logic.
+both resets before functional use. You can assert them while ``scan_en`` is
+still 1, or in any cycle after it falls, at the 10 ns clocks or at the rated
+ones. From the first shift cycle until both resets have been released, the
+outputs and registers carry no meaning.
+
+The assertions in the RTL of revision D and bvhb_512 are off from shift mode
+until the synchronized core reset has been asserted and released. Those of
+the earlier levels can stop an RTL simulation of shift mode, or of the cycles
+between shift mode and the resets, since registers behind open clock gates
+leave their functional states. They say nothing about the logic.
 
 Revision B
 ----------
@@ -846,9 +852,9 @@ clear, as the table below gives.
    * - Core reset while a clear is pending, before the core has applied it
      - Applied after the core reset ends
      - Applied after the core reset ends
-   * - Shift mode, in an RTL simulation
+   * - Shift mode and the cycles up to both resets, in an RTL simulation
      - The RTL's assertions can fire
-     - The RTL's assertions are off while ``scan_en`` is 1
+     - The RTL's assertions are off until the core reset has been released
 
 .. list-table::
    :header-rows: 1

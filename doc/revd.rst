@@ -36,7 +36,8 @@ What changed
 - STATUS[31:24] reads 3.
 - Three faults of the earlier levels are mended (``eco/revd_fix_rtl.patch``):
   reads of the status snapshot when the fabric leaves reset before the core,
-  a clear that meets a core reset, and the RTL's assertions in shift mode
+  a clear that meets a core reset, and the RTL's assertions from shift mode
+  until the core reset
   (`Interface <interface.rst>`_, section Revision D).
 
 Power

@@ -1504,18 +1504,25 @@ cases to fail, each with its own message:
 
 The mends of the status snapshot, the clear and the checks in shift mode are
 tested by ``+test=reset_edges``, which ``eco/revd_fix_tb.patch`` adds to the
-testbench after the locked patches. Its four parts can also run alone
-(``+part=power_up``, ``overlap``, ``clear`` or ``shift``). The run releases the
+testbench after the locked patches. Its five parts can also run alone
+(``+part=power_up``, ``overlap``, ``clear``, ``shift`` or ``shift_exit``). The run releases the
 fabric first from power-up and reads the four snapshot registers while the
 core is held in reset. It lets a fabric reset end inside a core reset after
 counted chunks and an error. It sweeps a core reset across the clear's
 acknowledge in 40 spacings of 0.15 core cycles, with ERROR_CLEAR read in every
 ``fab_clk`` cycle, and in a second series writes a new clear at the first read
 of 0. It enters shift mode at 10 ns 300 cycles after a closing beat, asserts
-both resets, releases the fabric first and checks a chunk of 50.
-``tests/revd/run.sh`` runs it at both merge widths and requires each part to
-fail, with its own messages, on revision D without ``eco/revd_fix_rtl.patch``,
-and ``tests/d512/run.sh`` does the same for bvhb_512. ``tests/revd/compare.sh``
+both resets, releases the fabric first and checks a chunk of 50. In 40 more
+cases it enters shift mode in a merge pass, 127 to 271 cycles after the
+closing beat of a chunk of 400 to 470, lowers ``scan_en`` with both reset pins
+high, and asserts both resets 1 to 20 cycles later, at the 10 ns clocks or at
+the rated ones, before a checked chunk of 50.
+``tests/revd/run.sh`` runs it at both merge widths and requires each of the
+first four parts to fail, with its own messages, on revision D without
+``eco/revd_fix_rtl.patch``, and ``tests/d512/run.sh`` does the same for
+bvhb_512. It also requires the last part to fail, with the merge checks'
+messages, at both merge widths on a copy of revision D whose flags are never
+cleared. bvhb_512 at its merge width does not fail that way. ``tests/revd/compare.sh``
 leaves this run out, since it tests where revision D differs from revision C.
 
 Revision D's sign-off configuration (``signoff/bvhb_revd.toml``) holds it to
