@@ -28,11 +28,14 @@ eight levels, bvhb_512 included, and gave **SIGNOFF PASS** for each, with all 98
 (runs/signoff_release_16.rst).
 
 **Since release 1.6, revision D and bvhb_512 are mended** where a reset or shift mode meets the status
-snapshot or the error clear, and their RTL's assertions are off in shift mode (doc/interface.rst, section
-Revision D). Both were laid out anew and gave SIGNOFF PASS (runs/reset_mends.rst). **The frozen block, the
+snapshot or the error clear, and their RTL's assertions are off from shift mode until the core reset has
+acted (doc/interface.rst, section Revision D). Both were laid out anew and gave SIGNOFF PASS
+(runs/reset_mends.rst). The mend of the assertions after shift mode changes neither netlist, and sign-off
+passed again on the same layouts (runs/checks_after_shift.rst). **The frozen block, the
 kit-update ECO, the grade, the compact derivative and revisions B and C keep these faults**: with the fabric
 released before the core, their status reads return values left from before the core reset, from shift
-mode or from power-up, and their four-state reset check fails. That check, and bvhb_512's timing view
+mode or from power-up, their four-state reset check fails, and their RTL's assertions can stop a
+simulation of shift mode or of the cycles between shift mode and the resets. That check, and bvhb_512's timing view
 check at one arc, are open in signoff/pending, so the design as a whole is not signed off. An eight-level
 `make signoff SIGNOFF_FLAGS=--release` on a clean clone of 763482a gave SIGNOFF PASS at every level, 100 own
 checks passed and those 6 listed misses, with every DEF as in runs/released_defs.sha256 (runs/reset_mends.rst).
@@ -72,13 +75,13 @@ rely on them beyond that (see doc/integration.rst).
 | Static IR drop | 3% a rail | VDD 1.13%, VSS 1.30% | VDD 1.13%, VSS 1.30% | VDD 1.24%, VSS 1.43% | VDD 1.35%, VSS 1.20% | VDD 1.13%, VSS 1.30% | VDD 1.13%, VSS 1.30% | VDD 1.12%, VSS 1.28% | VDD 1.08%, VSS 1.20% |
 | DRC, LVS, routing | no class beyond a stock block's | clean | clean | clean | clean | clean | clean | clean | clean |
 | Scan | 15 chains on core_clk, 1 on fab_clk | 856 or 857 flops a core chain, 56 on fab_clk, shift simulation passes | the same chains | the same chains, shift simulation passes | the same chains, shift simulation passes | 858 or 859 flops a core chain, 72 on fab_clk, shift simulation passes | revision B's chains, shift simulation passes | 858 or 859 flops a core chain, 72 on fab_clk, shift simulation passes; every clock gate's test enable on scan_en (`make test-enables-revd`) | 825 or 826 flops a core chain, 72 on fab_clk, shift simulation passes; every clock gate's test enable on scan_en (`make test-enables-d512`) |
-| Resets and shift mode | reads 0 before the first snapshot after a reset, a clear completes once, no assertion in shift mode (doc/interface.rst) | **faults kept**: the four-state reset check fails with the fabric released first (signoff/pending) | **faults kept** (RTL of the frozen block) | **faults kept**, reset check fails (signoff/pending) | **faults kept**, reset check fails (signoff/pending) | **faults kept**, reset check fails (signoff/pending) | **faults kept**, reset check fails (signoff/pending) | mended; `+test=reset_edges` and the reset check in both orders pass | mended; `+test=reset_edges` and the reset check in both orders pass |
+| Resets and shift mode | reads 0 before the first snapshot after a reset, a clear completes once, no assertion from shift mode until both resets (doc/interface.rst) | **faults kept**: the four-state reset check fails with the fabric released first (signoff/pending) | **faults kept** (RTL of the frozen block) | **faults kept**, reset check fails (signoff/pending) | **faults kept**, reset check fails (signoff/pending) | **faults kept**, reset check fails (signoff/pending) | **faults kept**, reset check fails (signoff/pending) | mended; `+test=reset_edges` and the reset check in both orders pass | mended; `+test=reset_edges` and the reset check in both orders pass |
 | Banned cells of the kit update | none after the ECO | none | none | none from synthesis on | none from synthesis on | none | none | none from synthesis on | none from synthesis on |
 | Frozen instances at frozen locations | at least 90% (revision B: 99% of the kit-update database's) | | 99.65% (49,804 of 49,978) | | | 99.90% (50,557 of 50,606) | all 126,006 instances of revision B, fill included, in place (sign-off's base_layers) | full mask, none held | built anew, none held |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 17 of 20 | the same | 100%, 100%; 30 of 30, 17 of 20 | 100%, 100%; 30 of 30, 17 of 20 | 100%, 100%; 30 of 30, 16 of 20 (96 counted here) | 100%, 100%; 30 of 30, 17 of 20 | 100%, 100%; 30 of 30, 18 of 20 (the two survivors fail `tests/unit/run_revd_mutants.sh`) | 100%, 100%; 29 of 30, 19 of 20 (the two survivors fail `tests/unit/run_d512_mutants.sh`) |
 | Spare cells | counted apart from the design | | | | | 700 in 50 groups, a group within 20 um of every register | 8 used (7 of group merge 0, 1 of west 1), 692 left; masks M1 to M6 and V1 to V5 remade | 700 in 50 groups, a group within 14.6 um of every register, and 4 fab_clk flip-flops beside the AHB slave | 636 in 46 groups, a group within 15.3 um of every register, and 4 fab_clk flip-flops beside the AHB slave |
 | Power (workload at TT) | revision D and bvhb_512: logic (total less macros) at most 13.0 mW | 82.0 mW | 82.1 mW | 89.9 mW at 833 ps | 82.6 mW | 82.3 mW | 82.3 mW | 75.7 mW, logic 9.79 mW against at most 13.0 (revision C: logic 16.34 mW) | 48.4 mW, logic 9.26 mW against at most 13.0 |
-| Run and commit | | signoff_release_15 (3f3957e) | signoff_release_15 (3f3957e) | signoff_release_15 (3f3957e) | signoff_release_15 (3f3957e) | signoff_release_15 (3f3957e) | signoff_release_15 (3f3957e) | signoff_revd_mends (41a566f); own checks on revd_mends_layout | signoff_d512_mends (41a566f); own checks on d512_mends_layout2 |
+| Run and commit | | signoff_release_15 (3f3957e) | signoff_release_15 (3f3957e) | signoff_release_15 (3f3957e) | signoff_release_15 (3f3957e) | signoff_release_15 (3f3957e) | signoff_release_15 (3f3957e) | signoff_revd_checks (f79b017) on the layout of revd_mends_layout; own checks there | signoff_d512_checks (f79b017) on the layout of d512_mends_layout2; own checks there |
 
 ## Releases
 
