@@ -89,6 +89,22 @@ The four-state reset check passes on both (``tests/xcheck/run.sh`` with the fabr
 released first), as do ``tests/revd/compare.sh`` and its self-test, ``tests/d512/compare.sh`` and its
 self-test, ``tests/unit/run_revd.sh`` and ``tests/unit/run_revd_mutants.sh``.
 
+Eight-level gate
+----------------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of d349cc6, with an empty build folder, took
+112 minutes. It rebuilt every level and ended:
+
+.. code-block:: text
+
+   100 passed, 0 failed, 6 listed misses
+   level revd: SIGNOFF PASS bvhb_revd: 29 passed; not applicable: lock, frozen, antenna, levels, faults; 20 of 20 checks passed
+   level d512: SIGNOFF PASS bvhb_512: 29 passed; not applicable: lock, frozen, antenna, levels, faults; 19 of 20 checks passed, 1 listed misses
+
+The other six levels gave SIGNOFF PASS as well. Every rebuilt DEF equals ``runs/released_defs.sha256``.
+The listed misses are the five four-state reset checks of the earlier levels and ``d512_views``, as in
+signoff/pending, so the run exits 2 and cuts no release.
+
 Not covered
 -----------
 

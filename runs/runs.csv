@@ -87,3 +87,5 @@ ci_20,2026-12-24,fe223b1,ci,,,,,,,,"make ci through .ci/run on a clean clone of 
 synth_checks_after_shift,2026-12-24,e795311,synth,,,,,,,39392,"revision D and bvhb_512 synthesized with the check flags: both netlists equal byte for byte to those of revd_mends_layout and d512_mends_layout2, so neither layout was redone (cells are revision D's, bvhb_512 has 38,711); make d512-eco ran again from placement and wrote the same DEF hash"
 signoff_revd_checks,2026-12-24,f79b017,signoff,21.9,0,11.1,0,0,8279.7,49444,"signoff/bvhb_revd.toml --record on revd_mends_layout with the check flags and +part=shift_exit: SIGNOFF PASS, 29 passed; figures unchanged (logic 9.79 mW, mutants 30/30 and 18/20, lines and branches 100%, bench 5.0 s)"
 signoff_d512_checks,2026-12-24,f79b017,signoff,43.4,0,10.5,0,0,7935.2,48175,"signoff/bvhb_512.toml --record on d512_mends_layout2 with the check flags and +part=shift_exit: SIGNOFF PASS, 29 passed; figures unchanged (logic 9.26 mW, mutants 29/30 and 19/20, lines and branches 100%, bench 3.3 s)"
+gate_checks_after_shift,2026-12-24,d349cc6,signoff,43.4,0,10.5,0,0,7935.2,48175,"make signoff SIGNOFF_FLAGS=--release on a clean clone, 112 minutes: SIGNOFF PASS at all eight levels, 100 own checks passed, 6 listed misses (five reset checks, d512_views), every DEF equal to runs/released_defs.sha256; exit 2, no release cut; figures of bvhb_512"
+ci_21,2026-12-24,d349cc6,ci,,,,,,,,"make ci through .ci/run on a clean clone with an empty environment and home: 47 passed, 0 failed, 1 listed miss (frozen_reset_xcheck); 110.2 GB free at the start and 102.6 GB at the lowest"
