@@ -89,3 +89,4 @@ signoff_revd_checks,2026-12-24,f79b017,signoff,21.9,0,11.1,0,0,8279.7,49444,"sig
 signoff_d512_checks,2026-12-24,f79b017,signoff,43.4,0,10.5,0,0,7935.2,48175,"signoff/bvhb_512.toml --record on d512_mends_layout2 with the check flags and +part=shift_exit: SIGNOFF PASS, 29 passed; figures unchanged (logic 9.26 mW, mutants 29/30 and 19/20, lines and branches 100%, bench 3.3 s)"
 gate_checks_after_shift,2026-12-24,d349cc6,signoff,43.4,0,10.5,0,0,7935.2,48175,"make signoff SIGNOFF_FLAGS=--release on a clean clone, 112 minutes: SIGNOFF PASS at all eight levels, 100 own checks passed, 6 listed misses (five reset checks, d512_views), every DEF equal to runs/released_defs.sha256; exit 2, no release cut; figures of bvhb_512"
 ci_21,2026-12-24,d349cc6,ci,,,,,,,,"make ci through .ci/run on a clean clone with an empty environment and home: 47 passed, 0 failed, 1 listed miss (frozen_reset_xcheck); 110.2 GB free at the start and 102.6 GB at the lowest"
+ci_22,2026-12-24,d31df2b,ci,,,,,,,,"make ci through .ci/run on a clean clone of the landing with an empty environment and home: 47 passed, 0 failed, 1 listed miss (frozen_reset_xcheck); 110.2 GB free at the start and 102.6 GB at the lowest"

@@ -35,7 +35,7 @@ passed again on the same layouts (runs/checks_after_shift.rst). **The frozen blo
 kit-update ECO, the grade, the compact derivative and revisions B and C keep these faults**: with the fabric
 released before the core, their status reads return values left from before the core reset, from shift
 mode or from power-up, their four-state reset check fails, and their RTL's assertions can stop a
-simulation of shift mode or of the cycles between shift mode and the resets. That check, and bvhb_512's timing view
+simulation of shift mode or of the cycles between shift mode and the resets. Their reset check, and bvhb_512's timing view
 check at one arc, are open in signoff/pending, so the design as a whole is not signed off. An eight-level
 `make signoff SIGNOFF_FLAGS=--release` on a clean clone of d349cc6 gave SIGNOFF PASS at every level, 100 own
 checks passed and those 6 listed misses, with every DEF as in runs/released_defs.sha256
