@@ -228,7 +228,7 @@ enable of every clock gate in the block. There are 16 chains, from
 chain 15 is on ``fab_clk``, and the interface document gives their lengths.
 Shift at 100 MHz (10 ns on both clocks). Assert both resets before
 functional use, while ``scan_en`` is still 1 or in any cycle after it falls.
-From the first shift cycle until both resets have been released, the outputs
+From the first shift cycle until both domains have entered reset, the outputs
 carry no meaning.
 
 Speed grade bvhb_1200

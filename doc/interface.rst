@@ -650,8 +650,8 @@ In shift mode (``scan_en`` = 1) both clocks run at 10 ns and every clock gate
 is open. Hold ``scan_en`` at 0 in functional mode. After shift mode, assert
 both resets before functional use. You can assert them while ``scan_en`` is
 still 1, or in any cycle after it falls, at the 10 ns clocks or at the rated
-ones. From the first shift cycle until both resets have been released, the
-outputs and registers carry no meaning.
+ones. From the first shift cycle until each domain's logic has entered reset
+with ``scan_en`` at 0 (section Resets), the outputs carry no meaning.
 
 The assertions in the RTL of revision D and bvhb_512 are off from shift mode
 until the synchronized core reset has been asserted and released. Those of
